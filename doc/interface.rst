@@ -1,0 +1,424 @@
+Bromeliad-SCU interface
+=======================
+
+The macro `scu` is one grouped-offset sparse convolution unit. It takes tiles
+from the chain bus on its west edge, passes every beat on to its east
+neighbour, computes one group of output channels of each tile, and streams the
+requantized results to the row collector on its north edge. The host programs
+it over AHB-Lite on the south edge and learns of each finished tile from
+`irq_done`. This note gives everything that is visible at the ports and in
+the registers. The plan gives the internal structure.
+
+Ports
+-----
+
+All outputs are driven from flip-flops. `COLS` is the number of MAC columns in
+each slice (8 in this build).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - `clk`
+     - in
+     - 1
+     -
+     - core clock, 943 ps
+   * - `rst_n`
+     - in
+     - 1
+     -
+     - core reset, active low, asserted asynchronously
+   * - `hclk`
+     - in
+     - 1
+     -
+     - fabric clock, 2.5 ns, asynchronous to `clk`
+   * - `hresetn`
+     - in
+     - 1
+     -
+     - fabric reset, active low, asserted asynchronously, released on a
+       rising edge of `hclk` as AHB-Lite requires
+   * - `cin_data`
+     - in
+     - 64
+     - clk
+     - chain beat data from the west neighbour
+   * - `cin_tag`
+     - in
+     - 8
+     - clk
+     - chain beat tag
+   * - `cin_valid`
+     - in
+     - 1
+     - clk
+     - a beat is present; the chain has no backpressure
+   * - `cout_data`, `cout_tag`, `cout_valid`
+     - out
+     - 64, 8, 1
+     - clk
+     - the same beats, two cycles later, to the east neighbour
+   * - `res_data`
+     - out
+     - 64
+     - clk
+     - one requantized output voxel, column c in byte c, bytes at and above
+       `COLS` zero
+   * - `res_valid`
+     - out
+     - 1
+     - clk
+     - `res_data` holds a result
+   * - `res_ready`
+     - in
+     - 1
+     - clk
+     - the collector takes the result in this cycle
+   * - `ahb_sel`, `ahb_addr[11:0]`, `ahb_trans[1:0]`, `ahb_write`,
+       `ahb_size[2:0]`, `ahb_wdata[31:0]`, `ahb_ready`
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs (HSEL, HADDR, HTRANS, HWRITE, HSIZE, HWDATA,
+       HREADY)
+   * - `ahb_rdata[31:0]`, `ahb_readyout`, `ahb_resp`
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs (HRDATA, HREADYOUT, HRESP)
+   * - `irq_done`
+     - out
+     - 1
+     - hclk
+     - level interrupt: any bit set in both `IRQ_STATUS` and `IRQ_ENABLE`
+   * - `scan_en`
+     - in
+     - 1
+     - both
+     - scan shift enable; also opens every clock gate
+   * - `scan_in[8:0]`, `scan_out[8:0]`
+     - in, out
+     - 9, 9
+     - both
+     - scan chains 0 to 7 on `clk`, chain 8 on `hclk`; the outputs are tied
+       low in the RTL and connected when the chains are stitched
+
+Chain beats
+-----------
+
+A beat is present when `cin_valid` is high. `cin_tag[7:5]` gives its kind.
+Every beat, whatever it holds, leaves on `cout_*` exactly two cycles after it
+enters, unchanged, unless the core is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - `cin_tag[7:5]`
+     - beat
+     - `cin_data` fields
+   * - 0
+     - header
+     - `[5:0]` input channels C (8, 16, 24 or 32); `[25:16]` feature rows R
+       (0 to 512); `[41:32]` output voxels N (0 to 512); `[48]` layer-first
+   * - 1
+     - counts
+     - beat j (0 to 6) holds the pair counts of offsets 4j to 4j+3 in
+       `[15:0]`, `[31:16]`, `[47:32]` and `[63:48]`; the slot of offset 27
+       must be 0
+   * - 2
+     - weights
+     - eight INT8 weights, column c in byte c, for one offset and input
+       channel; kept only when `cin_tag[4:0]` equals `GROUP`
+   * - 3
+     - features
+     - one feature row, eight INT8 features, channel 8k+j of the row in
+       byte j
+   * - 4
+     - pairs
+     - three lanes, lane i in `[21i+20:21i]`; a lane holds the input voxel in
+       `[8:0]`, the output voxel in `[17:9]` and its valid bit in `[20]`;
+       bits `[19:18]` and `[63]` are ignored
+   * - 5
+     - end
+     - closes the tile; data ignored
+   * - 6, 7
+     - reserved
+     - passed east and otherwise ignored
+
+Fields of a beat outside those listed are ignored. `cin_tag[4:0]` is ignored
+on every beat but weights.
+
+A tile is sent in this order: one header, seven counts beats, the weights
+(layer-first tiles only), R feature beats, the pair beats, one end beat. Idle
+cycles may stand anywhere between beats.
+
+- Weights: for each group g the copy with `GROUP` = g keeps 27 x C words. Its
+  word i (counting only words with its group's tag) is offset i div C and
+  input channel i mod C. Words of different groups may be interleaved.
+- Features: a voxel v with C channels occupies rows v x C/8 to
+  v x C/8 + C/8 - 1, and row v x C/8 + k holds channels 8k to 8k+7.
+- Pairs: the pairs of offset 0 come first, then those of offset 1, and so on,
+  as many for each offset as its count says. The valid lanes of a beat are
+  lanes 0 to n-1, and only the tile's last pair beat may have fewer than
+  three.
+
+Function
+--------
+
+For every output voxel o below N and every column c below `COLS` the
+macro computes
+
+    acc(o, c) = sum over all pairs (i, o, k) and channels ch below C of
+                feature(i, ch) x weight(k, ch, c)
+
+where k is the pair's offset, feature(i, ch) is channel ch of input voxel i
+and weight(k, ch, c) is byte c of the kept weight word of offset k and
+channel ch. Products are INT8 x INT8, and the sum is kept in 32 bits, wrapping
+on overflow (a sum of at most 1,536 x 32 products of 16,384 cannot overflow).
+
+Each accumulator then leaves as
+
+    y = saturate(round(acc x SCALEc / 2^SHIFT))
+
+with `SCALEc` the unsigned 16-bit scale of column c, the product exact in 48
+bits, the division rounded to nearest with ties away from zero, and the result
+saturated to [-128, 127]. For SHIFT = 0 no rounding takes place.
+
+The results of a tile leave as N beats on `res_*`, output voxel 0 first, in
+order of output voxel. A voxel that no pair names leaves as
+saturate(round(0)) = 0 in every column.
+
+Grouping and padding do not change the result. They set the compute time:
+offsets are sorted by count, largest first, ties by lower offset, and offsets
+with count 0 are left out. Each group takes up to four offsets, no two from the
+same weight bank (offset mod 4), with counts no more than `PAD_LIMIT` below
+the group's first offset. Slices retire one pair slot every C cycles, and a
+group lasts as long as its largest count.
+
+Tile phases and completions
+---------------------------
+
+A tile is loaded, computed and drained. Its completion is posted when the last
+result beat has been accepted (cause done). The next tile may load while the
+previous one drains. Its compute starts once its end beat, its grouping and the
+previous drain have finished.
+
+Every header receives exactly one completion, with one of three causes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - `IRQ_STATUS` bit
+     - when
+   * - done
+     - 0
+     - the last result beat is accepted; or, for a well-formed tile with N =
+       0, its end beat arrives
+   * - dropped
+     - 1
+     - the header is refused; the completion is posted in the cycle after the
+       header
+   * - malformed
+     - 2
+     - the tile breaks a rule below; posted at its end beat, or at the header
+       that cuts it short
+
+A header is dropped when it arrives:
+
+- while the accumulators are being zeroed after a core reset;
+- after the previous tile's end beat and before that tile's compute has
+  finished, which covers a loaded tile that waits for a drain and a tile in
+  compute;
+- when its layer-first bit is 0 and the weights are invalid.
+
+A header that arrives while a tile is loading (after its header and before its
+end beat) ends that tile as malformed and starts loading the new one.
+
+A tile is malformed when any of these holds, and is then computed no further:
+
+- C is not 8, 16, 24 or 32, R or N is above 512, or the counts add up to more
+  than 1,536;
+- the slot of offset 27 is not zero, or a beat arrives out of the order above
+  (eight counts beats, or a features beat before the seventh counts beat, for
+  example);
+- weight beats arrive in a tile whose layer-first bit is 0, or a layer-first
+  tile keeps a number of words other than 27 x C;
+- the number of feature beats is not R;
+- a pair beat has a valid lane above an invalid one, has no valid lane, or
+  follows a beat with fewer than three valid lanes;
+- the counts do not add up to the number of valid lanes;
+- a pair's input voxel i has (i + 1) x C/8 > R, or its output voxel is N or
+  above.
+
+The weights become invalid at every layer-first header that is accepted, and
+valid again at the end beat of a well-formed layer-first tile. A dropped
+layer-first header also makes them invalid, so the layer's following tiles are
+dropped until a layer-first tile loads. The tile that may be computing keeps
+the weight memory it started with, because no tile loads during a compute.
+
+Registers
+---------
+
+Accesses are 32-bit words (`ahb_size` = 2) at word-aligned addresses. Any other
+size, an unaligned address or an address outside the map receives an ERROR
+response. Writes to read-only registers and to reserved bits are ignored.
+Reserved bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - domain
+     - access
+     - bits
+   * - 0x000
+     - `INFO`
+     - fabric
+     - RO
+     - `[3:0]` COLS; `[15:8]` 1, the revision of this map
+   * - 0x004
+     - `GROUP`
+     - core
+     - RW
+     - `[4:0]` output-channel group of this copy; reset 0
+   * - 0x008
+     - `PAD_LIMIT`
+     - core
+     - RW, pending
+     - `[10:0]` padding limit in pairs; reset 0
+   * - 0x00C
+     - `SHIFT`
+     - core
+     - RW, pending
+     - `[5:0]` right shift of the requantizer; reset 0
+   * - 0x010
+     - `STATUS`
+     - core
+     - RO
+     - `[0]` zeroing, `[1]` loading, `[2]` loaded and waiting, `[3]`
+       computing, `[4]` draining, `[5]` weights valid
+   * - 0x020 + 4c
+     - `SCALE0` .. `SCALE7`
+     - core
+     - RW, pending
+     - `[15:0]` unsigned scale of column c; reset 0; columns at and above
+       `COLS` read 0 and ignore writes
+   * - 0x040
+     - `IRQ_STATUS`
+     - fabric
+     - RW1C
+     - `[0]` done, `[1]` dropped, `[2]` malformed; write 1 to clear
+   * - 0x044
+     - `IRQ_ENABLE`
+     - fabric
+     - RW
+     - `[2:0]` enables for the bits of `IRQ_STATUS`; reset 0
+   * - 0x048
+     - `COMPLETIONS`
+     - fabric
+     - RO
+     - `[7:0]` done, `[15:8]` dropped, `[23:16]` malformed: completions
+       received since the fabric reset, each wrapping at 256
+
+A write to a pending register changes its pending copy. The pending copies of
+`PAD_LIMIT`, `SHIFT` and `SCALE*` are taken into the layer's copy at every
+accepted layer-first header. Grouping uses the layer's copy of `PAD_LIMIT` for
+every tile of the layer, and the requantizer loads the layer's copy of `SHIFT`
+and `SCALE*` when each tile's drain starts. A read returns the pending copy.
+`GROUP` takes effect at the next header.
+
+Fabric registers answer with no wait state. An access to a core register holds
+`ahb_readyout` low while the request crosses to the core and back, typically
+six to eight `hclk` cycles; the write has taken effect in the core when the
+access completes.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a synchronizer of
+their own domain. Each must be held low for at least 20 ns (eight `hclk`
+cycles), which covers both synchronizers, the clock gates, which reset opens,
+and two clock edges in each domain. Both clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - `rst_n` alone
+     - empties the pipeline and abandons the tile in flight without a
+       completion; abandons completions not yet acknowledged; drops the chain
+       (`cout_valid` and `res_valid` low for the reset and until the next beat
+       arrives); resets `GROUP`, the pending and layer copies and `STATUS`,
+       and makes the weights invalid. After the release the accumulators are
+       zeroed, which takes at most 300 cycles, and headers are dropped meanwhile.
+   * - `hresetn` alone
+     - clears the AHB slave, `IRQ_STATUS`, `IRQ_ENABLE`, `COMPLETIONS` and the
+       fabric half of both handshakes. The core goes on with its tile. A
+       completion that the fabric has not acknowledged is delivered after the
+       release.
+   * - both
+     - both effects.
+
+While the core is in reset, as the fabric sees it, an access to a core
+register receives an ERROR response, and fabric registers answer as usual. An
+access captured in the first cycle after `hresetn` rises is held in wait states
+until the fabric's own reset has been released, and then completes as usual.
+
+Requests on one resource
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - register write and an accepted layer-first header in the same core
+       cycle
+     - the header takes the values from before the write
+   * - `GROUP` write and a header in the same cycle
+     - the header takes the old `GROUP`
+   * - `IRQ_STATUS` clear and a completion of the same cause in the same
+       `hclk` cycle
+     - the bit stays set
+   * - two completions in the same cycle, or while an earlier one is still
+       crossing
+     - each is counted in the core and delivered in its own handshake; the
+       order between causes is free
+   * - a header during a drain, with no tile loaded and waiting
+     - accepted; the new tile loads during the drain
+   * - a header while a loaded tile waits for a drain, or during compute
+     - dropped
+   * - a header during loading
+     - the loading tile is malformed, the new one loads
+   * - a header during the post-reset zeroing
+     - dropped
+   * - an access to a core register during a core reset
+     - ERROR response
+   * - a core reset during a register access that has crossed
+     - ERROR response; a write may or may not have taken effect, and the reset
+       clears it in either case
+   * - a fabric reset during a register access
+     - the access is abandoned with the bus; a write that the core has taken
+       stays
+   * - a reset of either domain during a completion handshake
+     - core reset: the completion is abandoned; fabric reset: it is delivered
+       after the release
+   * - `res_ready` low
+     - holds the drain only; loading, compute and the chain go on
+
+Source rules
+------------
+
+The integration notes give the source's rules, repeated here because a test
+needs them: at most one header every 64 cycles, no tile within 300 cycles of the
+release of `rst_n`, and a fabric reset shorter than 10 us while tiles are sent,
+so that the completion counters of 8 bits in the core cannot overflow.

@@ -1,0 +1,22 @@
+// Simulation model of the 256x256 SRAM macro with the pins of its LEF.
+module fakeram7_256x256 (
+  output reg  [255:0] rd_out,
+  input  wire [7:0]  addr_in,
+  input  wire        we_in,
+  input  wire [255:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  reg [255:0] mem [0:255];
+
+  // A write replaces the word, and a read in the same cycle returns the old word
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in)
+        mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
