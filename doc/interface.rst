@@ -305,6 +305,18 @@ Reserved bits read 0.
      - RO
      - `[0]` zeroing, `[1]` loading, `[2]` loaded and waiting, `[3]`
        computing, `[4]` draining, `[5]` weights valid
+   * - 0x014
+     - `COMPUTE_CYCLES`
+     - core
+     - RO
+     - `[23:0]` cycles from the first slot retirement of slice 0 to its last,
+       in the last tile computed; reset 0
+   * - 0x018
+     - `SLOTS`
+     - core
+     - RO
+     - `[15:0]` slots retired by slice 0 in the last tile computed, padded
+       rows and empty slots included; reset 0
    * - 0x020 + 4c
      - `SCALE0` .. `SCALE7`
      - core
@@ -334,6 +346,10 @@ accepted layer-first header. Grouping uses the layer's copy of `PAD_LIMIT` for
 every tile of the layer, and the requantizer loads the layer's copy of `SHIFT`
 and `SCALE*` when each tile's drain starts. A read returns the pending copy.
 `GROUP` takes effect at the next header.
+
+`COMPUTE_CYCLES` and `SLOTS` give the slice rate: at C channels and without
+a bubble, `COMPUTE_CYCLES` = C x (`SLOTS` - 1). Every group of a tile, padded
+rows included, adds its largest count to `SLOTS`.
 
 Fabric registers answer with no wait state. An access to a core register holds
 `ahb_readyout` low while the request crosses to the core and back, typically

@@ -18,6 +18,7 @@ module scu_engine #(
   input  logic                 compute_start,    // pulse, only while group_done
   input  logic [2:0]           channel_blocks,   // C/8, 1 to 4
   output logic                 compute_done,     // pulse, every pair is in the accumulators
+  output logic                 slot_retire,      // pulse, slice 0 retires a slot, padded or not
 
   // FEATURE, PAIR AND WEIGHT READS
   output logic [1:0]           feat_ce,
