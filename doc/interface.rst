@@ -151,7 +151,9 @@ enters, unchanged, unless the core is in reset.
      - reserved
      - passed east and otherwise ignored
 
-Fields of a beat outside those listed are ignored. `cin_tag[4:0]` is ignored
+Beats other than a header that arrive while no tile is loading (after a
+dropped header, for example) are passed east and otherwise ignored. Fields of
+a beat outside those listed are ignored. `cin_tag[4:0]` is ignored
 on every beat but weights.
 
 A tile is sent in this order: one header, seven counts beats, the weights
@@ -235,7 +237,7 @@ A header is dropped when it arrives:
 - while the accumulators are being zeroed after a core reset;
 - after the previous tile's end beat and before that tile's compute has
   finished, which covers a loaded tile that waits for a drain and a tile in
-  compute;
+  compute (a header in the cycle in which compute finishes is dropped too);
 - when its layer-first bit is 0 and the weights are invalid.
 
 A header that arrives while a tile is loading (after its header and before its
@@ -426,8 +428,8 @@ Requests on one resource
      - the access is abandoned with the bus; a write that the core has taken
        stays
    * - a reset of either domain during a completion handshake
-     - core reset: the completion is abandoned; fabric reset: it is delivered
-       after the release
+     - core reset: the completion is abandoned unless the fabric has already
+       taken it; fabric reset: it is delivered after the release
    * - `res_ready` low
      - holds the drain only; loading, compute and the chain go on
 
