@@ -1,0 +1,230 @@
+Bromeliad-SCU design review
+===========================
+
+The plan of `scu` was reviewed before design work by reading it against the
+requirements and working concrete cases through it. Rows R1 to R14 come from
+the first review and rows R15 to R19 from a second review of the revised plan.
+Each row gives the failing case, its severity, the fix now in the plan or the
+reason for none, and the test or run that covers it. No test has landed yet,
+so the status of all rows is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 24 6
+
+   * - row
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+     - status
+   * - R1
+     - After reset no tile is in flight, so the unit clock gates stay closed
+       and the synchronous resets behind them never act. `res_valid` and the
+       scatter queue's valid bits start at X or at random, and stray writes
+       reach the accumulators.
+     - serious
+     - The reset forces the gates open. The minimum reset length covers the
+       synchronizer, the gate and the edges that follow (the plan, Resets).
+     - Four-state simulation with no control output unknown after reset.
+       Testbench run from a random start state.
+     - planned
+   * - R2
+     - A done toggle crossing to the fabric misfires when one domain is reset
+       alone. A core reset returns the toggle to 0 and the fabric sees an
+       event, a fabric reset leaves a stale 1 that fires after the release,
+       and a core reset one cycle after a completion loses it.
+     - serious
+     - `IRQ_STATUS` and `IRQ_ENABLE` move to the fabric domain. A completion
+       crosses as a four-phase request held until acknowledged. A side in
+       reset has its partner's synchronizer output ignored and its half
+       returned to idle.
+     - Testbench: each reset alone in each cycle of a completion handshake,
+       with one completion per finished header, none for an abandoned tile and
+       no spurious `irq_done`.
+     - planned
+   * - R3
+     - A dropped, truncated or empty tile never completes, so a host that waits
+       for 32 completions hangs. A dropped layer-first tile leaves the old
+       weights in place, and the rest of the layer runs on them without an
+       error.
+     - serious
+     - Each header gets one completion with its cause. A header during a load
+       ends that tile as malformed. An empty tile completes at its end beat.
+       The weights stay invalid after a dropped layer-first tile until one
+       loads.
+     - Testbench: header during compute, header during load, empty tile,
+       dropped layer-first tile followed by tiles of the same layer, header
+       during the zeroing.
+     - planned
+   * - R4
+     - A pair whose output voxel is at or above N is added into a row that the
+       drain never clears, and the next valid tile comes out wrong.
+     - serious
+     - The loader checks both voxels of each pair against the header, and such
+       a tile is malformed.
+     - Testbench: an out-of-range pair followed by a valid tile checked
+       bit-exact against the model.
+     - planned
+   * - R5
+     - A pair interval of 32.0 cannot hold over a whole tile. A full tile at 32
+       channels took about 17,900 cycles for 384 slots of a slice, or 46.6
+       cycles a slot.
+     - serious
+     - The figure is the slot interval of a slice during compute, padded and
+       empty slots counted. The next tile loads during the drain, and two
+       requantizer multipliers halve the drain. The tile period is reported
+       beside the figure.
+     - Workload run printing `pair_interval_cycles` and the tile period,
+       held to 32.0 by the specification's limit.
+     - planned
+   * - R6
+     - The platform's SRAM models OR each write into the old word and start
+       at X. The zeroing leaves X, and a second update of one row gives 5 OR 8
+       = 13.
+     - serious
+     - The project's SRAM models replace the word on a write and return
+       the old word on a read during a write. They serve all simulations.
+       Read registers load only after a read.
+     - Testbench: four updates of one row in one group, and two tiles back to
+       back. Netlist simulations use the same models.
+     - planned
+   * - R7
+     - `SCALE` and `SHIFT` written between two tiles of one layer apply from
+       the next header, so the rest of the layer is requantized with the next
+       layer's values.
+     - serious
+     - Layer settings go to pending copies that apply from the next
+       layer-first tile (refined in R15).
+     - Testbench: settings written during a middle tile of a layer, with that
+       layer's results unchanged and the next layer using the new values.
+     - planned
+   * - R8
+     - `IRQ_STATUS` had a copy in each domain, and a clear written during the
+       next tile waited for a header, so `irq_done` stayed high and a
+       completion was lost.
+     - moderate
+     - Covered by R2. A write of 1 clears the bit at once, and a completion in
+       the same cycle wins.
+     - Testbench: clear during the next tile, and clear in the same cycle as a
+       completion of the same cause.
+     - planned
+   * - R9
+     - The last pair beat of a tile whose pair total is not a multiple of three
+       has unused lanes, which the count check counted, so most tiles were
+       rejected.
+     - moderate
+     - Each lane carries a valid bit.
+     - Testbench: tiles with totals of 1 and 2 modulo 3.
+     - planned
+   * - R10
+     - Each macro column stacked an accumulator, four 256x64 SRAMs and the
+       chain channel, 264 um before halos, in a 260 um outline that also needs
+       a south band.
+     - serious
+     - The accumulators move to the north centre between the columns. A
+       column is four SRAMs and the channel, 190 um with halos (the plan,
+       Floorplan).
+     - First floorplan at the synthesized size, with utilization measured
+       against 54% and the layout picture committed.
+     - planned
+   * - R11
+     - Across the seam each copy's whole insertion delay is derated apart, so
+       hold from a neighbour's east register to our west register has about
+       0 ps of slack at FF with no skew, and less with skew. A block check with
+       a 330 ps minimum input delay would not show it.
+     - serious
+     - The minimum port delays are 0 in the specification's limits. Port
+       registers are clocked within about 10 ps of the mean, and each `cin`
+       path gets about 50 ps at FF ahead of its register.
+     - Flat timing of two abutted copies at SS and FF with hold on every chain
+       path, and the comparison of Liberty against flat timing within 10 ps.
+     - planned
+   * - R12
+     - With 350 ps of insertion delay at the north edge the 425 ps output
+       budget of the results left no slack.
+     - moderate
+     - Partly no fault, because port budgets count from the mean clock arrival
+       and only the 5% derate of the insertion, about 18 ps, remains. The
+       result registers stand at the `res_*` pins.
+     - Sign-off slack and clock checks on the `res_*` paths at SS.
+     - planned
+   * - R13
+     - Clocking the SRAMs about 40 ps early for their 50 ps hold uses half of
+       the 80 ps skew if skew counts all sinks.
+     - moderate
+     - Skew counts all sinks, SRAM clock pins included. The first tree decides
+       between an early SRAM clock and hold buffers.
+     - Skew and insertion report over all sinks, and hold at FF.
+     - planned
+   * - R14
+     - At 8 channels the scatter unit needs exactly the eight cycles between
+       retirements for four results to one bank, not fewer as the plan said.
+     - moderate
+     - Wording fixed. The scatter queue holds eight results.
+     - Testbench assertion that the queue does not overflow, with an 8-channel
+       case that sends all four slots to one bank.
+     - planned
+   * - R15
+     - The host writes `SCALE` for layer L+2 while the first tile of layer L+1
+       is still computing. The requantizer took the pending copy at that
+       tile's drain, so the tile was requantized with the values of L+2.
+     - serious
+     - Each accepted layer-first header takes the pending copies, with
+       `PAD_LIMIT`, into a layer copy. The requantizer loads its active copy
+       from the layer copy when each tile's drain starts (the plan, Layer
+       configuration).
+     - Testbench: settings written during the last tile of a layer and during
+       the first tile of the next, each tile checked bit-exact with the values
+       of its layer.
+     - planned
+   * - R16
+     - A header arrives after a tile's end beat while the tile waits for a
+       drain that `res_ready` holds. It was neither a header during load nor
+       during compute, so it started a load that overwrote the waiting tile's
+       features and pairs.
+     - serious
+     - A header between a tile's end beat and the end of that tile's compute
+       is dropped, and its completion follows at once. Beats after a dropped
+       header are ignored.
+     - Testbench: header while a loaded tile waits with `res_ready` low, and
+       header in the cycle of `compute_done`, with the waiting tile's results
+       checked bit-exact.
+     - planned
+   * - R17
+     - Two completions come close together, such as a dropped header in the
+       cycle in which a tile's last result is accepted, or several during a
+       handshake round trip of about 20 core cycles or during a fabric reset.
+       One request line could carry only one of them, and the others were lost.
+     - serious
+     - The core keeps an 8-bit pending counter for each cause, starts one
+       handshake for each completion and counts down on the acknowledge. The
+       source rules bound the count at 166 headers in a 10 us fabric reset.
+     - Testbench: two completions in one cycle, and headers every 64 cycles
+       through a fabric reset of just under 10 us, with `COMPLETIONS` equal to
+       the headers sent and an assertion that no counter wraps.
+     - planned
+   * - R18
+     - A western neighbour's core reset drops `cout_valid` for some cycles and
+       beats are lost. With weight or feature beats missing the tile was still
+       computed, on stale weights or shifted rows, without an error.
+     - serious
+     - At the end beat the kept weight words must equal 27 x C in a
+       layer-first tile and the feature beats must equal R, or the tile is
+       malformed.
+     - Testbench: gaps in `cin_valid` that remove one weight beat and, in
+       another tile, one feature beat, each reported malformed and followed by
+       a valid tile.
+     - planned
+   * - R19
+     - The host starts an access in the first `hclk` cycle after `hresetn`
+       rises. The slave's synchronized reset still holds for two edges, so the
+       address phase was not captured and a write was lost.
+     - serious
+     - The address-phase capture registers take their synchronous reset
+       directly from `hresetn`, which AHB-Lite releases on an `hclk` edge. The
+       data phase waits with `ahb_readyout` low until the synchronized reset
+       ends.
+     - Testbench: read and write of a fabric and a core register in the first
+       cycle after each release of `hresetn`.
+     - planned
