@@ -349,11 +349,17 @@ every tile of the layer, and the requantizer loads the layer's copy of `SHIFT`
 and `SCALE*` when each tile's drain starts. A read returns the pending copy.
 `GROUP` takes effect at the next header.
 
+Several pending completions are sent in the order done, dropped, malformed.
+`COMPUTE_CYCLES` and `SLOTS` are updated when a tile's compute finishes, and
+read 0 after a tile in which no slot retired.
+
 `COMPUTE_CYCLES` and `SLOTS` give the slice rate: at C channels and without
 a bubble, `COMPUTE_CYCLES` = C x (`SLOTS` - 1). Every group of a tile, padded
 rows included, adds its largest count to `SLOTS`.
 
-Fabric registers answer with no wait state. An access to a core register holds
+Fabric registers answer with no wait state. `ahb_rdata` is undefined in the
+data phase of a write. NONSEQ and SEQ transfers are served alike, and IDLE and
+BUSY transfers receive a zero-wait OKAY. An access to a core register holds
 `ahb_readyout` low while the request crosses to the core and back, typically
 six to eight `hclk` cycles; the write has taken effect in the core when the
 access completes.
