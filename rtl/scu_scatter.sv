@@ -1,0 +1,170 @@
+// Scatter unit that adds finished pairs into the two accumulator banks.
+module scu_scatter #(
+  parameter int COLS = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+
+  // FINISHED PAIRS
+  input  logic [3:0]                 result_valid,
+  input  logic [3:0][8:0]            result_voxel,
+  input  logic [3:0][COLS*32-1:0]    result_values,
+
+  // ACCUMULATOR BANKS
+  output logic [1:0]                 acc_ce,
+  output logic [1:0]                 acc_we,
+  output logic [1:0][7:0]            acc_addr,
+  output logic [1:0][COLS*32-1:0]    acc_wdata,
+  input  logic [1:0][COLS*32-1:0]    acc_rdata,
+
+  output logic                       busy
+);
+
+  // Result queue, two entries for each slice, entry 0 the oldest
+  logic [3:0][1:0]                   queue_count;
+  logic [3:0][1:0][8:0]              queue_voxel;
+  logic [3:0][1:0][COLS*32-1:0]      queue_values;
+  logic [3:0]                        dequeue;
+
+  // Read and write slots alternate, a write slot when set
+  logic                              write_slot;
+
+  logic [1:0][3:0]                   candidate;
+  logic [1:0][3:0]                   grant;
+  logic [1:0]                        issue_valid;
+  logic [1:0][7:0]                   issue_row;
+  logic [1:0][COLS*32-1:0]           issue_values;
+  logic [1:0]                        add_valid;
+  logic [1:0][7:0]                   add_row;
+  logic [1:0][COLS*32-1:0]           add_values;
+  logic [1:0]                        forward;
+
+  // RESULT QUEUE
+  for (genvar slice = 0; slice < 4; slice++) begin : g_queue
+    always_ff @(posedge clk)
+      if (rst)
+        queue_count[slice] <= 2'd0;
+      else
+        queue_count[slice] <= queue_count[slice] + {1'b0, result_valid[slice]} - {1'b0, dequeue[slice]};
+
+    always_ff @(posedge clk) begin
+      if (dequeue[slice] & queue_count[slice] == 2'd2) begin
+        queue_voxel[slice][0]  <= queue_voxel[slice][1];
+        queue_values[slice][0] <= queue_values[slice][1];
+      end
+      else if (result_valid[slice] & (queue_count[slice] == 2'd0 | dequeue[slice])) begin
+        queue_voxel[slice][0]  <= result_voxel[slice];
+        queue_values[slice][0] <= result_values[slice];
+      end
+
+      if (result_valid[slice] & (queue_count[slice] - {1'b0, dequeue[slice]} == 2'd1)) begin
+        queue_voxel[slice][1]  <= result_voxel[slice];
+        queue_values[slice][1] <= result_values[slice];
+      end
+    end
+
+    // Four results to one bank every eight cycles leave no margin at C = 8.
+    queue_overflow : assert property (@(posedge clk) disable iff (rst)
+      !(result_valid[slice] & queue_count[slice] == 2'd2 & ~dequeue[slice]));
+  end
+
+  // SLOTS
+  always_ff @(posedge clk)
+    if (rst)
+      write_slot <= 1'b0;
+    else
+      write_slot <= ~write_slot;
+
+  // BANK PIPELINES
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    for (genvar slice = 0; slice < 4; slice++) begin : g_candidate
+      assign candidate[bank][slice] = queue_count[slice] != 2'd0 & queue_voxel[slice][0][0] == bank;
+    end
+
+    // Lowest slice first
+    assign grant[bank] = write_slot ? candidate[bank] & ~(candidate[bank] - 4'd1) : 4'd0;
+
+    // Issue, decided in a write slot for the read slot that follows
+    always_ff @(posedge clk)
+      if (rst)
+        issue_valid[bank] <= 1'b0;
+      else if (write_slot)
+        issue_valid[bank] <= |candidate[bank];
+
+    always_ff @(posedge clk)
+      if (write_slot) begin
+        for (int slice = 0; slice < 4; slice++)
+          if (grant[bank][slice]) begin
+            issue_row[bank]    <= queue_voxel[slice][0][8:1];
+            issue_values[bank] <= queue_values[slice][0];
+          end
+      end
+
+    // Add stage, when the read data are in the read register
+    always_ff @(posedge clk)
+      if (rst)
+        add_valid[bank] <= 1'b0;
+      else if (write_slot)
+        add_valid[bank] <= issue_valid[bank];
+
+    always_ff @(posedge clk)
+      if (write_slot) begin
+        add_row[bank]    <= issue_row[bank];
+        add_values[bank] <= issue_values[bank];
+      end
+
+    // ADDERS
+    // An update that follows at once on the same row reads the old word, so the
+    // adder takes its own sum instead. The row compare is made a cycle early to
+    // keep it out of the loop.
+    always_ff @(posedge clk)
+      if (rst)
+        forward[bank] <= 1'b0;
+      else if (write_slot)
+        forward[bank] <= add_valid[bank] & issue_valid[bank] & add_row[bank] == issue_row[bank];
+
+    always_ff @(posedge clk)
+      if (~write_slot & add_valid[bank]) begin
+        for (int column = 0; column < COLS; column++)
+          if (forward[bank])
+            acc_wdata[bank][32*column +: 32] <= acc_wdata[bank][32*column +: 32] + add_values[bank][32*column +: 32];
+          else
+            acc_wdata[bank][32*column +: 32] <= acc_rdata[bank][32*column +: 32] + add_values[bank][32*column +: 32];
+      end
+
+    // PORT REGISTERS
+    always_ff @(posedge clk)
+      if (rst) begin
+        acc_ce[bank] <= 1'b0;
+        acc_we[bank] <= 1'b0;
+      end
+      else if (write_slot) begin
+        acc_ce[bank] <= |candidate[bank];
+        acc_we[bank] <= 1'b0;
+      end
+      else begin
+        acc_ce[bank] <= add_valid[bank];
+        acc_we[bank] <= add_valid[bank];
+      end
+
+    always_ff @(posedge clk)
+      if (rst)
+        acc_addr[bank] <= 8'd0;
+      else if (write_slot & |candidate[bank]) begin
+        for (int slice = 0; slice < 4; slice++)
+          if (grant[bank][slice])
+            acc_addr[bank] <= queue_voxel[slice][0][8:1];
+      end
+      else if (~write_slot & add_valid[bank])
+        acc_addr[bank] <= add_row[bank];
+      else
+        acc_addr[bank] <= 8'd0;
+  end
+
+  always_comb
+    for (int slice = 0; slice < 4; slice++)
+      dequeue[slice] = grant[0][slice] | grant[1][slice];
+
+  assign busy = (|queue_count) | (|issue_valid) | (|add_valid) | (|acc_ce);
+
+endmodule
