@@ -1,0 +1,1593 @@
+`timescale 1ns / 1ps
+
+// Self-checking top-level testbench of scu.
+module scu_tb;
+
+  // REGISTER MAP
+  localparam logic [11:0] INFO           = 12'h000;
+  localparam logic [11:0] GROUP          = 12'h004;
+  localparam logic [11:0] PAD_LIMIT      = 12'h008;
+  localparam logic [11:0] SHIFT          = 12'h00C;
+  localparam logic [11:0] STATUS         = 12'h010;
+  localparam logic [11:0] COMPUTE_CYCLES = 12'h014;
+  localparam logic [11:0] SLOTS          = 12'h018;
+  localparam logic [11:0] SCALE0         = 12'h020;
+  localparam logic [11:0] IRQ_STATUS     = 12'h040;
+  localparam logic [11:0] IRQ_ENABLE     = 12'h044;
+  localparam logic [11:0] COMPLETIONS    = 12'h048;
+
+  localparam logic [31:0] INFO_VALUE = 32'h0000_0108;
+
+  // CASE FILES
+  localparam int STIM_DEPTH   = 65536;
+  localparam int RESULT_DEPTH = 32768;
+  localparam int TILE_DEPTH   = 64;
+  localparam logic [79:0] STIM_EMPTY   = {4'hE, 76'h0};
+  localparam logic [63:0] RESULT_EMPTY = 64'hA5A5_5A5A_C3C3_3C3C;
+  localparam logic [31:0] META_EMPTY   = 32'hFFFF_FFFF;
+
+  // BUS RESPONSES
+  localparam int OKAY      = 0;
+  localparam int ERROR     = 1;
+  localparam int ABANDONED = 2;
+  localparam int HUNG      = 3;
+
+  // COMPLETION CAUSES, AS COUNTED IN COMPLETIONS
+  localparam logic [23:0] ONE_DONE      = 24'h00_0001;
+  localparam logic [23:0] ONE_DROPPED   = 24'h00_0100;
+  localparam logic [23:0] ONE_MALFORMED = 24'h01_0000;
+
+  // PORTS
+  logic        clk = 1'b0;
+  logic        rst_n;
+  logic        hclk = 1'b0;
+  logic        hresetn;
+  logic [63:0] cin_data = '0;
+  logic [7:0]  cin_tag = '0;
+  logic        cin_valid = 1'b0;
+  logic [63:0] cout_data;
+  logic [7:0]  cout_tag;
+  logic        cout_valid;
+  logic [63:0] res_data;
+  logic        res_valid;
+  logic        res_ready = 1'b1;
+  logic        ahb_sel = 1'b0;
+  logic [11:0] ahb_addr = '0;
+  logic [1:0]  ahb_trans = 2'b00;
+  logic        ahb_write = 1'b0;
+  logic [2:0]  ahb_size = 3'd2;
+  logic [31:0] ahb_wdata = '0;
+  logic        ahb_ready;
+  logic [31:0] ahb_rdata;
+  logic        ahb_readyout;
+  logic        ahb_resp;
+  logic        irq_done;
+  logic        scan_en = 1'b0;
+  logic [8:0]  scan_in = '0;
+  logic [8:0]  scan_out;
+
+  // Another slave's wait state is modelled by holding HREADY low
+  logic other_slave_wait = 1'b0;
+  assign ahb_ready = other_slave_wait ? 1'b0 : ahb_readyout;
+
+  scu dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .cin_data     (cin_data),
+    .cin_tag      (cin_tag),
+    .cin_valid    (cin_valid),
+    .cout_data    (cout_data),
+    .cout_tag     (cout_tag),
+    .cout_valid   (cout_valid),
+    .res_data     (res_data),
+    .res_valid    (res_valid),
+    .res_ready    (res_ready),
+    .ahb_sel      (ahb_sel),
+    .ahb_addr     (ahb_addr),
+    .ahb_trans    (ahb_trans),
+    .ahb_write    (ahb_write),
+    .ahb_size     (ahb_size),
+    .ahb_wdata    (ahb_wdata),
+    .ahb_ready    (ahb_ready),
+    .ahb_rdata    (ahb_rdata),
+    .ahb_readyout (ahb_readyout),
+    .ahb_resp     (ahb_resp),
+    .irq_done     (irq_done),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // RUN SETTINGS
+  string test_name = "chan8_16";
+  int    seed = 1;
+  real   clk_period_ns = 0.943;
+  real   hclk_period_ns = 2.5;
+  int    max_errors = 10;
+  int    errors = 0;
+
+  // SHARED STATE
+  bit          case_abort = 1'b0;     // a core reset ended the case in flight
+  bit          reset_sender = 1'b0;
+  logic [23:0] completions_expected = '0;   // COMPLETIONS as the bench predicts it
+  logic [23:0] case_base = '0;        // COMPLETIONS when the case started
+  logic [4:0]  group_shadow = '0;     // GROUP as last written
+  logic [2:0]  enable_shadow = '0;    // IRQ_ENABLE as last written
+  longint      enable_changed = 0;    // hclk cycle of the last change
+
+  function automatic int plus_seed();
+    int value;
+    if (!$value$plusargs("seed=%d", value))
+      value = 1;
+    return value;
+  endfunction
+
+  // CLOCKS
+  initial begin : core_clock
+    real high_ns;
+    real low_ns;
+    int  period_ps;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 0.943;
+    period_ps = $rtoi(clk_period_ns * 1000.0 + 0.5);
+    high_ns = (period_ps / 2) / 1000.0;
+    low_ns = (period_ps - period_ps / 2) / 1000.0;
+    clk = 1'b0;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // The fabric clock starts at a phase taken from the seed, and 943 ps and
+  // 2.5 ns share no common step, so every run walks through all phases.
+  initial begin : fabric_clock
+    int phase_ps;
+    phase_ps = (plus_seed() * 1237 + 311) % 2500;
+    hclk = 1'b0;
+    #(phase_ps / 1000.0);
+    forever begin
+      #(hclk_period_ns / 2.0) hclk = 1'b1;
+      #(hclk_period_ns / 2.0) hclk = 1'b0;
+    end
+  end
+
+  // Counters step with nonblocking updates, so that every process at an
+  // edge reads the same value
+  longint clk_cycles = 0;
+  longint hclk_cycles = 0;
+
+  always @(posedge clk)
+    clk_cycles <= clk_cycles + 1;
+
+  always @(posedge hclk)
+    hclk_cycles <= hclk_cycles + 1;
+
+  // REPORTING
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= max_errors)
+      $display("ERROR at %0.3f ns (%s): %s", $realtime, test_name, message);
+    if (errors == max_errors) begin
+      $display("BENCH FAIL: %0d errors, run stopped", errors);
+      $finish;
+    end
+  endtask
+
+  task automatic note(input string message);
+    $display("%0.3f ns: %s", $realtime, message);
+  endtask
+
+  // WATCHDOG
+  real watchdog_ns = 2_000_000.0;
+
+  initial begin : watchdog
+    #(watchdog_ns);
+    $display("ERROR at %0.3f ns (%s): watchdog, the run hung", $realtime, test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // RESET STATE SEEN BY THE CHECKERS
+  int  core_reset_edges = 0;          // clk edges in the current core reset
+  int  fabric_reset_edges = 0;        // hclk edges in the current fabric reset
+  bit  core_ready = 1'b0;             // a full core reset has acted
+  bit  fabric_ready = 1'b0;           // a full fabric reset has acted
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      core_reset_edges <= core_reset_edges + 1;
+    else begin
+      if (core_reset_edges >= 2)
+        core_ready <= 1'b1;
+      core_reset_edges <= 0;
+    end
+  end
+
+  always @(posedge hclk) begin
+    if (!hresetn)
+      fabric_reset_edges <= fabric_reset_edges + 1;
+    else begin
+      if (fabric_reset_edges >= 2)
+        fabric_ready <= 1'b1;
+      fabric_reset_edges <= 0;
+    end
+  end
+
+  // CHAIN PASS-THROUGH CHECK
+  logic [72:0] chain_stage0 = '0;
+  logic [72:0] chain_stage1 = '0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (core_reset_edges >= 2 && cout_valid !== 1'b0)
+        fail("cout_valid is not low during the core reset");
+      chain_stage0 <= '0;
+      chain_stage1 <= '0;
+    end else if (core_ready) begin
+      if (cout_valid !== chain_stage1[72])
+        fail($sformatf("cout_valid is %b, expected %b", cout_valid, chain_stage1[72]));
+      else if (chain_stage1[72] && {cout_tag, cout_data} !== chain_stage1[71:0])
+        fail($sformatf("cout beat %h_%h differs from the beat sent two cycles earlier, %h_%h",
+                       cout_tag, cout_data, chain_stage1[71:64], chain_stage1[63:0]));
+      chain_stage1 <= chain_stage0;
+      chain_stage0 <= {cin_valid, cin_tag, cin_data};
+    end
+  end
+
+  // EXPECTED RESULTS
+  logic [63:0] expected [0:RESULT_DEPTH-1];
+  int     expected_head = 0;
+  int     expected_tail = 0;
+  int     results_accepted = 0;       // in the current case
+  longint result_cycle [0:RESULT_DEPTH-1];
+  real    result_ns [0:RESULT_DEPTH-1];
+
+  task automatic expect_result(input logic [63:0] value);
+    expected[expected_tail % RESULT_DEPTH] = value;
+    expected_tail++;
+  endtask
+
+  // RESULTS MONITOR
+  bit          result_held = 1'b0;
+  logic [63:0] result_held_data = '0;
+  longint      last_accept_cycle = -1;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (core_reset_edges >= 2 && res_valid !== 1'b0)
+        fail("res_valid is not low during the core reset");
+      result_held = 1'b0;
+    end else if (core_ready) begin
+      if ($isunknown(res_valid))
+        fail("res_valid is unknown");
+      else if (res_valid && $isunknown(res_data))
+        fail($sformatf("res_data is unknown while res_valid: %h", res_data));
+      if (result_held && !(res_valid === 1'b1 && res_data === result_held_data))
+        fail($sformatf("result changed while stalled: valid %b data %h, held %h", res_valid, res_data, result_held_data));
+      if (res_valid === 1'b1 && res_ready === 1'b1) begin
+        if (expected_head == expected_tail)
+          fail($sformatf("extra result beat %h", res_data));
+        else begin
+          if (res_data !== expected[expected_head % RESULT_DEPTH])
+            fail($sformatf("result beat %0d is %h, expected %h", results_accepted, res_data,
+                           expected[expected_head % RESULT_DEPTH]));
+          expected_head++;
+        end
+        if (results_accepted < RESULT_DEPTH) begin
+          result_cycle[results_accepted] = clk_cycles;
+          result_ns[results_accepted] = $realtime;
+        end
+        results_accepted++;
+        last_accept_cycle = clk_cycles;
+      end
+      result_held = res_valid === 1'b1 && res_ready !== 1'b1;
+      result_held_data = res_data;
+    end
+  end
+
+  // RESULTS READY POLICY
+  int ready_policy = 1;               // 0 low, 1 high, 2 random
+
+  always @(negedge clk) begin
+    case (ready_policy)
+      0:       res_ready <= 1'b0;
+      2:       res_ready <= $urandom_range(1, 0) == 1;
+      default: res_ready <= 1'b1;
+    endcase
+  end
+
+  // FABRIC OUTPUT CHECKS
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      if (fabric_reset_edges >= 2) begin
+        if (ahb_readyout !== 1'b1)
+          fail("ahb_readyout is not high during the fabric reset");
+        if (ahb_resp !== 1'b0)
+          fail("ahb_resp is not low during the fabric reset");
+        if (irq_done !== 1'b0)
+          fail("irq_done is not low during the fabric reset");
+      end
+    end else if (fabric_ready) begin
+      if ($isunknown({ahb_readyout, ahb_resp, irq_done}))
+        fail($sformatf("fabric outputs unknown: readyout %b resp %b irq_done %b", ahb_readyout, ahb_resp, irq_done));
+      if (enable_shadow == 3'b000 && hclk_cycles - enable_changed > 3 && irq_done !== 1'b0)
+        fail("irq_done is high with IRQ_ENABLE zero");
+    end
+  end
+
+  // CONCURRENT ASSERTIONS
+  bit core_live;
+  bit fabric_live;
+  assign core_live = rst_n && core_ready;
+  assign fabric_live = hresetn && fabric_ready;
+
+  result_stable: assert property (@(posedge clk) disable iff (!core_live)
+    res_valid && !res_ready |=> res_valid && $stable(res_data))
+    else fail("assertion: res_data or res_valid moved while stalled");
+
+  chain_known: assert property (@(posedge clk) disable iff (!core_live)
+    !$isunknown(cout_valid) && (!cout_valid || !$isunknown({cout_tag, cout_data})))
+    else fail("assertion: unknown chain output");
+
+  fabric_idle_in_reset: assert property (@(posedge hclk)
+    !hresetn && fabric_reset_edges >= 2 |-> ahb_readyout && !ahb_resp)
+    else fail("assertion: fabric slave not idle in reset");
+
+  response_known: assert property (@(posedge hclk) disable iff (!fabric_live)
+    !$isunknown({ahb_readyout, ahb_resp}))
+    else fail("assertion: unknown AHB response");
+
+  // AHB-LITE MASTER
+  bit     bus_busy = 1'b0;
+  longint address_edge = -1;          // hclk cycle when the last address phase was taken
+  longint response_edge = -1;         // hclk cycle when the last data phase ended
+
+  // Checking and taking the flag happen with no delay in between, so two
+  // processes never both take the bus
+  task automatic bus_acquire();
+    while (bus_busy)
+      @(negedge hclk);
+    bus_busy = 1'b1;
+  endtask
+
+  task automatic bus_release();
+    bus_busy = 1'b0;
+  endtask
+
+  task automatic bus_idle();
+    ahb_sel <= 1'b0;
+    ahb_trans <= 2'b00;
+    ahb_write <= 1'b0;
+  endtask
+
+  // One single transfer, address phase then data phase. A transfer that a
+  // fabric reset meets is abandoned with the bus.
+  task automatic ahb_transfer(input bit write, input logic [11:0] addr, input logic [2:0] size,
+                              input logic [31:0] wdata, output logic [31:0] rdata, output int response);
+    int waits;
+    rdata = '0;
+    response = HUNG;
+    @(negedge hclk);
+    if (!hresetn) begin
+      response = ABANDONED;
+      return;
+    end
+    ahb_sel <= 1'b1;
+    ahb_trans <= 2'b10;
+    ahb_addr <= addr;
+    ahb_write <= write;
+    ahb_size <= size;
+    ahb_wdata <= {$urandom()};
+
+    // address phase
+    waits = 0;
+    do begin
+      @(posedge hclk);
+      waits++;
+    end while (ahb_ready !== 1'b1 && hresetn && waits < 2000);
+    if (!hresetn) begin
+      bus_idle();
+      response = ABANDONED;
+      return;
+    end
+    if (waits >= 2000) begin
+      fail($sformatf("address phase of %h never taken, HREADY stays low", addr));
+      bus_idle();
+      return;
+    end
+    address_edge = hclk_cycles;
+    @(negedge hclk);
+    bus_idle();
+    ahb_addr <= {$urandom()};
+    ahb_wdata <= wdata;
+
+    // data phase
+    waits = 0;
+    forever begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        response = ABANDONED;
+        break;
+      end
+      if (ahb_readyout === 1'b1 && ahb_resp === 1'b0) begin
+        rdata = ahb_rdata;
+        response = OKAY;
+        break;
+      end
+      if (ahb_readyout === 1'b0 && ahb_resp === 1'b1) begin
+        @(posedge hclk);
+        if (!hresetn) begin
+          response = ABANDONED;
+          break;
+        end
+        if (!(ahb_readyout === 1'b1 && ahb_resp === 1'b1))
+          fail($sformatf("ERROR response to %h is not two cycles: readyout %b resp %b in the second",
+                         addr, ahb_readyout, ahb_resp));
+        response = ERROR;
+        break;
+      end
+      if (ahb_readyout === 1'b1 && ahb_resp === 1'b1) begin
+        fail($sformatf("ERROR response to %h without its first cycle", addr));
+        response = ERROR;
+        break;
+      end
+      if (ahb_readyout !== 1'b0 || ahb_resp !== 1'b0)
+        fail($sformatf("data phase of %h: readyout %b resp %b", addr, ahb_readyout, ahb_resp));
+      waits++;
+      if (waits > 2000) begin
+        fail($sformatf("access to %h hangs, readyout low for 2000 cycles", addr));
+        response = HUNG;
+        break;
+      end
+    end
+    response_edge = hclk_cycles;
+    if (response == OKAY && !write && $isunknown(rdata))
+      fail($sformatf("read of %h returns unknown bits %h", addr, rdata));
+    @(negedge hclk);
+    ahb_wdata <= {$urandom()};
+  endtask
+
+  task automatic note_write(input logic [11:0] addr, input logic [31:0] data);
+    if (addr == IRQ_ENABLE) begin
+      enable_shadow = data[2:0];
+      enable_changed = hclk_cycles;
+    end
+    if (addr == GROUP)
+      group_shadow = data[4:0];
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    int response;
+    bus_acquire();
+    ahb_transfer(1'b1, addr, 3'd2, data, unused, response);
+    bus_release();
+    if (response != OKAY)
+      fail($sformatf("write of %h to %h: response %0d, not OKAY", data, addr, response));
+    else
+      note_write(addr, data);
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    int response;
+    bus_acquire();
+    ahb_transfer(1'b0, addr, 3'd2, '0, data, response);
+    bus_release();
+    if (response != OKAY)
+      fail($sformatf("read of %h: response %0d, not OKAY", addr, response));
+  endtask
+
+  task automatic reg_check(input logic [11:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, value));
+  endtask
+
+  // An access that must get an ERROR response
+  task automatic reg_refused(input bit write, input logic [11:0] addr, input logic [2:0] size, input string what);
+    logic [31:0] data;
+    int response;
+    bus_acquire();
+    ahb_transfer(write, addr, size, 32'hFFFF_FFFF, data, response);
+    bus_release();
+    if (response != ERROR)
+      fail($sformatf("%s %s at %h size %0d: response %0d, expected ERROR", what, write ? "write" : "read",
+                     addr, size, response));
+  endtask
+
+  // COMPLETION BOOKKEEPING
+  function automatic logic [23:0] add_counts(input logic [23:0] a, input logic [23:0] b);
+    return {a[23:16] + b[23:16], a[15:8] + b[15:8], a[7:0] + b[7:0]};
+  endfunction
+
+  function automatic logic [23:0] sub_counts(input logic [23:0] a, input logic [23:0] b);
+    return {a[23:16] - b[23:16], a[15:8] - b[15:8], a[7:0] - b[7:0]};
+  endfunction
+
+  function automatic logic [2:0] cause_bits(input logic [23:0] counts);
+    return {counts[23:16] != 0, counts[15:8] != 0, counts[7:0] != 0};
+  endfunction
+
+  // Polls COMPLETIONS until it reads the value, then checks IRQ_STATUS and irq_done
+  task automatic await_completions(input logic [23:0] value, input logic [23:0] since, input bit status_exact,
+                                   input string what, input int settle = 200);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] again;
+    longint start;
+    start = clk_cycles;
+    do begin
+      reg_read(COMPLETIONS, data);
+      if (data[23:0] === value)
+        break;
+      if (data[31:24] !== 8'h00)
+        fail($sformatf("COMPLETIONS reserved bits set: %h", data));
+    end while (clk_cycles - start < 50000 && !case_abort);
+    if (case_abort)
+      return;
+    if (data[23:0] !== value) begin
+      fail($sformatf("%s: COMPLETIONS is %h after 50000 cycles, expected %h", what, data, value));
+      return;
+    end
+
+    // A count that passes through the value on its way higher is no match.
+    // The chain is idle meanwhile, so only completions already caused can come.
+    repeat (settle)
+      @(posedge clk);
+    reg_read(COMPLETIONS, data);
+    if (data[23:0] !== value)
+      fail($sformatf("%s: COMPLETIONS moved on to %h after matching %h", what, data, value));
+    reg_read(IRQ_STATUS, status);
+    reg_read(COMPLETIONS, again);
+    if (status[31:3] !== '0)
+      fail($sformatf("%s: IRQ_STATUS reserved bits set: %h", what, status));
+    if ((status[2:0] & cause_bits(sub_counts(value, since))) !== cause_bits(sub_counts(value, since)))
+      fail($sformatf("%s: IRQ_STATUS %h lacks a cause counted since %h in %h", what, status, since, value));
+    else if (status_exact && again[23:0] === value && status[2:0] !== cause_bits(sub_counts(value, since)))
+      fail($sformatf("%s: IRQ_STATUS %h, but only causes %b were counted", what, status,
+                     cause_bits(sub_counts(value, since))));
+    check_irq_line(what);
+  endtask
+
+  // With IRQ_STATUS steady, irq_done must equal any bit of IRQ_STATUS and IRQ_ENABLE
+  task automatic check_irq_line(input string what);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic        line;
+    reg_read(IRQ_STATUS, first);
+    repeat (3) @(posedge hclk);
+    line = irq_done;
+    reg_read(IRQ_STATUS, second);
+    if (first === second && line !== |(first[2:0] & enable_shadow))
+      fail($sformatf("%s: irq_done is %b with IRQ_STATUS %h and IRQ_ENABLE %h", what, line, first, enable_shadow));
+  endtask
+
+  // CHAIN DRIVER
+  longint last_header_cycle = -1000;
+
+  // Drives one chain cycle. Idle cycles carry random tag and data, which the
+  // macro must ignore.
+  task automatic chain_cycle(input bit valid, input logic [7:0] tag, input logic [63:0] data);
+    @(negedge clk);
+    cin_valid <= valid;
+    cin_tag <= valid ? tag : 8'($urandom());
+    cin_data <= valid ? data : {$urandom(), $urandom()};
+    if (valid && tag[7:5] == 3'd0)
+      last_header_cycle = clk_cycles;
+  endtask
+
+  task automatic chain_idle(input int cycles);
+    for (int cycle = 0; cycle < cycles && !case_abort; cycle++)
+      chain_cycle(1'b0, '0, '0);
+  endtask
+
+  // BENCH-MADE TILES
+  // Small tiles whose results are all zero, for completions at known times.
+  // Headers keep the spacing of 64 cycles that the source rules ask for.
+  task automatic header_spacing();
+    while (clk_cycles - last_header_cycle < 70)
+      chain_cycle(1'b0, '0, '0);
+  endtask
+
+  function automatic logic [63:0] header_word(input int channels, input int rows, input int voxels, input bit first);
+    logic [63:0] word;
+    word = '0;
+    word[5:0] = 6'(channels);
+    word[25:16] = 10'(rows);
+    word[41:32] = 10'(voxels);
+    word[48] = first;
+    return word;
+  endfunction
+
+  task automatic small_tile(input bit first, input int voxels);
+    header_spacing();
+    chain_cycle(1'b1, {3'd0, 5'd0}, header_word(8, 0, voxels, first));
+    repeat (7)
+      chain_cycle(1'b1, {3'd1, 5'd0}, 64'h0);
+    if (first)
+      for (int word = 0; word < 27 * 8; word++)
+        chain_cycle(1'b1, {3'd2, group_shadow}, {$urandom(), $urandom()});
+    chain_cycle(1'b1, {3'd5, 5'd0}, {$urandom(), $urandom()});
+    chain_cycle(1'b0, '0, '0);
+    repeat (voxels)
+      expect_result(64'h0);
+  endtask
+
+  // A header refused because the weights are invalid
+  task automatic dropped_header();
+    header_spacing();
+    chain_cycle(1'b1, {3'd0, 5'd0}, header_word(8, 0, 1, 1'b0));
+    chain_cycle(1'b0, '0, '0);
+  endtask
+
+  // A layer-first header closed at once by its end beat
+  task automatic malformed_tile();
+    header_spacing();
+    chain_cycle(1'b1, {3'd0, 5'd0}, header_word(8, 0, 1, 1'b1));
+    chain_cycle(1'b1, {3'd5, 5'd0}, 64'h0);
+    chain_cycle(1'b0, '0, '0);
+  endtask
+
+  task automatic await_results(input int count, input int limit, input string what);
+    longint start;
+    start = clk_cycles;
+    while (results_accepted < count && clk_cycles - start < limit && !case_abort)
+      @(posedge clk);
+    if (results_accepted < count && !case_abort)
+      fail($sformatf("%s: %0d of %0d result beats after %0d cycles", what, results_accepted, count, limit));
+  endtask
+
+  // RESETS
+  // Marks what a core reset abandons: the tile in flight, its results and
+  // the rest of the case
+  task automatic core_reset_taken();
+    case_abort = 1'b1;
+    expected_head = expected_tail;
+    group_shadow = '0;
+  endtask
+
+  task automatic fabric_reset_taken();
+    enable_shadow = '0;
+    enable_changed = hclk_cycles;
+    completions_expected = '0;
+    case_base = '0;
+  endtask
+
+  // Holds the chosen resets low for the minimum of 20 ns. The core reset is
+  // released asynchronously, the fabric reset on a rising edge of hclk.
+  // Reserved beats sent during a core reset must not leave on cout.
+  task automatic pulse_reset(input bit core, input bit fabric);
+    real start;
+    start = $realtime;
+    if (core) begin
+      rst_n = 1'b0;
+      core_reset_taken();
+    end
+    if (fabric) begin
+      hresetn = 1'b0;
+      fabric_reset_taken();
+      bus_idle();
+    end
+    if (core)
+      fork
+        begin
+          reset_sender = 1'b1;
+          repeat (2) @(negedge clk);
+          while ($realtime - start < 14.0)
+            chain_cycle($urandom_range(1, 0) == 1, {3'd6 + 3'($urandom_range(1, 0)), 5'($urandom())},
+                        {$urandom(), $urandom()});
+          chain_cycle(1'b0, '0, '0);
+          reset_sender = 1'b0;
+        end
+      join_none
+    #(20.0);
+    if (core)
+      rst_n = 1'b1;
+    if (fabric) begin
+      @(posedge hclk);
+      hresetn <= 1'b1;
+    end
+    wait (!reset_sender);
+  endtask
+
+  // Waits out the post-reset zeroing and the source's 300 quiet cycles
+  task automatic settle_after_core_reset();
+    case_abort = 1'b0;
+    chain_idle(320);
+  endtask
+
+  // The first accesses after a reset. An IRQ_ENABLE write in the first hclk
+  // cycle after the fabric release must take effect. A core-register write
+  // right after the core release completes with ERROR, and then changes
+  // nothing, or with OKAY and takes effect.
+  task automatic post_reset_access(input bit core, input bit fabric);
+    logic [31:0] data;
+    logic [31:0] value;
+    int response;
+    int first_response;
+    int tries;
+    longint release_edge;
+    if (fabric) begin
+      release_edge = hclk_cycles;
+      value = {29'h0, 3'($urandom_range(7, 1))};
+      ahb_transfer(1'b1, IRQ_ENABLE, 3'd2, value, data, response);
+      if (address_edge != release_edge + 1)
+        fail($sformatf("first access after the fabric reset taken %0d cycles after the release", address_edge - release_edge));
+      if (response != OKAY)
+        fail($sformatf("first IRQ_ENABLE write after the fabric reset: response %0d", response));
+      else
+        note_write(IRQ_ENABLE, value);
+      ahb_transfer(1'b0, IRQ_ENABLE, 3'd2, '0, data, response);
+      if (response != OKAY || data !== value)
+        fail($sformatf("IRQ_ENABLE written in the first cycle after the fabric reset reads %h (response %0d), expected %h",
+                       data, response, value));
+    end
+    if (core) begin
+      value = {21'h0, 11'($urandom_range(2047, 1))};
+      ahb_transfer(1'b1, PAD_LIMIT, 3'd2, value, data, first_response);
+      if (first_response != OKAY && first_response != ERROR)
+        fail($sformatf("PAD_LIMIT write right after the core reset: response %0d", first_response));
+      tries = 0;
+      do begin
+        ahb_transfer(1'b0, PAD_LIMIT, 3'd2, '0, data, response);
+        tries++;
+      end while (response == ERROR && tries < 100);
+      if (response != OKAY)
+        fail("core registers still refused 100 accesses after the core reset");
+      else if (data !== (first_response == OKAY ? value : 32'h0))
+        fail($sformatf("PAD_LIMIT reads %h after a write of %h right after the core reset, answered %0d",
+                       data, value, first_response));
+      ahb_transfer(1'b1, PAD_LIMIT, 3'd2, 32'h0, data, response);
+      if (response != OKAY)
+        fail($sformatf("PAD_LIMIT restore after the core reset: response %0d", response));
+    end
+  endtask
+
+  // Both resets from the start of a case, with the quiet time after them
+  task automatic full_reset();
+    @(negedge clk);
+    #($urandom_range(900, 50) / 1000.0 * clk_period_ns);
+    bus_acquire();
+    pulse_reset(1'b1, 1'b1);
+    bus_release();
+    settle_after_core_reset();
+  endtask
+
+  // CASE PLAYER
+  logic [79:0] stim [0:STIM_DEPTH-1];
+  logic [63:0] result_file [0:RESULT_DEPTH-1];
+  logic [31:0] meta [0:7];
+  int          command_count;
+  int          result_count;
+
+  // Tiles of the case, in header order, for timing
+  int     tile_count;
+  int     tile_voxels [0:TILE_DEPTH-1];
+  int     tile_channels [0:TILE_DEPTH-1];
+  int     tile_first_result [0:TILE_DEPTH-1];
+  longint tile_header_cycle [0:TILE_DEPTH-1];
+  longint tile_end_cycle [0:TILE_DEPTH-1];
+  int     ends_sent;
+  int     headers_sent;
+  longint case_start_cycle;
+  real    idle_start_ns;
+  real    idle_end_ns;
+  bit     idle_seen;
+
+  task automatic load_case(input string name);
+    string stem;
+    int total;
+    stem = {"tests/cases/", name};
+    for (int i = 0; i < STIM_DEPTH; i++)
+      stim[i] = STIM_EMPTY;
+    for (int i = 0; i < RESULT_DEPTH; i++)
+      result_file[i] = RESULT_EMPTY;
+    for (int i = 0; i < 8; i++)
+      meta[i] = META_EMPTY;
+    $readmemh({stem, ".meta.hex"}, meta);
+    $readmemh({stem, ".stim.hex"}, stim);
+    $readmemh({stem, ".res.hex"}, result_file);
+    command_count = 0;
+    result_count = 0;
+    if (meta[0] === META_EMPTY || $isunknown(meta[0]) || meta[0] == 0 || meta[0] > STIM_DEPTH) begin
+      fail($sformatf("case %s: cannot read %s.meta.hex", name, stem));
+      $display("BENCH FAIL");
+      $finish;
+    end
+    command_count = meta[0];
+    result_count = meta[1];
+    for (int i = 0; i < command_count; i++)
+      if (stim[i] === STIM_EMPTY || $isunknown(stim[i])) begin
+        fail($sformatf("case %s: stim has fewer than %0d commands", name, command_count));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    if (command_count < STIM_DEPTH && stim[command_count] !== STIM_EMPTY)
+      fail($sformatf("case %s: stim has more than %0d commands", name, command_count));
+    if (stim[command_count - 1][79:76] != 4'hF)
+      fail($sformatf("case %s: the last command is not END", name));
+    total = 0;
+    while (total < RESULT_DEPTH && result_file[total] !== RESULT_EMPTY && !$isunknown(result_file[total]))
+      total++;
+    if (total != result_count) begin
+      fail($sformatf("case %s: res.hex holds %0d beats, meta says %0d", name, total, result_count));
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // tiles, from the headers
+    tile_count = 0;
+    total = 0;
+    for (int i = 0; i < command_count; i++)
+      if (stim[i][79:76] == 4'h0 && stim[i][72] && stim[i][71:69] == 3'd0 && tile_count < TILE_DEPTH) begin
+        tile_voxels[tile_count] = int'(stim[i][41:32]);
+        tile_channels[tile_count] = int'(stim[i][5:0]);
+        tile_first_result[tile_count] = total;
+        total += int'(stim[i][41:32]);
+        tile_count++;
+      end
+    note($sformatf("case %s: %0d commands, %0d result beats, %0d headers", name, command_count, result_count, tile_count));
+  endtask
+
+  // Plays the loaded case. A core reset in flight sets case_abort and ends it.
+  task automatic play_case(input string name);
+    logic [79:0] command;
+    logic [31:0] data;
+    int response;
+    bit status_cleared;
+    logic [11:0] addr;
+
+    case_abort = 1'b0;
+    results_accepted = 0;
+    ends_sent = 0;
+    headers_sent = 0;
+    idle_seen = 1'b0;
+    ready_policy = 1;
+    case_start_cycle = clk_cycles;
+    case_base = completions_expected;
+    idle_end_ns = 0.0;
+    status_cleared = 1'b1;
+    expected_head = expected_tail;
+    for (int i = 0; i < result_count; i++)
+      expect_result(result_file[i]);
+    reg_write(IRQ_STATUS, 32'h7);
+
+    for (int index = 0; index < command_count && !case_abort; index++) begin
+      command = stim[index];
+      if (command[79:76] != 4'h0)
+        chain_cycle(1'b0, '0, '0);
+      if (case_abort)
+        break;
+      case (command[79:76])
+        4'h0: begin
+          chain_cycle(command[72], command[71:64], command[63:0]);
+          if (command[72] && command[71:69] == 3'd0) begin
+            if (headers_sent < TILE_DEPTH)
+              tile_header_cycle[headers_sent] = clk_cycles;
+            headers_sent++;
+          end
+          if (command[72] && command[71:69] == 3'd5) begin
+            if (ends_sent < TILE_DEPTH)
+              tile_end_cycle[ends_sent] = clk_cycles;
+            ends_sent++;
+          end
+        end
+        4'h1: begin
+          addr = command[75:64];
+          bus_acquire();
+          if (!case_abort)
+            ahb_transfer(1'b1, addr, 3'd2, command[31:0], data, response);
+          bus_release();
+          if (case_abort)
+            break;
+          if (response != OKAY)
+            fail($sformatf("%s command %0d: write of %h to %h, response %0d", name, index, command[31:0], addr, response));
+          else
+            note_write(addr, command[31:0]);
+          if (addr == IRQ_STATUS)
+            status_cleared = 1'b0;
+        end
+        4'h2:
+          await_results(int'(command[31:0]), 400000, $sformatf("%s command %0d WAIT_RESULTS", name, index));
+        4'h3: begin
+          if (command[31:0] >= 1000 && !idle_seen) begin
+            idle_seen = 1'b1;
+            idle_start_ns = $realtime + 200.0 * clk_period_ns;
+          end
+          chain_idle(int'(command[31:0]));
+          if (idle_seen && idle_end_ns < idle_start_ns)
+            idle_end_ns = $realtime;
+        end
+        4'h4:
+          await_completions(add_counts(case_base, command[23:0]), case_base, status_cleared,
+                            $sformatf("%s command %0d CHECK_COMPLETIONS", name, index));
+        4'h5: begin
+          addr = command[75:64];
+          bus_acquire();
+          if (!case_abort)
+            ahb_transfer(1'b0, addr, 3'd2, '0, data, response);
+          bus_release();
+          if (case_abort)
+            break;
+          if (addr == COMPLETIONS)
+            command[23:0] = add_counts(case_base, command[23:0]);
+          if (response != OKAY)
+            fail($sformatf("%s command %0d: read of %h, response %0d", name, index, addr, response));
+          else if (data !== command[31:0])
+            fail($sformatf("%s command %0d: register %h reads %h, expected %h", name, index, addr, data, command[31:0]));
+        end
+        4'h6:
+          ready_policy = int'(command[1:0]);
+        4'hF: begin
+          ready_policy = 1;
+          await_results(result_count, 400000, $sformatf("%s END", name));
+          if (!case_abort) begin
+            chain_idle(300);
+            check_slice_rate(name);
+          end
+          break;
+        end
+        default:
+          fail($sformatf("%s command %0d: unknown op %h", name, index, command[79:76]));
+      endcase
+    end
+    ready_policy = 1;
+  endtask
+
+  // SLOTS against the case's meta word, and the slice rate bound. The count
+  // of completions after a case is taken from the register, because the
+  // case's own CHECK_COMPLETIONS commands have held it to the expected values.
+  task automatic check_slice_rate(input string name);
+    logic [31:0] slots;
+    logic [31:0] cycles;
+    logic [31:0] count;
+    reg_read(COMPLETIONS, count);
+    completions_expected = count[23:0];
+    reg_read(SLOTS, slots);
+    reg_read(COMPUTE_CYCLES, cycles);
+    if (slots !== meta[2])
+      fail($sformatf("%s: SLOTS is %0d, expected %0d", name, slots, meta[2]));
+    if (slots[31:16] != 0 || cycles[31:24] != 0)
+      fail($sformatf("%s: reserved bits set in SLOTS %h or COMPUTE_CYCLES %h", name, slots, cycles));
+    if (slots > 1 && cycles < meta[3] * (slots - 1))
+      fail($sformatf("%s: COMPUTE_CYCLES %0d is below %0d x (SLOTS - 1) = %0d", name, cycles, meta[3],
+                     meta[3] * (slots - 1)));
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
+    play_case(name);
+    if (case_abort)
+      fail($sformatf("case %s ended by a reset", name));
+    note($sformatf("case %s done, %0d result beats", name, results_accepted));
+  endtask
+
+  // REGISTER ACCESS
+  task automatic check_reset_values(input string what);
+    reg_check(INFO, INFO_VALUE, what);
+    reg_check(GROUP, 32'h0, what);
+    reg_check(PAD_LIMIT, 32'h0, what);
+    reg_check(SHIFT, 32'h0, what);
+    reg_check(STATUS, 32'h0, what);
+    reg_check(COMPUTE_CYCLES, 32'h0, what);
+    reg_check(SLOTS, 32'h0, what);
+    for (int column = 0; column < 8; column++)
+      reg_check(SCALE0 + 12'(4 * column), 32'h0, what);
+    reg_check(IRQ_STATUS, 32'h0, what);
+    reg_check(IRQ_ENABLE, 32'h0, what);
+    reg_check(COMPLETIONS, 32'h0, what);
+  endtask
+
+  // Distinct values in every writable register, read back as one set, so
+  // that an alias between addresses shows
+  task automatic check_register_set(input logic [31:0] pattern, input string what);
+    logic [31:0] value [0:11];
+    logic [11:0] addr [0:11];
+    logic [31:0] mask [0:11];
+    addr[0] = GROUP;      mask[0] = 32'h1F;
+    addr[1] = PAD_LIMIT;  mask[1] = 32'h7FF;
+    addr[2] = SHIFT;      mask[2] = 32'h3F;
+    addr[3] = IRQ_ENABLE; mask[3] = 32'h7;
+    for (int column = 0; column < 8; column++) begin
+      addr[4 + column] = SCALE0 + 12'(4 * column);
+      mask[4 + column] = 32'hFFFF;
+    end
+    for (int i = 0; i < 12; i++) begin
+      value[i] = pattern ^ (32'h9E37_79B9 * (i + 1));
+      reg_write(addr[i], value[i]);
+    end
+    for (int i = 0; i < 12; i++)
+      reg_check(addr[i], value[i] & mask[i], what);
+  endtask
+
+  task automatic register_access();
+    logic [31:0] data;
+    int response;
+    longint start;
+
+    // zeroing after the core reset
+    bus_acquire();
+    pulse_reset(1'b1, 1'b1);
+    post_reset_access(1'b1, 1'b1);
+    bus_release();
+    start = clk_cycles;
+    bus_acquire();
+    do begin
+      ahb_transfer(1'b0, STATUS, 3'd2, '0, data, response);
+      if (response == OKAY && data !== 32'h0 && data !== 32'h1)
+        fail($sformatf("STATUS is %h during the zeroing", data));
+    end while ((response == ERROR || data === 32'h1) && clk_cycles - start < 1000);
+    bus_release();
+    if (response != OKAY || clk_cycles - start > 340)
+      fail($sformatf("zeroing still shown %0d cycles after the core reset", clk_cycles - start));
+    settle_after_core_reset();
+    reg_write(IRQ_ENABLE, 32'h0);
+    check_reset_values("reset value");
+
+    // read and write of every register
+    check_register_set(32'hFFFF_FFFF, "all ones");
+    check_register_set(32'h0000_0000, "pattern");
+    check_register_set(32'h5A5A_A5A5, "pattern");
+    reg_write(GROUP, 32'h0);
+    reg_write(IRQ_ENABLE, 32'h0);
+    reg_write(PAD_LIMIT, 32'h0);
+    reg_write(SHIFT, 32'h0);
+    for (int column = 0; column < 8; column++)
+      reg_write(SCALE0 + 12'(4 * column), 32'h0);
+
+    // read-only registers ignore writes
+    reg_write(INFO, 32'hFFFF_FFFF);
+    reg_write(STATUS, 32'hFFFF_FFFF);
+    reg_write(COMPUTE_CYCLES, 32'hFFFF_FFFF);
+    reg_write(SLOTS, 32'hFFFF_FFFF);
+    reg_write(COMPLETIONS, 32'hFFFF_FFFF);
+    reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+    check_reset_values("after writes to read-only registers");
+
+    // ERROR for bad sizes, unaligned and unmapped addresses
+    reg_write(IRQ_ENABLE, 32'h2);
+    reg_write(SHIFT, 32'h15);
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        reg_refused(1'b1, IRQ_ENABLE, 3'(size), "bad size");
+        reg_refused(1'b0, IRQ_ENABLE, 3'(size), "bad size");
+        reg_refused(1'b1, SHIFT, 3'(size), "bad size");
+        reg_refused(1'b0, SHIFT, 3'(size), "bad size");
+        reg_refused(1'b0, INFO, 3'(size), "bad size");
+      end
+    for (int offset = 1; offset < 4; offset++) begin
+      reg_refused(1'b1, IRQ_ENABLE + 12'(offset), 3'd2, "unaligned");
+      reg_refused(1'b0, IRQ_ENABLE + 12'(offset), 3'd2, "unaligned");
+      reg_refused(1'b1, SHIFT + 12'(offset), 3'd2, "unaligned");
+      reg_refused(1'b0, SHIFT + 12'(offset), 3'd2, "unaligned");
+      reg_refused(1'b0, INFO + 12'(offset), 3'd2, "unaligned");
+    end
+    reg_refused(1'b1, 12'h01C, 3'd2, "unmapped");
+    reg_refused(1'b0, 12'h01C, 3'd2, "unmapped");
+    for (int i = 0; i < 8; i++) begin
+      data = {20'h0, 12'h04C + 12'(4 * $urandom_range(1004, 0))};
+      reg_refused(1'b1, data[11:0], 3'd2, "unmapped");
+      reg_refused(1'b0, data[11:0], 3'd2, "unmapped");
+    end
+    reg_refused(1'b1, 12'hFFC, 3'd2, "unmapped");
+    reg_refused(1'b0, 12'h04C, 3'd2, "unmapped");
+    reg_check(IRQ_ENABLE, 32'h2, "after refused writes");
+    reg_check(SHIFT, 32'h15, "after refused writes");
+    reg_check(GROUP, 32'h0, "after refused writes");
+    reg_check(IRQ_STATUS, 32'h0, "after refused writes");
+    reg_write(SHIFT, 32'h0);
+
+    // Address phase held by another slave's wait state, with wrong write
+    // data on the bus until our data phase
+    bus_acquire();
+    @(negedge hclk);
+    other_slave_wait <= 1'b1;
+    ahb_sel <= 1'b1;
+    ahb_trans <= 2'b10;
+    ahb_addr <= IRQ_ENABLE;
+    ahb_write <= 1'b1;
+    ahb_size <= 3'd2;
+    ahb_wdata <= 32'h1;
+    repeat (3) begin
+      @(posedge hclk);
+      if (ahb_readyout !== 1'b1)
+        fail("readyout low while another slave holds HREADY");
+    end
+    @(negedge hclk);
+    other_slave_wait <= 1'b0;
+    @(posedge hclk);
+    @(negedge hclk);
+    bus_idle();
+    ahb_wdata <= 32'h4;
+    @(posedge hclk);
+    while (ahb_readyout !== 1'b1)
+      @(posedge hclk);
+    @(negedge hclk);
+    bus_release();
+    note_write(IRQ_ENABLE, 32'h4);
+    reg_check(IRQ_ENABLE, 32'h4, "write after a wait state of another slave");
+  endtask
+
+  // IRQ_STATUS, IRQ_ENABLE masking and write-one-to-clear, with completions
+  // of every cause from bench-made tiles
+  task automatic interrupt_access();
+    int count;
+    logic [2:0] enables [0:7];
+    enables = '{3'b001, 3'b010, 3'b100, 3'b011, 3'b110, 3'b101, 3'b111, 3'b000};
+    reg_write(IRQ_ENABLE, 32'h0);
+    reg_write(IRQ_STATUS, 32'h7);
+    completions_expected = '0;
+
+    dropped_header();
+    completions_expected = add_counts(completions_expected, ONE_DROPPED);
+    await_completions(completions_expected, 24'h0, 1'b1, "dropped header");
+    reg_check(IRQ_STATUS, 32'h2, "dropped header");
+    for (int i = 0; i < 8; i++) begin
+      reg_write(IRQ_ENABLE, {29'h0, enables[i]});
+      repeat (3) @(posedge hclk);
+      if (irq_done !== enables[i][1])
+        fail($sformatf("irq_done is %b with IRQ_STATUS 2 and IRQ_ENABLE %b", irq_done, enables[i]));
+    end
+
+    malformed_tile();
+    completions_expected = add_counts(completions_expected, ONE_MALFORMED);
+    await_completions(completions_expected, 24'h0, 1'b1, "malformed tile");
+    reg_check(IRQ_STATUS, 32'h6, "malformed tile");
+    reg_write(IRQ_ENABLE, 32'h4);
+    repeat (3) @(posedge hclk);
+    if (irq_done !== 1'b1)
+      fail("irq_done low with IRQ_STATUS 6 and IRQ_ENABLE 4");
+
+    small_tile(1'b1, 0);
+    completions_expected = add_counts(completions_expected, ONE_DONE);
+    await_completions(completions_expected, 24'h0, 1'b1, "empty layer-first tile");
+    reg_check(IRQ_STATUS, 32'h7, "empty tile");
+    count = results_accepted;
+    small_tile(1'b0, 1);
+    await_results(count + 1, 20000, "one-voxel tile");
+    completions_expected = add_counts(completions_expected, ONE_DONE);
+    await_completions(completions_expected, 24'h0, 1'b0, "one-voxel tile");
+
+    // write one to clear
+    reg_write(IRQ_ENABLE, 32'h7);
+    reg_write(IRQ_STATUS, 32'h1);
+    reg_check(IRQ_STATUS, 32'h6, "clear of bit 0");
+    reg_write(IRQ_STATUS, 32'h0);
+    reg_check(IRQ_STATUS, 32'h6, "write of 0");
+    reg_write(IRQ_STATUS, 32'hFFFF_FFF8);
+    reg_check(IRQ_STATUS, 32'h6, "write of reserved bits");
+    reg_write(IRQ_STATUS, 32'h4);
+    reg_check(IRQ_STATUS, 32'h2, "clear of bit 2");
+    repeat (3) @(posedge hclk);
+    if (irq_done !== 1'b1)
+      fail("irq_done low with IRQ_STATUS 2 and IRQ_ENABLE 7");
+    reg_write(IRQ_STATUS, 32'h2);
+    reg_check(IRQ_STATUS, 32'h0, "clear of bit 1");
+    repeat (3) @(posedge hclk);
+    if (irq_done !== 1'b0)
+      fail("irq_done high with IRQ_STATUS 0");
+    reg_check(COMPLETIONS, {8'h0, completions_expected}, "after clears");
+  endtask
+
+  // Sweeps a clear of IRQ_STATUS bit 0 across the arrival of a done
+  // completion. The bit must stay set when the completion lands in the same
+  // cycle as the clear or later. The delay from a clear to irq_done falling
+  // is measured first and gives the landing cycle of each completion.
+  task automatic clear_collision_sweep();
+    logic [31:0] data;
+    int response;
+    int lag;
+    int hits;
+    longint accept_cycle;
+    longint clear_edge;
+    longint rise_edge;
+    longint base_edge;
+    bit expect_set;
+
+    reg_write(IRQ_ENABLE, 32'h1);
+    reg_write(IRQ_STATUS, 32'h7);
+    small_tile(1'b0, 1);
+    await_results(results_accepted + 1, 20000, "lag tile");
+    await_completions(add_counts(completions_expected, ONE_DONE), completions_expected, 1'b1, "lag tile");
+    completions_expected = add_counts(completions_expected, ONE_DONE);
+    repeat (3) @(posedge hclk);
+    if (irq_done !== 1'b1)
+      fail("irq_done low with IRQ_STATUS bit 0 and IRQ_ENABLE 1");
+    bus_acquire();
+    ahb_transfer(1'b1, IRQ_STATUS, 3'd2, 32'h1, data, response);
+    clear_edge = response_edge;
+    while (irq_done === 1'b1 && hclk_cycles - clear_edge < 20)
+      @(posedge hclk);
+    lag = int'(hclk_cycles - clear_edge);
+    bus_release();
+    note($sformatf("irq_done falls %0d cycles after the clear", lag));
+    if (lag > 4)
+      fail($sformatf("irq_done falls %0d cycles after IRQ_STATUS is cleared", lag));
+
+    hits = 0;
+    for (int delay = 0; delay < 16; delay++) begin
+      small_tile(1'b0, 1);
+      while (results_accepted == 0 || last_accept_cycle < last_header_cycle)
+        @(posedge clk);
+      accept_cycle = last_accept_cycle;
+      base_edge = hclk_cycles;
+      rise_edge = -1;
+      bus_acquire();
+      repeat (delay) @(posedge hclk);
+      fork
+        ahb_transfer(1'b1, IRQ_STATUS, 3'd2, 32'h1, data, response);
+        begin
+          while (rise_edge < 0 && hclk_cycles - base_edge < 40) begin
+            @(posedge hclk);
+            if (irq_done === 1'b1)
+              rise_edge = hclk_cycles;
+          end
+        end
+      join
+      clear_edge = response_edge;
+      bus_release();
+      completions_expected = add_counts(completions_expected, ONE_DONE);
+      await_completions(completions_expected, completions_expected, 1'b0, "collision sweep");
+      reg_read(IRQ_STATUS, data);
+      if (rise_edge < 0) begin
+        if (data[0] !== 1'b0)
+          fail("IRQ_STATUS bit 0 set but irq_done never rose");
+      end else begin
+        expect_set = rise_edge - clear_edge >= lag;
+        if (rise_edge - clear_edge == lag)
+          hits++;
+        if (data[0] !== expect_set)
+          fail($sformatf("completion landing %0d cycles from its clear: IRQ_STATUS bit 0 is %b, expected %b",
+                         rise_edge - lag - clear_edge, data[0], expect_set));
+      end
+      reg_write(IRQ_STATUS, 32'h1);
+      if (accept_cycle < 0)
+        fail("no result beat seen");
+    end
+    note($sformatf("clear sweep: %0d completions landed in the cycle of their clear", hits));
+    if (hits == 0)
+      fail("the clear sweep never met a completion in the same cycle");
+  endtask
+
+  // RESET TESTS
+  function automatic string reset_name(input bit core, input bit fabric);
+    if (core && fabric)
+      return "core and fabric reset";
+    if (core)
+      return "core reset";
+    return "fabric reset";
+  endfunction
+
+  // Cycle offsets of reset_base's first tile, from its clean playing
+  longint base_header;
+  longint base_end;
+  longint base_first;
+  longint base_last;
+
+  task automatic replay_base(input string what);
+    load_case("reset_base");
+    play_case("reset_base");
+    if (case_abort)
+      fail($sformatf("reset_base replay after %s was ended by a reset", what));
+  endtask
+
+  task automatic learn_base();
+    replay_base("the start");
+    base_header = tile_header_cycle[0] - case_start_cycle;
+    base_end = tile_end_cycle[0] - case_start_cycle;
+    base_first = result_cycle[0] - case_start_cycle;
+    base_last = result_cycle[tile_voxels[0] - 1] - case_start_cycle;
+    note($sformatf("reset_base tile 0: header %0d, end %0d, first result %0d, last result %0d",
+                   base_header, base_end, base_first, base_last));
+    if (!(base_header < base_end && base_end < base_first && base_first < base_last))
+      fail("reset_base tile 0 has no distinct load, compute and drain");
+  endtask
+
+  // Plays reset_base and resets in the middle of its first tile's load,
+  // compute or drain
+  task automatic reset_in_traffic(input bit core, input bit fabric, input int phase);
+    longint target;
+    string  what;
+    logic [23:0] count_before;
+    what = {reset_name(core, fabric), phase == 0 ? " mid-load" : (phase == 1 ? " mid-compute" : " mid-drain")};
+    case (phase)
+      0:       target = (base_header + base_end) / 2;
+      1:       target = (base_end + base_first) / 2;
+      default: target = (base_first + base_last) / 2;
+    endcase
+    count_before = completions_expected;
+    load_case("reset_base");
+    fork
+      play_case("reset_base");
+      begin
+        while (clk_cycles - case_start_cycle < target)
+          @(posedge clk);
+        #($urandom_range(900, 50) / 1000.0 * clk_period_ns);
+        bus_acquire();
+        if ((phase == 0 && !(headers_sent > 0 && ends_sent == 0)) ||
+            (phase == 1 && !(ends_sent > 0 && results_accepted == 0)) ||
+            (phase == 2 && !(results_accepted > 0 && results_accepted < tile_voxels[0])))
+          fail($sformatf("%s: the reset missed its phase (headers %0d, ends %0d, results %0d)", what,
+                         headers_sent, ends_sent, results_accepted));
+        pulse_reset(core, fabric);
+        post_reset_access(core, fabric);
+        bus_release();
+      end
+    join
+    if (core) begin
+      settle_after_core_reset();
+      completions_expected = fabric ? 24'h0 : count_before;
+      reg_check(COMPLETIONS, {8'h0, completions_expected}, what);
+      replay_base(what);
+    end else if (case_abort)
+      fail($sformatf("%s: case ended", what));
+    note($sformatf("%s checked", what));
+  endtask
+
+  // Sweeps a reset over every cycle of a core-register access. The write is
+  // answered or abandoned, never hangs, and the register then holds a value
+  // that the specification allows.
+  task automatic reset_in_access(input bit core, input bit fabric, input bit write, input int span);
+    logic [31:0] data;
+    logic [31:0] after;
+    int response;
+    string what;
+    for (int delay = 0; delay <= span; delay++) begin
+      what = $sformatf("%s %0d cycles into a %s", reset_name(core, fabric), delay, write ? "write" : "read");
+      reg_write(GROUP, 32'h5);
+      reg_write(SHIFT, 32'h11);
+      reg_write(SCALE0 + 12'h0C, 32'h1234);
+      bus_acquire();
+      address_edge = -1;
+      fork
+        ahb_transfer(write, write ? SHIFT : SCALE0 + 12'h0C, 3'd2, 32'h2A, data, response);
+        begin
+          wait (address_edge >= 0);
+          while (hclk_cycles < address_edge + delay)
+            @(posedge hclk);
+          #($urandom_range(900, 50) / 1000.0 * hclk_period_ns);
+          pulse_reset(core, fabric);
+        end
+      join
+      if (response == HUNG)
+        fail($sformatf("%s: the access hung", what));
+      else if (!fabric && response != OKAY && response != ERROR)
+        fail($sformatf("%s: response %0d", what, response));
+      else if (!write && response == OKAY && data !== 32'h1234 && data !== 32'h0)
+        fail($sformatf("%s: read returned %h", what, data));
+      post_reset_access(core, fabric);
+      bus_release();
+      if (core)
+        settle_after_core_reset();
+      reg_read(SHIFT, after);
+      if (core && after !== 32'h0)
+        fail($sformatf("%s: SHIFT is %h after the core reset", what, after));
+      if (!core && after !== 32'h11 && !(write && after === 32'h2A))
+        fail($sformatf("%s: SHIFT is %h, expected 11 or 2A", what, after));
+      reg_check(GROUP, core ? 32'h0 : 32'h5, what);
+      if (!core)
+        reg_write(GROUP, 32'h0);
+      reg_write(SHIFT, 32'h0);
+      reg_write(SCALE0 + 12'h0C, 32'h0);
+      replay_base(what);
+    end
+  endtask
+
+  // Sweeps a reset over the crossing of a done completion, from the cycle
+  // of the tile's last accepted result on
+  task automatic reset_in_completion(input bit core, input bit fabric, input int span);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [23:0] count_before;
+    logic [7:0]  delivered;
+    longint accept_cycle;
+    string what;
+    string outcome;
+    int delay;
+    outcome = "";
+    for (int step = 0; step <= span + 4; step++) begin
+      delay = step <= span ? step : span + 4 * (step - span);
+      what = $sformatf("%s %0d cycles after a completion", reset_name(core, fabric), delay);
+      reg_write(IRQ_STATUS, 32'h7);
+      count_before = completions_expected;
+      small_tile(1'b0, 1);
+      bus_acquire();
+
+      // The reset falls in the second half of the cycle after the one in
+      // which the result was accepted, plus the delay
+      while (results_accepted == 0 || last_accept_cycle < last_header_cycle)
+        @(negedge clk);
+      accept_cycle = last_accept_cycle;
+      repeat (delay)
+        @(negedge clk);
+      #($urandom_range(400, 10) / 1000.0 * clk_period_ns);
+      if (clk_cycles != accept_cycle + delay + 1)
+        fail($sformatf("%s: reset at cycle %0d, result accepted at %0d", what, clk_cycles, accept_cycle));
+      pulse_reset(core, fabric);
+      post_reset_access(core, fabric);
+      bus_release();
+      if (core)
+        settle_after_core_reset();
+      else
+        repeat (200) @(posedge clk);
+      reg_read(COMPLETIONS, data);
+      reg_read(IRQ_STATUS, status);
+      delivered = data[7:0] - (fabric ? 8'h0 : count_before[7:0]);
+      if (data[23:8] !== (fabric ? 16'h0 : count_before[23:8]) || delivered > 1)
+        fail($sformatf("%s: COMPLETIONS %h, before it %h", what, data, count_before));
+      if (core && fabric && delivered != 0)
+        fail($sformatf("%s: an abandoned completion was counted", what));
+      if (core && !fabric && delay == 0 && delivered != 0)
+        fail($sformatf("%s: a completion abandoned by the core reset was counted", what));
+      if (core && !fabric && delay >= span + 16 && delivered != 1)
+        fail($sformatf("%s: an acknowledged completion was lost", what));
+      if (fabric && !core && delay == 0 && delivered != 1)
+        fail($sformatf("%s: a completion in flight was not delivered after the fabric reset", what));
+      if (fabric && !core && delay >= span + 16 && delivered != 0)
+        fail($sformatf("%s: a completion from before the fabric reset was delivered again", what));
+      if (status[0] !== (delivered != 0) || status[2:1] !== 2'b00)
+        fail($sformatf("%s: IRQ_STATUS %h with %0d completions delivered", what, status, delivered));
+      check_irq_line(what);
+      completions_expected = {data[23:0]};
+      outcome = {outcome, delivered == 0 ? "0" : "1"};
+      replay_base(what);
+    end
+    note($sformatf("%s after a completion, completions delivered by delay: %s", reset_name(core, fabric), outcome));
+  endtask
+
+  // WORKLOAD
+  task automatic workload();
+    logic [31:0] slots [0:TILE_DEPTH-1];
+    logic [31:0] cycles [0:TILE_DEPTH-1];
+    longint      last_result [0:TILE_DEPTH-1];
+    real         interval;
+    real         worst;
+    real         period;
+    int          full;
+    load_case("workload");
+    fork
+      play_case("workload");
+      begin
+        for (int tile = 0; tile < tile_count; tile++) begin
+          while (results_accepted <= tile_first_result[tile] && !case_abort)
+            @(posedge clk);
+          reg_read(COMPUTE_CYCLES, cycles[tile]);
+          reg_read(SLOTS, slots[tile]);
+          note($sformatf("workload tile %0d: COMPUTE_CYCLES %0d, SLOTS %0d, end beat to first result %0d cycles",
+                         tile, cycles[tile], slots[tile], result_cycle[tile_first_result[tile]] - tile_end_cycle[tile]));
+          if (result_cycle[tile_first_result[tile]] - tile_end_cycle[tile] < longint'(cycles[tile]))
+            fail($sformatf("workload tile %0d: first result %0d cycles after the end beat, COMPUTE_CYCLES is %0d",
+                           tile, result_cycle[tile_first_result[tile]] - tile_end_cycle[tile], cycles[tile]));
+        end
+      end
+    join
+    if (slots[tile_count - 1] !== meta[2])
+      fail($sformatf("workload: SLOTS of the last tile is %0d, expected %0d", slots[tile_count - 1], meta[2]));
+    worst = 0.0;
+    full = 0;
+    for (int tile = 0; tile < tile_count; tile++)
+      if (tile_channels[tile] == 32 && slots[tile] > 1) begin
+        interval = real'(cycles[tile]) / real'(slots[tile] - 1);
+        if (interval > worst)
+          worst = interval;
+        full++;
+      end
+    for (int tile = 0; tile < tile_count; tile++)
+      last_result[tile] = result_cycle[tile_first_result[tile] + tile_voxels[tile] - 1];
+    period = tile_count > 1 ? real'(last_result[tile_count - 1] - last_result[0]) / (tile_count - 1) : 0.0;
+    if (full == 0)
+      fail("workload: no full tile at 32 channels");
+    $display("FIGURE pair_interval_cycles %0.2f", worst);
+    $display("FIGURE tile_period_cycles %0.2f", period);
+    $display("FIGURE idle_start_ns %0.1f", idle_start_ns);
+    $display("FIGURE idle_end_ns %0.1f", idle_end_ns);
+    $display("FIGURE load_start_ns %0.1f", result_ns[tile_first_result[0]]);
+    $display("FIGURE load_end_ns %0.1f", result_ns[tile_first_result[tile_count - 1]]);
+    if (!idle_seen)
+      fail("workload: no idle stretch");
+    if (worst > 32.0)
+      fail($sformatf("workload: pair_interval_cycles %0.2f exceeds 32.0", worst));
+  endtask
+
+  // MAIN
+  initial begin : main
+    logic [31:0] data;
+    seed = plus_seed();
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "chan8_16";
+    void'($value$plusargs("max_errors=%d", max_errors));
+    note($sformatf("test %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, seed, clk_period_ns, hclk_period_ns));
+
+    // Power-on resets from time 0, both together at the minimum length. The
+    // reset_traffic run instead resets the core alone and then the fabric
+    // alone, each from a random start.
+    if (test_name == "reset_traffic") begin
+      hresetn = 1'b1;
+      pulse_reset(1'b1, 1'b0);
+      chain_idle(20);
+      #($urandom_range(2000, 100) / 1000.0);
+      bus_acquire();
+      pulse_reset(1'b0, 1'b1);
+      post_reset_access(1'b0, 1'b1);
+      bus_release();
+      reg_write(IRQ_ENABLE, 32'h0);
+    end else begin
+      bus_acquire();
+      pulse_reset(1'b1, 1'b1);
+      bus_release();
+    end
+    settle_after_core_reset();
+
+    case (test_name)
+      "chan8_16": begin
+        run_case("chan8");
+        full_reset();
+        run_case("chan16");
+      end
+      "chan24_32": begin
+        run_case("chan24");
+        full_reset();
+        run_case("chan32");
+      end
+      "largest":
+        run_case("largest");
+      "errors":
+        run_case("errors");
+      "config_scatter": begin
+        run_case("config");
+        full_reset();
+        run_case("scatter");
+      end
+      "registers": begin
+        register_access();
+        full_reset();
+        interrupt_access();
+        clear_collision_sweep();
+      end
+      "reset_traffic": begin
+        reg_check(COMPLETIONS, 32'h0, "after the separate power-on resets");
+        learn_base();
+        for (int phase = 0; phase < 3; phase++) begin
+          reset_in_traffic(1'b1, 1'b0, phase);
+          reset_in_traffic(1'b0, 1'b1, phase);
+          reset_in_traffic(1'b1, 1'b1, phase);
+        end
+      end
+      "reset_access": begin
+        learn_base();
+        reset_in_access(1'b1, 1'b0, 1'b1, 10);
+        reset_in_access(1'b0, 1'b1, 1'b1, 10);
+        reset_in_access(1'b1, 1'b1, 1'b1, 10);
+        reset_in_access(1'b1, 1'b0, 1'b0, 10);
+        reset_in_access(1'b0, 1'b1, 1'b0, 10);
+      end
+      "reset_completion": begin
+        learn_base();
+        reset_in_completion(1'b1, 1'b0, 24);
+        reset_in_completion(1'b0, 1'b1, 24);
+        reset_in_completion(1'b1, 1'b1, 12);
+      end
+      "workload":
+        workload();
+      default:
+        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    chain_idle(500);
+    if (expected_head != expected_tail)
+      fail($sformatf("%0d expected result beats never arrived", expected_tail - expected_head));
+    $display("FIGURE cycles %0d", clk_cycles);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
