@@ -1,0 +1,36 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The platform leaves M8 and M9 without resistance, which stops any drop
+# analysis. These are the values of the platform's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# CORE GRID
+# Rails on M1 and M2, M5 stripes that also cross the SRAMs' M4 supply pins,
+# and the M8 and M9 mesh. The M9 straps are the macro's supply pins.
+# Straps repeat every 8.64 um, the array pitch, so that they line up
+# across the seam, and the outermost M9 straps stay over 2.5 um inside the
+# east and west edges.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 7.04 -pitch 17.28 -offset 4.32
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 7.04 -pitch 17.28 -offset 2.656
+
+# Cut pitches follow the platform's spacing rules for V6 and V8, which the
+# default via arrays break.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRID
+# The SRAMs' supply pins are M4 bars across the whole macro. The core's
+# M5 stripes pass over them and drop vias within the 2 um halo.
+define_pdn_grid -name sram -macro -default -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}

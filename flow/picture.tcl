@@ -1,0 +1,9 @@
+# PLACED LAYOUT PICTURE
+foreach lef $::env(LAYOUT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+# M8 is left out so that the cells show between the M9 straps, which are
+# the supply pins of the macro.
+save_image -width 700 -display_option {Layers/M8 false} $::env(LAYOUT_IMAGE)

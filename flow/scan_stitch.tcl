@@ -1,0 +1,146 @@
+# FIRST PLACEMENT
+# Chains are ordered by where their flops land in a plain placement. The
+# timing-driven placement that follows starts again from the centre.
+set block [ord::get_db_block]
+set unplaced 0
+foreach inst [$block getInsts] {
+  if { ![$inst isPlaced] } {
+    incr unplaced
+  }
+}
+if { $unplaced > 0 } {
+  global_placement -density [place_density_with_lb_addon]
+}
+
+# CLOCK DOMAINS
+# A flop belongs to the port that its clock comes from, through clock
+# gates and buffers.
+proc clock_port { net } {
+  while { 1 } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+        set driver_master [[$driver getMaster] getName]
+        if { [string match ICG* $driver_master] } {
+          set next [[$driver findITerm CLK] getNet]
+        } elseif { [regexp {^(BUF|INV|CKINV|HB)} $driver_master] } {
+          set next [[$driver findITerm A] getNet]
+        }
+      }
+    }
+    if { $next eq "NULL" } {
+      return ""
+    }
+    set net $next
+  }
+}
+
+set core_flops {}
+set fabric_flops {}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  switch $port {
+    clk     { lappend core_flops [list $inst $x $y] }
+    hclk    { lappend fabric_flops [list $inst $x $y] }
+    default { utl::error FLW 920 "Scan flop [$inst getName] has no clock from clk or hclk." }
+  }
+}
+
+# CHAIN ORDER
+# Core flops are cut into vertical strips of equal count, one a chain. A
+# chain climbs the west half of its strip and comes down the east half, so
+# that both of its ends lie near the scan pins on the south edge.
+proc order_strip { flops } {
+  set flops [lsort -integer -index 1 $flops]
+  set half [expr { [llength $flops] / 2 }]
+  set up   [lsort -integer -index 2 [lrange $flops 0 [expr { $half - 1 }]]]
+  set down [lsort -integer -decreasing -index 2 [lrange $flops $half end]]
+  set order {}
+  foreach flop [concat $up $down] {
+    lappend order [lindex $flop 0]
+  }
+
+  # A chain must not end on the first stage of a synchronizer, whose output
+  # would then reach a port.
+  set last [expr { [llength $order] - 1 }]
+  for { set i $last } { $i >= 0 } { incr i -1 } {
+    if { ![string match *first_stage* [[lindex $order $i] getName]] } {
+      break
+    }
+  }
+  if { $i < 0 } {
+    utl::error FLW 921 "A chain holds only synchronizer first stages."
+  }
+  set tail [lindex $order $i]
+  set order [lreplace $order $i $i]
+  lappend order $tail
+  return $order
+}
+
+set core_chains $::env(SCU_CORE_CHAINS)
+set core_flops [lsort -integer -index 1 $core_flops]
+set chains {}
+for { set chain 0 } { $chain < $core_chains } { incr chain } {
+  set first [expr { $chain * [llength $core_flops] / $core_chains }]
+  set last  [expr { ($chain + 1) * [llength $core_flops] / $core_chains - 1 }]
+  lappend chains [order_strip [lrange $core_flops $first $last]]
+}
+lappend chains [order_strip $fabric_flops]
+
+# STITCHING
+# SDFH gives only QN, so every stage inverts and SI takes the previous QN.
+set mapping [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+puts $mapping "chain\tposition\tclock\tinstance"
+set index 0
+foreach order $chains {
+  set clock [expr { $index < $core_chains ? "clk" : "hclk" }]
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set net [$scan_in getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $net
+  }
+  set position 0
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    puts $mapping "$index\t$position\t$clock\t[$inst getName]"
+    incr position
+  }
+
+  # The RTL ties scan_out low. The tie and its buffers go once the port is
+  # moved onto the chain's last output.
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set old_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $net
+  while { $old_net ne "NULL" && [llength [$old_net getBTerms]] == 0
+          && [llength [$old_net getITerms]] <= 1 } {
+    set next "NULL"
+    foreach iterm [$old_net getITerms] {
+      set driver [$iterm getInst]
+      if { [regexp {^(BUF|TIE)} [[$driver getMaster] getName]] } {
+        set input [$driver findITerm A]
+        if { $input ne "NULL" } {
+          set next [$input getNet]
+        }
+        odb::dbInst_destroy $driver
+      }
+    }
+    odb::dbNet_destroy $old_net
+    set old_net $next
+  }
+  utl::info FLW 922 "Scan chain $index on $clock: [llength $order] flops."
+  incr index
+}
+close $mapping
