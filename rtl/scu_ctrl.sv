@@ -77,6 +77,16 @@ module scu_ctrl #(
   assign memory_select = computing;
   assign start_now     = loaded_waiting & group_done & ~draining;
 
+  // The last result beat's acceptance depends on res_ready from the port,
+  // so it is registered before it reaches the sequencer and the counters.
+  logic drain_finished;
+
+  always_ff @(posedge clk)
+    if (rst)
+      drain_finished <= 1'b0;
+    else
+      drain_finished <= drain_done;
+
   always_ff @(posedge clk)
     if (rst) begin
       zeroing        <= 1'b1;
@@ -133,7 +143,7 @@ module scu_ctrl #(
         drain_start <= 1'b1;
         out_voxels  <= loaded_voxels;
       end
-      if (drain_done)
+      if (drain_finished)
         draining <= 1'b0;
     end
 
@@ -294,7 +304,7 @@ module scu_ctrl #(
   logic empty_tile_done;
 
   assign empty_tile_done            = tile_end & ~tile_malformed & (tile_out_voxels == 10'd0);
-  assign increment[CAUSE_DONE]      = {1'b0, drain_done} + {1'b0, empty_tile_done};
+  assign increment[CAUSE_DONE]      = {1'b0, drain_finished} + {1'b0, empty_tile_done};
   assign increment[CAUSE_DROPPED]   = {1'b0, header_seen & ~header_accept};
   assign increment[CAUSE_MALFORMED] = {1'b0, tile_end & tile_malformed};
 

@@ -146,14 +146,13 @@ module scu_loader (
 
   // COUNT CHECKS, ONE CYCLE AFTER THE BEAT
   logic [12:0] count_total;
+  logic [11:0] count_sum_low;              // offsets 4j and 4j+1
+  logic [11:0] count_sum_high;             // offsets 4j+2 and 4j+3
   logic        count_too_big;
   logic        last_slot_bad;
 
   assign count_data    = write_data;
-  assign count_total   = 13'(count_data[10:0])
-                       + 13'(count_data[26:16])
-                       + 13'(count_data[42:32])
-                       + 13'(count_data[58:48]);
+  assign count_total   = 13'(count_sum_low) + 13'(count_sum_high);
   assign count_too_big = (count_data[15:11] != 5'd0)
                        | (count_data[31:27] != 5'd0)
                        | (count_data[47:43] != 5'd0)
@@ -338,5 +337,12 @@ module scu_loader (
   // its last beat, so this register follows beats only.
   always_ff @(posedge clk)
     write_data <= beat_data;
+
+  // The first level of the count sum is taken with the beat, so that the
+  // running sum of a counts beat closes in one cycle.
+  always_ff @(posedge clk) begin
+    count_sum_low  <= 12'(beat_data[10:0]) + 12'(beat_data[26:16]);
+    count_sum_high <= 12'(beat_data[42:32]) + 12'(beat_data[58:48]);
+  end
 
 endmodule
