@@ -13,7 +13,7 @@ Ports
 -----
 
 All outputs are driven from flip-flops. `COLS` is the number of MAC columns in
-each slice (8 in this build).
+each slice (6 in this build, chosen after the first synthesis).
 
 .. list-table::
    :header-rows: 1

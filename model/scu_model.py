@@ -187,7 +187,7 @@ class ScuModel:
     and waits, and a header whose outcome could go either way raises
     ModelError, so that the generator places it elsewhere."""
 
-    def __init__(self, cols=8):
+    def __init__(self, cols=6):
         if not 1 <= cols <= 8:
             raise ModelError("COLS must be 1 to 8")
         self.cols = cols

@@ -1,7 +1,7 @@
 // Grouped-offset sparse convolution unit, one arrayable macro.
 // verilator lint_off SYNCASYNCNET
 module scu #(
-  parameter int COLS = 8
+  parameter int COLS = 6
 ) (
   // CLOCKS AND RESETS
   input  logic        clk,

@@ -1,6 +1,6 @@
 // Compute engine: grouping, gather, weight buffer, slices, scatter and requantizer.
 module scu_engine #(
-  parameter int COLS = 8
+  parameter int COLS = 6
 ) (
   input  logic                 clk,              // free-running core clock
   input  logic                 rst,              // synchronous, active high

@@ -16,12 +16,15 @@ module scu_tb;
   localparam logic [11:0] IRQ_ENABLE     = 12'h044;
   localparam logic [11:0] COMPLETIONS    = 12'h048;
 
-  localparam logic [31:0] INFO_VALUE = 32'h0000_0108;
+  // Columns of this build, as the specification gives them
+  localparam int COLUMNS = 6;
+
+  localparam logic [31:0] INFO_VALUE = 32'h0000_0100 | 32'(COLUMNS);
 
   // CASE FILES
   localparam int STIM_DEPTH   = 65536;
   localparam int RESULT_DEPTH = 32768;
-  localparam int TILE_DEPTH   = 64;
+  localparam int TILE_DEPTH   = 128;
   localparam logic [79:0] STIM_EMPTY   = {4'hE, 76'h0};
   localparam logic [63:0] RESULT_EMPTY = 64'hA5A5_5A5A_C3C3_3C3C;
   localparam logic [31:0] META_EMPTY   = 32'hFFFF_FFFF;
@@ -823,7 +826,11 @@ module scu_tb;
     tile_count = 0;
     total = 0;
     for (int i = 0; i < command_count; i++)
-      if (stim[i][79:76] == 4'h0 && stim[i][72] && stim[i][71:69] == 3'd0 && tile_count < TILE_DEPTH) begin
+      if (stim[i][79:76] == 4'h0 && stim[i][72] && stim[i][71:69] == 3'd0) begin
+        if (tile_count == TILE_DEPTH) begin
+          $display("BENCH FAIL: case %s has more than %0d headers", name, TILE_DEPTH);
+          $finish;
+        end
         tile_voxels[tile_count] = int'(stim[i][41:32]);
         tile_channels[tile_count] = int'(stim[i][5:0]);
         tile_first_result[tile_count] = total;
@@ -994,7 +1001,7 @@ module scu_tb;
     addr[3] = IRQ_ENABLE; mask[3] = 32'h7;
     for (int column = 0; column < 8; column++) begin
       addr[4 + column] = SCALE0 + 12'(4 * column);
-      mask[4 + column] = 32'hFFFF;
+      mask[4 + column] = column < COLUMNS ? 32'hFFFF : 32'h0;
     end
     for (int i = 0; i < 12; i++) begin
       value[i] = pattern ^ (32'h9E37_79B9 * (i + 1));

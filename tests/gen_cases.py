@@ -806,7 +806,7 @@ def build_cases(cols):
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
-    parser.add_argument("--cols", type=int, default=8)
+    parser.add_argument("--cols", type=int, default=6)
     args = parser.parse_args()
     folder = pathlib.Path(args.out)
     folder.mkdir(parents=True, exist_ok=True)

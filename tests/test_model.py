@@ -172,7 +172,8 @@ def run_beats(model, beats, gap=0):
 
 
 def configured_model(model_class=sm.ScuModel):
-    model = model_class()
+    # The hand-worked tiles have eight columns.
+    model = model_class(cols=8)
     for column in range(8):
         model.write(sm.SCALE0 + 4 * column, 1)
     return model
@@ -291,7 +292,7 @@ def int8_bytes(words, width=8):
     return ((raw[:, None] >> shifts) & np.uint64(0xFF)).astype(np.uint8).view(np.int8).astype(np.int64)
 
 
-def decode_results(commands, cols=8):
+def decode_results(commands, cols=6):
     """Results of a case in which every header is accepted and well-formed."""
     group = 0
     pending = {"shift": 0, "scale": [0] * cols}
