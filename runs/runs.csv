@@ -4,6 +4,3 @@ synth,synth_first_size-1,6c27ac7,-0.329,-117.8,,,,20071,63034
 synth,synth_first_size-2,969e79d,-0.287,-135.8,,,,20152,63745
 synth,synth_first_size-3,969e79d,-0.271,-116.7,,,,19387,58239
 synth,synth_first_size-4,969e79d,-0.279,-62.5,,,,18786,54981
-synth,cols8_first,6c27ac7,,,,,,9102,63046
-synth,cols7,6c27ac7,,,,,,8379,58249
-synth,cols6,6c27ac7,,,,,,7779,54991
