@@ -1,0 +1,159 @@
+ifndef RTL_FILES
+$(error checks/checks.mk needs the design's variables: include it from the Makefile)
+endif
+include tools/checks.mk
+
+# INPUTS
+# The netlist and chain order default to the placed views of the layout
+# include. Give the routed netlist and its SPEF on the command line once
+# they exist.
+CHECKS_DIR    ?= build/checks
+CHECK_NETLIST ?= $(LAYOUT_NETLIST)
+CHECK_CHAINS  ?= $(LAYOUT_RESULTS)/scan_chains.tsv
+CHECK_SPEF    ?=
+CHECK_SDC     ?= $(FUNC_SDC)
+CHECK_MODELS  := sim/fakeram_256x64.v sim/fakeram7_256x256.v
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+.PHONY: sim-checks scan-shift reset-x reset-x-rtl reset-x-netlist idle-power sim-checks-fail
+
+sim-checks: scan-shift reset-x idle-power
+
+# CELL MODELS
+# The netlist's cells, with the other threshold flavours made from the RVT
+# models, for every netlist run below.
+define netlist_files
+	test -n "$(CHECK_NETLIST)" || { echo "$(1) FAIL: no netlist given"; exit 1; }
+	test -f "$(CHECK_NETLIST)" || { echo "$(1) FAIL: $(CHECK_NETLIST) is missing"; exit 1; }
+	mkdir -p $(2)
+	python3 checks/cell_models.py --kit $(CELL_MODEL_DIR) --netlist $(CHECK_NETLIST) \
+	  --out $(2)/cell_flavours.v --list $(2)/cells.f
+	printf '%s\n' $(SIM_NETLIST_OPTIONS) > $(2)/netlist.f
+	cat $(2)/cells.f >> $(2)/netlist.f
+	printf '%s\n' $(CHECK_MODELS) $(CHECK_NETLIST) >> $(2)/netlist.f
+endef
+
+# SCAN SHIFT
+# Both clocks at the 10 ns of the shift mode, with scan_en high. Chain
+# lengths come from the order written at stitching, which must list every
+# scan flop of the netlist exactly once.
+SCAN_DIR := $(CHECKS_DIR)/scan_shift
+
+scan-shift:
+	rm -rf $(SCAN_DIR)
+	$(call netlist_files,SCAN SHIFT,$(SCAN_DIR))
+	python3 checks/scan_chains.py --chains $(CHECK_CHAINS) --netlist $(CHECK_NETLIST) --out $(SCAN_DIR)/chains.args
+	cat $(SCAN_DIR)/chains.args >> $(SCAN_DIR)/netlist.f
+	echo checks/scan_shift_tb.sv >> $(SCAN_DIR)/netlist.f
+	$(call check_simulation,$(SCAN_DIR)/netlist.f,scan_shift_tb,$(SCAN_DIR)/sim.log,1,+seed=1) \
+	  || { grep -E '^(chain|SCAN)' $(SCAN_DIR)/sim.log; tail -n 5 $(SCAN_DIR)/sim.log; exit 1; }
+	grep -E '^(chain|SCAN)' $(SCAN_DIR)/sim.log
+	test "$$(grep '^SCAN SHIFT' $(SCAN_DIR)/sim.log)" = "SCAN SHIFT PASS: 9 chains"
+
+# UNKNOWN OUTPUTS AFTER RESET
+# Four states from an all-X start, on the RTL and on the netlist.
+RESET_DIR       := $(CHECKS_DIR)/reset_x
+RESET_X_RTL     ?= $(RTL_FILES)
+RESET_X_PASS     = test "$$(grep '^RESET X' $(1))" = "RESET X PASS"
+
+reset-x: reset-x-rtl reset-x-netlist
+
+reset-x-rtl:
+	rm -rf $(RESET_DIR)/rtl && mkdir -p $(RESET_DIR)/rtl
+	printf '%s\n' $(RESET_X_RTL) $(CHECK_MODELS) sim/ICGx1_ASAP7_75t_R.v checks/reset_x_tb.sv > $(RESET_DIR)/rtl/files.f
+	$(call check_simulation,$(RESET_DIR)/rtl/files.f,reset_x_tb,$(RESET_DIR)/rtl/sim.log,1,) \
+	  || { tail -n 15 $(RESET_DIR)/rtl/sim.log; exit 1; }
+	tail -n 4 $(RESET_DIR)/rtl/sim.log
+	$(call RESET_X_PASS,$(RESET_DIR)/rtl/sim.log)
+
+reset-x-netlist:
+	rm -rf $(RESET_DIR)/netlist
+	$(call netlist_files,RESET X,$(RESET_DIR)/netlist)
+	echo checks/reset_x_tb.sv >> $(RESET_DIR)/netlist/netlist.f
+	$(call check_simulation,$(RESET_DIR)/netlist/netlist.f,reset_x_tb,$(RESET_DIR)/netlist/sim.log,1,) \
+	  || { tail -n 15 $(RESET_DIR)/netlist/sim.log; exit 1; }
+	tail -n 4 $(RESET_DIR)/netlist/sim.log
+	$(call RESET_X_PASS,$(RESET_DIR)/netlist/sim.log)
+
+# IDLE POWER
+# The bench's workload run on the netlist gives the idle and full-load
+# windows, and two more runs of it write the activity of each window.
+# Standard-cell power is taken at the typical corner.
+POWER_DIR     := $(CHECKS_DIR)/idle_power
+POWER_LIMIT   ?= 0.15
+POWER_SCOPE   := scu_tb/dut
+POWER_TT_LIBS := $(foreach vt,RVT LVT SLVT, \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) $(SRAM_LIBS)
+WORKLOAD_INDEX = $(shell python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+  print(next((str(i + 1) for i, r in enumerate(runs) if "test=workload" in r), ""))')
+WORKLOAD_ARGS  = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["plusargs"][$(WORKLOAD_INDEX) - 1])') \
+  +period_ns=$(CLK_PERIOD_NS)
+figure_ps = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)" { printf "%d", $$3 * 1000 + 0.5 }' $(POWER_DIR)/workload.log)
+
+idle-power:
+	rm -rf $(POWER_DIR)
+	test -n "$(WORKLOAD_INDEX)" || { echo "IDLE POWER FAIL: design.json has no workload run"; exit 1; }
+	for file in $(POWER_TT_LIBS) $(CHECK_SDC) $(CHECK_SPEF); do \
+	  test -f $$file || { echo "IDLE POWER FAIL: $$file is missing"; exit 1; }; done
+	$(call netlist_files,IDLE POWER,$(POWER_DIR))
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))' >> $(POWER_DIR)/netlist.f
+	$(call check_simulation,$(POWER_DIR)/netlist.f,$(BENCH_TOP),$(POWER_DIR)/workload.log,$(WORKLOAD_INDEX),$(WORKLOAD_ARGS)) \
+	  || { echo "IDLE POWER FAIL: the workload run failed on the netlist"; tail -n 5 $(POWER_DIR)/workload.log; exit 1; }
+	test "$$(tail -n 1 $(POWER_DIR)/workload.log)" = "BENCH PASS" \
+	  || { echo "IDLE POWER FAIL: the workload run did not pass on the netlist"; exit 1; }
+	grep -E '^FIGURE (idle|load)_' $(POWER_DIR)/workload.log
+	idle_start=$(call figure_ps,idle_start_ns); idle_end=$(call figure_ps,idle_end_ns); \
+	load_start=$(call figure_ps,load_start_ns); load_end=$(call figure_ps,load_end_ns); \
+	test -n "$$idle_start" -a -n "$$idle_end" -a -n "$$load_start" -a -n "$$load_end" \
+	  || { echo "IDLE POWER FAIL: a window figure is missing"; exit 1; }; \
+	test $$idle_end -gt $$idle_start -a $$load_end -gt $$load_start \
+	  || { echo "IDLE POWER FAIL: an empty window"; exit 1; }; \
+	$(call activity_window,$(POWER_DIR)/netlist.f,$(BENCH_TOP),$(POWER_DIR)/idle.log,$(WORKLOAD_INDEX),$(WORKLOAD_ARGS),$(POWER_DIR)/idle_nets.saif,$(subst /,.,$(POWER_SCOPE)),$$idle_start,$$idle_end); \
+	$(call activity_window,$(POWER_DIR)/netlist.f,$(BENCH_TOP),$(POWER_DIR)/load.log,$(WORKLOAD_INDEX),$(WORKLOAD_ARGS),$(POWER_DIR)/load_nets.saif,$(subst /,.,$(POWER_SCOPE)),$$load_start,$$load_end); \
+	python3 checks/pin_activity.py --saif $(POWER_DIR)/idle_nets.saif --netlist $(CHECK_NETLIST) --scope $(POWER_SCOPE) \
+	  --duration-ps $$((idle_end - idle_start)) --out $(POWER_DIR)/idle.saif; \
+	python3 checks/pin_activity.py --saif $(POWER_DIR)/load_nets.saif --netlist $(CHECK_NETLIST) --scope $(POWER_SCOPE) \
+	  --duration-ps $$((load_end - load_start)) --out $(POWER_DIR)/load.saif
+	POWER_LIBS="$(POWER_TT_LIBS)" POWER_NETLIST=$(CHECK_NETLIST) POWER_TOP=$(TOP) POWER_SDC=$(CHECK_SDC) \
+	POWER_SPEF="$(CHECK_SPEF)" POWER_SCOPE=$(POWER_SCOPE) POWER_LIMIT=$(POWER_LIMIT) \
+	POWER_IDLE_SAIF=$(POWER_DIR)/idle.saif POWER_LOAD_SAIF=$(POWER_DIR)/load.saif \
+	  $(OPENROAD_EXE) -no_init -threads $(CHECK_THREADS) -exit checks/idle_power.tcl > $(POWER_DIR)/power.log 2>&1 \
+	  || { grep -E '^(netlist|standard-cell|IDLE POWER)' $(POWER_DIR)/power.log || tail -n 5 $(POWER_DIR)/power.log; exit 1; }
+	grep -E '^(netlist|standard-cell|IDLE POWER)' $(POWER_DIR)/power.log
+	grep -q '^IDLE POWER PASS' $(POWER_DIR)/power.log
+
+# FAILURE ON BAD INPUTS
+# Each check runs again on an input with a known fault, and must stop with
+# its own FAIL line. The faults are made from the current inputs.
+FAIL_DIR    := $(CHECKS_DIR)/fail
+CHECKS_MAKE ?= $(MAKE)
+
+define expect_failure
+	if $(CHECKS_MAKE) -s --no-print-directory $(1) CHECKS_DIR=$(FAIL_DIR)/$(2) $(3) > $(FAIL_DIR)/$(2).log 2>&1; then \
+	  echo "not caught: $(2)"; exit 1; fi
+	grep -qE '$(4)' $(FAIL_DIR)/$(2).log || { echo "$(2) failed for another reason, see $(FAIL_DIR)/$(2).log"; exit 1; }
+	echo "caught: $(2): $$(grep -m 1 -E '$(4)' $(FAIL_DIR)/$(2).log)"
+endef
+
+sim-checks-fail:
+	rm -rf $(FAIL_DIR) && mkdir -p $(FAIL_DIR)
+	python3 checks/bad_inputs.py drop-flop --chains $(CHECK_CHAINS) --out $(FAIL_DIR)/dropped.tsv
+	python3 checks/bad_inputs.py move-flop --chains $(CHECK_CHAINS) --out $(FAIL_DIR)/moved.tsv
+	python3 checks/bad_inputs.py cut-chain --chains $(CHECK_CHAINS) --netlist $(CHECK_NETLIST) --out $(FAIL_DIR)/cut.v
+	python3 checks/bad_inputs.py hold-flop --netlist $(CHECK_NETLIST) --flop 'u_engine.u_requant.res_valid$$' \
+	  --out $(FAIL_DIR)/held.v
+	python3 checks/bad_inputs.py open-gates --netlist $(CHECK_NETLIST) --out $(FAIL_DIR)/open_gates.v
+	python3 checks/bad_inputs.py rtl-reset --rtl rtl --out $(FAIL_DIR)/rtl
+	$(call expect_failure,scan-shift,scan_dropped,CHECK_CHAINS=$(FAIL_DIR)/dropped.tsv,^SCAN SHIFT FAIL: the chain order)
+	$(call expect_failure,scan-shift,scan_moved,CHECK_CHAINS=$(FAIL_DIR)/moved.tsv,^SCAN SHIFT FAIL: 2 of 9)
+	$(call expect_failure,scan-shift,scan_cut,CHECK_NETLIST=$(FAIL_DIR)/cut.v,^SCAN SHIFT FAIL: 1 of 9)
+	$(call expect_failure,scan-shift,scan_missing,CHECK_CHAINS=$(FAIL_DIR)/none.tsv,^SCAN SHIFT FAIL: .* is missing)
+	$(call expect_failure,reset-x-rtl,reset_rtl,RESET_X_RTL="$(patsubst rtl/%,$(FAIL_DIR)/rtl/%,$(RTL_FILES))",^RESET X FAIL)
+	$(call expect_failure,reset-x-netlist,reset_netlist,CHECK_NETLIST=$(FAIL_DIR)/held.v,^RESET X FAIL)
+	$(call expect_failure,idle-power,power_open_gates,CHECK_NETLIST=$(FAIL_DIR)/open_gates.v,^IDLE POWER FAIL: idle is)
+	$(call expect_failure,idle-power,power_missing,CHECK_SPEF=$(FAIL_DIR)/none.spef,^IDLE POWER FAIL: .* is missing)
+	echo "CHECKS FAIL ON BAD INPUTS: 8 of 8 caught"
