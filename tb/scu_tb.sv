@@ -366,9 +366,43 @@ module scu_tb;
     ahb_write <= 1'b0;
   endtask
 
+  // BUS SERVICE
+  // The simulator copies a task into every call site, which made the bench
+  // take many minutes to build. Each heavy task therefore runs in a process
+  // of its own, and callers hand over their request and wait for it.
+  bit          transfer_pending = 1'b0;
+  bit          transfer_write;
+  logic [11:0] transfer_addr;
+  logic [2:0]  transfer_size;
+  logic [31:0] transfer_wdata;
+  logic [31:0] transfer_rdata;
+  int          transfer_response;
+
+  initial begin : bus_service
+    forever begin
+      wait (transfer_pending);
+      drive_transfer(transfer_write, transfer_addr, transfer_size, transfer_wdata, transfer_rdata, transfer_response);
+      transfer_pending = 1'b0;
+    end
+  end
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] addr, input logic [2:0] size,
+                              input logic [31:0] wdata, output logic [31:0] rdata, output int response);
+    if (transfer_pending)
+      fail($sformatf("transfer to %h requested while another is in flight", addr));
+    transfer_write = write;
+    transfer_addr = addr;
+    transfer_size = size;
+    transfer_wdata = wdata;
+    transfer_pending = 1'b1;
+    wait (!transfer_pending);
+    rdata = transfer_rdata;
+    response = transfer_response;
+  endtask
+
   // One single transfer, address phase then data phase. A transfer that a
   // fabric reset meets is abandoned with the bus.
-  task automatic ahb_transfer(input bit write, input logic [11:0] addr, input logic [2:0] size,
+  task automatic drive_transfer(input bit write, input logic [11:0] addr, input logic [2:0] size,
                               input logic [31:0] wdata, output logic [31:0] rdata, output int response);
     int waits;
     rdata = '0;
@@ -462,44 +496,86 @@ module scu_tb;
       group_shadow = data[4:0];
   endtask
 
+  // REGISTER SERVICE
+  // Callers take the bus themselves, so the order in which waiting
+  // processes get it is that of the bus flag alone
+  localparam int REG_WRITE   = 1;
+  localparam int REG_READ    = 2;
+  localparam int REG_CHECK   = 3;
+  localparam int REG_REFUSED = 4;
+
+  int          register_request = 0;
+  bit          register_write;
+  logic [11:0] register_addr;
+  logic [2:0]  register_size;
+  logic [31:0] register_value;
+  logic [31:0] register_data;
+  string       register_what;
+
+  initial begin : register_service
+    forever begin
+      wait (register_request != 0);
+      register_op(register_request, register_write, register_addr, register_size, register_value, register_what,
+                  register_data);
+      register_request = 0;
+    end
+  end
+
+  task automatic register_call(input int kind, input bit write, input logic [11:0] addr, input logic [2:0] size,
+                               input logic [31:0] value, input string what, output logic [31:0] data);
+    bus_acquire();
+    register_write = write;
+    register_addr = addr;
+    register_size = size;
+    register_value = value;
+    register_what = what;
+    register_request = kind;
+    wait (register_request == 0);
+    data = register_data;
+    bus_release();
+  endtask
+
+  task automatic register_op(input int kind, input bit write, input logic [11:0] addr, input logic [2:0] size,
+                             input logic [31:0] value, input string what, output logic [31:0] data);
+    int response;
+    ahb_transfer(write, addr, size, kind == REG_CHECK ? 32'h0 : value, data, response);
+    case (kind)
+      REG_WRITE:
+        if (response != OKAY)
+          fail($sformatf("write of %h to %h: response %0d, not OKAY", value, addr, response));
+        else
+          note_write(addr, value);
+      REG_REFUSED:
+        if (response != ERROR)
+          fail($sformatf("%s %s at %h size %0d: response %0d, expected ERROR", what, write ? "write" : "read",
+                         addr, size, response));
+      default: begin
+        if (response != OKAY)
+          fail($sformatf("read of %h: response %0d, not OKAY", addr, response));
+        if (kind == REG_CHECK && data !== value)
+          fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, value));
+      end
+    endcase
+  endtask
+
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
     logic [31:0] unused;
-    int response;
-    bus_acquire();
-    ahb_transfer(1'b1, addr, 3'd2, data, unused, response);
-    bus_release();
-    if (response != OKAY)
-      fail($sformatf("write of %h to %h: response %0d, not OKAY", data, addr, response));
-    else
-      note_write(addr, data);
+    register_call(REG_WRITE, 1'b1, addr, 3'd2, data, "", unused);
   endtask
 
   task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
-    int response;
-    bus_acquire();
-    ahb_transfer(1'b0, addr, 3'd2, '0, data, response);
-    bus_release();
-    if (response != OKAY)
-      fail($sformatf("read of %h: response %0d, not OKAY", addr, response));
+    register_call(REG_READ, 1'b0, addr, 3'd2, '0, "", data);
   endtask
 
   task automatic reg_check(input logic [11:0] addr, input logic [31:0] value, input string what);
     logic [31:0] data;
-    reg_read(addr, data);
-    if (data !== value)
-      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, value));
+    register_call(REG_CHECK, 1'b0, addr, 3'd2, value, what, data);
   endtask
 
   // An access that must get an ERROR response
   task automatic reg_refused(input bit write, input logic [11:0] addr, input logic [2:0] size, input string what);
     logic [31:0] data;
-    int response;
-    bus_acquire();
-    ahb_transfer(write, addr, size, 32'hFFFF_FFFF, data, response);
-    bus_release();
-    if (response != ERROR)
-      fail($sformatf("%s %s at %h size %0d: response %0d, expected ERROR", what, write ? "write" : "read",
-                     addr, size, response));
+    register_call(REG_REFUSED, write, addr, size, 32'hFFFF_FFFF, what, data);
   endtask
 
   // COMPLETION BOOKKEEPING
@@ -515,9 +591,36 @@ module scu_tb;
     return {counts[23:16] != 0, counts[15:8] != 0, counts[7:0] != 0};
   endfunction
 
-  // Polls COMPLETIONS until it reads the value, then checks IRQ_STATUS and irq_done
+  // COMPLETION SERVICE
+  bit          completion_pending = 1'b0;
+  logic [23:0] completion_value;
+  logic [23:0] completion_since;
+  bit          completion_exact;
+  string       completion_what;
+  int          completion_settle;
+
+  initial begin : completion_service
+    forever begin
+      wait (completion_pending);
+      poll_completions(completion_value, completion_since, completion_exact, completion_what, completion_settle);
+      completion_pending = 1'b0;
+    end
+  end
+
   task automatic await_completions(input logic [23:0] value, input logic [23:0] since, input bit status_exact,
                                    input string what, input int settle = 200);
+    completion_value = value;
+    completion_since = since;
+    completion_exact = status_exact;
+    completion_what = what;
+    completion_settle = settle;
+    completion_pending = 1'b1;
+    wait (!completion_pending);
+  endtask
+
+  // Polls COMPLETIONS until it reads the value, then checks IRQ_STATUS and irq_done
+  task automatic poll_completions(input logic [23:0] value, input logic [23:0] since, input bit status_exact,
+                                  input string what, input int settle);
     logic [31:0] data;
     logic [31:0] status;
     logic [31:0] again;
@@ -660,10 +763,40 @@ module scu_tb;
     case_base = '0;
   endtask
 
+  // RESET SERVICE
+  int reset_request = 0;              // 1 pulse, 2 first accesses
+  bit reset_core;
+  bit reset_fabric;
+
+  initial begin : reset_service
+    forever begin
+      wait (reset_request != 0);
+      if (reset_request == 1)
+        drive_reset(reset_core, reset_fabric);
+      else
+        first_accesses(reset_core, reset_fabric);
+      reset_request = 0;
+    end
+  end
+
+  task automatic pulse_reset(input bit core, input bit fabric);
+    reset_core = core;
+    reset_fabric = fabric;
+    reset_request = 1;
+    wait (reset_request == 0);
+  endtask
+
+  task automatic post_reset_access(input bit core, input bit fabric);
+    reset_core = core;
+    reset_fabric = fabric;
+    reset_request = 2;
+    wait (reset_request == 0);
+  endtask
+
   // Holds the chosen resets low for the minimum of 20 ns. The core reset is
   // released asynchronously, the fabric reset on a rising edge of hclk.
   // Reserved beats sent during a core reset must not leave on cout.
-  task automatic pulse_reset(input bit core, input bit fabric);
+  task automatic drive_reset(input bit core, input bit fabric);
     real start;
     start = $realtime;
     if (core) begin
@@ -707,7 +840,7 @@ module scu_tb;
   // cycle after the fabric release must take effect. A core-register write
   // right after the core release completes with ERROR, and then changes
   // nothing, or with OKAY and takes effect.
-  task automatic post_reset_access(input bit core, input bit fabric);
+  task automatic first_accesses(input bit core, input bit fabric);
     logic [31:0] data;
     logic [31:0] value;
     int response;
@@ -781,7 +914,48 @@ module scu_tb;
   real    idle_end_ns;
   bit     idle_seen;
 
+  // CASE SERVICE
+  int    case_request = 0;            // 1 load, 2 play
+  string case_name;
+
+  initial begin : case_service
+    forever begin
+      wait (case_request != 0);
+      if (case_request == 1)
+        read_case(case_name);
+      else
+        play_commands(case_name);
+      case_request = 0;
+    end
+  end
+
   task automatic load_case(input string name);
+    case_name = name;
+    case_request = 1;
+    wait (case_request == 0);
+  endtask
+
+  // The case's bookkeeping is reset before the hand-over, so that a process
+  // forked beside the player never sees the previous case's counts
+  task automatic play_case(input string name);
+    case_abort = 1'b0;
+    results_accepted = 0;
+    ends_sent = 0;
+    headers_sent = 0;
+    idle_seen = 1'b0;
+    ready_policy = 1;
+    case_start_cycle = clk_cycles;
+    case_base = completions_expected;
+    idle_end_ns = 0.0;
+    expected_head = expected_tail;
+    for (int i = 0; i < result_count; i++)
+      expect_result(result_file[i]);
+    case_name = name;
+    case_request = 2;
+    wait (case_request == 0);
+  endtask
+
+  task automatic read_case(input string name);
     string stem;
     int total;
     stem = {"tests/cases/", name};
@@ -841,26 +1015,14 @@ module scu_tb;
   endtask
 
   // Plays the loaded case. A core reset in flight sets case_abort and ends it.
-  task automatic play_case(input string name);
+  task automatic play_commands(input string name);
     logic [79:0] command;
     logic [31:0] data;
     int response;
     bit status_cleared;
     logic [11:0] addr;
 
-    case_abort = 1'b0;
-    results_accepted = 0;
-    ends_sent = 0;
-    headers_sent = 0;
-    idle_seen = 1'b0;
-    ready_policy = 1;
-    case_start_cycle = clk_cycles;
-    case_base = completions_expected;
-    idle_end_ns = 0.0;
     status_cleared = 1'b1;
-    expected_head = expected_tail;
-    for (int i = 0; i < result_count; i++)
-      expect_result(result_file[i]);
     reg_write(IRQ_STATUS, 32'h7);
 
     for (int index = 0; index < command_count && !case_abort; index++) begin
@@ -1500,7 +1662,36 @@ module scu_tb;
       fail($sformatf("workload: pair_interval_cycles %0.2f exceeds 32.0", worst));
   endtask
 
+  // RESET SWEEPS
+  // Core alone, fabric alone, then both, in each phase of the first tile
+  task automatic traffic_sweep();
+    for (int step = 0; step < 9; step++)
+      reset_in_traffic(step % 3 != 1, step % 3 != 0, step / 3);
+  endtask
+
+  task automatic access_sweep();
+    bit core [0:4]  = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0};
+    bit fabric [0:4] = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b1};
+    bit write [0:4] = '{1'b1, 1'b1, 1'b1, 1'b0, 1'b0};
+    for (int sweep = 0; sweep < 5; sweep++)
+      reset_in_access(core[sweep], fabric[sweep], write[sweep], 10);
+  endtask
+
+  task automatic completion_sweep();
+    bit core [0:2]  = '{1'b1, 1'b0, 1'b1};
+    bit fabric [0:2] = '{1'b0, 1'b1, 1'b1};
+    int span [0:2] = '{24, 24, 12};
+    for (int sweep = 0; sweep < 3; sweep++)
+      reset_in_completion(core[sweep], fabric[sweep], span[sweep]);
+  endtask
+
   // MAIN
+  typedef enum int {CASE, RESET, REGISTERS, INTERRUPTS, CLEAR_SWEEP, COUNT_CHECK, LEARN,
+                    TRAFFIC_SWEEP, ACCESS_SWEEP, COMPLETION_SWEEP, WORKLOAD} step_kind;
+
+  step_kind plan [$];
+  string    case_list [$];
+
   initial begin : main
     logic [31:0] data;
     seed = plus_seed();
@@ -1530,60 +1721,44 @@ module scu_tb;
     end
     settle_after_core_reset();
 
+    // Each run is a list of steps, played by one loop, so that every test
+    // task has a single call site
     case (test_name)
-      "chan8_16": begin
-        run_case("chan8");
-        full_reset();
-        run_case("chan16");
-      end
-      "chan24_32": begin
-        run_case("chan24");
-        full_reset();
-        run_case("chan32");
-      end
-      "largest":
-        run_case("largest");
-      "errors":
-        run_case("errors");
-      "config_scatter": begin
-        run_case("config");
-        full_reset();
-        run_case("scatter");
-      end
-      "registers": begin
-        register_access();
-        full_reset();
-        interrupt_access();
-        clear_collision_sweep();
-      end
-      "reset_traffic": begin
-        reg_check(COMPLETIONS, 32'h0, "after the separate power-on resets");
-        learn_base();
-        for (int phase = 0; phase < 3; phase++) begin
-          reset_in_traffic(1'b1, 1'b0, phase);
-          reset_in_traffic(1'b0, 1'b1, phase);
-          reset_in_traffic(1'b1, 1'b1, phase);
-        end
-      end
-      "reset_access": begin
-        learn_base();
-        reset_in_access(1'b1, 1'b0, 1'b1, 10);
-        reset_in_access(1'b0, 1'b1, 1'b1, 10);
-        reset_in_access(1'b1, 1'b1, 1'b1, 10);
-        reset_in_access(1'b1, 1'b0, 1'b0, 10);
-        reset_in_access(1'b0, 1'b1, 1'b0, 10);
-      end
-      "reset_completion": begin
-        learn_base();
-        reset_in_completion(1'b1, 1'b0, 24);
-        reset_in_completion(1'b0, 1'b1, 24);
-        reset_in_completion(1'b1, 1'b1, 12);
-      end
-      "workload":
-        workload();
-      default:
-        fail($sformatf("unknown test %s", test_name));
+      "chan8_16":         plan = '{CASE, RESET, CASE};
+      "chan24_32":        plan = '{CASE, RESET, CASE};
+      "largest":          plan = '{CASE};
+      "errors":           plan = '{CASE};
+      "config_scatter":   plan = '{CASE, RESET, CASE};
+      "registers":        plan = '{REGISTERS, RESET, INTERRUPTS, CLEAR_SWEEP};
+      "reset_traffic":    plan = '{COUNT_CHECK, LEARN, TRAFFIC_SWEEP};
+      "reset_access":     plan = '{LEARN, ACCESS_SWEEP};
+      "reset_completion": plan = '{LEARN, COMPLETION_SWEEP};
+      "workload":         plan = '{WORKLOAD};
+      default:            fail($sformatf("unknown test %s", test_name));
     endcase
+    case (test_name)
+      "chan8_16":       case_list = '{"chan8", "chan16"};
+      "chan24_32":      case_list = '{"chan24", "chan32"};
+      "largest":        case_list = '{"largest"};
+      "errors":         case_list = '{"errors"};
+      "config_scatter": case_list = '{"config", "scatter"};
+      default: ;
+    endcase
+
+    foreach (plan[step])
+      case (plan[step])
+        CASE:             run_case(case_list.pop_front());
+        RESET:            full_reset();
+        REGISTERS:        register_access();
+        INTERRUPTS:       interrupt_access();
+        CLEAR_SWEEP:      clear_collision_sweep();
+        COUNT_CHECK:      reg_check(COMPLETIONS, 32'h0, "after the separate power-on resets");
+        LEARN:            learn_base();
+        TRAFFIC_SWEEP:    traffic_sweep();
+        ACCESS_SWEEP:     access_sweep();
+        COMPLETION_SWEEP: completion_sweep();
+        WORKLOAD:         workload();
+      endcase
 
     chain_idle(500);
     if (expected_head != expected_tail)
