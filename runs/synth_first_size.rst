@@ -60,15 +60,54 @@ Results
      - -33
 
 Cell area is the synthesis area less the 11,204 um2 of the ten SRAMs. The
-estimated slack is the FLOW-040 figure of the synthesis log, with estimated
-wires and buffering but ideal clocks. The table's WNS and TNS come from the
-plain timing report instead, which leaves high-fanout nets unbuffered and is
-about 200 ps more pessimistic.
+estimated slack is synthesis's own estimate of the layout, with wires and
+buffering but ideal clocks (lines in ``tools/logs/synth_first_size.log``).
+With the clock tree counted it comes to -2 ps for run 2. The WNS and TNS of
+the run table come from the plain timing report instead, which leaves
+high-fanout nets unbuffered and is about 200 ps more pessimistic.
 
 Each column adds about 4,400 cells on average and 1,000 registers. About one cell in
 five is an inverter, because the ASAP7 flops have only an inverted output and
 synthesis must keep every register's own polarity for the equivalence and RTL
 checks.
+
+Cells by unit
+-------------
+
+A second synthesis of run 2's RTL kept the units whole
+(``keep=`` in ``tools/synth.tcl``), which gives 64,202 cells in all. The
+planned figures are those of the plan, Units and pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - planned
+   * - slices (4 x 4,056)
+     - 16,224
+     - 21,000
+   * - scatter and accumulate
+     - 14,479
+     - 9,000
+   * - requantizer
+     - 10,217
+     - 2,500
+   * - grouping
+     - 9,145
+     - 6,000
+   * - gather and weight buffer
+     - 6,507
+     - 7,000
+   * - sequencer, loader, AHB-Lite slave, chain
+     - 3,818
+     - 4,500
+   * - top: SRAM read registers, resets, clock gates
+     - 3,812
+     -
+
+The requantizer is four times its plan and the scatter unit one and a half
+times, so the column count is not the only lever on size.
 
 Decision
 --------
@@ -95,9 +134,12 @@ plain report shows two structures that layout will have to buffer:
 What was not checked
 --------------------
 
-Only the slow corner was read, and no layout was run on these netlists here.
+Only the slow corner was read. Of these netlists only run 2's was placed, for
+the equivalence check below.
 The equivalence of run 2's netlist with the RTL was proved (``make eqcheck``,
-exit 0 in about 10 s); runs 3 and 4 were not proved.
+exit 0 in about 10 s), and so was the netlist after a global placement of it
+with the scan chains stitched (``make eqcheck-layout``, 13 s). Runs 3 and 4
+were not proved.
 
 Even at six columns the count is 10% above the plan. The planned size is
 corrected to 55,000 cells rather than cutting or padding the design. Each copy

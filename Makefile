@@ -1,0 +1,89 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+# DESIGN
+TOP := scu
+COLS ?= $(shell sed -nE "s/.*parameter int COLS = ([0-9]+).*/\1/p" rtl/scu.sv)
+CLK_PERIOD_NS := 0.943
+FUNC_SDC := constraints/scu_func.sdc
+SIGNOFF_CONFIG := signoff/scu.toml
+SIGNOFF_CORES ?= 8
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+
+# BUILD FOLDERS
+SYNTH_DIR := build/synth
+SIM_DIR := build/sim
+EQUIV_DIR := build/eq
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+include tools/flow.mk
+include flow/layout.mk
+include checks/checks.mk
+include checks/timing.mk
+
+.DEFAULT_GOAL := all
+
+.PHONY: all sim bench lock-design synth equiv equiv-layout early ci clean-synth
+
+all: synth
+
+# SIMULATION
+sim:
+	$(run_simulation)
+
+# SIGN-OFF SUBSETS
+# Each subset writes to its own folder, so runs never empty each other's.
+lock-design:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design --out build/signoff-design
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-bench
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) design.json tools/synth.tcl tools/flow.mk
+	$(run_synthesis)
+
+# EQUIVALENCE
+equiv: $(EQUIV_DIR)/synth/PASS
+
+$(EQUIV_DIR)/synth/PASS: $(SYNTH_NETLIST) $(EQUIV_TEMPLATE)
+	$(call run_equivalence,$(EQUIV_DIR)/synth,$(SYNTH_NETLIST),$(SYNTH_DIR)/stages,0)
+
+# The last netlist of the layout flow in CI, after global placement with the
+# scan chains stitched. The layout include names it.
+equiv-layout: $(SYNTH_NETLIST)
+	test -n "$(LAYOUT_NETLIST)" || { echo "LAYOUT_NETLIST is not set by flow/layout.mk"; exit 1; }
+	test -f "$(LAYOUT_NETLIST)" || { echo "$(LAYOUT_NETLIST) is missing"; exit 1; }
+	$(call run_equivalence,$(EQUIV_DIR)/layout,$(LAYOUT_NETLIST),$(SYNTH_DIR)/stages,1)
+
+# EARLY SIGN-OFF
+# Constraints and taps judged on the placed DEF. For a look at the
+# synthesized netlist alone, give EARLY_DATABASE=build/synth/scu.v.
+EARLY_DATABASE ?= $(if $(LAYOUT_DEF),$(LAYOUT_DEF),$(SYNTH_NETLIST))
+
+early:
+	test -f "$(EARLY_DATABASE)" || { echo "$(EARLY_DATABASE) is missing"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_DATABASE) --out build/signoff-early
+
+# CONTINUOUS INTEGRATION
+# Design and bench, synthesis, the layout through global placement with its
+# floorplan and scan check, equivalence of the placed netlist, and the early
+# sign-off on the placed DEF. Every step runs, and the last line counts them.
+CI_STEPS ?= bench synth place check-floorplan equiv-layout early
+
+ci:
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean-synth:
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)

@@ -1,0 +1,106 @@
+# CLOCKS
+create_clock -name clk -period 943 [get_ports clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM views are characterized at the typical corner only, so their own
+# delays get twice the design derate at the slow and fast corners.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
+
+# TEST MODE
+# Scan shift is off in this mode. The layout flow can set SCU_SCAN_EN_FREE=1
+# to leave the enable switching, so that the shift paths get hold repair.
+set scan_en_held [expr {!([info exists ::env(SCU_SCAN_EN_FREE)] && $::env(SCU_SCAN_EN_FREE))}]
+if {$scan_en_held} {
+  # scan_en is a test pin, low whenever the macro computes
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers, which the
+# sign-off helper finds once the clock tree is built.
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set fabric_edge [at_mean_arrival hclk]
+
+# CORE CLOCK, CHAIN WEST AND EAST
+set_input_delay {*}$core_edge -max 330 [get_ports {cin_data[*] cin_tag[*] cin_valid}]
+set_input_delay {*}$core_edge -min 0 [get_ports {cin_data[*] cin_tag[*] cin_valid}]
+set_output_delay {*}$core_edge -max 330 [get_ports {cout_data[*] cout_tag[*] cout_valid}]
+set_output_delay {*}$core_edge -min 0 [get_ports {cout_data[*] cout_tag[*] cout_valid}]
+
+# CORE CLOCK, RESULTS NORTH
+set_input_delay {*}$core_edge -max 425 [get_ports res_ready]
+set_input_delay {*}$core_edge -min 0 [get_ports res_ready]
+set_output_delay {*}$core_edge -max 425 [get_ports {res_data[*] res_valid}]
+set_output_delay {*}$core_edge -min 0 [get_ports {res_data[*] res_valid}]
+
+# CORE CLOCK, SCAN CHAINS 0 TO 7
+# Outside shift the chain ends are ordinary core registers, held to the
+# chain budget so that stitching keeps them near their pins.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_edge -max 330 $core_scan_in
+set_input_delay {*}$core_edge -min 0 $core_scan_in
+set_output_delay {*}$core_edge -max 330 $core_scan_out
+set_output_delay {*}$core_edge -min 0 $core_scan_out
+if {!$scan_en_held} {
+  set_input_delay {*}$core_edge -max 330 [get_ports scan_en]
+  set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+}
+
+# FABRIC CLOCK, AHB-LITE AND INTERRUPT
+set_input_delay {*}$fabric_edge -max 1250 [get_ports {ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_wdata[*] ahb_ready}]
+set_input_delay {*}$fabric_edge -min 0 [get_ports {ahb_sel ahb_addr[*] ahb_trans[*] ahb_write ahb_size[*] ahb_wdata[*] ahb_ready}]
+set_output_delay {*}$fabric_edge -max 1250 [get_ports {ahb_rdata[*] ahb_readyout ahb_resp irq_done}]
+set_output_delay {*}$fabric_edge -min 0 [get_ports {ahb_rdata[*] ahb_readyout ahb_resp irq_done}]
+
+# FABRIC CLOCK, SCAN CHAIN 8
+set_input_delay {*}$fabric_edge -max 1250 [get_ports {scan_in[8]}]
+set_input_delay {*}$fabric_edge -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$fabric_edge -max 1250 [get_ports {scan_out[8]}]
+set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[8]}]
+
+# RESETS
+# AHB-Lite releases HRESETn on a rising HCLK edge, so the address-phase
+# registers take hresetn as a synchronous reset timed on hclk.
+set_input_delay {*}$fabric_edge -max 1250 [get_ports hresetn]
+set_input_delay {*}$fabric_edge -min 0 [get_ports hresetn]
+
+# The core reset is asserted asynchronously and released by its own
+# synchronizer, so only a bound on its skew to the synchronizers is kept.
+set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+# Removal is covered by the two-edge release in the synchronizer.
+set_false_path -hold -from [get_ports rst_n]
+
+# The fabric reset reaches the clear pins of its synchronizer asynchronously
+# as well, and is bounded to one fabric period there.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [all_registers -async_pins]
+# Removal at the clear pins is covered by the two-edge release.
+set_false_path -hold -from [get_ports hresetn] -to [all_registers -async_pins]
+
+# CROSSINGS BETWEEN CLK AND HCLK
+# The clocks are asynchronous. Every crossing goes through a two-flop
+# synchronizer or is held stable until its request has been synchronized, so
+# only the skew between the bits of a crossing is bounded, to one core period.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# No hold relation exists between asynchronous clocks.
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# The completion request, its cause and the core acknowledge cross the other
+# way under the same scheme and get the same bound.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# No hold relation exists between asynchronous clocks.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -1,0 +1,94 @@
+{
+  "top": "scu",
+  "files": [
+    "rtl/scu_sync.sv",
+    "rtl/scu_reset_sync.sv",
+    "rtl/scu_clock_gate.sv",
+    "rtl/scu_sram_256x64.sv",
+    "rtl/scu_sram_256x256.sv",
+    "rtl/scu_chain.sv",
+    "rtl/scu_loader.sv",
+    "rtl/scu_ctrl.sv",
+    "rtl/scu_ahb.sv",
+    "rtl/scu_group.sv",
+    "rtl/scu_gather.sv",
+    "rtl/scu_wbuf.sv",
+    "rtl/scu_mac.sv",
+    "rtl/scu_slice.sv",
+    "rtl/scu_scatter.sv",
+    "rtl/scu_requant_lane.sv",
+    "rtl/scu_requant.sv",
+    "rtl/scu_engine.sv",
+    "rtl/scu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "scu_tb",
+    "files": [
+      "tb/scu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=chan8_16",
+      "+test=chan24_32",
+      "+test=largest",
+      "+test=errors",
+      "+test=config_scatter",
+      "+test=registers",
+      "+test=reset_traffic",
+      "+test=reset_access",
+      "+test=reset_completion",
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/scu_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/scu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pair_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,91 @@
+include = "signoff/scu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/scu.v"
+def = "build/layout/results/asap7/scu/base/6_final.def"
+gds = "build/layout/results/asap7/scu/base/6_final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scu_shift.sdc"]
+
+# PORTS
+
+# AHB-Lite releases HRESETn on a rising HCLK edge, so the fabric reset gets
+# the budget of the other AHB-Lite inputs.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
+# Outside shift the chain ends are ordinary registers of their domain, held
+# to the budget of the neighbouring interface: chain 8 on hclk, 0 to 7 on clk.
+[[timing.port]]
+name = ["scan_in[8]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 0.33]
+
+# MACROS
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["sim/fakeram7_256x256.v"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location after a first global placement"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.access_request", "u_ctrl.access_ack", "u_ctrl.completion_request", "u_ahb.completion_ack"]
+reason = "request and acknowledge of the register access and completion handshakes, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.access_wdata", "u_ahb.held_write", "u_ahb.held_word"]
+reason = "access address, direction and write data, held from the request until the core acknowledges, taken under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.access_rdata", "u_ctrl.completion_cause"]
+reason = "read data and completion cause, held from the core's acknowledge or request until the fabric answers, taken under the synchronized handshake"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_ahb.*"]
+reason = "AHB-Lite releases HRESETn on a rising HCLK edge, so the slave's bus registers take it as a synchronous reset timed on hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset, asserted asynchronously and released by its own synchronizers in both domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+reason = "fabric reset, asserted asynchronously and released by its own synchronizers in both domains"
