@@ -59,8 +59,9 @@ set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # The fabric reset reaches the clear pins of its synchronizer asynchronously
-# as well, and is bounded to one functional fabric period there.
-set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [all_registers -async_pins]
+# as well. The bound is one shift period, because the 3 ns input budget of
+# this mode counts into it.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn] -to [all_registers -async_pins]
 # Removal at the clear pins is covered by the two-edge release.
 set_false_path -hold -from [get_ports hresetn] -to [all_registers -async_pins]
 
