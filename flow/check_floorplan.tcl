@@ -248,9 +248,14 @@ foreach row [$block getRows] {
     }
   }
 }
+# Tie cells stand on their loads' pins, some of them SRAM pins, until
+# placement legalizes them, so the floorplan is judged without them.
 set intruders 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] || ![$inst isPlaced] } {
+    continue
+  }
+  if { $stage eq "floorplan" && [string match TIE* [[$inst getMaster] getName]] } {
     continue
   }
   set box [$inst getBBox]

@@ -24,16 +24,21 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 # Outline at 54% utilization of the core by the synthesized cells and the
-# macros, as derived in the plan (First floorplan):
-#   cells 9,102 um2 + macros 11,204 um2 (8 x 702.2 + 2 x 2,793.0) = 20,306 um2
-#   core at 54%                                                   = 37,604 um2
+# macros, as derived in the plan (Floorplan), for COLS = 6:
+#   cells 7,582 um2 + macros 11,204 um2 (8 x 702.2 + 2 x 2,793.0) = 18,786 um2
+#   core at 54%                                                  = 34,789 um2
 #   die width 16 x 8.64 = 138.24 um, core width 138.24 - 2 x 0.864 = 136.51 um
-#   core height 37,604 / 136.51 = 275.5 um, rounded to a die of 129 x 2.16
-#   die 138.24 x 278.64 um, core 136.51 x 274.32 um = 37,447 um2 (54.2%)
+#   core height 34,789 / 136.51 = 254.8 um, rounded to a die of 120 x 2.16
+#   die 138.24 x 259.20 um, core 136.51 x 254.88 um = 34,794 um2 (54.0%)
+# This keeps the plan's height and moves the width one pitch, as the plan
+# allows. Fifteen pitches (129.60 x 276.48 um) would be as far from twice
+# the width the other way (2.13 against 1.88), and would leave only 19.9 um
+# between the accumulators for the scatter adders and the 1,046 pins that
+# face them, against 28.6 um.
 # The core margin keeps the rows on the site grid (0.054 um) and the
 # M4 tracks (0.048 um) at both the south and north macro edges.
-export DIE_AREA  = 0 0 138.24 278.64
-export CORE_AREA = 0.864 2.16 137.376 276.48
+export DIE_AREA  = 0 0 138.24 259.2
+export CORE_AREA = 0.864 2.16 137.376 257.04
 
 export FOOTPRINT_TCL      = $(SCU_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(SCU_FLOW)/scan_swap.tcl
@@ -58,3 +63,27 @@ export PLACE_DENSITY          = 0.64
 
 export POST_RESIZE_TCL       = $(SCU_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(SCU_FLOW)/place_report.tcl
+
+# CLOCK TREE
+# The tree builder's arguments are the router's own and stand in tools/.
+# SRAM clock pins stay sinks of the tree, which clocks them within 16 ps of
+# the mean arrival. Their 50 ps of hold then takes few hold buffers (46 on
+# 1,124 SRAM inputs), where SRAMs hung on the tree afterwards missed the
+# skew limit and needed twice the hold buffers overall.
+# Timing is repaired in POST_CTS_TCL, after the constraints are read again
+# on the built tree, in place of the flow's own repair.
+export PRE_CTS_TCL            = $(SCU_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(SCU_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repairs run with both corners in one session, which reads hold at FF
+# about 5 ps better than a session with that corner alone, as sign-off
+# times it. A margin of 16 ps leaves 10 ps there.
+export HOLD_SLACK_MARGIN = 16
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(SCU_FLOW)/grt_report.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL  = $(SCU_FLOW)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(SCU_FLOW)/final_report.tcl

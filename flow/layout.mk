@@ -1,4 +1,4 @@
-# LAYOUT THROUGH PLACEMENT
+# LAYOUT
 # The stock flow runs on the synthesized netlist, with its own synthesis
 # skipped: the netlist and SDC are copied in under the names that synthesis
 # would give them, and make is told (-o) never to rebuild those.
@@ -17,15 +17,20 @@ LAYOUT_NETLIST  = $(LAYOUT_RESULTS)/3_place.v
 LAYOUT_DEF      = $(LAYOUT_RESULTS)/3_place.def
 FLOW_HOME      ?= /opt/orfs/flow
 
+# Settings that name the router's own options.
+include $(LAYOUT_ROOT)/tools/layout/layout.mk
+
 # The platform sets DONT_USE_CELLS after the design's settings, so only the
 # command line can change it. Scan flops are allowed here so that repair can
 # size them, and the flops without a scan twin are barred.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL*
 
+# The flow unsets SDC_FILE after synthesis, so the hook that reads the
+# constraints again after the tree finds them as SCU_SDC.
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
   WORK_HOME=$(LAYOUT_WORK) FLOW_VARIANT=$(LAYOUT_VARIANT) NUM_CORES=8 \
-  OPENROAD_EXE=$(OPENROAD_EXE) SDC_FILE=$(LAYOUT_SDC) \
+  OPENROAD_EXE=$(OPENROAD_EXE) SDC_FILE=$(LAYOUT_SDC) SCU_SDC=$(LAYOUT_SDC) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
@@ -34,7 +39,7 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
 
-.PHONY: floorplan place picture check-floorplan
+.PHONY: floorplan place picture check-floorplan cts clock-report grt route final gds views picture-routed
 
 # A new netlist or SDC drops the flow's own database, so that every stage
 # after it is built again.
@@ -71,3 +76,112 @@ LAYOUT_CHECK = LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_CONFIG=$(LAYOUT_ROOT)/flow/co
 check-floorplan:
 	LAYOUT_STAGE=floorplan LAYOUT_DEF=$(LAYOUT_RESULTS)/2_floorplan.def $(LAYOUT_CHECK)
 	LAYOUT_STAGE=place LAYOUT_DEF=$(LAYOUT_DEF) $(LAYOUT_CHECK)
+
+# LIBRARIES FOR OWN SESSIONS
+# The SRAM views are typical only and serve every corner.
+LAYOUT_PLATFORM = $(FLOW_HOME)/platforms/asap7
+LAYOUT_LIB_DIR = $(LAYOUT_PLATFORM)/lib/NLDM
+corner_libs = $(foreach vt,LVT RVT SLVT, \
+  $(LAYOUT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LAYOUT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LAYOUT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LAYOUT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LAYOUT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(LAYOUT_LIB_DIR)/fakeram_256x64.lib $(LAYOUT_LIB_DIR)/fakeram7_256x256.lib
+LAYOUT_SLOW_LIBS = $(call corner_libs,SS)
+
+# LATER STAGES
+# Each stage target runs its stage again from the saved database of the one
+# before. That database is built first only where it is missing or older
+# than the one that it was built from.
+$(LAYOUT_RESULTS)/3_place.odb:
+	$(MAKE) --no-print-directory place
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory cts
+
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
+	$(MAKE) --no-print-directory grt
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+	$(MAKE) --no-print-directory route
+
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory final
+
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory gds
+
+# CLOCK TREE
+cts: $(LAYOUT_RESULTS)/3_place.odb
+	rm -f $(LAYOUT_RESULTS)/4_*
+	$(LAYOUT_FLOW) do-cts
+	$(MAKE) --no-print-directory clock-report
+
+# Insertion delay and skew at SS over every sink of each clock, SRAM clock
+# pins included, held to the specification's limits.
+CLOCK_DB ?= $(LAYOUT_RESULTS)/4_cts.odb
+CLOCK_SDC ?= $(LAYOUT_RESULTS)/4_cts.sdc
+
+CLOCK_REPORT = $(LAYOUT_REPORTS)/clock_$(notdir $(basename $(CLOCK_DB))).rpt
+CLOCK_NAMES ?= clk hclk
+
+clock-report:
+	LAYOUT_DB=$(CLOCK_DB) LAYOUT_SDC=$(CLOCK_SDC) LAYOUT_LIBS="$(LAYOUT_SLOW_LIBS)" \
+	LAYOUT_RC=$(LAYOUT_PLATFORM)/setRC.tcl LAYOUT_RULES=$(LAYOUT_PLATFORM)/rcx_patterns.rules \
+	CLOCK_NAMES="$(CLOCK_NAMES)" CLOCK_INSERTION_LIMIT=350 CLOCK_SKEW_LIMIT=80 CLOCK_REPORT_FILE=$(CLOCK_REPORT) \
+	$(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/flow/clock_report.tcl > $(CLOCK_REPORT) 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL|parasitics|clk|hclk|  SRAM|clock gate|port registers|clock report)' $(CLOCK_REPORT); \
+	exit $$status
+
+# ROUTING
+# Global routing is judged for overflow and timing before detailed routing
+# is started on it.
+grt: $(LAYOUT_RESULTS)/4_cts.odb
+	rm -f $(LAYOUT_RESULTS)/5_* $(LAYOUT_RESULTS)/6_*
+	$(LAYOUT_FLOW) do-5_1_grt
+	grep -E 'worst slack|tns' $(LAYOUT_REPORTS)/5_grt_timing.rpt
+
+route: $(LAYOUT_RESULTS)/5_1_grt.odb
+	rm -f $(LAYOUT_RESULTS)/5_2_* $(LAYOUT_RESULTS)/5_3_* $(LAYOUT_RESULTS)/5_route.* $(LAYOUT_RESULTS)/6_*
+	$(LAYOUT_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL DATABASE, DEF AND GDS
+final: $(LAYOUT_RESULTS)/5_route.odb
+	rm -f $(LAYOUT_RESULTS)/6_*
+	$(LAYOUT_FLOW) do-finish
+	grep -E 'worst slack|tns' $(LAYOUT_REPORTS)/6_final_timing.rpt
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(LAYOUT_RESULTS)/6_final.odb CLOCK_SDC=$(LAYOUT_RESULTS)/6_final.sdc
+
+gds: $(LAYOUT_RESULTS)/6_final.odb
+	$(LAYOUT_FLOW) do-gds
+
+# HAND-OFF VIEWS
+# Each corner's Liberty and SPEF are written in a session of its own, from
+# constraints without the driving cells, because a view written with the
+# slow corner also loaded takes its clock-to-output, and the driving cell of
+# the clock port would count in every arc.
+VIEWS_DIR ?= $(LAYOUT_ROOT)/build/views
+VIEW_CORNERS = ss tt ff
+
+views: $(LAYOUT_RESULTS)/6_final.gds
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	sed '/set_driving_cell/d' $(LAYOUT_SDC) > $(VIEWS_DIR)/scu_views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  case $$corner in ss) libs="$(call corner_libs,SS)";; tt) libs="$(call corner_libs,TT)";; ff) libs="$(call corner_libs,FF)";; esac; \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(LAYOUT_RESULTS)/6_final.odb \
+	  VIEW_SDC=$(VIEWS_DIR)/scu_views.sdc VIEW_RC=$(LAYOUT_PLATFORM)/setRC.tcl \
+	  VIEW_RULES=$(LAYOUT_PLATFORM)/rcx_patterns.rules VIEW_DIR=$(VIEWS_DIR) \
+	  $(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/flow/views.tcl > $(VIEWS_DIR)/scu_$$corner.log 2>&1 \
+	    || { tail -n 20 $(VIEWS_DIR)/scu_$$corner.log; exit 1; }; \
+	done
+	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS_DIR)/scu.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS_DIR)/scu.v
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(VIEWS_DIR)/scu.sdc
+	$(MAKE) --no-print-directory picture-routed
+	ls -l $(VIEWS_DIR)
+
+picture-routed:
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS)" \
+	LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def LAYOUT_IMAGE=$(VIEWS_DIR)/scu.png \
+	openroad -no_init -exit $(LAYOUT_ROOT)/flow/picture.tcl

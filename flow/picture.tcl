@@ -1,4 +1,4 @@
-# PLACED LAYOUT PICTURE
+# LAYOUT PICTURE
 foreach lef $::env(LAYOUT_LEFS) {
   read_lef $lef
 }
