@@ -49,6 +49,15 @@ model = ["sim/fakeram_256x64.v"]
 name = "fakeram7_256x256"
 model = ["sim/fakeram7_256x256.v"]
 
+# STRUCTURE
+
+# No register is wider than 16 bits, and NONSEQ and SEQ transfers are
+# served alike, so these AHB-Lite input bits are never read.
+[[allow]]
+what = "unread_input"
+names = ["ahb_trans[0]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]", "ahb_wdata[19]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
+reason = "AHB-Lite bits that the register map does not use: the upper half of the write data (no register is wider than 16 bits) and the low bit of the transfer type (NONSEQ and SEQ are served alike)"
+
 # SCAN
 
 [[inserted]]
