@@ -1,7 +1,7 @@
 Bromeliad-SCU integration notes
 ===============================
 
-`scu` is a flat ASAP7 hard macro, 129.6 um wide and about 259.2 um tall as
+`scu` is a flat ASAP7 hard macro, 138.24 um wide and 259.2 um tall as
 planned. The accelerator places 32 copies in four rows of eight, abutted east
 to west, and each copy computes one group of output channels of the same tile
 stream. The interface specification gives the ports, the tile format and the
@@ -87,7 +87,9 @@ The supply pins are the M9 straps of VDD and VSS, kept clear of the east and
 west edges, so neighbours' straps do not touch. The accelerator connects its
 bumps to these straps. The macro's static drop is analysed at the typical
 corner (0.7 V) with the workload's power, fed at points on the M9 straps that
-stand for the array's bumps.
+stand for the array's bumps. The points assume a bump grid of 51.84 um (six
+array pitches) for each rail, with VSS 8.64 um east of VDD, and one feed point
+on the strap under each bump.
 
 .. list-table::
    :header-rows: 1
@@ -98,12 +100,13 @@ stand for the array's bumps.
      - spacing
    * - VDD
      - M9
-     - on each VDD strap, in rows across the macro
-     - *to be filled from the layout run*
+     - straps at x = 12.16, 64.00 and 115.84 um, rows at y = 25.92, 77.76,
+       129.60, 181.44 and 233.28 um
+     - 51.84 um in x and y
    * - VSS
      - M9
-     - on each VSS strap, in the same rows
-     - *to be filled from the layout run*
+     - straps at x = 20.80, 72.64 and 124.48 um, the same rows
+     - 51.84 um in x and y
 
 The drop limit is 3% on each rail, 21 mV at 0.7 V, and covers the path from
 the bumps to the cells. We plan 2% (14 mV) inside the macro and leave 1%

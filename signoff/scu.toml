@@ -58,6 +58,14 @@ what = "unread_input"
 names = ["ahb_trans[0]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]", "ahb_wdata[19]", "ahb_wdata[20]", "ahb_wdata[21]", "ahb_wdata[22]", "ahb_wdata[23]", "ahb_wdata[24]", "ahb_wdata[25]", "ahb_wdata[26]", "ahb_wdata[27]", "ahb_wdata[28]", "ahb_wdata[29]", "ahb_wdata[30]", "ahb_wdata[31]"]
 reason = "AHB-Lite bits that the register map does not use: the upper half of the write data (no register is wider than 16 bits) and the low bit of the transfer type (NONSEQ and SEQ are served alike)"
 
+# POWER
+# The array's bumps stand on a grid of 51.84 um (six array pitches) for each
+# rail, VSS 8.64 um east of VDD, one feed point on the M9 strap under each
+# bump. The integration notes give the same grid.
+[power]
+sources.VDD = [["M9", 12.16, 25.92], ["M9", 12.16, 77.76], ["M9", 12.16, 129.60], ["M9", 12.16, 181.44], ["M9", 12.16, 233.28], ["M9", 64.00, 25.92], ["M9", 64.00, 77.76], ["M9", 64.00, 129.60], ["M9", 64.00, 181.44], ["M9", 64.00, 233.28], ["M9", 115.84, 25.92], ["M9", 115.84, 77.76], ["M9", 115.84, 129.60], ["M9", 115.84, 181.44], ["M9", 115.84, 233.28]]
+sources.VSS = [["M9", 20.80, 25.92], ["M9", 20.80, 77.76], ["M9", 20.80, 129.60], ["M9", 20.80, 181.44], ["M9", 20.80, 233.28], ["M9", 72.64, 25.92], ["M9", 72.64, 77.76], ["M9", 72.64, 129.60], ["M9", 72.64, 181.44], ["M9", 72.64, 233.28], ["M9", 124.48, 25.92], ["M9", 124.48, 77.76], ["M9", 124.48, 129.60], ["M9", 124.48, 181.44], ["M9", 124.48, 233.28]]
+
 # SCAN
 
 [[inserted]]
