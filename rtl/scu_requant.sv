@@ -194,9 +194,14 @@ module scu_requant #(
     );
 
     // ROW ASSEMBLY
+    // Fixed byte selects in a loop, because a part-select with a variable
+    // base is written out by the mutation flow in a form that its simulator
+    // reads as zero.
     always_comb begin
       assembly_next[bank] = assembly[bank];
-      assembly_next[bank][8*lane_column[bank] +: 8] = lane_value[bank];
+      for (int column = 0; column < COLS; column++)
+        if (lane_column[bank] == 3'(column))
+          assembly_next[bank][8*column +: 8] = lane_value[bank];
     end
 
     always_ff @(posedge clk)

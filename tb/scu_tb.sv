@@ -1281,6 +1281,75 @@ module scu_tb;
     reg_check(IRQ_ENABLE, 32'h4, "write after a wait state of another slave");
   endtask
 
+  // Back-to-back transfers as a pipelined master issues them, each address
+  // phase in the data phase of the one before. Reads follow writes to the
+  // same register, and core accesses follow each other at once.
+  task automatic pipelined_access();
+    localparam int COUNT = 14;
+    bit          write [0:COUNT-1];
+    logic [11:0] addr [0:COUNT-1];
+    logic [31:0] value [0:COUNT-1];     // write data, or the data a read expects
+    int          address_index;
+    int          data_index;
+    int          waits;
+    write = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0};
+    addr  = '{IRQ_ENABLE, IRQ_ENABLE, SHIFT, SHIFT, SHIFT, GROUP, GROUP, INFO, SCALE0 + 12'h4, PAD_LIMIT,
+              SCALE0 + 12'h4, PAD_LIMIT, IRQ_ENABLE, IRQ_ENABLE};
+    value = '{32'h5, 32'h5, 32'h2A, 32'h2A, 32'h2A, 32'h13, 32'h13, INFO_VALUE, 32'hBEEF, 32'h5A5,
+              32'hBEEF, 32'h5A5, 32'h0, 32'h0};
+
+    bus_acquire();
+    address_index = 0;
+    data_index = -1;
+    waits = 0;
+    while ((address_index < COUNT || data_index >= 0) && waits < 2000) begin
+      @(negedge hclk);
+      if (address_index < COUNT) begin
+        ahb_sel <= 1'b1;
+        ahb_trans <= 2'b10;
+        ahb_addr <= addr[address_index];
+        ahb_write <= write[address_index];
+        ahb_size <= 3'd2;
+      end else
+        bus_idle();
+      if (data_index >= 0 && write[data_index])
+        ahb_wdata <= value[data_index];
+      else
+        ahb_wdata <= {$urandom()};
+
+      @(posedge hclk);
+      if (ahb_readyout !== 1'b1) begin
+        if (ahb_resp !== 1'b0)
+          fail($sformatf("pipelined transfer %0d to %h: ERROR response", data_index, addr[data_index]));
+        waits++;
+        continue;
+      end
+      if (data_index >= 0) begin
+        if (ahb_resp !== 1'b0)
+          fail($sformatf("pipelined transfer %0d to %h: ERROR response", data_index, addr[data_index]));
+        else if (write[data_index])
+          note_write(addr[data_index], value[data_index]);
+        else if (ahb_rdata !== value[data_index])
+          fail($sformatf("pipelined read %0d of %h returns %h, expected %h", data_index, addr[data_index],
+                         ahb_rdata, value[data_index]));
+      end
+      data_index = address_index < COUNT ? address_index : -1;
+      if (address_index < COUNT)
+        address_index++;
+    end
+    if (waits >= 2000)
+      fail("pipelined transfers hang");
+    @(negedge hclk);
+    bus_idle();
+    bus_release();
+
+    reg_write(SHIFT, 32'h0);
+    reg_write(GROUP, 32'h0);
+    reg_write(PAD_LIMIT, 32'h0);
+    reg_write(SCALE0 + 12'h4, 32'h0);
+    note($sformatf("%0d pipelined transfers", COUNT));
+  endtask
+
   // IRQ_STATUS, IRQ_ENABLE masking and write-one-to-clear, with completions
   // of every cause from bench-made tiles
   task automatic interrupt_access();
@@ -1608,6 +1677,40 @@ module scu_tb;
     note($sformatf("%s after a completion, completions delivered by delay: %s", reset_name(core, fabric), outcome));
   endtask
 
+  // A fabric reset half an hclk cycle after irq_done rises meets the
+  // completion's handshake before the core can have seen the acknowledge,
+  // so the completion must be counted again after the release.
+  task automatic reset_after_count(input int trials);
+    logic [31:0] data;
+    logic [31:0] status;
+    longint start;
+    string what;
+    for (int trial = 0; trial < trials; trial++) begin
+      what = $sformatf("fabric reset as completion %0d is counted", trial);
+      reg_write(IRQ_ENABLE, 32'h1);
+      reg_write(IRQ_STATUS, 32'h7);
+      small_tile(1'b0, 1);
+      bus_acquire();
+      start = hclk_cycles;
+      while (irq_done !== 1'b1 && hclk_cycles - start < 4000)
+        @(negedge hclk);
+      if (irq_done !== 1'b1)
+        fail($sformatf("%s: irq_done never rose", what));
+      pulse_reset(1'b0, 1'b1);
+      post_reset_access(1'b0, 1'b1);
+      bus_release();
+      repeat (200) @(posedge clk);
+      reg_read(COMPLETIONS, data);
+      reg_read(IRQ_STATUS, status);
+      if (data !== 32'h1 || status !== 32'h1)
+        fail($sformatf("%s: COMPLETIONS %h and IRQ_STATUS %h after the release, expected 1 and 1", what, data,
+                       status));
+      completions_expected = data[23:0];
+      check_irq_line(what);
+    end
+    note($sformatf("%0d fabric resets as a completion was counted", trials));
+  endtask
+
   // WORKLOAD
   task automatic workload();
     logic [31:0] slots [0:TILE_DEPTH-1];
@@ -1686,8 +1789,8 @@ module scu_tb;
   endtask
 
   // MAIN
-  typedef enum int {CASE, RESET, REGISTERS, INTERRUPTS, CLEAR_SWEEP, COUNT_CHECK, LEARN,
-                    TRAFFIC_SWEEP, ACCESS_SWEEP, COMPLETION_SWEEP, WORKLOAD} step_kind;
+  typedef enum int {CASE, RESET, REGISTERS, PIPELINE, INTERRUPTS, CLEAR_SWEEP, COUNT_CHECK, LEARN,
+                    TRAFFIC_SWEEP, ACCESS_SWEEP, COMPLETION_SWEEP, COUNTED_RESET, WORKLOAD} step_kind;
 
   step_kind plan [$];
   string    case_list [$];
@@ -1726,20 +1829,20 @@ module scu_tb;
     case (test_name)
       "chan8_16":         plan = '{CASE, RESET, CASE};
       "chan24_32":        plan = '{CASE, RESET, CASE};
-      "largest":          plan = '{CASE};
+      "largest":          plan = '{CASE, RESET, CASE};
       "errors":           plan = '{CASE};
       "config_scatter":   plan = '{CASE, RESET, CASE};
-      "registers":        plan = '{REGISTERS, RESET, INTERRUPTS, CLEAR_SWEEP};
+      "registers":        plan = '{REGISTERS, PIPELINE, RESET, INTERRUPTS, CLEAR_SWEEP};
       "reset_traffic":    plan = '{COUNT_CHECK, LEARN, TRAFFIC_SWEEP};
       "reset_access":     plan = '{LEARN, ACCESS_SWEEP};
-      "reset_completion": plan = '{LEARN, COMPLETION_SWEEP};
+      "reset_completion": plan = '{LEARN, COUNTED_RESET, COMPLETION_SWEEP};
       "workload":         plan = '{WORKLOAD};
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     case (test_name)
       "chan8_16":       case_list = '{"chan8", "chan16"};
       "chan24_32":      case_list = '{"chan24", "chan32"};
-      "largest":        case_list = '{"largest"};
+      "largest":        case_list = '{"largest", "groups"};
       "errors":         case_list = '{"errors"};
       "config_scatter": case_list = '{"config", "scatter"};
       default: ;
@@ -1750,6 +1853,7 @@ module scu_tb;
         CASE:             run_case(case_list.pop_front());
         RESET:            full_reset();
         REGISTERS:        register_access();
+        PIPELINE:         pipelined_access();
         INTERRUPTS:       interrupt_access();
         CLEAR_SWEEP:      clear_collision_sweep();
         COUNT_CHECK:      reg_check(COMPLETIONS, 32'h0, "after the separate power-on resets");
@@ -1757,6 +1861,7 @@ module scu_tb;
         TRAFFIC_SWEEP:    traffic_sweep();
         ACCESS_SWEEP:     access_sweep();
         COMPLETION_SWEEP: completion_sweep();
+        COUNTED_RESET:    reset_after_count(8);
         WORKLOAD:         workload();
       endcase
 

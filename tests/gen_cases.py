@@ -364,6 +364,53 @@ def case_largest(seed, cols):
     return case
 
 
+def case_groups(seed, cols):
+    case = Case("groups", seed, cols)
+    rng = case.rng
+    case.ready(1)
+
+    # GROUP TABLE FILLED, THEN REUSED
+    # At PAD_LIMIT 0 distinct counts leave an offset alone in its group. The
+    # first tile ends with a group of four, one offset from each bank, and the
+    # second has 27 groups, so the same group then holds a single offset and
+    # entries left from the first tile must not be used.
+    counts = [0] * 27
+    smallest = [bank + 4 * rng.randrange(7 if bank < 3 else 6) for bank in range(4)]
+    others = [offset for offset in range(27) if offset not in smallest]
+    for offset, count in zip(others, rng.sample(range(3, 40), len(others))):
+        counts[offset] = count
+    for offset in smallest:
+        counts[offset] = 2
+    spec = make_tile(rng, 8, 128, 96, True, counts, groups=(12, 20))
+    scales = random_scales(rng, cols)
+    case.configure(group=12, pad_limit=0, shift=choose_shift(spec, 12, scales, cols), scales=scales)
+    number = case.send_tile(spec, group_order=interleaved_order(rng, spec))
+    case.wait_first_result(number)
+    number = case.send_tile(make_tile(rng, 8, 128, 96, False, rng.sample(range(1, 28), 27)))
+    case.wait_first_result(number)
+
+    # TIE AT THE PAIR LIMIT
+    # Three offsets of 512 pairs each, one in each of three banks, fill one
+    # group and the tile's limit of 1,536 pairs.
+    tied = [0] * 27
+    tied[0] = tied[1] = tied[14] = 512
+    case.send_tile(make_tile(rng, 8, 128, 96, False, tied))
+    case.wait_all_results()
+    case.check()
+
+    # SHIFT OF 48 AND ABOVE
+    # Every product is below 2^47 in magnitude, so each result rounds to 0.
+    spec = make_tile(rng, 8, 64, 48, True, spread_counts(rng, 300, active=27), groups=(12,))
+    case.configure(pad_limit=4, shift=rng.randint(48, 63), scales=random_scales(rng, cols, 0xC000, 0xFFFF))
+    case.idle(64)
+    case.send_tile(spec)
+    case.wait_all_results()
+    case.check()
+    case.read(sm.SHIFT)
+    case.read(sm.SLOTS)
+    return case
+
+
 def case_errors(seed, cols):
     case = Case("errors", seed, cols)
     rng = case.rng
@@ -794,6 +841,7 @@ def build_cases(cols):
         chan_case("chan32", 132, cols, 32, 2047, 31, 512, 256, (349, 350, 360), junk=True,
                   scale_range=(1, 300)),
         case_largest(140, cols),
+        case_groups(200, cols),
         case_errors(150, cols),
         case_config(160, cols),
         case_scatter(170, cols),

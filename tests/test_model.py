@@ -469,7 +469,7 @@ class ChecksCatchFaults(unittest.TestCase):
             check_timing_guard(ModelWithoutTimingGuard)
 
 
-ACCEPTED_CASES = ("chan8", "chan16", "chan24", "chan32", "largest", "scatter", "workload", "reset_base")
+ACCEPTED_CASES = ("chan8", "chan16", "chan24", "chan32", "largest", "scatter", "workload", "reset_base", "groups")
 
 
 def check_case_results(name, expected=None):
