@@ -39,7 +39,7 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
 
-.PHONY: floorplan place picture check-floorplan cts clock-report grt route final gds views picture-routed
+.PHONY: floorplan place picture check-floorplan cts clock-report grt route final gds views picture-routed readme-picture
 
 # A new netlist or SDC drops the flow's own database, so that every stage
 # after it is built again.
@@ -184,4 +184,10 @@ views: $(LAYOUT_RESULTS)/6_final.gds
 picture-routed:
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS)" \
 	LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def LAYOUT_IMAGE=$(VIEWS_DIR)/scu.png \
+	openroad -no_init -exit $(LAYOUT_ROOT)/flow/picture.tcl
+
+# The small picture of the routed layout that the README shows.
+readme-picture:
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_IMAGE_WIDTH=280 \
+	LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def LAYOUT_IMAGE=$(LAYOUT_ROOT)/runs/scu_routed.png \
 	openroad -no_init -exit $(LAYOUT_ROOT)/flow/picture.tcl

@@ -6,4 +6,8 @@ read_def $::env(LAYOUT_DEF)
 
 # M8 is left out so that the cells show between the M9 straps, which are
 # the supply pins of the macro.
-save_image -width 700 -display_option {Layers/M8 false} $::env(LAYOUT_IMAGE)
+set width 700
+if {[info exists ::env(LAYOUT_IMAGE_WIDTH)]} {
+  set width $::env(LAYOUT_IMAGE_WIDTH)
+}
+save_image -width $width -display_option {Layers/M8 false} $::env(LAYOUT_IMAGE)
