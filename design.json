@@ -66,6 +66,7 @@
       "+test=reset_traffic",
       "+test=reset_access",
       "+test=reset_completion",
+      "+test=close_completions",
       "+test=workload"
     ],
     "timescale": "1ns/1ps"

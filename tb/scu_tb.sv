@@ -292,12 +292,15 @@ module scu_tb;
   end
 
   // RESULTS READY POLICY
-  int ready_policy = 1;               // 0 low, 1 high, 2 random
+  int     ready_policy = 1;           // 0 low, 1 high, 2 random, 3 hold
+  int     ready_hold_at = 0;          // hold: beats accepted before the stall
+  longint ready_release = 0;          // hold: cycle at which the stall ends
 
   always @(negedge clk) begin
     case (ready_policy)
       0:       res_ready <= 1'b0;
       2:       res_ready <= $urandom_range(1, 0) == 1;
+      3:       res_ready <= results_accepted < ready_hold_at || clk_cycles >= ready_release;
       default: res_ready <= 1'b1;
     endcase
   end
@@ -674,6 +677,7 @@ module scu_tb;
 
   // CHAIN DRIVER
   longint last_header_cycle = -1000;
+  longint last_end_cycle = -1000;
 
   // Drives one chain cycle. Idle cycles carry random tag and data, which the
   // macro must ignore.
@@ -684,6 +688,8 @@ module scu_tb;
     cin_data <= valid ? data : {$urandom(), $urandom()};
     if (valid && tag[7:5] == 3'd0)
       last_header_cycle = clk_cycles;
+    if (valid && tag[7:5] == 3'd5)
+      last_end_cycle = clk_cycles;
   endtask
 
   task automatic chain_idle(input int cycles);
@@ -1711,6 +1717,136 @@ module scu_tb;
     note($sformatf("%0d fabric resets as a completion was counted", trials));
   endtask
 
+  // COMPLETIONS CLOSE TOGETHER
+  // Tiles whose results need no model. With SCALE 1 and SHIFT 0, byte 0 of
+  // input voxel i holding i + 1, and only channel 0 of offset 0 weighted
+  // (c + 1 in column c), output voxel o of an n-voxel tile is (n - o)(c + 1).
+  localparam logic [63:0] COLUMN_WEIGHTS = 64'h0807_0605_0403_0201;
+  localparam int          HELD_VOXELS    = 6;
+  localparam int          LONG_VOXELS    = 12;
+
+  function automatic logic [63:0] known_result(input int voxels, input int voxel);
+    logic [63:0] word;
+    word = '0;
+    for (int column = 0; column < COLUMNS; column++)
+      word[8 * column +: 8] = 8'((voxels - voxel) * (column + 1));
+    return word;
+  endfunction
+
+  // Input voxel i feeds output voxel n - 1 - i through offset 0. Counts
+  // other than n leave the tile malformed at its end beat.
+  task automatic known_tile(input bit first, input int voxels, input int counted);
+    logic [63:0] word;
+    header_spacing();
+    chain_cycle(1'b1, {3'd0, 5'd0}, header_word(8, voxels, voxels, first));
+    chain_cycle(1'b1, {3'd1, 5'd0}, 64'(counted));
+    repeat (6)
+      chain_cycle(1'b1, {3'd1, 5'd0}, 64'h0);
+    if (first)
+      for (int index = 0; index < 27 * 8; index++)
+        chain_cycle(1'b1, {3'd2, group_shadow},
+                    index == 0 ? COLUMN_WEIGHTS : (index < 8 ? 64'h0 : {$urandom(), $urandom()}));
+    for (int voxel = 0; voxel < voxels; voxel++)
+      chain_cycle(1'b1, {3'd3, 5'd0}, {$urandom(), $urandom()} & ~64'hFF | 64'(voxel + 1));
+    for (int lane = 0; lane < voxels; lane += 3) begin
+      word = '0;
+      for (int pair = lane; pair < voxels && pair < lane + 3; pair++)
+        word[21 * (pair - lane) +: 21] = {1'b1, 2'b00, 9'(voxels - 1 - pair), 9'(pair)};
+      chain_cycle(1'b1, {3'd4, 5'd0}, word);
+    end
+    chain_cycle(1'b1, {3'd5, 5'd0}, {$urandom(), $urandom()});
+    chain_cycle(1'b0, '0, '0);
+    if (counted == voxels)
+      for (int voxel = 0; voxel < voxels; voxel++)
+        expect_result(known_result(voxels, voxel));
+  endtask
+
+  // Tile A drains with its last beat held. Then either a malformed tile B
+  // ends while the beat is released at offset cycles from B's end beat, or
+  // a long tile loads behind A and a header dropped during its compute
+  // follows the release by offset cycles. Both completions must be counted
+  // and shown in IRQ_STATUS.
+  task automatic close_pair(input bit dropped, input int offset);
+    longint start;
+    longint header;
+    longint release_cycle;
+    logic [23:0] count_before;
+    string what;
+    what = dropped ? $sformatf("header dropped %0d cycles after a done", offset)
+                   : $sformatf("last result released %0d cycles from a malformed end", offset);
+    reg_write(IRQ_STATUS, 32'h7);
+    count_before = completions_expected;
+    ready_hold_at = results_accepted + HELD_VOXELS - 1;
+    ready_release = 64'h7FFF_FFFF_FFFF_FFFF;
+    ready_policy = 3;
+    known_tile(1'b0, HELD_VOXELS, HELD_VOXELS);
+    start = clk_cycles;
+    while (!(results_accepted == ready_hold_at && res_valid === 1'b1) && clk_cycles - start < 5000)
+      @(posedge clk);
+    if (results_accepted != ready_hold_at || res_valid !== 1'b1) begin
+      fail($sformatf("%s: %0d beats accepted, the last beat of A never held", what, results_accepted));
+      ready_policy = 1;
+      return;
+    end
+
+    header = last_header_cycle;
+    if (!dropped) begin
+      fork
+        known_tile(1'b0, 0, 1);
+        begin
+          wait (last_header_cycle != header);
+          ready_release = last_header_cycle + 8 + offset;
+        end
+      join
+      release_cycle = ready_release;
+      if (last_end_cycle != last_header_cycle + 8)
+        fail($sformatf("%s: end beat %0d cycles after its header", what, last_end_cycle - last_header_cycle));
+    end else begin
+      known_tile(1'b0, LONG_VOXELS, LONG_VOXELS);
+
+      // The dropped header keeps 64 cycles from the long tile's header
+      release_cycle = last_header_cycle + 64 > clk_cycles + 2 ? last_header_cycle + 64 : clk_cycles + 2;
+      ready_release = release_cycle;
+      while (clk_cycles < release_cycle + offset - 1)
+        chain_cycle(1'b0, '0, '0);
+      chain_cycle(1'b1, {3'd0, 5'd0}, header_word(8, 8, 8, 1'b0));
+      chain_cycle(1'b0, '0, '0);
+      if (last_header_cycle != release_cycle + offset)
+        fail($sformatf("%s: header sent at %0d, planned %0d", what, last_header_cycle, release_cycle + offset));
+    end
+
+    start = clk_cycles;
+    while (results_accepted == ready_hold_at && clk_cycles - start < 100)
+      @(posedge clk);
+    if (results_accepted == ready_hold_at || result_cycle[ready_hold_at] != release_cycle)
+      fail($sformatf("%s: last beat of A not accepted at cycle %0d", what, release_cycle));
+    else if (!dropped && release_cycle - last_end_cycle != offset)
+      fail($sformatf("%s: release %0d cycles from the end beat", what, release_cycle - last_end_cycle));
+    ready_policy = 1;
+
+    await_results(expected_tail, 5000, what);
+    completions_expected = add_counts(completions_expected, dropped ? ONE_DROPPED : ONE_MALFORMED);
+    completions_expected = add_counts(completions_expected, ONE_DONE);
+    if (dropped)
+      completions_expected = add_counts(completions_expected, ONE_DONE);
+    await_completions(completions_expected, count_before, 1'b1, what);
+  endtask
+
+  // Offsets -6 to 6 around the malformed end beat, then delays of 1 to 25
+  // cycles from the done to the dropped header
+  task automatic close_completion_sweep();
+    reg_write(IRQ_ENABLE, 32'h7);
+    reg_write(SHIFT, 32'h0);
+    for (int column = 0; column < 8; column++)
+      reg_write(SCALE0 + 12'(4 * column), 32'h1);
+    known_tile(1'b1, 0, 0);
+    completions_expected = add_counts(completions_expected, ONE_DONE);
+    await_completions(completions_expected, 24'h0, 1'b0, "weights tile");
+    for (int step = 0; step < 13 + 25; step++)
+      close_pair(step >= 13, step < 13 ? step - 6 : step - 12);
+    note("close completions: 13 release offsets and 25 drop delays counted");
+  endtask
+
   // WORKLOAD
   task automatic workload();
     logic [31:0] slots [0:TILE_DEPTH-1];
@@ -1790,7 +1926,7 @@ module scu_tb;
 
   // MAIN
   typedef enum int {CASE, RESET, REGISTERS, PIPELINE, INTERRUPTS, CLEAR_SWEEP, COUNT_CHECK, LEARN,
-                    TRAFFIC_SWEEP, ACCESS_SWEEP, COMPLETION_SWEEP, COUNTED_RESET, WORKLOAD} step_kind;
+                    TRAFFIC_SWEEP, ACCESS_SWEEP, COMPLETION_SWEEP, COUNTED_RESET, CLOSE_SWEEP, WORKLOAD} step_kind;
 
   step_kind plan [$];
   string    case_list [$];
@@ -1827,17 +1963,18 @@ module scu_tb;
     // Each run is a list of steps, played by one loop, so that every test
     // task has a single call site
     case (test_name)
-      "chan8_16":         plan = '{CASE, RESET, CASE};
-      "chan24_32":        plan = '{CASE, RESET, CASE};
-      "largest":          plan = '{CASE, RESET, CASE};
-      "errors":           plan = '{CASE};
-      "config_scatter":   plan = '{CASE, RESET, CASE};
-      "registers":        plan = '{REGISTERS, PIPELINE, RESET, INTERRUPTS, CLEAR_SWEEP};
-      "reset_traffic":    plan = '{COUNT_CHECK, LEARN, TRAFFIC_SWEEP};
-      "reset_access":     plan = '{LEARN, ACCESS_SWEEP};
-      "reset_completion": plan = '{LEARN, COUNTED_RESET, COMPLETION_SWEEP};
-      "workload":         plan = '{WORKLOAD};
-      default:            fail($sformatf("unknown test %s", test_name));
+      "chan8_16":          plan = '{CASE, RESET, CASE};
+      "chan24_32":         plan = '{CASE, RESET, CASE};
+      "largest":           plan = '{CASE, RESET, CASE};
+      "errors":            plan = '{CASE};
+      "config_scatter":    plan = '{CASE, RESET, CASE};
+      "registers":         plan = '{REGISTERS, PIPELINE, RESET, INTERRUPTS, CLEAR_SWEEP};
+      "reset_traffic":     plan = '{COUNT_CHECK, LEARN, TRAFFIC_SWEEP};
+      "reset_access":      plan = '{LEARN, ACCESS_SWEEP};
+      "reset_completion":  plan = '{LEARN, COUNTED_RESET, COMPLETION_SWEEP};
+      "close_completions": plan = '{CLOSE_SWEEP};
+      "workload":          plan = '{WORKLOAD};
+      default:             fail($sformatf("unknown test %s", test_name));
     endcase
     case (test_name)
       "chan8_16":       case_list = '{"chan8", "chan16"};
@@ -1862,6 +1999,7 @@ module scu_tb;
         ACCESS_SWEEP:     access_sweep();
         COMPLETION_SWEEP: completion_sweep();
         COUNTED_RESET:    reset_after_count(8);
+        CLOSE_SWEEP:      close_completion_sweep();
         WORKLOAD:         workload();
       endcase
 
