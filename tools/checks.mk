@@ -5,6 +5,9 @@
 CHECK_THREADS := 4
 SIM_NETLIST_OPTIONS := -nospecify
 
+# The simulator's own summary lines, which may follow the bench's last line
+SIM_OWN_LINES := ^poppy: 
+
 # $(1) file list, $(2) top, $(3) log, $(4) seed, $(5) plusargs
 define check_simulation
 $(SIM_EXE) sim -f $(1) --top $(2) --seed $(4) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
