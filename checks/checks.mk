@@ -103,7 +103,7 @@ idle-power:
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))' >> $(POWER_DIR)/netlist.f
 	$(call check_simulation,$(POWER_DIR)/netlist.f,$(BENCH_TOP),$(POWER_DIR)/workload.log,$(WORKLOAD_INDEX),$(WORKLOAD_ARGS)) \
 	  || { echo "IDLE POWER FAIL: the workload run failed on the netlist"; tail -n 5 $(POWER_DIR)/workload.log; exit 1; }
-	test "$$(tail -n 1 $(POWER_DIR)/workload.log)" = "BENCH PASS" \
+	test "$$(grep -v '$(SIM_OWN_LINES)' $(POWER_DIR)/workload.log | tail -n 1)" = "BENCH PASS" \
 	  || { echo "IDLE POWER FAIL: the workload run did not pass on the netlist"; exit 1; }
 	grep -E '^FIGURE (idle|load)_' $(POWER_DIR)/workload.log
 	idle_start=$(call figure_ps,idle_start_ns); idle_end=$(call figure_ps,idle_end_ns); \
