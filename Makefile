@@ -87,3 +87,34 @@ ci:
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)
+
+# FULL SIGN-OFF
+# From the RTL to the routed layout and its views, the whole sign-off of both
+# modes at every corner, and then the project's own checks on the routed
+# views. Every step runs, and the last line counts them.
+ROUTED_CHECKS = clock-report scan-shift reset-x idle-power pair-timing lef-pins cell-mix
+ROUTED_CHECK_VARS = CHECK_NETLIST=$(LAYOUT_RESULTS)/6_final.v CHECK_SPEF=$(VIEWS_DIR)/scu_tt.spef \
+  CELL_MIX_DB=$(LAYOUT_RESULTS)/6_final.odb
+
+.PHONY: signoff signoff-checks
+
+signoff:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory floorplan place check-floorplan cts grt route final gds views
+	passed=0; failed=0; \
+	if signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/scu; then passed=1; \
+	else failed=1; echo "FAILED: signoff"; fi; \
+	if $(MAKE) --no-print-directory signoff-checks; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "FAILED: signoff-checks"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-checks:
+	passed=0; failed=0; \
+	for check in $(ROUTED_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check $(ROUTED_CHECK_VARS); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$check"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
