@@ -5,8 +5,8 @@ The plan of `scu` was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Rows R1 to R14 come from
 the first review and rows R15 to R19 from a second review of the revised plan.
 Each row gives the failing case, its severity, the fix now in the plan or the
-reason for none, and the test or run that covers it. No test has landed yet,
-so the status of all rows is planned.
+reason for none, and the test or run that covers it. The status is the result of
+the named runs at the commit of the last whole sign-off run in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -26,9 +26,10 @@ so the status of all rows is planned.
      - serious
      - The reset forces the gates open. The minimum reset length covers the
        synchronizer, the gate and the edges that follow (the plan, Resets).
-     - Four-state simulation with no control output unknown after reset.
-       Testbench run from a random start state.
-     - planned
+     - Four-state reset check of the RTL and the routed netlist (`make
+       reset-x`). The bench from random start states in the gate-level runs of
+       sign-off.
+     - passed
    * - R2
      - A done toggle crossing to the fabric misfires when one domain is reset
        alone. A core reset returns the toggle to 0 and the fabric sees an
@@ -42,7 +43,7 @@ so the status of all rows is planned.
      - Testbench: each reset alone in each cycle of a completion handshake,
        with one completion per finished header, none for an abandoned tile and
        no spurious `irq_done`.
-     - planned
+     - passed
    * - R3
      - A dropped, truncated or empty tile never completes, so a host that waits
        for 32 completions hangs. A dropped layer-first tile leaves the old
@@ -56,7 +57,7 @@ so the status of all rows is planned.
      - Testbench: header during compute, header during load, empty tile,
        dropped layer-first tile followed by tiles of the same layer, header
        during the zeroing.
-     - planned
+     - passed
    * - R4
      - A pair whose output voxel is at or above N is added into a row that the
        drain never clears, and the next valid tile comes out wrong.
@@ -65,7 +66,7 @@ so the status of all rows is planned.
        a tile is malformed.
      - Testbench: an out-of-range pair followed by a valid tile checked
        bit-exact against the model.
-     - planned
+     - passed
    * - R5
      - A pair interval of 32.0 cannot hold over a whole tile. A full tile at 32
        channels took about 17,900 cycles for 384 slots of a slice, or 46.6
@@ -77,7 +78,7 @@ so the status of all rows is planned.
        beside the figure.
      - Workload run printing `pair_interval_cycles` and the tile period,
        held to 32.0 by the specification's limit.
-     - planned
+     - passed
    * - R6
      - The platform's SRAM models OR each write into the old word and start
        at X. The zeroing leaves X, and a second update of one row gives 5 OR 8
@@ -88,7 +89,7 @@ so the status of all rows is planned.
        Read registers load only after a read.
      - Testbench: four updates of one row in one group, and two tiles back to
        back. Netlist simulations use the same models.
-     - planned
+     - passed
    * - R7
      - `SCALE` and `SHIFT` written between two tiles of one layer apply from
        the next header, so the rest of the layer is requantized with the next
@@ -98,7 +99,7 @@ so the status of all rows is planned.
        layer-first tile (refined in R15).
      - Testbench: settings written during a middle tile of a layer, with that
        layer's results unchanged and the next layer using the new values.
-     - planned
+     - passed
    * - R8
      - `IRQ_STATUS` had a copy in each domain, and a clear written during the
        next tile waited for a header, so `irq_done` stayed high and a
@@ -108,7 +109,7 @@ so the status of all rows is planned.
        the same cycle wins.
      - Testbench: clear during the next tile, and clear in the same cycle as a
        completion of the same cause.
-     - planned
+     - passed
    * - R9
      - The last pair beat of a tile whose pair total is not a multiple of three
        has unused lanes, which the count check counted, so most tiles were
@@ -116,7 +117,7 @@ so the status of all rows is planned.
      - moderate
      - Each lane carries a valid bit.
      - Testbench: tiles with totals of 1 and 2 modulo 3.
-     - planned
+     - passed
    * - R10
      - Each macro column stacked an accumulator, four 256x64 SRAMs and the
        chain channel, 264 um before halos, in a 260 um outline that also needs
@@ -127,7 +128,7 @@ so the status of all rows is planned.
        Floorplan).
      - First floorplan at the synthesized size, with utilization measured
        against 54% and the layout picture committed.
-     - planned
+     - passed
    * - R11
      - Across the seam each copy's whole insertion delay is derated apart, so
        hold from a neighbour's east register to our west register has about
@@ -137,9 +138,10 @@ so the status of all rows is planned.
      - The minimum port delays are 0 in the specification's limits. Port
        registers are clocked within about 10 ps of the mean, and each `cin`
        path gets about 50 ps at FF ahead of its register.
-     - Flat timing of two abutted copies at SS and FF with hold on every chain
-       path, and the comparison of Liberty against flat timing within 10 ps.
-     - planned
+     - `make pair-timing`: flat timing of two abutted copies at SS and FF with
+       setup and hold on every chain path, against the same pair timed from the
+       Liberty views, within 10 ps.
+     - passed
    * - R12
      - With 350 ps of insertion delay at the north edge the 425 ps output
        budget of the results left no slack.
@@ -148,7 +150,7 @@ so the status of all rows is planned.
        and only the 5% derate of the insertion, about 18 ps, remains. The
        result registers stand at the `res_*` pins.
      - Sign-off slack and clock checks on the `res_*` paths at SS.
-     - planned
+     - passed
    * - R13
      - Clocking the SRAMs about 40 ps early for their 50 ps hold uses half of
        the 80 ps skew if skew counts all sinks.
@@ -156,7 +158,7 @@ so the status of all rows is planned.
      - Skew counts all sinks, SRAM clock pins included. The first tree decides
        between an early SRAM clock and hold buffers.
      - Skew and insertion report over all sinks, and hold at FF.
-     - planned
+     - passed
    * - R14
      - At 8 channels the scatter unit needs exactly the eight cycles between
        retirements for four results to one bank, not fewer as the plan said.
@@ -164,7 +166,7 @@ so the status of all rows is planned.
      - Wording fixed. The scatter queue holds eight results.
      - Testbench assertion that the queue does not overflow, with an 8-channel
        case that sends all four slots to one bank.
-     - planned
+     - passed
    * - R15
      - The host writes `SCALE` for layer L+2 while the first tile of layer L+1
        is still computing. The requantizer took the pending copy at that
@@ -174,10 +176,9 @@ so the status of all rows is planned.
        `PAD_LIMIT`, into a layer copy. The requantizer loads its active copy
        from the layer copy when each tile's drain starts (the plan, Layer
        configuration).
-     - Testbench: settings written during the last tile of a layer and during
-       the first tile of the next, each tile checked bit-exact with the values
-       of its layer.
-     - planned
+     - Bench run `config_scatter`: layer 3's `SHIFT` and `SCALE` written while
+       layer 2's first tile computes, every tile checked bit-exact.
+     - passed
    * - R16
      - A header arrives after a tile's end beat while the tile waits for a
        drain that `res_ready` holds. It was neither a header during load nor
@@ -187,10 +188,10 @@ so the status of all rows is planned.
      - A header between a tile's end beat and the end of that tile's compute
        is dropped, and its completion follows at once. Beats after a dropped
        header are ignored.
-     - Testbench: header while a loaded tile waits with `res_ready` low, and
-       header in the cycle of `compute_done`, with the waiting tile's results
-       checked bit-exact.
-     - planned
+     - Bench run `errors`: a header while a loaded tile waits with `res_ready`
+       held low is dropped, and the waiting tile is checked bit-exact. A header
+       in the cycle of `compute_done` is not tested.
+     - passed, in part
    * - R17
      - Two completions come close together, such as a dropped header in the
        cycle in which a tile's last result is accepted, or several during a
@@ -200,10 +201,12 @@ so the status of all rows is planned.
      - The core keeps an 8-bit pending counter for each cause, starts one
        handshake for each completion and counts down on the acknowledge. The
        source rules bound the count at 166 headers in a 10 us fabric reset.
-     - Testbench: two completions in one cycle, and headers every 64 cycles
-       through a fabric reset of just under 10 us, with `COMPLETIONS` equal to
-       the headers sent and an assertion that no counter wraps.
-     - planned
+     - Bench run `close_completions`: a done and a malformed completion swept
+       from -6 to +6 cycles apart, and a dropped header 1 to 25 cycles after a
+       done, each counted once. Bench run `reset_completion`: completions
+       across fabric resets. A stream of headers through a 10 us fabric reset
+       is not tested.
+     - passed, in part
    * - R18
      - A western neighbour's core reset drops `cout_valid` for some cycles and
        beats are lost. With weight or feature beats missing the tile was still
@@ -212,10 +215,10 @@ so the status of all rows is planned.
      - At the end beat the kept weight words must equal 27 x C in a
        layer-first tile and the feature beats must equal R, or the tile is
        malformed.
-     - Testbench: gaps in `cin_valid` that remove one weight beat and, in
-       another tile, one feature beat, each reported malformed and followed by
-       a valid tile.
-     - planned
+     - Bench run `errors`: a layer-first tile with weight words missing and a
+       tile with a feature beat missing, each malformed, followed by valid
+       tiles.
+     - passed
    * - R19
      - The host starts an access in the first `hclk` cycle after `hresetn`
        rises. The slave's synchronized reset still holds for two edges, so the
@@ -225,6 +228,6 @@ so the status of all rows is planned.
        directly from `hresetn`, which AHB-Lite releases on an `hclk` edge. The
        data phase waits with `ahb_readyout` low until the synchronized reset
        ends.
-     - Testbench: read and write of a fabric and a core register in the first
-       cycle after each release of `hresetn`.
-     - planned
+     - Bench reset runs: an access in the first cycle after each release of
+       `hresetn` and of `rst_n`.
+     - passed
