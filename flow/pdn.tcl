@@ -19,20 +19,17 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 8.352 -pitch 17.28 -offset 4.32
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 8.096 -pitch 17.28 -offset 2.656
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 7.04 -pitch 17.28 -offset 4.32
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 7.04 -pitch 17.28 -offset 2.656
 
-# M6 and M7 carry straps of their own so that no via stack from M5 to M8
-# leaves an M6 pad taller than the 640 nm that the deck allows (M6.W.2).
-# Cut pitches follow the platform's spacing rules for V6 and V8, which the
-# default via arrays break.
+# The stacks from the M5 stripes to the M8 straps keep two rows of cuts, so
+# that their M6 pads stay within the 640 nm that the deck allows an M6 shape
+# in height (M6.W.2); a full stack under a 1.6 um strap broke it. Cut pitches
+# follow the platform's spacing rules for V6 and V8, which the default via
+# arrays break.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
