@@ -74,7 +74,9 @@ neighbours' `clk` pins only the hold margin that this pair run gives.
    * - item
      - value
    * - skew allowed between the `clk` pins of abutted copies
-     - *to be filled from the pair timing run*
+     - 100 ps either way, against 114 ps of hold slack at FF and 436 ps of
+       setup slack at SS on the worst chain path with equal arrival (pair
+       timing run of the routed layout, commit 9274813)
 
 `hclk` is asynchronous to `clk`, and no relation between them is needed.
 `rst_n` and `hresetn` may be asserted at any time. `scan_en` must be low in
@@ -87,26 +89,33 @@ The supply pins are the M9 straps of VDD and VSS, kept clear of the east and
 west edges, so neighbours' straps do not touch. The accelerator connects its
 bumps to these straps. The macro's static drop is analysed at the typical
 corner (0.7 V) with the workload's power, fed at points on the M9 straps that
-stand for the array's bumps. The points assume a bump grid of 51.84 um (six
-array pitches) for each rail, with VSS 8.64 um east of VDD, and one feed point
-on the strap under each bump.
+stand for the array's bumps. The analysis assumes 16 um bump pads on a grid
+of 51.84 um (six array pitches) for each rail, with VSS 8.64 um east of VDD.
+Each pad feeds the M9 straps of its rail under it, at five points along each
+strap, 4 um apart.
 
 .. list-table::
    :header-rows: 1
 
    * - net
      - layer
-     - feed points
-     - spacing
+     - bump centres
+     - straps fed by each bump
    * - VDD
      - M9
-     - straps at x = 12.16, 64.00 and 115.84 um, rows at y = 25.92, 77.76,
-       129.60, 181.44 and 233.28 um
-     - 51.84 um in x and y
+     - x = 17.28, 69.12 and 120.96 um; y = 25.92, 77.76, 129.60, 181.44 and
+       233.28 um
+     - the two VDD straps within 8 um of the centre
    * - VSS
      - M9
-     - straps at x = 20.80, 72.64 and 124.48 um, the same rows
-     - 51.84 um in x and y
+     - x = 25.92, 77.76 and 129.60 um; the same rows
+     - the two VSS straps within 8 um of the centre
+
+The M9 straps are 2 um wide, a VSS and a VDD strap every 8.64 um, VSS
+centred at 2.02 um plus multiples of 8.64 um and VDD at 6.34 um plus
+multiples. The outermost straps lie 1.02 um inside the west edge and 1.30 um
+inside the east edge, so abutted copies' straps keep the same 2.32 um spacing
+across the seam.
 
 The drop limit is 3% on each rail, 21 mV at 0.7 V, and covers the path from
 the bumps to the cells. We plan 2% (14 mV) inside the macro and leave 1%
@@ -117,8 +126,8 @@ for each 256x256, so the drop is an estimate.
 Views handed over
 -----------------
 
-All views are to be built by the Makefile from a clean checkout. None has been
-built yet.
+`make views` builds every view from the routed database into build/views/,
+and `make signoff` rebuilds them from a clean checkout. None is committed.
 
 .. list-table::
    :header-rows: 1
@@ -127,28 +136,32 @@ built yet.
      - contents
      - status
    * - GDS
-     - the routed macro merged with the cell layouts. The kit has no layouts
-       of the SRAMs, so the GDS leaves them out.
-     - planned
+     - the routed macro merged with the cell layouts (`scu.gds`). The kit has
+       no layouts of the SRAMs, so the GDS leaves them out.
+     - built
    * - LEF
      - abstract with the outline, the signal pins, the M9 supply straps and
-       the obstructions, checked for east and west pin pairs
-     - planned
+       the obstructions (`scu.lef`), checked for east and west pin pairs
+     - built
    * - Liberty
      - SS (0.63 V, 100 C), TT and FF timing models of the routed macro
-     - planned
+       (`scu_ss.lib`, `scu_tt.lib`, `scu_ff.lib`), each written in a session
+       of its own
+     - built; SRAM paths are estimates
    * - netlist
-     - the routed netlist with the scan chains
-     - planned
+     - the routed netlist with the scan chains (`scu.v`)
+     - built
    * - SPEF
-     - parasitics of the routed macro
-     - planned
+     - parasitics of the routed macro at each corner
+     - built
    * - SDC
-     - the functional and scan shift constraints
-     - planned
+     - the routed layout's functional constraints (`scu.sdc`); the scan shift
+       constraints are constraints/scu_shift.sdc
+     - built
    * - power report
-     - power of the workload run at the typical corner, with the idle ratio
-     - planned
+     - power of the workload run at the typical corner from sign-off
+       (power/ in its output), and the idle ratio from `make idle-power`
+     - built by the runs, figures in the README
 
 Two abutted copies timed from the Liberty models must agree with the flat
 timing of the same pair within 10 ps on every chain path. Figures that rest on

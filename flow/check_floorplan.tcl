@@ -407,7 +407,9 @@ foreach net_name {VDD VSS} {
     }
   }
   set supply_pins [lsort -unique $supply_pins]
-  verdict [expr { [llength $missing] == 0 && $supply_pins eq "M9" && $edge_gap >= 2.0 }] grid_$net_name \
+  # At 1 um from each edge, straps of abutted copies stay 2 um apart, twice
+  # the spacing that the deck asks between wide M9 shapes.
+  verdict [expr { [llength $missing] == 0 && $supply_pins eq "M9" && $edge_gap >= 1.0 }] grid_$net_name \
     [format "layers %s, missing {%s}, pins on {%s}, M9 %.2f um clear of the east and west edges" \
       [dict keys $layers] $missing $supply_pins $edge_gap]
 }

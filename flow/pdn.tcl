@@ -12,15 +12,17 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # CORE GRID
 # Rails on M1 and M2, M5 stripes that also cross the SRAMs' M4 supply pins,
 # and the M8 and M9 mesh. The M9 straps are the macro's supply pins.
-# Straps repeat every 8.64 um, the array pitch, so that they line up
-# across the seam, and the outermost M9 straps stay over 2.5 um inside the
-# east and west edges.
+# The M8 and M9 straps are 2 um wide, the widest that the deck allows, with
+# a pair every 8.64 um, because M9 is thin and the drop from the bumps runs
+# mostly along it. The pattern repeats at the array pitch, so the straps keep
+# their 2.32 um spacing across the seam, and the outermost ones stay about
+# 1 um inside the east and west edges.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 7.04 -pitch 17.28 -offset 4.32
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 7.04 -pitch 17.28 -offset 2.656
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.32 -pitch 8.64 -offset 1.16
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.32 -pitch 8.64 -offset 1.16
 
 # The stacks from the M5 stripes to the M8 straps keep two rows of cuts, so
 # that their M6 pads stay within the 640 nm that the deck allows an M6 shape

@@ -59,12 +59,75 @@ names = ["ahb_trans[0]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]", "ahb
 reason = "AHB-Lite bits that the register map does not use: the upper half of the write data (no register is wider than 16 bits) and the low bit of the transfer type (NONSEQ and SEQ are served alike)"
 
 # POWER
-# The array's bumps stand on a grid of 51.84 um (six array pitches) for each
-# rail, VSS 8.64 um east of VDD, one feed point on the M9 strap under each
-# bump. The integration notes give the same grid.
+# The array's bumps are 16 um pads on a grid of 51.84 um (six array pitches)
+# for each rail, VSS 8.64 um east of VDD. Each bump feeds the M9 straps of its
+# rail under the pad, at five points along each strap. The integration notes
+# give the same grid.
 [power]
-sources.VDD = [["M9", 12.16, 25.92], ["M9", 12.16, 77.76], ["M9", 12.16, 129.60], ["M9", 12.16, 181.44], ["M9", 12.16, 233.28], ["M9", 64.00, 25.92], ["M9", 64.00, 77.76], ["M9", 64.00, 129.60], ["M9", 64.00, 181.44], ["M9", 64.00, 233.28], ["M9", 115.84, 25.92], ["M9", 115.84, 77.76], ["M9", 115.84, 129.60], ["M9", 115.84, 181.44], ["M9", 115.84, 233.28]]
-sources.VSS = [["M9", 20.80, 25.92], ["M9", 20.80, 77.76], ["M9", 20.80, 129.60], ["M9", 20.80, 181.44], ["M9", 20.80, 233.28], ["M9", 72.64, 25.92], ["M9", 72.64, 77.76], ["M9", 72.64, 129.60], ["M9", 72.64, 181.44], ["M9", 72.64, 233.28], ["M9", 124.48, 25.92], ["M9", 124.48, 77.76], ["M9", 124.48, 129.60], ["M9", 124.48, 181.44], ["M9", 124.48, 233.28]]
+sources.VDD = [
+  ["M9", 14.98, 17.92], ["M9", 14.98, 21.92], ["M9", 14.98, 25.92], ["M9", 14.98, 29.92], ["M9", 14.98, 33.92],
+  ["M9", 23.62, 17.92], ["M9", 23.62, 21.92], ["M9", 23.62, 25.92], ["M9", 23.62, 29.92], ["M9", 23.62, 33.92],
+  ["M9", 14.98, 69.76], ["M9", 14.98, 73.76], ["M9", 14.98, 77.76], ["M9", 14.98, 81.76], ["M9", 14.98, 85.76],
+  ["M9", 23.62, 69.76], ["M9", 23.62, 73.76], ["M9", 23.62, 77.76], ["M9", 23.62, 81.76], ["M9", 23.62, 85.76],
+  ["M9", 14.98, 121.60], ["M9", 14.98, 125.60], ["M9", 14.98, 129.60], ["M9", 14.98, 133.60], ["M9", 14.98, 137.60],
+  ["M9", 23.62, 121.60], ["M9", 23.62, 125.60], ["M9", 23.62, 129.60], ["M9", 23.62, 133.60], ["M9", 23.62, 137.60],
+  ["M9", 14.98, 173.44], ["M9", 14.98, 177.44], ["M9", 14.98, 181.44], ["M9", 14.98, 185.44], ["M9", 14.98, 189.44],
+  ["M9", 23.62, 173.44], ["M9", 23.62, 177.44], ["M9", 23.62, 181.44], ["M9", 23.62, 185.44], ["M9", 23.62, 189.44],
+  ["M9", 14.98, 225.28], ["M9", 14.98, 229.28], ["M9", 14.98, 233.28], ["M9", 14.98, 237.28], ["M9", 14.98, 241.28],
+  ["M9", 23.62, 225.28], ["M9", 23.62, 229.28], ["M9", 23.62, 233.28], ["M9", 23.62, 237.28], ["M9", 23.62, 241.28],
+  ["M9", 66.82, 17.92], ["M9", 66.82, 21.92], ["M9", 66.82, 25.92], ["M9", 66.82, 29.92], ["M9", 66.82, 33.92],
+  ["M9", 75.46, 17.92], ["M9", 75.46, 21.92], ["M9", 75.46, 25.92], ["M9", 75.46, 29.92], ["M9", 75.46, 33.92],
+  ["M9", 66.82, 69.76], ["M9", 66.82, 73.76], ["M9", 66.82, 77.76], ["M9", 66.82, 81.76], ["M9", 66.82, 85.76],
+  ["M9", 75.46, 69.76], ["M9", 75.46, 73.76], ["M9", 75.46, 77.76], ["M9", 75.46, 81.76], ["M9", 75.46, 85.76],
+  ["M9", 66.82, 121.60], ["M9", 66.82, 125.60], ["M9", 66.82, 129.60], ["M9", 66.82, 133.60], ["M9", 66.82, 137.60],
+  ["M9", 75.46, 121.60], ["M9", 75.46, 125.60], ["M9", 75.46, 129.60], ["M9", 75.46, 133.60], ["M9", 75.46, 137.60],
+  ["M9", 66.82, 173.44], ["M9", 66.82, 177.44], ["M9", 66.82, 181.44], ["M9", 66.82, 185.44], ["M9", 66.82, 189.44],
+  ["M9", 75.46, 173.44], ["M9", 75.46, 177.44], ["M9", 75.46, 181.44], ["M9", 75.46, 185.44], ["M9", 75.46, 189.44],
+  ["M9", 66.82, 225.28], ["M9", 66.82, 229.28], ["M9", 66.82, 233.28], ["M9", 66.82, 237.28], ["M9", 66.82, 241.28],
+  ["M9", 75.46, 225.28], ["M9", 75.46, 229.28], ["M9", 75.46, 233.28], ["M9", 75.46, 237.28], ["M9", 75.46, 241.28],
+  ["M9", 118.66, 17.92], ["M9", 118.66, 21.92], ["M9", 118.66, 25.92], ["M9", 118.66, 29.92], ["M9", 118.66, 33.92],
+  ["M9", 127.30, 17.92], ["M9", 127.30, 21.92], ["M9", 127.30, 25.92], ["M9", 127.30, 29.92], ["M9", 127.30, 33.92],
+  ["M9", 118.66, 69.76], ["M9", 118.66, 73.76], ["M9", 118.66, 77.76], ["M9", 118.66, 81.76], ["M9", 118.66, 85.76],
+  ["M9", 127.30, 69.76], ["M9", 127.30, 73.76], ["M9", 127.30, 77.76], ["M9", 127.30, 81.76], ["M9", 127.30, 85.76],
+  ["M9", 118.66, 121.60], ["M9", 118.66, 125.60], ["M9", 118.66, 129.60], ["M9", 118.66, 133.60], ["M9", 118.66, 137.60],
+  ["M9", 127.30, 121.60], ["M9", 127.30, 125.60], ["M9", 127.30, 129.60], ["M9", 127.30, 133.60], ["M9", 127.30, 137.60],
+  ["M9", 118.66, 173.44], ["M9", 118.66, 177.44], ["M9", 118.66, 181.44], ["M9", 118.66, 185.44], ["M9", 118.66, 189.44],
+  ["M9", 127.30, 173.44], ["M9", 127.30, 177.44], ["M9", 127.30, 181.44], ["M9", 127.30, 185.44], ["M9", 127.30, 189.44],
+  ["M9", 118.66, 225.28], ["M9", 118.66, 229.28], ["M9", 118.66, 233.28], ["M9", 118.66, 237.28], ["M9", 118.66, 241.28],
+  ["M9", 127.30, 225.28], ["M9", 127.30, 229.28], ["M9", 127.30, 233.28], ["M9", 127.30, 237.28], ["M9", 127.30, 241.28],
+]
+sources.VSS = [
+  ["M9", 19.30, 17.92], ["M9", 19.30, 21.92], ["M9", 19.30, 25.92], ["M9", 19.30, 29.92], ["M9", 19.30, 33.92],
+  ["M9", 27.94, 17.92], ["M9", 27.94, 21.92], ["M9", 27.94, 25.92], ["M9", 27.94, 29.92], ["M9", 27.94, 33.92],
+  ["M9", 19.30, 69.76], ["M9", 19.30, 73.76], ["M9", 19.30, 77.76], ["M9", 19.30, 81.76], ["M9", 19.30, 85.76],
+  ["M9", 27.94, 69.76], ["M9", 27.94, 73.76], ["M9", 27.94, 77.76], ["M9", 27.94, 81.76], ["M9", 27.94, 85.76],
+  ["M9", 19.30, 121.60], ["M9", 19.30, 125.60], ["M9", 19.30, 129.60], ["M9", 19.30, 133.60], ["M9", 19.30, 137.60],
+  ["M9", 27.94, 121.60], ["M9", 27.94, 125.60], ["M9", 27.94, 129.60], ["M9", 27.94, 133.60], ["M9", 27.94, 137.60],
+  ["M9", 19.30, 173.44], ["M9", 19.30, 177.44], ["M9", 19.30, 181.44], ["M9", 19.30, 185.44], ["M9", 19.30, 189.44],
+  ["M9", 27.94, 173.44], ["M9", 27.94, 177.44], ["M9", 27.94, 181.44], ["M9", 27.94, 185.44], ["M9", 27.94, 189.44],
+  ["M9", 19.30, 225.28], ["M9", 19.30, 229.28], ["M9", 19.30, 233.28], ["M9", 19.30, 237.28], ["M9", 19.30, 241.28],
+  ["M9", 27.94, 225.28], ["M9", 27.94, 229.28], ["M9", 27.94, 233.28], ["M9", 27.94, 237.28], ["M9", 27.94, 241.28],
+  ["M9", 71.14, 17.92], ["M9", 71.14, 21.92], ["M9", 71.14, 25.92], ["M9", 71.14, 29.92], ["M9", 71.14, 33.92],
+  ["M9", 79.78, 17.92], ["M9", 79.78, 21.92], ["M9", 79.78, 25.92], ["M9", 79.78, 29.92], ["M9", 79.78, 33.92],
+  ["M9", 71.14, 69.76], ["M9", 71.14, 73.76], ["M9", 71.14, 77.76], ["M9", 71.14, 81.76], ["M9", 71.14, 85.76],
+  ["M9", 79.78, 69.76], ["M9", 79.78, 73.76], ["M9", 79.78, 77.76], ["M9", 79.78, 81.76], ["M9", 79.78, 85.76],
+  ["M9", 71.14, 121.60], ["M9", 71.14, 125.60], ["M9", 71.14, 129.60], ["M9", 71.14, 133.60], ["M9", 71.14, 137.60],
+  ["M9", 79.78, 121.60], ["M9", 79.78, 125.60], ["M9", 79.78, 129.60], ["M9", 79.78, 133.60], ["M9", 79.78, 137.60],
+  ["M9", 71.14, 173.44], ["M9", 71.14, 177.44], ["M9", 71.14, 181.44], ["M9", 71.14, 185.44], ["M9", 71.14, 189.44],
+  ["M9", 79.78, 173.44], ["M9", 79.78, 177.44], ["M9", 79.78, 181.44], ["M9", 79.78, 185.44], ["M9", 79.78, 189.44],
+  ["M9", 71.14, 225.28], ["M9", 71.14, 229.28], ["M9", 71.14, 233.28], ["M9", 71.14, 237.28], ["M9", 71.14, 241.28],
+  ["M9", 79.78, 225.28], ["M9", 79.78, 229.28], ["M9", 79.78, 233.28], ["M9", 79.78, 237.28], ["M9", 79.78, 241.28],
+  ["M9", 122.98, 17.92], ["M9", 122.98, 21.92], ["M9", 122.98, 25.92], ["M9", 122.98, 29.92], ["M9", 122.98, 33.92],
+  ["M9", 131.62, 17.92], ["M9", 131.62, 21.92], ["M9", 131.62, 25.92], ["M9", 131.62, 29.92], ["M9", 131.62, 33.92],
+  ["M9", 122.98, 69.76], ["M9", 122.98, 73.76], ["M9", 122.98, 77.76], ["M9", 122.98, 81.76], ["M9", 122.98, 85.76],
+  ["M9", 131.62, 69.76], ["M9", 131.62, 73.76], ["M9", 131.62, 77.76], ["M9", 131.62, 81.76], ["M9", 131.62, 85.76],
+  ["M9", 122.98, 121.60], ["M9", 122.98, 125.60], ["M9", 122.98, 129.60], ["M9", 122.98, 133.60], ["M9", 122.98, 137.60],
+  ["M9", 131.62, 121.60], ["M9", 131.62, 125.60], ["M9", 131.62, 129.60], ["M9", 131.62, 133.60], ["M9", 131.62, 137.60],
+  ["M9", 122.98, 173.44], ["M9", 122.98, 177.44], ["M9", 122.98, 181.44], ["M9", 122.98, 185.44], ["M9", 122.98, 189.44],
+  ["M9", 131.62, 173.44], ["M9", 131.62, 177.44], ["M9", 131.62, 181.44], ["M9", 131.62, 185.44], ["M9", 131.62, 189.44],
+  ["M9", 122.98, 225.28], ["M9", 122.98, 229.28], ["M9", 122.98, 233.28], ["M9", 122.98, 237.28], ["M9", 122.98, 241.28],
+  ["M9", 131.62, 225.28], ["M9", 131.62, 229.28], ["M9", 131.62, 233.28], ["M9", 131.62, 237.28], ["M9", 131.62, 241.28],
+]
 
 # SCAN
 
