@@ -74,9 +74,9 @@ neighbours' `clk` pins only the hold margin that this pair run gives.
    * - item
      - value
    * - skew allowed between the `clk` pins of abutted copies
-     - 100 ps either way, against 114 ps of hold slack at FF and 436 ps of
+     - 100 ps either way, against 112 ps of hold slack at FF and 456 ps of
        setup slack at SS on the worst chain path with equal arrival (pair
-       timing run of the routed layout, commit 9274813)
+       timing run of the routed layout, commit 04b8372)
 
 `hclk` is asynchronous to `clk`, and no relation between them is needed.
 `rst_n` and `hresetn` may be asserted at any time. `scan_en` must be low in

@@ -9,3 +9,10 @@ cts,layout_clock_tree-1,59db874,0.0047,0.0,0.0096,,,20586,65907
 cts,layout_clock_tree-2,59db874,0.0178,0.0,0.0100,,,20388,63789
 final,layout_first_route-1,59db874,0.0263,0.0,0.0037,0,0,20488,64985
 final,layout_first_route-2,8a3a646,0.0198,0.0,0.0103,0,0,20516,65343
+signoff,signoff_first-1,8a3a646,0.0292,0.0,0.0141,0,202,20425,62226
+final,layout_grid-1,2796848,0.0155,0.0,0.0123,0,0,20625,
+signoff,signoff_first-2,2796848,0.0199,0.0,0.0104,0,0,20535,
+final,layout_grid-2,9274813,0.0164,0.0,0.0134,0,0,20551,
+signoff,signoff_first-3,9274813,0.0259,0.0,0.0143,0,0,20461,
+final,layout_grid-3,04b8372,0.0186,0.0,0.0142,0,0,20589,
+signoff,signoff_pass-1,04b8372,0.0291,0.0,0.0113,0,0,20498,63066

@@ -12,8 +12,10 @@ AHB-Lite on the south edge.
 
 <img src="runs/scu_routed.png" alt="routed layout" width="200">
 
-The macro is **not signed off yet**: the whole sign-off run of the routed
-layout still has open items, listed below and in `signoff/pending`.
+The whole sign-off of the routed layout (`signoff run signoff/scu.toml`, both
+modes, SS, TT and FF) ends in SIGNOFF PASS at commit 04b8372, and the
+project's own checks pass on the same layout (runs/signoff_pass.rst). The RTL
+is frozen at commit 2354856.
 
 ## Targets
 
@@ -22,23 +24,57 @@ Every figure comes from the run named beside it. Sign-off figures are from
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, functional mode | slack >= 0 | RUN2_SETUP ps | sign-off | RUN2_COMMIT |
-| hold at SS / FF | slack >= 0 | RUN2_HOLD_SS / RUN2_HOLD_FF ps | sign-off | RUN2_COMMIT |
-| clock insertion delay at SS | <= 350 ps | RUN2_LATENCY ps | sign-off | RUN2_COMMIT |
-| clock skew | <= 80 ps | RUN2_SKEW ps | sign-off | RUN2_COMMIT |
-| port budgets: chain, results, AHB-Lite | 330, 425, 1,250 ps | met in the sdc and slack checks | sign-off | RUN2_COMMIT |
-| SLVT share of cells | <= 25% | CELLMIX_SLVT | `make cell-mix` | RUN2_COMMIT |
-| utilization at the first floorplan | 54% | 54.0% by synthesis area | `runs/layout_cols6_placement.rst` | 59db874 |
-| standard-cell idle power against full load | <= 15% | IDLE_RATIO | `make idle-power` | RUN2_COMMIT |
-| static IR drop per rail | <= 3% | RUN2_IR% | sign-off, bump feed points | RUN2_COMMIT |
-| slice rate (`pair_interval_cycles`) | <= 32.0 | 32.00 | bench, workload run | RUN2_COMMIT |
-| chain paths, two abutted copies, views against flat | within 10 ps | PAIR_DIFF | `make pair-timing` | RUN2_COMMIT |
-| east pins at their west partners' offsets | all 73 | LEF_PINS | `make lef-pins` | RUN2_COMMIT |
-| cells | about 50,000 planned | 54,981 at `COLS` = 6 | `runs/synth_first_size.rst` | 969e79d |
+| setup at SS, functional mode | slack >= 0 | +29.1 ps | sign-off | 04b8372 |
+| hold at SS / FF | slack >= 0 | +34.7 / +11.3 ps | sign-off | 04b8372 |
+| clock insertion delay at SS | <= 350 ps | 291 ps (sign-off, extracted); 332.8 ps (clock report, tree stage) | sign-off; `make clock-report` | 04b8372 |
+| clock skew, every sink with SRAM pins | <= 80 ps | 19.7 ps; 15.0 ps over 11,339 sinks | sign-off; `make clock-report` | 04b8372 |
+| port budgets: chain, results, AHB-Lite | 330, 425, 1,250 ps | met (sdc and slack checks); port registers within 11.2 ps of the mean | sign-off | 04b8372 |
+| SLVT share of cells | <= 25% | 3.6% | `make cell-mix` | 04b8372 |
+| utilization | 54% at the floorplan | 54.0% at the floorplan, 59.2% routed | runs/layout_cols6_placement.rst; sign-off | 59db874; 04b8372 |
+| standard-cell idle power against full load | <= 15% | 3.04% (0.62 of 20.5 mW, routed netlist with SPEF) | `make idle-power` | 04b8372 |
+| static IR drop per rail | <= 3% | 1.60% (11.2 mV, estimate: SRAM power from the specification) | sign-off, bump feed points | 04b8372 |
+| slice rate (`pair_interval_cycles`) | <= 32.0 | 32.00; tile period 14,652 cycles | bench, workload run | 04b8372 |
+| chain paths of two abutted copies, views against flat | within 10 ps | 0.4 ps at most over 292 paths; worst hold +112 ps at FF | `make pair-timing` | 04b8372 |
+| east pins at their west partners' offsets | every pair | 73 of 73 on the LEF abstract | `make lef-pins` | 04b8372 |
+| cells | about 50,000 planned | 54,981 at `COLS` = 6; 63,066 placed with scan, tree and repair | runs/synth_first_size.rst; sign-off | 969e79d; 04b8372 |
+| coverage | 90% of lines and branches | 99.0% of lines, 99.2% of branches | sign-off | 04b8372 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off | 04b8372 |
 
 ## Closed and open
 
-CLOSED_OPEN
+Closed, each with the run named above:
+
+- the specification (doc/interface.rst, doc/plan.rst), the reference model and
+  the generated cases, the full RTL at six columns, and the self-checking
+  bench of eleven runs written from the specification;
+- synthesis, the layout to GDS with scan (eight core chains, one fabric chain),
+  the clock tree, routing with no violation, and the hand-off views (GDS, LEF,
+  Liberty at SS, TT and FF, netlist, SPEF, SDC) built by `make views`;
+- the whole sign-off, and the project's checks: scan shift, four-state reset,
+  idle power, abutted-pair timing, LEF pins, cell mix, clock report;
+- every row of the design review (doc/design_review.rst).
+
+Open or weak, none of which a sign-off check judges:
+
+- The planned size was corrected from 50,000 to 55,000 cells: six columns, the
+  fewest accepted, still give 54,981 (runs/synth_first_size.rst).
+- The slice rate is exactly at its limit of 32.0, so any bubble would fail it.
+- The SRAMs have typical-only timing views and no layout: SRAM paths at SS and
+  FF, their power and the drop are estimates, and DRC and LVS treat them as
+  black boxes. The DRC deck ran on 73 of the die's 364 windows.
+- The abutted-pair timing assumes equal clock arrival at both copies' `clk`
+  pins. The integration notes allow 100 ps of skew between neighbours.
+- Four mutants survive: a held read word of the pair memory (never used in the
+  cycle it is wrong), a weight-bank read enable stuck on (extra reads that
+  nothing uses), the gather's idle test when loading its last block, and the
+  drain's end stuck off in a clock-gate enable (the gate stays open). No bench
+  run shows them.
+- Review rows R16 and R17 are covered in part: a header in the very cycle of
+  `compute_done`, and a stream of headers through a 10 us fabric reset, are
+  not tested.
+- The equivalence of the routed netlist with the RTL rests partly on random
+  cycles (663 of 35,650 compare points, the multipliers' products).
+
 
 ## Test command
 
@@ -56,7 +92,7 @@ CLOSED_OPEN
 `make signoff` rebuilds the layout from a clean checkout to GDS and the
 hand-off views, runs the whole sign-off and then the project's own checks
 (scan shift, four-state reset, idle power, abutted-pair timing, LEF pins, cell
-mix, clock report).
+mix, clock report). It takes about 40 minutes on 8 threads.
 
 ## Tools
 
