@@ -31,7 +31,7 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers, which the
-# sign-off helper finds once the clock tree is built.
+# sign-off procedure finds once the clock tree is built.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set fabric_edge [at_mean_arrival hclk]

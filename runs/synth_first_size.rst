@@ -136,9 +136,9 @@ What was not checked
 
 Only the slow corner was read. Of these netlists only run 2's was placed, for
 the equivalence check below.
-The equivalence of run 2's netlist with the RTL was proved (``make eqcheck``,
+The equivalence of run 2's netlist with the RTL was proved (``make equiv``,
 exit 0 in about 10 s), and so was the netlist after a global placement of it
-with the scan chains stitched (``make eqcheck-layout``, 13 s). Runs 3 and 4
+with the scan chains stitched (``make equiv-layout``, 13 s). Runs 3 and 4
 were not proved.
 
 Even at six columns the count is 10% above the plan. The planned size is
