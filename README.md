@@ -14,7 +14,7 @@ AHB-Lite on the south edge.
 
 The whole sign-off of the routed layout (`signoff run signoff/scu.toml`, both
 modes, SS, TT and FF) ends in SIGNOFF PASS at commit 04b8372, and the
-project's own checks pass on the same layout (runs/signoff_pass.rst). The RTL
+project's own checks pass on the same layout (run record "Power grid for the bump feed, and the first passing sign-off"). The RTL
 is frozen at commit 2354856.
 
 ## Targets
@@ -30,13 +30,13 @@ Every figure comes from the run named beside it. Sign-off figures are from
 | clock skew, every sink with SRAM pins | <= 80 ps | 19.7 ps; 15.0 ps over 11,339 sinks | sign-off; `make clock-report` | 04b8372 |
 | port budgets: chain, results, AHB-Lite | 330, 425, 1,250 ps | met (sdc and slack checks); port registers within 11.2 ps of the mean | sign-off | 04b8372 |
 | SLVT share of cells | <= 25% | 3.6% | `make cell-mix` | 04b8372 |
-| utilization | 54% at the floorplan | 54.0% at the floorplan, 59.2% routed | runs/layout_cols6_placement.rst; sign-off | 59db874; 04b8372 |
+| utilization | 54% at the floorplan | 54.0% at the floorplan, 59.2% routed | placement at six columns; sign-off | 59db874; 04b8372 |
 | standard-cell idle power against full load | <= 15% | 3.04% (0.62 of 20.5 mW, routed netlist with SPEF) | `make idle-power` | 04b8372 |
 | static IR drop per rail | <= 3% | 1.60% (11.2 mV, estimate: SRAM power from the specification) | sign-off, bump feed points | 04b8372 |
 | slice rate (`pair_interval_cycles`) | <= 32.0 | 32.00; tile period 14,652 cycles | bench, workload run | 04b8372 |
 | chain paths of two abutted copies, views against flat | within 10 ps | 0.4 ps at most over 292 paths; worst hold +112 ps at FF | `make pair-timing` | 04b8372 |
 | east pins at their west partners' offsets | every pair | 73 of 73 on the LEF abstract | `make lef-pins` | 04b8372 |
-| cells | about 50,000 planned | 54,981 at `COLS` = 6; 63,066 placed with scan, tree and repair | runs/synth_first_size.rst; sign-off | 969e79d; 04b8372 |
+| cells | about 50,000 planned | 54,981 at `COLS` = 6; 63,066 placed with scan, tree and repair | first synthesis; sign-off | 969e79d; 04b8372 |
 | coverage | 90% of lines and branches | 99.0% of lines, 99.2% of branches | sign-off | 04b8372 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off | 04b8372 |
 
@@ -44,7 +44,7 @@ Every figure comes from the run named beside it. Sign-off figures are from
 
 Closed, each with the run named above:
 
-- the specification (doc/interface.rst, doc/plan.rst), the reference model and
+- the specification (the interface specification and the plan), the reference model and
   the generated cases, the full RTL at six columns, and the self-checking
   bench of eleven runs written from the specification;
 - synthesis, the layout to GDS with scan (eight core chains, one fabric chain),
@@ -52,12 +52,12 @@ Closed, each with the run named above:
   Liberty at SS, TT and FF, netlist, SPEF, SDC) built by `make views`;
 - the whole sign-off, and the project's checks: scan shift, four-state reset,
   idle power, abutted-pair timing, LEF pins, cell mix, clock report;
-- every row of the design review (doc/design_review.rst).
+- every row of the design review table.
 
 Open or weak, none of which a sign-off check judges:
 
 - The planned size was corrected from 50,000 to 55,000 cells: six columns, the
-  fewest accepted, still give 54,981 (runs/synth_first_size.rst).
+  fewest accepted, still give 54,981 (run record "First synthesis and the column count").
 - The slice rate is exactly at its limit of 32.0, so any bubble would fail it.
 - The SRAMs have typical-only timing views and no layout: SRAM paths at SS and
   FF, their power and the drop are estimates, and DRC and LVS treat them as
