@@ -1,5 +1,5 @@
 # TOOLS
-FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 SYNTH_EXE := gatesyn
 SIM_EXE := poppy
 EQUIV_EXE := eqcheck
