@@ -91,3 +91,22 @@ windows, as sign-off draws them; the SRAMs are black boxes in DRC and LVS;
 their timing views are typical only, so SRAM paths, their power and the drop
 are estimates; the pair timing assumes equal clock arrival at both copies'
 `clk` pins; and four mutants survive, which the README lists.
+
+Rebuild from a clean checkout (commit 21396b3)
+----------------------------------------------
+
+`make signoff` ran on a fresh clone with an empty HOME: synthesis, the layout
+to GDS and the views, the whole sign-off and the project's checks, in 25
+minutes on 8 threads. The first attempt stopped in synthesis because the tool
+include did not export the flow's home outside CI; it now does.
+
+.. code-block:: none
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS scu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   IDLE POWER PASS: idle is 3.04% of full load, limit 15%
+   7 passed, 0 failed
+
+The record check found every main figure within 2% of runs/signoff.csv, so
+the layout rebuilds from the committed files. The lock check is not
+applicable in a clone without the locked limits' source.

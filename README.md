@@ -15,7 +15,9 @@ AHB-Lite on the south edge.
 The whole sign-off of the routed layout (`signoff run signoff/scu.toml`, both
 modes, SS, TT and FF) ends in SIGNOFF PASS at commit 04b8372, and the
 project's own checks pass on the same layout (run record "Power grid for the bump feed, and the first passing sign-off"). The RTL
-is frozen at commit 2354856.
+is frozen at commit 2354856. `make signoff` on a fresh clone at commit
+21396b3 rebuilt the same layout and passed again, its figures within 2% of the
+recorded ones.
 
 ## Targets
 
