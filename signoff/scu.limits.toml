@@ -73,3 +73,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_pair_interval_cycles"
 max = 32.0                          # each slice retires one pair every 32 cycles at 32 channels
+
+# OUTLINE
+
+[[goal]]
+figure = "die_area_um2"
+max = 35832.0                       # 138.24 x 259.20 um, the outline at 54% starting utilization
