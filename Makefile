@@ -91,10 +91,13 @@ clean-synth:
 # FULL SIGN-OFF
 # From the RTL to the routed layout and its views, the whole sign-off of both
 # modes at every corner, and then the project's own checks on the routed
-# views. Every step runs, and the last line counts them.
+# views. Every step runs, and the last line counts them. The clock report
+# here times the final database with extracted parasitics, while the tree
+# stage keeps its own report on estimated wires.
 ROUTED_CHECKS = clock-report scan-shift reset-x idle-power pair-timing lef-pins cell-mix
 ROUTED_CHECK_VARS = CHECK_NETLIST=$(LAYOUT_RESULTS)/6_final.v CHECK_SPEF=$(VIEWS_DIR)/scu_tt.spef \
-  CELL_MIX_DB=$(LAYOUT_RESULTS)/6_final.odb
+  CELL_MIX_DB=$(LAYOUT_RESULTS)/6_final.odb \
+  CLOCK_DB=$(LAYOUT_RESULTS)/6_final.odb CLOCK_SDC=$(LAYOUT_RESULTS)/6_final.sdc
 
 .PHONY: signoff signoff-checks
 

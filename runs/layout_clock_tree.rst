@@ -87,3 +87,38 @@ What was not checked
   clocks check of sign-off judges, was not reported.
 - The gate placement at the sink centre was not compared with gates left
   at their units.
+
+Insertion delay on the routed macro
+-----------------------------------
+
+The specification's insertion delay and skew are properties of the routed
+macro, so ``make signoff-checks`` runs the clock report on the final database
+with extracted parasitics at SS, for ``clk`` and ``hclk``. The report of the
+tree stage stays as the check of that stage. Both were run on the layout of
+commit 04b8372 (rebuilt unchanged at 21396b3)::
+
+  tree stage:  parasitics: estimated at placement
+               PASS insertion_clk: 332.8 ps at the latest sink, 350 ps at most
+               PASS skew_clk: 15.0 ps over 11339 sinks, 80 ps at most
+               PASS insertion_hclk: 89.5 ps at the latest sink, 350 ps at most
+  routed:      parasitics: extracted
+               clk: mean arrival 287.9 ps, earliest 275.2, latest 297.8
+               PASS insertion_clk: 320.1 ps at the latest sink, 350 ps at most
+               PASS skew_clk: 22.6 ps over 11339 sinks, 80 ps at most
+               PASS insertion_hclk: 82.0 ps at the latest sink, 350 ps at most
+               PASS skew_hclk: 1.7 ps over 118 sinks, 80 ps at most
+
+The three figures for ``clk`` measure different things:
+
+- The tree stage estimates every clock wire with the resistance of M5 at the
+  placed positions. The routed wires are shorter than the estimate at the
+  branches and use M5 to M7, so the extracted tree is 12.7 ps faster at the
+  latest sink.
+- The clock report takes the latest sink's late arrival, with the 5% late
+  derate of the constraints on every clock cell. Its skew compares the
+  midpoints of each sink's early and late arrivals.
+- Sign-off's clock latency (291 ps) and skew (19.7 ps) are taken without
+  derates, near the mean arrival (287.9 ps here).
+
+The README quotes the routed report's 320.1 ps, the largest of the routed
+figures, as the macro's insertion delay at SS.
