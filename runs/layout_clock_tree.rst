@@ -110,10 +110,10 @@ commit 04b8372 (rebuilt unchanged at 21396b3)::
 
 The three figures for ``clk`` measure different things:
 
-- The tree stage estimates every clock wire with the resistance of M5 at the
-  placed positions. The routed wires are shorter than the estimate at the
-  branches and use M5 to M7, so the extracted tree is 12.7 ps faster at the
-  latest sink.
+- The tree stage estimates every clock wire from the placed positions with
+  the resistance and capacitance of M5. The extracted routed tree is 12.7 ps
+  faster at the latest sink. Which wires make the difference was not
+  traced.
 - The clock report takes the latest sink's late arrival, with the 5% late
   derate of the constraints on every clock cell. Its skew compares the
   midpoints of each sink's early and late arrivals.
