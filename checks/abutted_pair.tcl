@@ -70,7 +70,9 @@ if {$mode eq "flat"} {
 # macro's own SDC. Derates on library cells name the SRAMs, which only the
 # flat netlist holds. The timing models leave the derates of their session
 # out, so the views get the design's derates here too. PAIR_VIEW_DERATES=0
-# leaves them off, for views written with the derates inside.
+# leaves them off, for views written with the derates inside. The macro's
+# clock is defined once on both copies' clock ports, so that no path between
+# the copies crosses clocks.
 need_file $::env(PAIR_SDC)
 set apply_derates [expr {$mode eq "flat" || $::env(PAIR_VIEW_DERATES)}]
 set taken [dict create clock 0 setup 0 hold 0 late 0 early 0]
@@ -78,6 +80,7 @@ set sdc [open $::env(PAIR_SDC)]
 foreach line [split [read $sdc] "\n"] {
   set line [string trim $line]
   if {[regexp {^create_clock\s.*\[get_ports clk\]$} $line]} {
+    regsub {\[get_ports clk\]$} $line {[get_ports {west_clk east_clk}]} line
     eval $line
     dict incr taken clock
   } elseif {[regexp {^set_clock_uncertainty\s+-(setup|hold)\s+\S+\s+\[all_clocks\]$} $line -> kind]} {
@@ -99,8 +102,8 @@ dict for {kind count} $taken {
     fail "no $kind constraint found in $::env(PAIR_SDC)"
   }
 }
-if {[llength [get_clocks clk]] != 1} {
-  fail "no clock clk on the pair"
+if {[llength [get_clocks clk]] != 1 || [llength [get_property [get_clocks clk] sources]] != 2} {
+  fail "no clock clk on west_clk and east_clk of the pair"
 }
 
 # scan_en is low whenever the macro computes
@@ -113,7 +116,16 @@ if {$::env(PAIR_CLOCK_TREE)} {
 } else {
   set clocking "ideal, as no clock tree is built yet"
 }
-puts "clock assumption: the array's tree feeds each copy's clk pin with equal latency, here one port with no wire; inside the copies the clock is $clocking"
+set offsets $::env(PAIR_EAST_CLOCK_OFFSETS_PS)
+if {[llength $offsets] == 0} {
+  fail "no east clock offsets given"
+}
+foreach offset $offsets {
+  if {![string is double -strict $offset]} {
+    fail "east clock offset $offset is not a number of ps"
+  }
+}
+puts "clock assumption: west_clk is the reference, and east_clk takes a source latency of [join $offsets {, }] ps in turn (negative is early); inside the copies the clock is $clocking"
 puts "derates: [expr {$apply_derates ? {from the SDC} : {none at the top}}]"
 
 # CHAIN PATHS ACROSS THE SEAM
@@ -122,46 +134,55 @@ if {[llength $seam_pins] == 0} {
   fail "no seam pins u_west/$seam_pattern"
 }
 set table [open $::env(PAIR_OUT) w]
-puts $table "corner\tmode\tcheck\tbit\tslack_ps\tstartpoint\tendpoint"
+puts $table "corner\tmode\toffset_ps\tcheck\tbit\tslack_ps\tstartpoint\tendpoint"
 set count 0
 set problems 0
-foreach {check delay} {setup max hold min} {
-  foreach pin $seam_pins {
-    set bit [string range [get_full_name $pin] [string length u_west/] end]
-    set paths [find_timing_paths -through $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $paths] == 0} {
-      puts "$check $bit: no path"
-      puts $table "$corner\t$mode\t$check\t$bit\tnone\t-\t-"
-      incr problems
-      continue
-    }
-    set worst [lindex $paths 0]
-    foreach path $paths {
-      if {[get_property $path slack] < [get_property $worst slack]} {
-        set worst $path
+foreach offset $offsets {
+  # The SDC and the libraries count time in ps, so the offset goes in unscaled.
+  set_clock_latency -source $offset [get_ports east_clk]
+
+  foreach {check delay} {setup max hold min} {
+    foreach pin $seam_pins {
+      set bit [string range [get_full_name $pin] [string length u_west/] end]
+      set paths [find_timing_paths -through $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $paths] == 0} {
+        puts "offset $offset $check $bit: no path"
+        puts $table "$corner\t$mode\t$offset\t$check\t$bit\tnone\t-\t-"
+        incr problems
+        continue
       }
+      set worst [lindex $paths 0]
+      foreach path $paths {
+        if {[get_property $path slack] < [get_property $worst slack]} {
+          set worst $path
+        }
+      }
+      set start [get_full_name [get_property $worst startpoint]]
+      set end [get_full_name [get_property $worst endpoint]]
+      if {![string match u_west/* $start] || ![string match u_east/* $end]} {
+        puts "offset $offset $check $bit: the path runs from $start to $end, not from the west copy to the east copy"
+        incr problems
+      }
+      puts $table [format "%s\t%s\t%s\t%s\t%s\t%.2f\t%s\t%s" $corner $mode $offset $check $bit \
+        [get_property $worst slack] $start $end]
+      incr count
     }
-    set start [get_full_name [get_property $worst startpoint]]
-    set end [get_full_name [get_property $worst endpoint]]
-    if {![string match u_west/* $start] || ![string match u_east/* $end]} {
-      puts "$check $bit: the path runs from $start to $end, not from the west copy to the east copy"
-      incr problems
-    }
-    puts $table [format "%s\t%s\t%s\t%s\t%.2f\t%s\t%s" $corner $mode $check $bit [get_property $worst slack] $start $end]
-    incr count
+  }
+
+  # WORST PATHS AT THIS OFFSET
+  puts "east clock offset $offset ps"
+  set worst_setup [find_timing_paths -through $seam_pins -path_delay max -group_path_count 1]
+  if {[llength $worst_setup]} {
+    report_checks -through $seam_pins -path_delay max -format full_clock -digits 1
+  }
+  set worst_hold [find_timing_paths -through $seam_pins -path_delay min -group_path_count 1]
+  if {[llength $worst_hold]} {
+    report_checks -through $seam_pins -path_delay min -format full_clock -digits 1
   }
 }
 close $table
-puts "$corner $mode: $count chain paths written to $::env(PAIR_OUT), $problems problems"
+puts "$corner $mode: $count chain paths at [llength $offsets] east clock offsets written to $::env(PAIR_OUT), $problems problems"
 
-set worst_setup [find_timing_paths -through $seam_pins -path_delay max -group_path_count 1]
-if {[llength $worst_setup]} {
-  report_checks -through $seam_pins -path_delay max -format full_clock -digits 1
-}
-set worst_hold [find_timing_paths -through $seam_pins -path_delay min -group_path_count 1]
-if {[llength $worst_hold]} {
-  report_checks -through $seam_pins -path_delay min -format full_clock -digits 1
-}
 if {$problems} {
   fail "$problems seam bits without a chain path from the west copy to the east copy"
 }

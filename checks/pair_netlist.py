@@ -59,11 +59,11 @@ def main():
         return f"[{width - 1}:0] " if width else ""
 
     # TOP PORTS AND WIRES
-    top_ports = [(args.clock, "input", ports[args.clock][1])]
+    # Each copy's clock gets a port of its own (west_clk, east_clk), so that
+    # the timing can offset the east copy's clock arrival against the west's.
+    top_ports = []
     for side in ("west", "east"):
         for name, (direction, width) in ports.items():
-            if name == args.clock:
-                continue
             if (side == "west" and name in seam) or (side == "east" and name in incoming):
                 continue
             top_ports.append((f"{side}_{name}", direction, width))
@@ -78,9 +78,7 @@ def main():
     for side in ("west", "east"):
         connections = []
         for name in ports:
-            if name == args.clock:
-                net = args.clock
-            elif side == "west" and name in seam:
+            if side == "west" and name in seam:
                 net = "seam_" + name[len("cout_"):]
             elif side == "east" and name in incoming:
                 net = "seam_" + name[len("cin_"):]
@@ -93,7 +91,8 @@ def main():
     with open(args.output, "w") as out:
         out.write("\n".join(lines) + "\n")
     bits = sum(max(ports[name][1], 1) for name in seam)
-    print(f"{args.output}: {args.top} with u_west and u_east, {len(seam)} seam ports, {bits} seam bits")
+    print(f"{args.output}: {args.top} with u_west and u_east, {len(seam)} seam ports, {bits} seam bits, "
+          f"clock ports west_{args.clock} and east_{args.clock}")
 
 
 if __name__ == "__main__":

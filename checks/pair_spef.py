@@ -100,7 +100,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--spef", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--clock", default="clk")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -112,16 +111,14 @@ def main():
         sys.exit(f"FAIL: {args.spef} has no name map or no ports")
 
     # TOP NETS OF THE COPIES' PORTS
-    # Each copy's port net becomes part of a top net: the shared clock, a
-    # seam net or a port of the pair. The parts of a seam net and of the
-    # clock are joined in one node where the copies' pins meet.
+    # Each copy's port net becomes a seam net or a port net of the pair, its
+    # clock included (west_clk, east_clk). The two parts of a seam net are
+    # joined in one node where the copies' pins meet.
     top_names = {}
     for side in SIDES:
         names = {}
         for port in ports:
-            if port == args.clock:
-                names[port] = (args.clock, "port")
-            elif side == "west" and port.startswith("cout_"):
+            if side == "west" and port.startswith("cout_"):
                 names[port] = ("seam_" + port[len("cout_"):], "seam")
             elif side == "east" and port.startswith("cin_"):
                 names[port] = ("seam_" + port[len("cin_"):], "seam")
@@ -162,7 +159,7 @@ def main():
                 for words in net["conn"]:
                     if words[0] == "*P":
                         top, kind = top_names[side][words[1]]
-                        if kind == "port" and (side == "west" or top != args.clock):
+                        if kind == "port":
                             conn.append(["*P", top] + words[2:])
                     else:
                         conn.append(["*I", copy.node(words[1])] + words[2:])

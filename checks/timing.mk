@@ -43,12 +43,15 @@ timing-checks:
 # TWO ABUTTED COPIES
 # The routed views time with propagated clocks. Placed development views have
 # no tree, so they are run with PAIR_CLOCK_TREE=0. Both analyses take the
-# SDC's derates, since the timing models are written without them.
+# SDC's derates, since the timing models are written without them. Each
+# session times the chain once for every east clock offset, a source latency
+# on the east copy's clock port against the west copy's (negative is early).
 PAIR_RUN          = $(TIMING_CHECK_DIR)/run
 PAIR_CLOCK_TREE   ?= 1
 PAIR_VIEW_DERATES ?= 1
 PAIR_LIMIT_PS     ?= 10
 PAIR_JOIN_SPEF    ?= 1
+PAIR_EAST_CLOCK_OFFSETS_PS ?= -100 0 100
 
 define pair_session
 	env PAIR_THREADS=$(PAIR_THREADS) PAIR_MODE=$(2) PAIR_CORNER=$(1) PAIR_TOP=$(PAIR_MACRO)_pair PAIR_MACRO=$(PAIR_MACRO) \
@@ -56,6 +59,7 @@ define pair_session
 	  PAIR_JOINED_SPEF=$(if $(filter 1,$(PAIR_JOIN_SPEF)),$(PAIR_RUN)/pair_$(1).spef) \
 	  PAIR_VIEW_LIB=$(PAIR_LIB_$(1)) PAIR_TOP_NETLIST=$(PAIR_RUN)/$(PAIR_MACRO)_pair.v PAIR_SDC=$(PAIR_SDC) \
 	  PAIR_CLOCK_TREE=$(PAIR_CLOCK_TREE) PAIR_VIEW_DERATES=$(PAIR_VIEW_DERATES) PAIR_OUT=$(PAIR_RUN)/$(2)_$(1).tsv \
+	  PAIR_EAST_CLOCK_OFFSETS_PS="$(PAIR_EAST_CLOCK_OFFSETS_PS)" \
 	  $(PAIR_RUN_EXE) checks/abutted_pair.tcl > $(PAIR_RUN)/$(2)_$(1).log 2>&1 \
 	  || { echo "$(2) timing at $(1) failed, see $(PAIR_RUN)/$(2)_$(1).log"; grep -E 'FAIL|ERROR|Error' $(PAIR_RUN)/$(2)_$(1).log | head -n 5; \
 	       touch $(PAIR_RUN)/failed; }
@@ -79,8 +83,8 @@ pair-timing:
 	  --output $(PAIR_RUN)/$(PAIR_MACRO)_pair.v
 	$(if $(filter 1,$(PAIR_JOIN_SPEF)),$(foreach corner,$(PAIR_CORNERS),$(call join_spef,$(corner))))
 	$(foreach corner,$(PAIR_CORNERS),$(foreach mode,flat views,$(call pair_session,$(corner),$(mode))))
-	python3 checks/pair_compare.py --corners $(PAIR_CORNERS) --folder $(PAIR_RUN) --limit-ps $(PAIR_LIMIT_PS) \
-	  --output $(PAIR_RUN)/chain_paths.tsv
+	python3 checks/pair_compare.py --corners $(PAIR_CORNERS) --offsets $(PAIR_EAST_CLOCK_OFFSETS_PS) \
+	  --folder $(PAIR_RUN) --limit-ps $(PAIR_LIMIT_PS) --output $(PAIR_RUN)/chain_paths.tsv
 	! test -e $(PAIR_RUN)/failed
 
 # EAST AND WEST PINS
