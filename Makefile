@@ -88,6 +88,24 @@ ci:
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)
 
+# HAND-OFF
+# The views of the routed macro, the constraints of both modes and the power
+# report in one folder, with the size, checksum and commit of each file.
+HANDOFF_DIR := build/handoff
+HANDOFF_VIEWS := scu.gds scu.lef scu_ss.lib scu_tt.lib scu_ff.lib scu.v scu_ss.spef scu_tt.spef scu_ff.spef \
+  scu.sdc scu_power.rpt
+HANDOFF_FILES = $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(FUNC_SDC) constraints/scu_shift.sdc
+
+.PHONY: handoff
+
+handoff:
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	for file in $(HANDOFF_FILES); do \
+	  test -f $$file || { echo "HANDOFF FAIL: $$file is missing"; exit 1; }; done
+	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/
+	python3 flow/manifest.py --top $(TOP) --out $(HANDOFF_DIR)/MANIFEST.tsv \
+	  $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_FILES)))
+
 # FULL SIGN-OFF
 # From the RTL to the routed layout and its views, the whole sign-off of both
 # modes at every corner, and then the project's own checks on the routed
@@ -103,7 +121,7 @@ ROUTED_CHECK_VARS = CHECK_NETLIST=$(LAYOUT_RESULTS)/6_final.v CHECK_SPEF=$(VIEWS
 
 signoff:
 	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory floorplan place check-floorplan cts grt route final gds views
+	$(MAKE) --no-print-directory floorplan place check-floorplan cts grt route final gds views handoff
 	passed=0; failed=0; \
 	if signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/scu; then passed=1; \
 	else failed=1; echo "FAILED: signoff"; fi; \

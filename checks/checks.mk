@@ -75,30 +75,36 @@ reset-x-netlist:
 	tail -n 4 $(RESET_DIR)/netlist/sim.log
 	$(call RESET_X_PASS,$(RESET_DIR)/netlist/sim.log)
 
-# IDLE POWER
+# POWER WINDOWS
 # The bench's workload run on the netlist gives the idle and full-load
-# windows, and two more runs of it write the activity of each window.
-# Standard-cell power is taken at the typical corner.
+# windows, and two more runs of it write the activity of each window. The
+# idle check and the power report share them. run.tsv names the netlist and
+# the run, and is rewritten only when they change, so that the windows of
+# another netlist or run are never taken.
 POWER_DIR     := $(CHECKS_DIR)/idle_power
-POWER_LIMIT   ?= 0.15
 POWER_SCOPE   := scu_tb/dut
-POWER_TT_LIBS := $(foreach vt,RVT LVT SLVT, \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
-  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) $(SRAM_LIBS)
+BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 WORKLOAD_INDEX = $(shell python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
   print(next((str(i + 1) for i, r in enumerate(runs) if "test=workload" in r), ""))')
 WORKLOAD_ARGS  = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["plusargs"][$(WORKLOAD_INDEX) - 1])') \
   +period_ns=$(CLK_PERIOD_NS)
 figure_ps = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)" { printf "%d", $$3 * 1000 + 0.5 }' $(POWER_DIR)/workload.log)
 
-idle-power:
-	rm -rf $(POWER_DIR)
+.PHONY: power-windows power-run
+
+power-windows: $(POWER_DIR)/load.saif
+
+power-run:
+
+$(POWER_DIR)/run.tsv: power-run
+	mkdir -p $(POWER_DIR)
+	printf 'netlist\t%s\nrun\t%s\nplusargs\t%s\n' "$(CHECK_NETLIST)" "$(WORKLOAD_INDEX)" "$(WORKLOAD_ARGS)" > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(POWER_DIR)/load.saif: $(POWER_DIR)/run.tsv $(wildcard $(CHECK_NETLIST)) $(BENCH_FILES) $(CHECK_MODELS) \
+  design.json tools/checks.mk checks/cell_models.py checks/pin_activity.py
 	test -n "$(WORKLOAD_INDEX)" || { echo "IDLE POWER FAIL: design.json has no workload run"; exit 1; }
-	for file in $(POWER_TT_LIBS) $(CHECK_SDC) $(CHECK_SPEF); do \
-	  test -f $$file || { echo "IDLE POWER FAIL: $$file is missing"; exit 1; }; done
+	rm -f $(POWER_DIR)/*.saif $(POWER_DIR)/*.log $(POWER_DIR)/*.status
 	$(call netlist_files,IDLE POWER,$(POWER_DIR))
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))' >> $(POWER_DIR)/netlist.f
 	$(call check_simulation,$(POWER_DIR)/netlist.f,$(BENCH_TOP),$(POWER_DIR)/workload.log,$(WORKLOAD_INDEX),$(WORKLOAD_ARGS)) \
@@ -118,6 +124,22 @@ idle-power:
 	  --duration-ps $$((idle_end - idle_start)) --out $(POWER_DIR)/idle.saif; \
 	python3 checks/pin_activity.py --saif $(POWER_DIR)/load_nets.saif --netlist $(CHECK_NETLIST) --scope $(POWER_SCOPE) \
 	  --duration-ps $$((load_end - load_start)) --out $(POWER_DIR)/load.saif
+
+# IDLE POWER
+# Standard-cell power of both windows at the typical corner.
+POWER_LIMIT   ?= 0.15
+POWER_TT_LIBS := $(foreach vt,RVT LVT SLVT, \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) $(SRAM_LIBS)
+
+idle-power:
+	for file in $(POWER_TT_LIBS) $(CHECK_SDC) $(CHECK_SPEF); do \
+	  test -f $$file || { echo "IDLE POWER FAIL: $$file is missing"; exit 1; }; done
+	$(MAKE) --no-print-directory power-windows
+	rm -f $(POWER_DIR)/power.log
 	POWER_LIBS="$(POWER_TT_LIBS)" POWER_NETLIST=$(CHECK_NETLIST) POWER_TOP=$(TOP) POWER_SDC=$(CHECK_SDC) \
 	POWER_SPEF="$(CHECK_SPEF)" POWER_SCOPE=$(POWER_SCOPE) POWER_LIMIT=$(POWER_LIMIT) \
 	POWER_IDLE_SAIF=$(POWER_DIR)/idle.saif POWER_LOAD_SAIF=$(POWER_DIR)/load.saif \
@@ -125,6 +147,49 @@ idle-power:
 	  || { grep -E '^(netlist|standard-cell|IDLE POWER)' $(POWER_DIR)/power.log || tail -n 5 $(POWER_DIR)/power.log; exit 1; }
 	grep -E '^(netlist|standard-cell|IDLE POWER)' $(POWER_DIR)/power.log
 	grep -q '^IDLE POWER PASS' $(POWER_DIR)/power.log
+
+# POWER REPORT
+# Both windows at TT and SS on the routed netlist, with the parasitics of
+# the hand-off views. An old report is removed once the inputs are found,
+# so that a failed run leaves none behind.
+REPORT_DIR     := $(CHECKS_DIR)/power_report
+REPORT_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
+REPORT_SPEF_TT ?= $(VIEWS_DIR)/scu_tt.spef
+REPORT_SPEF_SS ?= $(VIEWS_DIR)/scu_ss.spef
+REPORT_FILE    ?= $(VIEWS_DIR)/scu_power.rpt
+REPORT_LIMITS  := signoff/scu.limits.toml
+REPORT_MACROS  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+
+# $(1) corner, $(2) libraries, $(3) SPEF
+define corner_power
+	POWER_CORNER=$(1) POWER_LIBS="$(2)" POWER_NETLIST=$(REPORT_NETLIST) POWER_TOP=$(TOP) POWER_SDC=$(CHECK_SDC) \
+	POWER_SPEF=$(3) POWER_SCOPE=$(POWER_SCOPE) POWER_MACROS="$(REPORT_MACROS)" \
+	POWER_IDLE_SAIF=$(POWER_DIR)/idle.saif POWER_LOAD_SAIF=$(POWER_DIR)/load.saif POWER_TABLE=$(REPORT_DIR)/$(1).tsv \
+	  $(OPENROAD_EXE) -no_init -threads $(CHECK_THREADS) -exit checks/power_report.tcl > $(REPORT_DIR)/$(1).log 2>&1 \
+	  || { grep '^POWER REPORT' $(REPORT_DIR)/$(1).log || tail -n 5 $(REPORT_DIR)/$(1).log; \
+	       echo "POWER REPORT FAIL: the $(1) analysis failed, see $(REPORT_DIR)/$(1).log"; exit 1; }
+	grep -q '^POWER REPORT $(1) done' $(REPORT_DIR)/$(1).log \
+	  || { echo "POWER REPORT FAIL: the $(1) analysis did not finish, see $(REPORT_DIR)/$(1).log"; exit 1; }
+endef
+
+.PHONY: power-report
+
+power-report:
+	for file in $(REPORT_NETLIST) $(VIEWS_DIR)/scu.v $(REPORT_SPEF_TT) $(REPORT_SPEF_SS) $(CHECK_SDC) $(REPORT_LIMITS) \
+	  $(call corner_libs,TT) $(call corner_libs,SS); do \
+	  test -f $$file || { echo "POWER REPORT FAIL: $$file is missing"; exit 1; }; done
+	test -n "$(REPORT_MACROS)" || { echo "POWER REPORT FAIL: design.json names no macros"; exit 1; }
+	rm -rf $(REPORT_DIR) $(REPORT_FILE) && mkdir -p $(REPORT_DIR)
+	$(MAKE) --no-print-directory power-windows CHECK_NETLIST=$(REPORT_NETLIST) \
+	  || { echo "POWER REPORT FAIL: no activity windows"; exit 1; }
+	$(call corner_power,tt,$(call corner_libs,TT),$(REPORT_SPEF_TT))
+	$(call corner_power,ss,$(call corner_libs,SS),$(REPORT_SPEF_SS))
+	python3 checks/power_report.py --corner tt $(REPORT_DIR)/tt.tsv $(REPORT_SPEF_TT) $(firstword $(call corner_libs,TT)) \
+	  --corner ss $(REPORT_DIR)/ss.tsv $(REPORT_SPEF_SS) $(firstword $(call corner_libs,SS)) \
+	  --workload-log $(POWER_DIR)/workload.log --idle-nets $(POWER_DIR)/idle_nets.saif --load-nets $(POWER_DIR)/load_nets.saif \
+	  --scope $(POWER_SCOPE) --limits $(REPORT_LIMITS) --top $(TOP) --netlist $(REPORT_NETLIST) \
+	  --handoff-netlist $(VIEWS_DIR)/scu.v --sdc $(CHECK_SDC) --bench $(BENCH_TOP) --run $(POWER_DIR)/run.tsv \
+	  --out $(REPORT_FILE)
 
 # FAILURE ON BAD INPUTS
 # Each check runs again on an input with a known fault, and must stop with
@@ -156,4 +221,5 @@ sim-checks-fail:
 	$(call expect_failure,reset-x-netlist,reset_netlist,CHECK_NETLIST=$(FAIL_DIR)/held.v,^RESET X FAIL)
 	$(call expect_failure,idle-power,power_open_gates,CHECK_NETLIST=$(FAIL_DIR)/open_gates.v,^IDLE POWER FAIL: idle is)
 	$(call expect_failure,idle-power,power_missing,CHECK_SPEF=$(FAIL_DIR)/none.spef,^IDLE POWER FAIL: .* is missing)
-	echo "CHECKS FAIL ON BAD INPUTS: 8 of 8 caught"
+	$(call expect_failure,power-report,report_missing,REPORT_SPEF_SS=$(FAIL_DIR)/none.spef REPORT_FILE=$(FAIL_DIR)/none.rpt,^POWER REPORT FAIL: .* is missing)
+	echo "CHECKS FAIL ON BAD INPUTS: 9 of 9 caught"

@@ -179,6 +179,7 @@ views: $(LAYOUT_RESULTS)/6_final.gds
 	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS_DIR)/scu.v
 	cp $(LAYOUT_RESULTS)/6_final.sdc $(VIEWS_DIR)/scu.sdc
 	$(MAKE) --no-print-directory picture-routed
+	$(MAKE) --no-print-directory power-report
 	ls -l $(VIEWS_DIR)
 
 picture-routed:
