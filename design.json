@@ -66,6 +66,7 @@
       "+test=reset_traffic",
       "+test=reset_access",
       "+test=reset_completion",
+      "+test=reset_stream",
       "+test=close_completions",
       "+test=workload"
     ],

@@ -770,9 +770,10 @@ module scu_tb;
   endtask
 
   // RESET SERVICE
-  int reset_request = 0;              // 1 pulse, 2 first accesses
-  bit reset_core;
-  bit reset_fabric;
+  int  reset_request = 0;             // 1 pulse, 2 first accesses
+  bit  reset_core;
+  bit  reset_fabric;
+  real fabric_hold_ns = 0.0;          // longer fabric reset, 0 for the minimum
 
   initial begin : reset_service
     forever begin
@@ -800,7 +801,8 @@ module scu_tb;
   endtask
 
   // Holds the chosen resets low for the minimum of 20 ns. The core reset is
-  // released asynchronously, the fabric reset on a rising edge of hclk.
+  // released asynchronously, the fabric reset on a rising edge of hclk, and
+  // with a longer fabric hold on the last such edge inside it.
   // Reserved beats sent during a core reset must not leave on cout.
   task automatic drive_reset(input bit core, input bit fabric);
     real start;
@@ -831,6 +833,8 @@ module scu_tb;
       rst_n = 1'b1;
     if (fabric) begin
       @(posedge hclk);
+      while ($realtime - start + hclk_period_ns < fabric_hold_ns)
+        @(posedge hclk);
       hresetn <= 1'b1;
     end
     wait (!reset_sender);
@@ -1736,8 +1740,20 @@ module scu_tb;
   // Input voxel i feeds output voxel n - 1 - i through offset 0. Counts
   // other than n leave the tile malformed at its end beat.
   task automatic known_tile(input bit first, input int voxels, input int counted);
-    logic [63:0] word;
     header_spacing();
+    known_beats(first, voxels, counted);
+    if (counted == voxels)
+      expect_known(voxels);
+  endtask
+
+  task automatic expect_known(input int voxels);
+    for (int voxel = 0; voxel < voxels; voxel++)
+      expect_result(known_result(voxels, voxel));
+  endtask
+
+  // The beats alone, with the header in the next cycle
+  task automatic known_beats(input bit first, input int voxels, input int counted);
+    logic [63:0] word;
     chain_cycle(1'b1, {3'd0, 5'd0}, header_word(8, voxels, voxels, first));
     chain_cycle(1'b1, {3'd1, 5'd0}, 64'(counted));
     repeat (6)
@@ -1756,9 +1772,6 @@ module scu_tb;
     end
     chain_cycle(1'b1, {3'd5, 5'd0}, {$urandom(), $urandom()});
     chain_cycle(1'b0, '0, '0);
-    if (counted == voxels)
-      for (int voxel = 0; voxel < voxels; voxel++)
-        expect_result(known_result(voxels, voxel));
   endtask
 
   // Tile A drains with its last beat held. Then either a malformed tile B
@@ -1847,6 +1860,466 @@ module scu_tb;
     note("close completions: 13 release offsets and 25 drop delays counted");
   endtask
 
+  // HEADER AT THE END OF A COMPUTE
+  // Tile A computes alone, and tile B's header follows at each cycle from
+  // the first one the source rules allow after A's header to 20 cycles
+  // after A's first result. A's compute ends at least eight slots of eight
+  // cycles after its end beat and before its first result, which puts its
+  // end inside the window.
+  localparam int SWEEP_VOXELS = 8;    // tile A
+  localparam int LATE_VOXELS  = 5;    // tile B
+  localparam int SWEEP_AFTER  = 20;
+  localparam int SWEEP_SPAN   = 512;
+  localparam int SWEEP_DECIDE = 40;   // cycles after B's header by which a drop shows on irq_done
+
+  real clk_rise_ns = 0.0;
+  real hclk_rise_ns = 0.0;
+  real header_sample_ns = 0.0;        // core edge that took the last header
+  real irq_rise_ns = -1.0;            // hclk edge that first saw irq_done high
+  bit  irq_was_high = 1'b0;
+
+  always @(posedge clk) begin
+    clk_rise_ns = $realtime;
+    if (cin_valid === 1'b1 && cin_tag[7:5] == 3'd0)
+      header_sample_ns = $realtime;
+  end
+
+  always @(posedge hclk) begin
+    hclk_rise_ns = $realtime;
+    if (irq_done === 1'b1 && !irq_was_high)
+      irq_rise_ns = $realtime;
+    irq_was_high = irq_done === 1'b1;
+  end
+
+  function automatic real fabric_phase(input real at_ns);
+    real offset;
+    offset = at_ns - hclk_rise_ns;
+    return offset - hclk_period_ns * $floor(offset / hclk_period_ns);
+  endfunction
+
+  function automatic int fabric_quarter(input real at_ns);
+    return int'($floor(fabric_phase(at_ns) * 4.0 / hclk_period_ns));
+  endfunction
+
+  // Only the dropped cause is enabled, and irq_done rising marks a drop.
+  // The crossing blurs the delay of a drop by up to an hclk period, and the
+  // offsets on either side of the switch are therefore repeated with B's
+  // header in each quarter of that period. All drops, those at the switch
+  // included, must reach irq_done within one hclk period of each other.
+  // A's first result comes a cycle later after a tile B than after a tile A.
+  // The bench keeps a lead for each case, files each outcome under the
+  // offset it really had, and tries a missed offset again.
+  task automatic compute_end_sweep();
+    bit          covered [0:SWEEP_SPAN-1];
+    bit          dropped_at [0:SWEEP_SPAN-1];
+    logic [23:0] count_before;
+    longint      header;
+    longint      target;
+    longint      lead;                // A's header to its first result
+    longint      lead_after [0:1];    // lead seen after A alone and after B
+    longint      end_lead;            // A's header to its end beat
+    longint      shortest;
+    longint      longest;
+    int          first_offset;
+    int          width;
+    int          next;
+    int          offset;
+    int          actual;
+    int          quarter;
+    int          repeats;
+    int          attempts;
+    int          first_index;
+    int          last_dropped;
+    int          first_accepted;
+    int          drops;
+    int          tries;
+    bit          dropped;
+    bit          switched;
+    bit          seen_accept;
+    bit          after_late;          // B was the last tile
+    real         step_ns;
+    real         latency;
+    real         quickest;
+    real         slowest;
+    string       what;
+
+    step_ns = $rtoi(clk_period_ns * 1000.0 + 0.5) / 1000.0;
+    count_before = completions_expected;
+    reg_write(IRQ_ENABLE, 32'h2);
+    reg_write(IRQ_STATUS, 32'h7);
+    reg_write(SHIFT, 32'h0);
+    for (int column = 0; column < 8; column++)
+      reg_write(SCALE0 + 12'(4 * column), 32'h1);
+    known_tile(1'b1, 0, 0);
+    completions_expected = add_counts(completions_expected, ONE_DONE);
+    await_completions(completions_expected, count_before, 1'b1, "sweep weights tile");
+
+    // A alone
+    count_before = completions_expected;
+    first_index = results_accepted;
+    known_tile(1'b0, SWEEP_VOXELS, SWEEP_VOXELS);
+    header = last_header_cycle;
+    end_lead = last_end_cycle - header;
+    await_results(first_index + SWEEP_VOXELS, 5000, "sweep tile alone");
+    lead = result_cycle[first_index] - header;
+    completions_expected = add_counts(completions_expected, ONE_DONE);
+    await_completions(completions_expected, count_before, 1'b1, "sweep tile alone");
+    first_offset = int'((end_lead + 1 > 64 ? end_lead + 1 : 64) - lead);
+    width = SWEEP_AFTER - first_offset + 1;
+    note($sformatf("compute end sweep: end beat %0d and first result %0d cycles after the header, offsets %0d to %0d",
+                   end_lead, lead, first_offset, SWEEP_AFTER));
+    if (first_offset > -1 || width > SWEEP_SPAN) begin
+      fail($sformatf("compute end sweep: no window from %0d to %0d cycles around the first result", first_offset,
+                     SWEEP_AFTER));
+      return;
+    end
+
+    for (int index = 0; index < SWEEP_SPAN; index++) begin
+      covered[index] = 1'b0;
+      dropped_at[index] = 1'b0;
+    end
+    next = 0;
+    repeats = -1;
+    attempts = 0;
+    switched = 1'b0;
+    last_dropped = 0;
+    first_accepted = 0;
+    drops = 0;
+    shortest = lead;
+    longest = lead;
+    lead_after = '{lead, lead};
+    after_late = 1'b0;
+    quickest = 1.0e9;
+    slowest = 0.0;
+    while (attempts < width + 64) begin
+      while (next < width && covered[next])
+        next++;
+
+      // The switch, once every offset has an outcome
+      if (next == width && repeats < 0) begin
+        seen_accept = 1'b0;
+        switched = dropped_at[0];
+        for (int index = 0; index < width; index++)
+          if (!dropped_at[index] && !seen_accept) begin
+            seen_accept = 1'b1;
+            first_accepted = first_offset + index;
+          end else if (dropped_at[index] && seen_accept) begin
+            fail($sformatf("compute end sweep: header at %0d dropped, but the one at %0d was accepted",
+                           first_offset + index, first_accepted));
+            switched = 1'b0;
+          end else if (dropped_at[index])
+            last_dropped = first_offset + index;
+        switched = switched && seen_accept && first_accepted == last_dropped + 1;
+        if (!switched)
+          break;
+        repeats = 0;
+      end
+      if (repeats == 8)
+        break;
+      if (next < width) begin
+        offset = first_offset + next;
+        quarter = -1;
+      end else begin
+        offset = repeats < 4 ? last_dropped : first_accepted;
+        quarter = repeats % 4;
+      end
+      what = quarter < 0 ? $sformatf("header %0d cycles from the first result", offset)
+                         : $sformatf("header %0d cycles from the first result in quarter %0d of hclk", offset, quarter);
+      attempts++;
+      count_before = completions_expected;
+      reg_write(IRQ_STATUS, 32'h7);
+
+      // A repeat starts A late enough to put B's header in its quarter
+      lead = lead_after[after_late];
+      chain_cycle(1'b0, '0, '0);
+      tries = 0;
+      while (quarter >= 0 && tries < 16 && fabric_quarter(clk_rise_ns + (2 + lead + offset) * step_ns) != quarter) begin
+        chain_cycle(1'b0, '0, '0);
+        tries++;
+      end
+
+      first_index = results_accepted;
+      known_tile(1'b0, SWEEP_VOXELS, SWEEP_VOXELS);
+      header = last_header_cycle;
+      target = header + lead + offset;
+      if (target <= last_end_cycle || target - header < 64)
+        fail($sformatf("%s: B's header would follow A's by %0d cycles, %0d after its end beat", what,
+                       target - header, target - last_end_cycle));
+      while (clk_cycles < target - 1)
+        chain_cycle(1'b0, '0, '0);
+      known_beats(1'b0, LATE_VOXELS, LATE_VOXELS);
+      if (last_header_cycle != target)
+        fail($sformatf("%s: header sent at %0d, planned %0d", what, last_header_cycle, target));
+
+      // B's results cannot start before its compute of 40 cycles
+      while (clk_cycles < target + SWEEP_DECIDE)
+        @(posedge clk);
+      dropped = irq_rise_ns > header_sample_ns;
+      if (!dropped)
+        expect_known(LATE_VOXELS);
+      await_results(first_index + SWEEP_VOXELS + (dropped ? 0 : LATE_VOXELS), 5000, what);
+      completions_expected = add_counts(completions_expected, ONE_DONE);
+      completions_expected = add_counts(completions_expected, dropped ? ONE_DROPPED : ONE_DONE);
+      await_completions(completions_expected, count_before, 1'b1, what);
+      if (results_accepted <= first_index)
+        continue;
+
+      lead = result_cycle[first_index] - header;
+      lead_after[after_late] = lead;
+      after_late = !dropped;
+      if (lead < shortest)
+        shortest = lead;
+      if (lead > longest)
+        longest = lead;
+      actual = int'(target - result_cycle[first_index]);
+      if (dropped) begin
+        latency = irq_rise_ns - header_sample_ns;
+        drops++;
+        if (latency < quickest)
+          quickest = latency;
+        if (latency > slowest)
+          slowest = latency;
+      end
+      if (actual >= first_offset && actual <= SWEEP_AFTER) begin
+        if (covered[actual - first_offset] && dropped_at[actual - first_offset] != dropped)
+          fail($sformatf("compute end sweep: the header at %0d was dropped once and accepted once", actual));
+        covered[actual - first_offset] = 1'b1;
+        dropped_at[actual - first_offset] = dropped;
+      end
+      if (quarter >= 0 && actual == offset && fabric_quarter(header_sample_ns) == quarter)
+        repeats++;
+    end
+
+    note($sformatf("compute end sweep: %0d tiles, A's first result %0d to %0d cycles after its header", attempts,
+                   shortest, longest));
+    if (!switched)
+      fail($sformatf("compute end sweep: no single switch from dropped to accepted between offsets %0d and %0d",
+                     first_offset, SWEEP_AFTER));
+    else begin
+      note($sformatf("compute end sweep: headers up to %0d cycles from the first result dropped, later ones accepted",
+                     last_dropped));
+      $display("FIGURE r16_boundary_cycles %0d", last_dropped);
+      if (repeats < 8)
+        fail($sformatf("compute end sweep: %0d of 8 repeats at the boundary in their hclk quarter", repeats));
+    end
+    note($sformatf("compute end sweep: %0d drops reach irq_done %0.3f to %0.3f ns after their header", drops,
+                   quickest, slowest));
+    if (drops > 0 && slowest - quickest > hclk_period_ns + 0.001)
+      fail($sformatf("compute end sweep: drops reach irq_done %0.3f to %0.3f ns after their header, more than an hclk period apart",
+                     quickest, slowest));
+  endtask
+
+  // HEADER STREAM THROUGH A FABRIC RESET
+  // A header slot every 64 cycles. T1 goes first and T2 in the first slot
+  // after T1's first result, with T1's drain held by res_ready. Both are in
+  // flight when the fabric reset starts and complete inside it. The header
+  // after T2 is layer-first and is dropped because T2 waits. It leaves the
+  // weights invalid, and every header in the reset is dropped. After the
+  // release each header is a layer-first tile without weights, which is
+  // malformed.
+  localparam int  STREAM_SPACING  = 64;
+  localparam int  STREAM_VOXELS   = 8;          // T1, and T2 has one less
+  localparam int  STREAM_DEPTH    = 512;
+  localparam int  STREAM_AFTER    = 100;        // headers after the release
+  localparam real STREAM_RESET_NS = 10000.0;    // the reset stays below this
+  localparam int  PENDING_LIMIT   = 255;        // pending completions of one cause in the core
+
+  task automatic reset_stream();
+    longint      header_cycle [0:STREAM_DEPTH-1];
+    bit          layer_first [0:STREAM_DEPTH-1];
+    longint      start;
+    longint      t1_end;
+    longint      assert_cycle;
+    longint      release_cycle;
+    longint      drained_cycle;
+    real         assert_ns;
+    real         release_ns;
+    bit          released;
+    int          slot;
+    int          count;
+    int          second;              // slot of T2
+    int          assert_count;
+    int          release_count;
+    int          prior;
+    int          in_reset;
+    int          after;
+    int          first_index;
+    int          voxels;
+    int          pending;
+    logic [31:0] data;
+    logic [23:0] count_before;
+
+    count_before = completions_expected;
+    reg_write(IRQ_ENABLE, 32'h7);
+    reg_write(IRQ_STATUS, 32'h7);
+    reg_write(SHIFT, 32'h0);
+    for (int column = 0; column < 8; column++)
+      reg_write(SCALE0 + 12'(4 * column), 32'h1);
+    known_tile(1'b1, 0, 0);
+    completions_expected = add_counts(completions_expected, ONE_DONE);
+    await_completions(completions_expected, count_before, 1'b1, "stream weights tile");
+    reg_write(IRQ_STATUS, 32'h7);
+
+    first_index = results_accepted;
+    ready_hold_at = first_index + 2;
+    ready_release = 64'h7FFF_FFFF_FFFF_FFFF;
+    ready_policy = 3;
+    released = 1'b0;
+    assert_count = 0;
+    release_count = 0;
+    second = 0;
+    t1_end = 0;
+    assert_cycle = 0;
+    release_cycle = 0;
+    assert_ns = 0.0;
+    release_ns = 0.0;
+    slot = 0;
+    count = 0;
+    chain_cycle(1'b0, '0, '0);
+    start = clk_cycles + 2;
+    fork
+      begin
+        while (!(released && count >= release_count + STREAM_AFTER) && count < STREAM_DEPTH && slot < 2 * STREAM_DEPTH) begin
+          while (clk_cycles < start + STREAM_SPACING * slot - 1)
+            chain_cycle(1'b0, '0, '0);
+
+          // Until T2 a slot holds a header only where its cause is certain.
+          // That is while T1 surely computes (eight slots of eight cycles
+          // from its end beat), or T2 itself once T1's first result is out.
+          if (second == 0 && slot > 0 && results_accepted <= first_index &&
+              clk_cycles + 1 >= t1_end + STREAM_VOXELS * 8) begin
+            slot++;
+            continue;
+          end
+          if (slot > 0 && second == 0 && results_accepted > first_index)
+            second = slot;
+          layer_first[count] = (second > 0 && slot == second + 1) || released;
+          if (layer_first[count]) begin
+            chain_cycle(1'b1, {3'd0, 5'd0}, header_word(8, 0, 1, 1'b1));
+            chain_cycle(1'b1, {3'd5, 5'd0}, 64'h0);
+          end else begin
+            voxels = second > 0 && slot == second ? STREAM_VOXELS - 1 : STREAM_VOXELS;
+            known_beats(1'b0, voxels, voxels);
+            if (slot == 0 || (second > 0 && slot == second))
+              expect_known(voxels);
+            if (slot == 0)
+              t1_end = last_end_cycle;
+          end
+          header_cycle[count] = last_header_cycle;
+          if (last_header_cycle != start + STREAM_SPACING * slot)
+            fail($sformatf("reset stream: header %0d sent at %0d, planned %0d", count, last_header_cycle,
+                           start + STREAM_SPACING * slot));
+          count++;
+          slot++;
+        end
+      end
+      begin
+        // The drops ahead of the reset are delivered before it
+        wait (second > 0);
+        while (clk_cycles < start + STREAM_SPACING * (second + 1) + 30)
+          @(posedge clk);
+        reg_read(COMPLETIONS, data);
+        if (data[23:0] !== add_counts(completions_expected, {8'h0, 8'(count - 2), 8'h0}))
+          fail($sformatf("reset stream: COMPLETIONS is %h before the fabric reset, expected %h", data,
+                         add_counts(completions_expected, {8'h0, 8'(count - 2), 8'h0})));
+
+        // Asserted three cycles ahead of the next header, the first of the reset
+        bus_acquire();
+        while (clk_cycles < start + STREAM_SPACING * (second + 2) - 3)
+          @(posedge clk);
+        #($urandom_range(900, 50) / 1000.0 * clk_period_ns);
+        assert_cycle = clk_cycles;
+        assert_count = count;
+        assert_ns = $realtime;
+        ready_release = assert_cycle + 1000;
+        fabric_hold_ns = STREAM_RESET_NS;
+        pulse_reset(1'b0, 1'b1);
+        fabric_hold_ns = 0.0;
+        release_cycle = clk_cycles;
+        release_ns = $realtime;
+        release_count = count;
+        released = 1'b1;
+        post_reset_access(1'b0, 1'b1);
+        bus_release();
+
+        // Delivery of what the core held
+        in_reset = release_count - assert_count;
+        drained_cycle = -1;
+        while (drained_cycle < 0 && clk_cycles - release_cycle < 20000) begin
+          reg_read(COMPLETIONS, data);
+          if (data[7:0] > 2 || data[15:8] > in_reset || data[23:16] > count - release_count)
+            fail($sformatf("reset stream: COMPLETIONS %h with %0d headers in the reset and %0d after it", data,
+                           in_reset, count - release_count));
+          if (data[7:0] == 2 && data[15:8] == in_reset)
+            drained_cycle = clk_cycles;
+        end
+        if (drained_cycle < 0)
+          fail($sformatf("reset stream: COMPLETIONS is %h 20000 cycles after the release", data));
+        else
+          note($sformatf("reset stream: %0d held completions delivered %0d cycles after the release", in_reset + 2,
+                         drained_cycle - release_cycle));
+      end
+    join
+    ready_policy = 1;
+
+    // The bench's count of each header's completion
+    prior = 0;
+    in_reset = 0;
+    after = 0;
+    for (int index = 0; index < count; index++) begin
+      if ((header_cycle[index] >= assert_cycle - 1 && header_cycle[index] <= assert_cycle + 1) ||
+          (header_cycle[index] >= release_cycle - 1 && header_cycle[index] <= release_cycle + 1))
+        fail($sformatf("reset stream: header %0d at cycle %0d, at an edge of the reset", index, header_cycle[index]));
+      if (header_cycle[index] < assert_cycle)
+        prior++;
+      else if (header_cycle[index] < release_cycle) begin
+        in_reset++;
+        if (layer_first[index])
+          fail($sformatf("reset stream: header %0d in the reset is layer-first", index));
+      end else begin
+        after++;
+        if (!layer_first[index])
+          fail($sformatf("reset stream: header %0d after the release is not layer-first", index));
+      end
+    end
+    note($sformatf("reset stream: fabric reset of %0.1f ns, headers %0d before it, %0d in it and %0d after it",
+                   release_ns - assert_ns, prior, in_reset, after));
+    if (release_ns - assert_ns >= STREAM_RESET_NS || release_ns - assert_ns < STREAM_RESET_NS - hclk_period_ns)
+      fail($sformatf("reset stream: the fabric reset lasted %0.3f ns", release_ns - assert_ns));
+    if (results_accepted < first_index + 2 * STREAM_VOXELS - 1)
+      fail($sformatf("reset stream: %0d of the results of T1 and T2", results_accepted - first_index));
+    else
+      for (int tile = 0; tile < 2; tile++)
+        if (result_cycle[first_index + STREAM_VOXELS - 1 + tile * (STREAM_VOXELS - 1)] <= assert_cycle ||
+            result_cycle[first_index + STREAM_VOXELS - 1 + tile * (STREAM_VOXELS - 1)] >= release_cycle)
+          fail($sformatf("reset stream: T%0d completed at cycle %0d, outside the reset from %0d to %0d", tile + 1,
+                         result_cycle[first_index + STREAM_VOXELS - 1 + tile * (STREAM_VOXELS - 1)], assert_cycle,
+                         release_cycle));
+
+    // Exactly one completion for every header from the reset on
+    completions_expected = {8'(after), 8'(in_reset), 8'd2};
+    await_completions(completions_expected, 24'h0, 1'b1, "stream through the fabric reset");
+    reg_read(COMPLETIONS, data);
+    pending = data[7:0] + data[15:8];
+    $display("FIGURE r17_pending_completions %0d", pending);
+    note($sformatf("reset stream: %0d completions held in the reset (%0d done, %0d dropped) against %0d of one cause",
+                   pending, data[7:0], data[15:8], PENDING_LIMIT));
+    if (pending != in_reset + 2)
+      fail($sformatf("reset stream: %0d completions held, expected %0d headers and the two tiles in flight", pending,
+                     in_reset));
+    if (data[7:0] > PENDING_LIMIT || data[15:8] > PENDING_LIMIT || pending > PENDING_LIMIT)
+      fail($sformatf("reset stream: %0d completions held, above the limit of %0d", pending, PENDING_LIMIT));
+
+    // Weights again, then a tile computes as before
+    count_before = completions_expected;
+    reg_write(IRQ_STATUS, 32'h7);
+    known_tile(1'b1, 0, 0);
+    known_tile(1'b0, STREAM_VOXELS, STREAM_VOXELS);
+    await_results(first_index + 3 * STREAM_VOXELS - 1, 5000, "tile after the stream");
+    completions_expected = add_counts(completions_expected, add_counts(ONE_DONE, ONE_DONE));
+    await_completions(completions_expected, count_before, 1'b1, "tiles after the stream");
+  endtask
+
   // WORKLOAD
   task automatic workload();
     logic [31:0] slots [0:TILE_DEPTH-1];
@@ -1926,7 +2399,8 @@ module scu_tb;
 
   // MAIN
   typedef enum int {CASE, RESET, REGISTERS, PIPELINE, INTERRUPTS, CLEAR_SWEEP, COUNT_CHECK, LEARN,
-                    TRAFFIC_SWEEP, ACCESS_SWEEP, COMPLETION_SWEEP, COUNTED_RESET, CLOSE_SWEEP, WORKLOAD} step_kind;
+                    TRAFFIC_SWEEP, ACCESS_SWEEP, COMPLETION_SWEEP, COUNTED_RESET, CLOSE_SWEEP, COMPUTE_END_SWEEP,
+                    RESET_STREAM, WORKLOAD} step_kind;
 
   step_kind plan [$];
   string    case_list [$];
@@ -1966,13 +2440,14 @@ module scu_tb;
       "chan8_16":          plan = '{CASE, RESET, CASE};
       "chan24_32":         plan = '{CASE, RESET, CASE};
       "largest":           plan = '{CASE, RESET, CASE};
-      "errors":            plan = '{CASE};
+      "errors":            plan = '{CASE, COMPUTE_END_SWEEP};
       "config_scatter":    plan = '{CASE, RESET, CASE};
       "registers":         plan = '{REGISTERS, PIPELINE, RESET, INTERRUPTS, CLEAR_SWEEP};
       "reset_traffic":     plan = '{COUNT_CHECK, LEARN, TRAFFIC_SWEEP};
       "reset_access":      plan = '{LEARN, ACCESS_SWEEP};
       "reset_completion":  plan = '{LEARN, COUNTED_RESET, COMPLETION_SWEEP};
       "close_completions": plan = '{CLOSE_SWEEP};
+      "reset_stream":      plan = '{RESET_STREAM};
       "workload":          plan = '{WORKLOAD};
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
@@ -1987,20 +2462,22 @@ module scu_tb;
 
     foreach (plan[step])
       case (plan[step])
-        CASE:             run_case(case_list.pop_front());
-        RESET:            full_reset();
-        REGISTERS:        register_access();
-        PIPELINE:         pipelined_access();
-        INTERRUPTS:       interrupt_access();
-        CLEAR_SWEEP:      clear_collision_sweep();
-        COUNT_CHECK:      reg_check(COMPLETIONS, 32'h0, "after the separate power-on resets");
-        LEARN:            learn_base();
-        TRAFFIC_SWEEP:    traffic_sweep();
-        ACCESS_SWEEP:     access_sweep();
-        COMPLETION_SWEEP: completion_sweep();
-        COUNTED_RESET:    reset_after_count(8);
-        CLOSE_SWEEP:      close_completion_sweep();
-        WORKLOAD:         workload();
+        CASE:              run_case(case_list.pop_front());
+        RESET:             full_reset();
+        REGISTERS:         register_access();
+        PIPELINE:          pipelined_access();
+        INTERRUPTS:        interrupt_access();
+        CLEAR_SWEEP:       clear_collision_sweep();
+        COUNT_CHECK:       reg_check(COMPLETIONS, 32'h0, "after the separate power-on resets");
+        LEARN:             learn_base();
+        TRAFFIC_SWEEP:     traffic_sweep();
+        ACCESS_SWEEP:      access_sweep();
+        COMPLETION_SWEEP:  completion_sweep();
+        COUNTED_RESET:     reset_after_count(8);
+        CLOSE_SWEEP:       close_completion_sweep();
+        COMPUTE_END_SWEEP: compute_end_sweep();
+        RESET_STREAM:      reset_stream();
+        WORKLOAD:          workload();
       endcase
 
     chain_idle(500);
