@@ -189,9 +189,14 @@ the named runs at the commit of the last whole sign-off run in runs/.
        is dropped, and its completion follows at once. Beats after a dropped
        header are ignored.
      - Bench run `errors`: a header while a loaded tile waits with `res_ready`
-       held low is dropped, and the waiting tile is checked bit-exact. A header
-       in the cycle of `compute_done` is not tested.
-     - passed, in part
+       held low is dropped, and the waiting tile is checked bit-exact. A second
+       tile's header is sent at every cycle from 120 cycles before to 20 after
+       the first tile's first result, a window that holds the cycle in which
+       its compute finishes. Each header gets one completion of the right
+       cause, both tiles are bit-exact, and the outcome switches once from
+       dropped to accepted (last drop 19 cycles before the first result). The
+       ports do not show which cycle is the compute-finish cycle.
+     - passed
    * - R17
      - Two completions come close together, such as a dropped header in the
        cycle in which a tile's last result is accepted, or several during a
@@ -204,9 +209,11 @@ the named runs at the commit of the last whole sign-off run in runs/.
      - Bench run `close_completions`: a done and a malformed completion swept
        from -6 to +6 cycles apart, and a dropped header 1 to 25 cycles after a
        done, each counted once. Bench run `reset_completion`: completions
-       across fabric resets. A stream of headers through a 10 us fabric reset
-       is not tested.
-     - passed, in part
+       across fabric resets. Bench run `reset_stream`: a header every 64
+       cycles through a fabric reset of 9,998.5 ns with two tiles in flight
+       leaves 168 completions held (166 dropped, 2 done) against 255, and
+       every header gets exactly one completion after the release.
+     - passed
    * - R18
      - A western neighbour's core reset drops `cout_valid` for some cycles and
        beats are lost. With weight or feature beats missing the tile was still
