@@ -39,7 +39,7 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
 
-.PHONY: floorplan place picture check-floorplan cts clock-report grt route final gds views picture-routed readme-picture
+.PHONY: floorplan place picture check-floorplan cts clock-report grt route final gds views picture-routed readme-picture unit-picture
 
 # A new netlist or SDC drops the flow's own database, so that every stage
 # after it is built again.
@@ -192,3 +192,13 @@ readme-picture:
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_IMAGE_WIDTH=280 \
 	LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def LAYOUT_IMAGE=$(LAYOUT_ROOT)/runs/scu_routed.png \
 	openroad -no_init -exit $(LAYOUT_ROOT)/flow/picture.tcl
+
+# The placed picture of the routed layout with the cells coloured by unit.
+# save_image only warns when it cannot write, so the picture goes to the
+# reports first and the copy fails if it is missing.
+unit-picture:
+	rm -f $(LAYOUT_REPORTS)/scu_units.png
+	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS)" \
+	LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def LAYOUT_IMAGE=$(LAYOUT_REPORTS)/scu_units.png \
+	openroad -no_init -threads 2 -exit $(LAYOUT_ROOT)/flow/picture_units.tcl
+	cp $(LAYOUT_REPORTS)/scu_units.png $(LAYOUT_ROOT)/runs/scu_units.png
