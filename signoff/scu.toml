@@ -59,74 +59,76 @@ names = ["ahb_trans[0]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]", "ahb
 reason = "AHB-Lite bits that the register map does not use: the upper half of the write data (no register is wider than 16 bits) and the low bit of the transfer type (NONSEQ and SEQ are served alike)"
 
 # POWER
-# The array's bumps are 16 um pads on a grid of 51.84 um (six array pitches)
-# for each rail, VSS 8.64 um east of VDD. Each bump feeds the M9 straps of its
-# rail under the pad, at five points along each strap. The integration notes
-# give the same grid.
+# The array's bumps are 16 um pads on a grid of 46.08 by 51.84 um for each
+# rail, a third of the macro's width and a fifth of its height, so every copy
+# sees the same bumps. VSS bumps sit half a pitch from VDD in both directions.
+# Each bump feeds the M9 straps of its rail under the pad, at five points
+# along each strap. The integration notes give the same grid, and
+# flow/bump_sources.py writes the list below.
 [power]
 sources.VDD = [
-  ["M9", 14.98, 17.92], ["M9", 14.98, 21.92], ["M9", 14.98, 25.92], ["M9", 14.98, 29.92], ["M9", 14.98, 33.92],
-  ["M9", 23.62, 17.92], ["M9", 23.62, 21.92], ["M9", 23.62, 25.92], ["M9", 23.62, 29.92], ["M9", 23.62, 33.92],
-  ["M9", 14.98, 69.76], ["M9", 14.98, 73.76], ["M9", 14.98, 77.76], ["M9", 14.98, 81.76], ["M9", 14.98, 85.76],
-  ["M9", 23.62, 69.76], ["M9", 23.62, 73.76], ["M9", 23.62, 77.76], ["M9", 23.62, 81.76], ["M9", 23.62, 85.76],
-  ["M9", 14.98, 121.60], ["M9", 14.98, 125.60], ["M9", 14.98, 129.60], ["M9", 14.98, 133.60], ["M9", 14.98, 137.60],
-  ["M9", 23.62, 121.60], ["M9", 23.62, 125.60], ["M9", 23.62, 129.60], ["M9", 23.62, 133.60], ["M9", 23.62, 137.60],
-  ["M9", 14.98, 173.44], ["M9", 14.98, 177.44], ["M9", 14.98, 181.44], ["M9", 14.98, 185.44], ["M9", 14.98, 189.44],
-  ["M9", 23.62, 173.44], ["M9", 23.62, 177.44], ["M9", 23.62, 181.44], ["M9", 23.62, 185.44], ["M9", 23.62, 189.44],
-  ["M9", 14.98, 225.28], ["M9", 14.98, 229.28], ["M9", 14.98, 233.28], ["M9", 14.98, 237.28], ["M9", 14.98, 241.28],
-  ["M9", 23.62, 225.28], ["M9", 23.62, 229.28], ["M9", 23.62, 233.28], ["M9", 23.62, 237.28], ["M9", 23.62, 241.28],
-  ["M9", 66.82, 17.92], ["M9", 66.82, 21.92], ["M9", 66.82, 25.92], ["M9", 66.82, 29.92], ["M9", 66.82, 33.92],
-  ["M9", 75.46, 17.92], ["M9", 75.46, 21.92], ["M9", 75.46, 25.92], ["M9", 75.46, 29.92], ["M9", 75.46, 33.92],
-  ["M9", 66.82, 69.76], ["M9", 66.82, 73.76], ["M9", 66.82, 77.76], ["M9", 66.82, 81.76], ["M9", 66.82, 85.76],
-  ["M9", 75.46, 69.76], ["M9", 75.46, 73.76], ["M9", 75.46, 77.76], ["M9", 75.46, 81.76], ["M9", 75.46, 85.76],
-  ["M9", 66.82, 121.60], ["M9", 66.82, 125.60], ["M9", 66.82, 129.60], ["M9", 66.82, 133.60], ["M9", 66.82, 137.60],
-  ["M9", 75.46, 121.60], ["M9", 75.46, 125.60], ["M9", 75.46, 129.60], ["M9", 75.46, 133.60], ["M9", 75.46, 137.60],
-  ["M9", 66.82, 173.44], ["M9", 66.82, 177.44], ["M9", 66.82, 181.44], ["M9", 66.82, 185.44], ["M9", 66.82, 189.44],
-  ["M9", 75.46, 173.44], ["M9", 75.46, 177.44], ["M9", 75.46, 181.44], ["M9", 75.46, 185.44], ["M9", 75.46, 189.44],
-  ["M9", 66.82, 225.28], ["M9", 66.82, 229.28], ["M9", 66.82, 233.28], ["M9", 66.82, 237.28], ["M9", 66.82, 241.28],
-  ["M9", 75.46, 225.28], ["M9", 75.46, 229.28], ["M9", 75.46, 233.28], ["M9", 75.46, 237.28], ["M9", 75.46, 241.28],
-  ["M9", 118.66, 17.92], ["M9", 118.66, 21.92], ["M9", 118.66, 25.92], ["M9", 118.66, 29.92], ["M9", 118.66, 33.92],
-  ["M9", 127.30, 17.92], ["M9", 127.30, 21.92], ["M9", 127.30, 25.92], ["M9", 127.30, 29.92], ["M9", 127.30, 33.92],
-  ["M9", 118.66, 69.76], ["M9", 118.66, 73.76], ["M9", 118.66, 77.76], ["M9", 118.66, 81.76], ["M9", 118.66, 85.76],
-  ["M9", 127.30, 69.76], ["M9", 127.30, 73.76], ["M9", 127.30, 77.76], ["M9", 127.30, 81.76], ["M9", 127.30, 85.76],
-  ["M9", 118.66, 121.60], ["M9", 118.66, 125.60], ["M9", 118.66, 129.60], ["M9", 118.66, 133.60], ["M9", 118.66, 137.60],
-  ["M9", 127.30, 121.60], ["M9", 127.30, 125.60], ["M9", 127.30, 129.60], ["M9", 127.30, 133.60], ["M9", 127.30, 137.60],
-  ["M9", 118.66, 173.44], ["M9", 118.66, 177.44], ["M9", 118.66, 181.44], ["M9", 118.66, 185.44], ["M9", 118.66, 189.44],
-  ["M9", 127.30, 173.44], ["M9", 127.30, 177.44], ["M9", 127.30, 181.44], ["M9", 127.30, 185.44], ["M9", 127.30, 189.44],
-  ["M9", 118.66, 225.28], ["M9", 118.66, 229.28], ["M9", 118.66, 233.28], ["M9", 118.66, 237.28], ["M9", 118.66, 241.28],
-  ["M9", 127.30, 225.28], ["M9", 127.30, 229.28], ["M9", 127.30, 233.28], ["M9", 127.30, 237.28], ["M9", 127.30, 241.28],
+  ["M9", 6.34, 4.96], ["M9", 6.34, 8.96], ["M9", 6.34, 12.96], ["M9", 6.34, 16.96], ["M9", 6.34, 20.96],
+  ["M9", 14.98, 4.96], ["M9", 14.98, 8.96], ["M9", 14.98, 12.96], ["M9", 14.98, 16.96], ["M9", 14.98, 20.96],
+  ["M9", 6.34, 56.80], ["M9", 6.34, 60.80], ["M9", 6.34, 64.80], ["M9", 6.34, 68.80], ["M9", 6.34, 72.80],
+  ["M9", 14.98, 56.80], ["M9", 14.98, 60.80], ["M9", 14.98, 64.80], ["M9", 14.98, 68.80], ["M9", 14.98, 72.80],
+  ["M9", 6.34, 108.64], ["M9", 6.34, 112.64], ["M9", 6.34, 116.64], ["M9", 6.34, 120.64], ["M9", 6.34, 124.64],
+  ["M9", 14.98, 108.64], ["M9", 14.98, 112.64], ["M9", 14.98, 116.64], ["M9", 14.98, 120.64], ["M9", 14.98, 124.64],
+  ["M9", 6.34, 160.48], ["M9", 6.34, 164.48], ["M9", 6.34, 168.48], ["M9", 6.34, 172.48], ["M9", 6.34, 176.48],
+  ["M9", 14.98, 160.48], ["M9", 14.98, 164.48], ["M9", 14.98, 168.48], ["M9", 14.98, 172.48], ["M9", 14.98, 176.48],
+  ["M9", 6.34, 212.32], ["M9", 6.34, 216.32], ["M9", 6.34, 220.32], ["M9", 6.34, 224.32], ["M9", 6.34, 228.32],
+  ["M9", 14.98, 212.32], ["M9", 14.98, 216.32], ["M9", 14.98, 220.32], ["M9", 14.98, 224.32], ["M9", 14.98, 228.32],
+  ["M9", 49.54, 4.96], ["M9", 49.54, 8.96], ["M9", 49.54, 12.96], ["M9", 49.54, 16.96], ["M9", 49.54, 20.96],
+  ["M9", 58.18, 4.96], ["M9", 58.18, 8.96], ["M9", 58.18, 12.96], ["M9", 58.18, 16.96], ["M9", 58.18, 20.96],
+  ["M9", 49.54, 56.80], ["M9", 49.54, 60.80], ["M9", 49.54, 64.80], ["M9", 49.54, 68.80], ["M9", 49.54, 72.80],
+  ["M9", 58.18, 56.80], ["M9", 58.18, 60.80], ["M9", 58.18, 64.80], ["M9", 58.18, 68.80], ["M9", 58.18, 72.80],
+  ["M9", 49.54, 108.64], ["M9", 49.54, 112.64], ["M9", 49.54, 116.64], ["M9", 49.54, 120.64], ["M9", 49.54, 124.64],
+  ["M9", 58.18, 108.64], ["M9", 58.18, 112.64], ["M9", 58.18, 116.64], ["M9", 58.18, 120.64], ["M9", 58.18, 124.64],
+  ["M9", 49.54, 160.48], ["M9", 49.54, 164.48], ["M9", 49.54, 168.48], ["M9", 49.54, 172.48], ["M9", 49.54, 176.48],
+  ["M9", 58.18, 160.48], ["M9", 58.18, 164.48], ["M9", 58.18, 168.48], ["M9", 58.18, 172.48], ["M9", 58.18, 176.48],
+  ["M9", 49.54, 212.32], ["M9", 49.54, 216.32], ["M9", 49.54, 220.32], ["M9", 49.54, 224.32], ["M9", 49.54, 228.32],
+  ["M9", 58.18, 212.32], ["M9", 58.18, 216.32], ["M9", 58.18, 220.32], ["M9", 58.18, 224.32], ["M9", 58.18, 228.32],
+  ["M9", 101.38, 4.96], ["M9", 101.38, 8.96], ["M9", 101.38, 12.96], ["M9", 101.38, 16.96], ["M9", 101.38, 20.96],
+  ["M9", 110.02, 4.96], ["M9", 110.02, 8.96], ["M9", 110.02, 12.96], ["M9", 110.02, 16.96], ["M9", 110.02, 20.96],
+  ["M9", 101.38, 56.80], ["M9", 101.38, 60.80], ["M9", 101.38, 64.80], ["M9", 101.38, 68.80], ["M9", 101.38, 72.80],
+  ["M9", 110.02, 56.80], ["M9", 110.02, 60.80], ["M9", 110.02, 64.80], ["M9", 110.02, 68.80], ["M9", 110.02, 72.80],
+  ["M9", 101.38, 108.64], ["M9", 101.38, 112.64], ["M9", 101.38, 116.64], ["M9", 101.38, 120.64], ["M9", 101.38, 124.64],
+  ["M9", 110.02, 108.64], ["M9", 110.02, 112.64], ["M9", 110.02, 116.64], ["M9", 110.02, 120.64], ["M9", 110.02, 124.64],
+  ["M9", 101.38, 160.48], ["M9", 101.38, 164.48], ["M9", 101.38, 168.48], ["M9", 101.38, 172.48], ["M9", 101.38, 176.48],
+  ["M9", 110.02, 160.48], ["M9", 110.02, 164.48], ["M9", 110.02, 168.48], ["M9", 110.02, 172.48], ["M9", 110.02, 176.48],
+  ["M9", 101.38, 212.32], ["M9", 101.38, 216.32], ["M9", 101.38, 220.32], ["M9", 101.38, 224.32], ["M9", 101.38, 228.32],
+  ["M9", 110.02, 212.32], ["M9", 110.02, 216.32], ["M9", 110.02, 220.32], ["M9", 110.02, 224.32], ["M9", 110.02, 228.32],
 ]
 sources.VSS = [
-  ["M9", 19.30, 17.92], ["M9", 19.30, 21.92], ["M9", 19.30, 25.92], ["M9", 19.30, 29.92], ["M9", 19.30, 33.92],
-  ["M9", 27.94, 17.92], ["M9", 27.94, 21.92], ["M9", 27.94, 25.92], ["M9", 27.94, 29.92], ["M9", 27.94, 33.92],
-  ["M9", 19.30, 69.76], ["M9", 19.30, 73.76], ["M9", 19.30, 77.76], ["M9", 19.30, 81.76], ["M9", 19.30, 85.76],
-  ["M9", 27.94, 69.76], ["M9", 27.94, 73.76], ["M9", 27.94, 77.76], ["M9", 27.94, 81.76], ["M9", 27.94, 85.76],
-  ["M9", 19.30, 121.60], ["M9", 19.30, 125.60], ["M9", 19.30, 129.60], ["M9", 19.30, 133.60], ["M9", 19.30, 137.60],
-  ["M9", 27.94, 121.60], ["M9", 27.94, 125.60], ["M9", 27.94, 129.60], ["M9", 27.94, 133.60], ["M9", 27.94, 137.60],
-  ["M9", 19.30, 173.44], ["M9", 19.30, 177.44], ["M9", 19.30, 181.44], ["M9", 19.30, 185.44], ["M9", 19.30, 189.44],
-  ["M9", 27.94, 173.44], ["M9", 27.94, 177.44], ["M9", 27.94, 181.44], ["M9", 27.94, 185.44], ["M9", 27.94, 189.44],
-  ["M9", 19.30, 225.28], ["M9", 19.30, 229.28], ["M9", 19.30, 233.28], ["M9", 19.30, 237.28], ["M9", 19.30, 241.28],
-  ["M9", 27.94, 225.28], ["M9", 27.94, 229.28], ["M9", 27.94, 233.28], ["M9", 27.94, 237.28], ["M9", 27.94, 241.28],
-  ["M9", 71.14, 17.92], ["M9", 71.14, 21.92], ["M9", 71.14, 25.92], ["M9", 71.14, 29.92], ["M9", 71.14, 33.92],
-  ["M9", 79.78, 17.92], ["M9", 79.78, 21.92], ["M9", 79.78, 25.92], ["M9", 79.78, 29.92], ["M9", 79.78, 33.92],
-  ["M9", 71.14, 69.76], ["M9", 71.14, 73.76], ["M9", 71.14, 77.76], ["M9", 71.14, 81.76], ["M9", 71.14, 85.76],
-  ["M9", 79.78, 69.76], ["M9", 79.78, 73.76], ["M9", 79.78, 77.76], ["M9", 79.78, 81.76], ["M9", 79.78, 85.76],
-  ["M9", 71.14, 121.60], ["M9", 71.14, 125.60], ["M9", 71.14, 129.60], ["M9", 71.14, 133.60], ["M9", 71.14, 137.60],
-  ["M9", 79.78, 121.60], ["M9", 79.78, 125.60], ["M9", 79.78, 129.60], ["M9", 79.78, 133.60], ["M9", 79.78, 137.60],
-  ["M9", 71.14, 173.44], ["M9", 71.14, 177.44], ["M9", 71.14, 181.44], ["M9", 71.14, 185.44], ["M9", 71.14, 189.44],
-  ["M9", 79.78, 173.44], ["M9", 79.78, 177.44], ["M9", 79.78, 181.44], ["M9", 79.78, 185.44], ["M9", 79.78, 189.44],
-  ["M9", 71.14, 225.28], ["M9", 71.14, 229.28], ["M9", 71.14, 233.28], ["M9", 71.14, 237.28], ["M9", 71.14, 241.28],
-  ["M9", 79.78, 225.28], ["M9", 79.78, 229.28], ["M9", 79.78, 233.28], ["M9", 79.78, 237.28], ["M9", 79.78, 241.28],
-  ["M9", 122.98, 17.92], ["M9", 122.98, 21.92], ["M9", 122.98, 25.92], ["M9", 122.98, 29.92], ["M9", 122.98, 33.92],
-  ["M9", 131.62, 17.92], ["M9", 131.62, 21.92], ["M9", 131.62, 25.92], ["M9", 131.62, 29.92], ["M9", 131.62, 33.92],
-  ["M9", 122.98, 69.76], ["M9", 122.98, 73.76], ["M9", 122.98, 77.76], ["M9", 122.98, 81.76], ["M9", 122.98, 85.76],
-  ["M9", 131.62, 69.76], ["M9", 131.62, 73.76], ["M9", 131.62, 77.76], ["M9", 131.62, 81.76], ["M9", 131.62, 85.76],
-  ["M9", 122.98, 121.60], ["M9", 122.98, 125.60], ["M9", 122.98, 129.60], ["M9", 122.98, 133.60], ["M9", 122.98, 137.60],
-  ["M9", 131.62, 121.60], ["M9", 131.62, 125.60], ["M9", 131.62, 129.60], ["M9", 131.62, 133.60], ["M9", 131.62, 137.60],
-  ["M9", 122.98, 173.44], ["M9", 122.98, 177.44], ["M9", 122.98, 181.44], ["M9", 122.98, 185.44], ["M9", 122.98, 189.44],
-  ["M9", 131.62, 173.44], ["M9", 131.62, 177.44], ["M9", 131.62, 181.44], ["M9", 131.62, 185.44], ["M9", 131.62, 189.44],
-  ["M9", 122.98, 225.28], ["M9", 122.98, 229.28], ["M9", 122.98, 233.28], ["M9", 122.98, 237.28], ["M9", 122.98, 241.28],
-  ["M9", 131.62, 225.28], ["M9", 131.62, 229.28], ["M9", 131.62, 233.28], ["M9", 131.62, 237.28], ["M9", 131.62, 241.28],
+  ["M9", 27.94, 30.88], ["M9", 27.94, 34.88], ["M9", 27.94, 38.88], ["M9", 27.94, 42.88], ["M9", 27.94, 46.88],
+  ["M9", 36.58, 30.88], ["M9", 36.58, 34.88], ["M9", 36.58, 38.88], ["M9", 36.58, 42.88], ["M9", 36.58, 46.88],
+  ["M9", 27.94, 82.72], ["M9", 27.94, 86.72], ["M9", 27.94, 90.72], ["M9", 27.94, 94.72], ["M9", 27.94, 98.72],
+  ["M9", 36.58, 82.72], ["M9", 36.58, 86.72], ["M9", 36.58, 90.72], ["M9", 36.58, 94.72], ["M9", 36.58, 98.72],
+  ["M9", 27.94, 134.56], ["M9", 27.94, 138.56], ["M9", 27.94, 142.56], ["M9", 27.94, 146.56], ["M9", 27.94, 150.56],
+  ["M9", 36.58, 134.56], ["M9", 36.58, 138.56], ["M9", 36.58, 142.56], ["M9", 36.58, 146.56], ["M9", 36.58, 150.56],
+  ["M9", 27.94, 186.40], ["M9", 27.94, 190.40], ["M9", 27.94, 194.40], ["M9", 27.94, 198.40], ["M9", 27.94, 202.40],
+  ["M9", 36.58, 186.40], ["M9", 36.58, 190.40], ["M9", 36.58, 194.40], ["M9", 36.58, 198.40], ["M9", 36.58, 202.40],
+  ["M9", 27.94, 238.24], ["M9", 27.94, 242.24], ["M9", 27.94, 246.24], ["M9", 27.94, 250.24], ["M9", 27.94, 254.24],
+  ["M9", 36.58, 238.24], ["M9", 36.58, 242.24], ["M9", 36.58, 246.24], ["M9", 36.58, 250.24], ["M9", 36.58, 254.24],
+  ["M9", 79.78, 30.88], ["M9", 79.78, 34.88], ["M9", 79.78, 38.88], ["M9", 79.78, 42.88], ["M9", 79.78, 46.88],
+  ["M9", 88.42, 30.88], ["M9", 88.42, 34.88], ["M9", 88.42, 38.88], ["M9", 88.42, 42.88], ["M9", 88.42, 46.88],
+  ["M9", 79.78, 82.72], ["M9", 79.78, 86.72], ["M9", 79.78, 90.72], ["M9", 79.78, 94.72], ["M9", 79.78, 98.72],
+  ["M9", 88.42, 82.72], ["M9", 88.42, 86.72], ["M9", 88.42, 90.72], ["M9", 88.42, 94.72], ["M9", 88.42, 98.72],
+  ["M9", 79.78, 134.56], ["M9", 79.78, 138.56], ["M9", 79.78, 142.56], ["M9", 79.78, 146.56], ["M9", 79.78, 150.56],
+  ["M9", 88.42, 134.56], ["M9", 88.42, 138.56], ["M9", 88.42, 142.56], ["M9", 88.42, 146.56], ["M9", 88.42, 150.56],
+  ["M9", 79.78, 186.40], ["M9", 79.78, 190.40], ["M9", 79.78, 194.40], ["M9", 79.78, 198.40], ["M9", 79.78, 202.40],
+  ["M9", 88.42, 186.40], ["M9", 88.42, 190.40], ["M9", 88.42, 194.40], ["M9", 88.42, 198.40], ["M9", 88.42, 202.40],
+  ["M9", 79.78, 238.24], ["M9", 79.78, 242.24], ["M9", 79.78, 246.24], ["M9", 79.78, 250.24], ["M9", 79.78, 254.24],
+  ["M9", 88.42, 238.24], ["M9", 88.42, 242.24], ["M9", 88.42, 246.24], ["M9", 88.42, 250.24], ["M9", 88.42, 254.24],
+  ["M9", 122.98, 30.88], ["M9", 122.98, 34.88], ["M9", 122.98, 38.88], ["M9", 122.98, 42.88], ["M9", 122.98, 46.88],
+  ["M9", 131.62, 30.88], ["M9", 131.62, 34.88], ["M9", 131.62, 38.88], ["M9", 131.62, 42.88], ["M9", 131.62, 46.88],
+  ["M9", 122.98, 82.72], ["M9", 122.98, 86.72], ["M9", 122.98, 90.72], ["M9", 122.98, 94.72], ["M9", 122.98, 98.72],
+  ["M9", 131.62, 82.72], ["M9", 131.62, 86.72], ["M9", 131.62, 90.72], ["M9", 131.62, 94.72], ["M9", 131.62, 98.72],
+  ["M9", 122.98, 134.56], ["M9", 122.98, 138.56], ["M9", 122.98, 142.56], ["M9", 122.98, 146.56], ["M9", 122.98, 150.56],
+  ["M9", 131.62, 134.56], ["M9", 131.62, 138.56], ["M9", 131.62, 142.56], ["M9", 131.62, 146.56], ["M9", 131.62, 150.56],
+  ["M9", 122.98, 186.40], ["M9", 122.98, 190.40], ["M9", 122.98, 194.40], ["M9", 122.98, 198.40], ["M9", 122.98, 202.40],
+  ["M9", 131.62, 186.40], ["M9", 131.62, 190.40], ["M9", 131.62, 194.40], ["M9", 131.62, 198.40], ["M9", 131.62, 202.40],
+  ["M9", 122.98, 238.24], ["M9", 122.98, 242.24], ["M9", 122.98, 246.24], ["M9", 122.98, 250.24], ["M9", 122.98, 254.24],
+  ["M9", 131.62, 238.24], ["M9", 131.62, 242.24], ["M9", 131.62, 246.24], ["M9", 131.62, 250.24], ["M9", 131.62, 254.24],
 ]
 
 # SCAN
