@@ -1,11 +1,12 @@
 Bromeliad-SCU integration notes
 ===============================
 
-`scu` is a flat ASAP7 hard macro, 138.24 um wide and 259.2 um tall as
-planned. The accelerator places 32 copies in four rows of eight, abutted east
-to west, and each copy computes one group of output channels of the same tile
-stream. The interface specification gives the ports, the tile format and the
-registers. These notes cover what the accelerator must do around the macro.
+`scu` is a flat ASAP7 hard macro, 138.24 um wide and 259.2 um tall. The
+accelerator places 32 copies in four rows of eight, abutted east to west, and
+each copy computes one group of output channels of the same tile stream. The
+interface specification gives the ports, the tile format and the registers.
+These notes cover what the accelerator must do around the macro, and how to
+use the views that we hand over.
 
 Array by abutment
 -----------------
@@ -23,14 +24,58 @@ Array by abutment
   layer-first tile. A core reset clears `GROUP` and the layer settings, so the
   host writes them again after each core reset.
 - Signals inside the macro use M1 to M7 and its supply mesh takes M8 and M9,
-  so the accelerator routes no signal across it. The results leave on the
-  north edge, and the AHB-Lite bus, `irq_done`, the clocks, the resets and
-  scan on the south edge.
+  so the accelerator routes no signal across it.
 
 Each copy posts one completion per header, with no tile number. The host waits
 for one completion from each of the 32 copies for each tile it sends. A tile
 that completes at its end beat (an empty or malformed tile) may complete before
 the tile ahead of it has drained.
+
+Pins
+----
+
+Every signal pin is a 0.024 um wide shape at the outline, on M4 at the west
+and east edges and on M5 at the north and south edges. The LEF abstract
+(`scu.lef`) gives each pin's exact rectangle. Offsets below are pin centres
+from the macro's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - offset (um)
+     - pitch (um)
+   * - west
+     - M4
+     - `cin_data[0]` to `cin_data[63]`, `cin_tag[0]` to `cin_tag[7]`,
+       `cin_valid`
+     - y = 157.836 to 168.204
+     - 0.144
+   * - east
+     - M4
+     - `cout_data`, `cout_tag`, `cout_valid`, each bit at the y offset of its
+       `cin_*` partner
+     - y = 157.836 to 168.204
+     - 0.144
+   * - north
+     - M5
+     - `res_data[0]` to `res_data[63]`, `res_valid`, `res_ready`
+     - x = 62.892 to 75.372
+     - 0.192
+   * - south
+     - M5
+     - `ahb_addr`, `ahb_wdata`, `ahb_rdata`, `ahb_ready`, `ahb_readyout`,
+       `ahb_resp`, `ahb_sel`, `ahb_size`, `ahb_trans`, `ahb_write`,
+       `irq_done`, `hresetn`, `hclk`, `rst_n`, `clk`, `scan_en`,
+       `scan_in[8:0]`, `scan_out[8:0]`
+     - x = 25.452 to 78.732 (`clk` at 69.132)
+     - 0.48
+
+An east pin and its west partner have the same layer, width and y offset, so
+abutment joins `cout_*` of one copy to `cin_*` of the next where the shapes
+touch. `make lef-pins` checks every pair on the LEF abstract.
 
 Source rules
 ------------
@@ -47,122 +92,259 @@ the macro.
   8-bit counters in the core while the fabric is in reset, and 10 us at one
   header every 64 cycles fills at most 168 of 255 (166 headers and two tiles
   already in flight).
-- Each reset held low for at least 20 ns, with both clocks running, and
-  `hresetn` released on a rising edge of `hclk`.
 - A layer-first tile carries 27 x C weight words for each of the 32
   groups. A copy that keeps any other number reports the tile as malformed and
   drops the rest of the layer.
 
-A core reset of one copy drops its `cout_valid`, so all copies east of it lose
-beats of the tile in flight and report that tile as malformed. We recommend
-that a row's copies be reset together, or that the source send the tile again
-after such a reset.
-
-Clocks and resets
------------------
-
-The `clk` pin is at the centre of the south edge. The macro's tree keeps
-insertion delay within 350 ps at SS and skew within 80 ps. The chain crosses
-the seam from one copy's east port register to its neighbour's west port
-register, and the pair of abutted copies is timed with both `clk` pins on one
-net and no skew between them. The accelerator's tree may spend on skew between
-neighbours' `clk` pins only the hold margin that this pair run gives.
+Resets
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - item
-     - value
-   * - skew allowed between the `clk` pins of abutted copies
-     - 100 ps either way, against 112 ps of hold slack at FF and 456 ps of
-       setup slack at SS on the worst chain path with equal arrival (pair
-       timing run of the routed layout, commit 04b8372)
+   * - reset
+     - minimum low time
+     - release
+     - effect
+   * - `rst_n`
+     - 20 ns, with both clocks running
+     - at any time; the macro synchronizes the release to `clk` and `hclk`
+     - the core: the tile in flight, the chain copy, `GROUP`, the layer
+       settings and the weights; the accumulators are zeroed in the 300
+       cycles after the release
+   * - `hresetn`
+     - 20 ns, with both clocks running
+     - on a rising edge of `hclk`, as AHB-Lite requires
+     - the AHB-Lite slave and the fabric's half of the completion handshake;
+       completions that the core posts meanwhile are delivered after the
+       release
 
-`hclk` is asynchronous to `clk`, and no relation between them is needed.
-`rst_n` and `hresetn` may be asserted at any time. `scan_en` must be low in
-functional mode, and all nine scan chains shift at 10 ns on both clocks.
+Both resets may be asserted at any time, alone or together. A core reset of
+one copy drops its `cout_valid`, so all copies east of it lose beats of the
+tile in flight and report that tile as malformed. We recommend that a row's
+copies be reset together, or that the source send the tile again after such
+a reset.
+
+Clocks
+------
+
+The `clk` pin is at the centre of the south edge. The macro's own tree reaches
+every register and SRAM clock pin within 350 ps at SS with at most 80 ps of
+skew (320.1 ps at the latest sink and 22.6 ps of skew, clock report of the
+routed layout). `hclk` is asynchronous to `clk`, and no relation between them
+is needed.
+
+The chain crosses each seam from one copy's east port register to its
+neighbour's west port register. The pair run times two abutted copies with
+the east copy's `clk` arriving 100 ps early, at the same time and 100 ps late
+against the west copy's, at SS and FF, from the Liberty views and flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - east copy's `clk` against the west copy's
+     - worst chain setup slack at SS
+     - worst chain hold slack at FF
+   * - 100 ps early
+     - +356.3 ps
+     - +212.0 ps
+   * - equal
+     - +456.3 ps
+     - +112.0 ps
+   * - 100 ps late
+     - +556.3 ps
+     - +12.0 ps
+
+The accelerator's tree must therefore keep each `clk` pin within 100 ps of
+its western neighbour's, either way. A copy that is late against its west
+neighbour is early against its east neighbour, and both seams must hold.
+Hold at FF limits the late side, with 12 ps left at 100 ps.
+
+Scan
+----
+
+Every flip-flop but those of the reset synchronizers is in one of nine scan
+chains. `scan_en` high
+shifts all chains and opens every clock gate. Shift runs at 10 ns on both
+clocks with both resets high. ASAP7's scan flip-flops have only an inverted
+output, so each chain inverts its data at every stage, and a pattern reads
+back inverted after an odd number of stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flip-flops
+   * - 0, 2, 5
+     - `clk`
+     - 1,415 each
+   * - 1, 3, 4, 6, 7
+     - `clk`
+     - 1,416 each
+   * - 8
+     - `hclk`
+     - 114
+
+`scan_en` must be low in functional mode. The chain order is written when the
+chains are stitched, and `make scan-shift` shifts a pattern through every
+chain of the routed netlist.
+
+Timing models
+-------------
+
+The Liberty models describe the routed macro at three corners, each written in
+a session of its own from the routed database with its extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corner
+     - supply and temperature
+   * - `scu_ss.lib`
+     - SS
+     - 0.63 V, 100 C
+   * - `scu_tt.lib`
+     - TT
+     - 0.70 V, 25 C
+   * - `scu_ff.lib`
+     - FF
+     - 0.77 V, 0 C
+
+- The arcs include the macro's own clock insertion. A clock-to-output arc
+  runs from the `clk` pin through the tree to the port register and the
+  output, and a setup or hold arc at an input is taken against the `clk` pin.
+  The accelerator balances its tree to the `clk` pins and adds no latency for
+  the macro's tree.
+- The models were written without a driving cell on `clk`, so no driver's
+  delay is counted twice, and without the constraints' 5% timing derates.
+  Apply the derates at the accelerator, as the pair run does.
+- The SRAMs have typical views only, which serve every corner. Every arc
+  that passes an SRAM is therefore an estimate at SS and FF.
+- The models hold only the functional mode. Scan shift is timed on the
+  routed netlist with constraints/scu_shift.sdc.
 
 Power feed
 ----------
 
 The supply pins are the M9 straps of VDD and VSS, kept clear of the east and
-west edges, so neighbours' straps do not touch. The accelerator connects its
-bumps to these straps. The macro's static drop is analysed at the typical
-corner (0.7 V) with the workload's power, fed at points on the M9 straps that
-stand for the array's bumps. The analysis assumes 16 um bump pads on a grid
-of 51.84 um (six array pitches) for each rail, with VSS 8.64 um east of VDD.
-Each pad feeds the M9 straps of its rail under it, at five points along each
-strap, 4 um apart.
+west edges, so neighbours' straps do not touch. The M9 straps are 2 um wide,
+a VSS and a VDD strap every 8.64 um, VSS centred at 2.02 um plus multiples of
+8.64 um and VDD at 6.34 um plus multiples. The outermost straps lie 1.02 um
+inside the west edge and 1.30 um inside the east edge, so abutted copies'
+straps keep the same 2.32 um spacing across the seam.
+
+The accelerator must place its bumps on the grid below, which repeats at the
+array pitch, so that every copy sees the same bumps. The bumps are 16 um pads,
+46.08 um apart along a row (a third of the macro's width) and 51.84 um apart
+across rows (a fifth of its height). VSS bumps sit half a pitch from VDD bumps
+in both directions, so neighbouring pads of the two rails are 34.7 um apart
+centre to centre. Each pad joins the M9 straps of its rail that it covers.
 
 .. list-table::
    :header-rows: 1
 
    * - net
-     - layer
-     - bump centres
-     - straps fed by each bump
+     - bump centres in each copy (um)
+     - straps under each pad
    * - VDD
-     - M9
-     - x = 17.28, 69.12 and 120.96 um; y = 25.92, 77.76, 129.60, 181.44 and
-       233.28 um
-     - the two VDD straps within 8 um of the centre
+     - x = 11.52, 57.60 and 103.68; y = 12.96, 64.80, 116.64, 168.48 and
+       220.32
+     - two VDD straps
    * - VSS
-     - M9
-     - x = 25.92, 77.76 and 129.60 um; the same rows
-     - the two VSS straps within 8 um of the centre
+     - x = 34.56, 80.64 and 126.72; y = 38.88, 90.72, 142.56, 194.40 and
+       246.24
+     - two VSS straps
 
-The M9 straps are 2 um wide, a VSS and a VDD strap every 8.64 um, VSS
-centred at 2.02 um plus multiples of 8.64 um and VDD at 6.34 um plus
-multiples. The outermost straps lie 1.02 um inside the west edge and 1.30 um
-inside the east edge, so abutted copies' straps keep the same 2.32 um spacing
-across the seam.
+The drop analysis feeds each rail at five points 4 um apart along each strap
+under each pad, at the typical corner (0.7 V) with the workload's power. The
+worst drop is 2.17% on VDD (15.2 mV, at the north-east weight bank) and 1.89%
+on VSS (13.2 mV, at the north-west feature memory). The drop limit of 3% on
+each rail (21 mV) covers the path from the bumps to the cells, so we keep
+2.2% (15.4 mV) for the macro and leave 0.8% (5.6 mV) for the accelerator's
+grid and bumps between its supply and our straps. The SRAMs' power in this
+analysis is the specification's 3 mW for each 256x64 and 8 mW for each
+256x256, so the drop is an estimate.
 
-The drop limit is 3% on each rail, 21 mV at 0.7 V, and covers the path from
-the bumps to the cells. We plan 2% (14 mV) inside the macro and leave 1%
-(7 mV) for the accelerator's grid between the bumps and our straps. The SRAMs'
-power in this analysis is the specification's 3 mW for each 256x64 and 8 mW
-for each 256x256, so the drop is an estimate.
+Power
+-----
+
+`scu_power.rpt` gives the power of the routed macro at TT and SS, with the
+extracted parasitics, on two windows of the bench's workload run: the
+sustained workload and an idle stretch (clocks running, no tile in flight,
+the chain quiet). It lists the sequential, combinational and clock network
+groups of the standard cells, and the SRAMs at the specification's 3 mW for
+each 256x64 and 8 mW for each 256x256 at 1.06 GHz. The figures below are
+from the report of the routed layout of commit 04b8372.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - window
+     - standard cells
+     - SRAMs (estimate)
+     - total (estimate)
+   * - TT
+     - workload
+     - 20.49 mW
+     - 40.0 mW
+     - 60.5 mW
+   * - TT
+     - idle
+     - 0.62 mW
+     - 0
+     - 0.62 mW
+   * - SS
+     - workload
+     - 16.52 mW
+     - 40.0 mW
+     - 56.5 mW
+   * - SS
+     - idle
+     - 0.78 mW
+     - 0
+     - 0.78 mW
+
+The SRAM figures hold at full rate. The specification gives no idle figure,
+so the idle window counts each SRAM in proportion to the cycles in which its
+clock pin had an edge, which is none while its clock gate is closed. SRAM
+leakage is not counted. The sign-off power figure covers the whole workload
+run at TT, idle stretches included, and adds the SRAM views' own Liberty
+power to the specification's figures, so it is higher than this report's
+workload total.
 
 Views handed over
 -----------------
 
 `make views` builds every view from the routed database into build/views/,
-and `make signoff` rebuilds them from a clean checkout. None is committed.
+and `make handoff` collects them with a manifest of sizes, checksums and the
+commit into build/handoff/. `make signoff` rebuilds both from a clean
+checkout. None is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - contents
-     - status
    * - GDS
      - the routed macro merged with the cell layouts (`scu.gds`). The kit has
-       no layouts of the SRAMs, so the GDS leaves them out.
-     - built
+       no layouts of the SRAMs, so the GDS holds no SRAM layout, only their
+       outlines in the abstract.
    * - LEF
      - abstract with the outline, the signal pins, the M9 supply straps and
-       the obstructions (`scu.lef`), checked for east and west pin pairs
-     - built
+       the obstructions (`scu.lef`)
    * - Liberty
-     - SS (0.63 V, 100 C), TT and FF timing models of the routed macro
-       (`scu_ss.lib`, `scu_tt.lib`, `scu_ff.lib`), each written in a session
-       of its own
-     - built; SRAM paths are estimates
+     - SS, TT and FF timing models (`scu_ss.lib`, `scu_tt.lib`, `scu_ff.lib`)
    * - netlist
      - the routed netlist with the scan chains (`scu.v`)
-     - built
    * - SPEF
      - parasitics of the routed macro at each corner
-     - built
    * - SDC
-     - the routed layout's functional constraints (`scu.sdc`); the scan shift
-       constraints are constraints/scu_shift.sdc
-     - built
+     - the functional constraints (constraints/scu_func.sdc) and the scan
+       shift constraints (constraints/scu_shift.sdc)
    * - power report
-     - power of the workload run at the typical corner from sign-off
-       (power/ in its output), and the idle ratio from `make idle-power`
-     - built by the runs, figures in the README
-
-Two abutted copies timed from the Liberty models must agree with the flat
-timing of the same pair within 10 ps on every chain path. Figures that rest on
-the typical-only SRAM views are marked as estimates where they appear.
+     - `scu_power.rpt`: power at TT and SS on the workload and idle
+       windows, by group, with the SRAM lines and the totals that hold them
+       as estimates
