@@ -265,6 +265,180 @@ layer-first header also makes them invalid, so the layer's following tiles are
 dropped until a layer-first tile loads. The tile that may be computing keeps
 the weight memory it started with, because no tile loads during a compute.
 
+Memory and clock activity
+-------------------------
+
+The idle power of the macro rests on its ten SRAMs and its ten unit clock
+gates. An SRAM is enabled only for the accesses of a tile or of the zeroing,
+and a gate passes only the edges at which its unit has work, so a macro whose
+clocks run with nothing to do enables no SRAM and clocks nothing behind a
+gate. The statements below hold with `scan_en` low.
+
+Times are counted in rising edges of `clk`. Edge 0 is the edge that samples
+the event: a beat (`cin_valid` high), a result beat that is taken (`res_valid`
+and `res_ready` high), or the release of a core reset (the first edge that
+samples `rst_n` high). A gate passes an edge when its gated clock rises with
+it. The core is in reset from the fall of `rst_n` to edge +1 of the release.
+
+A tile's phases are those of "Tile phases and completions", with these edges:
+
+- the load writes each data beat on edge +2 of the beat;
+- compute starts once the end beat, the grouping and the previous drain are
+  over, at the earliest on edge +4 of the end beat, edge +62 of the seventh
+  counts beat and edge +3 of the previous tile's last result beat;
+- compute done is 18 edges before the first edge that samples `res_valid` high
+  for the tile's first result beat;
+- the drain runs from the edge after compute done to the edge that takes the
+  tile's last result beat;
+- the zeroing after a core reset writes from edge +5 to edge +260 of the
+  release.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate other than the chain's two opens in a core reset, and passes every
+edge of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - passes, outside a core reset
+   * - `u_chain.u_west_gate`
+     - west data and tag register
+     - edge 0 of every beat, in a core reset too
+   * - `u_chain.u_east_gate`
+     - east data and tag register
+     - edge +1 of every beat, in a core reset too
+   * - `u_loader_gate`
+     - loader
+     - edges +1 to +3 of every beat
+   * - `u_memory_gate`
+     - feature, pair and weight memories
+     - edge +2 of every beat, and every edge from compute start to compute
+       done
+   * - `u_register_gate`
+     - register block and slice-rate counters
+     - edge +1 of every beat, every edge from compute start to compute done,
+       and the edges while an access to a core register is in flight, none of
+       them after the `hclk` edge that ends its data phase
+   * - `u_engine.u_gate_group`
+     - grouping
+     - edge +2 of each of the first seven counts beats of a loading tile, and
+       edges +3 to +60 of the seventh, which starts the grouping unless a
+       header follows on the next edge
+   * - `u_engine.u_gate_gather`
+     - gather and weight buffer
+     - every edge from compute start to the edge before compute done
+   * - `u_engine.u_gate_slice`
+     - the four slices
+     - as `u_engine.u_gate_gather`
+   * - `u_engine.u_gate_scatter`
+     - scatter and both accumulator memories
+     - every edge from compute start to the edge before compute done, every
+       edge of the drain, and edges +3 to +260 of the release of a core reset
+   * - `u_engine.u_gate_requant`
+     - requantizer
+     - every edge of the drain, and edges +3 to +260 of the release of a core
+       reset
+
+Accesses to the fabric registers open no gate.
+
+SRAM enables
+~~~~~~~~~~~~
+
+An SRAM is enabled (`ce` high) only in these cases, with `we` high for the
+writes. Here a tile has C channels, B = C/8 channel blocks, R feature beats,
+W pair beats, P pairs (valid lanes), P\ :sub:`k` pairs of offset k and N output
+voxels. Pair p is the tile's p-th valid lane, counting from 0, with input
+voxel i and output voxel o. The weight banks 0 to 3 are `u_wgt0` to `u_wgt3`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memories
+     - load (writes)
+     - compute (reads, and writes of the accumulators)
+     - drain
+   * - `u_feat0`, `u_feat1`
+     - one per feature beat, even rows to `u_feat0` and odd rows to `u_feat1`,
+       R in all
+     - one per pair and channel block b, of row i x B + b, from `u_feat0` for
+       an even row and `u_feat1` for an odd one, B x P in all
+     - none
+   * - `u_pair0`, `u_pair1`
+     - one per pair beat, even words to `u_pair0` and odd words to `u_pair1`,
+       W in all
+     - one per pair, from `u_pair0` where p div 3 is even and `u_pair1` where
+       it is odd, P in all
+     - none
+   * - `u_wgt0` .. `u_wgt3`
+     - one per kept weight word, the words of offset k to bank k mod 4, so 7C,
+       7C, 7C and 6C in a layer-first tile and none in another tile
+     - eight per channel block of a pair of offset k, from bank k mod 4, so
+       C x P\ :sub:`k` for offset k
+     - none
+   * - `u_engine.u_acc0`, `u_engine.u_acc1`
+     - none
+     - one read and one write per pair, in `u_acc0` for an even o and `u_acc1`
+       for an odd o
+     - one read of each row below N, even rows in `u_acc0` and odd rows in
+       `u_acc1`, so (N + 1) div 2 and N div 2, each followed on the next edge
+       by a write of zero to the same row
+
+The zeroing after a core reset writes each of the 256 rows of both accumulator
+memories once, from edge +5 to edge +260 of the release, and reads nothing.
+The grouping works from the counts beats alone and enables no SRAM.
+
+The load writes a beat only while a tile is loading from an accepted header:
+beats of a dropped header's tile write nothing, and so do headers, counts and
+end beats, weight words of another group and beats while no tile loads. The
+loader writes at most 512 feature rows, 512 pair words and 27 x C weight words
+of a tile, and a malformed tile up to the beat that ends it. The input memories
+are read only from compute start to compute done, and the accumulators are
+enabled only in compute, drain and zeroing. No SRAM is enabled at any other
+edge, and none from the second edge of a core reset to edge +1 of its release.
+
+The design makes more accesses than a tile strictly needs in these places:
+
+- A pair word holds three pairs, but the gather reads the word once for each
+  of its pairs.
+- The weight banks are read again for every pair, C words each time, although
+  the words of an offset do not change within a tile.
+- The feature rows of an input voxel are read again for every pair that names
+  it.
+- A malformed tile is written up to the beat that ends it, although it is never
+  computed.
+- The memory gate passes edge +2 of every beat, also of the beats that write
+  nothing.
+- The memory gate stays open for the whole compute, and the scatter gate for
+  the whole compute and drain, also at the edges with no access.
+- An accumulator update that follows another on the same row still reads the
+  row, and the scatter adds to its own sum instead of the word it reads.
+
+Idle state
+~~~~~~~~~~
+
+When no tile waits for compute, computes or drains, the macro is idle from the
+latest of these edges on:
+
+- edge +4 of the last beat;
+- edge +61 of the last seventh counts beat of a loading tile;
+- edge +1 of the last result beat taken;
+- edge +261 of the release of a core reset;
+- the first `clk` edge after the `hclk` edge that ends the data phase of the
+  last access to a core register.
+
+In the idle state no gate passes an edge and no SRAM is enabled or clocked. A
+tile that is still loading does not keep the macro busy between its beats.
+
+The testbench reads the enabled read cycles, write cycles and clock edges of
+each SRAM model and checks this section against them in every run: the idle
+state, the edges of `u_memory_gate` and `u_engine.u_gate_scatter`, and the
+counts above for every tile. The other eight gates clock no SRAM, so the
+testbench cannot see them.
+
 Registers
 ---------
 
