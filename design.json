@@ -49,6 +49,7 @@
   "bench": {
     "top": "scu_tb",
     "files": [
+      "tb/scu_activity.sv",
       "tb/scu_tb.sv"
     ],
     "inc": [],

@@ -12,7 +12,7 @@ CHECK_NETLIST ?= $(LAYOUT_NETLIST)
 CHECK_CHAINS  ?= $(LAYOUT_RESULTS)/scan_chains.tsv
 CHECK_SPEF    ?=
 CHECK_SDC     ?= $(FUNC_SDC)
-CHECK_MODELS  := sim/fakeram_256x64.v sim/fakeram7_256x256.v
+CHECK_MODELS  := sim/scu_memory_activity.sv sim/fakeram_256x64.v sim/fakeram7_256x256.v
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 .PHONY: sim-checks scan-shift reset-x reset-x-rtl reset-x-netlist idle-power sim-checks-fail

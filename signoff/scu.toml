@@ -43,11 +43,11 @@ output_ns = [0.0, 0.33]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.v"]
+model = ["sim/scu_memory_activity.sv", "sim/fakeram_256x64.v"]
 
 [[macro]]
 name = "fakeram7_256x256"
-model = ["sim/fakeram7_256x256.v"]
+model = ["sim/scu_memory_activity.sv", "sim/fakeram7_256x256.v"]
 
 # STRUCTURE
 

@@ -10,6 +10,15 @@ module fakeram7_256x256 (
 
   reg [255:0] mem [0:255];
 
+  // ACTIVITY
+  integer activity_index;
+
+  initial
+    activity_index = scu_memory_activity::attach($sformatf("%m"));
+
+  always @(posedge clk)
+    scu_memory_activity::clock_edge(activity_index, ce_in, we_in);
+
   // A write replaces the word, and a read in the same cycle returns the old word
   always @(posedge clk) begin
     if (ce_in) begin

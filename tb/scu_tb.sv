@@ -120,6 +120,18 @@ module scu_tb;
   logic [2:0]  enable_shadow = '0;    // IRQ_ENABLE as last written
   longint      enable_changed = 0;    // hclk cycle of the last change
 
+  // SRAM ACTIVITY
+  scu_activity activity (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cin_valid (cin_valid),
+    .cin_tag   (cin_tag),
+    .cin_data  (cin_data),
+    .res_valid (res_valid),
+    .res_ready (res_ready),
+    .group     (group_shadow)
+  );
+
   function automatic int plus_seed();
     int value;
     if (!$value$plusargs("seed=%d", value))
@@ -2370,6 +2382,8 @@ module scu_tb;
     $display("FIGURE load_end_ns %0.1f", result_ns[tile_first_result[tile_count - 1]]);
     if (!idle_seen)
       fail("workload: no idle stretch");
+    else
+      activity.expect_quiet(idle_start_ns, idle_end_ns, "workload idle window");
     if (worst > 32.0)
       fail($sformatf("workload: pair_interval_cycles %0.2f exceeds 32.0", worst));
   endtask
@@ -2481,6 +2495,7 @@ module scu_tb;
       endcase
 
     chain_idle(500);
+    activity.close_run();
     if (expected_head != expected_tail)
       fail($sformatf("%0d expected result beats never arrived", expected_tail - expected_head));
     $display("FIGURE cycles %0d", clk_cycles);
