@@ -50,7 +50,7 @@ define run_simulation
 	python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
 	  print("\n".join(b["plusargs"] or [""]))' > $(SIM_DIR)/runs.txt
 	python3 -c 'import json; d = json.load(open("design.json")); \
-	  print("\n".join(d["files"] + d["bench"]["files"] + $(SIM_MODELS_PY)))' > $(SIM_DIR)/files.f
+	  print("\n".join($(SIM_MODELS_PY) + d["files"] + d["bench"]["files"]))' > $(SIM_DIR)/files.f
 	failed=0; index=0; while read -r plusargs; do \
 	  index=$$((index + 1)); \
 	  $(SIM_EXE) sim -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --seed $$index $$plusargs +period_ns=$(CLK_PERIOD_NS) \
@@ -60,7 +60,7 @@ define run_simulation
 	done < $(SIM_DIR)/runs.txt; \
 	echo "$$((index - failed)) passed, $$failed failed"; test $$failed -eq 0 && test $$index -gt 0
 endef
-SIM_MODELS_PY := ["sim/fakeram_256x64.v", "sim/fakeram7_256x256.v", "sim/ICGx1_ASAP7_75t_R.v"]
+SIM_MODELS_PY := ["sim/scu_memory_activity.sv", "sim/fakeram_256x64.v", "sim/fakeram7_256x256.v", "sim/ICGx1_ASAP7_75t_R.v"]
 
 # EQUIVALENCE
 # $(1) folder, $(2) netlist, $(3) synthesis stages, $(4) 1 where the netlist
