@@ -3,7 +3,9 @@ Bromeliad-SCU design review
 
 The plan of `scu` was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Rows R1 to R14 come from
-the first review and rows R15 to R19 from a second review of the revised plan.
+the first review, rows R15 to R19 from a second review of the revised plan,
+and rows R20 to R22 from a reading of the signed-off layout and its
+documents.
 Each row gives the failing case, its severity, the fix now in the plan or the
 reason for none, and the test or run that covers it. The status is the result of
 the named runs at the commit of the last whole sign-off run in runs/.
@@ -237,4 +239,40 @@ the named runs at the commit of the last whole sign-off run in runs/.
        ends.
      - Bench reset runs: an access in the first cycle after each release of
        `hresetn` and of `rst_n`.
+     - passed
+   * - R20
+     - The drop analysis put bumps on a 51.84 um grid, which is not a divisor
+       of the 138.24 um array pitch. Along a row of eight copies the grid
+       falls at three phases, and only the first copy's was analysed. Its VSS
+       pads also overlapped the VDD pads, 8.64 um apart for 16 um pads.
+     - moderate
+     - The integration notes require a bump grid of 46.08 by 51.84 um for
+       each rail, VSS half a pitch from VDD both ways, which repeats at the
+       array pitch in both directions, and give the drop budget between the
+       macro and the accelerator.
+     - Sign-off IR check on that grid (run record "Static drop on a bump grid
+       that repeats at the array pitch"): VDD 2.17%, VSS 1.89%.
+     - passed
+   * - R21
+     - The integration notes allowed 100 ps of skew between neighbours'
+       `clk` pins, but the pair run timed only equal arrival. A late east
+       copy takes its lateness from the 112 ps of chain hold slack at FF.
+     - moderate
+     - The pair run times the east copy's clock 100 ps early and late as
+       well, and the notes state the allowance that it supports.
+     - `make pair-timing` (run record "Clock skew between abutted copies"):
+       hold at FF +12.0 ps at 100 ps late, setup at SS +356.3 ps at 100 ps
+       early, views within 0.4 ps of flat.
+     - passed
+   * - R22
+     - The idle power target rests on the SRAM enables and the unit clock
+       gates, but the specification did not say when they may be active. A
+       drain end stuck off in the scatter and requantizer gates' enable, or a
+       weight bank enabled when no read is needed, passed every bench run.
+     - moderate
+     - The interface specification states, for each SRAM and each unit gate,
+       the edges at which it may be active, the accesses of each tile and
+       the idle state.
+     - Every bench run checks the SRAM models' enables and clock edges
+       against that section, in the idle state and for every tile.
      - passed

@@ -17,3 +17,5 @@ signoff,signoff_first-3,9274813,0.0259,0.0,0.0143,0,0,20461,
 final,layout_grid-3,04b8372,0.0186,0.0,0.0142,0,0,20589,
 signoff,signoff_pass-1,04b8372,0.0291,0.0,0.0113,0,0,20498,63066
 signoff,signoff_clean-1,21396b3,0.0291,0.0,0.0113,0,0,20498,63066
+signoff,signoff_outline-1,3d225bd,0.0291,0.0,0.0113,0,0,20498,63066
+signoff,signoff_outline-2,cc1d73b,0.0291,0.0,0.0113,0,0,20498,63066

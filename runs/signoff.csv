@@ -5,6 +5,8 @@ scu,bench_idle_start_ns,690.3
 scu,bench_load_end_ns,58786.1
 scu,bench_load_start_ns,17334.7
 scu,bench_pair_interval_cycles,32
+scu,bench_r16_boundary_cycles,-19
+scu,bench_r17_pending_completions,168
 scu,bench_tile_period_cycles,14652.3
 scu,cell_area_um2,9294.06
 scu,core_area_um2,34794.2
