@@ -12,71 +12,85 @@ AHB-Lite on the south edge.
 
 <img src="runs/scu_routed.png" alt="routed layout" width="200">
 
+The placement by unit, with the SRAMs named, is in `runs/scu_units.png`
+(run record "Placement by unit").
+
 The whole sign-off of the routed layout (`signoff run signoff/scu.toml`, both
-modes, SS, TT and FF) ends in SIGNOFF PASS at commit 04b8372, and the
-project's own checks pass on the same layout (run record "Power grid for the bump feed, and the first passing sign-off"). The RTL
-is frozen at commit 2354856. `make signoff` on a fresh clone at commit
-21396b3 rebuilt the same layout and passed again, its figures within 2% of the
-recorded ones.
+modes, SS, TT and FF) ends in SIGNOFF PASS at commit cc1d73b, with the die
+area goal of the locked limits, and the project's own checks pass on the same
+layout (run record "Sign-off with the outline goal, and the mutants after the
+activity checks"). The RTL is frozen at commit 2354856, and the layout is the
+one first signed off at commit 04b8372.
 
 ## Targets
 
 Every figure comes from the run named beside it. Sign-off figures are from
-`signoff run signoff/scu.toml` on the routed layout.
+`signoff run signoff/scu.toml` on the routed layout, and the project's checks
+from `make signoff-checks` on the same layout.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, functional mode | slack >= 0 | +29.1 ps | sign-off | 04b8372 |
-| hold at SS / FF | slack >= 0 | +34.7 / +11.3 ps | sign-off | 04b8372 |
-| clock insertion delay at SS | <= 350 ps | 291 ps (sign-off, extracted); 332.8 ps (clock report, tree stage) | sign-off; `make clock-report` | 04b8372 |
-| clock skew, every sink with SRAM pins | <= 80 ps | 19.7 ps; 15.0 ps over 11,339 sinks | sign-off; `make clock-report` | 04b8372 |
-| port budgets: chain, results, AHB-Lite | 330, 425, 1,250 ps | met (sdc and slack checks); port registers within 11.2 ps of the mean | sign-off | 04b8372 |
-| SLVT share of cells | <= 25% | 3.6% | `make cell-mix` | 04b8372 |
-| utilization | 54% at the floorplan | 54.0% at the floorplan, 59.2% routed | placement at six columns; sign-off | 59db874; 04b8372 |
-| standard-cell idle power against full load | <= 15% | 3.04% (0.62 of 20.5 mW, routed netlist with SPEF) | `make idle-power` | 04b8372 |
-| static IR drop per rail | <= 3% | 1.60% (11.2 mV, estimate: SRAM power from the specification) | sign-off, bump feed points | 04b8372 |
-| slice rate (`pair_interval_cycles`) | <= 32.0 | 32.00; tile period 14,652 cycles | bench, workload run | 04b8372 |
-| chain paths of two abutted copies, views against flat | within 10 ps | 0.4 ps at most over 292 paths; worst hold +112 ps at FF | `make pair-timing` | 04b8372 |
-| east pins at their west partners' offsets | every pair | 73 of 73 on the LEF abstract | `make lef-pins` | 04b8372 |
-| cells | about 50,000 planned | 54,981 at `COLS` = 6; 63,066 placed with scan, tree and repair | first synthesis; sign-off | 969e79d; 04b8372 |
-| coverage | 90% of lines and branches | 99.0% of lines, 99.2% of branches | sign-off | 04b8372 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off | 04b8372 |
+| setup at SS, functional mode | slack >= 0 | +29.1 ps | sign-off | cc1d73b |
+| hold at SS / FF | slack >= 0 | +34.7 / +11.3 ps | sign-off | cc1d73b |
+| clock insertion delay at SS | <= 350 ps | 320.1 ps at the latest sink, `clk` (82.0 ps, `hclk`) | `make clock-report` on the routed database, extracted | cc1d73b |
+| clock skew at SS, every sink with SRAM pins | <= 80 ps | 22.6 ps over 11,339 sinks, `clk` (1.7 ps, `hclk`) | `make clock-report` on the routed database, extracted | cc1d73b |
+| port budgets: chain, results, AHB-Lite | 330, 425, 1,250 ps | met (sdc and slack checks); port registers within 10.4 ps of the mean at SS | sign-off | cc1d73b |
+| SLVT share of cells | <= 25% | 3.6% | `make cell-mix` | cc1d73b |
+| utilization | 54% at the floorplan | 54.0% at the floorplan, 59.2% routed | placement at six columns; `make cell-mix` | 59db874; cc1d73b |
+| die area | <= 35,832 um2 | 35,832 um2 (138.24 x 259.20 um) | sign-off, goals | cc1d73b |
+| standard-cell idle power against full load | <= 15% | 3.04% (0.62 of 20.49 mW at TT) | `make idle-power`; power report | cc1d73b |
+| static IR drop per rail | <= 3% | VDD 2.17%, VSS 1.89% (estimates: SRAM power from the specification) | sign-off, bump grid of the integration notes | cc1d73b |
+| slice rate (`pair_interval_cycles`) | <= 32.0 | 32.00; tile period 14,652 cycles | bench, workload run | cc1d73b |
+| chain paths of two abutted copies, views against flat | within 10 ps | 0.4 ps at most over 876 paths, east clock -100, 0 and +100 ps; worst hold +12.0 ps at FF (100 ps late) | `make pair-timing` | cc1d73b |
+| east pins at their west partners' offsets | every pair | 73 of 73 on the LEF abstract | `make lef-pins` | cc1d73b |
+| cells | about 50,000 planned | 54,981 at `COLS` = 6; 63,066 placed with scan, tree and repair | first synthesis; sign-off | 969e79d; cc1d73b |
+| coverage | 90% of lines and branches | 99.0% of lines, 99.2% of branches | sign-off | cc1d73b |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off | cc1d73b |
 
 ## Closed and open
 
 Closed, each with the run named above:
 
-- the specification (the interface specification and the plan), the reference model and
-  the generated cases, the full RTL at six columns, and the self-checking
-  bench of eleven runs written from the specification;
-- synthesis, the layout to GDS with scan (eight core chains, one fabric chain),
-  the clock tree, routing with no violation, and the hand-off views (GDS, LEF,
-  Liberty at SS, TT and FF, netlist, SPEF, SDC) built by `make views`;
+- the specification (the interface specification and the plan), the reference
+  model and the generated cases, the full RTL at six columns, and the
+  self-checking bench of twelve runs written from the specification, which
+  also holds every SRAM's enables and the gated memory clocks to the
+  specification;
+- synthesis, the layout to GDS with scan (eight core chains, one fabric
+  chain), the clock tree, routing with no violation, and the hand-off views
+  (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes and
+  the power report), built by `make views` and collected with a manifest by
+  `make handoff`;
 - the whole sign-off, and the project's checks: scan shift, four-state reset,
-  idle power, abutted-pair timing, LEF pins, cell mix, clock report;
+  idle power, abutted-pair timing with neighbour skew, LEF pins, cell mix,
+  clock report on the routed database;
 - every row of the design review table.
 
 Open or weak, none of which a sign-off check judges:
 
 - The planned size was corrected from 50,000 to 55,000 cells: six columns, the
-  fewest accepted, still give 54,981 (run record "First synthesis and the column count").
+  fewest accepted, still give 54,981 (run record "First synthesis and the
+  column count").
 - The slice rate is exactly at its limit of 32.0, so any bubble would fail it.
 - The SRAMs have typical-only timing views and no layout: SRAM paths at SS and
   FF, their power and the drop are estimates, and DRC and LVS treat them as
   black boxes. The DRC deck ran on 73 of the die's 364 windows.
-- The abutted-pair timing assumes equal clock arrival at both copies' `clk`
-  pins. The integration notes allow 100 ps of skew between neighbours.
-- Four mutants survive: a held read word of the pair memory (never used in the
-  cycle it is wrong), a weight-bank read enable stuck on (extra reads that
-  nothing uses), the gather's idle test when loading its last block, and the
-  drain's end stuck off in a clock-gate enable (the gate stays open). No bench
-  run shows them.
-- Review rows R16 and R17 are covered in part: a header in the very cycle of
-  `compute_done`, and a stream of headers through a 10 us fabric reset, are
-  not tested.
+- Three mutants survive, each argued equivalent at the ports and at the
+  specified SRAM enables in the run record "Sign-off with the outline goal,
+  and the mutants after the activity checks": a weight bank's address
+  register loading while the bank is not enabled, the held read word of a
+  pair memory, which is never read while held, and the gather unit's idle
+  test before its last-block register, which every start pulse passes. The
+  arguments are by hand, not proved.
+- The bench sees only the two unit gates that clock SRAMs. The other eight
+  were compared with the specification by a probe of the RTL outside the
+  bench.
+- The VDD drop of 2.17% leaves 0.8% of the 3% limit to the accelerator, and
+  rests on the bump grid that the integration notes require.
 - The equivalence of the routed netlist with the RTL rests partly on random
-  cycles (663 of 35,650 compare points, the multipliers' products).
-
+  cycles (670 of 35,650 compare points, the multipliers' products).
+- The abutted-pair timing shifts the east copy's clock as an ideal source
+  latency. The array's own tree is not modelled.
 
 ## Test command
 
@@ -91,10 +105,12 @@ Open or weak, none of which a sign-off check judges:
 - the equivalence check of the placed, scan-stitched netlist against the RTL;
 - `signoff run --early` on the placed DEF.
 
-`make signoff` rebuilds the layout from a clean checkout to GDS and the
-hand-off views, runs the whole sign-off and then the project's own checks
-(scan shift, four-state reset, idle power, abutted-pair timing, LEF pins, cell
-mix, clock report). It takes about 40 minutes on 8 threads.
+`make signoff` rebuilds the layout from a clean checkout to GDS, the
+hand-off views with the power report and the hand-off folder, then runs the
+whole sign-off and the project's own checks (clock report, scan shift,
+four-state reset, idle power, abutted-pair timing, LEF pins, cell mix). It
+takes about 45 minutes on 8 threads. `signoff run signoff/scu.toml --release`
+then applies the release bars.
 
 ## Tools
 
@@ -109,11 +125,11 @@ are described in `tools/README.rst`.
 |---|---|
 | `doc/` | the plan (`plan.rst`), the interface specification, the design review table and the integration notes |
 | `rtl/` | the RTL, one module a file |
-| `sim/` | the project's own simulation models of the SRAMs and the clock gate cell |
+| `sim/` | the project's own simulation models of the SRAMs, with their activity counters, and of the clock gate cell |
 | `model/`, `tests/` | the reference model, the case generator and the generated cases |
 | `tb/` | the self-checking testbench |
 | `constraints/` | SDC for the functional and the scan shift modes |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree, routing and view scripts |
 | `checks/` | the project's own checks of what sign-off does not measure |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `runs/` | the run table, a record of each run that decided something, the layout picture |
+| `runs/` | the run table, a record of each run that decided something, the layout pictures |
