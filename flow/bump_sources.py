@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Print the [power] sources of signoff/scu.toml for the array's bump grid."""
 import argparse
 
 # BUMP GRID
@@ -44,7 +43,7 @@ def sources(net):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Print the [power] sources of signoff/scu.toml for the bump grid.")
     parser.parse_args()
     print("# Written by flow/bump_sources.py from the bump grid of the integration notes.")
     print("[power]")
