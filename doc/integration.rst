@@ -276,7 +276,7 @@ sustained workload and an idle stretch (clocks running, no tile in flight,
 the chain quiet). It lists the sequential, combinational and clock network
 groups of the standard cells, and the SRAMs at the specification's 3 mW for
 each 256x64 and 8 mW for each 256x256 at 1.06 GHz. The figures below are
-from the report of the routed layout of commit 04b8372.
+from the report of release 1.0 (commit 9d1d413).
 
 .. list-table::
    :header-rows: 1

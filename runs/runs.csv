@@ -19,3 +19,5 @@ signoff,signoff_pass-1,04b8372,0.0291,0.0,0.0113,0,0,20498,63066
 signoff,signoff_clean-1,21396b3,0.0291,0.0,0.0113,0,0,20498,63066
 signoff,signoff_outline-1,3d225bd,0.0291,0.0,0.0113,0,0,20498,63066
 signoff,signoff_outline-2,cc1d73b,0.0291,0.0,0.0113,0,0,20498,63066
+signoff,release_1_0-1,9d1d413,0.0291,0.0,0.0113,0,0,20498,63066
+signoff,release_1_0-2,9d1d413,0.0291,0.0,0.0113,0,0,20498,63066

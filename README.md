@@ -15,37 +15,39 @@ AHB-Lite on the south edge.
 The placement by unit, with the SRAMs named, is in `runs/scu_units.png`
 (run record "Placement by unit").
 
-The whole sign-off of the routed layout (`signoff run signoff/scu.toml`, both
-modes, SS, TT and FF) ends in SIGNOFF PASS at commit cc1d73b, with the die
-area goal of the locked limits, and the project's own checks pass on the same
-layout (run record "Sign-off with the outline goal, and the mutants after the
-activity checks"). The RTL is frozen at commit 2354856, and the layout is the
-one first signed off at commit 04b8372.
+Release 1.0 (commit 9d1d413, tag `v1.0`) is signed off. From a fresh clone
+with an empty build folder, `make signoff` rebuilt the layout, the views and
+the hand-off folder, and the whole sign-off (both modes, SS, TT and FF) and
+the project's own checks passed. `signoff run signoff/scu.toml --release`
+then ended in SIGNOFF PASS with nothing pending (run record "Release 1.0").
+The RTL is frozen at commit 2354856, and the layout is the one first signed
+off at commit 04b8372.
 
 ## Targets
 
-Every figure comes from the run named beside it. Sign-off figures are from
+Every figure comes from the run named beside it, on the release build of
+commit 9d1d413 unless another commit is named. Sign-off figures are from
 `signoff run signoff/scu.toml` on the routed layout, and the project's checks
-from `make signoff-checks` on the same layout.
+from `make signoff` on the same layout.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| setup at SS, functional mode | slack >= 0 | +29.1 ps | sign-off | cc1d73b |
-| hold at SS / FF | slack >= 0 | +34.7 / +11.3 ps | sign-off | cc1d73b |
-| clock insertion delay at SS | <= 350 ps | 320.1 ps at the latest sink, `clk` (82.0 ps, `hclk`) | `make clock-report` on the routed database, extracted | cc1d73b |
-| clock skew at SS, every sink with SRAM pins | <= 80 ps | 22.6 ps over 11,339 sinks, `clk` (1.7 ps, `hclk`) | `make clock-report` on the routed database, extracted | cc1d73b |
-| port budgets: chain, results, AHB-Lite | 330, 425, 1,250 ps | met (sdc and slack checks); port registers within 10.4 ps of the mean at SS | sign-off | cc1d73b |
-| SLVT share of cells | <= 25% | 3.6% | `make cell-mix` | cc1d73b |
-| utilization | 54% at the floorplan | 54.0% at the floorplan, 59.2% routed | placement at six columns; `make cell-mix` | 59db874; cc1d73b |
-| die area | <= 35,832 um2 | 35,832 um2 (138.24 x 259.20 um) | sign-off, goals | cc1d73b |
-| standard-cell idle power against full load | <= 15% | 3.04% (0.62 of 20.49 mW at TT) | `make idle-power`; power report | cc1d73b |
-| static IR drop per rail | <= 3% | VDD 2.17%, VSS 1.89% (estimates: SRAM power from the specification) | sign-off, bump grid of the integration notes | cc1d73b |
-| slice rate (`pair_interval_cycles`) | <= 32.0 | 32.00; tile period 14,652 cycles | bench, workload run | cc1d73b |
-| chain paths of two abutted copies, views against flat | within 10 ps | 0.4 ps at most over 876 paths, east clock -100, 0 and +100 ps; worst hold +12.0 ps at FF (100 ps late) | `make pair-timing` | cc1d73b |
-| east pins at their west partners' offsets | every pair | 73 of 73 on the LEF abstract | `make lef-pins` | cc1d73b |
-| cells | about 50,000 planned | 54,981 at `COLS` = 6; 63,066 placed with scan, tree and repair | first synthesis; sign-off | 969e79d; cc1d73b |
-| coverage | 90% of lines and branches | 99.0% of lines, 99.2% of branches | sign-off | cc1d73b |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off | cc1d73b |
+| setup at SS, functional mode | slack >= 0 | +29.1 ps | sign-off | 9d1d413 |
+| hold at SS / FF | slack >= 0 | +34.7 / +11.3 ps | sign-off | 9d1d413 |
+| clock insertion delay at SS | <= 350 ps | 320.1 ps at the latest sink, `clk` (82.0 ps, `hclk`) | `make clock-report` on the routed database, extracted | 9d1d413 |
+| clock skew at SS, every sink with SRAM pins | <= 80 ps | 22.6 ps over 11,339 sinks, `clk` (1.7 ps, `hclk`) | `make clock-report` on the routed database, extracted | 9d1d413 |
+| port budgets: chain, results, AHB-Lite | 330, 425, 1,250 ps | met (sdc and slack checks); port registers within 10.4 ps of the mean at SS | sign-off | 9d1d413 |
+| SLVT share of cells | <= 25% | 3.6% | `make cell-mix` | 9d1d413 |
+| utilization | 54% at the floorplan | 54.0% at the floorplan, 59.2% routed | placement at six columns; `make cell-mix` | 59db874; 9d1d413 |
+| die area | <= 35,832 um2 | 35,832 um2 (138.24 x 259.20 um) | sign-off, goals | 9d1d413 |
+| standard-cell idle power against full load | <= 15% | 3.04% (0.62 of 20.49 mW at TT) | `make idle-power`; power report | 9d1d413 |
+| static IR drop per rail | <= 3% | VDD 2.17%, VSS 1.89% (estimates: SRAM power from the specification) | sign-off, bump grid of the integration notes | 9d1d413 |
+| slice rate (`pair_interval_cycles`) | <= 32.0 | 32.00; tile period 14,652 cycles | bench, workload run | 9d1d413 |
+| chain paths of two abutted copies, views against flat | within 10 ps | 0.4 ps at most over 876 paths, east clock -100, 0 and +100 ps; worst hold +12.0 ps at FF (100 ps late) | `make pair-timing` | 9d1d413 |
+| east pins at their west partners' offsets | every pair | 73 of 73 on the LEF abstract | `make lef-pins` | 9d1d413 |
+| cells | about 50,000 planned | 54,981 at `COLS` = 6; 63,066 placed with scan, tree and repair | first synthesis; `make cell-mix` | 969e79d; 9d1d413 |
+| coverage | 90% of lines and branches | 99.0% of lines, 99.2% of branches | sign-off | 9d1d413 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off | 9d1d413 |
 
 ## Closed and open
 
@@ -91,6 +93,26 @@ Open or weak, none of which a sign-off check judges:
   cycles (670 of 35,650 compare points, the multipliers' products).
 - The abutted-pair timing shifts the east copy's clock as an ideal source
   latency. The array's own tree is not modelled.
+
+## Releases
+
+Release 1.0 is commit 9d1d413, tag `v1.0`. Its hand-off folder holds GDS,
+LEF, Liberty at SS, TT and FF, the netlist, SPEF at each corner, the SDC of
+both modes and the power report, with a manifest of sizes and checksums, and
+the integration notes tell the accelerator team how to use them. Open at the
+release, with the reason for each:
+
+- The SRAMs have typical-only timing views, because the kit has no others:
+  SRAM paths at SS and FF are estimates.
+- The SRAMs have no layout in the kit, so the GDS leaves them out and DRC and
+  LVS take them as black boxes. Their power and the drop rest on the
+  specification's figures and are estimates.
+- The DRC deck ran on 73 of the die's 364 windows, the sample that sign-off
+  draws.
+- The equivalence of the routed netlist with the RTL rests on random cycles
+  for 670 of 35,650 compare points, the multipliers' products, which the
+  proof does not decide.
+- Three mutants survive, each argued equivalent by hand (see above).
 
 ## Test command
 
