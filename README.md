@@ -38,7 +38,7 @@ from `make signoff` on the same layout.
 | clock skew at SS, every sink with SRAM pins | <= 80 ps | 22.6 ps over 11,339 sinks, `clk` (1.7 ps, `hclk`) | `make clock-report` on the routed database, extracted | 9d1d413 |
 | port budgets: chain, results, AHB-Lite | 330, 425, 1,250 ps | met (sdc and slack checks); port registers within 10.4 ps of the mean at SS | sign-off | 9d1d413 |
 | SLVT share of cells | <= 25% | 3.6% | `make cell-mix` | 9d1d413 |
-| utilization | 54% at the floorplan | 54.0% by the synthesis area; 54.6% at the floorplan with scan flops, 59.2% routed | placement at six columns; `make check-floorplan`, `make cell-mix` | 59db874; 9d1d413 |
+| utilization | 54% at the floorplan | 54.0% by the synthesis area; 54.6% at the floorplan check, 59.2% routed | placement at six columns; `make check-floorplan`, `make cell-mix` | 59db874; 9d1d413 |
 | die area | <= 35,832 um2 | 35,832 um2 (138.24 x 259.20 um) | sign-off, goals | 9d1d413 |
 | standard-cell idle power against full load | <= 15% | 3.04% (0.62 of 20.49 mW at TT) | `make idle-power`; power report | 9d1d413 |
 | static IR drop per rail | <= 3% | VDD 2.17%, VSS 1.89% (estimates: SRAM power from the specification) | sign-off, bump grid of the integration notes | 9d1d413 |
