@@ -62,6 +62,10 @@ if {[llength $clock_gates]} {
 }
 
 # CONSTRAINTS
+# The constraints take the core period from the design's description in the
+# project's folder, which an SDC file may read only as DESIGN_DIR.
+set ::env(SCU_ROOT) [pwd]
+set ::env(DESIGN_DIR) [pwd]
 read_sdc -read_dir /opt/signoff $option(sdc)
 
 # SYNTHESIS
