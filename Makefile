@@ -5,7 +5,9 @@ SHELL := /bin/bash
 # DESIGN
 TOP := scu
 COLS ?= $(shell sed -nE "s/.*parameter int COLS = ([0-9]+).*/\1/p" rtl/scu.sv)
-CLK_PERIOD_NS := 0.943
+# The core period is read from the design's description, as sign-off and
+# the constraints read it.
+CLK_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
 FUNC_SDC := constraints/scu_func.sdc
 SIGNOFF_CONFIG := signoff/scu.toml
 SIGNOFF_CORES ?= 8

@@ -61,7 +61,7 @@ reset-x: reset-x-rtl reset-x-netlist
 reset-x-rtl:
 	rm -rf $(RESET_DIR)/rtl && mkdir -p $(RESET_DIR)/rtl
 	printf '%s\n' $(RESET_X_RTL) $(CHECK_MODELS) sim/ICGx1_ASAP7_75t_R.v checks/reset_x_tb.sv > $(RESET_DIR)/rtl/files.f
-	$(call check_simulation,$(RESET_DIR)/rtl/files.f,reset_x_tb,$(RESET_DIR)/rtl/sim.log,1,) \
+	$(call check_simulation,$(RESET_DIR)/rtl/files.f,reset_x_tb,$(RESET_DIR)/rtl/sim.log,1,+period_ns=$(CLK_PERIOD_NS)) \
 	  || { tail -n 15 $(RESET_DIR)/rtl/sim.log; exit 1; }
 	tail -n 4 $(RESET_DIR)/rtl/sim.log
 	$(call RESET_X_PASS,$(RESET_DIR)/rtl/sim.log)
@@ -70,7 +70,7 @@ reset-x-netlist:
 	rm -rf $(RESET_DIR)/netlist
 	$(call netlist_files,RESET X,$(RESET_DIR)/netlist)
 	echo checks/reset_x_tb.sv >> $(RESET_DIR)/netlist/netlist.f
-	$(call check_simulation,$(RESET_DIR)/netlist/netlist.f,reset_x_tb,$(RESET_DIR)/netlist/sim.log,1,) \
+	$(call check_simulation,$(RESET_DIR)/netlist/netlist.f,reset_x_tb,$(RESET_DIR)/netlist/sim.log,1,+period_ns=$(CLK_PERIOD_NS)) \
 	  || { tail -n 15 $(RESET_DIR)/netlist/sim.log; exit 1; }
 	tail -n 4 $(RESET_DIR)/netlist/sim.log
 	$(call RESET_X_PASS,$(RESET_DIR)/netlist/sim.log)

@@ -3,7 +3,8 @@
 // Checks in four states that no control output is unknown after both resets.
 module reset_x_tb;
 
-  localparam real CLK_PERIOD_NS = 0.943;
+  // The core period comes from the design's description as +period_ns.
+  real CLK_PERIOD_NS = 0.0;
   localparam real HCLK_PERIOD_NS = 2.5;
   localparam real RESET_NS = 20.0;    // minimum length from the specification
   localparam int CHECK_CYCLES = 600;  // core cycles checked after the release
@@ -66,11 +67,16 @@ module reset_x_tb;
   // CLOCKS
   // Both run from time 0. The fabric clock starts at an odd phase so that
   // its edges never meet the core clock's.
-  initial
+  initial begin
+    if (!$value$plusargs("period_ns=%f", CLK_PERIOD_NS) || CLK_PERIOD_NS <= 0.0) begin
+      $display("RESET X FAIL: no core period given as +period_ns");
+      $finish;
+    end
     forever begin
       #(CLK_PERIOD_NS / 2.0) clk = 1'b1;
       #(CLK_PERIOD_NS / 2.0) clk = 1'b0;
     end
+  end
 
   initial begin
     #0.311;

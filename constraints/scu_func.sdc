@@ -1,5 +1,20 @@
+# CORE PERIOD
+# The core clock's period is read from the design's description, the one
+# place that holds it, so that sign-off, the bench, the power checks and
+# these constraints cannot disagree. The layout flow names the project's
+# folder in SCU_ROOT; every other reader runs from that folder.
+set design_file [expr {[info exists ::env(SCU_ROOT)] ? "$::env(SCU_ROOT)/design.json" : "design.json"}]
+set design_channel [open $design_file]
+set design_text [read $design_channel]
+close $design_channel
+if {![regexp {"port":\s*"clk",\s*"period_ns":\s*([0-9.]+)} $design_text -> core_period_ns]} {
+  error "no period_ns for the port clk in $design_file"
+}
+# The constraints count time in ps.
+set core_period [expr {round($core_period_ns * 1000.0)}]
+
 # CLOCKS
-create_clock -name clk -period 943 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -82,7 +97,7 @@ set_input_delay {*}$fabric_edge -min 0 [get_ports hresetn]
 
 # The core reset is asserted asynchronously and released by its own
 # synchronizer, so only a bound on its skew to the synchronizers is kept.
-set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # Removal is covered by the two-edge release in the synchronizer.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -96,11 +111,11 @@ set_false_path -hold -from [get_ports hresetn] -to [all_registers -async_pins]
 # The clocks are asynchronous. Every crossing goes through a two-flop
 # synchronizer or is held stable until its request has been synchronized, so
 # only the skew between the bits of a crossing is bounded, to one core period.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # The completion request, its cause and the core acknowledge cross the other
 # way under the same scheme and get the same bound.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

@@ -6,6 +6,13 @@ synth = "build/synth/scu.v"
 def = "build/layout/results/asap7/scu/base/6_final.def"
 gds = "build/layout/results/asap7/scu/base/6_final.gds"
 
+# GOALS
+# The speed grade of this release, harder than the 943 ps that the
+# specification's limits accept.
+[[goal]]
+figure = "period_ns"
+max = 0.869
+
 # MODES
 
 [[mode]]
