@@ -144,8 +144,8 @@ idle-power:
 	POWER_SPEF="$(CHECK_SPEF)" POWER_SCOPE=$(POWER_SCOPE) POWER_LIMIT=$(POWER_LIMIT) \
 	POWER_IDLE_SAIF=$(POWER_DIR)/idle.saif POWER_LOAD_SAIF=$(POWER_DIR)/load.saif \
 	  $(OPENROAD_EXE) -no_init -threads $(CHECK_THREADS) -exit checks/idle_power.tcl > $(POWER_DIR)/power.log 2>&1 \
-	  || { grep -E '^(netlist|standard-cell|IDLE POWER)' $(POWER_DIR)/power.log || tail -n 5 $(POWER_DIR)/power.log; exit 1; }
-	grep -E '^(netlist|standard-cell|IDLE POWER)' $(POWER_DIR)/power.log
+	  || { grep -E '^(netlist|clocks|standard-cell|IDLE POWER)' $(POWER_DIR)/power.log || tail -n 5 $(POWER_DIR)/power.log; exit 1; }
+	grep -E '^(netlist|clocks|standard-cell|IDLE POWER)' $(POWER_DIR)/power.log
 	grep -q '^IDLE POWER PASS' $(POWER_DIR)/power.log
 
 # POWER REPORT
@@ -191,6 +191,19 @@ power-report:
 	  --handoff-netlist $(VIEWS_DIR)/scu.v --sdc $(CHECK_SDC) --bench $(BENCH_TOP) --run $(POWER_DIR)/run.tsv \
 	  --out $(REPORT_FILE)
 
+# DROP ESTIMATE
+# The static drop of a whole sign-off run, scaled for the SRAM power at the
+# core clock. Sign-off draws the SRAMs at the limits' figures, which hold at
+# a slower clock, so its drop is taken as a bound scaled by the clock ratio.
+DROP_SIGNOFF_DIR ?= build/signoff/scu
+DROP_SHARE_PCT   ?= 2.2
+
+.PHONY: drop-estimate
+
+drop-estimate:
+	python3 checks/drop_estimate.py --signoff $(DROP_SIGNOFF_DIR) --limits $(REPORT_LIMITS) \
+	  --period-ns $(CLK_PERIOD_NS) --share-pct $(DROP_SHARE_PCT)
+
 # FAILURE ON BAD INPUTS
 # Each check runs again on an input with a known fault, and must stop with
 # its own FAIL line. The faults are made from the current inputs.
@@ -213,13 +226,24 @@ sim-checks-fail:
 	  --out $(FAIL_DIR)/held.v
 	python3 checks/bad_inputs.py open-gates --netlist $(CHECK_NETLIST) --out $(FAIL_DIR)/open_gates.v
 	python3 checks/bad_inputs.py rtl-reset --rtl rtl --out $(FAIL_DIR)/rtl
+	mkdir -p $(FAIL_DIR)/drop_raised/ir $(FAIL_DIR)/drop_garbled/ir
+	cp $(DROP_SIGNOFF_DIR)/report.json $(FAIL_DIR)/drop_raised/
+	cp $(DROP_SIGNOFF_DIR)/report.json $(FAIL_DIR)/drop_garbled/
+	cp $(DROP_SIGNOFF_DIR)/ir/VDD.voltage.csv $(FAIL_DIR)/drop_raised/ir/
+	cp $(DROP_SIGNOFF_DIR)/ir/VSS.voltage.csv $(FAIL_DIR)/drop_garbled/ir/
+	awk -F, -v OFS=, 'NR == 2 { $$6 = "0.030000" } 1' $(DROP_SIGNOFF_DIR)/ir/VSS.voltage.csv > $(FAIL_DIR)/drop_raised/ir/VSS.voltage.csv
+	awk -F, -v OFS=, 'NR == 3 { $$6 = "0.69x" } 1' $(DROP_SIGNOFF_DIR)/ir/VDD.voltage.csv > $(FAIL_DIR)/drop_garbled/ir/VDD.voltage.csv
 	$(call expect_failure,scan-shift,scan_dropped,CHECK_CHAINS=$(FAIL_DIR)/dropped.tsv,^SCAN SHIFT FAIL: the chain order)
 	$(call expect_failure,scan-shift,scan_moved,CHECK_CHAINS=$(FAIL_DIR)/moved.tsv,^SCAN SHIFT FAIL: 2 of 9)
 	$(call expect_failure,scan-shift,scan_cut,CHECK_NETLIST=$(FAIL_DIR)/cut.v,^SCAN SHIFT FAIL: 1 of 9)
 	$(call expect_failure,scan-shift,scan_missing,CHECK_CHAINS=$(FAIL_DIR)/none.tsv,^SCAN SHIFT FAIL: .* is missing)
 	$(call expect_failure,reset-x-rtl,reset_rtl,RESET_X_RTL="$(patsubst rtl/%,$(FAIL_DIR)/rtl/%,$(RTL_FILES))",^RESET X FAIL)
 	$(call expect_failure,reset-x-netlist,reset_netlist,CHECK_NETLIST=$(FAIL_DIR)/held.v,^RESET X FAIL)
-	$(call expect_failure,idle-power,power_open_gates,CHECK_NETLIST=$(FAIL_DIR)/open_gates.v,^IDLE POWER FAIL: idle is)
+	$(call expect_failure,idle-power,power_open_gates,CHECK_NETLIST=$(FAIL_DIR)/open_gates.v,^IDLE POWER FAIL: the workload run did not pass)
+	$(call expect_failure,idle-power,power_tight_limit,POWER_LIMIT=0.01,^IDLE POWER FAIL: idle is)
 	$(call expect_failure,idle-power,power_missing,CHECK_SPEF=$(FAIL_DIR)/none.spef,^IDLE POWER FAIL: .* is missing)
 	$(call expect_failure,power-report,report_missing,REPORT_SPEF_SS=$(FAIL_DIR)/none.spef REPORT_FILE=$(FAIL_DIR)/none.rpt,^POWER REPORT FAIL: .* is missing)
-	echo "CHECKS FAIL ON BAD INPUTS: 9 of 9 caught"
+	$(call expect_failure,drop-estimate,drop_raised,DROP_SIGNOFF_DIR=$(FAIL_DIR)/drop_raised,^DROP ESTIMATE FAIL: .*VSS at [0-9.]+%)
+	$(call expect_failure,drop-estimate,drop_garbled,DROP_SIGNOFF_DIR=$(FAIL_DIR)/drop_garbled,^DROP ESTIMATE FAIL: .*line 3: voltage)
+	$(call expect_failure,drop-estimate,drop_missing,DROP_SIGNOFF_DIR=$(FAIL_DIR)/none,^DROP ESTIMATE FAIL: .* is missing)
+	echo "CHECKS FAIL ON BAD INPUTS: 13 of 13 caught"

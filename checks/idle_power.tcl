@@ -13,6 +13,13 @@ if { $::env(POWER_SPEF) ne "" } {
   set parasitics "no parasitics, so wire capacitance is left out"
 }
 
+# CLOCKS
+set_cmd_units -time ns
+set clocks {}
+foreach clock [all_clocks] {
+  lappend clocks [format "%s %.3f ns" [get_name $clock] [get_property $clock period]]
+}
+
 # WINDOWS
 # Macros are left out of both figures, so only the standard cells count.
 # The totals come in the order total, sequential, combinational, clock,
@@ -25,21 +32,27 @@ proc cell_power { saif } {
     puts "IDLE POWER FAIL: the power totals could not be read"
     exit 1
   }
-  return [expr { [lindex $power 3] - [lindex $power 19] }]
+  return [list [expr { [lindex $power 3] - [lindex $power 19] }] [expr { [lindex $power 2] - [lindex $power 18] }]]
 }
 
-set idle [cell_power $::env(POWER_IDLE_SAIF)]
-set load [cell_power $::env(POWER_LOAD_SAIF)]
+lassign [cell_power $::env(POWER_IDLE_SAIF)] idle idle_leakage
+lassign [cell_power $::env(POWER_LOAD_SAIF)] load load_leakage
 
 # RATIO
 set limit $::env(POWER_LIMIT)
 puts [format "netlist %s, %s" $::env(POWER_NETLIST) $parasitics]
+puts "clocks from $::env(POWER_SDC): [join $clocks {, }]"
 puts [format "standard-cell power at idle %.4f mW, at full load %.4f mW" [expr { $idle * 1e3 }] [expr { $load * 1e3 }]]
 if { $load <= 0.0 } {
   puts "IDLE POWER FAIL: no power at full load"
   exit 1
 }
 set ratio [expr { $idle / $load }]
+if { $idle > 0.0 } {
+  puts [format "standard-cell leakage at idle %.4f mW (%.2f%%), at full load %.4f mW (%.2f%%)" \
+          [expr { $idle_leakage * 1e3 }] [expr { 100 * $idle_leakage / $idle }] \
+          [expr { $load_leakage * 1e3 }] [expr { 100 * $load_leakage / $load }]]
+}
 if { $ratio > $limit } {
   puts [format "IDLE POWER FAIL: idle is %.2f%% of full load, above %.0f%%" [expr { $ratio * 100 }] [expr { $limit * 100 }]]
   exit 1

@@ -22,6 +22,10 @@ def mw(watts):
     return watts * 1e3
 
 
+def ghz(period_ns):
+    return f"{1 / period_ns:.2f} GHz"
+
+
 def shown(path):
     relative = os.path.relpath(path)
     return path if relative.startswith("..") else relative
@@ -157,9 +161,18 @@ def main():
     limits = Path(args.limits)
     if not limits.is_file():
         fail(f"{limits} is missing")
-    sram_mw = tomllib.loads(limits.read_text()).get("power", {}).get("macro_mw", {})
+    limit_data = tomllib.loads(limits.read_text())
+    sram_mw = limit_data.get("power", {}).get("macro_mw", {})
     if not sram_mw:
         fail(f"{limits} gives no SRAM figures under [power] macro_mw")
+
+    # The limits give the SRAM figures at 1.06 GHz, the frequency of their
+    # own core clock, whose period is read here.
+    reference = [clock.get("period_ns") for clock in limit_data.get("timing", {}).get("clock", [])
+                 if clock.get("name") == "clk" and "func" in clock.get("modes", [])]
+    if len(reference) != 1 or not isinstance(reference[0], (int, float)) or reference[0] <= 0:
+        fail(f"{limits} gives no single period_ns for clk in the mode func")
+    sram_period_ns = float(reference[0])
 
     figures = read_figures(args.workload_log)
     windows = {
@@ -192,16 +205,19 @@ def main():
         fail("the constraints have no clock clk")
 
     # SRAMS
-    # The full-load figure holds in the workload window. In the idle window
-    # each SRAM is taken at the fraction of core clock cycles in which its
-    # own clock pin saw an edge.
+    # Each figure is scaled from the limits' clock to the core clock. The
+    # full-load figure holds in the workload window. In the idle window each
+    # SRAM is taken at the fraction of core clock cycles in which its own
+    # clock pin saw an edge.
+    sram_scale = sram_period_ns / core_period_ns
+    sram_at_clock = {cell: figure * sram_scale for cell, figure in sram_mw.items()}
     sram_rows = {}
     for name, table, _, _ in corners:
         for (window, instance), (cell, edge_rate, liberty_w) in table["srams"].items():
             if cell not in sram_mw:
                 fail(f"{cell} ({instance}) has no figure under [power] macro_mw")
             clocked = edge_rate / 2 * core_period_ns * 1e-9
-            counted = sram_mw[cell] if window == "workload" else sram_mw[cell] * clocked
+            counted = sram_at_clock[cell] * (1.0 if window == "workload" else clocked)
             sram_rows[name, window, instance] = (cell, clocked, counted, liberty_w)
 
     summary = {}
@@ -209,11 +225,12 @@ def main():
         for window in WINDOWS:
             groups = table["groups"]
             cells = groups[window, "total"][3] - groups[window, "macro"][3]
+            leakage = groups[window, "total"][2] - groups[window, "macro"][2]
             srams = sum(row[2] for key, row in sram_rows.items() if key[:2] == (name, window))
             liberty = sum(row[3] for key, row in sram_rows.items() if key[:2] == (name, window))
-            summary[name, window] = (cells, srams, liberty)
-        if summary[name, "workload"][0] <= 0.0:
-            fail(f"no standard-cell power at {name} in the workload window")
+            summary[name, window] = (cells, srams, liberty, leakage)
+            if cells <= 0.0:
+                fail(f"no standard-cell power at {name} in the {window} window")
 
     # REPORT
     first = corners[0][0]
@@ -223,8 +240,8 @@ def main():
         "",
         "Standard-cell power is analysed on the routed netlist with its extracted",
         "parasitics and the switching activity of two windows of one bench run.",
-        "The SRAM lines are the specification's figures, not an analysis, so they",
-        "and every total that holds them are estimates.",
+        "The SRAM lines are the specification's figures scaled to the core clock,",
+        "not an analysis, so they and every total that holds them are estimates.",
         "",
         "Sources",
         "-------",
@@ -243,7 +260,7 @@ def main():
     ]
     for name, _, spef, point in corners:
         lines.append(f"{name:<17} {point}, parasitics {shown(spef)}")
-    lines.append(f"SRAM figures      {shown(args.limits)}, [power] macro_mw")
+    lines.append(f"SRAM figures      {shown(args.limits)}, [power] macro_mw, given at {ghz(sram_period_ns)}")
 
     lines += ["", "Clocks", "------",
               f"{'clock':<8}{'period':>10}{'constrained':>14}{'in workload':>14}{'in idle':>12}",
@@ -260,15 +277,20 @@ def main():
     for name, table, _, _ in corners:
         for window in WINDOWS:
             groups = table["groups"]
-            cells, srams, _ = summary[name, window]
+            cells, srams, _, _ = summary[name, window]
             lines.append(f"{name:<8}{window:<10}{mw(groups[window, 'sequential'][3]):>12.4f}"
                          f"{mw(groups[window, 'combinational'][3]):>15.4f}{mw(groups[window, 'clock'][3]):>10.4f}"
                          f"{mw(cells):>10.4f}{srams:>10.3f}{mw(cells) + srams:>10.3f}")
-    lines.append("")
+
+    lines += ["", "Standard cells, idle against full load", "--------------------------------------",
+              f"{'corner':<8}{'window':<10}{'cells':>10}{'leakage':>10}{'leakage':>10}{'idle to':>11}",
+              f"{'':<8}{'':<10}{'mW':>10}{'mW':>10}{'share':>10}{'full load':>11}"]
     for name, _, _, _ in corners:
-        idle, load = summary[name, "idle"][0], summary[name, "workload"][0]
-        lines.append(f"Standard cells at {name}: idle {mw(idle):.4f} mW against full load {mw(load):.4f} mW, "
-                     f"ratio {100 * idle / load:.2f}%")
+        for window in WINDOWS:
+            cells, _, _, leakage = summary[name, window]
+            ratio = f"{100 * cells / summary[name, 'workload'][0]:>10.2f}%" if window == "idle" else ""
+            lines.append(f"{name:<8}{window:<10}{mw(cells):>10.4f}{mw(leakage):>10.4f}"
+                         f"{100 * leakage / cells:>9.2f}%{ratio}")
 
     lines += ["", "Standard-cell groups (mW)", "-------------------------",
               f"{'corner':<8}{'window':<10}{'group':<15}{'internal':>10}{'switching':>11}{'leakage':>10}{'total':>10}"]
@@ -279,19 +301,31 @@ def main():
                 lines.append(f"{name:<8}{window:<10}{group:<15}" + "".join(
                     f"{mw(value):>{width}.4f}" for value, width in zip(values, (10, 11, 10, 10))))
 
-    lines += ["", "SRAMs (estimates, mW)", "---------------------",
-              "The same figures serve both corners, because the specification gives one.",
-              f"{'instance':<26}{'cell':<18}{'figure':>8}{'workload':>10}{'idle':>8}"
-              f"{'clocked cycles':>16}{'clocked cycles':>16}",
-              f"{'':<26}{'':<18}{'':>8}{'':>10}{'':>8}{'in workload':>16}{'in idle':>16}"]
     instances = sorted({key[2] for key in sram_rows if key[0] == first})
+    cells_used = sorted({sram_rows[first, "workload", instance][0] for instance in instances})
+    at_limits = sum(sram_mw[sram_rows[first, "workload", instance][0]] for instance in instances)
+    at_clock = sum(sram_at_clock[sram_rows[first, "workload", instance][0]] for instance in instances)
+    lines += ["", "SRAMs (estimates, mW)", "---------------------",
+              f"The limits give each figure at {ghz(sram_period_ns)} ({sram_period_ns:.3f} ns), and each is scaled",
+              f"to the core clock, {ghz(core_period_ns)} ({core_period_ns:.3f} ns), by {sram_scale:.4f}. The same figures",
+              "serve both corners, because the specification gives one.",
+              f"{'instance':<26}{'cell':<18}{'limits':>8}{'at clock':>10}{'workload':>10}{'idle':>8}"
+              f"{'clocked cycles':>16}{'clocked cycles':>16}",
+              f"{'':<26}{'':<18}{'':>8}{'':>10}{'':>10}{'':>8}{'in workload':>16}{'in idle':>16}"]
     for instance in instances:
         cell, load_clocked, load_mw, _ = sram_rows[first, "workload", instance]
         _, idle_clocked, idle_mw, _ = sram_rows[first, "idle", instance]
-        lines.append(f"{instance:<26}{cell:<18}{sram_mw[cell]:>8.3f}{load_mw:>10.3f}{idle_mw:>8.3f}"
-                     f"{100 * load_clocked:>15.1f}%{100 * idle_clocked:>15.1f}%")
-    lines.append(f"{'all':<26}{'':<18}{sum(sram_mw[sram_rows[first, 'workload', i][0]] for i in instances):>8.3f}"
+        lines.append(f"{instance:<26}{cell:<18}{sram_mw[cell]:>8.3f}{sram_at_clock[cell]:>10.3f}{load_mw:>10.3f}"
+                     f"{idle_mw:>8.3f}{100 * load_clocked:>15.1f}%{100 * idle_clocked:>15.1f}%")
+    lines.append(f"{'all':<26}{'':<18}{at_limits:>8.3f}{at_clock:>10.3f}"
                  f"{summary[first, 'workload'][1]:>10.3f}{summary[first, 'idle'][1]:>8.3f}")
+    lines += ["",
+              "The sign-off command's power and drop checks take the limits' figures as they",
+              f"stand ({', '.join(f'{sram_mw[cell]:g} mW for {cell}' for cell in cells_used)}, "
+              f"{at_limits:.3f} mW in all).",
+              "This report's SRAM lines and totals take them scaled to the core clock",
+              f"({', '.join(f'{sram_at_clock[cell]:.2f} mW for {cell}' for cell in cells_used)}, "
+              f"{at_clock:.3f} mW in all)."]
 
     liberty = [f"  {name}: {mw(summary[name, 'workload'][2]):.2f} mW in the workload window, "
                f"{mw(summary[name, 'idle'][2]):.2f} mW in the idle window." for name, _, _, _ in corners]
@@ -299,34 +333,38 @@ def main():
         "",
         "Notes",
         "-----",
-        "- The SRAM figures hold at 1.06 GHz, and the workload window counts each",
-        "  SRAM at its full figure. The specification gives no idle figure, so the",
-        "  idle window counts each SRAM at its figure times the fraction of core",
-        "  clock cycles in which its clock pin had an edge, which is zero while its",
-        "  clock gate stays closed. SRAM leakage is counted nowhere, because the",
-        "  specification gives none.",
+        f"- The SRAM figures hold at {ghz(sram_period_ns)} and are taken in proportion to the",
+        "  clock, and the workload window counts each SRAM at its full figure. The",
+        "  specification gives no idle figure, so the idle window counts each SRAM",
+        "  at its figure times the fraction of core clock cycles in which its clock",
+        "  pin had an edge, which is zero while its clock gate stays closed. SRAM",
+        "  leakage is counted nowhere, because the specification gives none.",
         "- The SRAM Liberty's own power is left out of every line above. It comes to",
         *liberty,
-        "- SS is analysed with the same activity and the same 1.06 GHz, the",
-        "  frequency that the macro is signed off at SS. SS and TT share their wires",
-        "  and differ in the cells alone.",
+        f"- SS is analysed with the same activity at the same {ghz(core_period_ns)}, the",
+        "  constrained frequency at which the macro is signed off at SS. SS and TT",
+        "  share their wires and differ in the cells alone.",
         "- At TT the standard-cell figures of both windows are those of make",
         "  idle-power on the routed netlist with the TT SPEF, which reads the same",
         "  activity.",
         "- The sign-off power check takes TT over the whole workload run, idle",
         "  stretches and loading included, rather than a window, so its standard-cell",
         "  figure is an average over both kinds of stretch. Its macro figure is the",
-        "  SRAM Liberty's own power with the specification's figures added on top,",
-        "  so it stands above this report's SRAM lines by the Liberty power.",
+        "  SRAM Liberty's own power with the limits' unscaled figures added on top,",
+        "  so it differs from this report's workload SRAM line by the Liberty power",
+        f"  less the {at_clock - at_limits:.3f} mW that the scaling adds.",
     ]
     Path(args.out).write_text("\n".join(lines) + "\n")
     for name, _, _, _ in corners:
         for window in WINDOWS:
-            cells, srams, _ = summary[name, window]
-            print(f"{name} {window}: standard cells {mw(cells):.4f} mW, SRAMs {srams:.3f} mW (estimate), "
+            cells, srams, _, leakage = summary[name, window]
+            print(f"{name} {window}: standard cells {mw(cells):.4f} mW, leakage {mw(leakage):.4f} mW "
+                  f"({100 * leakage / cells:.2f}%), SRAMs {srams:.3f} mW (estimate), "
                   f"total {mw(cells) + srams:.3f} mW (estimate)")
         print(f"{name} idle to full load, standard cells: "
               f"{100 * summary[name, 'idle'][0] / summary[name, 'workload'][0]:.2f}%")
+    print(f"SRAMs at full load: {at_limits:.3f} mW at the limits' figures for {ghz(sram_period_ns)} (sign-off), "
+          f"{at_clock:.3f} mW at {ghz(core_period_ns)} (estimate)")
     print(f"POWER REPORT WRITTEN: {args.out}")
 
 
