@@ -55,7 +55,9 @@ set fabric_edge [at_mean_arrival hclk]
 set_input_delay {*}$core_edge -max 330 [get_ports {cin_data[*] cin_tag[*] cin_valid}]
 set_input_delay {*}$core_edge -min 0 [get_ports {cin_data[*] cin_tag[*] cin_valid}]
 set_output_delay {*}$core_edge -max 330 [get_ports {cout_data[*] cout_tag[*] cout_valid}]
-set_output_delay {*}$core_edge -min 0 [get_ports {cout_data[*] cout_tag[*] cout_valid}]
+# The east neighbour's clk may arrive up to 100 ps after this copy's, so the
+# chain outputs hold that long on their own.
+set_output_delay {*}$core_edge -min -100 [get_ports {cout_data[*] cout_tag[*] cout_valid}]
 
 # CORE CLOCK, RESULTS NORTH
 set_input_delay {*}$core_edge -max 425 [get_ports res_ready]

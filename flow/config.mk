@@ -55,6 +55,10 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCU_FLOW)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL          ?= $(SCU_FLOW)/place_regions.tcl
+export SCU_REQUANT_REGION_MEMBERS    ?= ^(u_engine\.u_requant\.(g_bank|scale_active|shift_active|bias_)|u_ctrl\.(layer_scale|pending_scale|shift|pending_shift))
+export SCU_REQUANT_REGION_WIDENING   ?= 10.0
+export SCU_REQUANT_REGION_DENSITY    ?= 0.6
 export SCU_CORE_CHAINS = 8
 
 export GPL_TIMING_DRIVEN      = 1
