@@ -109,21 +109,21 @@ handoff:
 	  $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_FILES)))
 
 # FULL SIGN-OFF
-# From the RTL to the routed layout and its views, the whole sign-off of both
-# modes at every corner, and then the project's own checks on the routed
-# views. Every step runs, and the last line counts them. The clock report
-# here times the final database with extracted parasitics, while the tree
-# stage keeps its own report on estimated wires.
+# From the RTL to the routed layout, its ECO stage and the views, the whole
+# sign-off of both modes at every corner, and then the project's own checks
+# on the routed views. Every step runs, and the last line counts them. The
+# clock report here times the ECO stage's database with extracted
+# parasitics, while the tree stage keeps its own report on estimated wires.
 ROUTED_CHECKS = clock-report scan-shift reset-x idle-power pair-timing lef-pins cell-mix
-ROUTED_CHECK_VARS = CHECK_NETLIST=$(LAYOUT_RESULTS)/6_final.v CHECK_SPEF=$(VIEWS_DIR)/scu_tt.spef \
-  CELL_MIX_DB=$(LAYOUT_RESULTS)/6_final.odb \
-  CLOCK_DB=$(LAYOUT_RESULTS)/6_final.odb CLOCK_SDC=$(LAYOUT_RESULTS)/6_final.sdc
+ROUTED_CHECK_VARS = CHECK_NETLIST=$(FINAL_RESULTS)/6_final.v CHECK_SPEF=$(VIEWS_DIR)/scu_tt.spef \
+  CELL_MIX_DB=$(FINAL_RESULTS)/6_final.odb \
+  CLOCK_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_SDC=$(FINAL_RESULTS)/6_final.sdc
 
 .PHONY: signoff signoff-checks
 
 signoff:
 	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory floorplan place check-floorplan cts grt route final gds views handoff
+	$(MAKE) --no-print-directory floorplan place check-floorplan cts grt route final gds eco views handoff
 	passed=0; failed=0; \
 	if signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/scu; then passed=1; \
 	else failed=1; echo "FAILED: signoff"; fi; \

@@ -153,7 +153,7 @@ idle-power:
 # the hand-off views. An old report is removed once the inputs are found,
 # so that a failed run leaves none behind.
 REPORT_DIR     := $(CHECKS_DIR)/power_report
-REPORT_NETLIST ?= $(LAYOUT_RESULTS)/6_final.v
+REPORT_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 REPORT_SPEF_TT ?= $(VIEWS_DIR)/scu_tt.spef
 REPORT_SPEF_SS ?= $(VIEWS_DIR)/scu_ss.spef
 REPORT_FILE    ?= $(VIEWS_DIR)/scu_power.rpt

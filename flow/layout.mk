@@ -20,6 +20,13 @@ FLOW_HOME      ?= /opt/orfs/flow
 # Settings that name the router's own options.
 include $(LAYOUT_ROOT)/tools/layout/layout.mk
 
+# The ECO stage on the routed database. Its result is the signed-off
+# layout, which the views, the pictures and the routed checks read.
+include $(LAYOUT_ROOT)/flow/eco.mk
+FINAL_VARIANT ?= $(ECO_VARIANT)
+FINAL_RESULTS  = $(LAYOUT_WORK)/results/asap7/scu/$(FINAL_VARIANT)
+FINAL_REPORTS  = $(LAYOUT_WORK)/reports/asap7/scu/$(FINAL_VARIANT)
+
 # The platform sets DONT_USE_CELLS after the design's settings, so only the
 # command line can change it. Scan flops are allowed here so that repair can
 # size them, and the flops without a scan twin are barred.
@@ -164,41 +171,41 @@ gds: $(LAYOUT_RESULTS)/6_final.odb
 VIEWS_DIR ?= $(LAYOUT_ROOT)/build/views
 VIEW_CORNERS = ss tt ff
 
-views: $(LAYOUT_RESULTS)/6_final.gds
+views: $(FINAL_RESULTS)/6_final.gds
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
 	sed '/set_driving_cell/d' $(LAYOUT_SDC) > $(VIEWS_DIR)/scu_views.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  case $$corner in ss) libs="$(call corner_libs,SS)";; tt) libs="$(call corner_libs,TT)";; ff) libs="$(call corner_libs,FF)";; esac; \
-	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(LAYOUT_RESULTS)/6_final.odb \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DB=$(FINAL_RESULTS)/6_final.odb \
 	  VIEW_SDC=$(VIEWS_DIR)/scu_views.sdc VIEW_RC=$(LAYOUT_PLATFORM)/setRC.tcl \
 	  VIEW_RULES=$(LAYOUT_PLATFORM)/rcx_patterns.rules VIEW_DIR=$(VIEWS_DIR) \
 	  $(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/flow/views.tcl > $(VIEWS_DIR)/scu_$$corner.log 2>&1 \
 	    || { tail -n 20 $(VIEWS_DIR)/scu_$$corner.log; exit 1; }; \
 	done
-	cp $(LAYOUT_RESULTS)/6_final.gds $(VIEWS_DIR)/scu.gds
-	cp $(LAYOUT_RESULTS)/6_final.v $(VIEWS_DIR)/scu.v
-	cp $(LAYOUT_RESULTS)/6_final.sdc $(VIEWS_DIR)/scu.sdc
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS_DIR)/scu.gds
+	cp $(FINAL_RESULTS)/6_final.v $(VIEWS_DIR)/scu.v
+	cp $(FINAL_RESULTS)/6_final.sdc $(VIEWS_DIR)/scu.sdc
 	$(MAKE) --no-print-directory picture-routed
 	$(MAKE) --no-print-directory power-report
 	ls -l $(VIEWS_DIR)
 
 picture-routed:
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS)" \
-	LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def LAYOUT_IMAGE=$(VIEWS_DIR)/scu.png \
+	LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def LAYOUT_IMAGE=$(VIEWS_DIR)/scu.png \
 	openroad -no_init -exit $(LAYOUT_ROOT)/flow/picture.tcl
 
 # The small picture of the routed layout that the README shows.
 readme-picture:
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_IMAGE_WIDTH=280 \
-	LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def LAYOUT_IMAGE=$(LAYOUT_ROOT)/runs/scu_routed.png \
+	LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def LAYOUT_IMAGE=$(LAYOUT_ROOT)/runs/scu_routed.png \
 	openroad -no_init -exit $(LAYOUT_ROOT)/flow/picture.tcl
 
 # The placed picture of the routed layout with the cells coloured by unit.
 # save_image only warns when it cannot write, so the picture goes to the
 # reports first and the copy fails if it is missing.
 unit-picture:
-	rm -f $(LAYOUT_REPORTS)/scu_units.png
+	rm -f $(FINAL_REPORTS)/scu_units.png
 	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS)" \
-	LAYOUT_DEF=$(LAYOUT_RESULTS)/6_final.def LAYOUT_IMAGE=$(LAYOUT_REPORTS)/scu_units.png \
+	LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def LAYOUT_IMAGE=$(FINAL_REPORTS)/scu_units.png \
 	openroad -no_init -threads 2 -exit $(LAYOUT_ROOT)/flow/picture_units.tcl
-	cp $(LAYOUT_REPORTS)/scu_units.png $(LAYOUT_ROOT)/runs/scu_units.png
+	cp $(FINAL_REPORTS)/scu_units.png $(LAYOUT_ROOT)/runs/scu_units.png
