@@ -46,7 +46,7 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
 
-.PHONY: floorplan place picture check-floorplan cts clock-report grt route final gds views picture-routed readme-picture unit-picture
+.PHONY: floorplan place picture check-floorplan cts clock-report grt route final gds views picture-routed readme-picture unit-picture stage-report
 
 # A new netlist or SDC drops the flow's own database, so that every stage
 # after it is built again.
@@ -209,3 +209,16 @@ unit-picture:
 	LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def LAYOUT_IMAGE=$(FINAL_REPORTS)/scu_units.png \
 	openroad -no_init -threads 2 -exit $(LAYOUT_ROOT)/flow/picture_units.tcl
 	cp $(FINAL_REPORTS)/scu_units.png $(LAYOUT_ROOT)/runs/scu_units.png
+
+# WORST STAGE OF EACH UNIT
+# The longest register-to-register stage that ends in each unit, at SS on
+# the signed-off layout's extracted wires, for the plan's timing budget.
+STAGE_TABLE ?= $(FINAL_REPORTS)/stages.tsv
+
+stage-report:
+	STAGE_LIBS="$(LAYOUT_SLOW_LIBS)" STAGE_DB=$(FINAL_RESULTS)/6_final.odb STAGE_SDC=$(LAYOUT_SDC) \
+	STAGE_RC=$(LAYOUT_PLATFORM)/setRC.tcl STAGE_RULES=$(LAYOUT_PLATFORM)/rcx_patterns.rules STAGE_TABLE=$(STAGE_TABLE) \
+	$(OPENROAD_EXE) -threads 4 -exit $(LAYOUT_ROOT)/flow/stage_report.tcl > $(basename $(STAGE_TABLE)).log 2>&1 \
+	  || { tail -n 5 $(basename $(STAGE_TABLE)).log; exit 1; }
+	grep -q '^STAGE REPORT WRITTEN' $(basename $(STAGE_TABLE)).log
+	column -t -s "$$(printf '\t')" $(STAGE_TABLE)
