@@ -92,21 +92,27 @@ clean-synth:
 
 # HAND-OFF
 # The views of the routed macro, the constraints of both modes and the power
-# report in one folder, with the size, checksum and commit of each file.
+# report in one folder, with the size, checksum and commit of each file. The
+# constraints there set the core period on their first line, so that they
+# stand without the design's description.
 HANDOFF_DIR := build/handoff
 HANDOFF_VIEWS := scu.gds scu.lef scu_ss.lib scu_tt.lib scu_ff.lib scu.v scu_ss.spef scu_tt.spef scu_ff.spef \
   scu.sdc scu_power.rpt
-HANDOFF_FILES = $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS)) $(FUNC_SDC) constraints/scu_shift.sdc
+HANDOFF_FILES = $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS))
+HANDOFF_SDCS = $(FUNC_SDC) constraints/scu_shift.sdc
 
 .PHONY: handoff
 
 handoff:
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	for file in $(HANDOFF_FILES); do \
+	for file in $(HANDOFF_FILES) $(HANDOFF_SDCS); do \
 	  test -f $$file || { echo "HANDOFF FAIL: $$file is missing"; exit 1; }; done
 	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/
+	for file in $(HANDOFF_SDCS); do \
+	  { printf 'set core_period %s\n' "$$(python3 -c 'print(round($(CLK_PERIOD_NS) * 1000))')"; cat $$file; } \
+	    > $(HANDOFF_DIR)/$$(basename $$file); done
 	python3 flow/manifest.py --top $(TOP) --out $(HANDOFF_DIR)/MANIFEST.tsv \
-	  $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_FILES)))
+	  $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_FILES) $(HANDOFF_SDCS)))
 
 # FULL SIGN-OFF
 # From the RTL to the routed layout, its ECO stage and the views, the whole

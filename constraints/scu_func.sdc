@@ -2,16 +2,18 @@
 # The core clock's period is read from the design's description, the one
 # place that holds it, so that sign-off, the bench, the power checks and
 # these constraints cannot disagree. The layout flow names the project's
-# folder in SCU_ROOT; every other reader runs from that folder.
-set design_file [expr {[info exists ::env(SCU_ROOT)] ? "$::env(SCU_ROOT)/design.json" : "design.json"}]
-set design_channel [open $design_file]
-set design_text [read $design_channel]
-close $design_channel
-if {![regexp {"port":\s*"clk",\s*"period_ns":\s*([0-9.]+)} $design_text -> core_period_ns]} {
-  error "no period_ns for the port clk in $design_file"
+# folder in SCU_ROOT; every other reader runs from that folder. The copy in
+# the hand-off folder sets core_period, in ps, on its first line instead.
+if {![info exists core_period]} {
+  set design_file [expr {[info exists ::env(SCU_ROOT)] ? "$::env(SCU_ROOT)/design.json" : "design.json"}]
+  set design_channel [open $design_file]
+  set design_text [read $design_channel]
+  close $design_channel
+  if {![regexp {"port":\s*"clk",\s*"period_ns":\s*([0-9.]+)} $design_text -> core_period_ns]} {
+    error "no period_ns for the port clk in $design_file"
+  }
+  set core_period [expr {round($core_period_ns * 1000.0)}]
 }
-# The constraints count time in ps.
-set core_period [expr {round($core_period_ns * 1000.0)}]
 
 # CLOCKS
 create_clock -name clk -period $core_period [get_ports clk]
