@@ -74,6 +74,10 @@ if {$mode eq "flat"} {
 # clock is defined once on both copies' clock ports, so that no path between
 # the copies crosses clocks.
 need_file $::env(PAIR_SDC)
+if {![string is double -strict $::env(PAIR_CORE_PERIOD_PS)] || $::env(PAIR_CORE_PERIOD_PS) <= 0} {
+  fail "no core period given in PAIR_CORE_PERIOD_PS"
+}
+set core_period $::env(PAIR_CORE_PERIOD_PS)
 set apply_derates [expr {$mode eq "flat" || $::env(PAIR_VIEW_DERATES)}]
 set taken [dict create clock 0 setup 0 hold 0 late 0 early 0]
 set sdc [open $::env(PAIR_SDC)]

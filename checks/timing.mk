@@ -58,6 +58,7 @@ define pair_session
 	  PAIR_LIBS="$(PAIR_CELLS_$(1))" PAIR_MACRO_NETLIST=$(PAIR_NETLIST) PAIR_SPEF=$(PAIR_SPEF_$(1)) \
 	  PAIR_JOINED_SPEF=$(if $(filter 1,$(PAIR_JOIN_SPEF)),$(PAIR_RUN)/pair_$(1).spef) \
 	  PAIR_VIEW_LIB=$(PAIR_LIB_$(1)) PAIR_TOP_NETLIST=$(PAIR_RUN)/$(PAIR_MACRO)_pair.v PAIR_SDC=$(PAIR_SDC) \
+	  PAIR_CORE_PERIOD_PS=$$(python3 -c 'print(round($(CLK_PERIOD_NS) * 1000))') \
 	  PAIR_CLOCK_TREE=$(PAIR_CLOCK_TREE) PAIR_VIEW_DERATES=$(PAIR_VIEW_DERATES) PAIR_OUT=$(PAIR_RUN)/$(2)_$(1).tsv \
 	  PAIR_EAST_CLOCK_OFFSETS_PS="$(PAIR_EAST_CLOCK_OFFSETS_PS)" \
 	  $(PAIR_RUN_EXE) checks/abutted_pair.tcl > $(PAIR_RUN)/$(2)_$(1).log 2>&1 \
