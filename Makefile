@@ -120,7 +120,7 @@ handoff:
 # on the routed views. Every step runs, and the last line counts them. The
 # clock report here times the ECO stage's database with extracted
 # parasitics, while the tree stage keeps its own report on estimated wires.
-ROUTED_CHECKS = clock-report scan-shift reset-x idle-power pair-timing lef-pins cell-mix
+ROUTED_CHECKS = clock-report scan-shift reset-x idle-power pair-timing lef-pins cell-mix drop-estimate
 ROUTED_CHECK_VARS = CHECK_NETLIST=$(FINAL_RESULTS)/6_final.v CHECK_SPEF=$(VIEWS_DIR)/scu_tt.spef \
   CELL_MIX_DB=$(FINAL_RESULTS)/6_final.odb \
   CLOCK_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_SDC=$(FINAL_RESULTS)/6_final.sdc

@@ -195,8 +195,10 @@ power-report:
 # The static drop of a whole sign-off run, scaled for the SRAM power at the
 # core clock. Sign-off draws the SRAMs at the limits' figures, which hold at
 # a slower clock, so its drop is taken as a bound scaled by the clock ratio.
+# The macro keeps 2.5% of the 3% limit from release 1.1 on, which leaves
+# 0.5% to the accelerator's grid and bumps (integration notes, Power feed).
 DROP_SIGNOFF_DIR ?= build/signoff/scu
-DROP_SHARE_PCT   ?= 2.2
+DROP_SHARE_PCT   ?= 2.5
 
 .PHONY: drop-estimate
 
