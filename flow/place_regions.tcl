@@ -6,66 +6,83 @@
 # 96-bit bus, and the operands and results cross the die twice. The lanes,
 # the layer values and the sequencer's copies of SCALE and SHIFT are held in
 # a region at the mouth of the channel, so that only the 16-bit register
-# writes travel south.
+# writes travel south. The row queue and the result registers are left to
+# the placer, which keeps them by the lanes: a second region for them at the
+# north end of the channel pushed the scatter adders out of it.
 set block [ord::get_db_block]
 
 # CHOSEN CELLS
 # Synthesis keeps the hierarchy only in register names, so the logic in
 # front of each chosen register is found by walking back from its data pin
-# to the registers, ports and macros that feed it. Without its logic the
+# to the registers, ports and macros that feed it. Without its logic a
 # region would keep the lanes' multipliers out of it.
 proc is_register { master } {
   expr { [$master isSequential] || [$master isBlock] }
 }
 
-set registers {}
-foreach inst [$block getInsts] {
-  if { [regexp $::env(SCU_REQUANT_REGION_MEMBERS) [string map {\\ {}} [$inst getName]]] } {
-    lappend registers $inst
-  }
-}
-if { [llength $registers] == 0 } {
-  utl::error FLW 914 "No register matches $::env(SCU_REQUANT_REGION_MEMBERS)."
-}
-
-set chosen [dict create]
-set frontier {}
-foreach inst $registers {
-  dict set chosen [$inst getName] $inst
-  set data [$inst findITerm D]
-  if { $data ne "NULL" } {
-    lappend frontier $data
-  }
-}
-while { [llength $frontier] > 0 } {
-  set iterm [lindex $frontier end]
-  set frontier [lrange $frontier 0 end-1]
-  set net [$iterm getNet]
-  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } continue
-  foreach driver [$net getITerms] {
-    if { ![$driver isOutputSignal] } continue
-    set cell [$driver getInst]
-    if { [is_register [$cell getMaster]] || [dict exists $chosen [$cell getName]] } continue
-    dict set chosen [$cell getName] $cell
-    foreach input [$cell getITerms] {
-      if { [$input isInputSignal] } {
-        lappend frontier $input
+proc chosen_cells { block pattern } {
+  set chosen [dict create]
+  set frontier {}
+  foreach inst [$block getInsts] {
+    if { [regexp $pattern [string map {\\ {}} [$inst getName]]] } {
+      dict set chosen [$inst getName] $inst
+      set data [$inst findITerm D]
+      if { $data ne "NULL" } {
+        lappend frontier $data
       }
     }
   }
+  if { [dict size $chosen] == 0 } {
+    utl::error FLW 914 "No register matches $pattern."
+  }
+  while { [llength $frontier] > 0 } {
+    set iterm [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } continue
+    foreach driver [$net getITerms] {
+      if { ![$driver isOutputSignal] } continue
+      set cell [$driver getInst]
+      if { [is_register [$cell getMaster]] || [dict exists $chosen [$cell getName]] } continue
+      dict set chosen [$cell getName] $cell
+      foreach input [$cell getITerms] {
+        if { [$input isInputSignal] } {
+          lappend frontier $input
+        }
+      }
+    }
+  }
+  return $chosen
 }
 
-set area 0.0
-dict for {name inst} $chosen {
-  set master [$inst getMaster]
-  set area [expr { $area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+proc cells_area { chosen } {
+  set area 0.0
+  dict for {name inst} $chosen {
+    set master [$inst getMaster]
+    set area [expr { $area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+  }
+  return $area
 }
 
-# BOX
-# The region spans the channel between the banks, widened under them, and
-# reaches down from their south edge as far as the cells need at the given
-# density. The placer keeps other cells out of a region, so it is kept no
-# larger than that.
+proc make_region { block name chosen left bottom right top } {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $left $bottom $right $top
+  set group [odb::dbGroup_create $region $name]
+  set registers 0
+  dict for {cell inst} $chosen {
+    if { [$inst getGroup] ne "NULL" } continue
+    $group addInst $inst
+    if { [is_register [$inst getMaster]] } {
+      incr registers
+    }
+  }
+  puts [format "%s: %d registers and %d logic cells, %.1f um2, in x %.2f to %.2f, y %.2f to %.2f um" $name \
+    $registers [expr { [dict size $chosen] - $registers }] [cells_area $chosen] \
+    [ord::dbu_to_microns $left] [ord::dbu_to_microns $right] [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $top]]
+}
+
+# ACCUMULATOR BANKS AND RESULT PINS
 set banks {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "fakeram7_256x256" } {
@@ -93,22 +110,16 @@ if { [lindex $results_x 0] < [$west_bank xMax] || [lindex $results_x end] > [$ea
   utl::error FLW 913 "The res_* pins do not lie between the accumulator banks."
 }
 
+# LANES
+# The lanes, their layer values and the sequencer's copies of SCALE and
+# SHIFT span the channel, widened under the banks, and reach down from the
+# banks' south edge as far as the cells need at the given density. The
+# placer keeps other cells out of a region, so none is larger than that.
+set lanes [chosen_cells $block $::env(SCU_REQUANT_REGION_MEMBERS)]
 set widening [ord::microns_to_dbu $::env(SCU_REQUANT_REGION_WIDENING)]
-set region_left [expr { [$west_bank xMax] - $widening }]
-set region_right [expr { [$east_bank xMin] + $widening }]
-set region_top [expr { min([$west_bank yMin], [$east_bank yMin]) }]
-set width [ord::dbu_to_microns [expr { $region_right - $region_left }]]
-set depth [expr { $area / $::env(SCU_REQUANT_REGION_DENSITY) / $width }]
-set region_bottom [expr { $region_top - [ord::microns_to_dbu $depth] }]
+set left [expr { [$west_bank xMax] - $widening }]
+set right [expr { [$east_bank xMin] + $widening }]
+set top [expr { min([$west_bank yMin], [$east_bank yMin]) }]
+set depth [expr { [cells_area $lanes] / $::env(SCU_REQUANT_REGION_DENSITY) / [ord::dbu_to_microns [expr { $right - $left }]] }]
+make_region $block requant_lanes $lanes $left [expr { $top - [ord::microns_to_dbu $depth] }] $right $top
 
-set region [odb::dbRegion_create $block requant_region]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region $region_left $region_bottom $region_right $region_top
-set group [odb::dbGroup_create $region requant_group]
-dict for {name inst} $chosen {
-  $group addInst $inst
-}
-puts [format "requantizer region: %d registers and %d logic cells, %.1f um2, in x %.2f to %.2f, y %.2f to %.2f um" \
-  [llength $registers] [expr { [dict size $chosen] - [llength $registers] }] $area \
-  [ord::dbu_to_microns $region_left] [ord::dbu_to_microns $region_right] \
-  [ord::dbu_to_microns $region_bottom] [ord::dbu_to_microns $region_top]]
