@@ -4,8 +4,8 @@ Bromeliad-SCU design review
 The plan of `scu` was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Rows R1 to R14 come from
 the first review, rows R15 to R19 from a second review of the revised plan,
-and rows R20 to R22 from a reading of the signed-off layout and its
-documents.
+rows R20 to R22 from a reading of the signed-off layout and its documents,
+and rows R23 to R27 from a reading of the plan for the 1.15 GHz grade.
 Each row gives the failing case, its severity, the fix now in the plan or the
 reason for none, and the test or run that covers it. The status is the result of
 the named runs at the commit of the last whole sign-off run in runs/.
@@ -207,14 +207,15 @@ the named runs at the commit of the last whole sign-off run in runs/.
      - serious
      - The core keeps an 8-bit pending counter for each cause, starts one
        handshake for each completion and counts down on the acknowledge. The
-       source rules bound the count at 166 headers in a 10 us fabric reset.
+       source rules bound the count at 180 headers in a 10 us fabric reset
+       at 869 ps (166 at 943 ps).
      - Bench run `close_completions`: a done and a malformed completion swept
        from -6 to +6 cycles apart, and a dropped header 1 to 25 cycles after a
        done, each counted once. Bench run `reset_completion`: completions
-       across fabric resets. Bench run `reset_stream`: a header every 64
-       cycles through a fabric reset of 9,998.5 ns with two tiles in flight
-       leaves 168 completions held (166 dropped, 2 done) against 255, and
-       every header gets exactly one completion after the release.
+       across fabric resets. Bench run `reset_stream` at 869 ps: a header
+       every 64 cycles through a fabric reset of 9,997.5 ns with two tiles in
+       flight leaves 182 completions held (180 dropped, 2 done) against 255,
+       and every header gets exactly one completion after the release.
      - passed
    * - R18
      - A western neighbour's core reset drops `cout_valid` for some cycles and
@@ -275,4 +276,72 @@ the named runs at the commit of the last whole sign-off run in runs/.
        the idle state.
      - Every bench run checks the SRAM models' enables and clock edges
        against that section, in the idle state and for every tile.
+     - passed
+   * - R23
+     - The core period stood in several places: the Makefile gave the
+       bench and the power runs 943 ps, both SDCs bounded the reset and the
+       crossings by a written 943, and the power report printed 1.06 GHz as
+       the signed-off frequency. A new grade would have left some of them
+       behind, and the power report stops when its workload clock is more
+       than 1% from the constraints'.
+     - moderate
+     - design.json holds the period. Both SDCs read it there (the hand-off
+       copies carry it on their first line), and so do the Makefile, the
+       reset check and the pair run. The power report prints the
+       constrained frequency.
+     - `make signoff` at 869 ps: the power report gives `clk` at 1150.7 MHz
+       constrained and in both windows, and `make idle-power` reads
+       `clk 0.869 ns`.
+     - passed
+   * - R24
+     - At 1.15 GHz the drop outgrows the macro's share of 2.2%: sign-off
+       gives 2.25% on VDD, and 2.44% with the SRAM power scaled to the
+       clock.
+     - moderate
+     - From release 1.1 the macro keeps 2.5% and the accelerator 0.5%, as
+       the integration notes state, because the bump grid is fixed by the
+       array pitch. `make drop-estimate` holds the scaled bound to the
+       macro's share.
+     - Sign-off IR check and `make drop-estimate`: VDD 2.25% (2.44%
+       scaled), VSS 1.96% (2.12%), share 2.5%.
+     - passed
+   * - R25
+     - Hold between neighbours with the east `clk` 100 ps late rested on
+       both copies' chain paths, and the block alone did not see it, since
+       `cout_*` had a minimum output delay of 0. A shorter `cout_*` path
+       would have broken the seam unseen.
+     - moderate
+     - `cout_*` carries a minimum output delay of -100 ps, so each copy
+       holds the late neighbour's 100 ps on its own side, and the layout
+       repairs it. The east port registers stay at the west end of the
+       channel (the plan, Timing budget).
+     - Sign-off hold on `cout_*` at FF; `make pair-timing`: hold at FF
+       +71.5 ps at 100 ps late, setup at SS +69.4 ps at 100 ps early, views
+       within 0.7 ps of flat.
+     - passed
+   * - R26
+     - The sign-off files, the views, the power report, the hand-off folder
+       and the project's checks read the routed database of the base
+       variant, so an ECO's result would not be what is signed off and
+       handed over.
+     - serious
+     - The ECO stage writes the variant `eco`. The sign-off configuration,
+       the views, the pictures, the power report and the routed checks read
+       it, and `[frozen]` names the routed base database, which stays as it
+       is.
+     - Sign-off frozen check against the base database (ports, pins, pin
+       order, outline, clock tree, logic); `make signoff`.
+     - passed
+   * - R27
+     - Figures at 943 ps stayed in the documents: the plan's timing budget
+       and port shares, the seam's share, the handshake's cycles and the
+       headers of a fabric reset, the interface specification's clock row
+       and the pair table of the integration notes.
+     - minor
+     - Each is given again from a run at 869 ps: budget 806, 768 and 691
+       ps, inside shares 493, 493 and 398 ps, the seam's 660 of 806 ps, 23
+       cycles a handshake, 180 headers and 182 completions in a 10 us
+       fabric reset, and the pair table from `make pair-timing`.
+     - Bench reset stream run at 869 ps (180 headers, 182 held);
+       `make pair-timing`; `make stage-report`.
      - passed

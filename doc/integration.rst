@@ -84,14 +84,16 @@ The source must keep these rules. Each one bounds a queue or a window inside
 the macro.
 
 - At most one header every 64 core cycles. The handshake of one completion
-  takes about 22 core cycles, so completions do not build up in normal
-  traffic.
+  takes about 20 ns, or 23 core cycles at 869 ps, so completions do not build
+  up in normal traffic.
 - No header within 300 core cycles of the release of `rst_n`. The accumulators
   are zeroed in that time, and a header that arrives meanwhile is dropped.
 - A fabric reset shorter than 10 us while tiles are sent. Completions wait in
   8-bit counters in the core while the fabric is in reset, and 10 us at one
-  header every 64 cycles fills at most 168 of 255 (166 headers and two tiles
-  already in flight).
+  header every 64 cycles of 869 ps fills at most 182 of 255 (180 headers and
+  two tiles already in flight). The bench's reset stream run sends that
+  traffic through a fabric reset of 9,997.5 ns and sees 180 headers in it
+  and 182 completions held and then delivered.
 - A layer-first tile carries 27 x C weight words for each of the 32
   groups. A copy that keeps any other number reports the tile as malformed and
   drops the rest of the layer.
@@ -128,11 +130,13 @@ a reset.
 Clocks
 ------
 
-The `clk` pin is at the centre of the south edge. The macro's own tree reaches
-every register and SRAM clock pin within 350 ps at SS with at most 80 ps of
-skew (320.1 ps at the latest sink and 22.6 ps of skew, clock report of the
-routed layout). `hclk` is asynchronous to `clk`, and no relation between them
-is needed.
+The macro is signed off with `clk` at 869 ps (1.15 GHz) at SS. Its timing
+models hold arcs, not a period, so they time the same macro at the 943 ps of
+release 1.0 as well. The `clk` pin is at the centre of the south edge. The
+macro's own tree reaches every register and SRAM clock pin within 350 ps at
+SS with at most 80 ps of skew (318.6 ps at the latest sink and 38.9 ps of
+skew, clock report of the routed layout). `hclk` is asynchronous to `clk`,
+and no relation between them is needed.
 
 The chain crosses each seam from one copy's east port register to its
 neighbour's west port register. The pair run times two abutted copies with
@@ -146,19 +150,22 @@ against the west copy's, at SS and FF, from the Liberty views and flat.
      - worst chain setup slack at SS
      - worst chain hold slack at FF
    * - 100 ps early
-     - +356.3 ps
-     - +212.0 ps
+     - +69.4 ps
+     - +271.5 ps
    * - equal
-     - +456.3 ps
-     - +112.0 ps
+     - +169.4 ps
+     - +171.5 ps
    * - 100 ps late
-     - +556.3 ps
-     - +12.0 ps
+     - +269.4 ps
+     - +71.5 ps
 
 The accelerator's tree must therefore keep each `clk` pin within 100 ps of
 its western neighbour's, either way. A copy that is late against its west
 neighbour is early against its east neighbour, and both seams must hold.
-Hold at FF limits the late side, with 12 ps left at 100 ps.
+Setup at SS limits the early side, with 69 ps left at 100 ps, and hold at FF
+the late side, with 72 ps left. The constraints give `cout_*` a minimum
+output delay of -100 ps, so each copy holds a late neighbour's 100 ps on its
+own side of the seam.
 
 Scan
 ----
@@ -258,14 +265,21 @@ centre to centre. Each pad joins the M9 straps of its rail that it covers.
      - two VSS straps
 
 The drop analysis feeds each rail at five points 4 um apart along each strap
-under each pad, at the typical corner (0.7 V) with the workload's power. The
-worst drop is 2.17% on VDD (15.2 mV, at the north-east weight bank) and 1.89%
-on VSS (13.2 mV, at the north-west feature memory). The drop limit of 3% on
-each rail (21 mV) covers the path from the bumps to the cells, so we keep
-2.2% (15.4 mV) for the macro and leave 0.8% (5.6 mV) for the accelerator's
-grid and bumps between its supply and our straps. The SRAMs' power in this
-analysis is the specification's 3 mW for each 256x64 and 8 mW for each
-256x256, so the drop is an estimate.
+under each pad, at the typical corner (0.7 V) with the workload's power at
+1.15 GHz. Sign-off gives a worst drop of 2.25% on VDD (15.8 mV, at the
+north-east weight bank) and 1.96% on VSS (13.7 mV, at the north-west feature
+memory), with the SRAMs at the specification's 3 mW for each 256x64 and
+8 mW for each 256x256. Those figures hold at 1.06 GHz. Scaled to the clock
+they are 3.26 and 8.68 mW, and since the drop is linear in the currents no
+node then drops by more than 943/869 times as much: 2.44% on VDD and 2.12%
+on VSS, our own estimate (`make drop-estimate`). Both are estimates, because
+the SRAM figures are.
+
+The drop limit of 3% on each rail (21 mV) covers the path from the bumps to
+the cells. Release 1.0 kept 2.2% for the macro. From release 1.1 we keep
+2.5% (17.5 mV) for the macro and leave 0.5% (3.5 mV) for the accelerator's
+grid and bumps between its supply and our straps, because the faster clock
+raises the macro's current while the bump grid is fixed by the array pitch.
 
 Power
 -----
@@ -274,9 +288,10 @@ Power
 extracted parasitics, on two windows of the bench's workload run: the
 sustained workload and an idle stretch (clocks running, no tile in flight,
 the chain quiet). It lists the sequential, combinational and clock network
-groups of the standard cells, and the SRAMs at the specification's 3 mW for
-each 256x64 and 8 mW for each 256x256 at 1.06 GHz. The figures below are
-from the report of release 1.0 (commit 9d1d413).
+groups of the standard cells with their leakage, and the SRAMs at the
+specification's 3 mW for each 256x64 and 8 mW for each 256x256 at 1.06 GHz,
+scaled to 3.26 and 8.68 mW at 1.15 GHz. The figures below are from the report
+of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -288,32 +303,33 @@ from the report of release 1.0 (commit 9d1d413).
      - total (estimate)
    * - TT
      - workload
-     - 20.49 mW
-     - 40.0 mW
-     - 60.5 mW
+     - 22.55 mW
+     - 43.4 mW
+     - 66.0 mW
    * - TT
      - idle
-     - 0.62 mW
+     - 0.71 mW
      - 0
-     - 0.62 mW
+     - 0.71 mW
    * - SS
      - workload
-     - 16.52 mW
-     - 40.0 mW
-     - 56.5 mW
+     - 18.29 mW
+     - 43.4 mW
+     - 61.7 mW
    * - SS
      - idle
-     - 0.78 mW
+     - 0.91 mW
      - 0
-     - 0.78 mW
+     - 0.91 mW
 
 The SRAM figures hold at full rate. The specification gives no idle figure,
 so the idle window counts each SRAM in proportion to the cycles in which its
 clock pin had an edge, which is none while its clock gate is closed. SRAM
-leakage is not counted. The sign-off power figure covers the whole workload
-run at TT, idle stretches included, and adds the SRAM views' own Liberty
-power to the specification's figures, so it is higher than this report's
-workload total.
+leakage is not counted. Idle power is 3.16% of the workload's at TT and
+5.00% at SS, where leakage takes 0.38 of the 0.91 mW. The sign-off power
+figure covers the whole workload run at TT, idle stretches included, takes
+the SRAMs at the specification's unscaled figures and adds the SRAM views'
+own Liberty power to them, so it differs from this report's workload total.
 
 Views handed over
 -----------------
@@ -342,8 +358,10 @@ checkout. None is committed.
    * - SPEF
      - parasitics of the routed macro at each corner
    * - SDC
-     - the functional constraints (constraints/scu_func.sdc) and the scan
-       shift constraints (constraints/scu_shift.sdc)
+     - the functional constraints (`scu_func.sdc`) and the scan shift
+       constraints (`scu_shift.sdc`), each with the core period in ps set on
+       its first line, and the flow's own constraints of the routed database
+       (`scu.sdc`)
    * - power report
      - `scu_power.rpt`: power at TT and SS on the workload and idle
        windows, by group, with the SRAM lines and the totals that hold them

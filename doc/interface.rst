@@ -27,7 +27,7 @@ each slice (6 in this build, chosen after the first synthesis).
      - in
      - 1
      -
-     - core clock, 943 ps
+     - core clock, 869 ps (1.15 GHz) at SS
    * - `rst_n`
      - in
      - 1

@@ -64,3 +64,7 @@ at SS across the seam (run record "Clock skew between abutted copies").
 The script stops when a unit matches no cell by name. It was seen to fail on
 a DEF with ``u_chain`` and ``u_loader`` renamed, and on an output folder that
 cannot be written.
+
+The picture in runs/ was drawn again for the 869 ps layout, whose lanes sit
+in a region between the accumulators (run record "Layout at 869 ps"). The
+table above describes the layout of commit 04b8372.

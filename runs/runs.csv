@@ -21,3 +21,9 @@ signoff,signoff_outline-1,3d225bd,0.0291,0.0,0.0113,0,0,20498,63066
 signoff,signoff_outline-2,cc1d73b,0.0291,0.0,0.0113,0,0,20498,63066
 signoff,release_1_0-1,9d1d413,0.0291,0.0,0.0113,0,0,20498,63066
 signoff,release_1_0-2,9d1d413,0.0291,0.0,0.0113,0,0,20498,63066
+grt,layout_869-b,56db276,0.0095,0.0,0.0160,5,,20684,
+final,layout_869-b,56db276,0.0110,0.0,0.0126,0,0,20684,
+grt,layout_869-g,56db276,0.0113,0.0,0.0160,9,,20601,
+final,layout_869-g,56db276,0.0173,0.0,0.0135,0,0,20601,
+eco,layout_869-eco,6aa9c6c,0.0202,0.0,0.0135,0,0,20601,62671
+signoff,signoff_869-1,6d2392f,0.0270,0.0,0.0103,0,0,20601,62671
