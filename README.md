@@ -15,18 +15,16 @@ AHB-Lite on the south edge.
 The placement by unit, with the SRAMs named, is in `runs/scu_units.png`
 (run record "Layout at 869 ps").
 
-Release 1.1 is the same RTL at the 1.15 GHz grade. From a
-fresh clone with an empty build folder, `make signoff` rebuilt the layout
-with its ECO stage, the views and the hand-off folder, and the whole
-sign-off (both modes, SS, TT and FF) and the project's own checks passed.
-`signoff run signoff/scu.toml --release` then ended in SIGNOFF PASS with
-nothing pending (run record "Release 1.1"). The RTL is frozen at commit
-2354856.
+Release 1.1 is the same RTL at the 1.15 GHz grade, with an ECO stage on the
+routed database. The whole sign-off of its layout (both modes, SS, TT and
+FF) passed and wrote the record that later runs are judged against (run
+record "Sign-off at 869 ps"), and the project's own checks passed on the
+same layout. The RTL is frozen at commit 2354856.
 
 ## Targets
 
-Every figure comes from the run named beside it, on the release build of
-release 1.1. Sign-off figures are from `signoff run signoff/scu.toml` on
+Every figure comes from the run named beside it, on the layout of commit
+6d2392f, the ECO stage's result. Sign-off figures are from `signoff run signoff/scu.toml` on
 the signed-off layout, the ECO stage's result, and the project's checks
 from `make signoff` on the same layout. The timing models and the timing
 figures cover the 943 ps of release 1.0 as well, since slack only grows with
