@@ -27,3 +27,5 @@ grt,layout_869-g,56db276,0.0113,0.0,0.0160,9,,20601,
 final,layout_869-g,56db276,0.0173,0.0,0.0135,0,0,20601,
 eco,layout_869-eco,6aa9c6c,0.0202,0.0,0.0135,0,0,20601,62671
 signoff,signoff_869-1,6d2392f,0.0270,0.0,0.0103,0,0,20601,62671
+signoff,release_1_1-1,987d0a1,0.0270,0.0,0.0103,0,0,20601,62671
+signoff,release_1_1-2,987d0a1,0.0270,0.0,0.0103,0,0,20601,62671

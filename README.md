@@ -15,16 +15,18 @@ AHB-Lite on the south edge.
 The placement by unit, with the SRAMs named, is in `runs/scu_units.png`
 (run record "Layout at 869 ps").
 
-Release 1.1 is the same RTL at the 1.15 GHz grade, with an ECO stage on the
-routed database. The whole sign-off of its layout (both modes, SS, TT and
-FF) passed and wrote the record that later runs are judged against (run
-record "Sign-off at 869 ps"), and the project's own checks passed on the
-same layout. The RTL is frozen at commit 2354856.
+Release 1.1 (commit 987d0a1) is the same RTL at the 1.15 GHz grade, with an
+ECO stage on the routed database. From a fresh clone with an empty build
+folder, `make signoff` rebuilt the layout with its ECO stage, the views and
+the hand-off folder, and the whole sign-off (both modes, SS, TT and FF) and
+the project's own checks passed. `signoff run signoff/scu.toml --release`
+then ended in SIGNOFF PASS with nothing pending (run record "Release 1.1").
+The RTL is frozen at commit 2354856.
 
 ## Targets
 
-Every figure comes from the run named beside it, on the layout of commit
-6d2392f, the ECO stage's result. Sign-off figures are from `signoff run signoff/scu.toml` on
+Every figure comes from the run named beside it, on the release build of
+commit 987d0a1, the ECO stage's result. Sign-off figures are from `signoff run signoff/scu.toml` on
 the signed-off layout, the ECO stage's result, and the project's checks
 from `make signoff` on the same layout. The timing models and the timing
 figures cover the 943 ps of release 1.0 as well, since slack only grows with
@@ -123,7 +125,7 @@ Open or weak, none of which a sign-off check judges:
 Each release is named by its commit. A tag is stated only where a fresh clone
 of this repository shows it.
 
-Release 1.1 is the 1.15 GHz grade of the frozen RTL, with the
+Release 1.1 is commit 987d0a1, the 1.15 GHz grade of the frozen RTL, with the
 ECO stage. Its hand-off folder holds GDS, LEF, Liberty at SS, TT and FF, the
 netlist, SPEF at each corner, the SDC of both modes and the flow's SDC, and
 the power report, with a manifest of sizes and checksums, and the
@@ -168,8 +170,9 @@ stage on the routed database, builds the hand-off views with the power
 report and the hand-off folder, then runs the whole sign-off and the
 project's own checks (clock report, scan shift, four-state reset, idle power,
 abutted-pair timing, LEF pins, cell mix, drop estimate). On 8 threads it took
-22 minutes for release 1.0 (commit 9d1d413) on this machine, and a clean
-clone of commit 5bb15f0 took 54 minutes on another machine. `signoff run signoff/scu.toml --release`
+22 minutes for release 1.0 (commit 9d1d413) and 31 minutes for release 1.1
+(commit 987d0a1), both on this machine; a clean clone of commit 5bb15f0
+took 54 minutes on another machine. `signoff run signoff/scu.toml --release`
 then applies the release bars.
 
 ## Tools
