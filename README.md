@@ -26,11 +26,11 @@ The RTL is frozen at commit 2354856.
 ## Targets
 
 Every figure comes from the run named beside it, on the release build of
-commit 987d0a1, the ECO stage's result. Sign-off figures are from `signoff run signoff/scu.toml` on
-the signed-off layout, the ECO stage's result, and the project's checks
-from `make signoff` on the same layout. The timing models and the timing
-figures cover the 943 ps of release 1.0 as well, since slack only grows with
-the period. Power and drop are given at 1.15 GHz.
+commit 987d0a1. Sign-off figures are from `signoff run signoff/scu.toml` on
+the signed-off layout, the ECO stage's result, and the project's checks from
+`make signoff` on the same layout. The same layout and timing models serve
+the 943 ps of release 1.0 as well, since setup slack only grows with the
+period and hold does not depend on it. Power and drop are given at 1.15 GHz.
 
 | target | limit | measured | run |
 |---|---|---|---|
