@@ -1437,12 +1437,19 @@ module scu_tb;
   // completion. The bit must stay set when the completion lands in the same
   // cycle as the clear or later. The delay from a clear to irq_done falling
   // is measured first and gives the landing cycle of each completion.
+  localparam int CLEAR_START   = 4;    // hclk edges before the clear starts
+  localparam int CLEAR_OFFSETS = 20;   // release steps, one clk cycle apart
+
   task automatic clear_collision_sweep();
     logic [31:0] data;
     int response;
     int lag;
     int hits;
-    longint accept_cycle;
+    int landing;
+    int earliest;
+    int latest;
+    int waited;
+    int accepted;
     longint clear_edge;
     longint rise_edge;
     longint base_edge;
@@ -1468,18 +1475,46 @@ module scu_tb;
     if (lag > 4)
       fail($sformatf("irq_done falls %0d cycles after IRQ_STATUS is cleared", lag));
 
+    // The result is held at the port and released 0 to CLEAR_OFFSETS - 1
+    // clk cycles after an hclk edge, and the clear starts a fixed number of
+    // hclk cycles after that edge. A step of one clk cycle moves the
+    // completion by less than an hclk cycle, so some step lands it in the
+    // cycle of the clear at any period or clock phase.
     hits = 0;
-    for (int delay = 0; delay < 16; delay++) begin
+    earliest = 1000;
+    latest = -1000;
+    for (int offset = 0; offset < CLEAR_OFFSETS; offset++) begin
+      ready_policy = 0;
+      accepted = results_accepted;
       small_tile(1'b0, 1);
-      while (results_accepted == 0 || last_accept_cycle < last_header_cycle)
+      waited = 0;
+      while (res_valid !== 1'b1 && waited < 20000) begin
         @(posedge clk);
-      accept_cycle = last_accept_cycle;
+        waited++;
+      end
+      if (res_valid !== 1'b1) begin
+        fail("clear sweep: no result beat offered");
+        ready_policy = 1;
+        break;
+      end
+
+      bus_acquire();
+      @(posedge hclk);
       base_edge = hclk_cycles;
       rise_edge = -1;
-      bus_acquire();
-      repeat (delay) @(posedge hclk);
+      if (irq_done !== 1'b0)
+        fail("clear sweep: irq_done high before the result is released");
       fork
-        ahb_transfer(1'b1, IRQ_STATUS, 3'd2, 32'h1, data, response);
+        begin
+          repeat (CLEAR_START) @(posedge hclk);
+          ahb_transfer(1'b1, IRQ_STATUS, 3'd2, 32'h1, data, response);
+        end
+        begin
+          repeat (offset) @(posedge clk);
+          if (results_accepted != accepted)
+            fail("clear sweep: result beat accepted before its release");
+          ready_policy = 1;
+        end
         begin
           while (rise_edge < 0 && hclk_cycles - base_edge < 40) begin
             @(posedge hclk);
@@ -1490,25 +1525,32 @@ module scu_tb;
       join
       clear_edge = response_edge;
       bus_release();
+      if (results_accepted != accepted + 1)
+        fail("clear sweep: result beat not accepted after its release");
       completions_expected = add_counts(completions_expected, ONE_DONE);
       await_completions(completions_expected, completions_expected, 1'b0, "collision sweep");
       reg_read(IRQ_STATUS, data);
       if (rise_edge < 0) begin
-        if (data[0] !== 1'b0)
-          fail("IRQ_STATUS bit 0 set but irq_done never rose");
+        fail("clear sweep: irq_done never rose for the completion");
       end else begin
-        expect_set = rise_edge - clear_edge >= lag;
-        if (rise_edge - clear_edge == lag)
+        landing = int'(rise_edge - lag - clear_edge);
+        expect_set = landing >= 0;
+        if (landing == 0)
           hits++;
+        if (landing < earliest)
+          earliest = landing;
+        if (landing > latest)
+          latest = landing;
         if (data[0] !== expect_set)
           fail($sformatf("completion landing %0d cycles from its clear: IRQ_STATUS bit 0 is %b, expected %b",
-                         rise_edge - lag - clear_edge, data[0], expect_set));
+                         landing, data[0], expect_set));
       end
       reg_write(IRQ_STATUS, 32'h1);
-      if (accept_cycle < 0)
-        fail("no result beat seen");
     end
-    note($sformatf("clear sweep: %0d completions landed in the cycle of their clear", hits));
+    note($sformatf("clear sweep: completions landed %0d to %0d cycles from their clear, %0d in its cycle",
+                   earliest, latest, hits));
+    if (earliest >= 0 || latest <= 0)
+      fail("the clear sweep did not reach completions on both sides of the clear");
     if (hits == 0)
       fail("the clear sweep never met a completion in the same cycle");
   endtask
