@@ -442,7 +442,8 @@ proc clock_port { net } {
 
 # Scan loads of a net are the SI pins and scan_out ports that it reaches
 # through the buffers and inverters of repair, each with its count of
-# inversions on the way, which must be even.
+# inversions on the way, which must be even. Timing-driven placement also
+# puts clock inverters (CKINVDC) on data nets, scan nets among them.
 proc scan_loads { net } {
   set found {}
   set pending [list [list $net 0 0]]
@@ -467,7 +468,7 @@ proc scan_loads { net } {
         lappend found [list $load $inversions]
       } elseif { [regexp {^(BUF|HB)} $load_master] } {
         lappend pending [list [[$load findITerm Y] getNet] $inversions [expr { $depth + 1 }]]
-      } elseif { [regexp {^INV} $load_master] } {
+      } elseif { [regexp {^(INV|CKINV)} $load_master] } {
         lappend pending [list [[$load findITerm Y] getNet] [expr { $inversions + 1 }] [expr { $depth + 1 }]]
       }
     }
@@ -486,7 +487,7 @@ proc source_through_buffers { net } {
         set driver_master [[$driver getMaster] getName]
         if { [regexp {^(BUF|HB)} $driver_master] } {
           set next [[$driver findITerm A] getNet]
-        } elseif { [regexp {^INV} $driver_master] } {
+        } elseif { [regexp {^(INV|CKINV)} $driver_master] } {
           set next [[$driver findITerm A] getNet]
           incr inversions
         }

@@ -54,12 +54,41 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
+# The requantizer region is made ahead of the first placement, which then
+# places the spare islands by their registers and stitches the chains.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  ?= $(SCU_FLOW)/place_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCU_FLOW)/scan_stitch.tcl
-export PRE_GLOBAL_PLACE_TCL          ?= $(SCU_FLOW)/place_regions.tcl
 export SCU_REQUANT_REGION_MEMBERS    ?= ^(u_engine\.u_requant\.(g_bank|scale_active|shift_active|bias_)|u_ctrl\.(layer_scale|pending_scale|shift|pending_shift))
 export SCU_REQUANT_REGION_WIDENING   ?= 10.0
 export SCU_REQUANT_REGION_DENSITY    ?= 0.6
 export SCU_CORE_CHAINS = 8
+
+# SPARE CELLS
+# An island holds 19 cells of 2.20 um2 (151 sites): two scan flops, eight
+# two-input AND, OR, NAND and NOR gates, an XOR2, AO22, AO21 and OA21, two
+# inverters, two buffers and the tie cell that holds every input. The logic
+# is LVT for the tight budget of the clamp that will use it.
+#   requantizer region   5 islands   40 two-input gates for two 18-gate clamps
+#   access_rdata         2 islands   by the register block's read multiplexer
+#   ahb_rdata            2 islands   by the AHB read multiplexer, on hclk
+#   grid                23 islands   over the rest of the rows
+# 32 islands are 608 cells and 70.5 um2, 1.0% of the 62,900 cells and 0.8%
+# of the 9,130 um2 of cell area at global routing, taps left out.
+export SCU_SPARES_TCL ?= $(SCU_FLOW)/spares.tcl
+export SCU_SPARE_MIX  = SDFHx1_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 \
+                        AND2x2_ASAP7_75t_L 2 OR2x2_ASAP7_75t_L 2 XOR2x1_ASAP7_75t_L 1 \
+                        AO22x1_ASAP7_75t_L 1 AO21x1_ASAP7_75t_L 1 OA21x2_ASAP7_75t_L 1 \
+                        INVx1_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2
+export SCU_SPARE_TIE  = TIELOx1_ASAP7_75t_R
+# The flow drops MACRO_PLACE_HALO after the floorplan, so the spare cells
+# read the halo under a name of their own.
+export SCU_SPARE_HALO = $(MACRO_PLACE_HALO)
+export SCU_SPARE_REQUANT_ISLANDS = 5
+export SCU_SPARE_REQUANT_GATES   = u_engine.u_gate_requant u_register_gate
+export SCU_SPARE_LANE_REGISTERS  = ^u_engine\.u_requant\.g_bank\[(\d+)\]\.u_lane\.out_value
+export SCU_SPARE_READ_ISLANDS    = 2
+export SCU_SPARE_READ_REGISTERS  = access ^u_ctrl\.access_rdata ahb ^u_ahb\.ahb_rdata
+export SCU_SPARE_GRID_ISLANDS    = 23
 
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

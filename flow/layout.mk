@@ -46,7 +46,7 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
 
-.PHONY: floorplan place picture check-floorplan cts clock-report grt route final gds views picture-routed readme-picture unit-picture stage-report
+.PHONY: floorplan place picture check-floorplan cts clock-report spare-report grt route final gds views picture-routed readme-picture unit-picture stage-report
 
 # A new netlist or SDC drops the flow's own database, so that every stage
 # after it is built again.
@@ -140,6 +140,23 @@ clock-report:
 	$(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/flow/clock_report.tcl > $(CLOCK_REPORT) 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|parasitics|clk|hclk|  SRAM|clock gate|port registers|clock report)' $(CLOCK_REPORT); \
 	exit $$status
+
+# SPARE CELLS
+# The spare cells by type, place, island and clock gate, held to the counts
+# that the requantizer's clamp needs, with every flop on a chain and a gated
+# clock and every input tied. The report lies beside the database's own.
+SPARE_DB ?= $(FINAL_RESULTS)/6_final.odb
+SPARE_REQUANT_FLOPS ?= 2 4
+SPARE_CLAMP_GATES ?= 36
+SPARE_REPORT ?= $(subst /results/,/reports/,$(dir $(SPARE_DB)))spares_$(notdir $(basename $(SPARE_DB))).rpt
+
+spare-report:
+	mkdir -p $(dir $(SPARE_REPORT))
+	SPARE_DB=$(SPARE_DB) SPARE_CONFIG=$(LAYOUT_ROOT)/flow/config.mk SPARE_REQUANT_FLOPS="$(SPARE_REQUANT_FLOPS)" \
+	SPARE_CLAMP_GATES=$(SPARE_CLAMP_GATES) SPARE_UNGATED_CLOCKS=hclk \
+	$(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/flow/spare_report.tcl > $(SPARE_REPORT) 2>&1 || status=$$?; \
+	grep -v -E 'generated-by' $(SPARE_REPORT); \
+	exit $${status:-0}
 
 # ROUTING
 # Global routing is judged for overflow and timing before detailed routing

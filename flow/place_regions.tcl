@@ -120,6 +120,22 @@ set widening [ord::microns_to_dbu $::env(SCU_REQUANT_REGION_WIDENING)]
 set left [expr { [$west_bank xMax] - $widening }]
 set right [expr { [$east_bank xMin] + $widening }]
 set top [expr { min([$west_bank yMin], [$east_bank yMin]) }]
-set depth [expr { [cells_area $lanes] / $::env(SCU_REQUANT_REGION_DENSITY) / [ord::dbu_to_microns [expr { $right - $left }]] }]
+
+# Spare islands are placed in the region after the first placement, so
+# their area is counted in now.
+set spare_area 0.0
+if { [env_var_exists_and_non_empty SCU_SPARES_TCL] } {
+  set island_area 0.0
+  foreach {master_name count} [concat $::env(SCU_SPARE_MIX) $::env(SCU_SPARE_TIE) 1] {
+    set master [[ord::get_db] findMaster $master_name]
+    if { $master eq "NULL" } {
+      utl::error FLW 915 "No spare cell $master_name in the libraries."
+    }
+    set island_area [expr { $island_area + $count * [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+  }
+  set spare_area [expr { $island_area * $::env(SCU_SPARE_REQUANT_ISLANDS) }]
+  puts [format "requant_lanes: %.1f um2 kept for %d spare islands" $spare_area $::env(SCU_SPARE_REQUANT_ISLANDS)]
+}
+set depth [expr { ([cells_area $lanes] + $spare_area) / $::env(SCU_REQUANT_REGION_DENSITY) / [ord::dbu_to_microns [expr { $right - $left }]] }]
 make_region $block requant_lanes $lanes $left [expr { $top - [ord::microns_to_dbu $depth] }] $right $top
 

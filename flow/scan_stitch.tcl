@@ -1,6 +1,8 @@
 # FIRST PLACEMENT
-# Chains are ordered by where their flops land in a plain placement. The
-# timing-driven placement that follows starts again from the centre.
+# Chains are ordered, and spare islands placed, by where the cells land in
+# this placement. The main placement that follows starts again from the
+# centre. Both are timing-driven, because a plain placement here put read
+# data registers up to 50 um from where the main one took them.
 set block [ord::get_db_block]
 set unplaced 0
 foreach inst [$block getInsts] {
@@ -9,7 +11,14 @@ foreach inst [$block getInsts] {
   }
 }
 if { $unplaced > 0 } {
-  global_placement -density [place_density_with_lb_addon]
+  global_placement -density [place_density_with_lb_addon] -timing_driven
+}
+
+# SPARE CELLS
+# Spare islands go by the registers of this placement, and their flops are
+# stitched with the rest.
+if { [env_var_exists_and_non_empty SCU_SPARES_TCL] } {
+  source $::env(SCU_SPARES_TCL)
 }
 
 # CLOCK DOMAINS
