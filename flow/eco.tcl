@@ -1,5 +1,5 @@
 # INPUTS
-foreach name {ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_START_DB ECO_SDC ECO_SLOW_LIBS ECO_FAST_LIBS ECO_RC ECO_RULES ECO_DONT_USE ECO_RESULTS ECO_REPORTS} {
+foreach name {ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_START_DB ECO_SDC ECO_SLOW_LIBS ECO_FAST_LIBS ECO_RC ECO_RULES ECO_DONT_USE ECO_RESULTS ECO_REPORTS} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     utl::error FLW 940 "ECO: $name is not set."
   }
@@ -164,12 +164,16 @@ step_done prepare
 # Each repair runs only where an end misses its margin, because hold repair
 # also pads ends that meet it narrowly. Buffers are never removed and logic
 # is never restructured, so the netlist differs in sizes and buffers only.
+# The functional constraints hold scan_en at 0, and this session then
+# gives its tree no slew, while sign-off judges the slew there in every
+# mode (0.36 ns against 0.32 on one branch of the base). Slew and
+# capacitance are repaired with scan_en free, to a margin.
+unset_case_analysis [get_ports scan_en]
 set slew_violations [sta::max_slew_violation_count]
 set cap_violations [sta::max_capacitance_violation_count]
 utl::info FLW 947 "ECO: $slew_violations slew and $cap_violations capacitance violations before repair."
-if { $slew_violations > 0 || $cap_violations > 0 } {
-  repair_design
-}
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
 
 set setup_margin $::env(ECO_SETUP_MARGIN)
 if { [worst_slack slow max] < $setup_margin } {
@@ -373,7 +377,9 @@ if { [worst_slack slow max] < 0 || min([worst_slack slow min], [worst_slack fast
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -violators
-utl::info FLW 953 "ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after the route."
+unset_case_analysis [get_ports scan_en]
+utl::info FLW 953 "ECO: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations after the route, scan_en free."
+set_case_analysis 0 [get_ports scan_en]
 step_done final_timing
 
 # RESULT
