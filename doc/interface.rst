@@ -190,7 +190,8 @@ Each accumulator then leaves as
 
 with `SCALEc` the unsigned 16-bit scale of column c, the product exact in 48
 bits, the division rounded to nearest with ties away from zero, and the result
-saturated to [-128, 127]. For SHIFT = 0 no rounding takes place.
+saturated to [-128, 127]. For SHIFT = 0 no rounding takes place. Where the
+layer's `RELU` is 1, a negative y leaves as 0, so the result is max(0, y).
 
 The results of a tile leave as N beats on `res_*`, output voxel 0 first, in
 order of output voxel. A voxel that no pair names leaves as
@@ -459,7 +460,8 @@ Reserved bits read 0.
      - `INFO`
      - fabric
      - RO
-     - `[3:0]` COLS; `[15:8]` 1, the revision of this map
+     - `[3:0]` COLS; `[15:8]` the revision of this map: 2 from release 1.2,
+       1 before
    * - 0x004
      - `GROUP`
      - core
@@ -474,7 +476,8 @@ Reserved bits read 0.
      - `SHIFT`
      - core
      - RW, pending
-     - `[5:0]` right shift of the requantizer; reset 0
+     - `[5:0]` right shift of the requantizer; `[8]` `RELU`, from release
+       1.2; reset 0
    * - 0x010
      - `STATUS`
      - core
@@ -520,7 +523,10 @@ A write to a pending register changes its pending copy. The pending copies of
 `PAD_LIMIT`, `SHIFT` and `SCALE*` are taken into the layer's copy at every
 accepted layer-first header. Grouping uses the layer's copy of `PAD_LIMIT` for
 every tile of the layer, and the requantizer loads the layer's copy of `SHIFT`
-and `SCALE*` when each tile's drain starts. A read returns the pending copy.
+(`RELU` included) and `SCALE*` when each tile's drain starts. A read returns
+the pending copy. A write to `SHIFT` while a drain runs therefore reaches
+neither that drain nor the layer in flight, and `RELU` written while the
+macro is idle takes effect at the next layer-first header.
 `GROUP` takes effect at the next header.
 
 Several pending completions are sent in the order done, dropped, malformed.

@@ -20,10 +20,11 @@ FLOW_HOME      ?= /opt/orfs/flow
 # Settings that name the router's own options.
 include $(LAYOUT_ROOT)/tools/layout/layout.mk
 
-# The ECO stage on the routed database. Its result is the signed-off
-# layout, which the views, the pictures and the routed checks read.
+# The timing ECO stage on the routed database gives the signed-off base.
+# The functional ECO on its spare cells (flow/spare_eco.mk) gives the
+# variant relu, which the views, the pictures and the routed checks read.
 include $(LAYOUT_ROOT)/flow/eco.mk
-FINAL_VARIANT ?= $(ECO_VARIANT)
+FINAL_VARIANT ?= relu
 FINAL_RESULTS  = $(LAYOUT_WORK)/results/asap7/scu/$(FINAL_VARIANT)
 FINAL_REPORTS  = $(LAYOUT_WORK)/reports/asap7/scu/$(FINAL_VARIANT)
 
@@ -46,7 +47,7 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
 
-.PHONY: floorplan place picture check-floorplan cts clock-report spare-report grt route final gds views picture-routed readme-picture unit-picture stage-report
+.PHONY: floorplan place picture check-floorplan cts clock-report spare-report clamp-margin grt route final gds views picture-routed readme-picture unit-picture stage-report
 
 # A new netlist or SDC drops the flow's own database, so that every stage
 # after it is built again.
@@ -157,6 +158,26 @@ spare-report:
 	$(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/flow/spare_report.tcl > $(SPARE_REPORT) 2>&1 || status=$$?; \
 	grep -v -E 'generated-by' $(SPARE_REPORT); \
 	exit $${status:-0}
+
+# ROOM FOR THE CLAMP
+# The functional ECO puts two gate levels and their wire (40 to 60 ps at
+# SS) between the lanes' output registers and the row registers. Every such
+# end must show that much slack on the signed-off base, plus the ECO
+# stage's setup margin.
+MARGIN_DB ?= $(ECO_RESULTS)/6_final.odb
+CLAMP_DELAY_PS ?= 60
+CLAMP_REPORT = $(subst /results/,/reports/,$(dir $(MARGIN_DB)))clamp_margin.rpt
+
+clamp-margin:
+	mkdir -p $(dir $(CLAMP_REPORT))
+	MARGIN_LIBS="$(LAYOUT_SLOW_LIBS)" MARGIN_DB=$(MARGIN_DB) MARGIN_SDC=$(LAYOUT_SDC) \
+	MARGIN_RC=$(LAYOUT_PLATFORM)/setRC.tcl MARGIN_RULES=$(LAYOUT_PLATFORM)/rcx_patterns.rules \
+	MARGIN_FROM='^u_engine\.u_requant\.g_bank\[[0-9]+\]\.u_lane\.out_value' \
+	MARGIN_TO='^u_engine\.u_requant\.(assembly|fifo_data)\[' \
+	MARGIN_NEED_PS=$$(( $(CLAMP_DELAY_PS) + $(ECO_SETUP_MARGIN) )) \
+	$(OPENROAD_EXE) -threads 4 -exit $(LAYOUT_ROOT)/flow/path_margin.tcl > $(CLAMP_REPORT) 2>&1 || status=$$?; \
+	grep -E '^(short|paths from|PATH MARGIN)' $(CLAMP_REPORT); \
+	grep -q '^PATH MARGIN PASS' $(CLAMP_REPORT) && exit $${status:-0}; exit 1
 
 # ROUTING
 # Global routing is judged for overflow and timing before detailed routing

@@ -234,8 +234,10 @@ foreach inst $spares {
   if { ![$inst isFixed] } {
     dict lappend problems unfixed $name
   }
-  if { $flop == [$inst isDoNotTouch] } {
-    dict lappend problems touch "$name (dont_touch [$inst isDoNotTouch])"
+  # Flops are left free for the tree builder, and the timing ECO stage
+  # later marks every cell on a clock dont_touch, so only logic is held here.
+  if { !$flop && ![$inst isDoNotTouch] } {
+    dict lappend problems touch "$name (dont_touch 0)"
   }
 
   # Inputs held by a tie cell: every input of a logic cell, D of a flop.
@@ -401,7 +403,7 @@ dict for {problem names} $problems {
     enable "spare flops whose SE is not driven from scan_en"
     moved "spares moved or resized since they were placed"
     unfixed "spares not fixed"
-    touch "spare flops with dont_touch, or logic, ties and tie nets without it"
+    touch "logic, ties and tie nets without dont_touch"
   } $problem]
   set names [lsort -unique $names]
   verdict [expr { [llength $names] == 0 }] $problem "[llength $names] $detail: [lrange $names 0 4]"
