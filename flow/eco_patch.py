@@ -952,6 +952,9 @@ class Planner:
                 if cell["kind"] == "flop":
                     if pin == "D":
                         reached.add(register_name(instance))
+                    else:
+                        # A scan path keeps the unclamped value.
+                        reached.add(f"{pin} of {register_name(instance)}")
                 elif cell["kind"] == "comb":
                     frontier += [pins[p] for p in cell["outputs"] if p in pins]
         return reached
@@ -976,6 +979,21 @@ class Planner:
             if direction == "output" and not any(port.startswith(p) for p in self.recipe.get("outputs_not_compared", [])):
                 if self.values_base.get(port) != self.values_patched.get(port):
                     wrong.append(port)
+        return wrong
+
+    def check_scan(self):
+        """With scan_en at 1 every register of the base takes the same next
+        value as before the patch, so the chains shift as they did."""
+        original = Design(self.arguments.base, self.base.library, {**self.base.constants, "scan_en": 1})
+        patched = self.base
+        saved = patched.constants
+        patched.constants = {**saved, "scan_en": 1}
+        variables = dict(self.variables)
+        before = original.simulate(variables)
+        after = patched.simulate(variables)
+        patched.constants = saved
+        wrong = [register for register in original.registers
+                 if original.next_state(before, register) != patched.next_state(after, register)]
         return wrong
 
     def check_proof(self):
@@ -1038,6 +1056,10 @@ def main():
         if wrong:
             fail(f"after the patch {len(wrong)} registers or outputs differ in simulation: {wrong[:6]}")
         planner.say(f"simulation: every register and output agrees over {WIDTH} patterns")
+        scan_wrong = planner.check_scan()
+        if scan_wrong:
+            fail(f"the patch changes the scan shift of {len(scan_wrong)} registers: {scan_wrong[:6]}")
+        planner.say("scan: with scan_en at 1 every register shifts as in the base")
         failed = planner.check_proof()
         if failed is None:
             planner.say(f"proof: {len(planner.targets())} changed and new registers proved equal")

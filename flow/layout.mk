@@ -131,7 +131,7 @@ cts: $(LAYOUT_RESULTS)/3_place.odb
 CLOCK_DB ?= $(LAYOUT_RESULTS)/4_cts.odb
 CLOCK_SDC ?= $(LAYOUT_RESULTS)/4_cts.sdc
 
-CLOCK_REPORT = $(LAYOUT_REPORTS)/clock_$(notdir $(basename $(CLOCK_DB))).rpt
+CLOCK_REPORT = $(subst /results/,/reports/,$(dir $(CLOCK_DB)))clock_$(notdir $(basename $(CLOCK_DB))).rpt
 CLOCK_NAMES ?= clk hclk
 
 clock-report:

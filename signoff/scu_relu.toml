@@ -9,12 +9,13 @@ def = "build/layout/results/asap7/scu/relu/6_final.def"
 gds = "build/layout/results/asap7/scu/relu/6_final.gds"
 
 # The ECO moves pin connections of placed spare cells and routes the changed
-# nets again, so every cell stays where the base put it and only the signal
-# layers and their vias may differ.
+# nets again, so every cell stays where the base put it, and the layers held
+# here (the contacts, the supply layers and the vias to them) keep every
+# shape. Only the signal layers M1 to M7 and their vias may differ.
 [frozen]
 start = "build/layout/results/asap7/scu/eco/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "a change of metal alone on the spare cells of the signed-off base: ports, pins, their order, the outline, the clock tree and every cell with its place stay, and only M1 to M7 and their vias may change"
 
 # GOALS
