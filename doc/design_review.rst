@@ -5,7 +5,9 @@ The plan of `scu` was reviewed before design work by reading it against the
 requirements and working concrete cases through it. Rows R1 to R14 come from
 the first review, rows R15 to R19 from a second review of the revised plan,
 rows R20 to R22 from a reading of the signed-off layout and its documents,
-and rows R23 to R27 from a reading of the plan for the 1.15 GHz grade.
+rows R23 to R27 from a reading of the plan for the 1.15 GHz grade, and rows
+R28 to R33 from two readings of the plan for release 1.2 (spare cells and the
+fused ReLU as a metal-only ECO).
 Each row gives the failing case, its severity, the fix now in the plan or the
 reason for none, and the test or run that covers it. The status is the result of
 the named runs at the commit of the last whole sign-off run in runs/.
@@ -344,4 +346,84 @@ the named runs at the commit of the last whole sign-off run in runs/.
        fabric reset, and the pair table from `make pair-timing`.
      - Bench reset stream run at 869 ps (180 headers, 182 held);
        `make pair-timing`; `make stage-report`.
+     - passed
+   * - R28
+     - Spare flip-flops taken by type and distance alone sit on the branch
+       of the unit around them. In the requantizer region the lanes
+       (`u_gate_requant`) sit beside the sequencer's layer copies
+       (`u_register_gate`). A layer copy of `RELU` on the requantizer's
+       branch misses the layer-first header's edge while the macro is idle,
+       and a drain copy on the register block's branch misses the first
+       drain edge when no beat or access falls on it. A metal change cannot
+       move a clock pin afterwards.
+     - serious
+     - Each spare flop takes a named gated clock, listed by the spare
+       report: 5 on `u_gate_requant` and 5 on `u_register_gate` in the
+       requantizer region. The planner gives each new register the nearest
+       free spare on the gated clock of its register in the patched
+       netlist, and stops when there is none.
+     - Patched bench `relu_cases` (`RELU` written while idle, then a quiet
+       layer-first tile) and `relu_reset` (drains whose first edge carries
+       no beat and no access); equivalence of the ECO's netlist, which
+       compares each register's clock.
+     - passed
+   * - R29
+     - The clamp was budgeted as one gate, 20 to 40 ps. Each bit needs the
+       sign and the drain's `RELU`, so it is two gate levels with a fanout
+       of eight on the sign, about 40 to 60 ps at SS, against 27 ps of setup
+       slack at sign-off and a 20 ps ECO margin.
+     - moderate
+     - The clamp sits between each lane's output register and the row
+       assembly. `make clamp-margin` holds every row register's path from
+       the lane registers on the base to 60 ps plus the 20 ps margin.
+     - `make clamp-margin` on the base: 199.2 ps on the worst of 384 ends;
+       the ECO's change record: worst setup at SS over the 390 ends of the
+       change 33.00 ps before and 32.83 ps after, hold at FF 44.42 ps.
+     - passed
+   * - R30
+     - About 600 spare cells on a grid could not also hold twice the
+       clamp's gates near the result registers: on `res_data` the clamp is
+       54 gates, so 108 near one place.
+     - moderate
+     - The clamp is on the two lanes (18 gates). The requantizer region
+       holds 40 two-input gates that can form it, and the register
+       read-back and the revision constant get islands of their own.
+     - `make spare-report` on the base: counts by type, place and gated
+       clock.
+     - passed
+   * - R31
+     - Release 1.1 has no spare cells, so the base of release 1.2 is a new
+       placement, tree and routing of the same RTL, and a `[frozen]` check
+       with base layers against release 1.1 would fail on 608 added cells
+       and nearly every moved one.
+     - moderate
+     - The base of release 1.2 is signed off and kept buildable on its own
+       (`signoff/scu.toml`), and the documents say that the change is
+       metal-only against that base.
+     - Sign-off of the base by `signoff/scu.toml`; `[frozen]` with base
+       layers of the ECO against the base's signed-off DEF in
+       `signoff/scu_relu.toml`.
+     - passed
+   * - R32
+     - The ECO's equivalence check compares a netlist whose cones come from
+       the base's synthesis with a new synthesis of the patched copy. The
+       proof of the RTL already leaves 677 multiplier points undecided, and
+       in the equivalence check an undecided point fails, so a patch that
+       changes how any multiplier maps fails it.
+     - serious
+     - The patched copy is synthesized with the base's script and settings,
+       and the change stays out of the lane module.
+     - Trial of sign-off's equivalence check between the base's netlist and
+       the patched synthesis: 387 registers differ, exactly those of the
+       change, the 3 new ones have no partner, and no point is undecided;
+       the ECO's equivalence check in its sign-off.
+     - passed
+   * - R33
+     - The plan's utilization step (600 cells from 59.2% to about 60%)
+       implies 0.46 um2 a cell, while the mix averages about 0.12 um2.
+     - moderate
+     - Count and area of the spare cells are derived from the library's
+       cell areas, per place and in all: 608 cells, 70.5 um2, 0.2 points of
+       the core.
+     - `make spare-report`; `make cell-mix`.
      - passed

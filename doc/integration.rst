@@ -291,7 +291,7 @@ the chain quiet). It lists the sequential, combinational and clock network
 groups of the standard cells with their leakage, and the SRAMs at the
 specification's 3 mW for each 256x64 and 8 mW for each 256x256 at 1.06 GHz,
 scaled to 3.26 and 8.68 mW at 1.15 GHz. The figures below are from the report
-of release 1.1.
+of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -303,33 +303,70 @@ of release 1.1.
      - total (estimate)
    * - TT
      - workload
-     - 22.55 mW
+     - 22.15 mW
      - 43.4 mW
-     - 66.0 mW
+     - 65.6 mW
    * - TT
      - idle
-     - 0.71 mW
+     - 0.77 mW
      - 0
-     - 0.71 mW
+     - 0.77 mW
    * - SS
      - workload
-     - 18.29 mW
+     - 18.00 mW
      - 43.4 mW
-     - 61.7 mW
+     - 61.4 mW
    * - SS
      - idle
-     - 0.91 mW
+     - 1.00 mW
      - 0
-     - 0.91 mW
+     - 1.00 mW
 
 The SRAM figures hold at full rate. The specification gives no idle figure,
 so the idle window counts each SRAM in proportion to the cycles in which its
 clock pin had an edge, which is none while its clock gate is closed. SRAM
-leakage is not counted. Idle power is 3.16% of the workload's at TT and
-5.00% at SS, where leakage takes 0.38 of the 0.91 mW. The sign-off power
+leakage is not counted. Idle power is 3.50% of the workload's at TT and
+5.56% at SS, where leakage takes 0.43 of the 1.00 mW. The spare cells add
+leakage and, on gated branches, clock pin load only. The sign-off power
 figure covers the whole workload run at TT, idle stretches included, takes
 the SRAMs at the specification's unscaled figures and adds the SRAM views'
 own Liberty power to them, so it differs from this report's workload total.
+
+Release 1.2
+-----------
+
+Release 1.2 adds `RELU` in `SHIFT[8]`: where the layer's `RELU` is 1, every
+negative result leaves as 0. It was made as a change of metal alone on
+spare cells of a new base layout, so the abstract is the one that the
+accelerator has already placed.
+
+- The LEF is byte for byte the base's (`make lef-unchanged`), with the same
+  outline, pins, pin order and M9 straps, and the pitch of the array does
+  not change.
+- The GDS differs from the base on M1 to M7 and their vias only. Release 1.1
+  has no spare cells, so the base of 1.2 is itself a new layout of the same
+  RTL, and its GDS differs from release 1.1 on every layer.
+- The Liberty views, the netlist and the SPEF are new, so the accelerator
+  times the array again. The port timing of the 1.2 base and of release 1.2
+  is within the same budgets as release 1.1.
+- Software tells the revisions apart by `INFO[15:8]`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - `INFO[15:8]`
+     - `SHIFT[8]`
+   * - releases 1.0 and 1.1, and the base of release 1.2
+     - 1
+     - reserved: reads 0, a write is ignored
+   * - release 1.2
+     - 2
+     - `RELU`, reset 0, pending until the next layer-first header
+
+A driver that writes `RELU` on revision 1 gets results without the clamp, so
+it must read `INFO` first and clamp the results itself where the revision
+is 1.
 
 Views handed over
 -----------------

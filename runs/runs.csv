@@ -29,3 +29,8 @@ eco,layout_869-eco,6aa9c6c,0.0202,0.0,0.0135,0,0,20601,62671
 signoff,signoff_869-1,6d2392f,0.0270,0.0,0.0103,0,0,20601,62671
 signoff,release_1_1-1,987d0a1,0.0270,0.0,0.0103,0,0,20601,62671
 signoff,release_1_1-2,987d0a1,0.0270,0.0,0.0103,0,0,20601,62671
+grt,release_1_2-spare1,756509e,0.0134,0.0,0.0160,0,,,62872
+eco,release_1_2-base,36b35ae,0.0207,0.0,0.0134,0,0,20333,62873
+signoff,release_1_2-base,36b35ae,0.0269,0.0,0.0125,0,0,20333,62873
+eco,release_1_2-relu,6a2425b,0.0207,0.0,0.0134,0,0,20333,62873
+signoff,release_1_2-relu-1,67f8da8,0.0269,0.0,0.0125,0,0,20333,62873
