@@ -174,3 +174,38 @@ lef-unchanged`` found the LEF equal to the base's.
 
 Not run: the stricter window sample of the DRC deck beyond the 73 windows
 that sign-off draws.
+
+Release run
+-----------
+
+The release is commit e79ed17. From a fresh clone of it with an empty build
+folder, ``make signoff`` took 57 minutes on 8 threads and rebuilt synthesis,
+the base with its spare cells and timing ECO stage, the spare report and the
+clamp margin, the patched copy and its synthesis, the plan and the
+functional ECO, the views of both layouts and the hand-off folder of the
+ECO's result::
+
+  PATH MARGIN PASS
+  proof: u_ahb.ahb_rdata[8] differs; its counterexample joins the patterns
+  proof: 390 changed and new registers proved equal
+  ECO PLAN PASS
+  [INFO FLW-0970] Spare ECO: 121 pins moved, 35 spare cells used, 82 nets to route again.
+  HANDOFF: 13 files, commit e79ed172c22c
+  SIGNOFF PASS scu: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS scu_relu: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  8 passed, 0 failed           (base-checks)
+  8 passed, 0 failed           (signoff-checks on the ECO's result)
+  5 passed, 0 failed
+
+The plan and the base's DEF were byte for byte those of the working build,
+so the planner's search repeats. Each configuration's record check compared
+its figures with runs/signoff.csv and found them within tolerance. The lock
+check was not applicable, because the clone stands alone. The manifest names
+the commit and a clean working tree::
+
+  # commit        e79ed172c22cc1373c0eda0bbe8e6c50c3513791
+  # working tree  clean
+  scu.lef           51553  7b16c6c2...  abstract with the outline, signal pins, M9 supply straps and obstructions
+
+CI (``.ci/run``, ``make ci``) passed on a clean clone of the same commit with
+an empty HOME: 7 passed, 0 failed, in 12 minutes.
