@@ -207,5 +207,19 @@ the commit and a clean working tree::
   # working tree  clean
   scu.lef           51553  7b16c6c2...  abstract with the outline, signal pins, M9 supply straps and obstructions
 
+On that build, ``signoff run signoff/scu_relu.toml --release`` and then
+``signoff run signoff/scu.toml --release`` applied the release bars::
+
+  PASS  goals        12 of 12 items passed, 0 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS scu_relu: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS scu: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Nothing was pending. The patched RTL's mutants left the same three
+survivors as the frozen RTL's, in the weight buffer, a pair memory's read
+register and the gather unit.
+
 CI (``.ci/run``, ``make ci``) passed on a clean clone of the same commit with
 an empty HOME: 7 passed, 0 failed, in 12 minutes.

@@ -36,3 +36,5 @@ eco,release_1_2-relu,6a2425b,0.0207,0.0,0.0134,0,0,20333,62873
 signoff,release_1_2-relu-1,67f8da8,0.0269,0.0,0.0125,0,0,20333,62873
 signoff,release_1_2-base-2,e79ed17,0.0269,0.0,0.0125,0,0,20333,62873
 signoff,release_1_2-relu-2,e79ed17,0.0269,0.0,0.0125,0,0,20333,62873
+signoff,release_1_2-relu-release,e79ed17,0.0269,0.0,0.0125,0,0,20333,62873
+signoff,release_1_2-base-release,e79ed17,0.0269,0.0,0.0125,0,0,20333,62873

@@ -134,7 +134,9 @@ Each release is named by its commit. A tag is stated only where a fresh clone
 of this repository shows it.
 
 Release 1.2 is commit e79ed17 (run record "Release 1.2: spare cells and the
-ReLU ECO"). It adds `RELU` (`SHIFT[8]`) and revision 2 of the
+ReLU ECO"). From a fresh clone of it, `make signoff` passed, and both
+configurations then ended in SIGNOFF PASS with `--release` and nothing
+pending. It adds `RELU` (`SHIFT[8]`) and revision 2 of the
 register map, made by metal alone on the spare cells of a new base layout
 of the frozen RTL. The base is signed off by `signoff/scu.toml` and the ECO's
 result by `signoff/scu_relu.toml`, and the hand-off folder holds the views of
