@@ -209,6 +209,7 @@ module scu #(
   logic               drain_start;
   logic [9:0]         out_voxels;
   logic [5:0]         shift;
+  logic               relu;
   logic [COLS*16-1:0] scale;
   logic               drain_done;
   logic               access_request;
@@ -253,6 +254,7 @@ module scu #(
     .drain_start           (drain_start),
     .out_voxels            (out_voxels),
     .shift                 (shift),
+    .relu                  (relu),
     .scale                 (scale),
     .drain_done            (drain_done),
     .memory_select         (memory_select),
@@ -338,6 +340,7 @@ module scu #(
     .drain_start    (drain_start),
     .out_voxels     (out_voxels),
     .shift          (shift),
+    .relu           (relu),
     .scale          (scale),
     .drain_done     (drain_done),
     .res_data       (res_data),

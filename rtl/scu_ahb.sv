@@ -40,7 +40,7 @@ module scu_ahb #(
   localparam logic [9:0] WORD_COMPLETIONS = 10'd18;
   localparam logic [9:0] WORD_MISSING     = 10'd7;
   localparam logic [9:0] WORD_CORE_LAST   = 10'd15;
-  localparam logic [7:0] MAP_REVISION     = 8'd1;
+  localparam logic [7:0] MAP_REVISION     = 8'd2;
 
   typedef enum logic [1:0] {
     TARGET_ERROR,

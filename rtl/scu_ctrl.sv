@@ -35,6 +35,7 @@ module scu_ctrl #(
   output logic                drain_start,
   output logic [9:0]          out_voxels,
   output logic [5:0]          shift,
+  output logic                relu,                  // layer copy of SHIFT[8]
   output logic [COLS*16-1:0]  scale,
   input  logic                drain_done,
   output logic                memory_select,         // 1: the engine owns the input memories
@@ -173,6 +174,7 @@ module scu_ctrl #(
   // REGISTER BLOCK
   logic [10:0] pending_pad_limit;
   logic [5:0]  pending_shift;
+  logic        pending_relu;
   logic [15:0] pending_scale [COLS];
   logic [15:0] layer_scale [COLS];
   logic [23:0] compute_cycles;
@@ -198,7 +200,7 @@ module scu_ctrl #(
     case (access_address)
       ADDRESS_GROUP:          read_value[4:0]   = group;
       ADDRESS_PAD_LIMIT:      read_value[10:0]  = pending_pad_limit;
-      ADDRESS_SHIFT:          read_value[5:0]   = pending_shift;
+      ADDRESS_SHIFT:          read_value[8:0]   = {pending_relu, 2'd0, pending_shift};
       ADDRESS_STATUS:         read_value[5:0]   = status;
       ADDRESS_COMPUTE_CYCLES: read_value[23:0]  = compute_cycles;
       ADDRESS_SLOTS:          read_value[15:0]  = slots;
@@ -214,8 +216,10 @@ module scu_ctrl #(
       group             <= 5'd0;
       pending_pad_limit <= 11'd0;
       pending_shift     <= 6'd0;
+      pending_relu      <= 1'b0;
       pad_limit         <= 11'd0;
       shift             <= 6'd0;
+      relu              <= 1'b0;
       for (int column = 0; column < COLS; column++) begin
         pending_scale[column] <= 16'd0;
         layer_scale[column]   <= 16'd0;
@@ -226,6 +230,7 @@ module scu_ctrl #(
       if (layer_capture) begin
         pad_limit <= pending_pad_limit;
         shift     <= pending_shift;
+        relu      <= pending_relu;
         for (int column = 0; column < COLS; column++)
           layer_scale[column] <= pending_scale[column];
       end
@@ -234,7 +239,10 @@ module scu_ctrl #(
         case (access_address)
           ADDRESS_GROUP:     group             <= access_wdata[4:0];
           ADDRESS_PAD_LIMIT: pending_pad_limit <= access_wdata[10:0];
-          ADDRESS_SHIFT:     pending_shift     <= access_wdata[5:0];
+          ADDRESS_SHIFT: begin
+            pending_shift <= access_wdata[5:0];
+            pending_relu  <= access_wdata[8];
+          end
           default:
             for (int column = 0; column < COLS; column++)
               if (access_address == 4'(8 + column))

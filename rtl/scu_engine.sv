@@ -37,6 +37,7 @@ module scu_engine #(
   input  logic                 drain_start,      // pulse
   input  logic [9:0]           out_voxels,       // 1 to 512
   input  logic [5:0]           shift,            // layer copy, taken at drain_start
+  input  logic                 relu,             // layer copy, taken at drain_start
   input  logic [COLS*16-1:0]   scale,            // layer copy, taken at drain_start
   output logic                 drain_done,       // pulse, last result beat accepted
 
@@ -335,6 +336,7 @@ module scu_engine #(
     .drain_start (drain_start),
     .out_voxels  (out_voxels),
     .shift       (shift),
+    .relu        (relu),
     .scale       (scale),
     .drain_done  (drain_done),
     .res_data    (res_data),

@@ -13,6 +13,7 @@ module scu_requant #(
   input  logic                       drain_start,
   input  logic [9:0]                 out_voxels,
   input  logic [5:0]                 shift,
+  input  logic                       relu,
   input  logic [COLS*16-1:0]         scale,
   output logic                       drain_done,
 
@@ -34,6 +35,7 @@ module scu_requant #(
   logic                      drain_run;
   logic [9:0]                voxels;
   logic [5:0]                shift_active;
+  logic                      relu_active;
   logic [COLS*16-1:0]        scale_active;
   logic [47:0]               bias_positive;
   logic [47:0]               bias_negative;
@@ -51,6 +53,7 @@ module scu_requant #(
   logic [1:0]                lane_last;
   logic [1:0][2:0]           lane_column;
   logic [1:0][7:0]           lane_value;
+  logic [1:0][7:0]           lane_result;
   logic [1:0][COLS*8-1:0]    assembly;
   logic [1:0][COLS*8-1:0]    assembly_next;
   logic [1:0][1:0]           fifo_count;
@@ -92,6 +95,12 @@ module scu_requant #(
       bias_positive <= shift == 6'd0 ? 48'd0 : 48'd1 << (shift - 6'd1);
       bias_negative <= shift == 6'd0 ? 48'd0 : (48'd1 << (shift - 6'd1)) - 48'd1;
     end
+
+  always_ff @(posedge clk)
+    if (rst)
+      relu_active <= 1'b0;
+    else if (drain_start)
+      relu_active <= relu;
 
   always_ff @(posedge clk)
     if (rst)
@@ -193,6 +202,9 @@ module scu_requant #(
       .out_value     (lane_value[bank])
     );
 
+    // RELU CLAMP
+    assign lane_result[bank] = (relu_active & lane_value[bank][7]) ? 8'd0 : lane_value[bank];
+
     // ROW ASSEMBLY
     // Fixed byte selects in a loop, because a part-select with a variable
     // base is written out by the mutation flow in a form that its simulator
@@ -201,7 +213,7 @@ module scu_requant #(
       assembly_next[bank] = assembly[bank];
       for (int column = 0; column < COLS; column++)
         if (lane_column[bank] == 3'(column))
-          assembly_next[bank][8*column +: 8] = lane_value[bank];
+          assembly_next[bank][8*column +: 8] = lane_result[bank];
     end
 
     always_ff @(posedge clk)
