@@ -27,7 +27,9 @@ IRQ_STATUS = 0x040
 IRQ_ENABLE = 0x044
 COMPLETIONS = 0x048
 
-MAP_REVISION = 1
+SHIFT_RELU = 1 << 8                  # RELU bit of SHIFT
+
+MAP_REVISION = 2
 OFFSETS = 27
 MAX_ROWS = 512
 MAX_PAIRS = 1536
@@ -59,8 +61,9 @@ def byte_of(word, index):
     return (word >> (8 * index)) & 0xFF
 
 
-def requantize(acc, scale, shift):
-    """saturate(round(acc x scale / 2^shift)), ties away from zero."""
+def requantize(acc, scale, shift, relu=False):
+    """saturate(round(acc x scale / 2^shift)), ties away from zero, and
+    max(0, that) with relu."""
     if not 0 <= scale < (1 << 16) or not 0 <= shift < 64:
         raise ModelError(f"scale {scale} or shift {shift} out of range")
     product = wrap32(acc) * scale
@@ -72,13 +75,14 @@ def requantize(acc, scale, shift):
             rounded = (product + half) >> shift
         else:
             rounded = -((-product + half) >> shift)
-    return max(-128, min(127, rounded))
+    value = max(-128, min(127, rounded))
+    return max(0, value) if relu else value
 
 
-def result_word(accs, scales, shift, cols):
+def result_word(accs, scales, shift, cols, relu=False):
     word = 0
     for column in range(cols):
-        value = requantize(accs[column], scales[column], shift)
+        value = requantize(accs[column], scales[column], shift, relu)
         word |= (value & 0xFF) << (8 * column)
     return word
 
@@ -194,8 +198,8 @@ class ScuModel:
 
         # core registers and state
         self.group = 0
-        self.pending = {"pad_limit": 0, "shift": 0, "scale": [0] * cols}
-        self.layer = {"pad_limit": 0, "shift": 0, "scale": [0] * cols}
+        self.pending = {"pad_limit": 0, "shift": 0, "relu": 0, "scale": [0] * cols}
+        self.layer = {"pad_limit": 0, "shift": 0, "relu": 0, "scale": [0] * cols}
         self.weights = {}
         self.weights_valid = False
         self.loading = None
@@ -307,6 +311,7 @@ class ScuModel:
             self.weights = {}
             self.layer = {"pad_limit": self.pending["pad_limit"],
                           "shift": self.pending["shift"],
+                          "relu": self.pending["relu"],
                           "scale": list(self.pending["scale"])}
 
         tile = Tile(number, channels, rows, out_voxels, layer_first, self.group, self.time)
@@ -421,9 +426,10 @@ class ScuModel:
         # Nothing changes the layer copy between this end beat and the drain,
         # because the next header is accepted only after the drain has begun.
         tile.acc = acc
-        tile.requant = (list(self.layer["scale"]), self.layer["shift"])
+        tile.requant = (list(self.layer["scale"]), self.layer["shift"], self.layer["relu"])
         for row in acc:
-            self.results.append(result_word(row, self.layer["scale"], self.layer["shift"], self.cols))
+            self.results.append(result_word(row, self.layer["scale"], self.layer["shift"], self.cols,
+                                            self.layer["relu"]))
             self.result_tile.append(tile.number)
         self.drain_tiles.append(tile)
         self.last_computed = tile
@@ -533,6 +539,7 @@ class ScuModel:
             self.pending["pad_limit"] = data & 0x7FF
         elif address == SHIFT:
             self.pending["shift"] = data & 0x3F
+            self.pending["relu"] = int(bool(data & SHIFT_RELU))
         elif SCALE0 <= address < SCALE0 + 32 and address % 4 == 0:
             column = (address - SCALE0) // 4
             if column < self.cols:
@@ -559,7 +566,7 @@ class ScuModel:
         if address == PAD_LIMIT:
             return self.pending["pad_limit"]
         if address == SHIFT:
-            return self.pending["shift"]
+            return self.pending["relu"] * SHIFT_RELU | self.pending["shift"]
         if SCALE0 <= address < SCALE0 + 32 and address % 4 == 0:
             column = (address - SCALE0) // 4
             return self.pending["scale"][column] if column < self.cols else 0

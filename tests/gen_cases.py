@@ -273,18 +273,21 @@ def random_scales(rng, cols, low=1, high=0xFFFF, zero_column=None):
 
 
 def requant_stats(model):
-    saturated = ties = values = 0
+    saturated = ties = values = clamped = 0
     for tile in model.tile_by_number.values():
-        scales, shift = tile.requant
+        scales, shift, relu = tile.requant
         for row in tile.acc:
             for column, acc in enumerate(row):
                 product = acc * scales[column]
                 values += 1
                 if shift and product % (1 << shift) == 1 << (shift - 1):
                     ties += 1
-                if sm.requantize(acc, scales[column], shift) in (-128, 127):
+                value = sm.requantize(acc, scales[column], shift)
+                if value in (-128, 127):
                     saturated += 1
-    return values, saturated, ties
+                if relu and value < 0:
+                    clamped += 1
+    return values, saturated, ties, clamped
 
 
 # CASES
@@ -832,6 +835,148 @@ def case_reset_base(seed, cols):
     return case
 
 
+def result_kinds(model, numbers):
+    """Results of the tiles before the RELU clamp, counted by kind."""
+    kinds = {"-128": 0, "negative": 0, "zero": 0, "rounded to zero": 0, "positive": 0, "127": 0}
+    for number in numbers:
+        tile = model.tile_by_number[number]
+        scales, shift, _ = tile.requant
+        for row in tile.acc:
+            for column, acc in enumerate(row):
+                value = sm.requantize(acc, scales[column], shift)
+                if value == -128:
+                    kinds["-128"] += 1
+                elif value == 127:
+                    kinds["127"] += 1
+                elif value < 0:
+                    kinds["negative"] += 1
+                elif value > 0:
+                    kinds["positive"] += 1
+                elif acc * scales[column]:
+                    kinds["rounded to zero"] += 1
+                else:
+                    kinds["zero"] += 1
+    return kinds
+
+
+def require_kinds(case, numbers, relu, wanted):
+    for number in numbers:
+        if case.model.tile_by_number[number].requant[2] != relu:
+            raise sm.ModelError(f"{case.name}: tile {number} does not drain with RELU {relu}")
+    kinds = result_kinds(case.model, numbers)
+    missing = [kind for kind in wanted if kinds[kind] == 0]
+    if missing:
+        raise sm.ModelError(f"{case.name}: no result of kind {', '.join(missing)} at RELU {relu}")
+
+
+ALL_KINDS = ("-128", "negative", "zero", "rounded to zero", "positive", "127")
+
+
+def shift_word(rng, shift, relu):
+    """SHIFT with random bits in its reserved fields."""
+    return rng.getrandbits(32) & ~(sm.SHIFT_RELU | 0x3F) | (sm.SHIFT_RELU if relu else 0) | shift
+
+
+def case_relu8(seed, cols):
+    case = Case("relu8", seed, cols)
+    rng = case.rng
+    group = 3
+    case.ready(1)
+    relu_tiles = []
+    plain_tiles = []
+
+    def tile(layer_first, out_voxels=96, total=260):
+        counts = spread_counts(rng, total, active=rng.randint(18, 27))
+        return make_tile(rng, 8, 96, out_voxels, layer_first, counts, groups=(group,))
+
+    # LAYER 1 WITH RELU
+    first = tile(True)
+    scales = random_scales(rng, cols, zero_column=1)
+    case.configure(group=group, pad_limit=4, shift=shift_word(rng, choose_shift(first, group, scales, cols), True),
+                   scales=scales)
+    case.read(sm.SHIFT)
+    case.idle(20)
+    relu_tiles.append(case.send_tile(first, gap_chance=0.02))
+    case.wait_first_result(relu_tiles[-1])
+    relu_tiles.append(case.send_tile(tile(False, out_voxels=128), gap_chance=0.02))
+    case.wait_first_result(relu_tiles[-1])
+
+    # RELU CLEARED AND LAYER 2 STARTED IN A HELD DRAIN
+    # Neither the write nor the layer-first header may reach the drain.
+    case.ready(0)
+    second = tile(True)
+    case.write(sm.SHIFT, shift_word(rng, choose_shift(second, group, scales, cols), False))
+    case.read(sm.SHIFT)
+    plain_tiles.append(case.send_tile(second))
+    case.idle(100)
+    case.ready(2)
+    case.wait_first_result(plain_tiles[-1])
+    plain_tiles.append(case.send_tile(tile(False, out_voxels=128)))
+    case.wait_first_result(plain_tiles[-1])
+
+    # RELU SET IN A HELD DRAIN, THEN A TILE OF THE SAME LAYER
+    # The tile keeps the layer's RELU of 0.
+    case.ready(0)
+    case.write(sm.SHIFT, shift_word(rng, rng.randint(1, 20), True))
+    case.read(sm.SHIFT)
+    plain_tiles.append(case.send_tile(tile(False)))
+    case.idle(100)
+    case.ready(1)
+    case.wait_all_results()
+    case.check()
+
+    # RELU WRITTEN WHILE IDLE, EACH WAY, THEN A LAYER-FIRST TILE
+    # Nothing but the results moves from the end beat on, so the drain
+    # starts on an edge without a beat or a register access.
+    for relu in (False, True, False):
+        spec = tile(True)
+        case.write(sm.SHIFT, shift_word(rng, choose_shift(spec, group, scales, cols), relu))
+        case.idle(400)
+        number = case.send_tile(spec)
+        (relu_tiles if relu else plain_tiles).append(number)
+        case.wait_all_results()
+        case.check()
+    case.read(sm.SHIFT)
+    case.read(sm.SLOTS)
+
+    require_kinds(case, relu_tiles, 1, ALL_KINDS)
+    require_kinds(case, plain_tiles, 0, ("-128", "negative"))
+    return case
+
+
+def case_relu32(seed, cols):
+    case = Case("relu32", seed, cols)
+    rng = case.rng
+    group = 30
+    case.ready(1)
+
+    # LAYER WITH RELU, WEIGHTS OF ANOTHER GROUP INTERLEAVED
+    first = make_tile(rng, 32, 256, 96, True, spread_counts(rng, 330, active=27), groups=(group, 5))
+    scales = random_scales(rng, cols, 2000, 0xFFFF, zero_column=4)
+    case.configure(group=group, pad_limit=7, shift=shift_word(rng, choose_shift(first, group, scales, cols), True),
+                   scales=scales)
+    relu_tiles = [case.send_tile(first, group_order=interleaved_order(rng, first), gap_chance=0.02)]
+    case.wait_first_result(relu_tiles[0])
+    follower = make_tile(rng, 32, 256, 96, False, spread_counts(rng, 300, active=24))
+    relu_tiles.append(case.send_tile(follower, gap_chance=0.02, junk=True, junk_idle=True))
+    case.wait_all_results()
+    case.check()
+
+    # RELU CLEARED WHILE IDLE, THEN A LAYER-FIRST TILE
+    second = make_tile(rng, 32, 128, 64, True, spread_counts(rng, 200, active=20), groups=(group,))
+    case.write(sm.SHIFT, shift_word(rng, choose_shift(second, group, scales, cols), False))
+    case.idle(400)
+    plain_tiles = [case.send_tile(second)]
+    case.wait_all_results()
+    case.check()
+    case.read(sm.SHIFT)
+    case.read(sm.SLOTS)
+
+    require_kinds(case, relu_tiles, 1, ALL_KINDS)
+    require_kinds(case, plain_tiles, 0, ("-128", "negative"))
+    return case
+
+
 def build_cases(cols):
     cases = [
         chan_case("chan8", 108, cols, 8, 5, 0, 128, 128, (301, 302, 297), extra=chan8_extra),
@@ -847,6 +992,8 @@ def build_cases(cols):
         case_scatter(170, cols),
         case_workload(180, cols),
         case_reset_base(190, cols),
+        case_relu8(210, cols),
+        case_relu32(232, cols),
     ]
     return cases
 
@@ -860,15 +1007,17 @@ def main():
     folder.mkdir(parents=True, exist_ok=True)
 
     total = 0
-    print(f"{'case':<12}{'commands':>9}{'results':>9}{'slots':>7}{'C':>4}{'cycles':>9}{'sat %':>7}{'ties':>6}")
+    print(f"{'case':<12}{'commands':>9}{'results':>9}{'slots':>7}{'C':>4}{'cycles':>9}{'sat %':>7}{'ties':>6}"
+          f"{'relu 0':>8}")
     for case in build_cases(args.cols):
         case.end()
         meta = case.write_files(folder)
         cycles = case.model.estimator.time
-        values, saturated, ties = requant_stats(case.model)
+        values, saturated, ties, clamped = requant_stats(case.model)
         share = 100.0 * saturated / values if values else 0.0
         total += cycles
-        print(f"{case.name:<12}{meta[0]:>9}{meta[1]:>9}{meta[2]:>7}{meta[3]:>4}{cycles:>9}{share:>7.1f}{ties:>6}")
+        print(f"{case.name:<12}{meta[0]:>9}{meta[1]:>9}{meta[2]:>7}{meta[3]:>4}{cycles:>9}{share:>7.1f}{ties:>6}"
+              f"{clamped:>8}")
     print(f"{'total':<12}{'':>36}{total:>9}")
 
 

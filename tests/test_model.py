@@ -64,6 +64,44 @@ def check_requantize(requantize):
         assert got == expected, f"requantize({acc}, {scale}, {shift}) = {got}, not {expected}"
 
 
+def check_relu(requantize):
+    table = [
+        # acc, scale, shift, relu, expected
+        (-129, 1, 0, True, 0),
+        (-(2**31), 65535, 40, True, 0),
+        (-128, 1, 0, True, 0),
+        (128, 1, 0, True, 127),
+        (127, 1, 0, True, 127),
+        (2**31 - 1, 65535, 41, True, 64),
+        (0, 65535, 0, True, 0),
+        (1000, 0, 5, True, 0),
+        (1, 1, 2, True, 0),
+        (-1, 1, 1, True, 0),
+        (-5, 1, 0, True, 0),
+        (-1, 1, 0, True, 0),
+        (1, 1, 0, True, 1),
+        (3, 1, 1, True, 2),
+        (-3, 1, 1, True, 0),
+        (-5, 1, 0, False, -5),
+        (-129, 1, 0, False, -128),
+        (-1, 1, 1, False, -1),
+    ]
+    for acc, scale, shift, relu, expected in table:
+        got = requantize(acc, scale, shift, relu)
+        assert got == expected, f"requantize({acc}, {scale}, {shift}, relu={relu}) = {got}, not {expected}"
+
+    # the clamp against the result without it
+    rng = random.Random(11)
+    for _ in range(20000):
+        acc = rng.randint(-(2**31), 2**31 - 1) >> rng.randrange(32)
+        scale = rng.randrange(1 << 16)
+        shift = rng.randrange(64)
+        plain = requantize(acc, scale, shift, False)
+        assert plain == sm.requantize(acc, scale, shift), f"RELU 0 changes requantize({acc}, {scale}, {shift})"
+        got = requantize(acc, scale, shift, True)
+        assert got == max(0, plain), f"requantize({acc}, {scale}, {shift}, relu=True) = {got}, not {max(0, plain)}"
+
+
 def check_grouping(group_offsets):
     counts = [0] * 27
     counts[0], counts[4], counts[1], counts[3], counts[2], counts[5] = 10, 10, 9, 9, 3, 1
@@ -193,6 +231,55 @@ def check_hand_tile(model_class):
     assert model.completion_counts == [0, 0, 1], model.completion_counts
 
 
+def relu_expected(relu):
+    return [0] * 2 if relu else hand_expected()
+
+
+@as_assertion
+def check_relu_layers(model_class):
+    # SHIFT reads back RELU in bit 8, and bits 7:6 and 31:9 read 0
+    model = configured_model(model_class)
+    assert model.read(sm.SHIFT) == 0
+    assert model.read(sm.INFO) == 0x208, hex(model.read(sm.INFO))
+    for written, read in ((0xFFFFFFFF, 0x13F), (0x1C0, 0x100), (0xFFFFFEFF, 0x3F), (0x100, 0x100), (0x0, 0x0)):
+        model.write(sm.SHIFT, written)
+        got = model.read(sm.SHIFT)
+        assert got == read, f"SHIFT written {written:#x} reads {got:#x}, not {read:#x}"
+
+    # every hand-tile result is negative, so RELU turns each into 0
+    for relu in (0, 1):
+        model = configured_model(model_class)
+        model.write(sm.SHIFT, relu << 8)
+        run_beats(model, hand_tile())
+        assert model.results == relu_expected(relu), f"RELU {relu}: {[hex(w) for w in model.results]}"
+
+    # a pending RELU waits for the next layer-first header
+    model = configured_model(model_class)
+    model.write(sm.SHIFT, 0x100)
+    run_beats(model, hand_tile())
+    model.wait_results(2)
+    model.write(sm.SHIFT, 0)
+    follower = hand_tile()
+    follower[0] = header(8, 2, 2, False)
+    follower = [beat for beat in follower if beat[0] >> 5 != 2]
+    model.idle(64)
+    run_beats(model, follower)
+    model.wait_results(4)
+    model.write(sm.SHIFT, 0x100)
+    model.idle(64)
+    run_beats(model, hand_tile())
+    model.wait_results(6)
+    model.idle(64)
+    model.write(sm.SHIFT, 0)
+    run_beats(model, follower)
+    expected = relu_expected(1) + relu_expected(1) + relu_expected(1) + relu_expected(1)
+    assert model.results == expected, [hex(w) for w in model.results]
+    model.wait_results(8)
+    model.idle(64)
+    run_beats(model, hand_tile())
+    assert model.results[-2:] == relu_expected(0), [hex(w) for w in model.results]
+
+
 def malformed_variants():
     good = hand_tile()
     pair_index = len(good) - 2
@@ -295,7 +382,7 @@ def int8_bytes(words, width=8):
 def decode_results(commands, cols=6):
     """Results of a case in which every header is accepted and well-formed."""
     group = 0
-    pending = {"shift": 0, "scale": [0] * cols}
+    pending = {"shift": 0, "relu": 0, "scale": [0] * cols}
     layer = None
     weights = None
     tile = None
@@ -309,6 +396,7 @@ def decode_results(commands, cols=6):
                 group = data & 0x1F
             elif address == 0x00C:
                 pending["shift"] = data & 0x3F
+                pending["relu"] = (data >> 8) & 1
             elif 0x020 <= address < 0x020 + 4 * cols:
                 pending["scale"][(address - 0x020) // 4] = data & 0xFFFF
             continue
@@ -322,7 +410,7 @@ def decode_results(commands, cols=6):
                     "first": (data >> 48) & 1, "group": group,
                     "counts": [], "weights": [], "features": [], "pairs": []}
             if tile["first"]:
-                layer = {"shift": pending["shift"], "scale": list(pending["scale"])}
+                layer = {"shift": pending["shift"], "relu": pending["relu"], "scale": list(pending["scale"])}
         elif kind == 1:
             tile["counts"] += [(data >> (16 * lane)) & 0xFFFF for lane in range(4)]
         elif kind == 2 and (tag & 0x1F) == tile["group"]:
@@ -354,7 +442,7 @@ def decode_results(commands, cols=6):
                 rounded = np.sign(product) * ((np.abs(product) + (1 << (shift - 1))) >> shift)
             else:
                 rounded = product
-            values = np.clip(rounded, -128, 127).astype(np.int64) & 0xFF
+            values = np.clip(rounded, 0 if layer["relu"] else -128, 127).astype(np.int64) & 0xFF
             for row in values:
                 results.append(sum(int(v) << (8 * c) for c, v in enumerate(row)))
     return results
@@ -369,6 +457,20 @@ def requantize_half_even(acc, scale, shift):
 
 def requantize_truncating(acc, scale, shift):
     return max(-128, min(127, (acc * scale) >> shift))
+
+
+def requantize_relu_sign_bit(acc, scale, shift, relu=False):
+    value = sm.requantize(acc, scale, shift)
+    return value & 0x7F if relu else value
+
+
+def requantize_relu_saturated_only(acc, scale, shift, relu=False):
+    value = sm.requantize(acc, scale, shift)
+    return 0 if relu and value == -128 else value
+
+
+def requantize_relu_inverted(acc, scale, shift, relu=False):
+    return sm.requantize(acc, scale, shift, not relu)
 
 
 def grouping_without_banks(counts, pad_limit, skip_bank_conflicts=True):
@@ -411,6 +513,19 @@ class ModelIgnoringWeightValidity(sm.ScuModel):
         super()._header(data)
 
 
+class ModelWithPendingRelu(sm.ScuModel):
+    def _end(self, tile):
+        saved = self.layer["relu"]
+        self.layer["relu"] = self.pending["relu"]
+        super()._end(tile)
+        self.layer["relu"] = saved
+
+
+class ModelWithoutReluReadBack(sm.ScuModel):
+    def read(self, address):
+        return super().read(address) & ~sm.SHIFT_RELU if address == sm.SHIFT else super().read(address)
+
+
 class ModelWithoutTimingGuard(sm.ScuModel):
     def _busy(self, tile):
         try:
@@ -424,6 +539,12 @@ class ModelWithoutTimingGuard(sm.ScuModel):
 class ModelChecks(unittest.TestCase):
     def test_requantize(self):
         check_requantize(sm.requantize)
+
+    def test_relu(self):
+        check_relu(sm.requantize)
+
+    def test_relu_layers(self):
+        check_relu_layers(sm.ScuModel)
 
     def test_grouping(self):
         check_grouping(sm.group_offsets)
@@ -450,6 +571,14 @@ class ChecksCatchFaults(unittest.TestCase):
             with self.assertRaises(AssertionError):
                 check_requantize(broken)
 
+    def test_relu_faults(self):
+        for broken in (requantize_relu_sign_bit, requantize_relu_saturated_only, requantize_relu_inverted):
+            with self.assertRaises(AssertionError):
+                check_relu(broken)
+        for broken in (ModelWithPendingRelu, ModelWithoutReluReadBack):
+            with self.assertRaises(AssertionError):
+                check_relu_layers(broken)
+
     def test_grouping_fault(self):
         with self.assertRaises(AssertionError):
             check_grouping(grouping_without_banks)
@@ -469,7 +598,8 @@ class ChecksCatchFaults(unittest.TestCase):
             check_timing_guard(ModelWithoutTimingGuard)
 
 
-ACCEPTED_CASES = ("chan8", "chan16", "chan24", "chan32", "largest", "scatter", "workload", "reset_base", "groups")
+ACCEPTED_CASES = ("chan8", "chan16", "chan24", "chan32", "largest", "scatter", "workload", "reset_base", "groups",
+                  "relu8", "relu32")
 
 
 def check_case_results(name, expected=None):
@@ -495,6 +625,14 @@ class CaseFiles(unittest.TestCase):
         expected[300] ^= 1 << 9
         with self.assertRaises(AssertionError):
             check_case_results("chan32", expected)
+
+    def test_decoder_catches_an_unclamped_result(self):
+        # the first result of relu8 drains with RELU, so no byte of it is negative
+        expected = read_hex(ROOT / "tests" / "cases" / "relu8.res.hex")
+        column = next(c for c in range(6) if (expected[0] >> (8 * c)) & 0xFF == 0)
+        expected[0] |= 0xFB << (8 * column)
+        with self.assertRaises(AssertionError):
+            check_case_results("relu8", expected)
 
     def test_cases_are_current(self):
         committed = ROOT / "tests" / "cases"
