@@ -58,8 +58,8 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=chan8_16",
-      "+test=chan24_32",
+      "+test=chan8_16,chan24_32",
+      "+test=relu_cases,relu_registers,relu_reset",
       "+test=largest",
       "+test=errors",
       "+test=config_scatter",
