@@ -577,6 +577,24 @@ register receives an ERROR response, and fabric registers answer as usual. An
 access captured in the first cycle after `hresetn` rises is held in wait states
 until the fabric's own reset has been released, and then completes as usual.
 
+The fabric sees the core's reset through a two-flop synchronizer on `hclk`.
+Counted in rising edges of `hclk`, edge 0 of a core reset's release is the
+first edge that samples `rst_n` high. A core-register access whose address
+phase ends on edge 0 or +1 receives ERROR, and one that ends on edge +2 or
+later is served as usual, a write taking effect as at any other time. An
+access held in wait states for the fabric's reset is decided on edge +2 of
+that reset's release, counted in the same way from `hresetn`, by the same rule.
+
+`rst_n` is asynchronous to `hclk`, so edge 0 is the first `hclk` edge after
+the release, except where the release falls within 100 ps of an edge (the
+synchronizer's recovery and removal window, with margin), which may or may not
+be the first to sample it. Counted from the release, an access whose address
+phase ends on the first or second `hclk` edge after it receives ERROR, and one
+that ends on the third or later is served as usual. A release up to 100 ps
+before an edge may turn the third into an ERROR, and one up to 100 ps after an
+edge may serve the second, so the access on that one edge may receive either
+response.
+
 Requests on one resource
 ------------------------
 
