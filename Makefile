@@ -10,7 +10,6 @@ COLS ?= $(shell sed -nE "s/.*parameter int COLS = ([0-9]+).*/\1/p" rtl/scu.sv)
 CLK_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
 FUNC_SDC := constraints/scu_func.sdc
 SIGNOFF_CONFIG := signoff/scu.toml
-RELU_SIGNOFF_CONFIG := signoff/scu_relu.toml
 SIGNOFF_CORES ?= 8
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
@@ -29,7 +28,7 @@ include checks/timing.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all sim bench relu-bench lock-design synth equiv equiv-layout early ci clean-synth
+.PHONY: all sim bench lock-design synth equiv equiv-layout early ci clean-synth
 
 all: synth
 
@@ -44,10 +43,6 @@ lock-design:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff-bench
-
-# The functional ECO's bench on the patched copy of the sources.
-relu-bench: relu-copy
-	signoff run $(RELU_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-relu-bench
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -78,11 +73,10 @@ early:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_DATABASE) --out build/signoff-early
 
 # CONTINUOUS INTEGRATION
-# Design and bench, the functional ECO's bench on its patched copy,
-# synthesis, the layout through global placement with its
+# Design and bench with mutants and coverage, synthesis, the layout through global placement with its
 # floorplan and scan check, equivalence of the placed netlist, and the early
 # sign-off on the placed DEF. Every step runs, and the last line counts them.
-CI_STEPS ?= bench relu-bench synth place check-floorplan equiv-layout early
+CI_STEPS ?= bench synth place check-floorplan equiv-layout early
 
 ci:
 	passed=0; failed=0; \
@@ -122,35 +116,28 @@ handoff:
 	  $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_FILES) $(HANDOFF_SDCS)))
 
 # FULL SIGN-OFF
-# From the RTL to the routed base with its timing ECO stage, the functional
-# ECO on the base's spare cells, the views of both, the whole sign-off of
-# the base and of the ECO's result in both modes at every corner, and then
-# the project's own checks on each. Every step runs, and the last line
-# counts them. The clock report here times the final databases with
-# extracted parasitics, while the tree stage keeps its own report on
-# estimated wires.
+# From the RTL to the routed layout with its timing ECO stage, the spare
+# report, the views and the hand-off folder, the whole sign-off in both modes
+# at every corner, and then the project's own checks on the same layout.
+# Every step runs, and the last line counts them. The clock report here
+# times the final database with extracted parasitics, while the tree stage
+# keeps its own report on estimated wires.
 ROUTED_CHECKS = clock-report scan-shift reset-x idle-power pair-timing lef-pins cell-mix drop-estimate
 ROUTED_CHECK_VARS = CHECK_NETLIST=$(FINAL_RESULTS)/6_final.v CHECK_SPEF=$(VIEWS_DIR)/scu_tt.spef \
   CELL_MIX_DB=$(FINAL_RESULTS)/6_final.odb \
   CLOCK_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_SDC=$(FINAL_RESULTS)/6_final.sdc
-BASE_VIEWS_DIR := $(LAYOUT_ROOT)/build/views-base
-BASE_CHECK_VARS = FINAL_VARIANT=$(ECO_VARIANT) VIEWS_DIR=$(BASE_VIEWS_DIR)
 
-.PHONY: signoff signoff-checks base-checks lef-unchanged
+.PHONY: signoff signoff-checks lef-release
 
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory floorplan place check-floorplan cts grt route final gds eco
-	$(MAKE) --no-print-directory spare-report clamp-margin SPARE_DB=$(ECO_RESULTS)/6_final.odb MARGIN_DB=$(ECO_RESULTS)/6_final.odb
-	$(MAKE) --no-print-directory relu-synth relu-eco
-	$(MAKE) --no-print-directory views $(BASE_CHECK_VARS)
+	$(MAKE) --no-print-directory spare-report SPARE_DB=$(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory views handoff
 	passed=0; failed=0; \
-	for config in $(SIGNOFF_CONFIG) $(RELU_SIGNOFF_CONFIG); do \
-	  if signoff run $$config -j $(SIGNOFF_CORES) --out build/signoff/$$(basename $$config .toml); then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "FAILED: signoff $$config"; fi; \
-	done; \
-	for checks in base-checks signoff-checks lef-unchanged; do \
+	if signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/scu; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "FAILED: signoff $(SIGNOFF_CONFIG)"; fi; \
+	for checks in signoff-checks lef-release; do \
 	  if $(MAKE) --no-print-directory $$checks; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED: $$checks"; fi; \
 	done; \
@@ -167,10 +154,10 @@ signoff-checks:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The same checks on the signed-off base, from its own views.
-base-checks:
-	$(MAKE) --no-print-directory signoff-checks $(BASE_CHECK_VARS)
+# The accelerator's array is laid out with the abstract of release 1.2, so
+# the outline, the pins, their order and the supply straps must not move.
+# The reference is that release's abstract without its comment lines.
+LEF_REFERENCE := checks/reference/scu_release_1_2.lef
 
-# A change of metal alone leaves the abstract that integration placed.
-lef-unchanged:
-	cmp $(BASE_VIEWS_DIR)/scu.lef $(VIEWS_DIR)/scu.lef && echo "LEF unchanged: $(VIEWS_DIR)/scu.lef"
+lef-release:
+	python3 checks/lef_compare.py --reference $(LEF_REFERENCE) --lef $(VIEWS_DIR)/scu.lef

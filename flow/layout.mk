@@ -20,11 +20,12 @@ FLOW_HOME      ?= /opt/orfs/flow
 # Settings that name the router's own options.
 include $(LAYOUT_ROOT)/tools/layout/layout.mk
 
-# The timing ECO stage on the routed database gives the signed-off base.
-# The functional ECO on its spare cells (flow/spare_eco.mk) gives the
-# variant relu, which the views, the pictures and the routed checks read.
+# The timing ECO stage on the routed database gives the signed-off layout,
+# variant eco, which the views, the pictures and the routed checks read. A
+# change of metal alone on its spare cells (flow/spare_eco.mk) gives a
+# variant of its own, read by FINAL_VARIANT=name.
 include $(LAYOUT_ROOT)/flow/eco.mk
-FINAL_VARIANT ?= relu
+FINAL_VARIANT ?= eco
 FINAL_RESULTS  = $(LAYOUT_WORK)/results/asap7/scu/$(FINAL_VARIANT)
 FINAL_REPORTS  = $(LAYOUT_WORK)/reports/asap7/scu/$(FINAL_VARIANT)
 
