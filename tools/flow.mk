@@ -44,7 +44,9 @@ endef
 # SIMULATION
 # One run of the bench for each plusargs entry of the design's description,
 # or one plain run where it lists none, passing only where the last line is
-# BENCH PASS.
+# BENCH PASS. The bench reads its seed from +seed= alone. An entry that gives
+# one keeps it, and an entry without one takes its position in the list. The
+# simulator's own seed is always the bench's.
 define run_simulation
 	rm -rf $(SIM_DIR) && mkdir -p $(SIM_DIR)
 	python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
@@ -53,7 +55,11 @@ define run_simulation
 	  print("\n".join($(SIM_MODELS_PY) + d["files"] + d["bench"]["files"]))' > $(SIM_DIR)/files.f
 	failed=0; index=0; while read -r plusargs; do \
 	  index=$$((index + 1)); \
-	  $(SIM_EXE) sim -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --seed $$index $$plusargs +period_ns=$(CLK_PERIOD_NS) \
+	  seeds=$$(grep -oE '(^| )\+seed=[^ ]*' <<< "$$plusargs" | sed 's/.*=//' || true); \
+	  if [ -z "$$seeds" ]; then seed=$$index; plusargs="$$plusargs +seed=$$seed"; \
+	  elif [[ "$$seeds" =~ ^[0-9]+$$ ]]; then seed=$$seeds; \
+	  else echo "FAIL: $$plusargs gives no single numeric seed"; failed=$$((failed + 1)); continue; fi; \
+	  $(SIM_EXE) sim -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --seed $$seed $$plusargs +period_ns=$(CLK_PERIOD_NS) \
 	    > $(SIM_DIR)/run$$index.log 2>&1; \
 	  if [ "$$(tail -n 1 $(SIM_DIR)/run$$index.log)" = "BENCH PASS" ]; then echo "pass: $$plusargs"; \
 	  else echo "FAIL: $$plusargs ($(SIM_DIR)/run$$index.log)"; failed=$$((failed + 1)); fi; \
