@@ -58,18 +58,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=chan8_16,chan24_32",
-      "+test=relu_cases,relu_registers,relu_reset",
-      "+test=largest",
-      "+test=errors",
-      "+test=config_scatter",
-      "+test=registers",
-      "+test=reset_traffic",
-      "+test=reset_access",
-      "+test=reset_completion",
-      "+test=reset_stream",
-      "+test=close_completions",
-      "+test=workload"
+      "+test=chan8_16,chan24_32 +seed=1",
+      "+test=relu_cases,relu_registers,relu_reset +seed=2",
+      "+test=largest +seed=3",
+      "+test=errors +seed=4",
+      "+test=config_scatter +seed=5",
+      "+test=registers +seed=6",
+      "+test=reset_traffic +seed=7",
+      "+test=reset_access +seed=8",
+      "+test=reset_completion +seed=9",
+      "+test=reset_stream +seed=10",
+      "+test=close_completions +seed=11",
+      "+test=workload +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
