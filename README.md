@@ -122,8 +122,13 @@ Open or weak, none of which a sign-off check judges:
   decides its choice. Where the solver refutes a choice, its counterexample
   joins the patterns and the plan is made again (one extra round on this
   layout).
-- The bench passes `--seed` to the simulator, but reads only `+seed=`, so
-  every run in `make sim` uses the bench's seed 1.
+- Each run of the bench carries its own `+seed=` in `design.json`. `make
+  seeds` repeats all twelve at seeds 1 to 20 (`SEEDS`) in both simulators,
+  `SEED_JOBS` cores at a time, and writes `build/seeds/table.tsv`. It is not
+  part of CI. In Verilator's runs from a random start state, every run
+  fails at seeds 5 and 14 on the first core reset. There `rst_n` can start
+  low, so its assertion at time 0 is no edge, and the reset synchronizer
+  acts one clock edge late.
 - The first access after a core reset received an ERROR response in every
   seed tried, so the patched bench's case of an accepted write to `SHIFT`
   in that cycle was not reached.
