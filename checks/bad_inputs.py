@@ -95,6 +95,62 @@ def open_gates(args):
     print(f"{count} clock gates held open")
 
 
+# The first cell of synthesized logic with every pin tied low, so that it
+# has no connected cell at all.
+def loose_cell(args):
+    text = Path(args.netlist).read_text()
+    match = re.search(r"^\s*\w+\s+(_\d+_)\s*\(", text, re.M)
+    if not match:
+        fail("no cell of synthesized logic")
+    start, end = instance_block(text, match.group(1))
+    block = re.sub(r"(\.\w+)\([^)]*\)", r"\1(1'b0)", text[start:end])
+    Path(args.out).write_text(text[:start] + block + text[end:])
+    print(f"{match.group(1)} connects to nothing")
+
+
+# CELL POWER LISTS
+# The report by cell of one window, with its first cell of synthesized
+# logic at ten times its power, with its total alone raised, with a line cut
+# short, or with a cell left out.
+def cell_lines(args):
+    lines = Path(args.cells).read_text().splitlines()
+    logic = [number for number, line in enumerate(lines) if re.search(r" _\d+_$", line)]
+    if len(lines) < 20 or not logic:
+        fail(f"{args.cells} is no report by cell")
+    return lines, logic[0]
+
+
+def raise_cell(args):
+    lines, number = cell_lines(args)
+    fields = lines[number].split()
+    lines[number] = " " + " ".join(f"{10 * float(value):.6e}" for value in fields[:4]) + " " + fields[4]
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"{fields[4]} at ten times its power")
+
+
+def raise_total(args):
+    lines, number = cell_lines(args)
+    fields = lines[number].split()
+    fields[3] = f"{2 * float(fields[3]):.6e}"
+    lines[number] = " " + " ".join(fields)
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"{fields[4]} at twice its total")
+
+
+def cut_line(args):
+    lines, number = cell_lines(args)
+    lines[number] = lines[number][:30]
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"line {number + 1} cut to 30 characters")
+
+
+def drop_cell(args):
+    lines, number = cell_lines(args)
+    name = lines.pop(number).split()[4]
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print(f"{name} left out")
+
+
 # RTL
 # A copy of the RTL with the reset of res_valid taken out.
 def rtl_reset(args):
@@ -114,18 +170,23 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     for name, function in [("drop-flop", drop_flop), ("move-flop", move_flop), ("cut-chain", cut_chain),
-                           ("hold-flop", hold_flop), ("open-gates", open_gates), ("rtl-reset", rtl_reset)]:
+                           ("hold-flop", hold_flop), ("open-gates", open_gates), ("rtl-reset", rtl_reset),
+                           ("loose-cell", loose_cell), ("raise-cell", raise_cell), ("raise-total", raise_total),
+                           ("cut-line", cut_line),
+                           ("drop-cell", drop_cell)]:
         command = commands.add_parser(name)
         command.set_defaults(function=function)
         command.add_argument("--out", required=True)
         if name in ("drop-flop", "move-flop", "cut-chain"):
             command.add_argument("--chains", required=True)
-        if name in ("cut-chain", "hold-flop", "open-gates"):
+        if name in ("cut-chain", "hold-flop", "open-gates", "loose-cell"):
             command.add_argument("--netlist", required=True)
         if name == "hold-flop":
             command.add_argument("--flop", required=True, help="start of the instance name")
         if name == "rtl-reset":
             command.add_argument("--rtl", required=True)
+        if name in ("raise-cell", "raise-total", "cut-line", "drop-cell"):
+            command.add_argument("--cells", required=True, help="report by cell of one window")
     args = parser.parse_args()
     args.function(args)
 

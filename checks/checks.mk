@@ -151,13 +151,15 @@ idle-power:
 # POWER REPORT
 # Both windows at TT and SS on the routed netlist, with the parasitics of
 # the hand-off views. An old report is removed once the inputs are found,
-# so that a failed run leaves none behind.
-REPORT_DIR     := $(CHECKS_DIR)/power_report
+# so that a failed run leaves none behind. power-report-write writes the
+# report again from the corners' tables and cell lists in REPORT_DIR.
+REPORT_DIR     ?= $(CHECKS_DIR)/power_report
 REPORT_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 REPORT_SPEF_TT ?= $(VIEWS_DIR)/scu_tt.spef
 REPORT_SPEF_SS ?= $(VIEWS_DIR)/scu_ss.spef
 REPORT_FILE    ?= $(VIEWS_DIR)/scu_power.rpt
 REPORT_LIMITS  := signoff/scu.limits.toml
+REPORT_RULES   ?= checks/power_units.tsv
 REPORT_MACROS  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 
 # $(1) corner, $(2) libraries, $(3) SPEF
@@ -172,11 +174,11 @@ define corner_power
 	  || { echo "POWER REPORT FAIL: the $(1) analysis did not finish, see $(REPORT_DIR)/$(1).log"; exit 1; }
 endef
 
-.PHONY: power-report
+.PHONY: power-report power-report-write
 
 power-report:
 	for file in $(REPORT_NETLIST) $(VIEWS_DIR)/scu.v $(REPORT_SPEF_TT) $(REPORT_SPEF_SS) $(CHECK_SDC) $(REPORT_LIMITS) \
-	  $(call corner_libs,TT) $(call corner_libs,SS); do \
+	  $(REPORT_RULES) $(call corner_libs,TT) $(call corner_libs,SS); do \
 	  test -f $$file || { echo "POWER REPORT FAIL: $$file is missing"; exit 1; }; done
 	test -n "$(REPORT_MACROS)" || { echo "POWER REPORT FAIL: design.json names no macros"; exit 1; }
 	rm -rf $(REPORT_DIR) $(REPORT_FILE) && mkdir -p $(REPORT_DIR)
@@ -184,12 +186,25 @@ power-report:
 	  || { echo "POWER REPORT FAIL: no activity windows"; exit 1; }
 	$(call corner_power,tt,$(call corner_libs,TT),$(REPORT_SPEF_TT))
 	$(call corner_power,ss,$(call corner_libs,SS),$(REPORT_SPEF_SS))
+	$(MAKE) --no-print-directory power-report-write
+
+power-report-write:
 	python3 checks/power_report.py --corner tt $(REPORT_DIR)/tt.tsv $(REPORT_SPEF_TT) $(firstword $(call corner_libs,TT)) \
 	  --corner ss $(REPORT_DIR)/ss.tsv $(REPORT_SPEF_SS) $(firstword $(call corner_libs,SS)) \
 	  --workload-log $(POWER_DIR)/workload.log --idle-nets $(POWER_DIR)/idle_nets.saif --load-nets $(POWER_DIR)/load_nets.saif \
 	  --scope $(POWER_SCOPE) --limits $(REPORT_LIMITS) --top $(TOP) --netlist $(REPORT_NETLIST) \
 	  --handoff-netlist $(VIEWS_DIR)/scu.v --sdc $(CHECK_SDC) --bench $(BENCH_TOP) --run $(POWER_DIR)/run.tsv \
-	  --out $(REPORT_FILE)
+	  --unit-rules $(REPORT_RULES) --out $(REPORT_FILE)
+
+# CELLS BY UNIT
+# The rows of the report's split by unit and their cells, for a netlist
+# alone.
+UNITS_NETLIST ?= $(REPORT_NETLIST)
+
+.PHONY: power-units
+
+power-units:
+	python3 checks/power_units.py --netlist $(UNITS_NETLIST) --rules $(REPORT_RULES)
 
 # DROP ESTIMATE
 # The static drop of a whole sign-off run, scaled for the SRAM power at the
@@ -248,4 +263,44 @@ sim-checks-fail:
 	$(call expect_failure,drop-estimate,drop_raised,DROP_SIGNOFF_DIR=$(FAIL_DIR)/drop_raised,^DROP ESTIMATE FAIL: .*VSS at [0-9.]+%)
 	$(call expect_failure,drop-estimate,drop_garbled,DROP_SIGNOFF_DIR=$(FAIL_DIR)/drop_garbled,^DROP ESTIMATE FAIL: .*line 3: voltage)
 	$(call expect_failure,drop-estimate,drop_missing,DROP_SIGNOFF_DIR=$(FAIL_DIR)/none,^DROP ESTIMATE FAIL: .* is missing)
-	echo "CHECKS FAIL ON BAD INPUTS: 13 of 13 caught"
+	$(MAKE) --no-print-directory power-report-fail
+	echo "CHECKS FAIL ON BAD INPUTS: 20 of 20 caught"
+
+# The split by unit, written again from the tables and cell lists of the
+# last power report, each time with one fault. The netlist of the windows
+# cannot change without a new simulation, so the netlist with a loose cell
+# goes to the split alone.
+UNITS_FAIL_DIR := $(FAIL_DIR)/units
+UNITS_FAIL_ARGS = POWER_DIR=$(POWER_DIR) REPORT_FILE=$(UNITS_FAIL_DIR)/none.rpt
+
+.PHONY: power-report-fail
+
+power-report-fail:
+	for file in $(REPORT_DIR)/tt.tsv $(REPORT_DIR)/tt_workload_cells.txt $(REPORT_DIR)/ss_idle_cells.txt; do \
+	  test -f $$file || { echo "POWER REPORT FAIL: $$file is missing, run make power-report first"; exit 1; }; done
+	rm -rf $(UNITS_FAIL_DIR) && mkdir -p $(UNITS_FAIL_DIR)
+	grep -v '^u_engine\.u_wbuf' $(REPORT_RULES) > $(UNITS_FAIL_DIR)/no_wbuf.tsv
+	awk -F '\t' '$$2 != "sram"' $(REPORT_RULES) > $(UNITS_FAIL_DIR)/no_srams.tsv
+	python3 checks/bad_inputs.py loose-cell --netlist $(REPORT_NETLIST) --out $(UNITS_FAIL_DIR)/loose.v
+	for fault in raised total cut dropped; do cp -r $(REPORT_DIR) $(UNITS_FAIL_DIR)/$$fault; done
+	python3 checks/bad_inputs.py raise-cell --cells $(REPORT_DIR)/tt_workload_cells.txt \
+	  --out $(UNITS_FAIL_DIR)/raised/tt_workload_cells.txt
+	python3 checks/bad_inputs.py raise-total --cells $(REPORT_DIR)/ss_idle_cells.txt --out $(UNITS_FAIL_DIR)/total/ss_idle_cells.txt
+	python3 checks/bad_inputs.py cut-line --cells $(REPORT_DIR)/ss_idle_cells.txt --out $(UNITS_FAIL_DIR)/cut/ss_idle_cells.txt
+	python3 checks/bad_inputs.py drop-cell --cells $(REPORT_DIR)/tt_workload_cells.txt \
+	  --out $(UNITS_FAIL_DIR)/dropped/tt_workload_cells.txt
+	$(call expect_failure,power-report-write,units_unmatched,$(UNITS_FAIL_ARGS) REPORT_DIR=$(REPORT_DIR) \
+	  REPORT_RULES=$(UNITS_FAIL_DIR)/no_wbuf.tsv,^POWER REPORT FAIL: [0-9]+ cells match no rule$(comma) e.g. u_engine.u_wbuf)
+	$(call expect_failure,power-report-write,units_no_srams,$(UNITS_FAIL_ARGS) REPORT_DIR=$(REPORT_DIR) \
+	  REPORT_RULES=$(UNITS_FAIL_DIR)/no_srams.tsv,^POWER REPORT FAIL: the SRAM .* falls in no SRAM row)
+	$(call expect_failure,power-units,units_unreached,\
+	  UNITS_NETLIST=$(UNITS_FAIL_DIR)/loose.v,^POWER REPORT FAIL: synthesized logic: 1 cell has no path)
+	$(call expect_failure,power-report-write,units_raised,$(UNITS_FAIL_ARGS) \
+	  REPORT_DIR=$(UNITS_FAIL_DIR)/raised,^POWER REPORT FAIL: .*tt_workload_cells.txt: the standard-cell rows. internal power adds up)
+	$(call expect_failure,power-report-write,units_total,$(UNITS_FAIL_ARGS) \
+	  REPORT_DIR=$(UNITS_FAIL_DIR)/total,^POWER REPORT FAIL: .*ss_idle_cells.txt$(comma) line [0-9]+: .* do not add up to its total)
+	$(call expect_failure,power-report-write,units_cut,$(UNITS_FAIL_ARGS) \
+	  REPORT_DIR=$(UNITS_FAIL_DIR)/cut,^POWER REPORT FAIL: .*ss_idle_cells.txt$(comma) line [0-9]+: unread line)
+	$(call expect_failure,power-report-write,units_dropped,$(UNITS_FAIL_ARGS) \
+	  REPORT_DIR=$(UNITS_FAIL_DIR)/dropped,^POWER REPORT FAIL: .*tt_workload_cells.txt lacks 1 cell of the netlist)
+	echo "POWER REPORT FAIL ON BAD INPUTS: 7 of 7 caught"

@@ -8,6 +8,8 @@ import sys
 import tomllib
 from pathlib import Path
 
+import power_units
+
 GROUPS = ("sequential", "combinational", "clock", "macro")
 WINDOWS = ("workload", "idle")
 FIGURES = ("idle_start_ns", "idle_end_ns", "load_start_ns", "load_end_ns")
@@ -33,11 +35,12 @@ def shown(path):
 
 # CORNER TABLES
 # Rows written by checks/power_report.tcl: the clocks, every group of each
-# window, and each SRAM with its clock edge rate and its Liberty power.
+# window, each SRAM with its clock edge rate and its Liberty power, and the
+# file beside the table that lists every cell of each window.
 def read_table(path):
     if not Path(path).is_file():
         fail(f"{path} is missing")
-    table = {"clocks": {}, "groups": {}, "srams": {}}
+    table = {"clocks": {}, "groups": {}, "srams": {}, "cells": {}}
     for line in Path(path).read_text().splitlines():
         fields = line.split("\t")
         try:
@@ -47,6 +50,8 @@ def read_table(path):
                 table["groups"][fields[1], fields[2]] = [float(value) for value in fields[3:]]
             elif fields[0] == "sram" and len(fields) == 6:
                 table["srams"][fields[1], fields[2]] = (fields[3], float(fields[4]), float(fields[5]))
+            elif fields[0] == "cells" and len(fields) == 3 and fields[1] in WINDOWS:
+                table["cells"][fields[1]] = str(Path(path).parent / fields[2])
             elif fields[0] != "corner":
                 fail(f"{path}: unread line '{line}'")
         except ValueError:
@@ -57,6 +62,8 @@ def read_table(path):
                 fail(f"{path}: no {group} group for the {window} window")
         if not any(key[0] == window for key in table["srams"]):
             fail(f"{path}: no SRAM rows for the {window} window")
+        if window not in table["cells"]:
+            fail(f"{path}: no cell list for the {window} window")
     if not table["clocks"]:
         fail(f"{path}: no clocks")
     return table
@@ -133,6 +140,7 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--bench", required=True, help="testbench top")
     parser.add_argument("--run", required=True, help="netlist, index and plusargs of the simulated run")
+    parser.add_argument("--unit-rules", required=True, help="rules that give each cell its row by unit")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -232,6 +240,25 @@ def main():
             if cells <= 0.0:
                 fail(f"no standard-cell power at {name} in the {window} window")
 
+    # UNITS
+    # The cells' own figures, summed by the row that the rules give each
+    # cell. The SRAM rows take the estimates above.
+    rules = power_units.read_rules(args.unit_rules)
+    assignment, waves = power_units.assign(*power_units.read_netlist(args.netlist), rules)
+    for _, _, instance in sram_rows:
+        if assignment.get(instance, ("", ""))[1] != "sram":
+            fail(f"the SRAM {instance} falls in no SRAM row of {args.unit_rules}")
+    units = {}
+    cell_totals = {}
+    for name, table, _, _ in corners:
+        for window in WINDOWS:
+            groups = table["groups"]
+            totals = {"cells": [total - macro for total, macro in zip(groups[window, "total"], groups[window, "macro"])],
+                      "macro": groups[window, "macro"]}
+            cell_totals[name, window] = totals["cells"]
+            power = power_units.read_cell_power(table["cells"][window])
+            units[name, window] = power_units.unit_power(power, assignment, totals, table["cells"][window])
+
     # REPORT
     first = corners[0][0]
     lines = [
@@ -327,6 +354,53 @@ def main():
               f"({', '.join(f'{sram_at_clock[cell]:.2f} mW for {cell}' for cell in cells_used)}, "
               f"{at_clock:.3f} mW in all)."]
 
+    # UNIT TABLES
+    # Every table keeps the order of the TT workload totals, so that they
+    # read across.
+    counts = {}
+    for row, kind in assignment.values():
+        count = counts.setdefault(row, [0, 0, kind == "sram"])
+        count[0] += 1
+        count[1] += kind != "connection"
+    cell_rows = sorted((row for row, count in counts.items() if not count[2]),
+                       key=lambda row: -units[first, "workload"][row][3])
+    sram_kinds = list(dict.fromkeys(row for row, kind, _, _ in rules if kind == "sram" and row in counts))
+    connected = sum(kind == "connection" for _, kind in assignment.values())
+    lines += ["", "Standard cells by unit (mW)", "---------------------------",
+              f"Every cell falls in one row, by the first rule of {shown(args.unit_rules)} that",
+              "matches its instance path or its cell. Synthesis names most logic cells by",
+              f"number only ({connected:,} here), and each of them takes the unit that most of",
+              "its connected cells have, in waves out from the cells named by unit. Nets of",
+              f"more than {power_units.LARGEST_NET} cell pins give no votes until the waves stop, and then they",
+              f"vote as well for the cells still open ({waves[0]} and {waves[1]} waves here). A tie goes to",
+              "the unit listed first. A cell on the border between two units can therefore",
+              "count in the neighbour, and the column named gives the cells found by name.",
+              "Cells added by the layout keep rows of their own, found by their names or,",
+              "for the tie cells, by their cell, even where a name carries a unit's path.",
+              "The SRAM rows are the estimates above and take no share."]
+    for name, _, _, _ in corners:
+        for window in WINDOWS:
+            rows = units[name, window]
+            total = cell_totals[name, window]
+            lines += ["", f"{name}, {window} window",
+                      f"{'row':<26}{'cells':>7}{'named':>7}{'internal':>10}{'switching':>11}{'leakage':>10}"
+                      f"{'total':>10}{'share':>9}"]
+            for row in cell_rows:
+                lines.append(f"{row:<26}{counts[row][0]:>7}{counts[row][1]:>7}" + "".join(
+                    f"{mw(value):>{width}.4f}" for value, width in zip(rows[row], (10, 11, 10, 10)))
+                    + f"{100 * rows[row][3] / total[3]:>8.2f}%")
+            lines.append(f"{'standard cells':<26}{sum(counts[row][0] for row in cell_rows):>7}"
+                         f"{sum(counts[row][1] for row in cell_rows):>7}" + "".join(
+                             f"{mw(value):>{width}.4f}" for value, width in zip(total, (10, 11, 10, 10)))
+                         + f"{100.0:>8.2f}%")
+            srams = 0.0
+            for kind in sram_kinds:
+                estimate = sum(row[2] for key, row in sram_rows.items()
+                               if key[:2] == (name, window) and assignment[key[2]][0] == kind)
+                srams += estimate
+                lines.append(f"{kind + ' (estimate)':<26}{counts[kind][0]:>7}{'':>48}{estimate:>10.4f}")
+            lines.append(f"{'all (estimate)':<26}{'':>55}{mw(total[3]) + srams:>10.4f}")
+
     liberty = [f"  {name}: {mw(summary[name, 'workload'][2]):.2f} mW in the workload window, "
                f"{mw(summary[name, 'idle'][2]):.2f} mW in the idle window." for name, _, _, _ in corners]
     lines += [
@@ -365,6 +439,9 @@ def main():
               f"{100 * summary[name, 'idle'][0] / summary[name, 'workload'][0]:.2f}%")
     print(f"SRAMs at full load: {at_limits:.3f} mW at the limits' figures for {ghz(sram_period_ns)} (sign-off), "
           f"{at_clock:.3f} mW at {ghz(core_period_ns)} (estimate)")
+    print(f"units: {len(assignment)} cells in {len(counts)} rows, {connected} of them by connection; {first} workload "
+          "largest: " + ", ".join(f"{row} {mw(units[first, 'workload'][row][3]):.2f} mW"
+                                  for row in cell_rows[:5]))
     print(f"POWER REPORT WRITTEN: {args.out}")
 
 

@@ -55,6 +55,14 @@ proc window_power { window saif } {
     puts $table [join [list group $window $group {*}[lrange $power $first [expr { $first + 3 }]]] \t]
   }
 
+  # CELLS
+  # Every cell on its own line, beside the table, for the split by unit.
+  # Six places keep the rounding of 60,000 lines well under the last digit
+  # of the report.
+  set cell_file "[file rootname [file tail $::env(POWER_TABLE)]]_${window}_cells.txt"
+  report_power -instances [get_cells *] -digits 6 > [file join [file dirname $::env(POWER_TABLE)] $cell_file]
+  puts $table [join [list cells $window $cell_file] \t]
+
   set srams 0
   foreach macro $::env(POWER_MACROS) {
     foreach instance [get_cells -quiet -filter "ref_name == $macro"] {
