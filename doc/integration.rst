@@ -332,6 +332,15 @@ figure covers the whole workload run at TT, idle stretches included, takes
 the SRAMs at the specification's unscaled figures and adds the SRAM views'
 own Liberty power to them, so it differs from this report's workload total.
 
+The report also splits the standard-cell power by unit, in both windows at
+both corners. The cells that the layout added (clock tree, hold, repair and
+port buffers, tie and spare cells) have rows of their own. Synthesis names
+most logic cells by number only, so each takes the unit of the cells it
+connects to, and a cell at the border between two units may count in either.
+On the base of release 1.2 at TT in the workload window, the clock tree takes
+5.06 mW of the 22.15 mW, the scatter unit 3.99 mW, the four slices 4.99 mW
+together, the gather 1.90 mW and the weight buffer 1.68 mW.
+
 Release 1.2
 -----------
 
