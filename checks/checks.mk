@@ -294,7 +294,7 @@ power-report-fail:
 	$(call expect_failure,power-report-write,units_no_srams,$(UNITS_FAIL_ARGS) REPORT_DIR=$(REPORT_DIR) \
 	  REPORT_RULES=$(UNITS_FAIL_DIR)/no_srams.tsv,^POWER REPORT FAIL: the SRAM .* falls in no SRAM row)
 	$(call expect_failure,power-units,units_unreached,\
-	  UNITS_NETLIST=$(UNITS_FAIL_DIR)/loose.v,^POWER REPORT FAIL: synthesized logic: 1 cell has no path)
+	  UNITS_NETLIST=$(UNITS_FAIL_DIR)/loose.v,^POWER REPORT FAIL: logic named by number: 1 cell has no path)
 	$(call expect_failure,power-report-write,units_raised,$(UNITS_FAIL_ARGS) \
 	  REPORT_DIR=$(UNITS_FAIL_DIR)/raised,^POWER REPORT FAIL: .*tt_workload_cells.txt: the standard-cell rows. internal power adds up)
 	$(call expect_failure,power-report-write,units_total,$(UNITS_FAIL_ARGS) \

@@ -368,16 +368,17 @@ def main():
     connected = sum(kind == "connection" for _, kind in assignment.values())
     lines += ["", "Standard cells by unit (mW)", "---------------------------",
               f"Every cell falls in one row, by the first rule of {shown(args.unit_rules)} that",
-              "matches its instance path or its cell. Synthesis names most logic cells by",
-              f"number only ({connected:,} here), and each of them takes the unit that most of",
-              "its connected cells have, in waves out from the cells named by unit. Nets of",
-              f"more than {power_units.LARGEST_NET} cell pins give no votes until the waves stop, and then they",
-              f"vote as well for the cells still open ({waves[0]} and {waves[1]} waves here). A tie goes to",
-              "the unit listed first. A cell on the border between two units can therefore",
-              "count in the neighbour, and the column named gives the cells found by name.",
-              "Cells added by the layout keep rows of their own, found by their names or,",
-              "for the tie cells, by their cell, even where a name carries a unit's path.",
-              "The SRAM rows are the estimates above and take no share."]
+              "matches its instance path or its cell. Synthesis and the router's timing",
+              f"repair name most logic cells by number only ({connected:,} here). Each of them",
+              "takes the unit that most of its connected cells have, in waves out from the",
+              f"cells named by unit. Nets of more than {power_units.LARGEST_NET} cell pins give no votes until the",
+              f"waves stop, and then they vote as well for the cells still open ({waves[0]} and",
+              f"{waves[1]} waves here). A tie goes to the unit listed first. A cell on the border",
+              "between two units can therefore count in the neighbour, and the column named",
+              "gives the cells found by name. Cells added by the layout keep rows of their",
+              "own, found by their names or, for the tie cells, by their cell, even where a",
+              "name carries a unit's path. The SRAM rows are the estimates above and take",
+              "no share."]
     for name, _, _, _ in corners:
         for window in WINDOWS:
             rows = units[name, window]

@@ -91,12 +91,12 @@ def read_netlist(path):
 
 
 # ASSIGNMENT
-# The synthesized logic is named by number only. Each such cell takes the
-# unit that most of its connected cells have, in waves out from the cells
-# named by unit, as the unit picture does. A tie goes to the unit listed
-# first. Layout cells pass votes on but keep their own rows. The few cells
-# whose every net is a large one are reached only in a second run of waves
-# in which the large nets vote as well.
+# Most logic is named by number only. Each such cell takes the unit that
+# most of its connected cells have, in waves out from the cells named by
+# unit, as the unit picture does. A tie goes to the unit listed first.
+# Layout cells pass votes on but keep their own rows. The few cells whose
+# every net is a large one are reached only in a second run of waves in
+# which the large nets vote as well.
 def assign(cells, nets, rules):
     rows = {}
     unmatched = []
@@ -165,7 +165,7 @@ def assign(cells, nets, rules):
         else:
             assignment[name] = (row, kind)
     if unreached:
-        fail(f"synthesized logic: {cells_of(len(unreached), 'has')} no path to a cell named by unit, "
+        fail(f"logic named by number: {cells_of(len(unreached), 'has')} no path to a cell named by unit, "
              f"e.g. {', '.join(sorted(unreached)[:3])}")
     return assignment, waves
 
