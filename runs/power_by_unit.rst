@@ -7,7 +7,9 @@ The power report gave the standard cells of the routed macro by group only
 in the workload and idle windows, with the SRAM estimates as before. We ran
 it on the base of release 1.2, the timing ECO's result (variant ``eco``) with
 its hand-off views, and the windows of this tree's bench. The workload run
-passed on that netlist, although it has no `RELU`.
+passed on that netlist, although it has no `RELU`. We then ran it on the
+first layout of release 1.3 (variant ``eco`` of this tree's RTL) with its
+own windows.
 
 How cells are counted
 ---------------------
@@ -25,14 +27,17 @@ The rows are found in the routed netlist by the rules of
 ``checks/power_units.tsv``, and the first rule that matches a cell gives its
 row. A cell that matches none fails the report. Registers, clock gates and
 SRAMs keep their RTL paths (``u_engine.u_requant.*``), but synthesis names
-the other 42,307 logic cells by number only (``_057420_``). Each of them
-takes the unit that most of its connected cells have, in waves out from the
-cells named by unit, as the unit picture does ("Placement by unit"). Nets of
-more than 40 cell pins vote only once the waves stop. Ten waves reached all
-but two inverters, one of which has no net under 41 pins, and one more wave
-with the large nets reached those. A logic cell that no wave reaches fails
-the report. A border cell can therefore count in the neighbouring
-unit, and each table gives the cells found by name beside the total.
+the other 42,307 logic cells by number only (``_057420_``). The release 1.3
+layout adds 471 cells that the router's timing repair rebuilt from such
+logic (``remap8118``), and these count the same way. Each of them takes the
+unit that most of its connected cells have, in waves out from the cells
+named by unit, as the unit picture does ("Placement by unit"). A border cell
+can therefore count in the neighbouring unit, and each table gives the cells
+found by name beside the total. Nets of more than 40 cell pins vote only
+once the waves stop. On the base of release 1.2, ten waves reached all but
+two inverters, one of which has no net under 41 pins, and one more wave with
+the large nets reached those. A logic cell that no wave reaches fails the
+report.
 
 The layout's cells come first, by name or cell, whatever unit's name they
 carry:
@@ -42,7 +47,7 @@ carry:
 
    * - row
      - found by
-     - cells
+     - cells in the release 1.2 base
    * - clock tree
      - ``clkbuf_*``
      - 379
@@ -51,7 +56,8 @@ carry:
      - 4,084
    * - repair buffers
      - ``rebuffer<n>`` (3,572), ``load_slew<n>`` (15, one of them from the
-       ECO stage)
+       ECO stage), and in release 1.3 ``scan_enable_split<n>`` from the split
+       of the scan enable tree after placement
      - 3,587
    * - port buffers
      - ``input<n>``, ``output<n>``
@@ -76,8 +82,8 @@ ICGs' 0.013 mW.
 Result
 ------
 
-Standard cells at TT in the workload window, in mW, with the other windows'
-totals:
+Standard cells of the release 1.2 base in mW, in the order of the TT
+workload figures:
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +187,7 @@ totals:
      - 0.774
      - 1.001
 
-The clock tree and the datapath registers take most of the workload power:
+The clock tree and the datapath take most of the workload power:
 the tree, the scatter unit with its partial sums, the gather, the weight
 buffer and the four slices come to 17.6 of the 22.15 mW, most of it internal
 power. The grouping unit holds 9,424 cells
@@ -189,6 +195,49 @@ but takes 0.03 mW, because its clock gate is closed while the tiles compute.
 Idle, the tree takes 45% at TT, the hold buffers 15%, the sequencer 12% and
 the port buffers and the AHB-Lite slave 7% each. At SS, leakage moves the
 grouping unit (0.10 mW) and the repair buffers up the idle list.
+
+Release 1.3
+-----------
+
+The first run on the release 1.3 layout stopped on ``471 cells match no
+rule, e.g. remap8118, ...``, and with those counted as logic on ``1 cell
+matches no rule, e.g. scan_enable_split7870``. Both rules were added, and
+the report then passed. Its rows are close to those of the base of release
+1.2, at TT in the workload window in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - release 1.2 base
+     - release 1.3
+   * - clock tree
+     - 5.062
+     - 5.077
+   * - ``u_engine.u_scatter``
+     - 3.989
+     - 3.983
+   * - ``u_engine.g_slice[0]`` to ``[3]``
+     - 4.989
+     - 5.270
+   * - ``u_engine.u_gather``
+     - 1.900
+     - 1.868
+   * - ``u_engine.u_wbuf``
+     - 1.676
+     - 1.549
+   * - repair buffers
+     - 1.023
+     - 0.958
+   * - hold buffers (cells)
+     - 0.255 (4,084)
+     - 0.314 (4,894)
+   * - standard cells
+     - 22.149
+     - 22.246
+
+Idle, the release 1.3 layout takes 0.744 mW at TT and 0.915 mW at SS, with
+18.02 mW in the workload window at SS.
 
 Failure on bad inputs
 ---------------------
@@ -219,7 +268,7 @@ on ``make power-units``, which gives the rows of a netlist alone.
    * - one cell left out of the TT workload list
      - ``lacks 1 cell of the netlist, e.g. _071774_``
 
-All seven were caught. The other checks of ``make sim-checks-fail`` were not
+All seven were caught on both layouts. The other checks of ``make sim-checks-fail`` were not
 run again here, because their inputs (the sign-off folder of the drop
 estimate among them) are not in this build.
 
@@ -227,15 +276,18 @@ Run time
 --------
 
 With the windows already simulated, ``make power-report`` took 14.1 s before
-and 21.1 and 23.0 s in two runs after, on the same inputs. The four lists by cell take about
-0.6 s each in the corners' sessions, and reading the netlist, the waves and
-the lists take about 6 s.
+and 21 to 27 s in three runs after, on the same inputs and a loaded machine.
+The four lists by cell take about 0.6 s each in the corners' sessions. The
+report's script took 0.5 to 0.7 s before and 9 to 10 s after, of which
+reading the netlist takes 1.5 s, the waves 3 s and the four lists 3.6 s. The
+simulation of the windows (101 s on the release 1.2 base) is unchanged.
 
 Left alone
 ----------
 
-- The release 1.3 layout stopped at its floorplan check (``scan_enable_tree``,
-  68 pins on one net against 64), so it has no views and was not reported.
+- The release 1.3 layout was built from a later commit than this tree, with
+  the split of the scan enable tree. A first build had stopped at its
+  floorplan check (``scan_enable_tree``, 68 pins on one net against 64).
 - The functional ECO's variant ``relu`` has the same cell names as ``eco``,
   and its netlist was split without a cell left over, but its report was not
   run.
