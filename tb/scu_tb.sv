@@ -790,6 +790,7 @@ module scu_tb;
   bit  reset_core;
   bit  reset_fabric;
   real fabric_hold_ns = 0.0;          // longer fabric reset, 0 for the minimum
+  longint fabric_release_edge = -1;   // hclk cycle of the edge that released hresetn
 
   initial begin : reset_service
     forever begin
@@ -814,6 +815,22 @@ module scu_tb;
     reset_fabric = fabric;
     reset_request = 2;
     wait (reset_request == 0);
+  endtask
+
+  // hresetn rises FABRIC_RELEASE_NS after its hclk edge, from a process of
+  // its own. Set with a plain nonblocking assignment on the edge, it was
+  // sampled high on that same edge in the Verilator build and only on the
+  // next one in the simulator, and Verilator holds the caller for the delay
+  // of a delayed nonblocking assignment.
+  localparam real FABRIC_RELEASE_NS = 0.020;
+
+  task automatic release_fabric();
+    fork
+      begin
+        #(FABRIC_RELEASE_NS);
+        hresetn = 1'b1;
+      end
+    join_none
   endtask
 
   // Holds the chosen resets low for the minimum of 20 ns. The core reset is
@@ -851,7 +868,8 @@ module scu_tb;
       @(posedge hclk);
       while ($realtime - start + hclk_period_ns < fabric_hold_ns)
         @(posedge hclk);
-      hresetn <= 1'b1;
+      fabric_release_edge = hclk_cycles;
+      release_fabric();
     end
     wait (!reset_sender);
   endtask
@@ -874,7 +892,7 @@ module scu_tb;
     int tries;
     longint release_edge;
     if (fabric) begin
-      release_edge = hclk_cycles;
+      release_edge = fabric_release_edge;
       value = {29'h0, 3'($urandom_range(7, 1))};
       ahb_transfer(1'b1, IRQ_ENABLE, 3'd2, value, data, response);
       if (address_edge != release_edge + 1)
