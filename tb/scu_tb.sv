@@ -1801,16 +1801,18 @@ module scu_tb;
   endtask
 
   // COMPLETIONS CLOSE TOGETHER
-  // Tiles whose results need no model. With SCALE 1 and SHIFT 0, byte 0 of
-  // input voxel i holding i + 1, and only channel 0 of offset 0 weighted
-  // (w in column c), output voxel o of an n-voxel tile is (n - o)w,
-  // saturated, and 0 where it is negative and the drain has RELU.
+  // Tiles whose results need no model. With SCALE 1, byte 0 of input voxel
+  // i holding i + 1, and only channel 0 of offset 0 weighted (w in column
+  // c), output voxel o of an n-voxel tile is (n - o)w shifted right by SHIFT
+  // with rounding, saturated, and 0 where it is negative and the drain has
+  // RELU.
   localparam logic [63:0] COLUMN_WEIGHTS = 64'h0807_0605_0403_0201;
   localparam int          HELD_VOXELS    = 6;
   localparam int          LONG_VOXELS    = 12;
 
   logic [63:0] known_weights = COLUMN_WEIGHTS;   // channel 0 of offset 0 in the next layer-first tile
   bit          known_relu = 1'b0;                // RELU of the drains expected next
+  int          known_shift = 0;                  // SHIFT of the drains expected next
 
   function automatic logic [63:0] known_result(input int voxels, input int voxel);
     logic [63:0] word;
@@ -1818,6 +1820,10 @@ module scu_tb;
     word = '0;
     for (int column = 0; column < COLUMNS; column++) begin
       value = (voxels - voxel) * int'($signed(known_weights[8 * column +: 8]));
+      if (known_shift > 0 && value >= 0)
+        value = (value + (1 << (known_shift - 1))) >>> known_shift;
+      else if (known_shift > 0)
+        value = -((-value + (1 << (known_shift - 1))) >>> known_shift);
       if (value > 127)
         value = 127;
       if (value < -128)
@@ -2637,10 +2643,197 @@ module scu_tb;
       reset_in_completion(core[sweep], fabric[sweep], span[sweep]);
   endtask
 
+  // FIRST SERVED EDGE
+  // Edges are counted from the release of rst_n, edge 1 being the first
+  // hclk edge after it. The core's edge 0 is edge 1, or may be edge 0 for a
+  // release up to SYNC_WINDOW_PS after an edge and edge 2 for one up to
+  // SYNC_WINDOW_PS before an edge. An access decided on edge k is served
+  // from k = edge 0 + 2, and its answer is strict where every edge 0 that
+  // the release allows gives the same one.
+  localparam int EITHER         = 4;     // an expectation only, never a response
+  localparam int SYNC_WINDOW_PS = 100;
+  localparam int SERVED_EDGE    = 3;     // first served edge of a release clear of the window
+  localparam int FABRIC_FIRST   = 1;     // the fabric's edge 0 when hresetn rises after edge 0
+  localparam int LAST_SWEPT     = 5;
+
+  function automatic int served_answer(input int decided, input bit near_after, input bit near_before);
+    int earliest;
+    int latest;
+    earliest = near_after ? 0 : 1;
+    latest = near_before ? 2 : 1;
+    if (decided >= latest + 2)
+      return OKAY;
+    if (decided < earliest + 2)
+      return ERROR;
+    return EITHER;
+  endfunction
+
+  function automatic string response_name(input int response);
+    case (response)
+      OKAY:      return "OKAY";
+      ERROR:     return "ERROR";
+      ABANDONED: return "abandoned";
+      HUNG:      return "hung";
+      default:   return "OKAY or ERROR";
+    endcase
+  endfunction
+
+  // One SHIFT write with RELU set on each of edges 1 to 5, after a core
+  // reset and then after both resets, each with a reset of its own and a
+  // read of SHIFT after it. A write decided on the first served edge must
+  // also reach the drain of a tile.
+  //
+  // With both resets, hresetn rises just after edge 0, so the fabric's own
+  // edge 0 is edge 1. Its synchronized reset holds for that edge and the
+  // next, so accesses on edges 1 and 2 are held and decided on edge 3.
+  //
+  // Each edge of a case gets its own part of the hclk cycle for the release,
+  // rotated by the seed. The core reset's rotations keep edge 2 out of the
+  // window after an edge, so that every seed checks both neighbours of the
+  // first served edge strictly. Those of both resets put the window before
+  // an edge on one of edges 1 to 3, so that every seed also meets an
+  // uncertain case.
+  task automatic served_edge_sweep();
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] readback;
+    logic [23:0] count_before;
+    int          core_rotations [0:3];
+    int          period_ps;
+    int          low_ps [0:4];
+    int          high_ps [0:4];
+    int          rotation;
+    int          position;
+    int          after_ps;
+    int          decided;
+    int          expected;
+    int          response;
+    int          read_response;
+    int          first_index;
+    int          strict_count;
+    int          uncertain_count;
+    bit          near_after;
+    bit          near_before;
+    longint      anchor_cycle;
+    longint      write_edge;
+    real         anchor_ns;
+    real         release_ns;
+    string       what;
+
+    // Release places after edge 0: inside its window, just clear of it,
+    // mid-cycle, just clear of the window of edge 1, inside that window
+    period_ps = $rtoi(hclk_period_ns * 1000.0 + 0.5);
+    low_ps = '{1, SYNC_WINDOW_PS + 1, 3 * SYNC_WINDOW_PS + 1, period_ps - 3 * SYNC_WINDOW_PS,
+               period_ps - SYNC_WINDOW_PS};
+    high_ps = '{SYNC_WINDOW_PS, 3 * SYNC_WINDOW_PS, period_ps - 3 * SYNC_WINDOW_PS - 1,
+                period_ps - SYNC_WINDOW_PS - 1, period_ps - 1};
+    core_rotations = '{0, 1, 2, 4};
+    strict_count = 0;
+    uncertain_count = 0;
+
+    for (int fabric = 0; fabric < 2; fabric++)
+      for (int edge_index = 1; edge_index <= LAST_SWEPT; edge_index++) begin
+        rotation = fabric ? 1 + (seed % 3 + 3) % 3 : core_rotations[(seed % 4 + 4) % 4];
+        position = (edge_index + rotation) % 5;
+        after_ps = $urandom_range(high_ps[position], low_ps[position]);
+        value = ($urandom() & ~SHIFT_MASK) | 32'h100 | 32'($urandom_range(3, 1));
+
+        // Resets, from a random point to edge 0, at least the minimum
+        bus_acquire();
+        #($urandom_range(period_ps - 1, 1) / 1000.0);
+        rst_n = 1'b0;
+        core_reset_taken();
+        if (fabric) begin
+          hresetn = 1'b0;
+          fabric_reset_taken();
+          bus_idle();
+        end
+        #(20.0);
+        @(posedge hclk);
+        anchor_ns = $realtime;
+        anchor_cycle = hclk_cycles;
+        if (fabric)
+          release_fabric();
+
+        // Release, and the write's address phase on its edge
+        fork
+          begin
+            #(after_ps / 1000.0);
+            rst_n = 1'b1;
+            release_ns = $realtime;
+          end
+          begin
+            repeat (edge_index - 1)
+              @(posedge hclk);
+            ahb_transfer(1'b1, SHIFT, 3'd2, value, data, response);
+          end
+        join
+        write_edge = address_edge;
+        ahb_transfer(1'b0, SHIFT, 3'd2, '0, readback, read_response);
+        bus_release();
+
+        // Expected answer
+        after_ps = $rtoi((release_ns - anchor_ns) * 1000.0 + 0.5);
+        if (after_ps <= 0 || after_ps >= period_ps)
+          fail($sformatf("first served edge sweep: rst_n released %0d ps after edge 0, outside its cycle", after_ps));
+        near_after = after_ps <= SYNC_WINDOW_PS;
+        near_before = period_ps - after_ps <= SYNC_WINDOW_PS;
+        decided = fabric && edge_index < FABRIC_FIRST + 2 ? FABRIC_FIRST + 2 : edge_index;
+        expected = served_answer(decided, near_after, near_before);
+        what = $sformatf("%s released %0d ps after an hclk edge, SHIFT write on edge %0d",
+                         reset_name(1'b1, fabric != 0), after_ps, edge_index);
+        note($sformatf("%s: %s, expected %s", what, response_name(response), response_name(expected)));
+        if (expected == EITHER)
+          uncertain_count++;
+        else
+          strict_count++;
+
+        // Checks
+        if (write_edge != anchor_cycle + edge_index)
+          fail($sformatf("%s: address phase taken on edge %0d", what, write_edge - anchor_cycle));
+        if (response != OKAY && response != ERROR)
+          fail($sformatf("%s: response %s", what, response_name(response)));
+        else if (expected != EITHER && response != expected)
+          fail($sformatf("%s: response %s, expected %s as decided on edge %0d", what, response_name(response),
+                         response_name(expected), decided));
+        if (read_response != OKAY)
+          fail($sformatf("%s: SHIFT read after it answered %s", what, response_name(read_response)));
+        else if (readback !== (response == OKAY ? value & SHIFT_MASK : 32'h0))
+          fail($sformatf("%s: SHIFT reads %h after a write of %h answered %s", what, readback, value,
+                         response_name(response)));
+
+        // Tile with the SHIFT that stands. The core reset set the scales to 0.
+        if (decided == SERVED_EDGE) begin
+          settle_after_core_reset();
+          reg_write(IRQ_STATUS, 32'h7);
+          for (int column = 0; column < 8; column++)
+            reg_write(SCALE0 + 12'(4 * column), 32'h1);
+          known_weights = SIGNED_WEIGHTS;
+          known_relu = readback[8];
+          known_shift = int'(readback[5:0]);
+          count_before = completions_expected;
+          first_index = results_accepted;
+          known_tile(1'b1, RELU_VOXELS, RELU_VOXELS);
+          await_results(first_index + RELU_VOXELS, 5000, what);
+          completions_expected = add_counts(count_before, ONE_DONE);
+          await_completions(completions_expected, count_before, 1'b1, what);
+          known_weights = COLUMN_WEIGHTS;
+          known_relu = 1'b0;
+          known_shift = 0;
+        end
+      end
+    settle_after_core_reset();
+
+    note($sformatf("first served edge sweep: %0d strict and %0d uncertain cases checked", strict_count,
+                   uncertain_count));
+    if (strict_count == 0)
+      fail("first served edge sweep: no case was checked strictly");
+  endtask
+
   // MAIN
   typedef enum int {CASE, RESET, REGISTERS, PIPELINE, INTERRUPTS, CLEAR_SWEEP, COUNT_CHECK, LEARN,
                     TRAFFIC_SWEEP, ACCESS_SWEEP, COMPLETION_SWEEP, COUNTED_RESET, CLOSE_SWEEP, COMPUTE_END_SWEEP,
-                    RESET_STREAM, WORKLOAD, RELU_REGISTERS, RELU_SWEEP} step_kind;
+                    RESET_STREAM, WORKLOAD, RELU_REGISTERS, RELU_SWEEP, SERVED_EDGE_SWEEP} step_kind;
 
   step_kind plan [$];
   string    case_list [$];
@@ -2701,7 +2894,7 @@ module scu_tb;
         "config_scatter":    steps = '{CASE, RESET, CASE};
         "registers":         steps = '{REGISTERS, PIPELINE, RESET, INTERRUPTS, CLEAR_SWEEP};
         "reset_traffic":     steps = '{COUNT_CHECK, LEARN, TRAFFIC_SWEEP};
-        "reset_access":      steps = '{LEARN, ACCESS_SWEEP};
+        "reset_access":      steps = '{LEARN, ACCESS_SWEEP, SERVED_EDGE_SWEEP};
         "reset_completion":  steps = '{LEARN, COUNTED_RESET, COMPLETION_SWEEP};
         "close_completions": steps = '{CLOSE_SWEEP};
         "reset_stream":      steps = '{RESET_STREAM};
@@ -2751,6 +2944,7 @@ module scu_tb;
         WORKLOAD:          workload();
         RELU_REGISTERS:    relu_register_access();
         RELU_SWEEP:        relu_sweep();
+        SERVED_EDGE_SWEEP: served_edge_sweep();
       endcase
 
     chain_idle(500);
