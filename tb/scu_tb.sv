@@ -43,9 +43,9 @@ module scu_tb;
 
   // PORTS
   logic        clk = 1'b0;
-  logic        rst_n;
+  logic        rst_n = 1'b1;
   logic        hclk = 1'b0;
-  logic        hresetn;
+  logic        hresetn = 1'b1;
   logic [63:0] cin_data = '0;
   logic [7:0]  cin_tag = '0;
   logic        cin_valid = 1'b0;
@@ -2862,9 +2862,12 @@ module scu_tb;
     note($sformatf("test %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, seed, clk_period_ns, hclk_period_ns));
     split_tests();
 
-    // Power-on resets from time 0, both together at the minimum length. The
-    // reset_traffic run instead resets the core alone and then the fabric
-    // alone, each from a random start.
+    // Power-on resets 10 ps after time 0, both together at the minimum
+    // length. Asserted at time 0 from a random start that already holds the
+    // pins low, they were no edge, and the synchronizers kept their random
+    // state until the first clock edge. The reset_traffic run instead resets
+    // the core alone and then the fabric alone, each from a random start.
+    #(0.010);
     if (tests[0] == "reset_traffic") begin
       hresetn = 1'b1;
       pulse_reset(1'b1, 1'b0);
