@@ -573,17 +573,16 @@ and two clock edges in each domain. Both clocks must run during a reset.
      - both effects.
 
 While the core is in reset, as the fabric sees it, an access to a core
-register receives an ERROR response, and fabric registers answer as usual. An
-access captured in the first cycle after `hresetn` rises is held in wait states
-until the fabric's own reset has been released, and then completes as usual.
+register receives an ERROR response, and fabric registers answer as usual.
 
-The fabric sees the core's reset through a two-flop synchronizer on `hclk`.
-Counted in rising edges of `hclk`, edge 0 of a core reset's release is the
-first edge that samples `rst_n` high. A core-register access whose address
-phase ends on edge 0 or +1 receives ERROR, and one that ends on edge +2 or
-later is served as usual, a write taking effect as at any other time. An
-access held in wait states for the fabric's reset is decided on edge +2 of
-that reset's release, counted in the same way from `hresetn`, by the same rule.
+Resets are released through two-flop synchronizers on `hclk`, so their edges
+are counted in rising edges of `hclk`, with edge 0 the first edge that samples
+the reset pin high. An access whose address phase ends on edge 0 or +1 of the
+release of `hresetn` is held in wait states and decided on edge +2, and then
+completes as usual. A core-register access whose address phase ends, or which
+is decided, on edge 0 or +1 of the release of `rst_n` receives ERROR, and one
+on edge +2 or later is served as usual, a write taking effect as at any other
+time.
 
 `rst_n` is asynchronous to `hclk`, so edge 0 is the first `hclk` edge after
 the release, except where the release falls within 100 ps of an edge (the
