@@ -38,3 +38,10 @@ signoff,release_1_2-base-2,e79ed17,0.0269,0.0,0.0125,0,0,20333,62873
 signoff,release_1_2-relu-2,e79ed17,0.0269,0.0,0.0125,0,0,20333,62873
 signoff,release_1_2-relu-release,e79ed17,0.0269,0.0,0.0125,0,0,20333,62873
 signoff,release_1_2-base-release,e79ed17,0.0269,0.0,0.0125,0,0,20333,62873
+synth,release_1_3,0de7645,-0.3408,-269.6,,,,,54601
+place,release_1_3,a5c7006,0.0445,0.0,0.0023,,,20021,
+grt,release_1_3,a5c7006,0.0115,0.0,0.0160,0,,,
+final,release_1_3,a5c7006,0.0138,0.0,0.0133,0,0,20516,
+eco,release_1_3,a5c7006,0.0203,0.0,0.0133,0,0,20516,63730
+signoff,release_1_3-1,a5c7006,0.0238,0.0,0.0138,0,0,20516,63730
+signoff,release_1_3-2,fcb7def,0.0238,0.0,0.0138,0,0,20516,63730
