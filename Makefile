@@ -157,7 +157,8 @@ signoff-checks:
 
 # The accelerator's array is laid out with the abstract of release 1.2, so
 # the outline, the pins, their order and the supply straps must not move.
-# The reference is that release's abstract without its comment lines.
+# The reference is the abstract that make views wrote at that release's
+# commit, e79ed17, without its comment line.
 LEF_REFERENCE := checks/reference/scu_release_1_2.lef
 
 lef-release:

@@ -291,7 +291,7 @@ the chain quiet). It lists the sequential, combinational and clock network
 groups of the standard cells with their leakage, and the SRAMs at the
 specification's 3 mW for each 256x64 and 8 mW for each 256x256 at 1.06 GHz,
 scaled to 3.26 and 8.68 mW at 1.15 GHz. The figures below are from the report
-of release 1.2.
+of release 1.3 (run record "Release 1.3").
 
 .. list-table::
    :header-rows: 1
@@ -303,30 +303,30 @@ of release 1.2.
      - total (estimate)
    * - TT
      - workload
-     - 22.15 mW
+     - 22.25 mW
      - 43.4 mW
-     - 65.6 mW
+     - 65.7 mW
    * - TT
      - idle
-     - 0.77 mW
+     - 0.74 mW
      - 0
-     - 0.77 mW
+     - 0.74 mW
    * - SS
      - workload
-     - 18.00 mW
+     - 18.02 mW
      - 43.4 mW
      - 61.4 mW
    * - SS
      - idle
-     - 1.00 mW
+     - 0.91 mW
      - 0
-     - 1.00 mW
+     - 0.91 mW
 
 The SRAM figures hold at full rate. The specification gives no idle figure,
 so the idle window counts each SRAM in proportion to the cycles in which its
 clock pin had an edge, which is none while its clock gate is closed. SRAM
-leakage is not counted. Idle power is 3.50% of the workload's at TT and
-5.56% at SS, where leakage takes 0.43 of the 1.00 mW. The spare cells add
+leakage is not counted. Idle power is 3.34% of the workload's at TT and
+5.08% at SS, where leakage takes 0.36 of the 0.91 mW. The spare cells add
 leakage and, on gated branches, clock pin load only. The sign-off power
 figure covers the whole workload run at TT, idle stretches included, takes
 the SRAMs at the specification's unscaled figures and adds the SRAM views'
@@ -337,9 +337,11 @@ both corners. The cells that the layout added (clock tree, hold, repair and
 port buffers, tie and spare cells) have rows of their own. Synthesis names
 most logic cells by number only, so each takes the unit of the cells it
 connects to, and a cell at the border between two units may count in either.
-On the base of release 1.2 at TT in the workload window, the clock tree takes
-5.06 mW of the 22.15 mW, the scatter unit 3.99 mW, the four slices 4.99 mW
-together, the gather 1.90 mW and the weight buffer 1.68 mW.
+On release 1.3 at TT in the workload window, the clock tree takes 5.08 mW of
+the 22.25 mW, the scatter unit 3.98 mW, the four slices 5.27 mW together, the
+gather 1.87 mW and the weight buffer 1.55 mW. The grouping unit holds 9,580
+cells but takes 0.03 mW there, because its clock gate is closed outside the
+grouping of a tile.
 
 Release 1.2
 -----------
@@ -349,7 +351,7 @@ negative result leaves as 0. It was made as a change of metal alone on
 spare cells of a new base layout, so the abstract is the one that the
 accelerator has already placed.
 
-- The LEF is byte for byte the base's (`make lef-unchanged`), with the same
+- The LEF is byte for byte the base's, with the same
   outline, pins, pin order and M9 straps, and the pitch of the array does
   not change.
 - The GDS differs from the base on M1 to M7 and their vias only. Release 1.1
@@ -369,13 +371,33 @@ accelerator has already placed.
    * - releases 1.0 and 1.1, and the base of release 1.2
      - 1
      - reserved: reads 0, a write is ignored
-   * - release 1.2
+   * - releases 1.2 and 1.3
      - 2
      - `RELU`, reset 0, pending until the next layer-first header
 
 A driver that writes `RELU` on revision 1 gets results without the clamp, so
 it must read `INFO` first and clamp the results itself where the revision
 is 1.
+
+Release 1.3
+-----------
+
+Release 1.3 carries `RELU` in its RTL and is a new layout of every layer.
+Software and the array see the same macro as release 1.2.
+
+- The function, the register map and `INFO[15:8]` (2) are those of release
+  1.2, so a driver needs no change.
+- The LEF has release 1.2's outline, pins, pin order, M9 supply straps and
+  obstructions. `make lef-release` compares it, without its comment line,
+  with the LEF that `make views` built from release 1.2's commit, section by
+  section, and they are equal.
+- The GDS, the Liberty views, the netlist and the SPEF are new, so the
+  accelerator times the array again. The port timing is within the same
+  budgets, and two abutted copies met setup and hold on every chain path at
+  100 ps of neighbour skew, with the views within 0.8 ps of flat timing
+  (run record "Release 1.3").
+- The spare cells stay, with the same places and mix, for a later change of
+  metal alone.
 
 Views handed over
 -----------------

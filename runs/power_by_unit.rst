@@ -291,8 +291,9 @@ Left alone
 - The functional ECO's variant ``relu`` has the same cell names as ``eco``,
   and its netlist was split without a cell left over, but its report was not
   run.
-- The plan (Power and IR drop) gives 22.5 mW for the standard cells at TT,
-  the integration notes and this report 22.15 mW.
+- The plan (Power and IR drop) gave 22.5 mW for the standard cells at TT,
+  the integration notes and this report 22.15 mW. The plan and the notes now
+  give release 1.3's 22.25 mW.
 - The port buffers take more idle (0.057 mW) than in the workload window
   (0.022 mW) at TT, and the hold buffers 0.117 mW idle. Neither was looked
   into.
