@@ -230,3 +230,39 @@ change-eco CHANGE=relu` repeated release 1.2's ECO exactly::
 
 Not run: the DRC deck beyond the 73 windows that sign-off draws, and the
 power report of the ECO's variant on release 1.2's base.
+
+Release run
+-----------
+
+The release is commit 249001f. From a fresh clone of it with an empty build
+folder, ``make signoff`` took 47 minutes on 8 threads (2,808 s) and rebuilt
+synthesis, the layout with its spare cells and timing ECO stage, the spare
+report, the views with the power report and the hand-off folder::
+
+  scan enable branch net5184: 68 loads, 34 moved to a new buffer
+  flow final report: worst slack max 20.34, tns max 0.00, worst slack min 13.32, tns min 0.00
+  HANDOFF: 13 files, commit 249001f8bee9, clean
+  SIGNOFF PASS scu: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  8 passed, 0 failed           (signoff-checks)
+  LEF RELEASE PASS: ... 138.24 BY 259.2 um, 324 pins in order, 2 supply pins with 32 straps, 31 obstruction lines
+  3 passed, 0 failed
+
+The routed DEF and the power report were byte for byte those of the working
+build, and every sign-off figure but the simulator's run time was equal.
+The record check found the figures within tolerance of runs/signoff.csv.
+The lock check was not applicable, because the clone stands alone. The
+manifest names the commit and a clean working tree, and the LEF has the
+SHA-256 of releases 1.0 and 1.2::
+
+  # commit        249001f8bee94c96fc7d9ea8822cddb2cb4a0de3
+  # working tree  clean
+  scu.lef   51553   7b16c6c2...   abstract with the outline, signal pins, M9 supply straps and obstructions
+
+On that build, ``signoff run signoff/scu.toml --release`` applied the release
+bars::
+
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS scu: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+Nothing was pending.

@@ -45,3 +45,4 @@ final,release_1_3,a5c7006,0.0138,0.0,0.0133,0,0,20516,
 eco,release_1_3,a5c7006,0.0203,0.0,0.0133,0,0,20516,63730
 signoff,release_1_3-1,a5c7006,0.0238,0.0,0.0138,0,0,20516,63730
 signoff,release_1_3-2,fcb7def,0.0238,0.0,0.0138,0,0,20516,63730
+signoff,release_1_3-release,249001f,0.0238,0.0,0.0138,0,0,20516,63730

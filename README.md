@@ -25,7 +25,7 @@ record "Release 1.3").
 ## Targets
 
 Every figure of release 1.3 comes from the run named beside it, on the
-release's layout (run record "Release 1.3"): sign-off figures from `signoff run
+release build of commit 249001f (run record "Release 1.3"): sign-off figures from `signoff run
 signoff/scu.toml`, the project's checks from `make signoff-checks`, `make
 lef-release` and `make spare-report`, and the bench's from sign-off's bench
 and `make seeds`. Release 1.2's figures are those of its ECO's result (run
@@ -140,7 +140,9 @@ Open or weak, none of which a sign-off check judges:
 Each release is named by its commit. A tag is stated only where a fresh clone
 of this repository shows it.
 
-Release 1.3 is the commit that the run record "Release 1.3" names. It takes the ReLU of release 1.2 into the RTL (freeze at commit 0de7645), so
+Release 1.3 is commit 249001f (run record "Release 1.3"). From a fresh clone
+of it, `make signoff` passed, and `signoff run signoff/scu.toml --release`
+then ended in SIGNOFF PASS with nothing pending. It takes the ReLU of release 1.2 into the RTL (freeze at commit 0de7645), so
 software sees the same function, register map and `INFO[15:8]` (2), and the
 abstract is release 1.2's in every section. Changed from 1.2: one layout of
 every layer from the new RTL, with the same flow and spare cells and no
@@ -201,8 +203,9 @@ buildable from their commits, and their records stay as they are.
 spare cells and timing ECO stage, checks the spares, builds the views and
 the hand-off folder, then runs sign-off and the project's checks and
 compares the abstract with release 1.2's. It builds one layout from release
-1.3 on, where release 1.2's built two and took 57 minutes on 8 threads on
-this machine (22 for release 1.0, 31 for release 1.1). `signoff run
+1.3 on and took 47 minutes on 8 threads for release 1.3 (commit 249001f) on
+this machine, where release 1.2's built two and took 57 (22 for release 1.0,
+31 for release 1.1). `signoff run
 signoff/scu.toml --release` then applies the release bars.
 
 `make seeds` runs the bench's twelve runs at seeds 1 to 20 (`SEEDS`) in both
