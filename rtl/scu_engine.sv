@@ -53,6 +53,7 @@ module scu_engine #(
   logic                         slice_clk;
   logic                         scatter_clk;
   logic                         requant_clk;
+  logic                         slice_clock_enable;
 
   // Activity, on the free-running clock
   logic                         group_active;
@@ -166,9 +167,11 @@ module scu_engine #(
     .gated_clk   (gather_clk)
   );
 
+  assign slice_clock_enable = rst | compute_start | compute_active;
+
   scu_clock_gate u_gate_slice (
     .clk         (clk),
-    .enable      (rst | compute_start | compute_active),
+    .enable      (slice_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (slice_clk)
   );
@@ -264,6 +267,9 @@ module scu_engine #(
     ) u_slice (
       .clk             (slice_clk),
       .rst             (rst),
+      .root_clk        (clk),
+      .clock_enable    (slice_clock_enable),
+      .scan_en         (scan_en),
       .operand_valid   (operand_valid[slice]),
       .operand_first   (operand_first[slice]),
       .operand_last    (operand_last[slice]),

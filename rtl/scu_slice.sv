@@ -4,6 +4,9 @@ module scu_slice #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 root_clk,        // ahead of the unit's gate
+  input  logic                 clock_enable,    // the unit gate's enable
+  input  logic                 scan_en,
 
   // OPERANDS
   input  logic                 operand_valid,
@@ -28,6 +31,7 @@ module scu_slice #(
   logic                  sum_done;
   logic [8:0]            sum_voxel;
   logic [COLS-1:0][31:0] accumulator;
+  logic                  result_clk;
 
   // COLUMNS
   for (genvar column = 0; column < COLS; column++) begin : g_column
@@ -79,11 +83,19 @@ module scu_slice #(
     else
       result_valid <= sum_done;
 
-  always_ff @(posedge clk)
-    if (sum_done) begin
-      result_voxel  <= sum_voxel;
-      result_values <= accumulator;
-    end
+  // The result bank loads once a pair, so it has a gate of its own on the
+  // root clock. The gate is open through a reset, as the unit's gate is.
+  scu_clock_gate u_result_gate (
+    .clk         (root_clk),
+    .enable      (rst | (clock_enable & sum_done)),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_voxel  <= sum_voxel;
+    result_values <= accumulator;
+  end
 
   assign busy = product_valid | sum_done | result_valid;
 
