@@ -54,6 +54,7 @@ module scu_engine #(
   logic                         scatter_clk;
   logic                         requant_clk;
   logic                         slice_clock_enable;
+  logic                         scatter_clock_enable;
 
   // Activity, on the free-running clock
   logic                         group_active;
@@ -176,9 +177,12 @@ module scu_engine #(
     .gated_clk   (slice_clk)
   );
 
+  assign scatter_clock_enable = rst | compute_start | compute_active | zero_start | zero_active
+                              | drain_start | drain_active;
+
   scu_clock_gate u_gate_scatter (
     .clk         (clk),
-    .enable      (rst | compute_start | compute_active | zero_start | zero_active | drain_start | drain_active),
+    .enable      (scatter_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (scatter_clk)
   );
@@ -292,6 +296,9 @@ module scu_engine #(
   ) u_scatter (
     .clk           (scatter_clk),
     .rst           (rst),
+    .root_clk      (clk),
+    .clock_enable  (scatter_clock_enable),
+    .scan_en       (scan_en),
     .result_valid  (result_valid),
     .result_voxel  (result_voxel),
     .result_values (result_values),

@@ -4,6 +4,9 @@ module scu_scatter #(
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       root_clk,        // ahead of the unit's gate
+  input  logic                       clock_enable,    // the unit gate's enable
+  input  logic                       scan_en,
 
   // FINISHED PAIRS
   input  logic [3:0]                 result_valid,
@@ -25,6 +28,8 @@ module scu_scatter #(
   logic [3:0][1:0][8:0]              queue_voxel;
   logic [3:0][1:0][COLS*32-1:0]      queue_values;
   logic [3:0]                        dequeue;
+  logic [3:0][1:0]                   queue_load;
+  logic [3:0][1:0]                   queue_clk;
 
   // Read and write slots alternate, a write slot when set
   logic                              write_slot;
@@ -38,6 +43,11 @@ module scu_scatter #(
   logic [1:0][7:0]                   add_row;
   logic [1:0][COLS*32-1:0]           add_values;
   logic [1:0]                        forward;
+  logic [1:0][COLS*32-1:0]           granted_values;
+  logic [1:0][7:0]                   granted_row;
+  logic [1:0]                        issue_clk;
+  logic [1:0]                        add_clk;
+  logic [1:0]                        sum_clk;
 
   // RESULT QUEUE
   for (genvar slice = 0; slice < 4; slice++) begin : g_queue
@@ -47,20 +57,34 @@ module scu_scatter #(
       else
         queue_count[slice] <= queue_count[slice] + {1'b0, result_valid[slice]} - {1'b0, dequeue[slice]};
 
-    always_ff @(posedge clk) begin
+    // Each entry loads once a pair at most, on a gate of its own that is
+    // open through a reset, as the unit's gate is.
+    assign queue_load[slice][0] = dequeue[slice] & queue_count[slice] == 2'd2
+                                | result_valid[slice] & (queue_count[slice] == 2'd0 | dequeue[slice]);
+    assign queue_load[slice][1] = result_valid[slice] & (queue_count[slice] - {1'b0, dequeue[slice]} == 2'd1);
+
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry_gate
+      scu_clock_gate u_entry_gate (
+        .clk         (root_clk),
+        .enable      (rst | (clock_enable & queue_load[slice][entry])),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk[slice][entry])
+      );
+    end
+
+    always_ff @(posedge queue_clk[slice][0])
       if (dequeue[slice] & queue_count[slice] == 2'd2) begin
         queue_voxel[slice][0]  <= queue_voxel[slice][1];
         queue_values[slice][0] <= queue_values[slice][1];
       end
-      else if (result_valid[slice] & (queue_count[slice] == 2'd0 | dequeue[slice])) begin
+      else begin
         queue_voxel[slice][0]  <= result_voxel[slice];
         queue_values[slice][0] <= result_values[slice];
       end
 
-      if (result_valid[slice] & (queue_count[slice] - {1'b0, dequeue[slice]} == 2'd1)) begin
-        queue_voxel[slice][1]  <= result_voxel[slice];
-        queue_values[slice][1] <= result_values[slice];
-      end
+    always_ff @(posedge queue_clk[slice][1]) begin
+      queue_voxel[slice][1]  <= result_voxel[slice];
+      queue_values[slice][1] <= result_values[slice];
     end
 
     // Four results to one bank every eight cycles leave no margin at C = 8.
@@ -91,14 +115,30 @@ module scu_scatter #(
       else if (write_slot)
         issue_valid[bank] <= |candidate[bank];
 
-    always_ff @(posedge clk)
-      if (write_slot) begin
-        for (int slice = 0; slice < 4; slice++)
-          if (grant[bank][slice]) begin
-            issue_row[bank]    <= queue_voxel[slice][0][8:1];
-            issue_values[bank] <= queue_values[slice][0];
-          end
-      end
+    // The grant is one-hot, so the granted entry is an AND-OR of the heads.
+    always_comb begin
+      granted_row[bank]    = 8'd0;
+      granted_values[bank] = '0;
+      for (int slice = 0; slice < 4; slice++)
+        if (grant[bank][slice]) begin
+          granted_row[bank]    = granted_row[bank] | queue_voxel[slice][0][8:1];
+          granted_values[bank] = granted_values[bank] | queue_values[slice][0];
+        end
+    end
+
+    // The issue, add and sum registers load in one slot of two at most, each
+    // on a gate of its own that is open through a reset.
+    scu_clock_gate u_issue_gate (
+      .clk         (root_clk),
+      .enable      (rst | (clock_enable & write_slot & |candidate[bank])),
+      .test_enable (scan_en),
+      .gated_clk   (issue_clk[bank])
+    );
+
+    always_ff @(posedge issue_clk[bank]) begin
+      issue_row[bank]    <= granted_row[bank];
+      issue_values[bank] <= granted_values[bank];
+    end
 
     // Add stage, when the read data are in the read register
     always_ff @(posedge clk)
@@ -107,11 +147,19 @@ module scu_scatter #(
       else if (write_slot)
         add_valid[bank] <= issue_valid[bank];
 
-    always_ff @(posedge clk)
-      if (write_slot) begin
-        add_row[bank]    <= issue_row[bank];
-        add_values[bank] <= issue_values[bank];
-      end
+    // A write slot without an issue leaves the add stage as it was, because
+    // add_valid then drops and nothing reads it.
+    scu_clock_gate u_add_gate (
+      .clk         (root_clk),
+      .enable      (rst | (clock_enable & write_slot & issue_valid[bank])),
+      .test_enable (scan_en),
+      .gated_clk   (add_clk[bank])
+    );
+
+    always_ff @(posedge add_clk[bank]) begin
+      add_row[bank]    <= issue_row[bank];
+      add_values[bank] <= issue_values[bank];
+    end
 
     // ADDERS
     // An update that follows at once on the same row reads the old word, so the
@@ -123,14 +171,19 @@ module scu_scatter #(
       else if (write_slot)
         forward[bank] <= add_valid[bank] & issue_valid[bank] & add_row[bank] == issue_row[bank];
 
-    always_ff @(posedge clk)
-      if (~write_slot & add_valid[bank]) begin
-        for (int column = 0; column < COLS; column++)
-          if (forward[bank])
-            acc_wdata[bank][32*column +: 32] <= acc_wdata[bank][32*column +: 32] + add_values[bank][32*column +: 32];
-          else
-            acc_wdata[bank][32*column +: 32] <= acc_rdata[bank][32*column +: 32] + add_values[bank][32*column +: 32];
-      end
+    scu_clock_gate u_sum_gate (
+      .clk         (root_clk),
+      .enable      (rst | (clock_enable & ~write_slot & add_valid[bank])),
+      .test_enable (scan_en),
+      .gated_clk   (sum_clk[bank])
+    );
+
+    always_ff @(posedge sum_clk[bank])
+      for (int column = 0; column < COLS; column++)
+        if (forward[bank])
+          acc_wdata[bank][32*column +: 32] <= acc_wdata[bank][32*column +: 32] + add_values[bank][32*column +: 32];
+        else
+          acc_wdata[bank][32*column +: 32] <= acc_rdata[bank][32*column +: 32] + add_values[bank][32*column +: 32];
 
     // PORT REGISTERS
     always_ff @(posedge clk)
