@@ -8,6 +8,13 @@ export OPENROAD_EXE := $(shell command -v $(PNR_EXE))
 
 SYNTH_THREADS := 8
 EQUIV_THREADS := 8
+# Threads of one run of the simulator, for its simulation and its build
+# alike, in make sim and make seeds. Unpinned, a run starts a thread for each
+# core of the machine. A run keeps one thread busy beside those that
+# --threads allows, so at 1 it holds about two cores, which is what the seed
+# regression has counted on. The bench's runs take 1 to 3 s each, so more
+# threads would save little.
+SIM_THREADS := 1
 EQUIV_BUDGET_S := 1800
 EQUIV_TEMPLATE := tools/eqcheck.yaml.in
 
@@ -46,7 +53,8 @@ endef
 # or one plain run where it lists none, passing only where the last line is
 # BENCH PASS. The bench reads its seed from +seed= alone. An entry that gives
 # one keeps it, and an entry without one takes its position in the list. The
-# simulator's own seed is always the bench's.
+# simulator's own seed is always the bench's, and its threads are
+# SIM_THREADS.
 define run_simulation
 	rm -rf $(SIM_DIR) && mkdir -p $(SIM_DIR)
 	python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
@@ -59,7 +67,8 @@ define run_simulation
 	  if [ -z "$$seeds" ]; then seed=$$index; plusargs="$$plusargs +seed=$$seed"; \
 	  elif [[ "$$seeds" =~ ^[0-9]+$$ ]]; then seed=$$seeds; \
 	  else echo "FAIL: $$plusargs gives no single numeric seed"; failed=$$((failed + 1)); continue; fi; \
-	  $(SIM_EXE) sim -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --seed $$seed $$plusargs +period_ns=$(CLK_PERIOD_NS) \
+	  $(SIM_EXE) sim -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --seed $$seed \
+	    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $$plusargs +period_ns=$(CLK_PERIOD_NS) \
 	    > $(SIM_DIR)/run$$index.log 2>&1; \
 	  if [ "$$(tail -n 1 $(SIM_DIR)/run$$index.log)" = "BENCH PASS" ]; then echo "pass: $$plusargs"; \
 	  else echo "FAIL: $$plusargs ($(SIM_DIR)/run$$index.log)"; failed=$$((failed + 1)); fi; \

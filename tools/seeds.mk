@@ -5,9 +5,10 @@ SEED_SIMULATORS := poppy verilator
 VERILATOR_EXE := verilator
 BENCH_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"].get("timescale", "1ns/1ps"))')
 
-# A run of poppy keeps a second busy thread beside the one that --threads
-# allows, so each of its runs counts as two jobs.
-SEED_RUN_THREADS.poppy := 2
+# A run of poppy takes the threads of make sim and keeps one more busy
+# beside those that --threads allows, so at SIM_THREADS = 1 each of its runs
+# counts as two jobs.
+SEED_RUN_THREADS.poppy := $(shell echo $$(( $(SIM_THREADS) + 1 )))
 SEED_RUN_THREADS.verilator := 1
 
 # Lines that the simulators print after the bench's last line
@@ -29,7 +30,7 @@ endef
 # $(1) folder, $(2) file list, $(3) seed, $(4) plusargs. Each expands to a
 # single command, which the caller bounds in time and redirects.
 define seed_run.poppy
-$(SIM_EXE) sim -f $(2) --top $(BENCH_TOP) --seed $(3) --threads 1 --build-threads 1 $(4)
+$(SIM_EXE) sim -f $(2) --top $(BENCH_TOP) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $(4)
 endef
 
 # Every register and memory without an initial value starts from a draw of
