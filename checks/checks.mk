@@ -264,7 +264,8 @@ sim-checks-fail:
 	$(call expect_failure,drop-estimate,drop_garbled,DROP_SIGNOFF_DIR=$(FAIL_DIR)/drop_garbled,^DROP ESTIMATE FAIL: .*line 3: voltage)
 	$(call expect_failure,drop-estimate,drop_missing,DROP_SIGNOFF_DIR=$(FAIL_DIR)/none,^DROP ESTIMATE FAIL: .* is missing)
 	$(MAKE) --no-print-directory power-report-fail
-	echo "CHECKS FAIL ON BAD INPUTS: 20 of 20 caught"
+	$(MAKE) --no-print-directory hold-report-fail
+	echo "CHECKS FAIL ON BAD INPUTS: 21 of 21 caught"
 
 # The split by unit, written again from the tables and cell lists of the
 # last power report, each time with one fault. The netlist of the windows
@@ -304,3 +305,20 @@ power-report-fail:
 	$(call expect_failure,power-report-write,units_dropped,$(UNITS_FAIL_ARGS) \
 	  REPORT_DIR=$(UNITS_FAIL_DIR)/dropped,^POWER REPORT FAIL: .*tt_workload_cells.txt lacks 1 cell of the netlist)
 	echo "POWER REPORT FAIL ON BAD INPUTS: 7 of 7 caught"
+
+# The hold-buffer report on the final database with the power report's
+# lists by cell, one of them with a line cut short.
+HOLD_FAIL_DIR := $(FAIL_DIR)/hold
+
+.PHONY: hold-report-fail
+
+hold-report-fail:
+	for file in $(REPORT_DIR)/tt_workload_cells.txt $(REPORT_DIR)/tt_idle_cells.txt \
+	  $(REPORT_DIR)/ss_workload_cells.txt $(REPORT_DIR)/ss_idle_cells.txt; do \
+	  test -f $$file || { echo "HOLD REPORT FAIL: $$file is missing, run make power-report first"; exit 1; }; done
+	rm -rf $(HOLD_FAIL_DIR) && mkdir -p $(HOLD_FAIL_DIR)/cut
+	cp $(REPORT_DIR)/tt_workload_cells.txt $(REPORT_DIR)/tt_idle_cells.txt $(REPORT_DIR)/ss_workload_cells.txt \
+	  $(HOLD_FAIL_DIR)/cut/
+	python3 checks/bad_inputs.py cut-line --cells $(REPORT_DIR)/ss_idle_cells.txt --out $(HOLD_FAIL_DIR)/cut/ss_idle_cells.txt
+	$(call expect_failure,hold-report,hold/power_cut,HOLD_POWER_DIR=$(HOLD_FAIL_DIR)/cut \
+	  HOLD_REPORT=$(HOLD_FAIL_DIR)/power_cut.rpt,^HOLD REPORT FAIL: .*ss_idle_cells.txt$(comma) line [0-9]+: unread line)

@@ -48,7 +48,7 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
 
-.PHONY: floorplan place picture check-floorplan cts clock-report spare-report clamp-margin grt route final gds views picture-routed readme-picture unit-picture stage-report
+.PHONY: floorplan place picture check-floorplan cts clock-report spare-report hold-report clamp-margin grt route final gds views picture-routed readme-picture unit-picture stage-report
 
 # A new netlist or SDC drops the flow's own database, so that every stage
 # after it is built again.
@@ -159,6 +159,31 @@ spare-report:
 	$(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/flow/spare_report.tcl > $(SPARE_REPORT) 2>&1 || status=$$?; \
 	grep -v -E 'generated-by' $(SPARE_REPORT); \
 	exit $${status:-0}
+
+# HOLD BUFFERS
+# Every hold buffer (hold<n>) by the path that it serves: scan shift, SRAM
+# inputs, ports or functional, with the units and registers at both ends
+# and, with HOLD_POWER_DIR (the power report's folder of lists by cell),
+# the power of each class at TT and SS in both windows. The report and its
+# table by buffer lie beside the database's own reports. A buffer in no
+# class, or an input that cannot be read, fails the run.
+HOLD_DB ?= $(FINAL_RESULTS)/6_final.odb
+HOLD_POWER_DIR ?=
+HOLD_REPORT ?= $(subst /results/,/reports/,$(dir $(HOLD_DB)))hold_$(notdir $(basename $(HOLD_DB))).rpt
+HOLD_TABLE ?= $(basename $(HOLD_REPORT)).tsv
+
+hold-report:
+	mkdir -p $(dir $(HOLD_REPORT)) $(dir $(HOLD_TABLE))
+	rm -f $(HOLD_REPORT) $(HOLD_TABLE)
+	HOLD_DB=$(HOLD_DB) HOLD_POWER_DIR=$(HOLD_POWER_DIR) HOLD_TABLE=$(HOLD_TABLE) \
+	$(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/flow/hold_report.tcl > $(HOLD_REPORT) 2>&1 || status=$$?; \
+	grep -v -E 'generated-by' $(HOLD_REPORT) || true; \
+	last=$$(tail -n 1 $(HOLD_REPORT)); \
+	case "$$last" in \
+	  "HOLD REPORT PASS"*) exit $${status:-0};; \
+	  "HOLD REPORT FAIL"*) rm -f $(HOLD_TABLE); exit 1;; \
+	  *) rm -f $(HOLD_TABLE); echo "HOLD REPORT FAIL: the script stopped early, see $(HOLD_REPORT)"; exit 1;; \
+	esac
 
 # ROOM FOR THE CLAMP
 # The functional ECO puts two gate levels and their wire (40 to 60 ps at
