@@ -206,6 +206,23 @@ UNITS_NETLIST ?= $(REPORT_NETLIST)
 power-units:
 	python3 checks/power_units.py --netlist $(UNITS_NETLIST) --rules $(REPORT_RULES)
 
+# IDLE SOURCES
+# Every net that toggles in the idle window of the last power report, outside
+# the clock network, traced back through the layout's buffers to the port or
+# cell that drives it, with its rates in both windows, the buffers and cells
+# it reaches and their power from the report's lists by cell.
+IDLE_SOURCES_OUT ?= $(REPORT_DIR)/idle_sources.txt
+CLOCK_PORTS    := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+
+.PHONY: idle-sources
+
+idle-sources:
+	python3 checks/idle_sources.py --netlist $(REPORT_NETLIST) --run $(POWER_DIR)/run.tsv \
+	  --idle-nets $(POWER_DIR)/idle_nets.saif --load-nets $(POWER_DIR)/load_nets.saif --scope $(POWER_SCOPE) \
+	  $(addprefix --clock ,$(CLOCK_PORTS)) --rules $(REPORT_RULES) \
+	  $(foreach corner,tt ss,--cells $(corner) $(REPORT_DIR)/$(corner)_idle_cells.txt $(REPORT_DIR)/$(corner)_workload_cells.txt) \
+	  --out $(IDLE_SOURCES_OUT)
+
 # DROP ESTIMATE
 # The static drop of a whole sign-off run, scaled for the SRAM power at the
 # core clock. Sign-off draws the SRAMs at the limits' figures, which hold at
