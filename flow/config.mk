@@ -89,6 +89,11 @@ export SCU_SPARE_LANE_REGISTERS  = ^u_engine\.u_requant\.g_bank\[(\d+)\]\.u_lane
 export SCU_SPARE_READ_ISLANDS    = 2
 export SCU_SPARE_READ_REGISTERS  = access ^u_ctrl\.access_rdata ahb ^u_ahb\.ahb_rdata
 export SCU_SPARE_GRID_ISLANDS    = 23
+# Register-bank gates stand inside a unit's instance, beside that unit's
+# gate on the root clock. A spare flop takes the unit gate's clock, never a
+# bank gate's, so that a later change on the unit's clock finds spares in
+# every region. Pairs of the bank gates' path and their unit gate.
+export SCU_SPARE_BANK_GATES      = u_engine.g_slice u_engine.u_gate_slice u_engine.u_scatter u_engine.u_gate_scatter
 
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1

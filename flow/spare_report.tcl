@@ -43,7 +43,7 @@ foreach line [split $text \n] {
     dict set settings $key [regsub -all {\s+} $value " "]
   }
 }
-foreach key {SCU_SPARE_MIX SCU_SPARE_TIE SCU_SPARE_REQUANT_GATES SCU_SPARE_LANE_REGISTERS SCU_SPARE_READ_REGISTERS} {
+foreach key {SCU_SPARE_MIX SCU_SPARE_TIE SCU_SPARE_REQUANT_GATES SCU_SPARE_LANE_REGISTERS SCU_SPARE_READ_REGISTERS SCU_SPARE_BANK_GATES} {
   if { ![dict exists $settings $key] } {
     verdict 0 inputs "$::env(SPARE_CONFIG) does not set $key"
     finish
@@ -201,7 +201,7 @@ set places [dict create]
 set islands [dict create]
 set flop_clocks [dict create]
 set region_counts [dict create]
-set problems [dict create untied {} off_chain {} ungated {} enable {} moved {} unfixed {} touch {}]
+set problems [dict create untied {} off_chain {} ungated {} bank {} enable {} moved {} unfixed {} touch {}]
 foreach inst $spares {
   set name [$inst getName]
   set master [$inst getMaster]
@@ -259,6 +259,11 @@ foreach inst $spares {
     set clock [expr { $kind eq "gate" ? $source : "$kind $source" }]
     if { !($kind eq "gate" || ($kind eq "port" && $source in $::env(SPARE_UNGATED_CLOCKS))) } {
       dict lappend problems ungated "$name ($clock)"
+    }
+    foreach {prefix unit} [dict get $settings SCU_SPARE_BANK_GATES] {
+      if { $kind eq "gate" && [string first $prefix $source] == 0 } {
+        dict lappend problems bank "$name ($clock)"
+      }
     }
     dict incr flop_clocks "$clock\t$place"
     if { $inside } {
@@ -400,6 +405,7 @@ dict for {problem names} $problems {
     untied "inputs not held by a tie cell"
     off_chain "spare flops on no scan chain"
     ungated "spare flops whose clock comes from no clock gate"
+    bank "spare flops on a register bank's gate, not their unit's"
     enable "spare flops whose SE is not driven from scan_en"
     moved "spares moved or resized since they were placed"
     unfixed "spares not fixed"

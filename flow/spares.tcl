@@ -234,10 +234,37 @@ proc spare_unescaped { inst } {
 set gated_clocks [dict create]
 set hclk [[$block findBTerm hclk] getNet]
 dict set gated_clocks [$hclk getName] hclk
+set bank_gates [dict create]
 foreach inst [$block getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
-    dict set gated_clocks [[[$inst findITerm GCLK] getNet] getName] [spare_unescaped $inst]
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
   }
+  set gate [spare_unescaped $inst]
+  set net_name [[[$inst findITerm GCLK] getNet] getName]
+  set unit_gate ""
+  foreach {prefix unit} $::env(SCU_SPARE_BANK_GATES) {
+    if { [string first $prefix $gate] == 0 } {
+      set unit_gate $unit
+    }
+  }
+  if { $unit_gate eq "" } {
+    dict set gated_clocks $net_name $gate
+  } else {
+    dict set bank_gates $net_name $unit_gate
+  }
+}
+
+# The registers behind a bank gate vote for their unit gate's clock.
+set unit_clocks [dict create]
+dict for {net_name gate} $gated_clocks {
+  dict set unit_clocks $gate $net_name
+}
+set bank_clocks [dict create]
+dict for {net_name unit_gate} $bank_gates {
+  if { ![dict exists $unit_clocks $unit_gate.u_icg] } {
+    utl::error FLW 985 "Bank gate clock $net_name names unit gate $unit_gate, which is not a clock gate."
+  }
+  dict set bank_clocks $net_name [$block findNet [dict get $unit_clocks $unit_gate.u_icg]]
 }
 
 set requant_clocks {}
@@ -263,6 +290,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set clock [$pin getNet]
+  if { $clock ne "NULL" && [dict exists $bank_clocks [$clock getName]] } {
+    set clock [dict get $bank_clocks [$clock getName]]
+  }
   if { $clock ne "NULL" && [dict exists $gated_clocks [$clock getName]] } {
     lappend clocked [list {*}[$inst getLocation] $clock [spare_unescaped $inst]]
   }
