@@ -148,6 +148,35 @@ idle-power:
 	grep -E '^(netlist|clocks|standard-cell|IDLE POWER)' $(POWER_DIR)/power.log
 	grep -q '^IDLE POWER PASS' $(POWER_DIR)/power.log
 
+# CLOCK GATE RATES
+# The share of core clock edges on which each clock gate is open in the
+# power report's workload window, from the workload run on the RTL with a
+# counter bound into every gate. The first run finds the window, the second
+# counts in it.
+RATE_DIR := $(CHECKS_DIR)/gate_rates
+
+.PHONY: gate-rates
+
+gate-rates:
+	rm -rf $(RATE_DIR) && mkdir -p $(RATE_DIR)
+	test -n "$(WORKLOAD_INDEX)" || { echo "GATE RATES FAIL: design.json has no workload run"; exit 1; }
+	python3 -c 'import json; d = json.load(open("design.json")); \
+	  print("\n".join($(SIM_MODELS_PY) + d["files"] + d["bench"]["files"] + ["checks/gate_rate.sv"]))' > $(RATE_DIR)/files.f
+	$(call check_simulation,$(RATE_DIR)/files.f,$(BENCH_TOP),$(RATE_DIR)/window.log,$(WORKLOAD_INDEX),$(WORKLOAD_ARGS)) \
+	  || { echo "GATE RATES FAIL: the workload run failed, see $(RATE_DIR)/window.log"; exit 1; }
+	from=$$(awk '$$1 == "FIGURE" && $$2 == "load_start_ns" { print $$3 }' $(RATE_DIR)/window.log); \
+	to=$$(awk '$$1 == "FIGURE" && $$2 == "load_end_ns" { print $$3 }' $(RATE_DIR)/window.log); \
+	test -n "$$from" -a -n "$$to" || { echo "GATE RATES FAIL: the workload run gave no window"; exit 1; }; \
+	$(call check_simulation,$(RATE_DIR)/files.f,$(BENCH_TOP),$(RATE_DIR)/rates.log,$(WORKLOAD_INDEX),$(WORKLOAD_ARGS) +gate_rate_from_ns=$$from +gate_rate_to_ns=$$to) \
+	  || { echo "GATE RATES FAIL: the counting run failed, see $(RATE_DIR)/rates.log"; exit 1; }
+	test "$$(grep -v '$(SIM_OWN_LINES)' $(RATE_DIR)/rates.log | grep -v '^GATE RATE ' | tail -n 1)" = "BENCH PASS" \
+	  || { echo "GATE RATES FAIL: the counting run did not pass"; exit 1; }
+	awk '$$1 == "GATE" && $$2 == "RATE" { name = $$3; sub(/^.*dut\./, "", name); sub(/\.u_gate_rate$$/, "", name); \
+	  if ($$5 == 0) { print "GATE RATES FAIL: " name " saw no edge"; bad = 1 } \
+	  else if (!(name in seen)) { seen[name] = 1; count++; printf "%-60s %6d of %6d edges  %6.2f%%\n", name, $$4, $$5, 100 * $$4 / $$5 } } \
+	  END { if (count == 0) { print "GATE RATES FAIL: no gate reported"; bad = 1 } \
+	  else if (!bad) print "GATE RATES PASS: " count " clock gates"; exit bad }' $(RATE_DIR)/rates.log | tee $(RATE_DIR)/rates.txt
+
 # POWER REPORT
 # Both windows at TT and SS on the routed netlist, with the parasitics of
 # the hand-off views. An old report is removed once the inputs are found,
