@@ -4,4 +4,8 @@
 # over every sink, SRAM clock pins included, with room for routing.
 # CTS_ARGS replaces the flow's own tree arguments, so the buffer list is
 # given here as well.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -max_skew 40
+# The tree is built of SLVT BUFx8 and BUFx12, which the builder sizes by
+# load: on the first layout of the gated RTL the LVT BUFx12 tree reached
+# 352 ps at the tree stage, the SLVT one 287 ps with 23 ps of skew, and
+# 298 of its 440 buffers were BUFx8 at the leaves.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -max_skew 40
