@@ -152,14 +152,80 @@ verdict [expr { [llength $missing] == 0 && [llength $macro_pins] > 0 }] sram_sin
   "[llength $macro_pins] SRAM clock pins, not on a clock: $missing"
 
 # CLOCK GATES
-# The unit gates stand at the first branch of the tree, so each should take
-# the clock well ahead of its registers.
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [string match ICG* [[$inst getMaster] getName]] } {
-    set pin [get_pins "[$inst getName]/CLK"]
-    set time [expr { ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0 }]
-    puts [format "clock gate %s at %.1f ps" [$inst getName] $time]
+# Every gate stands at the first branch of the tree, beside the others, so
+# each takes the clock well ahead of its registers. Each line gives the
+# buffers from the clock port to the gate and from the gate to its deepest
+# register, the registers behind it with their centre's distance from the
+# gate, and the enable's setup slack with the cells on its worst path.
+proc clock_levels_up { net } {
+  set levels 0
+  while { $net ne "NULL" && [llength [$net getBTerms]] == 0 && $levels < 64 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      break
+    }
+    incr levels
+    set net [[$driver findITerm A] getNet]
   }
+  return $levels
+}
+proc clock_sinks_below { net } {
+  set sinks {}
+  set depth 0
+  set nets [list [list $net 0]]
+  while { [llength $nets] > 0 } {
+    lassign [lindex $nets 0] net level
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set load [$iterm getInst]
+      if { [regexp {^(BUF|INV|CKINV)} [[$load getMaster] getName]] } {
+        lappend nets [list [[$load findITerm Y] getNet] [expr { $level + 1 }]]
+      } else {
+        lappend sinks $load
+        set depth [expr { max($depth, $level) }]
+      }
+    }
+  }
+  return [list $depth $sinks]
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set name [$inst getName]
+  set pin [get_pins "$name/CLK"]
+  set time [expr { ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0 }]
+  set above [expr { [clock_levels_up [[$inst findITerm CLK] getNet]] - 1 }]
+  lassign [clock_sinks_below [[$inst findITerm GCLK] getNet]] below sinks
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    lassign [$sink getLocation] x y
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  set distance [expr { [llength $sinks] == 0 ? 0.0 : [ord::dbu_to_microns [expr { round(abs($sum_x / [llength $sinks] - $gate_x) + abs($sum_y / [llength $sinks] - $gate_y)) }]] }]
+  set enable [find_timing_paths -to [get_pins "$name/ENA"] -path_delay max]
+  if { [llength $enable] == 0 } {
+    verdict 0 gate_enable "$name: no timed path to the enable"
+    continue
+  }
+  set cells {}
+  foreach point [get_property [lindex $enable 0] points] {
+    lappend cells [get_full_name [get_property [get_property $point pin] instance]]
+  }
+  set depth [expr { [llength [lsort -unique $cells]] - 2 }]
+  puts [format "clock gate %s at %.1f ps, %d buffers above and %d below, %d registers %.1f um from the gate, enable slack %.1f ps through %d cells" \
+    $name $time $above $below [llength $sinks] $distance [get_property [lindex $enable 0] slack] $depth]
 }
 
 # PORT REGISTERS
