@@ -23,12 +23,15 @@ if { [env_var_exists_and_non_empty SCU_SPARES_TCL] } {
 
 # CLOCK DOMAINS
 # A flop belongs to the port that its clock comes from, through clock
-# gates and buffers.
-proc clock_port { net } {
+# gates and buffers, and to the nearest clock gate on that way, or to the
+# port where none stands.
+proc clock_source { net } {
+  set gate ""
   while { 1 } {
     foreach bterm [$net getBTerms] {
       if { [$bterm getIoType] eq "INPUT" } {
-        return [$bterm getName]
+        set port [$bterm getName]
+        return [list $port [expr { $gate eq "" ? $port : $gate }]]
       }
     }
     set next "NULL"
@@ -37,6 +40,9 @@ proc clock_port { net } {
         set driver [$iterm getInst]
         set driver_master [[$driver getMaster] getName]
         if { [string match ICG* $driver_master] } {
+          if { $gate eq "" } {
+            set gate [$driver getName]
+          }
           set next [[$driver findITerm CLK] getNet]
         } elseif { [regexp {^(BUF|INV|CKINV|HB)} $driver_master] } {
           set next [[$driver findITerm A] getNet]
@@ -44,7 +50,7 @@ proc clock_port { net } {
       }
     }
     if { $next eq "NULL" } {
-      return ""
+      return [list "" ""]
     }
     set net $next
   }
@@ -57,26 +63,51 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  set port [clock_port [[$inst findITerm CLK] getNet]]
+  lassign [clock_source [[$inst findITerm CLK] getNet]] port gate
   switch $port {
-    clk     { lappend core_flops [list $inst $x $y] }
-    hclk    { lappend fabric_flops [list $inst $x $y] }
+    clk     { lappend core_flops [list $inst $x $y $gate] }
+    hclk    { lappend fabric_flops [list $inst $x $y $gate] }
     default { utl::error FLW 920 "Scan flop [$inst getName] has no clock from clk or hclk." }
   }
 }
 
 # CHAIN ORDER
 # Core flops are cut into vertical strips of equal count, one a chain. A
-# chain climbs the west half of its strip and comes down the east half, so
-# that both of its ends lie near the scan pins on the south edge.
-proc order_strip { flops } {
+# chain takes its strip's flops gate by gate: two flops behind different
+# clock gates share only the root of the tree, and a link between them
+# mostly needs hold buffers. Each gate's flops climb the west half of their
+# place and come down the east half, so a group ends near where it began.
+# Groups go from south to north by their lowest flop, and every other group
+# climbs the east half, so that each change of gate is a short step. The
+# chain starts near its scan pin on the south edge, and its last group's
+# output runs back to it.
+proc order_group { flops east_first } {
   set flops [lsort -integer -index 1 $flops]
+  if { $east_first } {
+    set flops [lreverse $flops]
+  }
   set half [expr { [llength $flops] / 2 }]
   set up   [lsort -integer -index 2 [lrange $flops 0 [expr { $half - 1 }]]]
   set down [lsort -integer -decreasing -index 2 [lrange $flops $half end]]
+  return [concat $up $down]
+}
+
+proc order_strip { flops } {
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [lindex $flop 3] $flop
+  }
+  set starts {}
+  dict for {gate members} $groups {
+    lappend starts [list $gate [tcl::mathfunc::min {*}[lmap flop $members { lindex $flop 2 }]]]
+  }
   set order {}
-  foreach flop [concat $up $down] {
-    lappend order [lindex $flop 0]
+  set east_first 0
+  foreach start [lsort -integer -index 1 $starts] {
+    foreach flop [order_group [dict get $groups [lindex $start 0]] $east_first] {
+      lappend order [lindex $flop 0]
+    }
+    set east_first [expr { !$east_first }]
   }
 
   # A chain must not end on the first stage of a synchronizer, whose output
@@ -120,10 +151,17 @@ foreach order $chains {
     $scan_in connect $net
   }
   set position 0
+  set changes 0
+  set last_gate ""
   foreach inst $order {
     [$inst findITerm SI] connect $net
     set net [[$inst findITerm QN] getNet]
     puts $mapping "$index\t$position\t$clock\t[$inst getName]"
+    set gate [lindex [clock_source [[$inst findITerm CLK] getNet]] 1]
+    if { $position > 0 && $gate ne $last_gate } {
+      incr changes
+    }
+    set last_gate $gate
     incr position
   }
 
@@ -149,7 +187,7 @@ foreach order $chains {
     odb::dbNet_destroy $old_net
     set old_net $next
   }
-  utl::info FLW 922 "Scan chain $index on $clock: [llength $order] flops."
+  utl::info FLW 922 "Scan chain $index on $clock: [llength $order] flops, $changes changes of clock gate."
   incr index
 }
 close $mapping
