@@ -21,3 +21,13 @@ reason = "the ECO stage sizes cells and adds buffers on the routed database, and
 [[goal]]
 figure = "period_ns"
 max = 0.869
+
+# The standard cells over sign-off's whole workload run. Release 1.3 took
+# 19.908 mW there (88.815 less the SRAMs' 68.907). The run also has load,
+# zero and drain phases, where the register-bank gates save less than in
+# the power report's workload window, so the goal is 92% of that figure and
+# the window's own target of 20.0 mW stands in the power report.
+[[goal]]
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 18.315
