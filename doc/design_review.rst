@@ -7,7 +7,8 @@ the first review, rows R15 to R19 from a second review of the revised plan,
 rows R20 to R22 from a reading of the signed-off layout and its documents,
 rows R23 to R27 from a reading of the plan for the 1.15 GHz grade, and rows
 R28 to R33 from two readings of the plan for release 1.2 (spare cells and the
-fused ReLU as a metal-only ECO).
+fused ReLU as a metal-only ECO), and rows R34 to R41 from a reading of the
+plan for release 1.4 (register-bank clock gates).
 Each row gives the failing case, its severity, the fix now in the plan or the
 reason for none, and the test or run that covers it. The status is the result of
 the named runs at the commit of the last whole sign-off run in runs/.
@@ -426,4 +427,98 @@ the named runs at the commit of the last whole sign-off run in runs/.
        cell areas, per place and in all: 608 cells, 70.5 um2, 0.2 points of
        the core.
      - `make spare-report`; `make cell-mix`.
+     - passed
+   * - R34
+     - The plan put each new gate below its unit's gate as one more level in
+       the 35 ps between release 1.3's insertion (315.1 ps) and the 350 ps
+       limit. An ICGx1 takes 28 to 42 ps into one buffer at SS and reaches
+       its 46 fF limit long before the 90 fF of a slice's 201 clock pins, so
+       it needs a tree below it: about 390 ps balanced, or about 105 ps of
+       skew unbalanced.
+     - serious
+     - The new gates stand at the first branch on the root clock beside the
+       unit gates, enabled by the unit's enable and the load condition, so
+       no level is added. The tree is built of SLVT `BUFx8` and `BUFx12`
+       (Release 1.4, Clock tree).
+     - `make clock-report` on the 1.4 layout: insertion and skew over all
+       11,402 sinks with the gates' registers, each gate's buffers above and
+       below it.
+     - passed
+   * - R35
+     - With the scatter's write-slot registers loaded only on a grant, the
+       add stage misses the update that `issue_valid` announces when the
+       next write slot has no candidate, so the previous update is written
+       into the next row.
+     - serious
+     - Issue stage on `write_slot & |candidate`, add stage on `write_slot &
+       issue_valid`. A copy with the add stage on the grant failed 11 of the
+       held bench's 12 runs.
+     - The held bench's chan, scatter and workload runs, which compare every
+       `res_data` with the model; `make seeds`, 480 of 480 in both
+       simulators.
+     - passed
+   * - R36
+     - A gate enabled by the load condition alone stays closed through a
+       reset, so a synchronous reset behind it (`window_valid`,
+       `issue_valid`, `add_valid`, `forward`) never acts and the next tile
+       issues stale reads.
+     - serious
+     - Every new gate is open while `rst` is asserted. The registers with a
+       synchronous reset stay on their unit's clock, so none of the 3,596
+       registers behind a bank gate has one, and a copy without the `rst`
+       term on the queue and add gates passed all 12 runs.
+     - The held bench's reset runs with their SRAM activity counts; the
+       four-state reset simulation on RTL and netlist.
+     - passed
+   * - R37
+     - The tree's pre-step moves each first-branch gate to the centre of its
+       sinks and counts a gate below it as one sink, so 3,600 registers would
+       drop out of their unit gate's centre.
+     - minor
+     - No gate stands below another. The pre-step moves every gate to the
+       centre of all sinks, counting each register behind a gate once, and
+       the builder then places each gate at the centre of its own registers.
+     - Clock report of the 1.4 layout: each gate's distance from the centre
+       of its registers.
+     - passed
+   * - R38
+     - Sign-off's power figure spans the whole workload run (four computes
+       in 64,985 cycles), the report's window three in 43,957, so 10% in the
+       window is about 9% of sign-off's figure.
+     - minor
+     - The window target stays 20.0 mW; sign-off's goal on `power_mw -
+       macro_power_mw` is 92% of release 1.3's 19.908 mW.
+     - Sign-off goals and the power report of the 1.4 layout.
+     - passed
+   * - R39
+     - Spare flops take the clock of most of their nearest registers, which
+       in the slice and scatter regions would be a bank gate's, so a later
+       change on a unit clock would find no spare there.
+     - minor
+     - Registers behind a bank gate vote for their unit gate's clock, and no
+       spare flop takes a bank gate's clock.
+     - `make spare-report` on the 1.4 layout: the spare flops' clocks by
+       region, and a rule that fails on a spare flop behind a bank gate.
+     - passed
+   * - R40
+     - A gate's enable held open changes power alone, so such mutants can
+       survive the held bench; the bars leave two more of 30 and five more
+       of 20.
+     - minor
+     - A new survivor is listed with its reason; its better test waits for
+       the bench's release from the lock.
+     - Sign-off mutants on RTL 1.4: 28 of 30 and 19 of 20, as in release
+       1.3. One survivor is new, a stuck bit in the second entry of a
+       slice's result queue, which the workload never fills (README).
+     - passed
+   * - R41
+     - Without the feedback multiplexer, `accumulator` to `result_values` is
+       a bare register-to-register path, so any lateness of the group's
+       clock needs hold buffers on 768 bits.
+     - minor
+     - The group gate is balanced with its unit gate at the first branch,
+       and the hold buffers are sorted by the paths they serve.
+     - `make hold-report` on the 1.4 layout: 1,577 hold buffers against
+       4,894 in release 1.3. 23 of the 420 functional ones stand in front of
+       the 768 `result_values` bits.
      - passed
