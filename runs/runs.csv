@@ -46,3 +46,12 @@ eco,release_1_3,a5c7006,0.0203,0.0,0.0133,0,0,20516,63730
 signoff,release_1_3-1,a5c7006,0.0238,0.0,0.0138,0,0,20516,63730
 signoff,release_1_3-2,fcb7def,0.0238,0.0,0.0138,0,0,20516,63730
 signoff,release_1_3-release,249001f,0.0238,0.0,0.0138,0,0,20516,63730
+synth,release_1_4,75fbc8c,-0.2694,-83.58,,,,,50688
+final,release_1_4_first_tree,75fbc8c,0.0155,0.0,0.0119,0,0,,
+final,release_1_4_slvt_tree,75fbc8c,0.0114,0.0,0.0134,0,0,,
+place,release_1_4,9a9a572,0.0265,0.0,-0.0092,,,,
+grt,release_1_4,9a9a572,0.0219,0.0,0.0160,0,,,
+final,release_1_4,9a9a572,0.0241,0.0,0.0138,0,0,,
+eco,release_1_4,9a9a572,0.0241,0.0,0.0138,0,0,19800,56558
+signoff,release_1_4-1,9a9a572,0.0349,0.0,0.0137,0,0,19800,56558
+signoff,release_1_4-2,a537573,0.0349,0.0,0.0137,0,0,19800,56558
