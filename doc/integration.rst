@@ -266,7 +266,7 @@ centre to centre. Each pad joins the M9 straps of its rail that it covers.
 
 The drop analysis feeds each rail at five points 4 um apart along each strap
 under each pad, at the typical corner (0.7 V) with the workload's power at
-1.15 GHz. Sign-off gives a worst drop of 2.25% on VDD (15.8 mV, at the
+1.15 GHz. Sign-off gives a worst drop of 2.25% on VDD (15.7 mV, at the
 north-east weight bank) and 1.96% on VSS (13.7 mV, at the north-west feature
 memory), with the SRAMs at the specification's 3 mW for each 256x64 and
 8 mW for each 256x256. Those figures hold at 1.06 GHz. Scaled to the clock
@@ -291,7 +291,7 @@ the chain quiet). It lists the sequential, combinational and clock network
 groups of the standard cells with their leakage, and the SRAMs at the
 specification's 3 mW for each 256x64 and 8 mW for each 256x256 at 1.06 GHz,
 scaled to 3.26 and 8.68 mW at 1.15 GHz. The figures below are from the report
-of release 1.3 (run record "Release 1.3").
+of release 1.4 (run record "Release 1.4").
 
 .. list-table::
    :header-rows: 1
@@ -303,30 +303,30 @@ of release 1.3 (run record "Release 1.3").
      - total (estimate)
    * - TT
      - workload
-     - 22.25 mW
+     - 15.41 mW
      - 43.4 mW
-     - 65.7 mW
+     - 58.8 mW
    * - TT
      - idle
-     - 0.74 mW
+     - 0.93 mW
      - 0
-     - 0.74 mW
+     - 0.93 mW
    * - SS
      - workload
-     - 18.02 mW
+     - 12.92 mW
      - 43.4 mW
-     - 61.4 mW
+     - 56.3 mW
    * - SS
      - idle
-     - 0.91 mW
+     - 1.23 mW
      - 0
-     - 0.91 mW
+     - 1.23 mW
 
 The SRAM figures hold at full rate. The specification gives no idle figure,
 so the idle window counts each SRAM in proportion to the cycles in which its
 clock pin had an edge, which is none while its clock gate is closed. SRAM
-leakage is not counted. Idle power is 3.34% of the workload's at TT and
-5.08% at SS, where leakage takes 0.36 of the 0.91 mW. The spare cells add
+leakage is not counted. Idle power is 6.05% of the workload's at TT and
+9.5% at SS, where leakage takes 0.50 of the 1.23 mW. The spare cells add
 leakage and, on gated branches, clock pin load only. The sign-off power
 figure covers the whole workload run at TT, idle stretches included, takes
 the SRAMs at the specification's unscaled figures and adds the SRAM views'
@@ -337,10 +337,10 @@ both corners. The cells that the layout added (clock tree, hold, repair and
 port buffers, tie and spare cells) have rows of their own. Synthesis names
 most logic cells by number only, so each takes the unit of the cells it
 connects to, and a cell at the border between two units may count in either.
-On release 1.3 at TT in the workload window, the clock tree takes 5.08 mW of
-the 22.25 mW, the scatter unit 3.98 mW, the four slices 5.27 mW together, the
-gather 1.87 mW and the weight buffer 1.55 mW. The grouping unit holds 9,580
-cells but takes 0.03 mW there, because its clock gate is closed outside the
+On release 1.4 at TT in the workload window, the clock tree takes 3.12 mW of
+the 15.41 mW, the four slices 4.19 mW together, the gather 1.88 mW, the
+weight buffer 1.70 mW and the scatter unit 0.51 mW. The grouping unit holds
+9,367 cells but takes 0.03 mW there, because its clock gate is closed outside the
 grouping of a tile.
 
 Release 1.2
@@ -398,6 +398,29 @@ Software and the array see the same macro as release 1.2.
   (run record "Release 1.3").
 - The spare cells stay, with the same places and mix, for a later change of
   metal alone.
+
+Release 1.4
+-----------
+
+Release 1.4 clocks 18 wide register banks of the slices and the scatter unit
+through clock gates of their own and is a new layout of every layer. Software
+and the array see the same macro as release 1.3, with less power.
+
+- The function, the register map and `INFO[15:8]` (2) are those of release
+  1.3, so a driver needs no change.
+- The LEF has release 1.2's outline, pins, pin order, M9 supply straps and
+  obstructions, equal section by section (`make lef-release`).
+- The GDS, the Liberty views, the netlist and the SPEF are new, so the
+  accelerator times the array again. The port timing is within the same
+  budgets, and two abutted copies met setup and hold on every chain path at
+  100 ps of neighbour skew, with the views within 0.7 ps of flat timing.
+  The clock's insertion fell from 315 to 275 ps at SS, which the Liberty
+  views carry.
+- The power report is new: 15.41 mW of standard cells at TT in the workload
+  window against 22.25 mW, and 0.93 mW idle against 0.74 mW. The drop on
+  the bump grid is unchanged at 2.25% on VDD and 1.96% on VSS.
+- The spare cells stay with the same places and mix, their flops on the
+  unit gates' clocks.
 
 Views handed over
 -----------------

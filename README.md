@@ -1,7 +1,7 @@
 # Bromeliad-SCU
 
 Bromeliad-SCU is the grouped-offset sparse convolution unit of a lidar
-perception accelerator, built as one ASAP7 hard macro with about 55,000
+perception accelerator, built as one ASAP7 hard macro with about 51,000
 standard cells and ten SRAMs, closed at 869 ps (1.15 GHz) at SS. The
 accelerator abuts 32 copies in four rows of eight. Each copy takes tiles of
 INT8 voxel features and their rulebook from the chain bus on its west edge,
@@ -15,64 +15,72 @@ them requantized to INT8 on its north edge, with an optional ReLU (`RELU` in
 The placement by unit, with the SRAMs named, is in `runs/scu_units.png`
 (run record "Layout at 869 ps").
 
-Release 1.3 is the RTL frozen at commit 0de7645, which carries the ReLU that
-release 1.2 made by metal alone, laid out again from synthesis by the flow
-of release 1.2's base: 608 spare cells placed before the main placement,
-the clock tree, routing and the timing ECO stage on the routed database. It
-is signed off by `signoff/scu.toml`, and its abstract is release 1.2's (run
-record "Release 1.3").
+Release 1.4 is the RTL frozen at commit 75fbc8c, which gives 18 wide
+register banks of the slices and the scatter unit clock gates of their own
+beside the unit gates, laid out again by the flow of release 1.3 (608 spare
+cells placed before the main placement, the clock tree, routing and the
+timing ECO stage on the routed database), with the scan chains stitched
+gate by gate and a tree of SLVT buffers. Its standard cells take 15.41 mW
+at TT in the workload window, against 22.25 mW in release 1.3. It is signed
+off by `signoff/scu.toml`, and its abstract is release 1.2's (run record
+"Release 1.4").
 
 ## Targets
 
-Every figure of release 1.3 comes from the run named beside it, on the
-release build of commit 249001f (run record "Release 1.3"): sign-off figures from `signoff run
-signoff/scu.toml`, the project's checks from `make signoff-checks`, `make
-lef-release` and `make spare-report`, and the bench's from sign-off's bench
-and `make seeds`. Release 1.2's figures are those of its ECO's result (run
-record "Release 1.2: spare cells and the ReLU ECO"). Power and drop are given
-at 1.15 GHz.
+Every figure of release 1.4 comes from the run named beside it, on the
+working build of the release branch (run record "Release 1.4"): sign-off
+figures from `signoff run signoff/scu.toml`, the project's checks from
+`make signoff-checks`, `make lef-release`, `make spare-report` and `make
+hold-report`, and the bench's from sign-off's bench and `make seeds`.
+Release 1.3's figures are those of its release build of commit 249001f (run
+records "Release 1.3" and "Power baseline of release 1.3"). Power and drop
+are given at 1.15 GHz.
 
-| target | limit | release 1.3 | release 1.2 | run |
+| target | limit | release 1.4 | release 1.3 | run |
 |---|---|---|---|---|
 | core clock at SS, functional mode | 869 ps (goal on `period_ns`) | 869 ps | 869 ps | sign-off, goals |
-| setup at SS, functional mode | slack >= 0 | +23.8 ps | +26.9 ps | sign-off |
-| hold at SS / FF | slack >= 0 | +34.3 / +13.8 ps | +35.5 / +12.5 ps | sign-off |
-| clock insertion delay at SS | <= 350 ps | 315.1 ps at the latest sink, `clk` (130.4 ps, `hclk`) | 309.8 ps (128.8 ps) | `make clock-report`, extracted |
-| clock skew at SS, every sink with SRAM pins and spare flops | <= 80 ps | 30.0 ps over 11,402 sinks, `clk` (4.3 ps, `hclk`) | 26.7 ps over 11,399 sinks (7.8 ps) | `make clock-report`, extracted |
+| standard cells at TT, workload window | <= 20.0 mW | 15.41 mW | 22.25 mW | power report |
+| sign-off's `power_mw - macro_power_mw` | <= 18.315 mW (92% of release 1.3's) | 13.83 mW | 19.91 mW | sign-off, goals |
+| setup at SS, functional mode | slack >= 0 | +34.9 ps | +23.8 ps | sign-off |
+| hold at SS / FF | slack >= 0 | +32.7 / +13.7 ps | +34.3 / +13.8 ps | sign-off |
+| clock insertion delay at SS | <= 350 ps | 275.4 ps at the latest sink, `clk` (107.9 ps, `hclk`) | 315.1 ps (130.4 ps) | `make clock-report`, extracted |
+| clock skew at SS, every sink with SRAM pins, spare flops and the bank gates' registers | <= 80 ps | 31.1 ps over 11,402 sinks, `clk` (1.2 ps, `hclk`) | 30.0 ps over 11,402 sinks (4.3 ps) | `make clock-report`, extracted |
 | port budgets: chain, results, AHB-Lite | 330, 425, 1,250 ps | met | met | sign-off (sdc, slack) |
 | `hclk` and scan shift | 400 MHz, 100 MHz | met | met | sign-off |
-| SLVT share of cells | <= 25% | 4.5% (2,843 of 63,730) | 5.3% | `make cell-mix` |
-| utilization | 54% at the floorplan | 54.7% at the floorplan check, 59.0% routed | 54.6%, 58.7% | `make check-floorplan`, `make cell-mix` |
+| SLVT share of cells | <= 25% | 6.1% (3,462 of 56,558) | 4.5% (2,843 of 63,730) | `make cell-mix` |
+| utilization | 54% at the floorplan | 53.2% at the floorplan check, 56.9% routed | 54.7%, 59.0% | `make check-floorplan`, `make cell-mix` |
 | die area | <= 35,832 um2 | 35,832 um2 (138.24 x 259.20 um) | the same | sign-off, goals |
-| abstract | release 1.2's outline, pins, pin order and supply straps | equal to release 1.2's LEF in every section | not applicable | `make lef-release` |
+| abstract | release 1.2's outline, pins, pin order and supply straps | equal to release 1.2's LEF in every section | the same | `make lef-release` |
 | east pins at their west partners' offsets | every pair | 73 of 73 | 73 of 73 | `make lef-pins` |
-| standard-cell idle power against full load | <= 15% | 3.34% at TT (5.08% at SS) | 3.50% at TT | `make idle-power`, power report |
-| static IR drop per rail | <= 3%, macro's share 2.5% | VDD 2.26%, VSS 1.96% at the limits' SRAM figures; 2.45% and 2.12% scaled to 1.15 GHz | 2.26%, 1.96%; 2.45%, 2.12% | sign-off; `make drop-estimate` |
-| chain paths of two abutted copies, views against flat | within 10 ps, with 100 ps of neighbour skew | 0.8 ps at most over 876 paths; setup +64.2 ps at SS (100 ps early), hold +67.4 ps at FF (100 ps late) | 0.9 ps; +70.1 ps, +67.7 ps | `make pair-timing` |
+| standard-cell idle power against full load | <= 15% | 6.05% at TT (9.5% at SS) | 3.34% at TT (5.08% at SS) | `make idle-power`, power report |
+| static IR drop per rail | <= 3%, macro's share 2.5% | VDD 2.25%, VSS 1.96% at the limits' SRAM figures; 2.44% and 2.12% scaled to 1.15 GHz | 2.26%, 1.96%; 2.45%, 2.12% | sign-off; `make drop-estimate` |
+| chain paths of two abutted copies, views against flat | within 10 ps, with 100 ps of neighbour skew | 0.7 ps at most over 876 paths; setup +82.1 ps at SS (100 ps early), hold +60.7 ps at FF (100 ps late) | 0.8 ps; +64.2 ps, +67.4 ps | `make pair-timing` |
 | slice rate (`pair_interval_cycles`) | <= 32.0 | 32.00 | 32.00 | bench, workload run |
-| coverage | 90% of lines and branches | 99.0% of lines, 99.2% of branches | 99.0%, 99.2% | sign-off |
+| coverage | 90% of lines and branches | 99.3% of lines, 99.4% of branches | 99.0%, 99.2% | sign-off |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off |
-| bench runs at many seeds | every run passes | 480 of 480 (12 runs, seeds 1 to 20, both simulators) | not run | `make seeds` |
-| scan shift, four-state reset | pass | 9 chains; RTL and routed netlist | pass | `make scan-shift`, `make reset-x` |
-| spare cells | the plan of release 1.2 | 608, on the chains and gated clocks, inputs tied | 608 | `make spare-report` |
-| cells | about 50,000 planned | 54,601 synthesized; 63,730 placed, 608 of them spares | 54,601 (patched copy); 62,873 | sign-off (size); `make cell-mix` |
+| bench runs at many seeds | every run passes | 480 of 480 (12 runs, seeds 1 to 20, both simulators) | 480 of 480 | `make seeds` |
+| scan shift, four-state reset | pass | 9 chains; RTL and routed netlist | the same | `make scan-shift`, `make reset-x` |
+| spare cells | the plan of release 1.2, flops on unit gates | 608, on the chains and the unit gates' clocks, inputs tied | 608 | `make spare-report` |
+| hold buffers | no limit | 1,577, 446 of them on scan shift | 4,894, 3,206 | `make hold-report` |
+| cells | about 50,000 planned | 50,688 synthesized; 56,558 placed, 608 of them spares | 54,601; 63,730 | sign-off (size); `make cell-mix` |
 
-Power at 1.15 GHz: the power report gives 22.25 mW for the standard cells at
-TT in the workload window, of which the clock tree takes 5.08 mW, the scatter
-unit 3.98 mW, the four slices 5.27 mW together, the gather 1.87 mW and the
-weight buffer 1.55 mW (run record "Power by unit"). Sign-off's power check,
-which takes the limits' SRAM figures unscaled and adds the SRAM views' own
-power, gives 88.8 mW over its workload run. The SRAM figures are estimates,
-so these are too. The clamp's paths from the lane registers to the 384 row
-registers keep 185.4 ps of slack at SS (`make clamp-margin`).
+Power at 1.15 GHz: the power report gives 15.41 mW for the standard cells at
+TT in the workload window, of which the clock tree takes 3.12 mW, the four
+slices 4.19 mW together, the gather 1.88 mW, the weight buffer 1.70 mW and
+the scatter unit 0.51 mW (release 1.3: 5.08, 5.27, 1.87, 1.55 and 3.98 mW).
+Sign-off's power check, which takes the limits' SRAM figures unscaled and
+adds the SRAM views' own power, gives 82.7 mW over its workload run, 13.8 mW
+of it in the standard cells. The SRAM figures are estimates, so these are
+too. The clamp's paths from the lane registers to the 384 row registers keep
+162.6 ps of slack at SS (`make clamp-margin`; release 1.3: 185.4 ps).
 
 ## Closed and open
 
 Closed, each with the run named above:
 
 - the specification (the interface specification and the plan), the reference
-  model and the generated cases, the full RTL at six columns with the ReLU,
-  and the self-checking bench written from the specification, which also
+  model and the generated cases, the full RTL at six columns with the ReLU
+  and 18 register-bank clock gates, and the self-checking bench written from the specification, which also
   holds every SRAM's enables and the gated memory clocks to the
   specification;
 - every bench run with its own seed in the form the bench reads, and the seed
@@ -82,17 +90,18 @@ Closed, each with the run named above:
   five edges after a core reset alone and after both resets, with a write of
   `SHIFT` with `RELU` on the first served edge taking effect in a tile;
 - synthesis, the layout to GDS with scan (eight core chains, one fabric
-  chain), the requantizer lanes placed by their data in a region between the
-  accumulators, 608 spare cells on the chains and the gated clocks, the clock
-  tree, routing with no violation, and the timing ECO stage on the routed
+  chain, each stitched gate by gate), the requantizer lanes placed by their data in a region between the
+  accumulators, 608 spare cells on the chains and the unit gates' clocks,
+  the clock tree of SLVT buffers, routing with no violation, and the timing ECO stage on the routed
   database;
 - the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
   of both modes and the power report with its table by unit), built by
   `make views` and collected with a manifest by `make handoff`;
 - the project's checks: scan shift through every chain, four-state reset,
   idle power, abutted-pair timing with neighbour skew, LEF pins, the
-  abstract against release 1.2's, cell mix, clock report, drop estimate and
-  the spare report;
+  abstract against release 1.2's, cell mix, clock report with each gate's
+  place and enable timing, drop estimate, the spare report, the hold
+  buffers by class and each clock gate's open rate in the workload;
 - every row of the design review table.
 
 Open or weak, none of which a sign-off check judges:
@@ -101,6 +110,16 @@ Open or weak, none of which a sign-off check judges:
   fewest accepted, still give 54,981 at 943 ps (run record "First synthesis
   and the column count").
 - The slice rate is exactly at its limit of 32.0, so any bubble would fail it.
+- The bench is held as it stands in release 1.3. Its workload never fills a
+  slice's second result queue entry, so the branch that moves that entry
+  into the first (rtl/scu_scatter.sv line 76) is never taken, and a stuck
+  bit of that entry's voxel survives as a new mutant (run record "Release
+  1.4"). A gate's `rst` term or an enable held open changes power alone, so
+  the bench cannot see it either. Their tests wait for the bench's release
+  from the lock.
+- Idle power rose from 3.34% to 6.05% of full load at TT (9.5% at SS): the
+  tree reaches 28 gates, and the buffers above the 18 new ones run while
+  their banks are stopped, and the SLVT tree leaks 0.16 mW at SS.
 - The SRAMs have typical-only timing views and no layout: SRAM paths at SS and
   FF, their power and the drop are estimates, and DRC and LVS treat them as
   black boxes. The DRC deck runs on 73 of the die's 364 windows.
@@ -110,13 +129,14 @@ Open or weak, none of which a sign-off check judges:
   RTL with the ReLU leaves the same three.
 - The bench sees only the two unit gates that clock SRAMs. The other eight
   were compared with the specification by a probe of the RTL outside the
-  bench.
+  bench. The 18 bank gates are seen only through the values their banks
+  load.
 - The drop takes 2.5% of the 3% limit for the macro and leaves the
   accelerator 0.5%, and rests on the bump grid that the integration notes
   require. The estimate with the SRAMs scaled to 1.15 GHz is 2.45% on VDD,
   0.05 points below that share.
 - The equivalence of the routed netlist with the RTL rests partly on random
-  cycles (668 of 35,705 compare points, the multipliers' products).
+  cycles (655 of 35,702 compare points, the multipliers' products).
 - The abutted-pair timing shifts the east copy's clock as an ideal source
   latency. The array's own tree is not modelled.
 - The requantizer's row queue and result registers sit by the lanes, 70 um
@@ -130,8 +150,8 @@ Open or weak, none of which a sign-off check judges:
 - The power report's idle window has no beat on the chain, but the bench
   drives a random `cin_tag` and `cin_data` on every idle cycle. Their 72
   input buffers, the 234 hold buffers behind them and the D pins of the
-  west chain registers take 0.194 mW of the 0.744 mW at TT (2.47% of full
-  load with the chain held, against 3.34%). A copy whose west neighbour or
+  west chain registers took 0.194 mW of the 0.744 mW at TT in release 1.3
+  (2.47% of full load with the chain held, against 3.34%). A copy whose west neighbour or
   source holds the chain does not see this. The bench is held, so this
   stays a bench fault (run record "Idle activity of the port and hold
   buffers").
@@ -147,6 +167,31 @@ Open or weak, none of which a sign-off check judges:
 
 Each release is named by its commit. A tag is stated only where a fresh clone
 of this repository shows it.
+
+Release 1.4 (run record "Release 1.4") gives 18 wide register banks of the
+slices and the scatter unit clock gates of their own (freeze at commit
+75fbc8c), for 15.41 mW of standard cells at TT in the workload window
+against 22.25 mW. Software sees the same function, register map and
+`INFO[15:8]` (2), and the abstract is release 1.2's in every section.
+Changed from 1.3: the gated RTL and its new layout, the scan chains
+stitched gate by gate (1,577 hold buffers against 4,894), the clock tree of
+SLVT `BUFx8` and `BUFx12`, spare flops kept on unit gates, the goal on
+sign-off's standard-cell power, the simulator's pinned threads, and the
+reports of hold buffers by class and of each gate's open rate. Open at the
+release, with the reason for each:
+
+- The SRAMs have typical-only timing views and no layout, because the kit
+  has none: SRAM paths at SS and FF, their power and the drop are estimates,
+  and DRC and LVS take them as black boxes.
+- The DRC deck ran on 73 of the die's 364 windows, the sample that sign-off
+  draws.
+- The proof of the routed netlist against the RTL leaves the multipliers'
+  products (655 points) to random cycles.
+- Three mutants survive. Two are release 1.3's, argued equivalent by hand.
+  The third is new, in a queue entry that the held bench never fills, and
+  its test waits for the bench's release from the lock.
+- Idle power is 6.05% of full load at TT, against 3.34% in release 1.3,
+  within the 15% limit.
 
 Release 1.3 is commit 249001f (run record "Release 1.3"). From a fresh clone
 of it, `make signoff` passed, and `signoff run signoff/scu.toml --release`
@@ -211,8 +256,8 @@ buildable from their commits, and their records stay as they are.
 spare cells and timing ECO stage, checks the spares, builds the views and
 the hand-off folder, then runs sign-off and the project's checks and
 compares the abstract with release 1.2's. It builds one layout from release
-1.3 on and took 47 minutes on 8 threads for release 1.3 (commit 249001f) on
-this machine, where release 1.2's built two and took 57 (22 for release 1.0,
+1.3 on. It took 47 minutes on 8 threads for release 1.3 (commit 249001f) and
+47 minutes (2,794 s) for the working build of release 1.4 on this machine, where release 1.2's built two and took 57 (22 for release 1.0,
 31 for release 1.1). `signoff run
 signoff/scu.toml --release` then applies the release bars.
 
