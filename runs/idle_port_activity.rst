@@ -11,8 +11,8 @@ Build read
 ----------
 
 The release build of commit 249001f: ``make signoff`` on a fresh clone with
-an empty build folder (record "Release 1.3", Release run), kept in
-``/var/cache/release13-build`` and only read. Its windows come from the
+an empty build folder (record "Release 1.3", Release run), kept apart from
+this tree's build folder as ``$R`` and only read. Its windows come from the
 bench's workload run (run 12, ``+test=workload +seed=12
 +period_ns=0.869``) simulated on the routed netlist
 (``layout/results/asap7/scu/eco/6_final.v``, the same file as
@@ -50,8 +50,8 @@ port, hold and repair buffers to a port or a cell output, and lists each
 source with its rates, the buffers on its way, the pins it ends at and the
 power of those cells. On the release build, 9 s::
 
-  make idle-sources CHECKS_DIR=/var/cache/release13-build/checks \
-    REPORT_NETLIST=/var/cache/release13-build/layout/results/asap7/scu/eco/6_final.v \
+  make idle-sources CHECKS_DIR=$R/checks \
+    REPORT_NETLIST=$R/layout/results/asap7/scu/eco/6_final.v \
     IDLE_SOURCES_OUT=build/checks/idle_sources.txt
 
 A netlist other than the windows' one stops it (``the windows were simulated
@@ -83,8 +83,8 @@ toggles. Then, with ``LIBS`` the make file's ``POWER_TT_LIBS`` (and
   python3 checks/pin_activity.py --saif idle_nets_quiet.saif --netlist $NETLIST \
     --scope scu_tb/dut --duration-ps 2433177 --out idle_quiet.saif
   POWER_LIBS="$LIBS" POWER_NETLIST=$NETLIST POWER_TOP=scu POWER_SDC=constraints/scu_func.sdc \
-  POWER_SPEF=/var/cache/release13-build/views/scu_tt.spef POWER_SCOPE=scu_tb/dut POWER_LIMIT=0.15 \
-  POWER_IDLE_SAIF=idle_quiet.saif POWER_LOAD_SAIF=/var/cache/release13-build/checks/idle_power/load.saif \
+  POWER_SPEF=$R/views/scu_tt.spef POWER_SCOPE=scu_tb/dut POWER_LIMIT=0.15 \
+  POWER_IDLE_SAIF=idle_quiet.saif POWER_LOAD_SAIF=$R/checks/idle_power/load.saif \
     laypnr -no_init -threads 4 -exit checks/idle_power.tcl
 
 The idle window
@@ -184,7 +184,7 @@ With those 378 nets held, idle standard-cell power is 0.5498 mW at TT (2.47%
 of the workload's 22.2463 mW, against 3.34%) and 0.7619 mW at SS (4.23%,
 against 5.08%). The cells on the paths then take their leakage alone.
 
-On release 1.2's base (``/var/cache/release12-build``, whose windows have no
+On the rebuild of release 1.2's base from e79ed17 (whose windows have no
 lists by cell) the same trace found the same two sources at the same rates,
 with 194 and 24 hold buffers, and nothing else outside the clock network.
 

@@ -5,7 +5,8 @@ The power figures of release 1.3 in one place, as the baseline for later
 changes, and its 4,894 hold buffers sorted by the path each one serves.
 Every figure comes from the release build of commit 249001f: `make
 signoff` on a fresh clone of 249001f with an empty build folder (run record
-"Release 1.3", Release run), kept read-only in `/var/cache/release13-build`.
+"Release 1.3", Release run), kept read-only apart from this tree's build
+folder.
 Nothing was built again. The runs of this record read that folder and wrote
 only into this tree's own build folder:
 
@@ -27,7 +28,7 @@ only into this tree's own build folder:
       HOLD_POWER_DIR=$R/checks/power_report \
       HOLD_REPORT=build/hold/hold_release13_6_final.rpt
 
-with `R=/var/cache/release13-build`. The clock report took 15 s and the hold
+with `R` that build's folder. The clock report took 15 s and the hold
 report 3 to 4 s.
 
 Sign-off's power
@@ -301,8 +302,8 @@ SRAM inputs. 130 of the 165 are launched from the loader's registers
 Against release 1.2's base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The same report on the rebuild of release 1.2's base (variant `eco` in
-`/var/cache/release12-build`, 4,084 buffers; power left out, since that
+The same report on the rebuild of release 1.2's base from e79ed17 (variant
+`eco`, 4,084 buffers; power left out, since that
 build keeps no lists by cell) gave 3,174 scan shift, 650 ports, 132 SRAM
 inputs and 128 functional, none of them before `queue_values`. Release
 1.3's 810 buffers more are the functional class (+721), almost all before

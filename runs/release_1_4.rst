@@ -288,6 +288,31 @@ bench drives with random data while idle (run record "Idle activity of the
 port and hold buffers"). 23 of the functional buffers stand in front of the
 768 `result_values` bits (R41).
 
+Release run
+-----------
+
+The release is commit 6bed4a5. From a fresh clone of it with an empty build
+folder, ``make signoff`` took 45 minutes on 8 threads (2,695 s) and rebuilt
+synthesis, the layout with its spare cells and timing ECO stage, the spare
+report, the views with the power report and the hand-off folder::
+
+  flow final report: worst slack max 24.09, tns max 0.00, worst slack min 13.83, tns min 0.00
+  HANDOFF: 13 files, commit 6bed4a50f9e5, clean
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS scu: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  8 passed, 0 failed           (signoff-checks)
+  LEF RELEASE PASS: ... 138.24 BY 259.2 um, 324 pins in order, 2 supply pins with 32 straps, 31 obstruction lines
+  3 passed, 0 failed
+
+The routed DEF and the power report were byte for byte those of the working
+build. The lock check was not applicable, because the clone stands alone.
+On that build, ``signoff run signoff/scu.toml --release`` (29 minutes)
+applied the release bars::
+
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS scu: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
 Not run or not checked
 ----------------------
 

@@ -55,3 +55,4 @@ final,release_1_4,9a9a572,0.0241,0.0,0.0138,0,0,,
 eco,release_1_4,9a9a572,0.0241,0.0,0.0138,0,0,19800,56558
 signoff,release_1_4-1,9a9a572,0.0349,0.0,0.0137,0,0,19800,56558
 signoff,release_1_4-2,a537573,0.0349,0.0,0.0137,0,0,19800,56558
+signoff,release_1_4-release,6bed4a5,0.0349,0.0,0.0137,0,0,19800,56558

@@ -28,7 +28,7 @@ off by `signoff/scu.toml`, and its abstract is release 1.2's (run record
 ## Targets
 
 Every figure of release 1.4 comes from the run named beside it, on the
-working build of the release branch (run record "Release 1.4"): sign-off
+release build of commit 6bed4a5 (run record "Release 1.4"): sign-off
 figures from `signoff run signoff/scu.toml`, the project's checks from
 `make signoff-checks`, `make lef-release`, `make spare-report` and `make
 hold-report`, and the bench's from sign-off's bench and `make seeds`.
@@ -168,7 +168,9 @@ Open or weak, none of which a sign-off check judges:
 Each release is named by its commit. A tag is stated only where a fresh clone
 of this repository shows it.
 
-Release 1.4 (run record "Release 1.4") gives 18 wide register banks of the
+Release 1.4 is commit 6bed4a5 (run record "Release 1.4"). From a fresh clone
+of it, `make signoff` passed, and `signoff run signoff/scu.toml --release`
+then ended in SIGNOFF PASS with nothing pending. It gives 18 wide register banks of the
 slices and the scatter unit clock gates of their own (freeze at commit
 75fbc8c), for 15.41 mW of standard cells at TT in the workload window
 against 22.25 mW. Software sees the same function, register map and
@@ -257,7 +259,7 @@ spare cells and timing ECO stage, checks the spares, builds the views and
 the hand-off folder, then runs sign-off and the project's checks and
 compares the abstract with release 1.2's. It builds one layout from release
 1.3 on. It took 47 minutes on 8 threads for release 1.3 (commit 249001f) and
-47 minutes (2,794 s) for the working build of release 1.4 on this machine, where release 1.2's built two and took 57 (22 for release 1.0,
+45 minutes (2,695 s) for release 1.4 (commit 6bed4a5) on this machine, where release 1.2's built two and took 57 (22 for release 1.0,
 31 for release 1.1). `signoff run
 signoff/scu.toml --release` then applies the release bars.
 
