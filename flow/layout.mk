@@ -139,9 +139,9 @@ clock-report:
 	LAYOUT_DB=$(CLOCK_DB) LAYOUT_SDC=$(CLOCK_SDC) LAYOUT_LIBS="$(LAYOUT_SLOW_LIBS)" \
 	LAYOUT_RC=$(LAYOUT_PLATFORM)/setRC.tcl LAYOUT_RULES=$(LAYOUT_PLATFORM)/rcx_patterns.rules \
 	CLOCK_NAMES="$(CLOCK_NAMES)" CLOCK_INSERTION_LIMIT=350 CLOCK_SKEW_LIMIT=80 CLOCK_REPORT_FILE=$(CLOCK_REPORT) \
-	$(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/flow/clock_report.tcl > $(CLOCK_REPORT) 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL|parasitics|clk|hclk|  SRAM|clock gate|port registers|clock report)' $(CLOCK_REPORT); \
-	exit $$status
+	$(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/flow/clock_report.tcl > $(CLOCK_REPORT) 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|parasitics|clk|hclk|  SRAM|clock gate|port registers|clock report)' $(CLOCK_REPORT); \
+	exit $${status:-0}
 
 # SPARE CELLS
 # The spare cells by type, place, island and clock gate, held to the counts
