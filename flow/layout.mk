@@ -48,7 +48,7 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
 
-.PHONY: floorplan place picture check-floorplan cts clock-report spare-report hold-report clamp-margin grt route final gds views picture-routed readme-picture unit-picture stage-report
+.PHONY: floorplan place picture check-floorplan cts clock-report spare-report hold-report clamp-margin grt route final gds views picture-routed readme-picture unit-picture stage-report region-report unit-slack
 
 # A new netlist or SDC drops the flow's own database, so that every stage
 # after it is built again.
@@ -85,6 +85,34 @@ LAYOUT_CHECK = LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_CONFIG=$(LAYOUT_ROOT)/flow/co
 check-floorplan:
 	LAYOUT_STAGE=floorplan LAYOUT_DEF=$(LAYOUT_RESULTS)/2_floorplan.def $(LAYOUT_CHECK)
 	LAYOUT_STAGE=place LAYOUT_DEF=$(LAYOUT_DEF) $(LAYOUT_CHECK)
+
+# REGIONS AND UNITS
+# Cell area and utilization by region of the floorplan, with the cells of
+# each unit, and the worst setup path into each unit at SS. Both serve to
+# judge a floorplan at placement and at global routing.
+REGION_DEF ?= $(LAYOUT_DEF)
+REGION_REPORT ?= $(LAYOUT_REPORTS)/regions_$(notdir $(basename $(REGION_DEF))).rpt
+REGION_HALO := $(shell sed -nE 's/^export MACRO_PLACE_HALO *= *([0-9.]+).*/\1/p' $(LAYOUT_ROOT)/flow/config.mk)
+
+region-report:
+	mkdir -p $(dir $(REGION_REPORT))
+	LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(REGION_DEF) REGION_NETLIST=$(SYNTH_NETLIST) REGION_HALO=$(REGION_HALO) \
+	openroad -no_init -threads 2 -exit $(LAYOUT_ROOT)/flow/region_report.tcl > $(REGION_REPORT) 2>&1 || status=$$?; \
+	grep -v -E '^\[|^OpenROAD|^Features|license' $(REGION_REPORT); \
+	grep -q '^REGION REPORT WRITTEN' $(REGION_REPORT) && exit $${status:-0}; exit 1
+
+UNIT_DB ?= $(LAYOUT_RESULTS)/3_place.odb
+UNIT_SDC ?= $(LAYOUT_RESULTS)/3_place.sdc
+UNIT_PARASITICS ?= placement
+UNIT_REPORT ?= $(subst /results/,/reports/,$(dir $(UNIT_DB)))units_$(notdir $(basename $(UNIT_DB))).rpt
+
+unit-slack:
+	mkdir -p $(dir $(UNIT_REPORT))
+	UNIT_SLOW_LIBS="$(LAYOUT_SLOW_LIBS)" UNIT_FAST_LIBS="$(call corner_libs,FF)" UNIT_DB=$(UNIT_DB) UNIT_SDC=$(UNIT_SDC) \
+	UNIT_RC=$(LAYOUT_PLATFORM)/setRC.tcl UNIT_PARASITICS=$(UNIT_PARASITICS) \
+	$(OPENROAD_EXE) -threads 4 -exit $(LAYOUT_ROOT)/flow/unit_slack.tcl > $(UNIT_REPORT) 2>&1 || status=$$?; \
+	grep -E '^(UNIT SLACK|[a-z_.]+\S* \(|res_)' $(UNIT_REPORT) | grep -v 'UNIT SLACK WRITTEN'; \
+	grep -q '^UNIT SLACK WRITTEN' $(UNIT_REPORT) && exit $${status:-0}; exit 1
 
 # LIBRARIES FOR OWN SESSIONS
 # The SRAM views are typical only and serve every corner.
