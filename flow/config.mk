@@ -23,22 +23,19 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# Outline at 54% utilization of the core by the synthesized cells and the
-# macros, as derived in the plan (Floorplan), for COLS = 6:
-#   cells 7,582 um2 + macros 11,204 um2 (8 x 702.2 + 2 x 2,793.0) = 18,786 um2
-#   core at 54%                                                  = 34,789 um2
-#   die width 16 x 8.64 = 138.24 um, core width 138.24 - 2 x 0.864 = 136.51 um
-#   core height 34,789 / 136.51 = 254.8 um, rounded to a die of 120 x 2.16
-#   die 138.24 x 259.20 um, core 136.51 x 254.88 um = 34,794 um2 (54.0%)
-# This keeps the plan's height and moves the width one pitch, as the plan
-# allows. Fifteen pitches (129.60 x 276.48 um) would be as far from twice
-# the width the other way (2.13 against 1.88), and would leave only 19.9 um
-# between the accumulators for the scatter adders and the 1,046 pins that
-# face them, against 28.6 um.
+# Outline of release 2.0, as derived in the plan (Floorplan), for COLS = 6:
+#   cells 7,301 um2 + macros 11,204 um2 = 18,505 um2 at synthesis size
+#   die 15 x 8.64 = 129.60 um by 28 x 8.64 = 241.92 um, 31,353 um2
+#   core 127.87 x 237.60 um = 30,382 um2, 60.9% at the floorplan
+# The columns and the accumulators keep their size, so the lower outline
+# takes its height from the south band alone (47.6 um of core) and the
+# narrower one its width from the gap between the accumulators (16.0 um
+# placeable). The requantizer's row queue and result registers leave the
+# gap for the lanes' region below it.
 # The core margin keeps the rows on the site grid (0.054 um) and the
 # M4 tracks (0.048 um) at both the south and north macro edges.
-export DIE_AREA  = 0 0 138.24 259.2
-export CORE_AREA = 0.864 2.16 137.376 257.04
+export DIE_AREA  = 0 0 129.6 241.92
+export CORE_AREA = 0.864 2.16 128.736 239.76
 
 export FOOTPRINT_TCL      = $(SCU_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(SCU_FLOW)/scan_swap.tcl
@@ -55,10 +52,11 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 # The requantizer region is made ahead of the first placement, which then
-# places the spare islands by their registers and stitches the chains.
+# places the spare islands by their registers and stitches the chains. It
+# holds the lanes, the row queue and the result registers.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  ?= $(SCU_FLOW)/place_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SCU_FLOW)/scan_stitch.tcl
-export SCU_REQUANT_REGION_MEMBERS    ?= ^(u_engine\.u_requant\.(g_bank|scale_active|shift_active|bias_)|u_ctrl\.(layer_scale|pending_scale|shift|pending_shift))
+export SCU_REQUANT_REGION_MEMBERS    ?= ^(u_engine\.u_requant\.(g_bank|scale_active|shift_active|bias_|fifo_data|res_data|res_valid|res_last)|u_ctrl\.(layer_scale|pending_scale|shift|pending_shift))
 export SCU_REQUANT_REGION_WIDENING   ?= 10.0
 export SCU_REQUANT_REGION_DENSITY    ?= 0.6
 export SCU_CORE_CHAINS = 8

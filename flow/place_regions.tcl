@@ -6,9 +6,9 @@
 # 96-bit bus, and the operands and results cross the die twice. The lanes,
 # the layer values and the sequencer's copies of SCALE and SHIFT are held in
 # a region at the mouth of the channel, so that only the 16-bit register
-# writes travel south. The row queue and the result registers are left to
-# the placer, which keeps them by the lanes: a second region for them at the
-# north end of the channel pushed the scatter adders out of it.
+# writes travel south. The row queue and the result registers join the
+# lanes there, because the 16 um channel has room for the scatter adders
+# alone.
 set block [ord::get_db_block]
 
 # CHOSEN CELLS
