@@ -51,76 +51,76 @@ names = ["ahb_trans[0]", "ahb_wdata[16]", "ahb_wdata[17]", "ahb_wdata[18]", "ahb
 reason = "AHB-Lite bits that the register map does not use: the upper half of the write data (no register is wider than 16 bits) and the low bit of the transfer type (NONSEQ and SEQ are served alike)"
 
 # POWER
-# The array's bumps are 16 um pads on a grid of 46.08 by 51.84 um for each
+# The array's bumps are 16 um pads on a grid of 43.20 by 48.38 um for each
 # rail, a third of the macro's width and a fifth of its height, so every copy
 # sees the same bumps. VSS bumps sit half a pitch from VDD in both directions.
-# Each bump feeds the M9 straps of its rail under the pad, at five points
+# Each bump feeds the two M9 straps of its rail under the pad, at five points
 # along each strap. The integration notes give the same grid, and
-# flow/bump_sources.py writes the list below.
+# flow/bump_sources.py writes the list below from the outline.
 [power]
 sources.VDD = [
-  ["M9", 6.34, 4.96], ["M9", 6.34, 8.96], ["M9", 6.34, 12.96], ["M9", 6.34, 16.96], ["M9", 6.34, 20.96],
-  ["M9", 14.98, 4.96], ["M9", 14.98, 8.96], ["M9", 14.98, 12.96], ["M9", 14.98, 16.96], ["M9", 14.98, 20.96],
-  ["M9", 6.34, 56.80], ["M9", 6.34, 60.80], ["M9", 6.34, 64.80], ["M9", 6.34, 68.80], ["M9", 6.34, 72.80],
-  ["M9", 14.98, 56.80], ["M9", 14.98, 60.80], ["M9", 14.98, 64.80], ["M9", 14.98, 68.80], ["M9", 14.98, 72.80],
-  ["M9", 6.34, 108.64], ["M9", 6.34, 112.64], ["M9", 6.34, 116.64], ["M9", 6.34, 120.64], ["M9", 6.34, 124.64],
-  ["M9", 14.98, 108.64], ["M9", 14.98, 112.64], ["M9", 14.98, 116.64], ["M9", 14.98, 120.64], ["M9", 14.98, 124.64],
-  ["M9", 6.34, 160.48], ["M9", 6.34, 164.48], ["M9", 6.34, 168.48], ["M9", 6.34, 172.48], ["M9", 6.34, 176.48],
-  ["M9", 14.98, 160.48], ["M9", 14.98, 164.48], ["M9", 14.98, 168.48], ["M9", 14.98, 172.48], ["M9", 14.98, 176.48],
-  ["M9", 6.34, 212.32], ["M9", 6.34, 216.32], ["M9", 6.34, 220.32], ["M9", 6.34, 224.32], ["M9", 6.34, 228.32],
-  ["M9", 14.98, 212.32], ["M9", 14.98, 216.32], ["M9", 14.98, 220.32], ["M9", 14.98, 224.32], ["M9", 14.98, 228.32],
-  ["M9", 49.54, 4.96], ["M9", 49.54, 8.96], ["M9", 49.54, 12.96], ["M9", 49.54, 16.96], ["M9", 49.54, 20.96],
-  ["M9", 58.18, 4.96], ["M9", 58.18, 8.96], ["M9", 58.18, 12.96], ["M9", 58.18, 16.96], ["M9", 58.18, 20.96],
-  ["M9", 49.54, 56.80], ["M9", 49.54, 60.80], ["M9", 49.54, 64.80], ["M9", 49.54, 68.80], ["M9", 49.54, 72.80],
-  ["M9", 58.18, 56.80], ["M9", 58.18, 60.80], ["M9", 58.18, 64.80], ["M9", 58.18, 68.80], ["M9", 58.18, 72.80],
-  ["M9", 49.54, 108.64], ["M9", 49.54, 112.64], ["M9", 49.54, 116.64], ["M9", 49.54, 120.64], ["M9", 49.54, 124.64],
-  ["M9", 58.18, 108.64], ["M9", 58.18, 112.64], ["M9", 58.18, 116.64], ["M9", 58.18, 120.64], ["M9", 58.18, 124.64],
-  ["M9", 49.54, 160.48], ["M9", 49.54, 164.48], ["M9", 49.54, 168.48], ["M9", 49.54, 172.48], ["M9", 49.54, 176.48],
-  ["M9", 58.18, 160.48], ["M9", 58.18, 164.48], ["M9", 58.18, 168.48], ["M9", 58.18, 172.48], ["M9", 58.18, 176.48],
-  ["M9", 49.54, 212.32], ["M9", 49.54, 216.32], ["M9", 49.54, 220.32], ["M9", 49.54, 224.32], ["M9", 49.54, 228.32],
-  ["M9", 58.18, 212.32], ["M9", 58.18, 216.32], ["M9", 58.18, 220.32], ["M9", 58.18, 224.32], ["M9", 58.18, 228.32],
-  ["M9", 101.38, 4.96], ["M9", 101.38, 8.96], ["M9", 101.38, 12.96], ["M9", 101.38, 16.96], ["M9", 101.38, 20.96],
-  ["M9", 110.02, 4.96], ["M9", 110.02, 8.96], ["M9", 110.02, 12.96], ["M9", 110.02, 16.96], ["M9", 110.02, 20.96],
-  ["M9", 101.38, 56.80], ["M9", 101.38, 60.80], ["M9", 101.38, 64.80], ["M9", 101.38, 68.80], ["M9", 101.38, 72.80],
-  ["M9", 110.02, 56.80], ["M9", 110.02, 60.80], ["M9", 110.02, 64.80], ["M9", 110.02, 68.80], ["M9", 110.02, 72.80],
-  ["M9", 101.38, 108.64], ["M9", 101.38, 112.64], ["M9", 101.38, 116.64], ["M9", 101.38, 120.64], ["M9", 101.38, 124.64],
-  ["M9", 110.02, 108.64], ["M9", 110.02, 112.64], ["M9", 110.02, 116.64], ["M9", 110.02, 120.64], ["M9", 110.02, 124.64],
-  ["M9", 101.38, 160.48], ["M9", 101.38, 164.48], ["M9", 101.38, 168.48], ["M9", 101.38, 172.48], ["M9", 101.38, 176.48],
-  ["M9", 110.02, 160.48], ["M9", 110.02, 164.48], ["M9", 110.02, 168.48], ["M9", 110.02, 172.48], ["M9", 110.02, 176.48],
-  ["M9", 101.38, 212.32], ["M9", 101.38, 216.32], ["M9", 101.38, 220.32], ["M9", 101.38, 224.32], ["M9", 101.38, 228.32],
-  ["M9", 110.02, 212.32], ["M9", 110.02, 216.32], ["M9", 110.02, 220.32], ["M9", 110.02, 224.32], ["M9", 110.02, 228.32],
+  ["M9", 6.34, 4.10], ["M9", 6.34, 8.10], ["M9", 6.34, 12.10], ["M9", 6.34, 16.10], ["M9", 6.34, 20.10],
+  ["M9", 14.98, 4.10], ["M9", 14.98, 8.10], ["M9", 14.98, 12.10], ["M9", 14.98, 16.10], ["M9", 14.98, 20.10],
+  ["M9", 6.34, 52.48], ["M9", 6.34, 56.48], ["M9", 6.34, 60.48], ["M9", 6.34, 64.48], ["M9", 6.34, 68.48],
+  ["M9", 14.98, 52.48], ["M9", 14.98, 56.48], ["M9", 14.98, 60.48], ["M9", 14.98, 64.48], ["M9", 14.98, 68.48],
+  ["M9", 6.34, 100.86], ["M9", 6.34, 104.86], ["M9", 6.34, 108.86], ["M9", 6.34, 112.86], ["M9", 6.34, 116.86],
+  ["M9", 14.98, 100.86], ["M9", 14.98, 104.86], ["M9", 14.98, 108.86], ["M9", 14.98, 112.86], ["M9", 14.98, 116.86],
+  ["M9", 6.34, 149.25], ["M9", 6.34, 153.25], ["M9", 6.34, 157.25], ["M9", 6.34, 161.25], ["M9", 6.34, 165.25],
+  ["M9", 14.98, 149.25], ["M9", 14.98, 153.25], ["M9", 14.98, 157.25], ["M9", 14.98, 161.25], ["M9", 14.98, 165.25],
+  ["M9", 6.34, 197.63], ["M9", 6.34, 201.63], ["M9", 6.34, 205.63], ["M9", 6.34, 209.63], ["M9", 6.34, 213.63],
+  ["M9", 14.98, 197.63], ["M9", 14.98, 201.63], ["M9", 14.98, 205.63], ["M9", 14.98, 209.63], ["M9", 14.98, 213.63],
+  ["M9", 49.54, 4.10], ["M9", 49.54, 8.10], ["M9", 49.54, 12.10], ["M9", 49.54, 16.10], ["M9", 49.54, 20.10],
+  ["M9", 58.18, 4.10], ["M9", 58.18, 8.10], ["M9", 58.18, 12.10], ["M9", 58.18, 16.10], ["M9", 58.18, 20.10],
+  ["M9", 49.54, 52.48], ["M9", 49.54, 56.48], ["M9", 49.54, 60.48], ["M9", 49.54, 64.48], ["M9", 49.54, 68.48],
+  ["M9", 58.18, 52.48], ["M9", 58.18, 56.48], ["M9", 58.18, 60.48], ["M9", 58.18, 64.48], ["M9", 58.18, 68.48],
+  ["M9", 49.54, 100.86], ["M9", 49.54, 104.86], ["M9", 49.54, 108.86], ["M9", 49.54, 112.86], ["M9", 49.54, 116.86],
+  ["M9", 58.18, 100.86], ["M9", 58.18, 104.86], ["M9", 58.18, 108.86], ["M9", 58.18, 112.86], ["M9", 58.18, 116.86],
+  ["M9", 49.54, 149.25], ["M9", 49.54, 153.25], ["M9", 49.54, 157.25], ["M9", 49.54, 161.25], ["M9", 49.54, 165.25],
+  ["M9", 58.18, 149.25], ["M9", 58.18, 153.25], ["M9", 58.18, 157.25], ["M9", 58.18, 161.25], ["M9", 58.18, 165.25],
+  ["M9", 49.54, 197.63], ["M9", 49.54, 201.63], ["M9", 49.54, 205.63], ["M9", 49.54, 209.63], ["M9", 49.54, 213.63],
+  ["M9", 58.18, 197.63], ["M9", 58.18, 201.63], ["M9", 58.18, 205.63], ["M9", 58.18, 209.63], ["M9", 58.18, 213.63],
+  ["M9", 92.74, 4.10], ["M9", 92.74, 8.10], ["M9", 92.74, 12.10], ["M9", 92.74, 16.10], ["M9", 92.74, 20.10],
+  ["M9", 101.38, 4.10], ["M9", 101.38, 8.10], ["M9", 101.38, 12.10], ["M9", 101.38, 16.10], ["M9", 101.38, 20.10],
+  ["M9", 92.74, 52.48], ["M9", 92.74, 56.48], ["M9", 92.74, 60.48], ["M9", 92.74, 64.48], ["M9", 92.74, 68.48],
+  ["M9", 101.38, 52.48], ["M9", 101.38, 56.48], ["M9", 101.38, 60.48], ["M9", 101.38, 64.48], ["M9", 101.38, 68.48],
+  ["M9", 92.74, 100.86], ["M9", 92.74, 104.86], ["M9", 92.74, 108.86], ["M9", 92.74, 112.86], ["M9", 92.74, 116.86],
+  ["M9", 101.38, 100.86], ["M9", 101.38, 104.86], ["M9", 101.38, 108.86], ["M9", 101.38, 112.86], ["M9", 101.38, 116.86],
+  ["M9", 92.74, 149.25], ["M9", 92.74, 153.25], ["M9", 92.74, 157.25], ["M9", 92.74, 161.25], ["M9", 92.74, 165.25],
+  ["M9", 101.38, 149.25], ["M9", 101.38, 153.25], ["M9", 101.38, 157.25], ["M9", 101.38, 161.25], ["M9", 101.38, 165.25],
+  ["M9", 92.74, 197.63], ["M9", 92.74, 201.63], ["M9", 92.74, 205.63], ["M9", 92.74, 209.63], ["M9", 92.74, 213.63],
+  ["M9", 101.38, 197.63], ["M9", 101.38, 201.63], ["M9", 101.38, 205.63], ["M9", 101.38, 209.63], ["M9", 101.38, 213.63],
 ]
 sources.VSS = [
-  ["M9", 27.94, 30.88], ["M9", 27.94, 34.88], ["M9", 27.94, 38.88], ["M9", 27.94, 42.88], ["M9", 27.94, 46.88],
-  ["M9", 36.58, 30.88], ["M9", 36.58, 34.88], ["M9", 36.58, 38.88], ["M9", 36.58, 42.88], ["M9", 36.58, 46.88],
-  ["M9", 27.94, 82.72], ["M9", 27.94, 86.72], ["M9", 27.94, 90.72], ["M9", 27.94, 94.72], ["M9", 27.94, 98.72],
-  ["M9", 36.58, 82.72], ["M9", 36.58, 86.72], ["M9", 36.58, 90.72], ["M9", 36.58, 94.72], ["M9", 36.58, 98.72],
-  ["M9", 27.94, 134.56], ["M9", 27.94, 138.56], ["M9", 27.94, 142.56], ["M9", 27.94, 146.56], ["M9", 27.94, 150.56],
-  ["M9", 36.58, 134.56], ["M9", 36.58, 138.56], ["M9", 36.58, 142.56], ["M9", 36.58, 146.56], ["M9", 36.58, 150.56],
-  ["M9", 27.94, 186.40], ["M9", 27.94, 190.40], ["M9", 27.94, 194.40], ["M9", 27.94, 198.40], ["M9", 27.94, 202.40],
-  ["M9", 36.58, 186.40], ["M9", 36.58, 190.40], ["M9", 36.58, 194.40], ["M9", 36.58, 198.40], ["M9", 36.58, 202.40],
-  ["M9", 27.94, 238.24], ["M9", 27.94, 242.24], ["M9", 27.94, 246.24], ["M9", 27.94, 250.24], ["M9", 27.94, 254.24],
-  ["M9", 36.58, 238.24], ["M9", 36.58, 242.24], ["M9", 36.58, 246.24], ["M9", 36.58, 250.24], ["M9", 36.58, 254.24],
-  ["M9", 79.78, 30.88], ["M9", 79.78, 34.88], ["M9", 79.78, 38.88], ["M9", 79.78, 42.88], ["M9", 79.78, 46.88],
-  ["M9", 88.42, 30.88], ["M9", 88.42, 34.88], ["M9", 88.42, 38.88], ["M9", 88.42, 42.88], ["M9", 88.42, 46.88],
-  ["M9", 79.78, 82.72], ["M9", 79.78, 86.72], ["M9", 79.78, 90.72], ["M9", 79.78, 94.72], ["M9", 79.78, 98.72],
-  ["M9", 88.42, 82.72], ["M9", 88.42, 86.72], ["M9", 88.42, 90.72], ["M9", 88.42, 94.72], ["M9", 88.42, 98.72],
-  ["M9", 79.78, 134.56], ["M9", 79.78, 138.56], ["M9", 79.78, 142.56], ["M9", 79.78, 146.56], ["M9", 79.78, 150.56],
-  ["M9", 88.42, 134.56], ["M9", 88.42, 138.56], ["M9", 88.42, 142.56], ["M9", 88.42, 146.56], ["M9", 88.42, 150.56],
-  ["M9", 79.78, 186.40], ["M9", 79.78, 190.40], ["M9", 79.78, 194.40], ["M9", 79.78, 198.40], ["M9", 79.78, 202.40],
-  ["M9", 88.42, 186.40], ["M9", 88.42, 190.40], ["M9", 88.42, 194.40], ["M9", 88.42, 198.40], ["M9", 88.42, 202.40],
-  ["M9", 79.78, 238.24], ["M9", 79.78, 242.24], ["M9", 79.78, 246.24], ["M9", 79.78, 250.24], ["M9", 79.78, 254.24],
-  ["M9", 88.42, 238.24], ["M9", 88.42, 242.24], ["M9", 88.42, 246.24], ["M9", 88.42, 250.24], ["M9", 88.42, 254.24],
-  ["M9", 122.98, 30.88], ["M9", 122.98, 34.88], ["M9", 122.98, 38.88], ["M9", 122.98, 42.88], ["M9", 122.98, 46.88],
-  ["M9", 131.62, 30.88], ["M9", 131.62, 34.88], ["M9", 131.62, 38.88], ["M9", 131.62, 42.88], ["M9", 131.62, 46.88],
-  ["M9", 122.98, 82.72], ["M9", 122.98, 86.72], ["M9", 122.98, 90.72], ["M9", 122.98, 94.72], ["M9", 122.98, 98.72],
-  ["M9", 131.62, 82.72], ["M9", 131.62, 86.72], ["M9", 131.62, 90.72], ["M9", 131.62, 94.72], ["M9", 131.62, 98.72],
-  ["M9", 122.98, 134.56], ["M9", 122.98, 138.56], ["M9", 122.98, 142.56], ["M9", 122.98, 146.56], ["M9", 122.98, 150.56],
-  ["M9", 131.62, 134.56], ["M9", 131.62, 138.56], ["M9", 131.62, 142.56], ["M9", 131.62, 146.56], ["M9", 131.62, 150.56],
-  ["M9", 122.98, 186.40], ["M9", 122.98, 190.40], ["M9", 122.98, 194.40], ["M9", 122.98, 198.40], ["M9", 122.98, 202.40],
-  ["M9", 131.62, 186.40], ["M9", 131.62, 190.40], ["M9", 131.62, 194.40], ["M9", 131.62, 198.40], ["M9", 131.62, 202.40],
-  ["M9", 122.98, 238.24], ["M9", 122.98, 242.24], ["M9", 122.98, 246.24], ["M9", 122.98, 250.24], ["M9", 122.98, 254.24],
-  ["M9", 131.62, 238.24], ["M9", 131.62, 242.24], ["M9", 131.62, 246.24], ["M9", 131.62, 250.24], ["M9", 131.62, 254.24],
+  ["M9", 27.94, 28.29], ["M9", 27.94, 32.29], ["M9", 27.94, 36.29], ["M9", 27.94, 40.29], ["M9", 27.94, 44.29],
+  ["M9", 36.58, 28.29], ["M9", 36.58, 32.29], ["M9", 36.58, 36.29], ["M9", 36.58, 40.29], ["M9", 36.58, 44.29],
+  ["M9", 27.94, 76.67], ["M9", 27.94, 80.67], ["M9", 27.94, 84.67], ["M9", 27.94, 88.67], ["M9", 27.94, 92.67],
+  ["M9", 36.58, 76.67], ["M9", 36.58, 80.67], ["M9", 36.58, 84.67], ["M9", 36.58, 88.67], ["M9", 36.58, 92.67],
+  ["M9", 27.94, 125.06], ["M9", 27.94, 129.06], ["M9", 27.94, 133.06], ["M9", 27.94, 137.06], ["M9", 27.94, 141.06],
+  ["M9", 36.58, 125.06], ["M9", 36.58, 129.06], ["M9", 36.58, 133.06], ["M9", 36.58, 137.06], ["M9", 36.58, 141.06],
+  ["M9", 27.94, 173.44], ["M9", 27.94, 177.44], ["M9", 27.94, 181.44], ["M9", 27.94, 185.44], ["M9", 27.94, 189.44],
+  ["M9", 36.58, 173.44], ["M9", 36.58, 177.44], ["M9", 36.58, 181.44], ["M9", 36.58, 185.44], ["M9", 36.58, 189.44],
+  ["M9", 27.94, 221.82], ["M9", 27.94, 225.82], ["M9", 27.94, 229.82], ["M9", 27.94, 233.82], ["M9", 27.94, 237.82],
+  ["M9", 36.58, 221.82], ["M9", 36.58, 225.82], ["M9", 36.58, 229.82], ["M9", 36.58, 233.82], ["M9", 36.58, 237.82],
+  ["M9", 71.14, 28.29], ["M9", 71.14, 32.29], ["M9", 71.14, 36.29], ["M9", 71.14, 40.29], ["M9", 71.14, 44.29],
+  ["M9", 79.78, 28.29], ["M9", 79.78, 32.29], ["M9", 79.78, 36.29], ["M9", 79.78, 40.29], ["M9", 79.78, 44.29],
+  ["M9", 71.14, 76.67], ["M9", 71.14, 80.67], ["M9", 71.14, 84.67], ["M9", 71.14, 88.67], ["M9", 71.14, 92.67],
+  ["M9", 79.78, 76.67], ["M9", 79.78, 80.67], ["M9", 79.78, 84.67], ["M9", 79.78, 88.67], ["M9", 79.78, 92.67],
+  ["M9", 71.14, 125.06], ["M9", 71.14, 129.06], ["M9", 71.14, 133.06], ["M9", 71.14, 137.06], ["M9", 71.14, 141.06],
+  ["M9", 79.78, 125.06], ["M9", 79.78, 129.06], ["M9", 79.78, 133.06], ["M9", 79.78, 137.06], ["M9", 79.78, 141.06],
+  ["M9", 71.14, 173.44], ["M9", 71.14, 177.44], ["M9", 71.14, 181.44], ["M9", 71.14, 185.44], ["M9", 71.14, 189.44],
+  ["M9", 79.78, 173.44], ["M9", 79.78, 177.44], ["M9", 79.78, 181.44], ["M9", 79.78, 185.44], ["M9", 79.78, 189.44],
+  ["M9", 71.14, 221.82], ["M9", 71.14, 225.82], ["M9", 71.14, 229.82], ["M9", 71.14, 233.82], ["M9", 71.14, 237.82],
+  ["M9", 79.78, 221.82], ["M9", 79.78, 225.82], ["M9", 79.78, 229.82], ["M9", 79.78, 233.82], ["M9", 79.78, 237.82],
+  ["M9", 114.34, 28.29], ["M9", 114.34, 32.29], ["M9", 114.34, 36.29], ["M9", 114.34, 40.29], ["M9", 114.34, 44.29],
+  ["M9", 122.98, 28.29], ["M9", 122.98, 32.29], ["M9", 122.98, 36.29], ["M9", 122.98, 40.29], ["M9", 122.98, 44.29],
+  ["M9", 114.34, 76.67], ["M9", 114.34, 80.67], ["M9", 114.34, 84.67], ["M9", 114.34, 88.67], ["M9", 114.34, 92.67],
+  ["M9", 122.98, 76.67], ["M9", 122.98, 80.67], ["M9", 122.98, 84.67], ["M9", 122.98, 88.67], ["M9", 122.98, 92.67],
+  ["M9", 114.34, 125.06], ["M9", 114.34, 129.06], ["M9", 114.34, 133.06], ["M9", 114.34, 137.06], ["M9", 114.34, 141.06],
+  ["M9", 122.98, 125.06], ["M9", 122.98, 129.06], ["M9", 122.98, 133.06], ["M9", 122.98, 137.06], ["M9", 122.98, 141.06],
+  ["M9", 114.34, 173.44], ["M9", 114.34, 177.44], ["M9", 114.34, 181.44], ["M9", 114.34, 185.44], ["M9", 114.34, 189.44],
+  ["M9", 122.98, 173.44], ["M9", 122.98, 177.44], ["M9", 122.98, 181.44], ["M9", 122.98, 185.44], ["M9", 122.98, 189.44],
+  ["M9", 114.34, 221.82], ["M9", 114.34, 225.82], ["M9", 114.34, 229.82], ["M9", 114.34, 233.82], ["M9", 114.34, 237.82],
+  ["M9", 122.98, 221.82], ["M9", 122.98, 225.82], ["M9", 122.98, 229.82], ["M9", 122.98, 233.82], ["M9", 122.98, 237.82],
 ]
 
 # SCAN
