@@ -31,3 +31,9 @@ max = 0.869
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
 max = 18.315
+
+# The outline of release 2.0, 129.60 x 241.92 um. The locked limit of
+# 35,832 um2 is the first outline's and remains a ceiling.
+[[goal]]
+figure = "die_area_um2"
+max = 31353
