@@ -453,7 +453,7 @@ the named runs at the commit of the last whole sign-off run in runs/.
      - Issue stage on `write_slot & |candidate`, add stage on `write_slot &
        issue_valid`. A copy with the add stage on the grant failed 11 of the
        held bench's 12 runs.
-     - The held bench's chan, scatter and workload runs, which compare every
+     - The held bench's chan, scatter and workload runs, which compare each
        `res_data` with the model; `make seeds`, 480 of 480 in both
        simulators.
      - passed
@@ -463,10 +463,10 @@ the named runs at the commit of the last whole sign-off run in runs/.
        `issue_valid`, `add_valid`, `forward`) never acts and the next tile
        issues stale reads.
      - serious
-     - Every new gate is open while `rst` is asserted. The registers with a
-       synchronous reset stay on their unit's clock, so none of the 3,596
-       registers behind a bank gate has one, and a copy without the `rst`
-       term on the queue and add gates passed all 12 runs.
+     - Each new gate is open while `rst` is asserted. The registers with a
+       synchronous reset stay on their unit's clock, which leaves none of
+       them among the 3,596 registers behind a bank gate. A copy without the
+       `rst` term on the queue and add gates passed all 12 runs.
      - The held bench's reset runs with their SRAM activity counts; the
        four-state reset simulation on RTL and netlist.
      - passed
@@ -475,9 +475,10 @@ the named runs at the commit of the last whole sign-off run in runs/.
        sinks and counts a gate below it as one sink, so 3,600 registers would
        drop out of their unit gate's centre.
      - minor
-     - No gate stands below another. The pre-step moves every gate to the
+     - No gate stands below another. The pre-step moves each gate to the
        centre of all sinks, counting each register behind a gate once, and
-       the builder then places each gate at the centre of its own registers.
+       the builder then places each gate at the centre of the registers
+       behind it.
      - Clock report of the 1.4 layout: each gate's distance from the centre
        of its registers.
      - passed
@@ -486,7 +487,7 @@ the named runs at the commit of the last whole sign-off run in runs/.
        in 64,985 cycles), the report's window three in 43,957, so 10% in the
        window is about 9% of sign-off's figure.
      - minor
-     - The window target stays 20.0 mW; sign-off's goal on `power_mw -
+     - The window target stays 20.0 mW. Sign-off's goal on `power_mw -
        macro_power_mw` is 92% of release 1.3's 19.908 mW.
      - Sign-off goals and the power report of the 1.4 layout.
      - passed
@@ -501,15 +502,15 @@ the named runs at the commit of the last whole sign-off run in runs/.
        region, and a rule that fails on a spare flop behind a bank gate.
      - passed
    * - R40
-     - A gate's enable held open changes power alone, so such mutants can
-       survive the held bench; the bars leave two more of 30 and five more
-       of 20.
+     - Since a gate's enable held open changes power alone, such mutants
+       can survive the held bench. The bars leave two more of 30 and five
+       more of 20.
      - minor
-     - A new survivor is listed with its reason; its better test waits for
+     - A new survivor is listed with its reason. Its better test waits for
        the bench's release from the lock.
      - Sign-off mutants on RTL 1.4: 28 of 30 and 19 of 20, as in release
        1.3. One survivor is new, a stuck bit in the second entry of a
-       slice's result queue, which the workload never fills (README).
+       slice's result queue, which the workload does not fill (README).
      - passed
    * - R41
      - Without the feedback multiplexer, `accumulator` to `result_values` is

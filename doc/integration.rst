@@ -403,7 +403,7 @@ Release 1.4
 -----------
 
 Release 1.4 clocks 18 wide register banks of the slices and the scatter unit
-through clock gates of their own and is a new layout of every layer. Software
+through dedicated clock gates and is a new layout of every layer. Software
 and the array see the same macro as release 1.3, with less power.
 
 - The function, the register map and `INFO[15:8]` (2) are those of release

@@ -45,10 +45,10 @@ What was run
 windows' net activity (``idle_nets.saif``, ``load_nets.saif``), the netlist
 that ``run.tsv`` names and the report's lists by cell. It takes the clock
 network forward from the clock ports through the ``clkbuf_*`` buffers and
-the clock gates, traces every other toggling net back through the layout's
+the clock gates, traces each other toggling net back through the layout's
 port, hold and repair buffers to a port or a cell output, and lists each
 source with its rates, the buffers on its way, the pins it ends at and the
-power of those cells. On the release build, 9 s::
+power of those cells. On the release build it took 9 s::
 
   make idle-sources CHECKS_DIR=$R/checks \
     REPORT_NETLIST=$R/layout/results/asap7/scu/eco/6_final.v \
@@ -57,13 +57,14 @@ power of those cells. On the release build, 9 s::
 A netlist other than the windows' one stops it (``the windows were simulated
 on ..., not on ...``), and so does a build without the lists by cell.
 
-To weigh the cause, the idle activity was then edited, not simulated again:
-every net outside the clock network with toggles in the idle window was set
-to no toggles, its time at 0 and 1 kept, the pin activity written by
-``checks/pin_activity.py`` and ``checks/idle_power.tcl`` run on it at TT and
-SS with the views' SPEF (7 s each, 4 threads). The same sessions on the
-unedited nets wrote a pin file equal to the build's ``idle.saif`` and gave
-the report's 0.7438 and 0.9146 mW again. The edit, one-off::
+To weigh the cause, the idle activity was then edited rather than
+simulated again. Each net outside the clock network with toggles in the
+idle window was set to no toggles, with its time at 0 and 1 kept.
+``checks/pin_activity.py`` wrote the pin activity from it, and
+``checks/idle_power.tcl`` ran on that at TT and SS with the views' SPEF (7 s
+each, 4 threads). The same sessions on the unedited nets wrote a pin file
+equal to the build's ``idle.saif`` and gave the report's 0.7438 and
+0.9146 mW again. The edit, run once::
 
   python3 - idle_nets.saif idle_nets_quiet.saif <<'EOF'
   import re, sys
@@ -142,7 +143,7 @@ Nothing else toggles: no output of the ten clock gates, no register output
 in either clock domain (so no counter, no synchronizer and nothing of the
 AHB-Lite slave), and no other port (``scan_en``, ``cin_valid``,
 ``res_ready``, the AHB-Lite inputs and both resets stay still). The clocks
-reach the port and hold buffers nowhere.
+reach none of the port and hold buffers.
 
 Each of the 72 paths is one input buffer and three hold buffers (54 paths)
 or four (18), and ends at the D pin of one register, ``u_chain.west_data[i]``
@@ -208,10 +209,10 @@ The idle figures are thus high by 0.194 mW at TT (26% of the idle figure)
 and 0.153 mW at SS for a copy whose neighbour or source holds the chain. The
 idle check passes either way (3.34% and 2.47% against 15%).
 
-The bench is held, so the fault stays listed: the power windows' idle stretch
-should hold ``cin_tag`` and ``cin_data`` while ``cin_valid`` is low, or the
-random idle data should stay out of the ``IDLE`` command that makes the
-window. No RTL change is proposed. Gating ``cin_data`` and ``cin_tag`` with
+Since the bench is held, the fault stays listed. The power windows' idle
+stretch should hold ``cin_tag`` and ``cin_data`` while ``cin_valid`` is low,
+or the random idle data should stay out of the ``IDLE`` command that makes
+the window. No RTL change is proposed. Gating ``cin_data`` and ``cin_tag`` with
 ``cin_valid`` in front of the west registers would still leave the input
 buffers toggling, would add a gate to the 330 ps chain input budget, and
 would save nothing in 28 of the 32 copies.
@@ -231,7 +232,7 @@ Not checked
   are left out in both windows.
 - Release 1.2's base was traced by nets only. Its 0.057 and 0.117 mW were
   not split again.
-- Sign-off's own power check over the whole workload run
+- Sign-off's power check over the whole workload run
   (``signoff/scu/power``) was not split.
 - The other idle rows (the clock tree's 0.329 mW, ``u_ctrl`` 0.093 mW,
   ``u_ahb`` 0.058 mW at TT) were not looked into beyond finding that only

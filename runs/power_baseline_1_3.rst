@@ -1,18 +1,17 @@
 Power baseline of release 1.3
 =============================
 
-The power figures of release 1.3 in one place, as the baseline for later
-changes, and its 4,894 hold buffers sorted by the path each one serves.
-Every figure comes from the release build of commit 249001f: `make
-signoff` on a fresh clone of 249001f with an empty build folder (run record
-"Release 1.3", Release run), kept read-only apart from this tree's build
-folder.
-Nothing was built again. The runs of this record read that folder and wrote
-only into this tree's own build folder:
+Later changes are measured against the power of release 1.3, gathered
+here with its 4,894 hold buffers sorted by the path each one serves. All
+figures come from the release build of commit 249001f: `make signoff` on a
+fresh clone of 249001f with an empty build folder (run record "Release 1.3",
+Release run). That folder was kept apart from this tree's build folder and
+only read. Nothing was built again, and the runs of this record wrote only
+into this tree's build folder:
 
-- the sign-off figures from `signoff/scu/report.json`;
+- the sign-off figures from `signoff/scu/report.json`
 - the power report from `handoff/scu_power.rpt` (the same file as
-  `views/scu_power.rpt`);
+  `views/scu_power.rpt`)
 - `make clock-report` on the final database, with the report moved out of
   the release build (`CLOCK_REPORT` is derived from `CLOCK_DB`, and the
   script also writes its SPEF beside the report)::
@@ -28,7 +27,7 @@ only into this tree's own build folder:
       HOLD_POWER_DIR=$R/checks/power_report \
       HOLD_REPORT=build/hold/hold_release13_6_final.rpt
 
-with `R` that build's folder. The clock report took 15 s and the hold
+where `R` is that build's folder. The clock report took 15 s and the hold
 report 3 to 4 s.
 
 Sign-off's power
@@ -61,10 +60,11 @@ seed=12` of 56,472 ns, 5,015.5 nJ), from `report.json`:
    * - 92% of that
      - 18.315
 
-The difference is the standard cells: clock, sequential and combinational
-add up to it (19.908 mW). `macro_power_mw` is the SRAM Liberty's own power
-(28.907 mW over this run) with the limits' unscaled 40 mW added on top, and
-internal, switching and leakage (48.815 mW together) leave those 40 mW out.
+The difference is the standard cells, whose clock, sequential and
+combinational parts add up to it (19.908 mW). `macro_power_mw` is the power
+that the SRAM Liberty gives (28.907 mW over this run) with the limits'
+unscaled 40 mW added on top. Internal, switching and leakage (48.815 mW
+together) leave those 40 mW out.
 Sign-off averages the whole run, loading and idle stretches included, so
 its standard-cell figure lies below the power report's 22.25 mW of the
 workload window.
@@ -177,15 +177,15 @@ figures:
      - 61.426
      - 0.915
 
-By group at TT in the workload window: sequential 11.702, combinational
-5.455, clock network 5.090 mW. Idle against full load: 3.34% at TT, 5.08%
-at SS. The SRAM Liberty's own power, left out of every line, is 31.60 mW
-in the workload window and 1.29 mW idle.
+By group at TT in the workload window, sequential cells take 11.702 mW,
+combinational 5.455 mW and the clock network 5.090 mW. Idle is 3.34% of full
+load at TT and 5.08% at SS. The power that the SRAM Liberty gives, which no
+line above includes, is 31.60 mW in the workload window and 1.29 mW idle.
 
 Clock report of the final database
 ----------------------------------
 
-The same figures as the release's own report, at SS with extracted wires::
+At SS with extracted wires, the figures match the release build's report::
 
   PASS insertion_clk: 315.1 ps at the latest sink, 350 ps at most
   PASS skew_clk: 30.0 ps over 11402 sinks, 80 ps at most
@@ -211,12 +211,11 @@ ports (driven from an input port or feeds an output port), functional
 (feeds a flop's D or other logic). Scan comes first because the chain order
 sets those paths whatever else the buffer feeds. 631 buffers match more
 than one rule, 369 of them scan and functional (a buffer at a flop's QN
-that feeds the next SI and functional logic), 237 ports and functional.
-Every buffer
-landed in one class, and the power of the classes adds up to the report's
-hold-buffer row in all four columns. The report also gives, for each class,
-the units and register groups at both ends and the clock gates of launch
-and endpoint, and writes a table by buffer beside itself.
+that feeds the next SI and functional logic) and 237 ports and functional.
+Each buffer landed in one class, and the power of the classes adds up to
+the report's hold-buffer row in all four columns. The report also gives,
+for each class, the units and register groups at both ends and the clock
+gates of launch and endpoint, and writes a table by buffer beside itself.
 
 .. list-table::
    :header-rows: 1
@@ -265,17 +264,17 @@ and endpoint, and writes a table by buffer beside itself.
      - 0.1084
 
 Power in mW. All are BUFx2 (3,418) and BUFx4 (1,476) in RVT, 400 um2
-together, 4.3% of the 9,222 um2 of cell area; the scan class takes 262 um2.
+together, 4.3% of the 9,222 um2 of cell area. The scan class takes 262 um2.
 
 Scan shift. 2,857 of the 3,206 buffers stand on 1,945 links between flops
-of different unit clock gates, and 72% of the 2,702 such links need buffers,
+of different unit clock gates. 72% of the 2,702 such links need buffers,
 against 3.6% of the 8,795 links within one gate (322 buffers), whatever the
-distance: 2,488 of the links between gates span less than 5 um, and 73%
-of those need buffers. The largest pairs are `u_gate_slice` to
+distance. 2,488 of the links between gates span less than 5 um, and 73% of
+those need buffers. The largest pairs are `u_gate_slice` to
 `u_gate_scatter` (1,281 buffers) and back (336), and the SI pins of the
 scatter unit's `queue_values` alone take 965 buffers. The strips of the
 chains cut across units, and where the slices' and the scatter unit's
-registers lie side by side a chain steps between them at every flop.
+registers lie side by side a chain steps between them at each flop.
 
 Functional. 594 buffers stand before `u_engine.u_scatter.queue_values[*]/D`
 and 39 before `queue_voxel[*]/D`, on the path of one gate level from the
@@ -286,14 +285,14 @@ gate, so they cross the same two gates. The rest are spread.
 
 Ports. 437 buffers make the 100 ps that the chain outputs hold on their own
 (`cout_*`, minimum output delay -100 ps for the east neighbour's late
-clock), about six on each of the 73 outputs and up to eight, and 236 the
-hold of `cin_*` into the west registers. Their input delay counts from a
-scatter register's early clock (144.6 ps at FF), and the west gate clocks
-them at 172.0 ps late. The 0.12 mW of idle power is these 236: in the idle
-window the bench drives random tag and data on the idle chain ("Idle
-cycles carry random tag and data"), and they toggle with it. The record
-"Power by unit" left such idle power of the hold buffers (0.117 mW on
-release 1.2's base) open.
+clock), about six on each of the 73 outputs and up to eight. Another 236
+make the hold of `cin_*` into the west registers. Their input delay counts
+from a scatter register's early clock (144.6 ps at FF), and the west gate
+clocks them at 172.0 ps late. The 0.12 mW of idle power is in these 236. In
+the idle window the bench drives random tag and data on the idle chain
+("Idle cycles carry random tag and data"), and they toggle with it. The
+record "Power by unit" left such idle power of the hold buffers (0.117 mW
+on release 1.2's base) open.
 
 SRAM inputs. 130 of the 165 are launched from the loader's registers
 (`u_pair1`'s `wd_in` alone takes 51). The SRAM clocks lie within -8.1 and
@@ -303,23 +302,24 @@ Against release 1.2's base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The same report on the rebuild of release 1.2's base from e79ed17 (variant
-`eco`, 4,084 buffers; power left out, since that
-build keeps no lists by cell) gave 3,174 scan shift, 650 ports, 132 SRAM
-inputs and 128 functional, none of them before `queue_values`. Release
-1.3's 810 buffers more are the functional class (+721), almost all before
+`eco`, 4,084 buffers, without power, since that build keeps no lists by
+cell) gave 3,174 scan shift, 650 ports, 132 SRAM inputs and 128 functional,
+none of them before `queue_values`. Release 1.3 has 810 buffers more, and
+the functional class accounts for +721 of them, almost all before
 `queue_values`. The timing session below, run on both builds with their
-hand-off SPEF, shows why: in 1.2's tree the scatter gate's registers were
-clocked 5 ps ahead of the slice gate's at FF, and in 1.3's 6 ps behind
-(means of the early arrivals at the sinks: 138.3 against 143.4 ps, and
-146.6 against 140.7 ps). The scan links turned with them: 677 of 680 scatter-to-slice links had buffers in 1.2, 667 of 669
-slice-to-scatter links in 1.3.
+hand-off SPEF, gives the cause. At FF, 1.2's tree clocked the scatter gate's
+registers 5 ps ahead of the slice gate's, and 1.3's tree 6 ps behind (means
+of the early arrivals at the sinks: 138.3 against 143.4 ps, and 146.6
+against 140.7 ps). The scan links turned with them. In 1.2, 677 of 680
+scatter-to-slice links had buffers, and in 1.3, 667 of 669 slice-to-scatter
+links.
 
 Why the links between gates need buffers
 ----------------------------------------
 
 A session of the router's timing at FF and SS on the final database, its
 SDC and the hand-off SPEF of each corner (outside the flow, script not
-kept), timed every SI pin against the flop that drives it. The unit gates
+kept), timed each SI pin against the flop that drives it. The unit gates
 stand at the first branch of the tree, so two flops behind different gates
 share only the first two tree buffers, about 40 ps at FF. The early and
 late derates (0.95 and 1.05) on the other 100 to 125 ps of each side's
@@ -420,7 +420,7 @@ in no class. Seen here::
 
 the last with the `eco` variant's lists against the `base` database. `make
 sim-checks-fail` now also runs `make hold-report-fail`, which cuts a line
-of the SS idle list to 30 characters as the power report's own trial does,
+of the SS idle list to 30 characters as the power report's trial does,
 and counts 21 trials. Run alone on the release build's lists::
 
   make hold-report-fail REPORT_DIR=$R/checks/power_report HOLD_DB=$R/layout/results/asap7/scu/eco/6_final.odb
@@ -435,7 +435,7 @@ Left alone
 - The suggestions above were not tried, and the regrouped order was only
   modelled, not stitched or routed.
 - The hold report is not among `signoff-checks`, since it judges nothing but
-  its own inputs.
+  its inputs.
 - A buffer's launch is found by structure: the nearest flops, SRAMs or
   ports behind its driver, all of them where they differ. The timing
   figures above come from the separate session, not from the report.

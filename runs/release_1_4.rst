@@ -1,13 +1,13 @@
 Release 1.4
 ===========
 
-Release 1.4 gives 18 wide register banks of the slices and the scatter unit
-clock gates of their own, at the first branch of the tree beside the unit
-gates, and lays the macro out again with the flow of release 1.3. Two flow
-changes came with it: the scan chains are stitched gate by gate, and the
-clock tree is built of SLVT `BUFx8` and `BUFx12`. The bench, its cases and
-its models are those of release 1.3. Function, register map and abstract are
-unchanged.
+Release 1.4 gives each of 18 wide register banks in the slices and the
+scatter unit a dedicated clock gate, at the first branch of the tree beside
+the unit gates, and lays the macro out again with the flow of release 1.3.
+Two flow changes came with it: the scan chains are stitched gate by gate,
+and the clock tree is built of SLVT `BUFx8` and `BUFx12`. The bench, its
+cases and its models are those of release 1.3. Function, register map and
+abstract are unchanged.
 
 The figures below come from the working build of the RTL freeze (75fbc8c)
 with the flow of the release branch, unless a line names another run: `make
@@ -35,8 +35,8 @@ Two copies of the RTL, outside the repository, tried the review's serious
 cases on the held bench. With the add stage on the grant (R35) 11 of the 12
 runs failed. Without the `rst` term on the queue and add gates (R36) all 12
 passed, because none of the gated registers has a reset. The bench cannot
-tell that term, so it rests on the plan's rule, the four-state reset
-simulation and the equivalence check.
+tell whether that term is there. What covers it is the plan's rule, the
+four-state reset simulation and the equivalence check.
 
 On RTL 1.4 with the held bench:
 
@@ -49,17 +49,19 @@ On RTL 1.4 with the held bench:
   `u_pair1.rdata`, and `state == IDLE` in the gather's `last_block`). The
   third is new: `queue_voxel` bit 2 of slice 1's second queue entry stuck at
   1. The second entry loads only when a result arrives while the first
-  waits, which the workload never does (0 of 43,957 edges), and the branch
-  that moves the second entry into the first (rtl/scu_scatter.sv line 76)
-  is the one branch of the scatter unit that the bench never takes. The
-  better test is a run that makes two slices retire onto one bank in the
-  same write slot, and it waits for the bench's release from the lock.
+  waits, which does not happen in the workload (0 of 43,957 edges). The
+  branch that moves the second entry into the first (rtl/scu_scatter.sv
+  line 76) is the only branch of the scatter unit that the bench does not
+  take. The better test is a run that makes two slices retire onto one bank
+  in the same write slot. It waits for the bench's release from the lock.
 - Equivalence of the synthesized netlist against the RTL: EQUIVALENT in
-  34 s. Sign-off's own equivalence of the routed netlist passed, with 655 of
-  35,702 compare points (the multipliers' products) on 20,000 random cycles.
+  34 s. Sign-off's equivalence check of the routed netlist passed, with 655
+  of 35,702 compare points (the multipliers' products) on 20,000 random
+  cycles.
 
-Synthesis gives 50,688 cells (release 1.3: 54,601), since the 3,596
-feedback multiplexers are gone, and 28 clock gates.
+Synthesis gives 50,688 cells and 28 clock gates. The 3,596 feedback
+multiplexers are gone, which brings the count down from release 1.3's
+54,601.
 
 Layout
 ------
@@ -71,7 +73,7 @@ report::
   clk: mean arrival 306.4 ps, earliest 297.7, latest 327.2
   FAIL insertion_clk: 352.2 ps at the latest sink, 350 ps at most
 
-The tree reached the 28 gates after three buffers and then every gated
+The tree reached the 28 gates after three buffers and then each gated
 branch after three more, balanced to the slowest, the requantizer's. The
 same database routed to 331.8 ps and 38.5 ps of skew, with 5,340 hold
 buffers and 15.86 mW of standard cells at TT in the workload window. Three
@@ -107,10 +109,11 @@ at the tree stage:
      - 440, 298 of them `BUFx8`
      - 3,788
 
-The last was routed on the same placement: insertion 273.5 ps and skew
-21.4 ps, and the power report's clock tree row 3.158 mW against 3.351 mW at
-TT, with 0.019 mW of leakage (0.003). The cluster settings moved four leaf
-buffers, so the clusters stay as the builder sizes them.
+Routed on the same placement, the last gave 273.5 ps of insertion and
+21.4 ps of skew. The power report's clock tree row was 3.158 mW against
+3.351 mW at TT, with 0.019 mW of leakage against 0.003 mW. Since the cluster
+settings moved four leaf buffers, the clusters stay as the builder sizes
+them.
 
 The hold buffers of release 1.3 were 65% on scan shift paths between flops
 behind different gates (run record "Power baseline of release 1.3"). The
@@ -139,26 +142,26 @@ with the LVT tree in both:
      - 34.8 mm
      - +26.5 ps
 
-The release layout has both changes. Placement +26.5 ps, the tree stage
-291.4 ps of insertion and 24.4 ps of skew with +14.6 ps after its repair,
-global route without overflow and +21.9 ps, routed and
-after the ECO stage +24.1 ps setup and +33.0 and +13.8 ps hold at SS and FF
-(4 cells added, 7 resized, 9 nets routed again). The spare report passes,
-and the spare flops sit on unit gates only::
+The release layout has both changes. Setup was +26.5 ps at placement. The
+tree stage gave 291.4 ps of insertion and 24.4 ps of skew, and +14.6 ps
+after its repair. Global route ended without overflow at +21.9 ps. Routed
+and after the ECO stage (4 cells added, 7 resized, 9 nets routed again),
+setup was +24.1 ps, and hold +33.0 ps at SS and +13.8 ps at FF. The spare
+report passes, with the spare flops on unit gates only::
 
   PASS bank: 0 spare flops on a register bank's gate, not their unit's: 
 
 Sign-off
 --------
 
-`signoff run signoff/scu.toml` on the release layout, SIGNOFF PASS, and
-again with `--record`, which rewrote runs/signoff.csv::
+`signoff run signoff/scu.toml` on the release layout ended in SIGNOFF PASS,
+and so did the run again with `--record`, which rewrote runs/signoff.csv::
 
   PASS  goals        4 of 4 items passed, 0 s
   SIGNOFF PASS scu: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The first run failed only the record, on the new power, cells, area and
-wire, and on the new goal's figure that the record did not hold.
+The first run failed only the record check. Power, cells, area and wire
+had changed, and the record did not hold the new goal's figure.
 
 .. list-table::
    :header-rows: 1
@@ -253,10 +256,10 @@ the slices by 1.08 mW, the clock tree by 1.96 mW and the hold buffers by
 connection.
 
 Idle power rose from 0.744 to 0.932 mW at TT and from 0.915 to 1.229 mW at
-SS. The tree now reaches 28 gates, and the buffers above the 18 new ones run
+SS. The tree now reaches 28 gates. The buffers above the 18 new ones run
 while their banks are stopped (clock tree 0.329 to 0.509 mW at TT), and the
-SLVT buffers leak 0.157 mW at SS. Idle stays at 6.05% of full load at TT,
-within 15%.
+SLVT buffers leak 0.157 mW at SS. Idle is 6.05% of full load at TT, within
+15%.
 
 Hold buffers by class, `make hold-report` on each final database with the
 power report's lists (mW, TT workload and idle):
@@ -316,8 +319,8 @@ applied the release bars::
 Not run or not checked
 ----------------------
 
-- The power of each gate's commit alone: both units' gates went into one
-  layout, so the saving of each is read from its unit's rows, and the clock
+- The power of each gate's commit alone. Both units' gates went into one
+  layout. The saving of each is read from its unit's rows, and the clock
   tree's saving is shared with the chain order and the tree's buffers.
 - The gather's feature rows and the accumulators' read registers, which the
   same argument would gate, were left as they are.
