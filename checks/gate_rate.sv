@@ -1,5 +1,6 @@
-// Open edges of every clock gate, bound into each scu_clock_gate.
 `timescale 1ns / 1ps
+// Counts the open edges of one clock gate in the window. Bound into each
+// scu_clock_gate below.
 module gate_rate (
   input logic clk,
   input logic enable,

@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""What toggles in the idle window of the power report, and where it comes from.
-
-Every net with toggles in the idle window is put in one of two parts. The
-clock network is every net reached from a clock port through the clock tree
-buffers and the clock gates. Each other net is traced back through the
-buffers that the layout added (port, hold and repair buffers) to its source,
-a port of the macro or the output of a cell of the design, and the sources
-are listed with their toggle rates in both windows, the buffers on their way
-and the cells they end at. The power of those cells comes from the power
-report's lists by cell, where they are given.
-"""
 import argparse
 import filecmp
 import re
@@ -20,8 +9,9 @@ from pathlib import Path
 import pin_activity
 import power_units
 
-# Cells that the layout added in a net's path, through which a source is
-# traced: one input, one output, named by the tool that placed them.
+# Cells that the layout added on a net's path, with one input and one
+# output and named by the tool that placed them. Sources are traced back
+# through them.
 PATH_BUFFER = re.compile(r"^(input|output|hold|rebuffer|load_slew|scan_enable_split)\d+$")
 CLOCK_BUFFER = re.compile(r"^clkbuf_")
 BUFFER_ROW = (("port buffers", re.compile(r"^(input|output)\d+$")),
@@ -179,6 +169,8 @@ def main():
                     outputs = [net for pin, net in pins.items() if OUTPUT_PIN.match(pin)]
                     group["end_toggling"] += any(idle.get(output, 0) for output in outputs)
 
+    # POWER
+    # From the power report's lists by cell, where they are given.
     power = {}
     for corner, idle_list, load_list in args.cells:
         for path in (idle_list, load_list):

@@ -152,11 +152,8 @@ verdict [expr { [llength $missing] == 0 && [llength $macro_pins] > 0 }] sram_sin
   "[llength $macro_pins] SRAM clock pins, not on a clock: $missing"
 
 # CLOCK GATES
-# Every gate stands at the first branch of the tree, beside the others, so
-# each takes the clock well ahead of its registers. Each line gives the
-# buffers from the clock port to the gate and from the gate to its deepest
-# register, the registers behind it with their centre's distance from the
-# gate, and the enable's setup slack with the cells on its worst path.
+# The gates stand side by side at the first branch of the tree and take the
+# clock well ahead of their registers.
 proc clock_levels_up { net } {
   set levels 0
   while { $net ne "NULL" && [llength [$net getBTerms]] == 0 && $levels < 64 } {

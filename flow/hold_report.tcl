@@ -1,19 +1,6 @@
-# HOLD BUFFERS BY THE PATH THEY SERVE
-# Every hold buffer (instance hold<n>) of a routed database is followed
-# forward through further hold buffers and the other buffers and inverters
-# to the pins that it finally feeds, and back through them to the cell or
-# port that drives it. Each buffer then falls in exactly one class, by the
-# first rule of this order that holds:
-#   scan shift    it feeds an SI or SE pin or a scan_out port, or is driven
-#                 from a scan_in or scan_en port
-#   SRAM inputs   it feeds an input pin of an SRAM macro
-#   ports         it is driven from an input port or feeds an output port
-#   functional    it feeds a flop's D or another pin of logic
-# A buffer that no rule takes, a database that cannot be read and a power
-# list that was asked for and cannot be read in full all fail the report.
-# With HOLD_POWER_DIR, each class also gets its power from the power
-# report's lists by cell ({tt,ss}_{workload,idle}_cells.txt).
-
+# VERDICTS
+# A buffer in no class, a database that cannot be read, or a power list
+# that was asked for and cannot be read in full fails the report.
 proc stop { message } {
   puts "HOLD REPORT FAIL: $message"
   exit 1
@@ -26,6 +13,7 @@ if { ![info exists ::env(HOLD_DB)] || $::env(HOLD_DB) eq "" } {
 if { ![file readable $::env(HOLD_DB)] || ![file isfile $::env(HOLD_DB)] } {
   stop "cannot read the database $::env(HOLD_DB)"
 }
+# The power report's lists by cell, where HOLD_POWER_DIR is given.
 set power_dir [expr { [info exists ::env(HOLD_POWER_DIR)] ? $::env(HOLD_POWER_DIR) : "" }]
 set corners {tt ss}
 set windows {workload idle}
@@ -279,6 +267,8 @@ if { [llength $holds] == 0 } {
   stop "no instance named hold<n> in $::env(HOLD_DB)"
 }
 
+# CLASSES
+# A buffer takes the first class, in this order, whose rule holds.
 set classes {"scan shift" "SRAM inputs" "ports" "functional"}
 set class_of [dict create]
 set unclassified {}
@@ -653,7 +643,7 @@ if { [dict size $links] > 0 } {
 
 # POWER
 # The lists by cell are read as strictly as the power report reads them,
-# and must hold exactly the cells of this database.
+# and must list the cells of this database, no more and no fewer.
 set header [list \
   "     Internal    Switching      Leakage        Total" \
   "        Power        Power        Power        Power (Watts)" \

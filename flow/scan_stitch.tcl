@@ -22,9 +22,9 @@ if { [env_var_exists_and_non_empty SCU_SPARES_TCL] } {
 }
 
 # CLOCK DOMAINS
-# A flop belongs to the port that its clock comes from, through clock
-# gates and buffers, and to the nearest clock gate on that way, or to the
-# port where none stands.
+# A flop belongs to the port that its clock comes from through clock gates
+# and buffers, and to the nearest clock gate on that path, or to the port
+# where there is none.
 proc clock_source { net } {
   set gate ""
   while { 1 } {
@@ -73,14 +73,14 @@ foreach inst [$block getInsts] {
 
 # CHAIN ORDER
 # Core flops are cut into vertical strips of equal count, one a chain. A
-# chain takes its strip's flops gate by gate: two flops behind different
+# chain takes its strip's flops gate by gate. Two flops behind different
 # clock gates share only the root of the tree, and a link between them
 # mostly needs hold buffers. Each gate's flops climb the west half of their
-# place and come down the east half, so a group ends near where it began.
-# Groups go from south to north by their lowest flop, and every other group
-# climbs the east half, so that each change of gate is a short step. The
-# chain starts near its scan pin on the south edge, and its last group's
-# output runs back to it.
+# place and come down the east half, ending near where they began. Groups
+# go from south to north by their lowest flop, and alternate groups climb
+# the east half, which keeps each change of gate a short step. The chain
+# starts near its scan pin on the south edge, and its last group's output
+# runs back to it.
 proc order_group { flops east_first } {
   set flops [lsort -integer -index 1 $flops]
   if { $east_first } {
