@@ -432,9 +432,9 @@ the named runs at the commit of the last whole sign-off run in runs/.
      - The plan put each new gate below its unit's gate as one more level in
        the 35 ps between release 1.3's insertion (315.1 ps) and the 350 ps
        limit. An ICGx1 takes 28 to 42 ps into one buffer at SS and reaches
-       its 46 fF limit long before the 90 fF of a slice's 201 clock pins, so
-       it needs a tree below it: about 390 ps balanced, or about 105 ps of
-       skew unbalanced.
+       its 46 fF limit long before the 90 fF of the 201 clock pins of a
+       slice. It needs a tree below it, which gives about 390 ps balanced,
+       or about 105 ps of skew unbalanced.
      - serious
      - The new gates stand at the first branch on the root clock beside the
        unit gates, enabled by the unit's enable and the load condition, so
@@ -445,35 +445,35 @@ the named runs at the commit of the last whole sign-off run in runs/.
        below it.
      - passed
    * - R35
-     - With the scatter's write-slot registers loaded only on a grant, the
-       add stage misses the update that `issue_valid` announces when the
-       next write slot has no candidate, so the previous update is written
-       into the next row.
+     - With the write-slot registers of the scatter unit loaded only on a
+       grant, the add stage misses the update that `issue_valid` announces
+       when the next write slot has no candidate. The previous update is
+       then written into the next row.
      - serious
      - Issue stage on `write_slot & |candidate`, add stage on `write_slot &
        issue_valid`. A copy with the add stage on the grant failed 11 of the
-       held bench's 12 runs.
-     - The held bench's chan, scatter and workload runs, which compare each
-       `res_data` with the model; `make seeds`, 480 of 480 in both
+       12 runs of the held bench.
+     - The chan, scatter and workload runs of the held bench, which compare
+       each `res_data` with the model, and `make seeds`, 480 of 480 in both
        simulators.
      - passed
    * - R36
      - A gate enabled by the load condition alone stays closed through a
-       reset, so a synchronous reset behind it (`window_valid`,
-       `issue_valid`, `add_valid`, `forward`) never acts and the next tile
-       issues stale reads.
+       reset. A synchronous reset behind it (`window_valid`, `issue_valid`,
+       `add_valid`, `forward`) then never acts, and the next tile issues
+       stale reads.
      - serious
      - Each new gate is open while `rst` is asserted. The registers with a
        synchronous reset stay on their unit's clock, which leaves none of
        them among the 3,596 registers behind a bank gate. A copy without the
        `rst` term on the queue and add gates passed all 12 runs.
-     - The held bench's reset runs with their SRAM activity counts; the
-       four-state reset simulation on RTL and netlist.
+     - The reset runs of the held bench with their SRAM activity counts, and
+       the four-state reset simulation on RTL and netlist.
      - passed
    * - R37
-     - The tree's pre-step moves each first-branch gate to the centre of its
-       sinks and counts a gate below it as one sink, so 3,600 registers would
-       drop out of their unit gate's centre.
+     - The pre-step of the tree moves each first-branch gate to the centre of
+       its sinks and counts a gate below it as one sink. 3,600 registers
+       would then drop out of the centre of their unit gate.
      - minor
      - No gate stands below another. The pre-step moves each gate to the
        centre of all sinks, counting each register behind a gate once, and
@@ -483,9 +483,10 @@ the named runs at the commit of the last whole sign-off run in runs/.
        of its registers.
      - passed
    * - R38
-     - Sign-off's power figure spans the whole workload run (four computes
-       in 64,985 cycles), the report's window three in 43,957, so 10% in the
-       window is about 9% of sign-off's figure.
+     - The power figure of sign-off spans the whole workload run (four
+       computes in 64,985 cycles), and the window of the report spans three
+       in 43,957. 10% in the window is therefore about 9% of the sign-off
+       figure.
      - minor
      - The window target stays 20.0 mW. Sign-off's goal on `power_mw -
        macro_power_mw` is 92% of release 1.3's 19.908 mW.
@@ -493,8 +494,8 @@ the named runs at the commit of the last whole sign-off run in runs/.
      - passed
    * - R39
      - Spare flops take the clock of most of their nearest registers, which
-       in the slice and scatter regions would be a bank gate's, so a later
-       change on a unit clock would find no spare there.
+       in the slice and scatter regions would be that of a bank gate. A
+       later change on a unit clock would then find no spare there.
      - minor
      - Registers behind a bank gate vote for their unit gate's clock, and no
        spare flop takes a bank gate's clock.
@@ -502,12 +503,12 @@ the named runs at the commit of the last whole sign-off run in runs/.
        region, and a rule that fails on a spare flop behind a bank gate.
      - passed
    * - R40
-     - Since a gate's enable held open changes power alone, such mutants
-       can survive the held bench. The bars leave two more of 30 and five
-       more of 20.
+     - A gate enable held open changes power alone, and such mutants can
+       survive the held bench. The bars leave two more of 30 and five more
+       of 20.
      - minor
-     - A new survivor is listed with its reason. Its better test waits for
-       the bench's release from the lock.
+     - A new survivor is listed with its reason. Its better test waits until
+       the bench is released from the lock.
      - Sign-off mutants on RTL 1.4: 28 of 30 and 19 of 20, as in release
        1.3. One survivor is new, a stuck bit in the second entry of a
        slice's result queue, which the workload does not fill (README).

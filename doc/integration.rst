@@ -407,20 +407,20 @@ through dedicated clock gates and is a new layout of every layer. Software
 and the array see the same macro as release 1.3, with less power.
 
 - The function, the register map and `INFO[15:8]` (2) are those of release
-  1.3, so a driver needs no change.
+  1.3, and a driver needs no change.
 - The LEF has release 1.2's outline, pins, pin order, M9 supply straps and
   obstructions, equal section by section (`make lef-release`).
-- The GDS, the Liberty views, the netlist and the SPEF are new, so the
-  accelerator times the array again. The port timing is within the same
-  budgets, and two abutted copies met setup and hold on every chain path at
-  100 ps of neighbour skew, with the views within 0.7 ps of flat timing.
-  The clock's insertion fell from 315 to 275 ps at SS, which the Liberty
-  views carry.
-- The power report is new: 15.41 mW of standard cells at TT in the workload
-  window against 22.25 mW, and 0.93 mW idle against 0.74 mW. The drop on
-  the bump grid is unchanged at 2.25% on VDD and 1.96% on VSS.
-- The spare cells stay with the same places and mix, their flops on the
-  unit gates' clocks.
+- The GDS, the Liberty views, the netlist and the SPEF are new, and the
+  accelerator must time the array again. The port timing is within the
+  same budgets, and two abutted copies met setup and hold on all chain
+  paths at 100 ps of neighbour skew, with the views within 0.7 ps of flat
+  timing. The insertion delay of the clock fell from 315 to 275 ps at SS,
+  which the Liberty views carry.
+- The power report is new. It gives 15.41 mW of standard cells at TT in the
+  workload window against 22.25 mW, and 0.93 mW idle against 0.74 mW. The
+  drop on the bump grid is unchanged at 2.25% on VDD and 1.96% on VSS.
+- The spare cells stay with the same places and mix, and their flops are on
+  the clocks of the unit gates.
 
 Views handed over
 -----------------

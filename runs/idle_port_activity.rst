@@ -1,21 +1,21 @@
 Idle activity of the port and hold buffers
 ==========================================
 
-The record "Power by unit" left one finding open: in the idle window the port
-buffers take more than in the workload window (0.057 against 0.022 mW at TT
-on release 1.2's base), and the hold buffers take 0.117 mW, although the
-idle window is described as "clocks running, no tile in flight, the chain
-quiet". This record finds what toggles there and why.
+The record "Power by unit" left one finding open. In the idle window the
+port buffers take more than in the workload window (0.057 against 0.022 mW
+at TT on release 1.2's base), and the hold buffers take 0.117 mW, although
+the idle window is described as "clocks running, no tile in flight, the
+chain quiet". Here we find what toggles there and why.
 
 Build read
 ----------
 
-The release build of commit 249001f: ``make signoff`` on a fresh clone with
-an empty build folder (record "Release 1.3", Release run), kept apart from
-this tree's build folder as ``$R`` and only read. Its windows come from the
-bench's workload run (run 12, ``+test=workload +seed=12
-+period_ns=0.869``) simulated on the routed netlist
-(``layout/results/asap7/scu/eco/6_final.v``, the same file as
+We read the release build of commit 249001f, which ``make signoff`` made on
+a fresh clone with an empty build folder (record "Release 1.3", Release
+run). It was kept apart from the build folder of this tree as ``$R`` and
+only read. Its windows come from the workload run of the bench (run 12,
+``+test=workload +seed=12 +period_ns=0.869``) simulated on the routed
+netlist (``layout/results/asap7/scu/eco/6_final.v``, the same file as
 ``handoff/scu.v``). The report of that build gives at TT, in mW:
 
 .. list-table::
@@ -78,15 +78,17 @@ equal to the build's ``idle.saif`` and gave the report's 0.7438 and
   EOF
 
 It changed 378 records, and only the 38 nets of the clock network kept
-toggles. Then, with ``LIBS`` the make file's ``POWER_TT_LIBS`` (and
-``$(call corner_libs,SS)`` with ``scu_ss.spef`` for SS)::
+toggles. The pin activity and the power then came from the commands below,
+with ``LIBS`` set to ``POWER_TT_LIBS`` of the make file
+(``$(call corner_libs,SS)`` and ``scu_ss.spef`` for SS) and ``OPENROAD_EXE``
+naming the router, as the tools' make file sets it::
 
   python3 checks/pin_activity.py --saif idle_nets_quiet.saif --netlist $NETLIST \
     --scope scu_tb/dut --duration-ps 2433177 --out idle_quiet.saif
   POWER_LIBS="$LIBS" POWER_NETLIST=$NETLIST POWER_TOP=scu POWER_SDC=constraints/scu_func.sdc \
   POWER_SPEF=$R/views/scu_tt.spef POWER_SCOPE=scu_tb/dut POWER_LIMIT=0.15 \
   POWER_IDLE_SAIF=idle_quiet.saif POWER_LOAD_SAIF=$R/checks/idle_power/load.saif \
-    laypnr -no_init -threads 4 -exit checks/idle_power.tcl
+    $OPENROAD_EXE -no_init -threads 4 -exit checks/idle_power.tcl
 
 The idle window
 ---------------
@@ -96,9 +98,9 @@ the case, from 200 cycles after the command starts to its end
 (``play_commands``, op 3). In the workload case that is the ``IDLE`` of
 3,000 cycles after the nine register writes, so the window is 637.0 to
 3,070.2 ns, 2,800 cycles of 869 ps. No tile is in flight, the bus is idle,
-all ten clock gates stay closed and no SRAM clock pin has an edge, and the
-bench's activity monitor holds the window to that (``expect_quiet``). The
-times are sound.
+all ten clock gates stay closed and no SRAM clock pin has an edge. The
+activity monitor of the bench holds the window to that (``expect_quiet``).
+The times are sound.
 
 Each cycle of ``IDLE`` is a ``chain_cycle`` with ``cin_valid`` low, and the
 bench's chain driver then puts a new ``$urandom()`` on ``cin_tag`` and
@@ -175,10 +177,11 @@ Power of the cells on those paths, in mW, idle (workload):
      - 0.194
      - 0.154
 
-They explain the rows: 0.0509 of the port buffers' 0.0511 mW idle, the rest
-leakage, and 0.1222 of the hold buffers' 0.1229 mW, the other 4,660 hold
-buffers giving leakage alone. The port buffers' workload figure is mostly
-their outputs (``cout_data`` 0.0115, ``res_data`` 0.0031 mW), which are still
+They explain the rows. Of the 0.0511 mW that the port buffers take idle,
+0.0509 mW is on these paths and the rest is leakage. Of the 0.1229 mW of the
+hold buffers, 0.1222 mW is on these paths, and the other 4,660 hold buffers
+give leakage alone. The workload figure of the port buffers is mostly their
+outputs (``cout_data`` 0.0115, ``res_data`` 0.0031 mW), which are still
 when idle.
 
 With those 378 nets held, idle standard-cell power is 0.5498 mW at TT (2.47%
@@ -192,34 +195,35 @@ with 194 and 24 hold buffers, and nothing else outside the clock network.
 Conclusion
 ----------
 
-A fault of the bench's idle definition, not of the design. The design stops
-the idle chain data at its first register, whose clock is gated by
-``cin_valid``, and no cell behind it toggles. The window's times are right,
-but its chain stimulus is not a quiet chain: the bench drives a random tag
-and data on every idle cycle, a functional check that the macro ignores
-them, while it holds the chain between beats in the workload window. That is
-why the port buffers take more idle than in the workload and why the hold
-buffers on the chain inputs take 0.122 mW idle against 0.007 mW in the
-workload. In the array 28 of the 32 copies take ``cin_*`` from their west
-neighbour's ``cout_*``, whose registers are gated by the valid bit and had no
-toggles in this window, so they see a still chain when idle. Only the first
-copy of each row sees what the source drives while ``cin_valid`` is low.
+The fault lies in the idle definition of the bench, not in the design. The
+design stops the idle chain data at its first register, whose clock is
+gated by ``cin_valid``, and no cell behind it toggles. The times of the
+window are right, but its chain stimulus is not a quiet chain. The bench
+drives a random tag and data on each idle cycle, as a functional check
+that the macro ignores them, while it holds the chain between beats in the
+workload window. That is why the port buffers take more idle than in the
+workload and why the hold buffers on the chain inputs take 0.122 mW idle
+against 0.007 mW in the workload. In the array 28 of the 32 copies take
+``cin_*`` from ``cout_*`` of their west neighbour, whose registers are
+gated by the valid bit and had no toggles in this window. These copies see
+a still chain when idle. Only the first copy of each row sees what the
+source drives while ``cin_valid`` is low.
 
 The idle figures are thus high by 0.194 mW at TT (26% of the idle figure)
 and 0.153 mW at SS for a copy whose neighbour or source holds the chain. The
 idle check passes either way (3.34% and 2.47% against 15%).
 
-Since the bench is held, the fault stays listed. The power windows' idle
-stretch should hold ``cin_tag`` and ``cin_data`` while ``cin_valid`` is low,
-or the random idle data should stay out of the ``IDLE`` command that makes
-the window. No RTL change is proposed. Gating ``cin_data`` and ``cin_tag`` with
-``cin_valid`` in front of the west registers would still leave the input
-buffers toggling, would add a gate to the 330 ps chain input budget, and
-would save nothing in 28 of the 32 copies.
+Because the bench is held, the fault stays listed. The idle stretch of the
+power windows should hold ``cin_tag`` and ``cin_data`` while ``cin_valid``
+is low, or the random idle data should stay out of the ``IDLE`` command
+that makes the window. No RTL change is proposed. Gating ``cin_data`` and
+``cin_tag`` with ``cin_valid`` in front of the west registers would still
+leave the input buffers toggling, would add a gate to the 330 ps chain
+input budget, and would save nothing in 28 of the 32 copies.
 
-The report's and the integration notes' wording of the idle window ("the
-chain quiet") stays as it is. It holds for ``cin_valid`` and the beats, not
-for the data and tag pins.
+The wording of the idle window in the report and the integration notes
+("the chain quiet") stays as it is. It holds for ``cin_valid`` and the
+beats, not for the data and tag pins.
 
 Not checked
 -----------

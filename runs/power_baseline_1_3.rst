@@ -3,11 +3,11 @@ Power baseline of release 1.3
 
 Later changes are measured against the power of release 1.3, gathered
 here with its 4,894 hold buffers sorted by the path each one serves. All
-figures come from the release build of commit 249001f: `make signoff` on a
-fresh clone of 249001f with an empty build folder (run record "Release 1.3",
-Release run). That folder was kept apart from this tree's build folder and
-only read. Nothing was built again, and the runs of this record wrote only
-into this tree's build folder:
+figures come from the release build of commit 249001f, which `make signoff`
+made on a fresh clone of 249001f with an empty build folder (run record
+"Release 1.3", Release run). That folder was kept apart from the build
+folder of this tree and only read. Nothing was built again, and the runs of
+this record wrote only into this tree's build folder:
 
 - the sign-off figures from `signoff/scu/report.json`
 - the power report from `handoff/scu_power.rpt` (the same file as
@@ -62,11 +62,11 @@ seed=12` of 56,472 ns, 5,015.5 nJ), from `report.json`:
 
 The difference is the standard cells, whose clock, sequential and
 combinational parts add up to it (19.908 mW). `macro_power_mw` is the power
-that the SRAM Liberty gives (28.907 mW over this run) with the limits'
-unscaled 40 mW added on top. Internal, switching and leakage (48.815 mW
-together) leave those 40 mW out.
-Sign-off averages the whole run, loading and idle stretches included, so
-its standard-cell figure lies below the power report's 22.25 mW of the
+that the SRAM Liberty gives (28.907 mW over this run) with the unscaled
+40 mW of the limits added on top. Internal, switching and leakage
+(48.815 mW together) leave those 40 mW out. Sign-off averages the whole
+run, loading and idle stretches included, and its standard-cell figure
+therefore lies below the 22.25 mW that the power report gives for the
 workload window.
 
 Power report by unit
@@ -204,18 +204,23 @@ Hold buffers by class
 
 `make hold-report` follows each hold buffer forward through further hold
 buffers and the other buffers and inverters to the pins it finally feeds,
-and back to the cell or port that drives it. The first rule that holds
-gives its class: scan shift (feeds an SI or SE pin or `scan_out`, or is
-driven from `scan_in` or `scan_en`), SRAM inputs (feeds an SRAM input),
-ports (driven from an input port or feeds an output port), functional
-(feeds a flop's D or other logic). Scan comes first because the chain order
-sets those paths whatever else the buffer feeds. 631 buffers match more
-than one rule, 369 of them scan and functional (a buffer at a flop's QN
-that feeds the next SI and functional logic) and 237 ports and functional.
-Each buffer landed in one class, and the power of the classes adds up to
-the report's hold-buffer row in all four columns. The report also gives,
-for each class, the units and register groups at both ends and the clock
-gates of launch and endpoint, and writes a table by buffer beside itself.
+and back to the cell or port that drives it. The first of these rules that
+holds gives its class:
+
+- scan shift, if it feeds an SI or SE pin or `scan_out`, or is driven from
+  `scan_in` or `scan_en`
+- SRAM inputs, if it feeds an SRAM input
+- ports, if it is driven from an input port or feeds an output port
+- functional, if it feeds a flop's D or other logic
+
+Scan comes first because the chain order sets those paths whatever else the
+buffer feeds. 631 buffers match more than one rule, 369 of them scan and
+functional (a buffer at a flop's QN that feeds the next SI and functional
+logic) and 237 ports and functional. Each buffer landed in one class, and
+the power of the classes adds up to the hold-buffer row of the report in all
+four columns. For each class the report also gives the units and register
+groups at both ends and the clock gates of launch and endpoint, and it
+writes a table by buffer beside itself.
 
 .. list-table::
    :header-rows: 1
@@ -283,19 +288,19 @@ slices' `result_values` into the scatter queue (`result_values[132]` to
 registers at the nearest level behind their driver and end on the scatter
 gate, so they cross the same two gates. The rest are spread.
 
-Ports. 437 buffers make the 100 ps that the chain outputs hold on their own
-(`cout_*`, minimum output delay -100 ps for the east neighbour's late
-clock), about six on each of the 73 outputs and up to eight. Another 236
-make the hold of `cin_*` into the west registers. Their input delay counts
-from a scatter register's early clock (144.6 ps at FF), and the west gate
-clocks them at 172.0 ps late. The 0.12 mW of idle power is in these 236. In
-the idle window the bench drives random tag and data on the idle chain
-("Idle cycles carry random tag and data"), and they toggle with it. The
-record "Power by unit" left such idle power of the hold buffers (0.117 mW
-on release 1.2's base) open.
+Ports. 437 buffers make the 100 ps that the chain outputs hold by
+themselves (`cout_*`, minimum output delay -100 ps for the late clock of the
+east neighbour), about six on each of the 73 outputs and up to eight.
+Another 236 make the hold of `cin_*` into the west registers. Their input
+delay counts from the early clock of a scatter register (144.6 ps at FF),
+and the west gate clocks them at 172.0 ps late. The 0.12 mW of idle power
+is in these 236. In the idle window the bench drives random tag and data on
+the idle chain ("Idle cycles carry random tag and data"), and they toggle
+with it. The record "Power by unit" left such idle power of the hold
+buffers (0.117 mW on release 1.2's base) open.
 
-SRAM inputs. 130 of the 165 are launched from the loader's registers
-(`u_pair1`'s `wd_in` alone takes 51). The SRAM clocks lie within -8.1 and
+SRAM inputs. 130 of the 165 are launched from the registers of the loader
+(`wd_in` of `u_pair1` alone takes 51). The SRAM clocks lie within -8.1 and
 +12.9 ps of the mean, and this class is the smallest.
 
 Against release 1.2's base
@@ -307,12 +312,12 @@ cell) gave 3,174 scan shift, 650 ports, 132 SRAM inputs and 128 functional,
 none of them before `queue_values`. Release 1.3 has 810 buffers more, and
 the functional class accounts for +721 of them, almost all before
 `queue_values`. The timing session below, run on both builds with their
-hand-off SPEF, gives the cause. At FF, 1.2's tree clocked the scatter gate's
-registers 5 ps ahead of the slice gate's, and 1.3's tree 6 ps behind (means
-of the early arrivals at the sinks: 138.3 against 143.4 ps, and 146.6
-against 140.7 ps). The scan links turned with them. In 1.2, 677 of 680
-scatter-to-slice links had buffers, and in 1.3, 667 of 669 slice-to-scatter
-links.
+hand-off SPEF, gives the cause. At FF, the tree of 1.2 clocked the
+registers of the scatter gate 5 ps ahead of those of the slice gate, and the
+tree of 1.3 clocked them 6 ps behind (means of the early arrivals at the
+sinks, 138.3 against 143.4 ps and 146.6 against 140.7 ps). The scan links
+turned with them. In 1.2, 677 of 680 scatter-to-slice links had buffers,
+and in 1.3, 667 of 669 slice-to-scatter links.
 
 Why the links between gates need buffers
 ----------------------------------------
@@ -365,9 +370,9 @@ about 20 ps back. At FF::
 "Without the buffers" takes the delay from QN to SI off the slack. 1,896
 of the 1,945 buffered links between gates would be below the flow's 16 ps
 hold margin at FF without them. At SS the median would be +36.9 ps and 20
-links would fall below 16 ps, so FF sets them. The direction matters:
-links into the gate clocked later need buffers almost always, links the
-other way about half the time.
+links would fall below 16 ps, which leaves FF to set them. The direction
+matters. Links into the gate clocked later need buffers almost always, and
+links the other way about half the time.
 
 Suggestions
 -----------
@@ -391,17 +396,17 @@ Suggestions
   from the later to the earlier branch once the tree is known, removes the
   rest. The order of the branches changed between 1.2 and 1.3, so it cannot
   be fixed at stitching, before the tree.
-- The slice-to-scatter path into `queue_values`: these 576 buffers follow
-  from the scatter branch arriving after the slice branch. 1.2's tree had
-  it 5 ps earlier and needed none there. Holding the scatter branch at or
+- The 576 buffers on the slice-to-scatter path into `queue_values` follow
+  from the scatter branch arriving after the slice branch. The tree of 1.2
+  had it 5 ps earlier and needed none there. Holding the scatter branch at or
   before the slice branch in the tree stage (checked from the clock
   report's arrivals by gate) would remove them, at the cost of that much
   setup on slice-to-scatter paths, which must be checked with `make
   stage-report`.
-- The ports class is set by the chain's budgets (100 ps of neighbour skew)
-  and the SRAM class is small, so neither is worth a change of the flow.
-  The idle power of the `cin_*` buffers is the bench's random idle data, not
-  a layout cost.
+- The ports class is set by the budgets of the chain (100 ps of neighbour
+  skew) and the SRAM class is small. Neither is worth a change of the flow.
+  The idle power of the `cin_*` buffers comes from the random idle data of
+  the bench, not from the layout.
 
 Failure on bad inputs
 ---------------------
@@ -436,6 +441,6 @@ Left alone
   modelled, not stitched or routed.
 - The hold report is not among `signoff-checks`, since it judges nothing but
   its inputs.
-- A buffer's launch is found by structure: the nearest flops, SRAMs or
-  ports behind its driver, all of them where they differ. The timing
+- The launch of a buffer is found by structure, as the nearest flops, SRAMs
+  or ports behind its driver (all of them where they differ). The timing
   figures above come from the separate session, not from the report.

@@ -9,19 +9,19 @@ and the clock tree is built of SLVT `BUFx8` and `BUFx12`. The bench, its
 cases and its models are those of release 1.3. Function, register map and
 abstract are unchanged.
 
-The figures below come from the working build of the RTL freeze (75fbc8c)
-with the flow of the release branch, unless a line names another run: `make
-signoff`, then `signoff run signoff/scu.toml --record` on the same build.
-The baseline is the release build of 249001f (run record "Power baseline of
-release 1.3").
+Unless a line names another run, the figures below come from the working
+build of the RTL freeze (75fbc8c) with the flow of the release branch. `make
+signoff` ran on it first, and `signoff run signoff/scu.toml --record` then
+ran on the same build. The baseline is the release build of 249001f (run
+record "Power baseline of release 1.3").
 
 RTL
 ---
 
-The slices' result banks are in 82617d7 and the scatter unit's queue,
-issue, add and sum banks in 75fbc8c, the freeze. `make gate-rates` gives
-the share of the workload window's 43,957 core clock edges on which each
-gate is open::
+The result banks of the slices are gated in 82617d7, and the queue, issue,
+add and sum banks of the scatter unit in 75fbc8c, the freeze. `make
+gate-rates` gives the share of the 43,957 core clock edges of the workload
+window on which each gate is open::
 
   u_engine.g_slice[0].u_slice.u_result_gate                      1225 of  43957 edges    2.79%
   u_engine.u_scatter.g_queue[0].g_entry_gate[0].u_entry_gate     1225 of  43957 edges    2.79%
@@ -31,37 +31,37 @@ gate is open::
   u_engine.u_gate_scatter                                       43948 of  43957 edges   99.98%
   GATE RATES PASS: 28 clock gates
 
-Two copies of the RTL, outside the repository, tried the review's serious
-cases on the held bench. With the add stage on the grant (R35) 11 of the 12
-runs failed. Without the `rst` term on the queue and add gates (R36) all 12
-passed, because none of the gated registers has a reset. The bench cannot
-tell whether that term is there. What covers it is the plan's rule, the
-four-state reset simulation and the equivalence check.
+Two copies of the RTL, outside the repository, tried the serious cases of
+the review on the held bench. With the add stage on the grant (R35), 11 of
+the 12 runs failed. Without the `rst` term on the queue and add gates (R36),
+all 12 passed, because none of the gated registers has a reset. The bench
+cannot tell whether that term is there, and it rests on the rule in the
+plan, the four-state reset simulation and the equivalence check instead.
 
 On RTL 1.4 with the held bench:
 
 - `make sim`: 12 of 12 runs pass.
 - `make seeds`: 480 of 480 (12 runs, seeds 1 to 20, both simulators), in
   3 minutes 19 seconds on 6 cores.
-- Sign-off's bench, coverage and mutants: 99.29% of lines and 99.40% of
-  branches (release 1.3: 99.02%, 99.22%), mutants 28 of 30 and 19 of 20 as
-  in release 1.3. Two survivors are those of release 1.3 (a bit of
-  `u_pair1.rdata`, and `state == IDLE` in the gather's `last_block`). The
-  third is new: `queue_voxel` bit 2 of slice 1's second queue entry stuck at
-  1. The second entry loads only when a result arrives while the first
-  waits, which does not happen in the workload (0 of 43,957 edges). The
-  branch that moves the second entry into the first (rtl/scu_scatter.sv
-  line 76) is the only branch of the scatter unit that the bench does not
-  take. The better test is a run that makes two slices retire onto one bank
-  in the same write slot. It waits for the bench's release from the lock.
+- Bench, coverage and mutants of sign-off: 99.29% of lines and 99.40% of
+  branches (release 1.3: 99.02%, 99.22%), and mutants 28 of 30 and 19 of
+  20 as in release 1.3. Two survivors are those of release 1.3 (a bit of
+  `u_pair1.rdata`, and `state == IDLE` in `last_block` of the gather). The
+  third is new, with `queue_voxel` bit 2 of the second queue entry of
+  slice 1 stuck at 1. The second entry loads only when a result arrives
+  while the first waits, which does not happen in the workload (0 of 43,957
+  edges). The branch that moves the second entry into the first
+  (rtl/scu_scatter.sv line 76) is the only branch of the scatter unit that
+  the bench does not take. The better test is a run that makes two slices
+  retire onto one bank in the same write slot, and it waits until the bench
+  is released from the lock.
 - Equivalence of the synthesized netlist against the RTL: EQUIVALENT in
-  34 s. Sign-off's equivalence check of the routed netlist passed, with 655
-  of 35,702 compare points (the multipliers' products) on 20,000 random
-  cycles.
+  34 s. The equivalence check of sign-off on the routed netlist passed,
+  with 655 of 35,702 compare points (the multipliers' products) on 20,000
+  random cycles.
 
-Synthesis gives 50,688 cells and 28 clock gates. The 3,596 feedback
-multiplexers are gone, which brings the count down from release 1.3's
-54,601.
+Synthesis gives 50,688 cells and 28 clock gates. Without the 3,596 feedback
+multiplexers, the count is down from 54,601 in release 1.3.
 
 Layout
 ------
@@ -74,11 +74,11 @@ report::
   FAIL insertion_clk: 352.2 ps at the latest sink, 350 ps at most
 
 The tree reached the 28 gates after three buffers and then each gated
-branch after three more, balanced to the slowest, the requantizer's. The
-same database routed to 331.8 ps and 38.5 ps of skew, with 5,340 hold
-buffers and 15.86 mW of standard cells at TT in the workload window. Three
-tree builds on that placement, each 35 s, compared the buffers and clusters
-at the tree stage:
+branch after three more, balanced to the slowest branch, that of the
+requantizer. The same database routed to 331.8 ps and 38.5 ps of skew,
+with 5,340 hold buffers and 15.86 mW of standard cells at TT in the
+workload window. Three tree builds on that placement, each 35 s, compared
+the buffers and clusters at the tree stage:
 
 .. list-table::
    :header-rows: 1
@@ -110,15 +110,15 @@ at the tree stage:
      - 3,788
 
 Routed on the same placement, the last gave 273.5 ps of insertion and
-21.4 ps of skew. The power report's clock tree row was 3.158 mW against
-3.351 mW at TT, with 0.019 mW of leakage against 0.003 mW. Since the cluster
-settings moved four leaf buffers, the clusters stay as the builder sizes
-them.
+21.4 ps of skew. The clock tree row of the power report was 3.158 mW
+against 3.351 mW at TT, with 0.019 mW of leakage against 0.003 mW. The
+cluster settings moved four leaf buffers, and the clusters stay as the
+builder sizes them.
 
-The hold buffers of release 1.3 were 65% on scan shift paths between flops
-behind different gates (run record "Power baseline of release 1.3"). The
-chains are now stitched gate by gate. On the placement of the gated RTL,
-with the LVT tree in both:
+In release 1.3, 65% of the hold buffers (3,206 of 4,894) were on scan shift
+paths, 2,857 of them between flops behind different gates (run record
+"Power baseline of release 1.3"). The chains are now stitched gate by gate.
+On the placement of the gated RTL, with the LVT tree in both:
 
 .. list-table::
    :header-rows: 1
@@ -143,10 +143,10 @@ with the LVT tree in both:
      - +26.5 ps
 
 The release layout has both changes. Setup was +26.5 ps at placement. The
-tree stage gave 291.4 ps of insertion and 24.4 ps of skew, and +14.6 ps
-after its repair. Global route ended without overflow at +21.9 ps. Routed
-and after the ECO stage (4 cells added, 7 resized, 9 nets routed again),
-setup was +24.1 ps, and hold +33.0 ps at SS and +13.8 ps at FF. The spare
+tree stage gave 291.4 ps of insertion, 24.4 ps of skew and +14.6 ps after
+its repair. Global route ended without overflow at +21.9 ps. After routing
+and the ECO stage (4 cells added, 7 resized, 9 nets routed again), setup
+was +24.1 ps, and hold was +33.0 ps at SS and +13.8 ps at FF. The spare
 report passes, with the spare flops on unit gates only::
 
   PASS bank: 0 spare flops on a register bank's gate, not their unit's: 
@@ -154,14 +154,13 @@ report passes, with the spare flops on unit gates only::
 Sign-off
 --------
 
-`signoff run signoff/scu.toml` on the release layout ended in SIGNOFF PASS,
-and so did the run again with `--record`, which rewrote runs/signoff.csv::
+The sign-off run of `make signoff` on the release layout failed only the
+record check. Power, cells, area and wire had changed, and the record did
+not hold the figure of the new goal. `signoff run signoff/scu.toml
+--record` then passed on the same build and rewrote runs/signoff.csv::
 
   PASS  goals        4 of 4 items passed, 0 s
   SIGNOFF PASS scu: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-
-The first run failed only the record check. Power, cells, area and wire
-had changed, and the record did not hold the new goal's figure.
 
 .. list-table::
    :header-rows: 1
@@ -252,14 +251,13 @@ The standard cells take 15.41 mW at TT in the workload window, 30.7% below
 release 1.3 and within the 20.0 mW target. The scatter unit fell by 3.47 mW,
 the slices by 1.08 mW, the clock tree by 1.96 mW and the hold buffers by
 0.25 mW. The weight buffer rose by 0.15 mW and the weight SRAM wrappers by
-0.10 mW, which border the slices and may take some of their cells by
+0.10 mW. Both border the slices and may take some of their cells by
 connection.
 
 Idle power rose from 0.744 to 0.932 mW at TT and from 0.915 to 1.229 mW at
-SS. The tree now reaches 28 gates. The buffers above the 18 new ones run
-while their banks are stopped (clock tree 0.329 to 0.509 mW at TT), and the
-SLVT buffers leak 0.157 mW at SS. Idle is 6.05% of full load at TT, within
-15%.
+SS. The tree now reaches 28 gates, and the buffers above the 18 new ones run
+while their banks are stopped (clock tree 0.329 to 0.509 mW at TT). The SLVT
+buffers leak 0.157 mW at SS. Idle is 6.05% of full load at TT, within 15%.
 
 Hold buffers by class, `make hold-report` on each final database with the
 power report's lists (mW, TT workload and idle):
@@ -319,9 +317,9 @@ applied the release bars::
 Not run or not checked
 ----------------------
 
-- The power of each gate's commit alone. Both units' gates went into one
-  layout. The saving of each is read from its unit's rows, and the clock
-  tree's saving is shared with the chain order and the tree's buffers.
+- The power of each gate commit alone. The gates of both units went into
+  one layout. Each saving is read from the rows of its unit, and the saving
+  of the clock tree is shared with the chain order and the tree buffers.
 - The gather's feature rows and the accumulators' read registers, which the
   same argument would gate, were left as they are.
 - Glitch power, since the activity comes from a simulation without cell
