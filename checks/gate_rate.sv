@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
-// Counts the open edges of one clock gate in the window. Bound into each
-// scu_clock_gate below.
+
+// Counts the open edges of each clock gate in a window.
 module gate_rate (
   input logic clk,
   input logic enable,

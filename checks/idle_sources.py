@@ -9,15 +9,13 @@ from pathlib import Path
 import pin_activity
 import power_units
 
-# Cells that the layout added on a net's path, with one input and one
-# output and named by the tool that placed them. Sources are traced back
-# through them.
+# Buffers that the layout added
 PATH_BUFFER = re.compile(r"^(input|output|hold|rebuffer|load_slew|scan_enable_split)\d+$")
 CLOCK_BUFFER = re.compile(r"^clkbuf_")
 BUFFER_ROW = (("port buffers", re.compile(r"^(input|output)\d+$")),
               ("hold buffers", re.compile(r"^hold\d+$")),
               ("repair buffers", re.compile(r"^(rebuffer|load_slew|scan_enable_split)\d+$")))
-# Output pins of the kit's cells and of the SRAM views.
+# Output pins of cells and SRAMs
 OUTPUT_PIN = re.compile(r"^(Y|Q|QN|GCLK|CON|SN|H|L|rd_out.*|dout.*)$")
 BIT = re.compile(r"\[\d+\]")
 
@@ -85,7 +83,7 @@ def main():
     parser.add_argument("--out", help="a copy of the listing")
     args = parser.parse_args()
 
-    # The windows must have been simulated on this netlist.
+    # Windows simulated on this netlist
     if not Path(args.run).is_file():
         fail(f"{args.run} is missing")
     run = dict(line.split("\t", 1) for line in Path(args.run).read_text().splitlines() if "\t" in line)
@@ -104,8 +102,6 @@ def main():
         return assignment.get(name, ("", ""))[0]
 
     # CLOCK NETWORK
-    # Forward from the clock ports through clock buffers and the clock pin of
-    # each gate to its gated output.
     clock_nets = set()
     gates = {}
     front = []
@@ -127,7 +123,6 @@ def main():
                 front.append((pins["GCLK"], root))
 
     # SOURCES
-    # Back from every other toggling net through the layout's path buffers.
     def trace(net):
         path = []
         while net in driver and PATH_BUFFER.match(driver[net][0]):
@@ -143,7 +138,7 @@ def main():
         source, _ = trace(net)
         sources.setdefault(source, None)
 
-    # Forward from each source through its buffers to the cells it ends at.
+    # Ends of each source
     groups = {}
     for source in sources:
         if source in driver:
@@ -170,7 +165,6 @@ def main():
                     group["end_toggling"] += any(idle.get(output, 0) for output in outputs)
 
     # POWER
-    # From the power report's lists by cell, where they are given.
     power = {}
     for corner, idle_list, load_list in args.cells:
         for path in (idle_list, load_list):
@@ -235,8 +229,6 @@ def main():
             lines.append(f"  {corner} mW idle (workload): " + ", ".join(parts))
 
     # ROWS
-    # The buffer rows of the power report, and the share of each that the
-    # sources above reach.
     if power:
         lines += ["", "Buffer rows, mW idle (workload)", "-------------------------------"]
         reached = set().union(*(group["buffers"] for group in groups.values())) if groups else set()

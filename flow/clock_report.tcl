@@ -1,6 +1,4 @@
 # VERDICTS
-# A limit that is missed, a clock without sinks, an SRAM clock pin off the
-# tree or an input that cannot be read fails the run.
 set failures 0
 proc verdict { ok name detail } {
   global failures
@@ -43,8 +41,6 @@ if { [catch {
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# Extracted where the design is routed, else estimated with the clock on M5
-# as the tree was built.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getWire] ne "NULL" } {
@@ -72,9 +68,8 @@ if { $routed } {
 puts "parasitics: $parasitics"
 
 # SINKS OF EACH CLOCK
-# A sink is a register or SRAM clock pin. Its arrival is the midpoint of the
-# early and late arrivals, so that the derates do not count as skew, and
-# the insertion delay is the latest late arrival.
+# Arrival is the midpoint of early and late, to keep the derates out of the
+# skew.
 set macro_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] isBlock] } {
@@ -152,8 +147,6 @@ verdict [expr { [llength $missing] == 0 && [llength $macro_pins] > 0 }] sram_sin
   "[llength $macro_pins] SRAM clock pins, not on a clock: $missing"
 
 # CLOCK GATES
-# The gates stand side by side at the first branch of the tree and take the
-# clock well ahead of their registers.
 proc clock_levels_up { net } {
   set levels 0
   while { $net ne "NULL" && [llength [$net getBTerms]] == 0 && $levels < 64 } {
@@ -226,8 +219,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # PORT REGISTERS
-# The registers behind the chain and result ports, by their offset from
-# the mean arrival of clk.
 if { [info exists ::clock_mean(clk)] } {
   set port_registers {}
   foreach port [get_ports {cin_* res_ready}] {

@@ -1,6 +1,4 @@
 # VERDICTS
-# A buffer in no class, a database that cannot be read, or a power list
-# that was asked for and cannot be read in full fails the report.
 proc stop { message } {
   puts "HOLD REPORT FAIL: $message"
   exit 1
@@ -13,7 +11,7 @@ if { ![info exists ::env(HOLD_DB)] || $::env(HOLD_DB) eq "" } {
 if { ![file readable $::env(HOLD_DB)] || ![file isfile $::env(HOLD_DB)] } {
   stop "cannot read the database $::env(HOLD_DB)"
 }
-# The power report's lists by cell, where HOLD_POWER_DIR is given.
+# Optional power lists
 set power_dir [expr { [info exists ::env(HOLD_POWER_DIR)] ? $::env(HOLD_POWER_DIR) : "" }]
 set corners {tt ss}
 set windows {workload idle}
@@ -45,9 +43,8 @@ proc unescaped { name } {
 }
 
 # CELLS
-# Buffers and inverters are passed through in both directions, spare cells
-# excepted. Macros are the SRAMs, and cells with only supply pins (taps,
-# fillers) are left out of the lists by cell.
+# Spare buffers and inverters are not passed through. Taps and fillers are
+# missing from the power lists by cell.
 set kinds [dict create]
 proc master_kind { master } {
   global kinds
@@ -100,8 +97,7 @@ proc input_net { inst } {
   return "NULL"
 }
 
-# The pins that a net finally feeds, through buffers and inverters: each
-# as {port name} or {pin iterm}.
+# Final loads of a net
 proc endpoints { net } {
   set found {}
   set pending [list $net]
@@ -133,9 +129,7 @@ proc endpoints { net } {
   return $found
 }
 
-# The cell or port that drives a net, through buffers and inverters, with
-# the hold buffers passed on the way: {port name holds}, {cell iterm holds}
-# or {none "" holds}.
+# Driver of a net, hold buffers counted
 proc driver { net } {
   set holds 0
   for { set depth 0 } { $net ne "NULL" && $depth < 256 } { incr depth } {
@@ -166,8 +160,7 @@ proc driver { net } {
   return [list none "" $holds]
 }
 
-# The clock gate or port that clocks a flop or SRAM, through the tree's
-# buffers and inverters.
+# Clock source of a flop or SRAM
 set clock_sources [dict create]
 proc clock_source { inst } {
   global clock_sources
@@ -225,8 +218,6 @@ proc clock_source { inst } {
 }
 
 # NAMES
-# A unit is the first component of an instance path, or the first two
-# under u_engine. Cells named by number belong to no unit by name.
 proc unit_of { name } {
   set name [unescaped $name]
   if { [regexp {^(u_engine\.[^.]+)\.} $name -> unit] || [regexp {^([^.]+)\.} $name -> unit] } {
@@ -268,7 +259,7 @@ if { [llength $holds] == 0 } {
 }
 
 # CLASSES
-# A buffer takes the first class, in this order, whose rule holds.
+# The order of the classes matters, as a buffer takes the first that holds.
 set classes {"scan shift" "SRAM inputs" "ports" "functional"}
 set class_of [dict create]
 set unclassified {}
@@ -338,11 +329,8 @@ foreach hold $holds {
 }
 
 # LAUNCH POINTS
-# A driver that is not itself a flop, clock gate or SRAM is followed back
-# through its logic, one cell level at a time, to the nearest flops, SRAMs
-# and ports, which launch the shortest and so the hold-critical paths. It
-# takes the units and the clocks of those at the first level reached, all
-# of them where they differ.
+# Logic drivers are traced back to the first level of flops, SRAMs and
+# ports, because those launch the shortest paths and set hold.
 set launches_of [dict create]
 proc joined { votes } {
   set keys [lsort [dict keys $votes]]
@@ -453,7 +441,7 @@ puts [format "%-14s %7s %7s %9s %9s %9s" class buffers share endpoints per_end m
 foreach class $classes {
   set buffers [llength [dict get $by_class $class]]
   set ends [expr { [dict exists $served $class] ? [dict size [dict get $served $class]] : 0 }]
-  # Hold buffers on the way from each endpoint back to its driver.
+  # Buffers between endpoint and driver
   set most 0
   set sum 0
   if { $ends > 0 } {
@@ -484,7 +472,7 @@ if { [dict size $overlaps] > 0 } {
   puts ""
 }
 
-# The table by buffer, where one is asked for.
+# Optional table by buffer
 set table_channel ""
 if { [info exists ::env(HOLD_TABLE)] && $::env(HOLD_TABLE) ne "" } {
   if { [catch { set table_channel [open $::env(HOLD_TABLE) w] } message] } {
@@ -577,9 +565,6 @@ if { $table_channel ne "" } {
 }
 
 # SCAN LINKS
-# Every SI pin of a scan flop against the flop or port that drives it: how
-# many links need hold buffers, by the clocks of the two flops and the
-# distance between them.
 set links [dict create]
 foreach inst [$block getInsts] {
   if { [master_kind [$inst getMaster]] ne "flop" } {
@@ -642,8 +627,7 @@ if { [dict size $links] > 0 } {
 }
 
 # POWER
-# The lists by cell are read as strictly as the power report reads them,
-# and must list the cells of this database, no more and no fewer.
+# The lists are read as strictly as the power report reads them.
 set header [list \
   "     Internal    Switching      Leakage        Total" \
   "        Power        Power        Power        Power (Watts)" \

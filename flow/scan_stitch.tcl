@@ -1,8 +1,7 @@
 # FIRST PLACEMENT
-# Chains are ordered, and spare islands placed, by where the cells land in
-# this placement. The main placement that follows starts again from the
-# centre. Both are timing-driven, because a plain placement here put read
-# data registers up to 50 um from where the main one took them.
+# Timing-driven like the main placement, which starts again from the centre.
+# A plain placement here put read data registers up to 50 um from where the
+# main one took them.
 set block [ord::get_db_block]
 set unplaced 0
 foreach inst [$block getInsts] {
@@ -15,16 +14,11 @@ if { $unplaced > 0 } {
 }
 
 # SPARE CELLS
-# Spare islands go by the registers of this placement, and their flops are
-# stitched with the rest.
 if { [env_var_exists_and_non_empty SCU_SPARES_TCL] } {
   source $::env(SCU_SPARES_TCL)
 }
 
 # CLOCK DOMAINS
-# A flop belongs to the port that its clock comes from through clock gates
-# and buffers, and to the nearest clock gate on that path, or to the port
-# where there is none.
 proc clock_source { net } {
   set gate ""
   while { 1 } {
@@ -72,15 +66,10 @@ foreach inst [$block getInsts] {
 }
 
 # CHAIN ORDER
-# Core flops are cut into vertical strips of equal count, one a chain. A
-# chain takes its strip's flops gate by gate. Two flops behind different
-# clock gates share only the root of the tree, and a link between them
-# mostly needs hold buffers. Each gate's flops climb the west half of their
-# place and come down the east half, ending near where they began. Groups
-# go from south to north by their lowest flop, and alternate groups climb
-# the east half, which keeps each change of gate a short step. The chain
-# starts near its scan pin on the south edge, and its last group's output
-# runs back to it.
+# Strips are stitched gate by gate, because flops behind different clock
+# gates share only the root of the tree and a link between them mostly
+# needs hold buffers. Groups alternate their climbing half to keep each
+# change of gate short.
 proc order_group { flops east_first } {
   set flops [lsort -integer -index 1 $flops]
   if { $east_first } {
@@ -138,7 +127,7 @@ for { set chain 0 } { $chain < $core_chains } { incr chain } {
 lappend chains [order_strip $fabric_flops]
 
 # STITCHING
-# SDFH gives only QN, so every stage inverts and SI takes the previous QN.
+# SDFH has only QN, and each stage inverts.
 set mapping [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $mapping "chain\tposition\tclock\tinstance"
 set index 0
@@ -165,8 +154,7 @@ foreach order $chains {
     incr position
   }
 
-  # The RTL ties scan_out low. The tie and its buffers go once the port is
-  # moved onto the chain's last output.
+  # Replace the RTL tie on scan_out
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set old_net [$scan_out getNet]
   $scan_out disconnect

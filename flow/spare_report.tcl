@@ -1,6 +1,4 @@
 # VERDICTS
-# A missed count, a spare off the chains, off the clock tree, untied, moved
-# or resized, or an input that cannot be read fails the run.
 set failures 0
 proc verdict { ok name detail } {
   global failures
@@ -33,7 +31,7 @@ if { [catch { read_db $::env(SPARE_DB) } message] } {
   finish
 }
 
-# The flow's settings, continuation lines joined.
+# Flow settings
 set settings [dict create]
 set config [open $::env(SPARE_CONFIG)]
 set text [regsub -all {\\\n} [read $config] " "]
@@ -67,8 +65,6 @@ proc cell_area { master } {
 }
 
 # TRACING
-# The clock of a flop is followed up through the tree's buffers and
-# inverters to the clock gate or port that it comes from.
 proc clock_source { net } {
   for { set depth 0 } { $net ne "NULL" && $depth < 64 } { incr depth } {
     foreach bterm [$net getBTerms] {
@@ -95,7 +91,7 @@ proc clock_source { net } {
   return {none ""}
 }
 
-# The driver of a net, through buffers and inverters.
+# Driver through buffers
 proc source_cell { net } {
   for { set depth 0 } { $net ne "NULL" && $depth < 64 } { incr depth } {
     foreach bterm [$net getBTerms] {
@@ -120,7 +116,7 @@ proc source_cell { net } {
   return {none ""}
 }
 
-# The scan loads that a net reaches through repair's buffers and inverters.
+# Scan loads through buffers
 proc scan_loads { net } {
   set found {}
   set pending [list $net]
@@ -172,7 +168,6 @@ proc in_region { inst box } {
 }
 
 # SCAN CHAINS
-# Every chain is walked from its scan_in port to its scan_out port.
 set on_chain [dict create]
 set chain_lengths {}
 for { set index 0 } { [$block findBTerm "scan_in\[$index\]"] ne "NULL" } { incr index } {
@@ -221,7 +216,7 @@ foreach inst $spares {
   set flop [$master isSequential]
   set tie [string match TIE* $master_name]
 
-  # Placement as recorded when the spare was made.
+  # Recorded placement
   set record [odb::dbStringProperty_find $inst scu_spare]
   if { $record eq "NULL" } {
     dict lappend problems moved "$name (no record)"
@@ -234,13 +229,13 @@ foreach inst $spares {
   if { ![$inst isFixed] } {
     dict lappend problems unfixed $name
   }
-  # Flops are left free for the tree builder, and the timing ECO stage
-  # later marks every cell on a clock dont_touch, so only logic is held here.
+  # Flops stay free for the tree builder, and the timing ECO stage marks
+  # the cells on a clock dont_touch later. Only logic is checked here.
   if { !$flop && ![$inst isDoNotTouch] } {
     dict lappend problems touch "$name (dont_touch 0)"
   }
 
-  # Inputs held by a tie cell: every input of a logic cell, D of a flop.
+  # Tied inputs
   foreach iterm [$inst getITerms] {
     if { ![$iterm isInputSignal] || ($flop && [[$iterm getMTerm] getName] ne "D") } {
       continue
@@ -317,9 +312,7 @@ foreach place [lsort [dict keys $island_counts]] {
 }
 puts [place_line $places all [dict size $islands]]
 
-# Islands with their corner, cells, area and the distance from their centre
-# to the registers that they serve in this database: to the median place
-# of those registers, as the islands were placed, and to the nearest one.
+# Islands and the registers they serve
 set served [dict create]
 dict for {place pattern} [dict get $settings SCU_SPARE_READ_REGISTERS] {
   dict set served $place $pattern

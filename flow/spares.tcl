@@ -1,14 +1,9 @@
 # SPARE ISLANDS
-# Islands of a fixed mix are placed after the first placement, so that the
-# registers they serve can be found, and before the chains are stitched, so
-# that their flops join them. Every cell is locked. The flops stay free of
-# dont_touch, which the tree builder refuses on a sink (ODB-0370).
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # ISLAND MIX
-# The widest cells are dealt first, each to the shorter of two rows.
 set island_cells {}
 foreach {master_name count} [concat $::env(SCU_SPARE_MIX) $::env(SCU_SPARE_TIE) 1] {
   set master [$db findMaster $master_name]
@@ -29,8 +24,6 @@ foreach cell [lsort -integer -decreasing -index 0 $island_cells] {
 }
 
 # ROWS AND KEEP-OUTS
-# Rows are cut around the macros already. Macros with their halo, placement
-# blockages, taps and any other fixed cell are kept out as well.
 set rows [$block getRows]
 set site_width [[[lindex $rows 0] getSite] getWidth]
 set row_height [[[lindex $rows 0] getSite] getHeight]
@@ -85,8 +78,6 @@ set region_x1 [$region_box xMax]
 set region_y1 [$region_box yMax]
 
 # FREE SPANS
-# The stretches of row y that are free, clipped to x0..x1 and without the
-# stretch x0..x1 of any extra keep-out.
 proc spare_free_spans { segments y low high extra } {
   set spans {}
   if { ![dict exists $segments $y] } {
@@ -118,8 +109,6 @@ proc spare_free_spans { segments y low high extra } {
 }
 
 # NEAREST FREE SPOT
-# The lower-left corner of the island whose centre lies nearest the target,
-# inside the requantizer region or clear of it.
 proc spare_find_spot { segments row_ys row_height site_width grid_origin widths region inside target_x target_y } {
   lassign $widths width_a width_b
   lassign $region region_x0 region_y0 region_x1 region_y1
@@ -170,9 +159,8 @@ proc spare_find_spot { segments row_ys row_height site_width grid_origin widths 
 }
 
 # ISLAND
-# Row A is the lower row of the island. Each logic input and each flop's D
-# takes the island's tie net, SE takes scan_en, CLK the clock given for
-# each flop in turn, and SI is left to the stitching.
+# Flops get no dont_touch, which the tree builder refuses on a sink
+# (ODB-0370). SI is left to the stitching.
 proc spare_island { block place index x y island_rows segments row_height clocks scan_enable group } {
   set prefix spare_${place}_$index
   set low [odb::dbNet_create $block ${prefix}_low]
@@ -225,8 +213,6 @@ proc spare_island { block place index x y island_rows segments row_height clocks
 }
 
 # CLOCKS
-# A spare flop takes a named gated clock, the output of a clock gate, or
-# hclk, which has no gate.
 proc spare_unescaped { inst } {
   return [string map {\\ {}} [$inst getName]]
 }
@@ -281,8 +267,7 @@ foreach prefix $::env(SCU_SPARE_REQUANT_GATES) {
   lappend requant_clocks [lindex $found 0]
 }
 
-# Registers on a gated clock or hclk, with their place in the first
-# placement and their clock.
+# Clocked registers
 set clocked [list]
 foreach inst [$block getInsts] {
   set pin [$inst findITerm CLK]
@@ -320,8 +305,6 @@ proc spare_nearest { clocked x y count } {
   return [lmap entry [lrange [lsort -integer -index 0 $near] 0 [expr { $count - 1 }]] { lindex $entry 1 }]
 }
 
-# The median place of the registers that a pattern matches. Read data
-# registers spread far along the die, and the median keeps to the bulk.
 proc spare_matching { clocked pattern } {
   set matching [lsearch -all -inline -regexp -index 3 $clocked $pattern]
   if { [llength $matching] == 0 } {
@@ -330,17 +313,14 @@ proc spare_matching { clocked pattern } {
   return $matching
 }
 
+# Read data registers spread far along the die, and the median keeps to
+# the bulk.
 proc spare_median { registers } {
   set middle [expr { [llength $registers] / 2 }]
   return [list [lindex [lsort -integer -index 0 $registers] $middle 0] [lindex [lsort -integer -index 1 $registers] $middle 1]]
 }
 
 # TARGETS
-# The requantizer's islands alternate between the lanes' output registers
-# and take both named gated clocks. The read multiplexers' islands sit by
-# their data registers and take their clock. The rest lie on a staggered
-# grid over the rows outside the region, at a pitch that the free row area
-# gives them, and take the clock of most of the 16 registers nearest them.
 set lanes [dict create]
 foreach register $clocked {
   if { [regexp $::env(SCU_SPARE_LANE_REGISTERS) [lindex $register 3] -> lane] } {
@@ -399,7 +379,7 @@ while { 1 } {
   set pitch [expr { $pitch * 0.97 }]
 }
 
-# Points beyond the count go where other islands lie closest.
+# Drop grid points nearest other islands
 set ranked {}
 foreach point $points {
   set nearest 1e18
