@@ -128,7 +128,7 @@ ROUTED_CHECK_VARS = CHECK_NETLIST=$(FINAL_RESULTS)/6_final.v CHECK_SPEF=$(VIEWS_
   CELL_MIX_DB=$(FINAL_RESULTS)/6_final.odb \
   CLOCK_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_SDC=$(FINAL_RESULTS)/6_final.sdc
 
-.PHONY: signoff signoff-checks lef-release
+.PHONY: signoff signoff-checks lef-release lef-release-fail
 
 signoff:
 	$(MAKE) --no-print-directory synth
@@ -155,11 +155,38 @@ signoff-checks:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# The accelerator's array is laid out with the abstract of release 1.2, so
-# the outline, the pins, their order and the supply straps must not move.
-# The reference is the abstract that make views wrote at that release's
-# commit, e79ed17, without its comment line.
+# The accelerator's array was laid out with the abstract of release 1.2 up
+# to release 1.4. Release 2.0 shrinks the outline, so the new abstract is
+# held to release 1.2's in what does not move: every pin's name, edge, order
+# (in the file and along its edge), layer, size, direction and use, the
+# units, macro class and obstruction layers, and the supply straps' layers,
+# widths and pitch. The outline, each edge's pin positions and the number of
+# straps are given for both, not compared. The reference is the abstract
+# that make views wrote at that release's commit, e79ed17, without its
+# comment line.
 LEF_REFERENCE := checks/reference/scu_release_1_2.lef
+RELEASE_LEF   ?= $(VIEWS_DIR)/scu.lef
 
 lef-release:
-	python3 checks/lef_compare.py --reference $(LEF_REFERENCE) --lef $(VIEWS_DIR)/scu.lef
+	python3 checks/lef_compare.py --reference $(LEF_REFERENCE) --lef $(RELEASE_LEF)
+
+# The check again on bad copies of RELEASE_LEF, which must pass first. Each
+# copy must fail with its own finding.
+LEF_FAIL_DIR := $(FAIL_DIR)/lef
+
+lef-release-fail:
+	$(MAKE) --no-print-directory lef-release
+	rm -rf $(LEF_FAIL_DIR) && mkdir -p $(LEF_FAIL_DIR)
+	for fault in lef-swap lef-exchange lef-edge lef-layer lef-size strap-width strap-pitch lef-cut lef-no-pins; do \
+	  python3 checks/bad_inputs.py $$fault --lef $(RELEASE_LEF) --out $(LEF_FAIL_DIR)/$$fault.lef; done
+	$(call expect_failure,lef-release,lef/swapped,RELEASE_LEF=$(LEF_FAIL_DIR)/lef-swap.lef,^  pin order in the file differs)
+	$(call expect_failure,lef-release,lef/exchanged,RELEASE_LEF=$(LEF_FAIL_DIR)/lef-exchange.lef,^  west edge: pin order along the edge differs)
+	$(call expect_failure,lef-release,lef/edge,RELEASE_LEF=$(LEF_FAIL_DIR)/lef-edge.lef,^  pin ahb_.*: on the north edge against the south edge)
+	$(call expect_failure,lef-release,lef/layer,RELEASE_LEF=$(LEF_FAIL_DIR)/lef-layer.lef,^  pin cin_.*: shape 1 on M[0-9]+ against M[0-9]+)
+	$(call expect_failure,lef-release,lef/size,RELEASE_LEF=$(LEF_FAIL_DIR)/lef-size.lef,^  pin res_.*: shape 1 is .* um against .* um)
+	$(call expect_failure,lef-release,lef/strap_width,RELEASE_LEF=$(LEF_FAIL_DIR)/strap-width.lef,^  VDD M9: strap widths)
+	$(call expect_failure,lef-release,lef/strap_pitch,RELEASE_LEF=$(LEF_FAIL_DIR)/strap-pitch.lef,^  VSS M9: strap pitch)
+	$(call expect_failure,lef-release,lef/missing,RELEASE_LEF=$(LEF_FAIL_DIR)/none.lef,^LEF RELEASE FAIL: .* is missing)
+	$(call expect_failure,lef-release,lef/cut,RELEASE_LEF=$(LEF_FAIL_DIR)/lef-cut.lef,^LEF RELEASE FAIL: .* cannot be read)
+	$(call expect_failure,lef-release,lef/no_pins,RELEASE_LEF=$(LEF_FAIL_DIR)/lef-no-pins.lef,^LEF RELEASE FAIL: .* cannot be read: no pins)
+	echo "LEF RELEASE FAIL ON BAD INPUTS: 10 of 10 caught"

@@ -166,14 +166,151 @@ def rtl_reset(args):
     target.write_text(text)
 
 
+# ABSTRACTS
+# The abstract with one fault: two neighbouring pins swapped in the file,
+# two neighbouring chain pins of the west edge at each other's positions, a
+# south pin moved to the north edge, a west pin two layers up, a north pin
+# twice as wide, one VDD strap 0.2 um narrower about its centre, the VSS
+# straps 0.48 um closer, the file cut in a pin, or no pins.
+def lef_text(args):
+    text = Path(args.lef).read_text()
+    blocks = [(match.group(1), match.start(), match.end())
+              for match in re.finditer(r"^[ \t]*PIN (\S+)[ \t]*\n.*?^[ \t]*END \1[ \t]*\n", text, re.M | re.S)]
+    if len(blocks) < 10:
+        fail(f"{args.lef} has {len(blocks)} pins")
+    return text, blocks
+
+
+def lef_size(text):
+    match = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
+    if not match:
+        fail("the abstract has no SIZE")
+    return float(match.group(1)), float(match.group(2))
+
+
+def pin_rects(text, block):
+    rects = list(re.finditer(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", text[block[1]:block[2]]))
+    if not rects:
+        fail(f"pin {block[0]} has no RECT")
+    return rects
+
+
+def with_rect(text, block, rect, values):
+    start, end = block[1] + rect.start(), block[1] + rect.end()
+    rect = "RECT  " + " ".join(f"{value:.3f}".rstrip("0").rstrip(".") for value in values) + " ;"
+    return text[:start] + rect + text[end:]
+
+
+def named(blocks, prefix):
+    chosen = [block for block in blocks if block[0].startswith(prefix)]
+    if len(chosen) < 2:
+        fail(f"{len(chosen)} pins named {prefix}*")
+    return chosen
+
+
+def lef_write(args, text, message):
+    Path(args.out).write_text(text)
+    print(message)
+
+
+def lef_swap(args):
+    text, blocks = lef_text(args)
+    first, second = named(blocks, "cin_")[:2]
+    text = (text[:first[1]] + text[second[1]:second[2]] + text[first[2]:second[1]] + text[first[1]:first[2]]
+            + text[second[2]:])
+    lef_write(args, text, f"{first[0]} and {second[0]} swapped in the file")
+
+
+def lef_exchange(args):
+    text, blocks = lef_text(args)
+    west = sorted(named(blocks, "cin_"), key=lambda block: float(pin_rects(text, block)[0].group(2)))
+    first, second = west[len(west) // 2 - 1], west[len(west) // 2]
+    one, two = pin_rects(text, first)[0], pin_rects(text, second)[0]
+    edits = [(first, one, two), (second, two, one)]
+    for block, rect, other in sorted(edits, key=lambda edit: -edit[0][1]):
+        text = with_rect(text, block, rect, [float(value) for value in other.groups()])
+    lef_write(args, text, f"{first[0]} and {second[0]} at each other's positions on the west edge")
+
+
+def lef_edge(args):
+    text, blocks = lef_text(args)
+    _, height = lef_size(text)
+    south = named(blocks, "ahb_")
+    block = south[len(south) // 2]
+    rect = pin_rects(text, block)[0]
+    x0, y0, x1, y1 = [float(value) for value in rect.groups()]
+    lef_write(args, with_rect(text, block, rect, [x0, height - (y1 - y0), x1, height]),
+              f"{block[0]} moved from the south edge to the north edge")
+
+
+def lef_layer(args):
+    text, blocks = lef_text(args)
+    block = named(blocks, "cin_")[0]
+    pin, count = re.subn(r"LAYER M(\d+) ;", lambda match: f"LAYER M{int(match.group(1)) + 2} ;",
+                         text[block[1]:block[2]])
+    if count != 1:
+        fail(f"pin {block[0]} has {count} layers")
+    lef_write(args, text[:block[1]] + pin + text[block[2]:], f"{block[0]} two layers up")
+
+
+def lef_size_pin(args):
+    text, blocks = lef_text(args)
+    block = named(blocks, "res_")[0]
+    rect = pin_rects(text, block)[0]
+    x0, y0, x1, y1 = [float(value) for value in rect.groups()]
+    lef_write(args, with_rect(text, block, rect, [x0, y0, x1 + (x1 - x0), y1]), f"{block[0]} twice as wide")
+
+
+def strap_width(args):
+    text, blocks = lef_text(args)
+    block = next((block for block in blocks if block[0] == "VDD"), None) or fail("no pin VDD")
+    rects = pin_rects(text, block)
+    rect = rects[len(rects) // 2]
+    x0, y0, x1, y1 = [float(value) for value in rect.groups()]
+    lef_write(args, with_rect(text, block, rect, [x0 + 0.1, y0, x1 - 0.1, y1]),
+              f"the VDD strap at x {x0:g} narrowed by 0.2 um about its centre")
+
+
+def strap_pitch(args):
+    text, blocks = lef_text(args)
+    block = next((block for block in blocks if block[0] == "VSS"), None) or fail("no pin VSS")
+    rects = pin_rects(text, block)
+    lefts = sorted(float(rect.group(1)) for rect in rects)
+    pitches = sorted({round(second - first, 3) for first, second in zip(lefts, lefts[1:])})
+    left = lefts[0]
+    if len(pitches) != 1:
+        fail(f"VSS straps at pitches {pitches}")
+    for rect in reversed(rects):
+        x0, y0, x1, y1 = [float(value) for value in rect.groups()]
+        rank = round((x0 - left) / pitches[0])
+        moved = left + rank * (pitches[0] - 0.48)
+        text = with_rect(text, block, rect, [moved, y0, moved + x1 - x0, y1])
+    lef_write(args, text, f"{len(rects)} VSS straps at a pitch of {pitches[0] - 0.48:g} um")
+
+
+def lef_cut(args):
+    text, blocks = lef_text(args)
+    name, start, end = blocks[len(blocks) // 2]
+    lef_write(args, text[:(start + end) // 2], f"cut in pin {name}")
+
+
+def lef_no_pins(args):
+    text, blocks = lef_text(args)
+    for _, start, end in reversed(blocks):
+        text = text[:start] + text[end:]
+    lef_write(args, text, f"{len(blocks)} pins taken out")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     for name, function in [("drop-flop", drop_flop), ("move-flop", move_flop), ("cut-chain", cut_chain),
                            ("hold-flop", hold_flop), ("open-gates", open_gates), ("rtl-reset", rtl_reset),
                            ("loose-cell", loose_cell), ("raise-cell", raise_cell), ("raise-total", raise_total),
-                           ("cut-line", cut_line),
-                           ("drop-cell", drop_cell)]:
+                           ("cut-line", cut_line), ("drop-cell", drop_cell),
+                           ("lef-swap", lef_swap), ("lef-exchange", lef_exchange), ("lef-edge", lef_edge),
+                           ("lef-layer", lef_layer), ("lef-size", lef_size_pin), ("strap-width", strap_width),
+                           ("strap-pitch", strap_pitch), ("lef-cut", lef_cut), ("lef-no-pins", lef_no_pins)]:
         command = commands.add_parser(name)
         command.set_defaults(function=function)
         command.add_argument("--out", required=True)
@@ -187,6 +324,8 @@ def main():
             command.add_argument("--rtl", required=True)
         if name in ("raise-cell", "raise-total", "cut-line", "drop-cell"):
             command.add_argument("--cells", required=True, help="report by cell of one window")
+        if name.startswith(("lef-", "strap-")):
+            command.add_argument("--lef", required=True, help="the abstract")
     args = parser.parse_args()
     args.function(args)
 
