@@ -155,23 +155,18 @@ signoff-checks:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# ABSTRACT
 # The accelerator's array was laid out with the abstract of release 1.2 up
-# to release 1.4. Release 2.0 shrinks the outline, so the new abstract is
-# held to release 1.2's in what does not move: every pin's name, edge, order
-# (in the file and along its edge), layer, size, direction and use, the
-# units, macro class and obstruction layers, and the supply straps' layers,
-# widths and pitch. The outline, each edge's pin positions and the number of
-# straps are given for both, not compared. The reference is the abstract
-# that make views wrote at that release's commit, e79ed17, without its
-# comment line.
+# to release 1.4. Release 2.0 shrinks the outline, which is now given but
+# not compared. The reference is the abstract that make views wrote at
+# e79ed17, without its comment line.
 LEF_REFERENCE := checks/reference/scu_release_1_2.lef
 RELEASE_LEF   ?= $(VIEWS_DIR)/scu.lef
 
 lef-release:
 	python3 checks/lef_compare.py --reference $(LEF_REFERENCE) --lef $(RELEASE_LEF)
 
-# The check again on bad copies of RELEASE_LEF, which must pass first. Each
-# copy must fail with its own finding.
+# Bad copies of RELEASE_LEF
 LEF_FAIL_DIR := $(FAIL_DIR)/lef
 
 lef-release-fail:

@@ -167,11 +167,6 @@ def rtl_reset(args):
 
 
 # ABSTRACTS
-# The abstract with one fault: two neighbouring pins swapped in the file,
-# two neighbouring chain pins of the west edge at each other's positions, a
-# south pin moved to the north edge, a west pin two layers up, a north pin
-# twice as wide, one VDD strap 0.2 um narrower about its centre, the VSS
-# straps 0.48 um closer, the file cut in a pin, or no pins.
 def lef_text(args):
     text = Path(args.lef).read_text()
     blocks = [(match.group(1), match.start(), match.end())
@@ -181,24 +176,17 @@ def lef_text(args):
     return text, blocks
 
 
-def lef_size(text):
-    match = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
-    if not match:
-        fail("the abstract has no SIZE")
-    return float(match.group(1)), float(match.group(2))
-
-
-def pin_rects(text, block):
-    rects = list(re.finditer(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", text[block[1]:block[2]]))
-    if not rects:
+def pin_rectangles(text, block):
+    rectangles = list(re.finditer(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", text[block[1]:block[2]]))
+    if not rectangles:
         fail(f"pin {block[0]} has no RECT")
-    return rects
+    return rectangles
 
 
-def with_rect(text, block, rect, values):
-    start, end = block[1] + rect.start(), block[1] + rect.end()
-    rect = "RECT  " + " ".join(f"{value:.3f}".rstrip("0").rstrip(".") for value in values) + " ;"
-    return text[:start] + rect + text[end:]
+def with_rectangle(text, block, rectangle, values):
+    start, end = block[1] + rectangle.start(), block[1] + rectangle.end()
+    rectangle = "RECT  " + " ".join(f"{value:.3f}".rstrip("0").rstrip(".") for value in values) + " ;"
+    return text[:start] + rectangle + text[end:]
 
 
 def named(blocks, prefix):
@@ -223,23 +211,26 @@ def lef_swap(args):
 
 def lef_exchange(args):
     text, blocks = lef_text(args)
-    west = sorted(named(blocks, "cin_"), key=lambda block: float(pin_rects(text, block)[0].group(2)))
+    west = sorted(named(blocks, "cin_"), key=lambda block: float(pin_rectangles(text, block)[0].group(2)))
     first, second = west[len(west) // 2 - 1], west[len(west) // 2]
-    one, two = pin_rects(text, first)[0], pin_rects(text, second)[0]
+    one, two = pin_rectangles(text, first)[0], pin_rectangles(text, second)[0]
     edits = [(first, one, two), (second, two, one)]
-    for block, rect, other in sorted(edits, key=lambda edit: -edit[0][1]):
-        text = with_rect(text, block, rect, [float(value) for value in other.groups()])
+    for block, rectangle, other in sorted(edits, key=lambda edit: -edit[0][1]):
+        text = with_rectangle(text, block, rectangle, [float(value) for value in other.groups()])
     lef_write(args, text, f"{first[0]} and {second[0]} at each other's positions on the west edge")
 
 
 def lef_edge(args):
     text, blocks = lef_text(args)
-    _, height = lef_size(text)
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text, re.M)
+    if not size:
+        fail("the abstract has no SIZE")
+    _, height = [float(value) for value in size.groups()]
     south = named(blocks, "ahb_")
     block = south[len(south) // 2]
-    rect = pin_rects(text, block)[0]
-    x0, y0, x1, y1 = [float(value) for value in rect.groups()]
-    lef_write(args, with_rect(text, block, rect, [x0, height - (y1 - y0), x1, height]),
+    rectangle = pin_rectangles(text, block)[0]
+    x0, y0, x1, y1 = [float(value) for value in rectangle.groups()]
+    lef_write(args, with_rectangle(text, block, rectangle, [x0, height - (y1 - y0), x1, height]),
               f"{block[0]} moved from the south edge to the north edge")
 
 
@@ -256,36 +247,37 @@ def lef_layer(args):
 def lef_size_pin(args):
     text, blocks = lef_text(args)
     block = named(blocks, "res_")[0]
-    rect = pin_rects(text, block)[0]
-    x0, y0, x1, y1 = [float(value) for value in rect.groups()]
-    lef_write(args, with_rect(text, block, rect, [x0, y0, x1 + (x1 - x0), y1]), f"{block[0]} twice as wide")
+    rectangle = pin_rectangles(text, block)[0]
+    x0, y0, x1, y1 = [float(value) for value in rectangle.groups()]
+    lef_write(args, with_rectangle(text, block, rectangle, [x0, y0, x1 + (x1 - x0), y1]),
+              f"{block[0]} twice as wide")
 
 
 def strap_width(args):
     text, blocks = lef_text(args)
     block = next((block for block in blocks if block[0] == "VDD"), None) or fail("no pin VDD")
-    rects = pin_rects(text, block)
-    rect = rects[len(rects) // 2]
-    x0, y0, x1, y1 = [float(value) for value in rect.groups()]
-    lef_write(args, with_rect(text, block, rect, [x0 + 0.1, y0, x1 - 0.1, y1]),
+    rectangles = pin_rectangles(text, block)
+    rectangle = rectangles[len(rectangles) // 2]
+    x0, y0, x1, y1 = [float(value) for value in rectangle.groups()]
+    lef_write(args, with_rectangle(text, block, rectangle, [x0 + 0.1, y0, x1 - 0.1, y1]),
               f"the VDD strap at x {x0:g} narrowed by 0.2 um about its centre")
 
 
 def strap_pitch(args):
     text, blocks = lef_text(args)
     block = next((block for block in blocks if block[0] == "VSS"), None) or fail("no pin VSS")
-    rects = pin_rects(text, block)
-    lefts = sorted(float(rect.group(1)) for rect in rects)
+    rectangles = pin_rectangles(text, block)
+    lefts = sorted(float(rectangle.group(1)) for rectangle in rectangles)
     pitches = sorted({round(second - first, 3) for first, second in zip(lefts, lefts[1:])})
     left = lefts[0]
     if len(pitches) != 1:
         fail(f"VSS straps at pitches {pitches}")
-    for rect in reversed(rects):
-        x0, y0, x1, y1 = [float(value) for value in rect.groups()]
+    for rectangle in reversed(rectangles):
+        x0, y0, x1, y1 = [float(value) for value in rectangle.groups()]
         rank = round((x0 - left) / pitches[0])
         moved = left + rank * (pitches[0] - 0.48)
-        text = with_rect(text, block, rect, [moved, y0, moved + x1 - x0, y1])
-    lef_write(args, text, f"{len(rects)} VSS straps at a pitch of {pitches[0] - 0.48:g} um")
+        text = with_rectangle(text, block, rectangle, [moved, y0, moved + x1 - x0, y1])
+    lef_write(args, text, f"{len(rectangles)} VSS straps at a pitch of {pitches[0] - 0.48:g} um")
 
 
 def lef_cut(args):

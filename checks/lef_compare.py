@@ -63,9 +63,8 @@ def supply_pins(table):
 
 
 # SHAPES
-# A pin's direction and use, its shapes as (layer, x0, y0, x1, y1) moved by
-# the macro's origin, and its other lines (PORT, END and any others but the
-# layers) as they stand.
+# A shape is (layer, x0, y0, x1, y1) from the macro origin, and a polygon
+# is kept as its bounding box.
 def statement(line, where):
     words = line.replace(";", " ; ").split()
     if words[-1] != ";":
@@ -119,15 +118,14 @@ def shape_size(shape):
     return round(shape[3] - shape[1], 3), round(shape[4] - shape[2], 3)
 
 
-# The edges a shape touches, found from its position against the outline.
+# Edges that a shape touches
 def shape_edges(shape, size):
     _, x0, y0, x1, y1 = shape
     touches = {"west": near(x0, 0.0), "east": near(x1, size[0]), "south": near(y0, 0.0), "north": near(y1, size[1])}
     return [edge for edge in EDGES if touches[edge]]
 
 
-# The position of a shape along its edge: y on west and east, x on north and
-# south.
+# Span along the edge
 def along(shape, edge):
     return (shape[2], shape[4]) if edge in ("west", "east") else (shape[1], shape[3])
 
@@ -165,9 +163,6 @@ def read_abstract(path):
 
 
 # STRAPS
-# The straps of a supply pin by layer: their orientation, widths, the pitch
-# between the centres of neighbouring straps, their count and the first
-# strap's position across the straps.
 def straps(pin):
     layers = {}
     for shape in pin["shapes"]:
@@ -184,7 +179,44 @@ def straps(pin):
     return layers
 
 
-def compare_pins(reference, layout, failures):
+# Reference figure, then the new one
+def pair(figures, key, form="{:.3f}"):
+    return " -> ".join(form.format(figure[key]) if key in figure else "none" for figure in figures)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compares an abstract with the released one in its pins and "
+                                                 "straps, and gives both outlines and pin positions.")
+    parser.add_argument("--reference", required=True)
+    parser.add_argument("--lef", required=True)
+    arguments = parser.parse_args()
+
+    for path in (arguments.reference, arguments.lef):
+        if not pathlib.Path(path).is_file():
+            print(f"LEF RELEASE FAIL: {path} is missing")
+            return 1
+    abstracts = []
+    for path in (arguments.reference, arguments.lef):
+        try:
+            abstracts.append(read_abstract(path))
+        except (OSError, ValueError, IndexError) as error:
+            print(f"LEF RELEASE FAIL: {path} cannot be read: {error}")
+            return 1
+    reference, layout = abstracts
+
+    failures = []
+    if reference["table"]["header"] != layout["table"]["header"]:
+        failures.append("units or version differ")
+    macro_lines = [[line for line in abstract["table"]["macro"] if line.split()[0] != "SIZE"]
+                   for abstract in abstracts]
+    if macro_lines[0] != macro_lines[1]:
+        failures.append(f"macro class or foreign differ: {macro_lines[1]} against {macro_lines[0]}")
+    obstruction_layers = [[line.split()[1] for line in abstract["table"]["obs"] if line.split()[0] == "LAYER"]
+                          for abstract in abstracts]
+    if obstruction_layers[0] != obstruction_layers[1]:
+        failures.append(f"obstruction layers {obstruction_layers[1]} against {obstruction_layers[0]}")
+
+    # PINS
     order, other = reference["table"]["pin_order"], layout["table"]["pin_order"]
     if order != other:
         missing = [name for name in order if name not in layout["pins"]]
@@ -223,8 +255,7 @@ def compare_pins(reference, layout, failures):
             failures.append(f"{edge} edge: pin order along the edge differs from pin {first + 1}: "
                             f"{have[first]} where the reference has {want[first]}")
 
-
-def compare_straps(reference, layout, failures):
+    # SUPPLY STRAPS
     for name in reference["supplies"]:
         if name not in layout["supplies"]:
             failures.append(f"supply pin {name} is missing or not a supply")
@@ -250,15 +281,7 @@ def compare_straps(reference, layout, failures):
         if name not in reference["supplies"]:
             failures.append(f"supply pin {name} is new")
 
-
-# GIVEN
-# The outline, each edge's pin group and each supply net's straps of both
-# abstracts, as the reference's figure -> the new one's.
-def pair(figures, key, form="{:.3f}"):
-    return " -> ".join(form.format(figure[key]) if key in figure else "none" for figure in figures)
-
-
-def given(reference, layout):
+    # GIVEN, NOT COMPARED
     lines = [f"outline in um: {reference['size'][0]:g} x {reference['size'][1]:g} -> "
              f"{layout['size'][0]:g} x {layout['size'][1]:g}"]
     for edge in EDGES:
@@ -292,44 +315,8 @@ def given(reference, layout):
             lines.append(f"{name} straps on {layer}, in um: {pair(figures, 'count', '{}')} straps, "
                          f"first centred at {pair(figures, 'first')}, pitch {pair(figures, 'pitch', '{}')}, "
                          f"width {pair(figures, 'width', '{}')}")
-    return lines
 
-
-def main():
-    parser = argparse.ArgumentParser(description="Compares an abstract with the released one in its pins and "
-                                                 "straps, and gives both outlines and pin positions.")
-    parser.add_argument("--reference", required=True)
-    parser.add_argument("--lef", required=True)
-    arguments = parser.parse_args()
-
-    for path in (arguments.reference, arguments.lef):
-        if not pathlib.Path(path).is_file():
-            print(f"LEF RELEASE FAIL: {path} is missing")
-            return 1
-    abstracts = []
-    for path in (arguments.reference, arguments.lef):
-        try:
-            abstracts.append(read_abstract(path))
-        except (OSError, ValueError, IndexError) as error:
-            print(f"LEF RELEASE FAIL: {path} cannot be read: {error}")
-            return 1
-    reference, layout = abstracts
-
-    failures = []
-    if reference["table"]["header"] != layout["table"]["header"]:
-        failures.append("units or version differ")
-    macro_lines = [[line for line in abstract["table"]["macro"] if line.split()[0] != "SIZE"]
-                   for abstract in abstracts]
-    if macro_lines[0] != macro_lines[1]:
-        failures.append(f"macro class or foreign differ: {macro_lines[1]} against {macro_lines[0]}")
-    obs_layers = [[line.split()[1] for line in abstract["table"]["obs"] if line.split()[0] == "LAYER"]
-                  for abstract in abstracts]
-    if obs_layers[0] != obs_layers[1]:
-        failures.append(f"obstruction layers {obs_layers[1]} against {obs_layers[0]}")
-    compare_pins(reference, layout, failures)
-    compare_straps(reference, layout, failures)
-
-    for line in given(reference, layout):
+    for line in lines:
         print(f"  {line}")
     for failure in failures[:20]:
         print(f"  {failure}")
