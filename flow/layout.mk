@@ -48,7 +48,7 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
 
-.PHONY: floorplan place picture check-floorplan cts clock-report spare-report hold-report clamp-margin grt route final gds views picture-routed readme-picture unit-picture stage-report region-report unit-slack
+.PHONY: floorplan place picture check-floorplan cts clock-report sram-clock spare-report hold-report clamp-margin grt route final gds views picture-routed readme-picture unit-picture stage-report region-report unit-slack
 
 # A new netlist or SDC drops the flow's own database, so that every stage
 # after it is built again.
@@ -170,6 +170,26 @@ clock-report:
 	$(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/flow/clock_report.tcl > $(CLOCK_REPORT) 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL|parasitics|clk|hclk|  SRAM|clock gate|port registers|clock report)' $(CLOCK_REPORT); \
 	exit $${status:-0}
+
+# Each SRAM's clock arrival at SS against the registers that drive its
+# inputs and take its outputs, by clock gate, with the memory gate's place,
+# its distance from each column of SRAMs and its arrival. A run that stops
+# before its closing line fails.
+SRAM_CLOCK_DB ?= $(LAYOUT_RESULTS)/6_final.odb
+SRAM_CLOCK_SDC ?= $(basename $(SRAM_CLOCK_DB)).sdc
+SRAM_CLOCK_REPORT ?= $(subst /results/,/reports/,$(dir $(SRAM_CLOCK_DB)))sram_clock_$(notdir $(basename $(SRAM_CLOCK_DB))).rpt
+SRAM_CLOCK_MACROS ?= u_pair0.u_macro u_pair1.u_macro u_feat0.u_macro u_feat1.u_macro \
+  u_wgt0.u_macro u_wgt1.u_macro u_wgt2.u_macro u_wgt3.u_macro u_engine.u_acc0.u_macro u_engine.u_acc1.u_macro
+SRAM_CLOCK_GATE ?= u_memory_gate.u_icg
+
+sram-clock:
+	mkdir -p $(dir $(SRAM_CLOCK_REPORT))
+	LAYOUT_DB=$(SRAM_CLOCK_DB) LAYOUT_SDC=$(SRAM_CLOCK_SDC) LAYOUT_LIBS="$(LAYOUT_SLOW_LIBS)" \
+	LAYOUT_RC=$(LAYOUT_PLATFORM)/setRC.tcl LAYOUT_RULES=$(LAYOUT_PLATFORM)/rcx_patterns.rules \
+	SRAM_CLOCK_MACROS="$(SRAM_CLOCK_MACROS)" SRAM_CLOCK_GATE=$(SRAM_CLOCK_GATE) SRAM_CLOCK_REPORT_FILE=$(SRAM_CLOCK_REPORT) \
+	$(OPENROAD_EXE) -threads 4 -exit $(LAYOUT_ROOT)/flow/sram_clock.tcl > $(SRAM_CLOCK_REPORT) 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|parasitics|SRAM|  |memory gate|sram clock report)' $(SRAM_CLOCK_REPORT); \
+	grep -q '^sram clock report: 0 failed' $(SRAM_CLOCK_REPORT) && exit $${status:-0}; exit 1
 
 # SPARE CELLS
 # The spare cells by type, place, island and clock gate, held to the counts
