@@ -252,6 +252,24 @@ idle-sources:
 	  $(foreach corner,tt ss,--cells $(corner) $(REPORT_DIR)/$(corner)_idle_cells.txt $(REPORT_DIR)/$(corner)_workload_cells.txt) \
 	  --out $(IDLE_SOURCES_OUT)
 
+# CLOCK TREE POWER
+# Every buffer of each clock tree by its place against the clock gates, and
+# the gates themselves, with their power in both windows and corners from
+# the lists by cell of the last power report. The buffers must add up to the
+# report's clock tree row. The bank gates are the register banks' own gates,
+# which hang on the root clock beside the unit gates.
+CLOCK_POWER_NETLIST ?= $(REPORT_NETLIST)
+CLOCK_POWER_LISTS   ?= $(REPORT_DIR)
+CLOCK_POWER_REPORT  ?= $(REPORT_FILE)
+CLOCK_BANK_GATES    := \.u_(result|entry|issue|add|sum)_gate\.u_icg$$
+
+.PHONY: clock-power
+
+clock-power:
+	python3 checks/clock_power.py --netlist $(CLOCK_POWER_NETLIST) --rules $(REPORT_RULES) \
+	  --report $(CLOCK_POWER_REPORT) --lists $(CLOCK_POWER_LISTS) $(addprefix --clock ,$(CLOCK_PORTS)) \
+	  --bank-gates '$(CLOCK_BANK_GATES)'
+
 # DROP ESTIMATE
 # The static drop of a whole sign-off run, scaled for the SRAM power at the
 # core clock. Sign-off draws the SRAMs at the limits' figures, which hold at
@@ -311,7 +329,8 @@ sim-checks-fail:
 	$(call expect_failure,drop-estimate,drop_missing,DROP_SIGNOFF_DIR=$(FAIL_DIR)/none,^DROP ESTIMATE FAIL: .* is missing)
 	$(MAKE) --no-print-directory power-report-fail
 	$(MAKE) --no-print-directory hold-report-fail
-	echo "CHECKS FAIL ON BAD INPUTS: 21 of 21 caught"
+	$(MAKE) --no-print-directory clock-power-fail
+	echo "CHECKS FAIL ON BAD INPUTS: 23 of 23 caught"
 
 # The split by unit, written again from the tables and cell lists of the
 # last power report, each time with one fault. The netlist of the windows
@@ -368,3 +387,25 @@ hold-report-fail:
 	python3 checks/bad_inputs.py cut-line --cells $(REPORT_DIR)/ss_idle_cells.txt --out $(HOLD_FAIL_DIR)/cut/ss_idle_cells.txt
 	$(call expect_failure,hold-report,hold/power_cut,HOLD_POWER_DIR=$(HOLD_FAIL_DIR)/cut \
 	  HOLD_REPORT=$(HOLD_FAIL_DIR)/power_cut.rpt,^HOLD REPORT FAIL: .*ss_idle_cells.txt$(comma) line [0-9]+: unread line)
+
+# The clock tree split with the last power report's lists, once with the
+# TT idle list cut short and once with the report's clock tree row raised.
+CLOCK_FAIL_DIR := $(FAIL_DIR)/clock_power
+
+.PHONY: clock-power-fail
+
+clock-power-fail:
+	for file in $(CLOCK_POWER_REPORT) $(addprefix $(CLOCK_POWER_LISTS)/,tt_idle_cells.txt tt_workload_cells.txt \
+	  ss_idle_cells.txt ss_workload_cells.txt); do \
+	  test -f $$file || { echo "CLOCK POWER FAIL: $$file is missing, run make power-report first"; exit 1; }; done
+	rm -rf $(CLOCK_FAIL_DIR) && mkdir -p $(CLOCK_FAIL_DIR)/short
+	cp $(addprefix $(CLOCK_POWER_LISTS)/,tt_workload_cells.txt ss_idle_cells.txt ss_workload_cells.txt) \
+	  $(CLOCK_FAIL_DIR)/short/
+	head -n 20000 $(CLOCK_POWER_LISTS)/tt_idle_cells.txt > $(CLOCK_FAIL_DIR)/short/tt_idle_cells.txt
+	awk '/^TT, idle window$$/ { section = 1 } section && $$1 == "clock" && $$2 == "tree" { $$8 = sprintf("%.4f", $$8 + 0.01); section = 0 } 1' \
+	  $(CLOCK_POWER_REPORT) > $(CLOCK_FAIL_DIR)/raised.rpt
+	$(call expect_failure,clock-power,clock_power_short,CLOCK_POWER_LISTS=$(CLOCK_FAIL_DIR)/short \
+	  CLOCK_POWER_REPORT=$(CLOCK_POWER_REPORT),^CLOCK POWER FAIL: .*tt_idle_cells.txt lacks [0-9]+ cells of the netlist)
+	$(call expect_failure,clock-power,clock_power_raised,CLOCK_POWER_LISTS=$(CLOCK_POWER_LISTS) \
+	  CLOCK_POWER_REPORT=$(CLOCK_FAIL_DIR)/raised.rpt,^CLOCK POWER FAIL: TT idle: the clock tree buffers add up to)
+	echo "CLOCK POWER FAIL ON BAD INPUTS: 2 of 2 caught"
