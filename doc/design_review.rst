@@ -7,8 +7,9 @@ the first review, rows R15 to R19 from a second review of the revised plan,
 rows R20 to R22 from a reading of the signed-off layout and its documents,
 rows R23 to R27 from a reading of the plan for the 1.15 GHz grade, and rows
 R28 to R33 from two readings of the plan for release 1.2 (spare cells and the
-fused ReLU as a metal-only ECO), and rows R34 to R41 from a reading of the
-plan for release 1.4 (register-bank clock gates).
+fused ReLU as a metal-only ECO), rows R34 to R41 from a reading of the
+plan for release 1.4 (register-bank clock gates), and rows R42 to R47 from a
+reading of the plan for release 2.0 (area recovery in a smaller outline).
 Each row gives the failing case, its severity, the fix now in the plan or the
 reason for none, and the test or run that covers it. The status is the result of
 the named runs at the commit of the last whole sign-off run in runs/.
@@ -523,4 +524,65 @@ the named runs at the commit of the last whole sign-off run in runs/.
      - `make hold-report` on the 1.4 layout: 1,577 hold buffers against
        4,894 in release 1.3. 23 of the 420 functional ones stand in front of
        the 768 `result_values` bits.
+     - passed
+   * - R42
+     - The plan measured the gap between the accumulators from macro edge to
+       macro edge (19.9 um at 129.60 um). With each bank's 2 um halo the
+       placeable gap is 16.0 um, and its 840 um2 of cells (scatter adders
+       about 460, the row queue and result registers about 310) would fill
+       61% of it, about 76% in the adders' half.
+     - serious
+     - The gap is given as its placeable width. The row queue and result
+       registers join the lanes' region at the gap's mouth, and the gap
+       keeps the adders alone.
+     - `make region-report` and global routing of the 2.0 floorplan: the
+       gap at 39.4% at synthesized size and 46.7% placed, no overflow;
+       `res_*` ports at SS and FF (`make unit-slack`, sign-off): +113.4 ps
+       at placement, met at sign-off.
+     - passed
+   * - R43
+     - The plan gave the south band as shrinking from about 69 to 54 um,
+       mixing outline and core, and offered to move the grouping unit into
+       the centre, the densest region beside the slice stage.
+     - serious
+     - The band is given on the core (64.9 um, 47.6 um at 241.92 um). The
+       lower outline takes its area from the band alone, and the grouping
+       unit stays there.
+     - `make region-report` on the 2.0 placement: band 35.0%, centre 48.4%
+       at synthesized size; placed setup of the slices at SS (`make
+       unit-slack`): +34.2 ps at placement, +10.7 ps at global routing.
+     - passed
+   * - R44
+     - The plan moved the floorplan check's 54% target to an unstated
+       figure. No outline at or below 90% can start at 54%.
+     - serious
+     - The starting figure is 60.9% at 129.60 x 241.92 um, a departure
+       from the requirements' 54% listed in the README with its reason.
+     - `make check-floorplan` on the 2.0 floorplan: 60.9% within a point;
+       the README's targets table.
+     - passed
+   * - R45
+     - The locked die-area limit of 35,832 um2 is a ceiling and does not
+       hold the new outline.
+     - minor
+     - A goal on `die_area_um2` at most 31,353 um2 in the sign-off
+       configuration.
+     - Sign-off goals on the 2.0 layout: 31,353 um2.
+     - passed
+   * - R46
+     - Fifteen pads per rail in a smaller copy raise the accelerator's bump
+       density by 14.3%, and the pads of the two rails come to 32.4 um.
+     - minor
+     - The integration notes give the pitches, the pad distance and the
+       density rise.
+     - `flow/bump_sources.py` on the new outline (every pad inside and over
+       two straps of its rail); sign-off's drop, 2.15% and 2.02%.
+     - passed
+   * - R47
+     - A height of 248.67 um (921 rows) is not a multiple of 8.64 um, so
+       tracks and straps would not line up from row to row of the array.
+     - minor
+     - 129.60 x 241.92 um, 15 and 28 pitches.
+     - `make check-floorplan` (outline on the 8.64 um grid in both
+       directions); `make lef-pins`, 73 of 73.
      - passed

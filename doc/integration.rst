@@ -1,7 +1,7 @@
 Bromeliad-SCU integration notes
 ===============================
 
-`scu` is a flat ASAP7 hard macro, 138.24 um wide and 259.2 um tall. The
+`scu` is a flat ASAP7 hard macro, 129.60 um wide and 241.92 um tall. The
 accelerator places 32 copies in four rows of eight, abutted east to west, and
 each copy computes one group of output channels of the same tile stream. The
 interface specification gives the ports, the tile format and the registers.
@@ -51,18 +51,18 @@ from the macro's lower left corner.
      - M4
      - `cin_data[0]` to `cin_data[63]`, `cin_tag[0]` to `cin_tag[7]`,
        `cin_valid`
-     - y = 157.836 to 168.204
+     - y = 140.556 to 150.924
      - 0.144
    * - east
      - M4
      - `cout_data`, `cout_tag`, `cout_valid`, each bit at the y offset of its
        `cin_*` partner
-     - y = 157.836 to 168.204
+     - y = 140.556 to 150.924
      - 0.144
    * - north
      - M5
      - `res_data[0]` to `res_data[63]`, `res_valid`, `res_ready`
-     - x = 62.892 to 75.372
+     - x = 58.572 to 71.052
      - 0.192
    * - south
      - M5
@@ -70,7 +70,7 @@ from the macro's lower left corner.
        `ahb_resp`, `ahb_sel`, `ahb_size`, `ahb_trans`, `ahb_write`,
        `irq_done`, `hresetn`, `hclk`, `rst_n`, `clk`, `scan_en`,
        `scan_in[8:0]`, `scan_out[8:0]`
-     - x = 25.452 to 78.732 (`clk` at 69.132)
+     - x = 21.132 to 74.412 (`clk` at 64.812)
      - 0.48
 
 An east pin and its west partner have the same layer, width and y offset, so
@@ -244,10 +244,10 @@ straps keep the same 2.32 um spacing across the seam.
 
 The accelerator must place its bumps on the grid below, which repeats at the
 array pitch, so that every copy sees the same bumps. The bumps are 16 um pads,
-46.08 um apart along a row (a third of the macro's width) and 51.84 um apart
+43.20 um apart along a row (a third of the macro's width) and 48.38 um apart
 across rows (a fifth of its height). VSS bumps sit half a pitch from VDD bumps
-in both directions, so neighbouring pads of the two rails are 34.7 um apart
-centre to centre. Each pad joins the M9 straps of its rail that it covers.
+in both directions, so neighbouring pads of the two rails are 32.4 um apart
+centre to centre. Each pad joins the two M9 straps of its rail that it covers.
 
 .. list-table::
    :header-rows: 1
@@ -256,22 +256,22 @@ centre to centre. Each pad joins the M9 straps of its rail that it covers.
      - bump centres in each copy (um)
      - straps under each pad
    * - VDD
-     - x = 11.52, 57.60 and 103.68; y = 12.96, 64.80, 116.64, 168.48 and
-       220.32
+     - x = 10.80, 54.00 and 97.20; y = 12.10, 60.48, 108.86, 157.25 and
+       205.63
      - two VDD straps
    * - VSS
-     - x = 34.56, 80.64 and 126.72; y = 38.88, 90.72, 142.56, 194.40 and
-       246.24
+     - x = 32.40, 75.60 and 118.80; y = 36.29, 84.67, 133.06, 181.44 and
+       229.82
      - two VSS straps
 
 The drop analysis feeds each rail at five points 4 um apart along each strap
 under each pad, at the typical corner (0.7 V) with the workload's power at
-1.15 GHz. Sign-off gives a worst drop of 2.25% on VDD (15.7 mV, at the
-north-east weight bank) and 1.96% on VSS (13.7 mV, at the north-west feature
+1.15 GHz. Sign-off gives a worst drop of 2.15% on VDD (15.0 mV, at the
+north-east weight bank) and 2.02% on VSS (14.2 mV, at the north-west feature
 memory), with the SRAMs at the specification's 3 mW for each 256x64 and
 8 mW for each 256x256. Those figures hold at 1.06 GHz. Scaled to the clock
 they are 3.26 and 8.68 mW, and since the drop is linear in the currents no
-node then drops by more than 943/869 times as much: 2.44% on VDD and 2.12%
+node then drops by more than 943/869 times as much: 2.33% on VDD and 2.19%
 on VSS, our own estimate (`make drop-estimate`). Both are estimates, because
 the SRAM figures are.
 
@@ -421,6 +421,39 @@ and the array see the same macro as release 1.3, with less power.
   drop on the bump grid is unchanged at 2.25% on VDD and 1.96% on VSS.
 - The spare cells stay with the same places and mix, and their flops are on
   the clocks of the unit gates.
+
+Release 2.0
+-----------
+
+Release 2.0 is the RTL of release 1.4 in a smaller outline, 129.60 x 241.92
+um against 138.24 x 259.20 um, and a new layout of every layer. The array
+shrinks with it, and the accelerator must place the macro, its bumps and its
+supply again.
+
+- The array of four rows of eight becomes 8 x 129.60 = 1,036.8 um by 4 x
+  241.92 = 967.7 um, against 1,105.9 by 1,036.8 um.
+- Pin names, order, edges, layers and sizes are those of release 1.2 (`make
+  lef-release`). Their positions move with the outline (table under Pins).
+  The chain pins move 17.28 um down with the chain channel, on both edges
+  alike, so `cout_*` still meets `cin_*` of the next copy. The north pins
+  stay centred between the accumulators and the south pins keep `clk` at
+  the centre of the edge.
+- The bump grid keeps three pads per rail along a row and five across, at
+  43.20 um and 48.38 um (was 46.08 and 51.84 um). Pads of the two rails are
+  32.4 um apart (was 34.7 um). Each copy keeps 15 pads per rail, so the
+  accelerator's bump density rises by 14.3%.
+- The M9 supply straps keep their width, 2.32 um spacing and 8.64 um pitch
+  with 15 pairs in place of 16, and the same distance to the west and east
+  edges.
+- The function, the register map, `INFO[15:8]` (2), the pin names and order
+  and the timing arcs stay as in release 1.4. The Liberty views, the
+  netlist, the SPEF and the GDS are new, and the array must be timed again.
+  Two abutted copies at the new pitch met setup and hold on every chain path
+  at 100 ps of neighbour skew, with the views within 1.0 ps of flat timing.
+- The power report gives 15.65 mW of standard cells at TT in the workload
+  window (release 1.4: 15.41 mW). On the new bump grid sign-off gives a drop
+  of 2.15% on VDD and 2.02% on VSS, and 2.33% and 2.19% with the SRAMs scaled
+  to the clock.
 
 Views handed over
 -----------------

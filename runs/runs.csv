@@ -56,3 +56,11 @@ eco,release_1_4,9a9a572,0.0241,0.0,0.0138,0,0,19800,56558
 signoff,release_1_4-1,9a9a572,0.0349,0.0,0.0137,0,0,19800,56558
 signoff,release_1_4-2,a537573,0.0349,0.0,0.0137,0,0,19800,56558
 signoff,release_1_4-release,6bed4a5,0.0349,0.0,0.0137,0,0,19800,56558
+place,release_2_0_floorplan,57ec13a,0.0319,0.0,-0.0124,,,19562,
+cts,release_2_0_tree_builder_clusters,57ec13a,0.0168,0.0,0.0160,,,,
+grt,release_2_0_tree_40um,34978f1,0.0108,0.0,0.0160,0,,,
+final,release_2_0_tree_40um,34978f1,0.0197,0.0,0.0132,0,0,,
+signoff,release_2_0_tree_40um-1,34978f1,0.0255,0.0,0.0125,0,0,19810,
+grt,release_2_0,01f0664,0.0141,0.0,0.0160,0,,,
+final,release_2_0,01f0664,0.0210,0.0,0.0152,0,0,19826,
+signoff,release_2_0-1,01f0664,0.0277,0.0,0.0144,0,0,19826,56878

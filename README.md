@@ -15,64 +15,71 @@ them requantized to INT8 on its north edge, with an optional ReLU (`RELU` in
 The placement by unit, with the SRAMs named, is in `runs/scu_units.png`
 (run record "Layout at 869 ps").
 
-Release 1.4 is the RTL frozen at commit 75fbc8c, which gives 18 wide
-register banks of the slices and the scatter unit clock gates of their own
-beside the unit gates, laid out again by the flow of release 1.3 (608 spare
-cells placed before the main placement, the clock tree, routing and the
-timing ECO stage on the routed database), with the scan chains stitched
-gate by gate and a tree of SLVT buffers. Its standard cells take 15.41 mW
-at TT in the workload window, against 22.25 mW in release 1.3. It is signed
-off by `signoff/scu.toml`, and its abstract is release 1.2's (run record
-"Release 1.4").
+Release 2.0 is the RTL of release 1.4 (frozen at commit 75fbc8c) laid out
+in an outline of 129.60 x 241.92 um, 87.5% of release 1.4's 138.24 x 259.20
+um, by the flow of release 1.4 with the requantizer's row queue and result
+registers beside its lanes, the bump grid at the new pitch and a clock tree
+with leaf clusters of at most 50 um. Its standard cells take 15.65 mW at TT
+in the workload window (release 1.4: 15.41 mW). It is signed off by
+`signoff/scu.toml`, and its abstract keeps release 1.2's pins in name, edge,
+order, layer and size (run record "Release 2.0").
 
 ## Targets
 
-Every figure of release 1.4 comes from the run named beside it, on the
-release build of commit 6bed4a5 (run record "Release 1.4"): sign-off
-figures from `signoff run signoff/scu.toml`, the project's checks from
-`make signoff-checks`, `make lef-release`, `make spare-report` and `make
+Every figure of release 2.0 comes from the run named beside it on the working
+build of the release commit (run record "Release 2.0"): sign-off figures from
+`signoff run signoff/scu.toml`, the project's checks from `make
+signoff-checks`, `make lef-release`, `make spare-report` and `make
 hold-report`, and the bench's from sign-off's bench and `make seeds`.
-Release 1.3's figures are those of its release build of commit 249001f (run
-records "Release 1.3" and "Power baseline of release 1.3"). Power and drop
-are given at 1.15 GHz.
+Release 1.4's figures are those of its release build of commit 6bed4a5 (run
+record "Release 1.4"). Power and drop are given at 1.15 GHz.
 
-| target | limit | release 1.4 | release 1.3 | run |
+| target | limit | release 2.0 | release 1.4 | run |
 |---|---|---|---|---|
 | core clock at SS, functional mode | 869 ps (goal on `period_ns`) | 869 ps | 869 ps | sign-off, goals |
-| standard cells at TT, workload window | <= 20.0 mW | 15.41 mW | 22.25 mW | power report |
-| sign-off's `power_mw - macro_power_mw` | <= 18.315 mW (92% of release 1.3's) | 13.83 mW | 19.91 mW | sign-off, goals |
-| setup at SS, functional mode | slack >= 0 | +34.9 ps | +23.8 ps | sign-off |
-| hold at SS / FF | slack >= 0 | +32.7 / +13.7 ps | +34.3 / +13.8 ps | sign-off |
-| clock insertion delay at SS | <= 350 ps | 275.4 ps at the latest sink, `clk` (107.9 ps, `hclk`) | 315.1 ps (130.4 ps) | `make clock-report`, extracted |
-| clock skew at SS, every sink with SRAM pins, spare flops and the bank gates' registers | <= 80 ps | 31.1 ps over 11,402 sinks, `clk` (1.2 ps, `hclk`) | 30.0 ps over 11,402 sinks (4.3 ps) | `make clock-report`, extracted |
+| die area | <= 31,353 um2 (goal), <= 35,832 um2 (limit) | 31,353 um2 (129.60 x 241.92 um) | 35,832 um2 (138.24 x 259.20 um) | sign-off, goals |
+| utilization | 60.9% at the floorplan (departure from the requirements' 54%, below) | 60.9% at the floorplan check, 65.3% routed | 53.2%, 56.9% | `make check-floorplan`, `make cell-mix` |
+| standard cells at TT, workload window | <= 15.87 mW | 15.65 mW | 15.41 mW | power report |
+| sign-off's `power_mw - macro_power_mw` | <= 18.315 mW | 14.03 mW | 13.83 mW | sign-off, goals |
+| setup at SS, functional mode | slack >= 0 | +27.7 ps | +34.9 ps | sign-off |
+| hold at SS / FF | slack >= 0 | +34.4 / +14.4 ps | +32.7 / +13.7 ps | sign-off |
+| clock insertion delay at SS | <= 350 ps | 276.2 ps at the latest sink, `clk` (94.7 ps, `hclk`) | 275.4 ps (107.9 ps) | `make clock-report`, extracted |
+| clock skew at SS, every sink | <= 80 ps | 40.8 ps over 11,402 sinks, `clk` (3.1 ps, `hclk`) | 31.1 ps (1.2 ps) | `make clock-report`, extracted |
 | port budgets: chain, results, AHB-Lite | 330, 425, 1,250 ps | met | met | sign-off (sdc, slack) |
 | `hclk` and scan shift | 400 MHz, 100 MHz | met | met | sign-off |
-| SLVT share of cells | <= 25% | 6.1% (3,462 of 56,558) | 4.5% (2,843 of 63,730) | `make cell-mix` |
-| utilization | 54% at the floorplan | 53.2% at the floorplan check, 56.9% routed | 54.7%, 59.0% | `make check-floorplan`, `make cell-mix` |
-| die area | <= 35,832 um2 | 35,832 um2 (138.24 x 259.20 um) | the same | sign-off, goals |
-| abstract | release 1.2's outline, pins, pin order and supply straps | equal to release 1.2's LEF in every section | the same | `make lef-release` |
+| SLVT share of cells | <= 25% | 7.0% (3,970 of 56,878) | 6.1% (3,462 of 56,558) | `make cell-mix` |
+| abstract | release 1.2's pin names, edges, order, layers and sizes, and its straps' layers, widths and pitch | kept; outline and positions new | equal to release 1.2's in every section | `make lef-release` |
 | east pins at their west partners' offsets | every pair | 73 of 73 | 73 of 73 | `make lef-pins` |
-| standard-cell idle power against full load | <= 15% | 6.05% at TT (9.5% at SS) | 3.34% at TT (5.08% at SS) | `make idle-power`, power report |
-| static IR drop per rail | <= 3%, macro's share 2.5% | VDD 2.25%, VSS 1.96% at the limits' SRAM figures; 2.44% and 2.12% scaled to 1.15 GHz | 2.26%, 1.96%; 2.45%, 2.12% | sign-off; `make drop-estimate` |
-| chain paths of two abutted copies, views against flat | within 10 ps, with 100 ps of neighbour skew | 0.7 ps at most over 876 paths; setup +82.1 ps at SS (100 ps early), hold +60.7 ps at FF (100 ps late) | 0.8 ps; +64.2 ps, +67.4 ps | `make pair-timing` |
+| standard-cell idle power against full load | <= 15% | 5.59% at TT (9.30% at SS) | 6.05% (9.5%) | `make idle-power`, power report |
+| static IR drop per rail | <= 3%, macro's share 2.5% | VDD 2.15%, VSS 2.02% at the limits' SRAM figures; 2.33% and 2.19% scaled to 1.15 GHz | 2.25%, 1.96%; 2.44%, 2.12% | sign-off; `make drop-estimate` |
+| chain paths of two abutted copies, views against flat | within 10 ps, with 100 ps of neighbour skew | 1.0 ps at most over 876 paths; setup +92.5 ps at SS (100 ps early), hold +61.4 ps at FF (100 ps late) | 0.7 ps; +82.1 ps, +60.7 ps | `make pair-timing` |
 | slice rate (`pair_interval_cycles`) | <= 32.0 | 32.00 | 32.00 | bench, workload run |
-| coverage | 90% of lines and branches | 99.3% of lines, 99.4% of branches | 99.0%, 99.2% | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off |
+| coverage | 90% of lines and branches | 99.3% of lines, 99.4% of branches | the same | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | the same | sign-off |
 | bench runs at many seeds | every run passes | 480 of 480 (12 runs, seeds 1 to 20, both simulators) | 480 of 480 | `make seeds` |
 | scan shift, four-state reset | pass | 9 chains; RTL and routed netlist | the same | `make scan-shift`, `make reset-x` |
 | spare cells | the plan of release 1.2, flops on unit gates | 608, on the chains and the unit gates' clocks, inputs tied | 608 | `make spare-report` |
-| hold buffers | no limit | 1,577, 446 of them on scan shift | 4,894, 3,206 | `make hold-report` |
-| cells | about 50,000 planned | 50,688 synthesized; 56,558 placed, 608 of them spares | 54,601; 63,730 | sign-off (size); `make cell-mix` |
+| hold buffers | no limit | 1,709: scan shift 485, SRAM inputs 73, ports 644, functional 507 | 1,577, 446 on scan shift | `make hold-report` |
+| cells | about 50,000 planned | 50,688 synthesized; 56,878 placed, 608 of them spares | 50,688; 56,558 | sign-off (size); `make cell-mix` |
+| wire | no limit | 413,570 um | 391,043 um | sign-off |
 
-Power at 1.15 GHz: the power report gives 15.41 mW for the standard cells at
-TT in the workload window, of which the clock tree takes 3.12 mW, the four
-slices 4.19 mW together, the gather 1.88 mW, the weight buffer 1.70 mW and
-the scatter unit 0.51 mW (release 1.3: 5.08, 5.27, 1.87, 1.55 and 3.98 mW).
-Sign-off's power check, which takes the limits' SRAM figures unscaled and
-adds the SRAM views' own power, gives 82.7 mW over its workload run, 13.8 mW
-of it in the standard cells. The SRAM figures are estimates, so these are
-too. The clamp's paths from the lane registers to the 384 row registers keep
-162.6 ps of slack at SS (`make clamp-margin`; release 1.3: 185.4 ps).
+The floorplan check's starting utilization is 60.9%, above the requirements'
+54%, which release 1.0's outline met. The smaller outline recovers the area
+that 54% left, and every region stays below 60% at the floorplan (plan,
+section Floorplan).
+
+Power at 1.15 GHz: the power report gives 15.65 mW for the standard cells at
+TT in the workload window, of which the clock tree takes 3.20 mW, the four
+slices 4.24 mW together, the gather 1.86 mW, the weight buffer 1.68 mW, the
+repair buffers 0.72 mW and the scatter unit 0.50 mW (release 1.4: 3.12,
+4.19, 1.88, 1.70, 0.63 and 0.51 mW). The rise of 0.24 mW is in the tree,
+with 493 cells against 435 for leaf clusters of at most 50 um, and in the
+repair buffers along the longer result stream. Sign-off's power check, which
+takes the limits' SRAM figures unscaled and adds the SRAM views' own power,
+gives 82.9 mW over its workload run, 14.0 mW of it in the standard cells.
+The SRAM figures are estimates, so these are too. The clamp's paths from the
+lane registers to the 384 row registers keep 237.9 ps of slack at SS (`make
+clamp-margin`; release 1.4: 162.6 ps).
 
 ## Closed and open
 
@@ -90,8 +97,9 @@ Closed, each with the run named above:
   five edges after a core reset alone and after both resets, with a write of
   `SHIFT` with `RELU` on the first served edge taking effect in a tile;
 - synthesis, the layout to GDS with scan (eight core chains, one fabric
-  chain, each stitched gate by gate), the requantizer lanes placed by their data in a region between the
-  accumulators, 608 spare cells on the chains and the unit gates' clocks,
+  chain, each stitched gate by gate), the requantizer lanes, row queue and
+  result registers placed by their data in a region at the mouth of the gap
+  between the accumulators, 608 spare cells on the chains and the unit gates' clocks,
   the clock tree of SLVT buffers, routing with no violation, and the timing ECO stage on the routed
   database;
 - the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC
@@ -101,7 +109,9 @@ Closed, each with the run named above:
   idle power, abutted-pair timing with neighbour skew, LEF pins, the
   abstract against release 1.2's, cell mix, clock report with each gate's
   place and enable timing, drop estimate, the spare report, the hold
-  buffers by class and each clock gate's open rate in the workload;
+  buffers by class, each clock gate's open rate in the workload, the
+  regions' utilization and the units' slack, and each SRAM's clock against
+  the registers that talk to it;
 - every row of the design review table.
 
 Open or weak, none of which a sign-off check judges:
@@ -117,12 +127,16 @@ Open or weak, none of which a sign-off check judges:
   1.4"). A gate's `rst` term or an enable held open changes power alone, so
   the bench cannot see it either. Their tests wait for the bench's release
   from the lock.
-- Idle power rose from 3.34% to 6.05% of full load at TT (9.5% at SS): the
-  tree reaches 28 gates, and the buffers above the 18 new ones run while
-  their banks are stopped, and the SLVT tree leaks 0.16 mW at SS.
+- Idle power is 5.59% of full load at TT (9.30% at SS), against 3.34% in
+  release 1.3. The tree takes 0.459 mW of the 0.874 mW idle at TT, 0.246 mW
+  of it in the buffers above the gates, which run while the 18 bank gates
+  are stopped (`make clock-power`). Clocking each bank gate from its unit
+  gate's output took 0.139 mW out at the tree stage for 35 ps more
+  insertion, and is not in this release (run record "Release 2.0", section
+  Idle power).
 - The SRAMs have typical-only timing views and no layout: SRAM paths at SS and
   FF, their power and the drop are estimates, and DRC and LVS treat them as
-  black boxes. The DRC deck runs on 73 of the die's 364 windows.
+  black boxes. The DRC deck runs on 65 of the die's 325 windows.
 - Three mutants survive, each argued equivalent at the ports and at the
   specified SRAM enables in the run record "Sign-off with the outline goal,
   and the mutants after the activity checks", by hand and not proved. The
@@ -133,14 +147,24 @@ Open or weak, none of which a sign-off check judges:
   load.
 - The drop takes 2.5% of the 3% limit for the macro and leaves the
   accelerator 0.5%, and rests on the bump grid that the integration notes
-  require. The estimate with the SRAMs scaled to 1.15 GHz is 2.45% on VDD,
-  0.05 points below that share.
+  require. The estimate with the SRAMs scaled to 1.15 GHz is 2.33% on VDD,
+  0.17 points below that share.
 - The equivalence of the routed netlist with the RTL rests partly on random
   cycles (655 of 35,702 compare points, the multipliers' products).
 - The abutted-pair timing shifts the east copy's clock as an ideal source
   latency. The array's own tree is not modelled.
-- The requantizer's row queue and result registers sit by the lanes, 70 um
-  south of the `res_*` pins (run record "Layout at 869 ps").
+- The requantizer's row queue and result registers sit by the lanes, about
+  90 um south of the `res_*` pins, so the result ports keep 113 ps of their
+  425 ps budget at placement where release 1.4 kept 243 ps (run record
+  "Release 2.0").
+- The clock tree's leaf clusters are capped at 50 um, chosen from four trials
+  at the tree stage of one placement. Release 2.0's tree has 493 cells
+  against 435 and takes 0.08 mW more at TT in the workload window.
+- The north SRAMs of both columns (`u_feat0`, `u_feat1`, `u_wgt2`, `u_wgt3`)
+  are clocked about 20 ps before the others and 11 to 34 ps before the
+  registers that drive them (`make sram-clock`). Moving the memory gate did
+  not shorten this in trials at the tree stage, so the gate stays where the
+  tree builder puts it.
 - The reset sweep's uncertain edges are counted but can show only one answer
   in simulation, which has no recovery window, and the held access's wait
   states are not timed, only its answer.
@@ -167,6 +191,28 @@ Open or weak, none of which a sign-off check judges:
 
 Each release is named by its commit. A tag is stated only where a fresh clone
 of this repository shows it.
+
+Release 2.0 lays out the RTL of release 1.4 in an outline of 129.60 x 241.92
+um (run record "Release 2.0"). Changed from 1.4: the outline, the floorplan
+with the row queue and result registers by the lanes, the bump grid at 43.20
+by 48.38 um, the clock tree's 50 um leaf clusters, the goal on the outline,
+the abstract check that keeps release 1.2's pins and straps while giving the
+new outline and positions, and the region, unit slack and SRAM clock reports.
+Software sees the same function, register map and `INFO[15:8]` (2), and the
+accelerator a smaller macro with the same pins in new places. Release 1.4
+stays buildable from its commit. Open at the release, with the reason for
+each:
+
+- The SRAMs have typical-only timing views and no layout, because the kit
+  has none: SRAM paths at SS and FF, their power and the drop are estimates,
+  and DRC and LVS take them as black boxes.
+- The DRC deck ran on 65 of the die's 325 windows, the sample that sign-off
+  draws.
+- Three mutants survive, as in release 1.4. One sits in a scatter queue
+  entry that the held bench never fills, and its test waits for the bench's
+  release from the lock.
+- The floorplan starts at 60.9% against the requirements' 54%, to recover
+  the area.
 
 Release 1.4 is commit 6bed4a5 (run record "Release 1.4"). From a fresh clone
 of it, `make signoff` passed, and `signoff run signoff/scu.toml --release`
