@@ -241,6 +241,20 @@ because the result stream now runs about 90 um to the north edge and the
 centre and band hold more of the slices' and scatter unit's cells. Setup fell
 by 7 ps and stays positive at every corner.
 
+Release build
+-------------
+
+From a fresh clone of commit cf404bd with an empty build folder, `make
+signoff` took 2,454 s on 8 threads and ended::
+
+  HANDOFF: 13 files, commit cf404bd73a4c, clean
+  SIGNOFF PASS scu: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  8 passed, 0 failed
+  3 passed, 0 failed
+
+The routed DEF and the power report are byte for byte those of the working
+build.
+
 Not run or still open
 ---------------------
 

@@ -192,8 +192,10 @@ Open or weak, none of which a sign-off check judges:
 Each release is named by its commit. A tag is stated only where a fresh clone
 of this repository shows it.
 
-Release 2.0 lays out the RTL of release 1.4 in an outline of 129.60 x 241.92
-um (run record "Release 2.0"). Changed from 1.4: the outline, the floorplan
+Release 2.0 is commit cf404bd, the RTL of release 1.4 in an outline of
+129.60 x 241.92 um (run record "Release 2.0"). From a fresh clone of it,
+`make signoff` passed in 41 minutes (2,454 s) on 8 threads, with the routed
+DEF and the power report byte for byte those of the working build. Changed from 1.4: the outline, the floorplan
 with the row queue and result registers by the lanes, the bump grid at 43.20
 by 48.38 um, the clock tree's 50 um leaf clusters, the goal on the outline,
 the abstract check that keeps release 1.2's pins and straps while giving the
@@ -305,7 +307,8 @@ spare cells and timing ECO stage, checks the spares, builds the views and
 the hand-off folder, then runs sign-off and the project's checks and
 compares the abstract with release 1.2's. It builds one layout from release
 1.3 on. It took 47 minutes on 8 threads for release 1.3 (commit 249001f) and
-45 minutes (2,695 s) for release 1.4 (commit 6bed4a5) on this machine, where release 1.2's built two and took 57 (22 for release 1.0,
+45 minutes (2,695 s) for release 1.4 (commit 6bed4a5) and 41 minutes (2,454 s)
+for release 2.0 (commit cf404bd) on this machine, where release 1.2's built two and took 57 (22 for release 1.0,
 31 for release 1.1). `signoff run
 signoff/scu.toml --release` then applies the release bars.
 
