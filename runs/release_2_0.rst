@@ -253,7 +253,10 @@ signoff` took 2,454 s on 8 threads and ended::
   3 passed, 0 failed
 
 The routed DEF and the power report are byte for byte those of the working
-build.
+build. `signoff run signoff/scu.toml --release` on that build then gave
+SIGNOFF PASS with nothing pending (1,434 s). CI (`.ci/run`) on a clean clone
+of 31d98d2 with an empty HOME passed, 6 of 6 steps in 1,073 s (17.9 min),
+partly beside the release run.
 
 Not run or still open
 ---------------------

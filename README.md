@@ -195,7 +195,9 @@ of this repository shows it.
 Release 2.0 is commit cf404bd, the RTL of release 1.4 in an outline of
 129.60 x 241.92 um (run record "Release 2.0"). From a fresh clone of it,
 `make signoff` passed in 41 minutes (2,454 s) on 8 threads, with the routed
-DEF and the power report byte for byte those of the working build. Changed from 1.4: the outline, the floorplan
+DEF and the power report byte for byte those of the working build, and
+`signoff run signoff/scu.toml --release` then ended in SIGNOFF PASS with
+nothing pending. Changed from 1.4: the outline, the floorplan
 with the row queue and result registers by the lanes, the bump grid at 43.20
 by 48.38 um, the clock tree's 50 um leaf clusters, the goal on the outline,
 the abstract check that keeps release 1.2's pins and straps while giving the
