@@ -269,11 +269,11 @@ the weight memory it started with, because no tile loads during a compute.
 Memory and clock activity
 -------------------------
 
-The idle power of the macro rests on its ten SRAMs and its ten unit clock
-gates. An SRAM is enabled only for the accesses of a tile or of the zeroing,
-and a gate passes only the edges at which its unit has work, so a macro whose
-clocks run with nothing to do enables no SRAM and clocks nothing behind a
-gate. The statements below hold with `scan_en` low.
+The idle power of the macro rests on its ten SRAMs, its ten unit clock
+gates and its 18 register-bank gates. An SRAM is enabled only for the
+accesses of a tile or of the zeroing, and a gate passes only the edges at
+which its unit has work, so a macro whose clocks run with nothing to do
+enables no SRAM and clocks nothing behind a gate. The statements below hold with `scan_en` low.
 
 Times are counted in rising edges of `clk`. Edge 0 is the edge that samples
 the event: a beat (`cin_valid` high), a result beat that is taken (`res_valid`
@@ -345,6 +345,62 @@ edge of it.
        reset
 
 Accesses to the fabric registers open no gate.
+
+Register-bank gates
+~~~~~~~~~~~~~~~~~~~
+
+Eighteen more gates clock wide register banks that load once a pair or less
+often. Each is fed ahead of its unit's gate and passes an edge only where
+that unit's gate passes it too. Like the unit gates, each passes every edge
+of a core reset. Their edges show at no port, so the table gives them as
+offsets from two events of the scatter unit's work:
+
+- A slice's result edge is the edge on which it hands a finished pair, the
+  eight sums and the output voxel o, to the scatter unit (its
+  `result_valid` rises).
+- The scatter unit keeps a queue of two results for each slice. A result
+  enters its slice's queue on edge +1 of its result edge, as the head if
+  the queue is empty or its head leaves on that edge, and behind the head
+  otherwise.
+- The scatter unit adds each result into the accumulator row of its output
+  voxel, in `u_engine.u_acc0` for an even o and `u_engine.u_acc1` for an
+  odd o, by one read and one write. Read and write slots alternate on the
+  edges that its gate passes. In each write slot each bank takes the head
+  of the lowest-numbered slice whose head belongs to that bank. That head
+  leaves its queue on the last edge of the slot, which is edge -1 of the
+  read of its row (edge 0 being the edge on which the SRAM samples the read
+  with `ce` high). The write of the sum is sampled on edge +3 of the read.
+
+A compute read or write below is an access of an accumulator SRAM from
+compute start to compute done, so the drain and the zeroing after a reset
+are not counted. Here s is a slice (0 to 3) and b an accumulator bank (0 or
+1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clocks
+     - passes, outside a core reset
+   * - `u_engine.g_slice[s].u_slice.u_result_gate`
+     - slice s's result register, the eight sums and the voxel (201 bits)
+     - the result edge of every pair of slice s
+   * - `u_engine.u_scatter.g_queue[s].g_entry_gate[0].u_entry_gate`
+     - the head of slice s's queue (201 bits)
+     - edge +1 of each result of slice s that enters as the head, and each
+       edge on which the head leaves while a second result waits behind it
+   * - `u_engine.u_scatter.g_queue[s].g_entry_gate[1].u_entry_gate`
+     - the second entry of slice s's queue (201 bits)
+     - edge +1 of each result of slice s that enters behind the head
+   * - `u_engine.u_scatter.g_bank[b].u_issue_gate`
+     - the issue register of bank b, the row and the eight values (200 bits)
+     - edge -1 of every compute read of bank b
+   * - `u_engine.u_scatter.g_bank[b].u_add_gate`
+     - the add register of bank b (200 bits)
+     - edge +1 of every compute read of bank b
+   * - `u_engine.u_scatter.g_bank[b].u_sum_gate`
+     - the write data of bank b, eight sums (192 bits)
+     - edge -1 of every compute write of bank b
 
 SRAM enables
 ~~~~~~~~~~~~
