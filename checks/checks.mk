@@ -177,6 +177,18 @@ gate-rates:
 	  END { if (count == 0) { print "GATE RATES FAIL: no gate reported"; bad = 1 } \
 	  else if (!bad) print "GATE RATES PASS: " count " clock gates"; exit bad }' $(RATE_DIR)/rates.log | tee $(RATE_DIR)/rates.txt
 
+# QUEUE ENTRY 1
+# Registers, gates and cells of the second entry of the scatter unit's
+# result queues, which the function never loads, in the synthesized and
+# final netlists. An area finding for the next RTL release.
+ENTRY_NETLISTS ?= $(SYNTH_NETLIST) $(FINAL_RESULTS)/6_final.v
+
+.PHONY: queue-entry-cells
+
+queue-entry-cells:
+	for netlist in $(ENTRY_NETLISTS); do \
+	  python3 checks/queue_entry_cells.py --netlist $$netlist || exit 1; done
+
 # POWER REPORT
 # Both windows at TT and SS on the routed netlist, with the parasitics of
 # the hand-off views. An old report is removed once the inputs are found,
