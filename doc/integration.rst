@@ -134,8 +134,8 @@ The macro is signed off with `clk` at 869 ps (1.15 GHz) at SS. Its timing
 models hold arcs, not a period, so they time the same macro at the 943 ps of
 release 1.0 as well. The `clk` pin is at the centre of the south edge. The
 macro's own tree reaches every register and SRAM clock pin within 350 ps at
-SS with at most 80 ps of skew (318.6 ps at the latest sink and 38.9 ps of
-skew, clock report of the routed layout). `hclk` is asynchronous to `clk`,
+SS with at most 80 ps of skew (276.2 ps at the latest sink and 40.8 ps of
+skew, clock report of release 2.0's routed layout). `hclk` is asynchronous to `clk`,
 and no relation between them is needed.
 
 The chain crosses each seam from one copy's east port register to its
@@ -150,20 +150,20 @@ against the west copy's, at SS and FF, from the Liberty views and flat.
      - worst chain setup slack at SS
      - worst chain hold slack at FF
    * - 100 ps early
-     - +69.4 ps
-     - +271.5 ps
+     - +92.5 ps
+     - +261.4 ps
    * - equal
-     - +169.4 ps
-     - +171.5 ps
+     - +192.5 ps
+     - +161.4 ps
    * - 100 ps late
-     - +269.4 ps
-     - +71.5 ps
+     - +292.5 ps
+     - +61.4 ps
 
 The accelerator's tree must therefore keep each `clk` pin within 100 ps of
 its western neighbour's, either way. A copy that is late against its west
 neighbour is early against its east neighbour, and both seams must hold.
-Setup at SS limits the early side, with 69 ps left at 100 ps, and hold at FF
-the late side, with 72 ps left. The constraints give `cout_*` a minimum
+Setup at SS limits the early side, with 92 ps left at 100 ps, and hold at FF
+the late side, with 61 ps left (`make pair-timing` on release 2.0's layout). The constraints give `cout_*` a minimum
 output delay of -100 ps, so each copy holds a late neighbour's 100 ps on its
 own side of the seam.
 
