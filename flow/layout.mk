@@ -48,7 +48,7 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
 
-.PHONY: floorplan place picture check-floorplan cts clock-report sram-clock spare-report hold-report clamp-margin grt route final gds views picture-routed readme-picture unit-picture stage-report region-report unit-slack
+.PHONY: floorplan place picture check-floorplan cts clock-report sram-clock spare-report hold-report clamp-margin grt route final gds views picture-routed routed-picture unit-picture stage-report region-report unit-slack
 
 # A new netlist or SDC drops the flow's own database, so that every stage
 # after it is built again.
@@ -306,11 +306,18 @@ picture-routed:
 	LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def LAYOUT_IMAGE=$(VIEWS_DIR)/scu.png \
 	openroad -no_init -exit $(LAYOUT_ROOT)/flow/picture.tcl
 
-# The small picture of the routed layout that the README shows.
-readme-picture:
-	QT_QPA_PLATFORM=offscreen LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_IMAGE_WIDTH=280 \
-	LAYOUT_DEF=$(FINAL_RESULTS)/6_final.def LAYOUT_IMAGE=$(LAYOUT_ROOT)/runs/scu_routed.png \
-	openroad -no_init -exit $(LAYOUT_ROOT)/flow/picture.tcl
+# The routed picture that the README shows: signal layers M2 to M7 blended
+# and one by one, the M8 and M9 straps, the SRAMs and the chain channel,
+# drawn by KLayout from the final DEF. It takes about a minute.
+ROUTED_PICTURE_DEF ?= $(FINAL_RESULTS)/6_final.def
+ROUTED_PICTURE ?= $(LAYOUT_ROOT)/runs/scu_routed.png
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+routed-picture:
+	$(PICTURE_PYTHON) $(LAYOUT_ROOT)/flow/picture_routed.py --def $(ROUTED_PICTURE_DEF) \
+	  $(addprefix --lef ,$(filter-out %fakeram_256x64.lef %fakeram7_256x256.lef,$(LAYOUT_LEFS))) \
+	  $(addprefix --macro-lef ,$(filter %fakeram_256x64.lef %fakeram7_256x256.lef,$(LAYOUT_LEFS))) \
+	  --macros 10 --channel u_pair1.u_macro u_feat0.u_macro --output $(ROUTED_PICTURE)
 
 # The placed picture of the routed layout with the cells coloured by unit.
 # save_image only warns when it cannot write, so the picture goes to the

@@ -10,10 +10,13 @@ four offset slices of MAC columns, accumulates the rows in INT32 and drains
 them requantized to INT8 on its north edge, with an optional ReLU (`RELU` in
 `SHIFT[8]`). The host programs it over AHB-Lite on the south edge.
 
-<img src="runs/scu_routed.png" alt="routed layout" width="200">
+<img src="runs/scu_routed.png" alt="routed layout" width="480">
 
-The placement by unit, with the SRAMs named, is in `runs/scu_units.png`
-(run record "Layout at 869 ps").
+The routed picture (`make routed-picture`, from the final DEF) blends the
+signal layers M2 to M7 and shows each of them alone beside the legend, with
+the M8 and M9 supply straps as outlined bands, the SRAMs outlined and named
+and the chain channel dashed. The placement by unit is in
+`runs/scu_units.png` (run record "Layout at 869 ps").
 
 Release 2.0 is the RTL of release 1.4 (frozen at commit 75fbc8c) laid out
 in an outline of 129.60 x 241.92 um, 87.5% of release 1.4's 138.24 x 259.20
@@ -321,8 +324,9 @@ It took under 4 minutes on 6 cores and is not part of CI.
 ## Tools
 
 The project needs the `signoff` command, OpenROAD-flow-scripts with the
-ASAP7 platform, OpenROAD, Verilator, Python 3, GNU patch, and for a
-functional ECO's planner the z3 solver. The synthesis, layout, simulation
+ASAP7 platform, OpenROAD, Verilator, Python 3, GNU patch, KLayout's Python
+module with NumPy for the routed picture, and for a functional ECO's planner
+the z3 solver. The synthesis, layout, simulation
 and equivalence tools, their versions and which one runs each step are
 described in `tools/README.rst`.
 
@@ -336,7 +340,7 @@ described in `tools/README.rst`.
 | `model/`, `tests/` | the reference model, the case generator and the generated cases |
 | `tb/` | the self-checking testbench |
 | `constraints/` | SDC for the functional and the scan shift modes |
-| `flow/` | floorplan, pins, power grid, scan, placement regions, spare cells, clock tree, routing, ECO and view scripts |
+| `flow/` | floorplan, pins, power grid, scan, placement regions, spare cells, clock tree, routing, ECO, view and picture scripts |
 | `checks/` | the project's own checks of what sign-off does not measure; `checks/reference/` holds release 1.2's abstract, written by `make views` at commit e79ed17 and kept without its comment line, for `make lef-release` |
 | `signoff/` | the sign-off configuration and its common part, the locked limits and the open items |
 | `runs/` | the run table, a record of each run that decided something, the layout pictures |
