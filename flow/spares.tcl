@@ -248,7 +248,7 @@ dict for {net_name gate} $gated_clocks {
 set bank_clocks [dict create]
 dict for {net_name unit_gate} $bank_gates {
   if { ![dict exists $unit_clocks $unit_gate.u_icg] } {
-    utl::error FLW 985 "Bank gate clock $net_name names unit gate $unit_gate, which is not a clock gate."
+    utl::error FLW 989 "Bank gate clock $net_name names unit gate $unit_gate, which is not a clock gate."
   }
   dict set bank_clocks $net_name [$block findNet [dict get $unit_clocks $unit_gate.u_icg]]
 }
