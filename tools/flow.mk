@@ -17,6 +17,7 @@ EQUIV_THREADS := 8
 SIM_THREADS := 1
 EQUIV_BUDGET_S := 1800
 EQUIV_TEMPLATE := tools/eqcheck.yaml.in
+EQUIV_SUMMARY := $(abspath tools/equiv_summary.py)
 
 # LIBRARIES
 # The slow corner in every threshold flavour, then the SRAM views, whose
@@ -81,11 +82,12 @@ SIM_MODELS_PY := ["sim/scu_memory_activity.sv", "sim/fakeram_256x64.v", "sim/fak
 # $(1) folder, $(2) netlist, $(3) synthesis stages, $(4) 1 where the netlist
 # has its scan chains stitched. The checker refuses links and inputs in its
 # own folder, so it runs in the real folder with its inputs in in/. With scan,
-# the enable is held low and the scan outputs leave both sides.
+# the enable is held low and the scan outputs leave both sides. Only exit 0
+# passes, and the FAIL line names the outcome of any other.
 define run_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	if [ "$(4)" = 1 ]; then removed="--remove-port scan_out"; else removed=""; fi; \
-	$(SYNTH_EXE) ref --top $(TOP) -G COLS=$(COLS) $(addprefix --lib ,$(EQUIV_LIBS)) $$removed \
+	$(SYNTH_EXE) ref --top $(TOP) -G COLS=$(COLS) --threads $(EQUIV_THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) $$removed \
 	  -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_FILES) > $(1)/ref.log 2>&1 \
 	  || { cat $(1)/ref.log; exit 1; }
 	if [ "$(4)" = 1 ]; then \
@@ -102,5 +104,13 @@ define run_equivalence
 	    -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@CONSTANTS@|$$constants|" $(EQUIV_TEMPLATE) > $(1)/job.yaml
 	cd $$(realpath $(1)) && status=0 && { $(EQUIV_EXE) --config job.yaml > run.log 2>&1 || status=$$?; }; \
 	  grep -E 'Verdict' run.log || true; \
-	  if [ $$status -eq 0 ]; then touch PASS; else echo "equivalence exit $$status, see $(1)/run.log"; exit 1; fi
+	  case $$status in \
+	    0) python3 $(EQUIV_SUMMARY) report.json && touch PASS; exit;; \
+	    1) outcome="not equivalent";; \
+	    2) outcome="no answer";; \
+	    3) outcome="netlist refused";; \
+	    4) outcome="job, library or reference refused";; \
+	    *) outcome="no run";; \
+	  esac; \
+	  echo "EQUIVALENCE FAIL: $$outcome (exit $$status), see $(1)/run.log"; exit 1
 endef
