@@ -29,7 +29,7 @@ include checks/seeds.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all sim bench lock-design synth equiv equiv-layout early ci clean-synth
+.PHONY: all sim bench lock-design synth equiv equiv-layout equiv-final equiv-final-fail early ci clean-synth
 
 all: synth
 
@@ -63,6 +63,38 @@ equiv-layout: $(SYNTH_NETLIST)
 	test -n "$(LAYOUT_NETLIST)" || { echo "LAYOUT_NETLIST is not set by flow/layout.mk"; exit 1; }
 	test -f "$(LAYOUT_NETLIST)" || { echo "$(LAYOUT_NETLIST) is missing"; exit 1; }
 	$(call run_equivalence,$(EQUIV_DIR)/layout,$(LAYOUT_NETLIST),$(SYNTH_DIR)/stages,1)
+
+# The signed-off netlist, routed and through the timing ECO stage. As for
+# the placed netlist, the scan enable is held low and scan_out leaves both
+# sides. Its spare cells and ECO buffers stay in the proof. The spare inputs
+# are tied low and the spare flops lie on the scan chains, so with the scan
+# enable low nothing reads them. Fill and tap cells have no logic and are
+# not written to the netlist.
+EQUIV_FINAL_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+EQUIV_FINAL_DIR ?= $(EQUIV_DIR)/final
+
+equiv-final: $(SYNTH_NETLIST)
+	test -f "$(EQUIV_FINAL_NETLIST)" || { echo "$(EQUIV_FINAL_NETLIST) is missing"; exit 1; }
+	$(call run_equivalence,$(EQUIV_FINAL_DIR),$(EQUIV_FINAL_NETLIST),$(SYNTH_DIR)/stages,1)
+
+# Bad copies of the signed-off netlist, outside CI and sign-off. In one the
+# AND before the data input of irq_enable[0] is made an OR, which must be
+# proved unequal. A register of the AHB block is used because a trace from
+# the port reaches it within a few cycles. The other copy holds a tap cell,
+# which the libraries lack, and must be refused rather than left out of the
+# proof.
+EQUIV_FAIL_DIR := $(FAIL_DIR)/equiv
+EQUIV_FAIL_RUN = EQUIV_FINAL_NETLIST=$(EQUIV_FAIL_DIR)/$(1).v EQUIV_FINAL_DIR=$(EQUIV_FAIL_DIR)/$(1) -o $(SYNTH_NETLIST)
+
+equiv-final-fail: $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_FAIL_DIR) && mkdir -p $(EQUIV_FAIL_DIR)
+	python3 checks/bad_inputs.py swap-gate --netlist $(EQUIV_FINAL_NETLIST) --flop 'u_ahb.irq_enable[0]' \
+	  --out $(EQUIV_FAIL_DIR)/swapped.v
+	python3 checks/bad_inputs.py add-tap --netlist $(EQUIV_FINAL_NETLIST) --cell TAPCELL_ASAP7_75t_R \
+	  --out $(EQUIV_FAIL_DIR)/tapped.v
+	$(call expect_failure,equiv-final,equiv/swapped,$(call EQUIV_FAIL_RUN,swapped),^EQUIVALENCE FAIL: not equivalent)
+	$(call expect_failure,equiv-final,equiv/tapped,$(call EQUIV_FAIL_RUN,tapped),^EQUIVALENCE FAIL: netlist refused)
+	echo "EQUIVALENCE FAIL ON BAD INPUTS: 2 of 2 caught"
 
 # EARLY SIGN-OFF
 # Constraints and taps judged on the placed DEF. For a look at the
@@ -119,7 +151,8 @@ handoff:
 # FULL SIGN-OFF
 # From the RTL to the routed layout with its timing ECO stage, the spare
 # report, the views and the hand-off folder, the whole sign-off in both modes
-# at every corner, and then the project's own checks on the same layout.
+# at every corner, and then the project's own proof of the routed netlist
+# against the RTL and its checks on the same layout.
 # Every step runs, and the last line counts them. The clock report here
 # times the final database with extracted parasitics, while the tree stage
 # keeps its own report on estimated wires.
@@ -138,7 +171,7 @@ signoff:
 	passed=0; failed=0; \
 	if signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/scu; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "FAILED: signoff $(SIGNOFF_CONFIG)"; fi; \
-	for checks in signoff-checks lef-release; do \
+	for checks in equiv-final signoff-checks lef-release; do \
 	  if $(MAKE) --no-print-directory $$checks; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED: $$checks"; fi; \
 	done; \

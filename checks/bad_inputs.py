@@ -108,6 +108,36 @@ def loose_cell(args):
     print(f"{match.group(1)} connects to nothing")
 
 
+# The first two-input AND of synthesized logic that drives the data input of
+# a flop named FLOP*, made an OR of the same drive and threshold.
+def swap_gate(args):
+    text = Path(args.netlist).read_text()
+    data_nets = {}
+    for match in re.finditer(r"^\s*SDF\w+\s+\\?(\S+)\s*\(([^;]*)\);", text, re.M):
+        data = re.search(r"\.D\(([^)]*)\)", match.group(2))
+        if match.group(1).startswith(args.flop) and data:
+            data_nets[data.group(1).strip()] = match.group(1)
+    for match in re.finditer(r"^(\s*)AND2(x\w+)\s+(_\d+_)\s*\(([^;]*)\);", text, re.M):
+        output = re.search(r"\.Y\(([^)]*)\)", match.group(4))
+        if output and output.group(1).strip() in data_nets:
+            start = match.start(0) + len(match.group(1))
+            Path(args.out).write_text(text[:start] + "OR2" + text[start + len("AND2"):])
+            print(f"{match.group(3)} made OR2{match.group(2)}, before {data_nets[output.group(1).strip()]}")
+            return
+    fail(f"no AND2 cell drives a flop named {args.flop}*")
+
+
+# One tap cell, which has no logic and which the libraries do not hold,
+# written into the netlist as the layout writes every other cell.
+def add_tap(args):
+    text = Path(args.netlist).read_text()
+    end = text.rfind("endmodule")
+    if end < 0:
+        fail("no module")
+    Path(args.out).write_text(text[:end] + f" {args.cell} TAP_added ();\n" + text[end:])
+    print(f"TAP_added ({args.cell}) written")
+
+
 # CELL POWER LISTS
 # The report by cell of one window, with its first cell of synthesized
 # logic at ten times its power, with its total alone raised, with a line cut
@@ -298,7 +328,8 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     for name, function in [("drop-flop", drop_flop), ("move-flop", move_flop), ("cut-chain", cut_chain),
                            ("hold-flop", hold_flop), ("open-gates", open_gates), ("rtl-reset", rtl_reset),
-                           ("loose-cell", loose_cell), ("raise-cell", raise_cell), ("raise-total", raise_total),
+                           ("loose-cell", loose_cell), ("swap-gate", swap_gate), ("add-tap", add_tap),
+                           ("raise-cell", raise_cell), ("raise-total", raise_total),
                            ("cut-line", cut_line), ("drop-cell", drop_cell),
                            ("lef-swap", lef_swap), ("lef-exchange", lef_exchange), ("lef-edge", lef_edge),
                            ("lef-layer", lef_layer), ("lef-size", lef_size_pin), ("strap-width", strap_width),
@@ -308,10 +339,12 @@ def main():
         command.add_argument("--out", required=True)
         if name in ("drop-flop", "move-flop", "cut-chain"):
             command.add_argument("--chains", required=True)
-        if name in ("cut-chain", "hold-flop", "open-gates", "loose-cell"):
+        if name in ("cut-chain", "hold-flop", "open-gates", "loose-cell", "swap-gate", "add-tap"):
             command.add_argument("--netlist", required=True)
-        if name == "hold-flop":
+        if name in ("hold-flop", "swap-gate"):
             command.add_argument("--flop", required=True, help="start of the instance name")
+        if name == "add-tap":
+            command.add_argument("--cell", required=True, help="tap cell master")
         if name == "rtl-reset":
             command.add_argument("--rtl", required=True)
         if name in ("raise-cell", "raise-total", "cut-line", "drop-cell"):

@@ -152,8 +152,12 @@ Open or weak, none of which a sign-off check judges:
   accelerator 0.5%, and rests on the bump grid that the integration notes
   require. The estimate with the SRAMs scaled to 1.15 GHz is 2.33% on VDD,
   0.17 points below that share.
-- The equivalence of the routed netlist with the RTL rests partly on random
-  cycles (655 of 35,702 compare points, the multipliers' products).
+- Sign-off's equivalence check of the routed netlist with the RTL rests
+  partly on random cycles (655 of 35,702 compare points, the multipliers'
+  products). The project's own proof (`make equiv-final`) decided all 1,391
+  of its compare points on a routed netlist built from the same RTL and
+  flow, with the registers matched freely rather than one to one and the
+  scan enable held low.
 - The abutted-pair timing shifts the east copy's clock as an ideal source
   latency. The array's own tree is not modelled.
 - The requantizer's row queue and result registers sit by the lanes, about
@@ -309,8 +313,9 @@ buildable from their commits, and their records stay as they are.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS with its
 spare cells and timing ECO stage, checks the spares, builds the views and
-the hand-off folder, then runs sign-off and the project's checks and
-compares the abstract with release 1.2's. It builds one layout from release
+the hand-off folder, then runs sign-off, proves the routed netlist against
+the RTL, runs the project's checks and compares the abstract with release
+1.2's. It builds one layout from release
 1.3 on. It took 47 minutes on 8 threads for release 1.3 (commit 249001f) and
 45 minutes (2,695 s) for release 1.4 (commit 6bed4a5) and 41 minutes (2,454 s)
 for release 2.0 (commit cf404bd) on this machine, where release 1.2's built two and took 57 (22 for release 1.0,
