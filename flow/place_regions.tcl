@@ -90,7 +90,7 @@ foreach inst [$block getInsts] {
   }
 }
 if { [llength $banks] != 2 } {
-  utl::error FLW 911 "Expected two accumulator banks, found [llength $banks]."
+  utl::error FLW 916 "Expected two accumulator banks, found [llength $banks]."
 }
 set banks [lsort -command { apply { { a b } { expr { [$a xMin] - [$b xMin] } } } } $banks]
 set west_bank [lindex $banks 0]
@@ -103,11 +103,11 @@ foreach term [$block getBTerms] {
   }
 }
 if { [llength $results_x] == 0 } {
-  utl::error FLW 912 "No res_* pins found."
+  utl::error FLW 917 "No res_* pins found."
 }
 set results_x [lsort -integer $results_x]
 if { [lindex $results_x 0] < [$west_bank xMax] || [lindex $results_x end] > [$east_bank xMin] } {
-  utl::error FLW 913 "The res_* pins do not lie between the accumulator banks."
+  utl::error FLW 918 "The res_* pins do not lie between the accumulator banks."
 }
 
 # LANES
