@@ -27,3 +27,13 @@ $(SIM_EXE) sim -f $(1) --top $(2) --seed $(4) --threads $(CHECK_THREADS) --build
 grep -q '^timeout ' $(3).status \
   || { echo "IDLE POWER FAIL: the run for $(6) ended early (exit $$status), see $(3)"; exit 1; }
 endef
+
+# One of a set of runs side by side, each with a single thread for its
+# simulation and its build. $(1) file list, $(2) top, $(3) log, $(4) seed,
+# $(5) plusargs.
+PARALLEL_THREADS := 1
+
+define parallel_simulation
+$(SIM_EXE) sim -f $(1) --top $(2) --seed $(4) --threads $(PARALLEL_THREADS) --build-threads $(PARALLEL_THREADS) \
+  $(5) > $(3) 2>&1
+endef
