@@ -95,6 +95,28 @@ def open_gates(args):
     print(f"{count} clock gates held open")
 
 
+# One clock gate, by the name of its gate cell's owner, held open or
+# renamed.
+def open_gate(args):
+    text = Path(args.netlist).read_text()
+    start, end = instance_block(text, args.gate + ".u_icg")
+    block, count = re.subn(r"\.ENA\([^)]*\)", ".ENA(1'b1)", text[start:end])
+    if count != 1:
+        fail(f"{args.gate} has no enable pin")
+    Path(args.out).write_text(text[:start] + block + text[end:])
+    print(f"{args.gate} held open")
+
+
+def rename_gate(args):
+    text = Path(args.netlist).read_text()
+    name = "\\" + args.gate + ".u_icg "
+    start, _ = instance_block(text, args.gate + ".u_icg")
+    if not text.startswith(name, start):
+        fail(f"{args.gate} is not an escaped name")
+    Path(args.out).write_text(text[:start] + "\\" + args.gate + ".u_icg_renamed " + text[start + len(name):])
+    print(f"{args.gate} renamed")
+
+
 # The first cell of synthesized logic with every pin tied low, so that it
 # has no connected cell at all.
 def loose_cell(args):
@@ -327,7 +349,8 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
     for name, function in [("drop-flop", drop_flop), ("move-flop", move_flop), ("cut-chain", cut_chain),
-                           ("hold-flop", hold_flop), ("open-gates", open_gates), ("rtl-reset", rtl_reset),
+                           ("hold-flop", hold_flop), ("open-gates", open_gates), ("open-gate", open_gate),
+                           ("rename-gate", rename_gate), ("rtl-reset", rtl_reset),
                            ("loose-cell", loose_cell), ("swap-gate", swap_gate), ("add-tap", add_tap),
                            ("raise-cell", raise_cell), ("raise-total", raise_total),
                            ("cut-line", cut_line), ("drop-cell", drop_cell),
@@ -339,8 +362,11 @@ def main():
         command.add_argument("--out", required=True)
         if name in ("drop-flop", "move-flop", "cut-chain"):
             command.add_argument("--chains", required=True)
-        if name in ("cut-chain", "hold-flop", "open-gates", "loose-cell", "swap-gate", "add-tap"):
+        if name in ("cut-chain", "hold-flop", "open-gates", "open-gate", "rename-gate", "loose-cell", "swap-gate",
+                    "add-tap"):
             command.add_argument("--netlist", required=True)
+        if name in ("open-gate", "rename-gate"):
+            command.add_argument("--gate", required=True, help="hierarchical name of the scu_clock_gate")
         if name in ("hold-flop", "swap-gate"):
             command.add_argument("--flop", required=True, help="start of the instance name")
         if name == "add-tap":

@@ -189,6 +189,135 @@ queue-entry-cells:
 	for netlist in $(ENTRY_NETLISTS); do \
 	  python3 checks/queue_entry_cells.py --netlist $$netlist || exit 1; done
 
+# CLOCK GATE CHECK
+# Every run of the bench with a monitor in each clock gate cell, which lists
+# the edges the cell passes. They are judged against the gate tables of the
+# interface specification (Memory and clock activity), written out in
+# checks/gate_table.tsv. A netlist has no engine events of its own, so they
+# come from the RTL run of the same test and seed, whose port trace the
+# netlist run must repeat. The runs go four side by side. GATE_RUN_LIST may
+# pick some of them by their place in the list, and the check then fails on
+# the runs left out.
+GATE_DIR       = $(CHECKS_DIR)/gate_check
+GATE_TABLE    ?= checks/gate_table.tsv
+GATE_JOBS     := 4
+GATE_RUN_LIST ?=
+GATE_BENCH_RUNS = $(shell python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]) or 1)')
+GATE_NETLIST_DIR = $(GATE_DIR)/$(basename $(notdir $(CHECK_NETLIST)))
+
+# The runs of make sim, each with the seed that make sim gives it
+define gate_run_list
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"] or [""]))' \
+	  > $(1)/plusargs.txt
+	index=0; while read -r plusargs; do \
+	  index=$$((index + 1)); \
+	  if [ -n "$(GATE_RUN_LIST)" ] && [[ " $(GATE_RUN_LIST) " != *" $$index "* ]]; then continue; fi; \
+	  seeds=$$(grep -oE '(^| )\+seed=[^ ]*' <<< "$$plusargs" | sed 's/.*=//' || true); \
+	  if [ -z "$$seeds" ]; then seed=$$index; plusargs="$$plusargs +seed=$$seed"; \
+	  elif [[ "$$seeds" =~ ^[0-9]+$$ ]]; then seed=$$seeds; \
+	  else echo "GATE CHECK FAIL: $$plusargs gives no single numeric seed"; exit 1; fi; \
+	  printf '%s\t%s\t%s\n' "$$index" "$$seed" "$$plusargs"; \
+	done < $(1)/plusargs.txt > $(1)/runs.tsv
+endef
+
+# $(1) folder of the runs, $(2) its file list
+define gate_runs
+	$(call gate_run_list,$(1))
+	while IFS=$$'\t' read -r index seed plusargs; do \
+	  $(call parallel_simulation,$(2),$(BENCH_TOP),$(1)/run$$index.log,$$seed,$$plusargs +period_ns=$(CLK_PERIOD_NS) \
+	    +gate_trace=$(1)/run$$index.trace) & \
+	  while [ $$(jobs -rp | wc -l) -ge $(GATE_JOBS) ]; do wait -n || true; done; \
+	done < $(1)/runs.tsv; \
+	wait
+endef
+
+# $(1) folder of the runs, $(2) more options
+define gate_judge
+	python3 checks/gate_check.py --table $(GATE_TABLE) --runs $(1)/runs.tsv --expected-runs $(GATE_BENCH_RUNS) \
+	  --dir $(1) --own-lines '$(SIM_OWN_LINES)' --jobs $(GATE_JOBS) $(2) | tee $(1)/report.txt
+endef
+
+define gate_rtl_files
+	python3 -c 'import json; d = json.load(open("design.json")); \
+	  print("\n".join($(SIM_MODELS_PY) + d["files"] + d["bench"]["files"] + ["checks/gate_trace.sv", "checks/gate_events.sv"]))' \
+	  > $(1)/files.f
+endef
+
+.PHONY: gate-check gate-check-netlist gate-check-synth gate-check-report gate-check-fail
+
+gate-check:
+	rm -rf $(GATE_DIR)/rtl && mkdir -p $(GATE_DIR)/rtl
+	$(call gate_rtl_files,$(GATE_DIR)/rtl)
+	$(call gate_runs,$(GATE_DIR)/rtl,$(GATE_DIR)/rtl/files.f)
+	$(call gate_judge,$(GATE_DIR)/rtl)
+
+gate-check-netlist:
+	rm -rf $(GATE_NETLIST_DIR)
+	$(call netlist_files,GATE CHECK,$(GATE_NETLIST_DIR)/netlist)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"] + ["checks/gate_trace.sv"]))' \
+	  >> $(GATE_NETLIST_DIR)/netlist/netlist.f
+	mkdir -p $(GATE_NETLIST_DIR)/rtl
+	$(call gate_rtl_files,$(GATE_NETLIST_DIR)/rtl)
+	$(call gate_runs,$(GATE_NETLIST_DIR)/rtl,$(GATE_NETLIST_DIR)/rtl/files.f)
+	$(call gate_runs,$(GATE_NETLIST_DIR)/netlist,$(GATE_NETLIST_DIR)/netlist/netlist.f)
+	$(call gate_judge,$(GATE_NETLIST_DIR)/netlist,--netlist $(CHECK_NETLIST) --reference $(GATE_NETLIST_DIR)/rtl)
+
+gate-check-synth:
+	$(MAKE) --no-print-directory gate-check-netlist CHECK_NETLIST=$(SYNTH_NETLIST)
+
+# The judgement alone, on runs already made
+GATE_REPORT_DIR  ?= $(GATE_DIR)/rtl
+GATE_REFERENCE   ?=
+
+gate-check-report:
+	$(call gate_judge,$(GATE_REPORT_DIR),$(if $(GATE_REFERENCE),--netlist $(GATE_REPORT_DIR) --reference $(GATE_REFERENCE)))
+
+# Runs of the RTL check with a log missing, a trace cut short and a line
+# garbled, the gates' table with a row changed three ways, one run of the
+# synthesized netlist with a gate held open and with one renamed, and the
+# latter's trace with a beat moved by an edge.
+GATE_FAIL_DIR      = $(FAIL_DIR)/gate
+GATE_FAIL_RUNS     = $(GATE_FAIL_DIR)/base/gate_check/rtl
+GATE_FAIL_NETLIST ?= $(SYNTH_NETLIST)
+GATE_FAIL_GATE     = u_engine.g_slice[0].u_slice.u_result_gate
+
+gate-check-fail:
+	rm -rf $(GATE_FAIL_DIR) && mkdir -p $(GATE_FAIL_DIR)
+	$(MAKE) --no-print-directory gate-check CHECKS_DIR=$(GATE_FAIL_DIR)/base > $(GATE_FAIL_DIR)/base.log 2>&1 \
+	  || { tail -n 3 $(GATE_FAIL_DIR)/base.log; echo "GATE CHECK FAIL: the check fails on the design itself"; exit 1; }
+	for fault in missing cut garbled; do cp -r $(GATE_FAIL_RUNS) $(GATE_FAIL_DIR)/$$fault; done
+	rm $(GATE_FAIL_DIR)/missing/run7.log
+	head -n 20000 $(GATE_FAIL_RUNS)/run3.trace > $(GATE_FAIL_DIR)/cut/run3.trace
+	awk '$$1 == "ACCESS" && !done { $$2 = "x" $$2; done = 1 } 1' $(GATE_FAIL_RUNS)/run5.trace > $(GATE_FAIL_DIR)/garbled/run5.trace
+	sed 's/^\(u_loader_gate\topen\t\)beat:+1:+3$$/\1beat:+1:+4/' $(GATE_TABLE) > $(GATE_FAIL_DIR)/loader_longer.tsv
+	sed 's/^\(u_memory_gate\topen\t\)beat:+2 compute:0:0$$/\1beat:+2/' $(GATE_TABLE) > $(GATE_FAIL_DIR)/memory_short.tsv
+	sed 's/^\(u_chain.u_west_gate\t\)kept/\1open/' $(GATE_TABLE) > $(GATE_FAIL_DIR)/west_opens.tsv
+	! cmp -s $(GATE_TABLE) $(GATE_FAIL_DIR)/loader_longer.tsv && ! cmp -s $(GATE_TABLE) $(GATE_FAIL_DIR)/memory_short.tsv \
+	  && ! cmp -s $(GATE_TABLE) $(GATE_FAIL_DIR)/west_opens.tsv
+	python3 checks/bad_inputs.py open-gate --netlist $(GATE_FAIL_NETLIST) --gate '$(GATE_FAIL_GATE)' \
+	  --out $(GATE_FAIL_DIR)/open_gate.v
+	python3 checks/bad_inputs.py rename-gate --netlist $(GATE_FAIL_NETLIST) --gate '$(GATE_FAIL_GATE)' \
+	  --out $(GATE_FAIL_DIR)/renamed_gate.v
+	$(call expect_failure,gate-check-report,gate/log_missing,GATE_REPORT_DIR=$(GATE_FAIL_DIR)/missing,^GATE CHECK FAIL: run 7 .*run7.log is missing)
+	$(call expect_failure,gate-check-report,gate/trace_cut,GATE_REPORT_DIR=$(GATE_FAIL_DIR)/cut,^GATE CHECK FAIL: run 3 .*run3.trace is cut short)
+	$(call expect_failure,gate-check-report,gate/trace_garbled,GATE_REPORT_DIR=$(GATE_FAIL_DIR)/garbled,^GATE CHECK FAIL: run 5 .*run5.trace$(comma) line [0-9]+: cannot be parsed)
+	$(call expect_failure,gate-check-report,gate/loader_longer,GATE_REPORT_DIR=$(GATE_FAIL_RUNS) \
+	  GATE_TABLE=$(GATE_FAIL_DIR)/loader_longer.tsv,^GATE CHECK FAIL: u_loader_gate misses required edges)
+	$(call expect_failure,gate-check-report,gate/memory_short,GATE_REPORT_DIR=$(GATE_FAIL_RUNS) \
+	  GATE_TABLE=$(GATE_FAIL_DIR)/memory_short.tsv,^GATE CHECK FAIL: u_memory_gate passes edges outside the table)
+	$(call expect_failure,gate-check-report,gate/west_opens,GATE_REPORT_DIR=$(GATE_FAIL_RUNS) \
+	  GATE_TABLE=$(GATE_FAIL_DIR)/west_opens.tsv,^GATE CHECK FAIL: u_chain.u_west_gate misses edges of a core reset)
+	$(call expect_failure,gate-check-netlist,gate/netlist_open,GATE_RUN_LIST=6 \
+	  CHECK_NETLIST=$(GATE_FAIL_DIR)/open_gate.v,^GATE CHECK FAIL: u_engine.g_slice.0..u_slice.u_result_gate passes edges outside)
+	$(call expect_failure,gate-check-netlist,gate/netlist_renamed,GATE_RUN_LIST=6 \
+	  CHECK_NETLIST=$(GATE_FAIL_DIR)/renamed_gate.v,^GATE CHECK: u_engine.g_slice.0..u_slice.u_result_gate not found in .*renamed_gate.v)
+	cp -r $(GATE_FAIL_DIR)/netlist_renamed/gate_check/renamed_gate $(GATE_FAIL_DIR)/moved
+	awk '$$1 == "BEAT" && $$2 > 1000 && !done { $$2 = $$2 + 1; done = 1 } 1' \
+	  $(GATE_FAIL_DIR)/netlist_renamed/gate_check/renamed_gate/netlist/run6.trace > $(GATE_FAIL_DIR)/moved/netlist/run6.trace
+	$(call expect_failure,gate-check-report,gate/beat_moved,GATE_REPORT_DIR=$(GATE_FAIL_DIR)/moved/netlist \
+	  GATE_REFERENCE=$(GATE_FAIL_DIR)/moved/rtl,^GATE CHECK FAIL: run 6 .*the netlist.s ports differ from the RTL run.s: BEAT)
+	echo "GATE CHECK FAIL ON BAD INPUTS: 9 of 9 caught"
+
 # POWER REPORT
 # Both windows at TT and SS on the routed netlist, with the parasitics of
 # the hand-off views. An old report is removed once the inputs are found,
@@ -342,6 +471,7 @@ sim-checks-fail:
 	$(MAKE) --no-print-directory power-report-fail
 	$(MAKE) --no-print-directory hold-report-fail
 	$(MAKE) --no-print-directory clock-power-fail
+	$(MAKE) --no-print-directory gate-check-fail
 	echo "CHECKS FAIL ON BAD INPUTS: 23 of 23 caught"
 
 # The split by unit, written again from the tables and cell lists of the
