@@ -106,10 +106,11 @@ early:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_DATABASE) --out build/signoff-early
 
 # CONTINUOUS INTEGRATION
-# Design and bench with mutants and coverage, synthesis, the layout through global placement with its
-# floorplan and scan check, equivalence of the placed netlist, and the early
-# sign-off on the placed DEF. Every step runs, and the last line counts them.
-CI_STEPS ?= bench synth place check-floorplan equiv-layout early
+# Design and bench with mutants and coverage, the clock gate check on the
+# RTL, synthesis, the layout through global placement with its floorplan and
+# scan check, equivalence of the placed netlist, and the early sign-off on
+# the placed DEF. Every step runs, and the last line counts them.
+CI_STEPS ?= bench gate-check synth place check-floorplan equiv-layout early
 
 ci:
 	passed=0; failed=0; \
@@ -155,8 +156,10 @@ handoff:
 # against the RTL and its checks on the same layout.
 # Every step runs, and the last line counts them. The clock report here
 # times the final database with extracted parasitics, while the tree stage
-# keeps its own report on estimated wires.
-ROUTED_CHECKS = clock-report scan-shift reset-x idle-power pair-timing lef-pins cell-mix drop-estimate
+# keeps its own report on estimated wires. The clock gate check runs on the
+# synthesized netlist as well as on the routed one.
+ROUTED_CHECKS = clock-report scan-shift reset-x idle-power pair-timing lef-pins cell-mix drop-estimate \
+  gate-check-netlist gate-check-synth
 ROUTED_CHECK_VARS = CHECK_NETLIST=$(FINAL_RESULTS)/6_final.v CHECK_SPEF=$(VIEWS_DIR)/scu_tt.spef \
   CELL_MIX_DB=$(FINAL_RESULTS)/6_final.odb \
   CLOCK_DB=$(FINAL_RESULTS)/6_final.odb CLOCK_SDC=$(FINAL_RESULTS)/6_final.sdc

@@ -303,6 +303,9 @@ buildable from their commits, and their records stay as they are.
 `.ci/run` installs what is missing and runs `make ci`, which is:
 
 - `signoff run signoff/scu.toml --only lock,design,bench,mutants,coverage`;
+- `make gate-check`, which runs the bench's twelve runs on the RTL with a
+  monitor in every clock gate cell and holds the edges each gate passes to
+  the gates' tables of the interface specification (about 15 s);
 - synthesis and the layout through global placement, which fail on an
   unconstrained endpoint, a constraint that matches nothing, an illegal macro
   or an unconnected supply;
@@ -314,7 +317,8 @@ buildable from their commits, and their records stay as they are.
 `make signoff` rebuilds the layout from a clean checkout to GDS with its
 spare cells and timing ECO stage, checks the spares, builds the views and
 the hand-off folder, then runs sign-off, proves the routed netlist against
-the RTL, runs the project's checks and compares the abstract with release
+the RTL, runs the project's checks, among them the clock gate check on the
+synthesized and the routed netlist, and compares the abstract with release
 1.2's. It builds one layout from release
 1.3 on. It took 47 minutes on 8 threads for release 1.3 (commit 249001f) and
 45 minutes (2,695 s) for release 1.4 (commit 6bed4a5) and 41 minutes (2,454 s)
