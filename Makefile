@@ -26,6 +26,7 @@ include flow/spare_eco.mk
 include checks/checks.mk
 include checks/timing.mk
 include checks/seeds.mk
+include formal/formal.mk
 
 .DEFAULT_GOAL := all
 
