@@ -127,9 +127,10 @@ Open or weak, none of which a sign-off check judges:
   slice's second result queue entry, so the branch that moves that entry
   into the first (rtl/scu_scatter.sv line 76) is never taken, and a stuck
   bit of that entry's voxel survives as a new mutant (run record "Release
-  1.4"). A gate's `rst` term or an enable held open changes power alone, so
-  the bench cannot see it either. Their tests wait for the bench's release
-  from the lock.
+  1.4"). No input sequence fills it either: `make proofs` proves that the
+  entry never loads outside a core reset. A gate's `rst` term or an enable
+  held open changes power alone, so the bench cannot see it either. Their
+  tests wait for the bench's release from the lock.
 - Idle power is 5.59% of full load at TT (9.30% at SS), against 3.34% in
   release 1.3. The tree takes 0.459 mW of the 0.874 mW idle at TT, 0.246 mW
   of it in the buffers above the gates, which run while the 18 bank gates
@@ -140,10 +141,11 @@ Open or weak, none of which a sign-off check judges:
 - The SRAMs have typical-only timing views and no layout: SRAM paths at SS and
   FF, their power and the drop are estimates, and DRC and LVS treat them as
   black boxes. The DRC deck runs on 65 of the die's 325 windows.
-- Three mutants survive, each argued equivalent at the ports and at the
-  specified SRAM enables in the run record "Sign-off with the outline goal,
-  and the mutants after the activity checks", by hand and not proved. The
-  RTL with the ReLU leaves the same three.
+- Three mutants survive sign-off's mutant run of release 2.0 (9, 29 and 91).
+  `make proofs` proves each equivalent with PDR on a cut of the RTL (run
+  record "Proofs of the surviving mutants"). The readers of the mutated
+  registers are read from the RTL, not proved. Sign-off does not read these
+  proofs and still counts the three as survivors.
 - The bench sees only the two unit gates that clock SRAMs. The other eight
   were compared with the specification by a probe of the RTL outside the
   bench. The 18 bank gates are seen only through the values their banks
@@ -326,6 +328,11 @@ for release 2.0 (commit cf404bd) on this machine, where release 1.2's built two 
 31 for release 1.1). `signoff run
 signoff/scu.toml --release` then applies the release bars.
 
+`make proofs` proves four safety properties of the RTL on cuts of the
+design with SymbiYosys and ABC's PDR, each within 600 s, and `make
+proofs-fail` shows a broken variant of each failing (run record "Proofs of
+the surviving mutants"). Both take under 20 s and are not part of CI.
+
 `make seeds` runs the bench's twelve runs at seeds 1 to 20 (`SEEDS`) in both
 simulators, `SEED_JOBS` cores at a time, and writes `build/seeds/table.tsv`.
 It took under 4 minutes on 6 cores and is not part of CI.
@@ -334,8 +341,9 @@ It took under 4 minutes on 6 cores and is not part of CI.
 
 The project needs the `signoff` command, OpenROAD-flow-scripts with the
 ASAP7 platform, OpenROAD, Verilator, Python 3, GNU patch, KLayout's Python
-module with NumPy for the routed picture, and for a functional ECO's planner
-the z3 solver. The synthesis, layout, simulation
+module with NumPy for the routed picture, for a functional ECO's planner the
+z3 solver, and for the proofs SymbiYosys, Yosys with its SystemVerilog
+frontend and ABC. The synthesis, layout, simulation
 and equivalence tools, their versions and which one runs each step are
 described in `tools/README.rst`.
 
@@ -350,6 +358,7 @@ described in `tools/README.rst`.
 | `tb/` | the self-checking testbench |
 | `constraints/` | SDC for the functional and the scan shift modes |
 | `flow/` | floorplan, pins, power grid, scan, placement regions, spare cells, clock tree, routing, ECO, view and picture scripts |
+| `formal/` | the proofs' checkers, cuts and make include |
 | `checks/` | the project's own checks of what sign-off does not measure; `checks/reference/` holds release 1.2's abstract, written by `make views` at commit e79ed17 and kept without its comment line, for `make lef-release` |
 | `signoff/` | the sign-off configuration and its common part, the locked limits and the open items |
 | `runs/` | the run table, a record of each run that decided something, the layout pictures |
