@@ -37,3 +37,22 @@ max = 18.315
 [[goal]]
 figure = "die_area_um2"
 max = 31353
+
+# FAULTS
+# The bench sees clock gates only through the SRAM models, so a gate held
+# open or without its reset term passes every run. The clock gate check
+# compares every gate cell's passed edges with the interface specification.
+[[fault]]
+patch = "tests/faults/result_gate_open.patch"
+command = "make gate-check"
+says = "GATE CHECK FAIL: u_engine.g_slice[0].u_slice.u_result_gate passes edges outside the table"
+
+[[fault]]
+patch = "tests/faults/group_gate_open.patch"
+command = "make gate-check"
+says = "GATE CHECK FAIL: u_engine.u_gate_group passes edges outside the table"
+
+[[fault]]
+patch = "tests/faults/result_gate_reset.patch"
+command = "make gate-check"
+says = "GATE CHECK FAIL: u_engine.g_slice[0].u_slice.u_result_gate misses edges of a core reset"
