@@ -55,26 +55,35 @@ endef
 # BENCH PASS. The bench reads its seed from +seed= alone. An entry that gives
 # one keeps it, and an entry without one takes its position in the list. The
 # simulator's own seed is always the bench's, and its threads are
-# SIM_THREADS.
+# SIM_THREADS. Each line gives the run's time with its compilation, and only
+# the runs whose positions SIM_RUNS lists are started where it is set.
 define run_simulation
 	rm -rf $(SIM_DIR) && mkdir -p $(SIM_DIR)
 	python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
 	  print("\n".join(b["plusargs"] or [""]))' > $(SIM_DIR)/runs.txt
 	python3 -c 'import json; d = json.load(open("design.json")); \
 	  print("\n".join($(SIM_MODELS_PY) + d["files"] + d["bench"]["files"]))' > $(SIM_DIR)/files.f
-	failed=0; index=0; while read -r plusargs; do \
+	for run in $(SIM_RUNS); do \
+	  [[ "$$run" =~ ^[0-9]+$$ ]] && [ $$run -ge 1 ] && [ $$run -le $$(wc -l < $(SIM_DIR)/runs.txt) ] \
+	    || { echo "FAIL: SIM_RUNS names run $$run, and the list has $$(wc -l < $(SIM_DIR)/runs.txt)"; exit 1; }; \
+	done
+	failed=0; started=0; index=0; while read -r plusargs; do \
 	  index=$$((index + 1)); \
+	  if [ -n "$(SIM_RUNS)" ] && ! grep -qxF $$index <<< "$$(printf '%s\n' $(SIM_RUNS))"; then continue; fi; \
+	  started=$$((started + 1)); \
 	  seeds=$$(grep -oE '(^| )\+seed=[^ ]*' <<< "$$plusargs" | sed 's/.*=//' || true); \
 	  if [ -z "$$seeds" ]; then seed=$$index; plusargs="$$plusargs +seed=$$seed"; \
 	  elif [[ "$$seeds" =~ ^[0-9]+$$ ]]; then seed=$$seeds; \
 	  else echo "FAIL: $$plusargs gives no single numeric seed"; failed=$$((failed + 1)); continue; fi; \
+	  start=$$(date +%s%N); \
 	  $(SIM_EXE) sim -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --seed $$seed \
 	    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $$plusargs +period_ns=$(CLK_PERIOD_NS) \
 	    > $(SIM_DIR)/run$$index.log 2>&1; \
-	  if [ "$$(tail -n 1 $(SIM_DIR)/run$$index.log)" = "BENCH PASS" ]; then echo "pass: $$plusargs"; \
-	  else echo "FAIL: $$plusargs ($(SIM_DIR)/run$$index.log)"; failed=$$((failed + 1)); fi; \
+	  seconds=$$(awk -v ns=$$(( $$(date +%s%N) - start )) 'BEGIN { printf "%.2f", ns / 1e9 }'); \
+	  if [ "$$(tail -n 1 $(SIM_DIR)/run$$index.log)" = "BENCH PASS" ]; then echo "pass: run $$index, $$plusargs ($$seconds s)"; \
+	  else echo "FAIL: run $$index, $$plusargs ($$seconds s, $(SIM_DIR)/run$$index.log)"; failed=$$((failed + 1)); fi; \
 	done < $(SIM_DIR)/runs.txt; \
-	echo "$$((index - failed)) passed, $$failed failed"; test $$failed -eq 0 && test $$index -gt 0
+	echo "$$((started - failed)) passed, $$failed failed"; test $$failed -eq 0 && test $$started -gt 0
 endef
 SIM_MODELS_PY := ["sim/scu_memory_activity.sv", "sim/fakeram_256x64.v", "sim/fakeram7_256x256.v", "sim/ICGx1_ASAP7_75t_R.v"]
 
