@@ -35,6 +35,10 @@ include formal/formal.mk
 all: synth
 
 # SIMULATION
+# Positions in the bench's list of runs, 1 for the first, or empty for every
+# run
+SIM_RUNS ?=
+
 sim:
 	$(run_simulation)
 
