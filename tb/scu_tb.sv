@@ -111,6 +111,7 @@ module scu_tb;
   real   hclk_period_ns = 2.5;
   int    max_errors = 10;
   int    errors = 0;
+  bit    chain_hold = 1'b0;           // idle cycles keep the last beat's tag and data
 
   // SHARED STATE
   bit          case_abort = 1'b0;     // a core reset ended the case in flight
@@ -694,12 +695,25 @@ module scu_tb;
   longint last_beat_cycle = -1000;
 
   // Drives one chain cycle. Idle cycles carry random tag and data, which the
-  // macro must ignore.
+  // macro must ignore, or with chain_hold keep those of the last beat, as
+  // the east register of a west neighbour does. The idle draws are made in
+  // both modes, so that holding changes no other stimulus of the run.
   task automatic chain_cycle(input bit valid, input logic [7:0] tag, input logic [63:0] data);
+    logic [7:0]  idle_tag;
+    logic [63:0] idle_data;
     @(negedge clk);
     cin_valid <= valid;
-    cin_tag <= valid ? tag : 8'($urandom());
-    cin_data <= valid ? data : {$urandom(), $urandom()};
+    if (valid) begin
+      cin_tag <= tag;
+      cin_data <= data;
+    end else begin
+      idle_tag = 8'($urandom());
+      idle_data = {$urandom(), $urandom()};
+      if (!chain_hold) begin
+        cin_tag <= idle_tag;
+        cin_data <= idle_data;
+      end
+    end
     if (valid && tag[7:5] == 3'd0)
       last_header_cycle = clk_cycles;
     if (valid && tag[7:5] == 3'd5)
@@ -957,6 +971,8 @@ module scu_tb;
   real    idle_start_ns;
   real    idle_end_ns;
   bit     idle_seen;
+  logic [71:0] chain_last = '0;
+  int     idle_chain_moves = 0;       // edges of the idle window whose chain tag or data moved with no beat
 
   // CASE SERVICE
   int    case_request = 0;            // 1 load, 2 play
@@ -2614,8 +2630,12 @@ module scu_tb;
     $display("FIGURE load_end_ns %0.1f", result_ns[tile_first_result[tile_count - 1]]);
     if (!idle_seen)
       fail("workload: no idle stretch");
-    else
+    else begin
       activity.expect_quiet(idle_start_ns, idle_end_ns, "workload idle window");
+      if (idle_chain_moves != 0)
+        fail($sformatf("workload: cin_tag or cin_data moved without a beat at %0d edges of the idle window",
+                       idle_chain_moves));
+    end
     if (worst > 32.0)
       fail($sformatf("workload: pair_interval_cycles %0.2f exceeds 32.0", worst));
   endtask
@@ -2862,6 +2882,11 @@ module scu_tb;
     note($sformatf("test %s, seed %0d, clk %0.3f ns, hclk %0.3f ns", test_name, seed, clk_period_ns, hclk_period_ns));
     split_tests();
 
+    // The workload's power windows need a chain held between beats
+    foreach (tests[index])
+      if (tests[index] == "workload")
+        chain_hold = 1'b1;
+
     // Power-on resets 10 ps after time 0, both together at the minimum
     // length. Asserted at time 0 from a random start that already holds the
     // pins low, they were no edge, and the synchronizers kept their random
@@ -2961,6 +2986,16 @@ module scu_tb;
       $display("BENCH FAIL: %0d errors", errors);
     end
     $finish;
+  end
+
+  // CHAIN PINS IN THE IDLE WINDOW
+  // Placed after every other process, because a process declared earlier
+  // would move the random seeds of those below it in the simulator.
+  always @(posedge clk) begin
+    if (idle_seen && idle_end_ns < idle_start_ns && $realtime >= idle_start_ns && cin_valid !== 1'b1
+        && {cin_tag, cin_data} !== chain_last)
+      idle_chain_moves <= idle_chain_moves + 1;
+    chain_last <= {cin_tag, cin_data};
   end
 
 endmodule
