@@ -180,14 +180,14 @@ Open or weak, none of which a sign-off check judges:
 - The power report counts two thirds of the logic cells by connection, since
   synthesis names them by number, so a cell at the border of two units may
   count in the neighbour.
-- The power report's idle window has no beat on the chain, but the bench
-  drives a random `cin_tag` and `cin_data` on every idle cycle. Their 72
-  input buffers, the 234 hold buffers behind them and the D pins of the
-  west chain registers took 0.194 mW of the 0.744 mW at TT in release 1.3
-  (2.47% of full load with the chain held, against 3.34%). A copy whose west neighbour or
-  source holds the chain does not see this. The bench is held, so this
-  stays a bench fault (run record "Idle activity of the port and hold
-  buffers").
+- The power report handed off with release 2.0 took its idle window from a
+  workload run that drove a random `cin_tag` and `cin_data` on every idle
+  cycle, which a copy whose west neighbour holds the chain does not see (run
+  record "Idle activity of the port and hold buffers"). The workload run now
+  holds both between beats. On release 2.0's routed netlist and SPEF the
+  idle window then takes 0.698 mW of standard-cell power at TT and 1.088 mW
+  at SS, against the report's 0.874 and 1.226 mW (4.46% and 8.25% of full
+  load, against 5.59% and 9.30%), and only the clock network toggles in it.
 - The spare-cell ECO's scripts were last used for release 1.2's ReLU, and
   rerun with their new targets on a rebuild of release 1.2's base (record
   "Release 1.3"). A new change goes in `eco/NAME` as patches of the frozen
