@@ -16,9 +16,9 @@ scu,exceptions,18
 scu,hold_slack_ns,0.014443
 scu,max_delays_ns,13.369
 scu,period_ns,0.869
-scu,power_mw,82.9119
+scu,power_mw,82.9014
 scu,setup_slack_ns,0.027731
-scu,standard_cell_power_mw,14.0312
+scu,standard_cell_power_mw,14.0207
 scu,synth_cells,50688
 scu,timed_endpoints,48332
 scu,wire_length_um,413574
