@@ -8,8 +8,10 @@ rows R20 to R22 from a reading of the signed-off layout and its documents,
 rows R23 to R27 from a reading of the plan for the 1.15 GHz grade, and rows
 R28 to R33 from two readings of the plan for release 1.2 (spare cells and the
 fused ReLU as a metal-only ECO), rows R34 to R41 from a reading of the
-plan for release 1.4 (register-bank clock gates), and rows R42 to R47 from a
-reading of the plan for release 2.0 (area recovery in a smaller outline).
+plan for release 1.4 (register-bank clock gates), rows R42 to R47 from a
+reading of the plan for release 2.0 (area recovery in a smaller outline), and
+rows R48 to R53 from a reading of the plan for release 2.1 (the bench's
+release).
 Each row gives the failing case, its severity, the fix now in the plan or the
 reason for none, and the test or run that covers it. The status is the result of
 the named runs at the commit of the last whole sign-off run in runs/.
@@ -585,4 +587,67 @@ the named runs at the commit of the last whole sign-off run in runs/.
      - 129.60 x 241.92 um, 15 and 28 pitches.
      - `make check-floorplan` (outline on the 8.64 um grid in both
        directions); `make lef-pins`, 73 of 73.
+     - passed
+   * - R48
+     - Sign-off's bench may not reach inside the design and sees clocks only
+       through the SRAM models, so it can judge 2 of the 28 gates. One bench
+       serves the RTL and both netlists, so a name that a netlist lacks
+       would stop that build. A result gate held open changes no port, SRAM
+       access or result.
+     - serious
+     - `make gate-check`, beside the bench, compares every gate cell's
+       passed edges with the interface specification's gate tables, which
+       now hold the 18 bank gates as offsets from the result edge and the
+       accumulator accesses. It runs on the RTL in CI and on the
+       synthesized and final netlists in `make signoff`.
+     - `make gate-check` on the RTL and both netlists: 28 gates, 12 runs;
+       `make gate-check-fail`, 9 of 9 bad inputs caught.
+     - passed
+   * - R49
+     - The faults first planned could not fail the bench. No register behind
+       a bank gate has a reset, and a gate held open reloads the same value.
+     - serious
+     - Three `[[fault]]` entries whose command is the gate check: the
+       slices' result gates held open, `u_engine.u_gate_group` held open,
+       and the result gates without their reset term.
+     - Sign-off's faults check on the release build; the bench passes on
+       each patched copy.
+     - passed
+   * - R50
+     - The plan named the weight bank's address mutant as a survivor. It
+       survived on releases 1.0 to 1.3 only.
+     - moderate
+     - The survivors are taken from release 2.0's mutant table: `u_pair1`'s
+       read register bit 44, the gather's idle test before `last_block`,
+       and slice 1's entry-1 voxel bit 2.
+     - Sign-off's mutants on the new bench against release 2.0's table.
+     - passed
+   * - R51
+     - The proofs were out of reach as worded. `queue_count` below 2 is
+       false for the scatter unit alone, the SRAM models call a package
+       that the formal tools cannot read, and the entry-1 proof had no
+       undecided outcome.
+     - moderate
+     - Four safety properties on cuts, by PDR outside CI, each with a broken
+       variant that must fail. Entry 1 in two steps. A time-out or an
+       unknown result fails the target as undecided.
+     - `make proofs`, 4 passed; `make proofs-fail`, 4 of 4 broken variants
+       fail (run record "Proofs of the surviving mutants").
+     - passed
+   * - R52
+     - The bench already has twelve runs, and CI had 127 s of its 20 minutes
+       left at release 2.0.
+     - moderate
+     - The activity run holds the chain between beats within its own run.
+       No run is added, and each run's time is given before and after.
+     - Sign-off's bench time; CI on a clean clone with its time (run record
+       "Release 2.1").
+     - passed
+   * - R53
+     - With no mutant every run must pass, so a case that fails on the
+       frozen RTL cannot stay in the bench as a listed miss.
+     - moderate
+     - Such a case runs as a project check outside the bench's runs, with
+       its own row in `signoff/pending`. None failed on the frozen RTL.
+     - `signoff run --release` on the release build: nothing pending.
      - passed
