@@ -115,6 +115,10 @@ Closed, each with the run named above:
   buffers by class, each clock gate's open rate in the workload, the
   regions' utilization and the units' slack, and each SRAM's clock against
   the registers that talk to it;
+- the clock gate check of all 28 gates against the interface specification
+  on the RTL and both netlists, with sign-off faults that it catches and the
+  bench does not, the proofs of the three surviving mutants, and the
+  project's proof of the final netlist against the RTL;
 - every row of the design review table.
 
 Open or weak, none of which a sign-off check judges:
@@ -123,16 +127,17 @@ Open or weak, none of which a sign-off check judges:
   fewest accepted, still give 54,981 at 943 ps (run record "First synthesis
   and the column count").
 - The slice rate is exactly at its limit of 32.0, so any bubble would fail it.
-- The bench is held as it stands in release 1.3. Its workload never fills a
-  slice's second result queue entry, so the branch that moves that entry
-  into the first (rtl/scu_scatter.sv line 76) is never taken, and a stuck
-  bit of that entry's voxel survives as a new mutant (run record "Release
-  1.4"). No input sequence fills it either: `make proofs` proves that the
-  entry never loads outside a core reset. A gate's `rst` term or an enable
-  held open changes power alone, so the bench cannot see it either. Their
-  tests wait for the bench's release from the lock.
-- Idle power is 5.59% of full load at TT (9.30% at SS), against 3.34% in
-  release 1.3. The tree takes 0.459 mW of the 0.874 mW idle at TT, 0.246 mW
+- Queue entry 1 of each slice's result queue at the scatter unit never
+  loads outside a core reset. `make proofs` proves it in two steps, so no
+  bench run can fill it and the branch that moves it into entry 0
+  (rtl/scu_scatter.sv line 76) is never taken. Its 804 registers, four gates
+  and 1,597 cells of move multiplexers in the synthesized netlist are dead
+  logic (`make queue-entry-cells`), an area finding for the next RTL
+  release. The RTL is frozen, so they and the `queue_overflow` assertion
+  stay.
+- Idle power is 4.46% of full load at TT (8.25% at SS) with the chain held
+  between beats, against 3.34% in release 1.3. The tree takes 0.459 mW of
+  the 0.698 mW idle at TT, 0.246 mW
   of it in the buffers above the gates, which run while the 18 bank gates
   are stopped (`make clock-power`). Clocking each bank gate from its unit
   gate's output took 0.139 mW out at the tree stage for 35 ps more
@@ -146,10 +151,14 @@ Open or weak, none of which a sign-off check judges:
   record "Proofs of the surviving mutants"). The readers of the mutated
   registers are read from the RTL, not proved. Sign-off does not read these
   proofs and still counts the three as survivors.
-- The bench sees only the two unit gates that clock SRAMs. The other eight
-  were compared with the specification by a probe of the RTL outside the
-  bench. The 18 bank gates are seen only through the values their banks
-  load.
+- The bench sees only the two unit gates that clock SRAMs. The clock gate
+  check beside it judges all 28 against the interface specification, but
+  its runs never put a second result into a queue, so the rows of the
+  entry-1 gates and the head's move in the entry-0 rows are judged on the
+  edges of a core reset alone. The check reads "a header in the cycle in
+  which compute finishes is dropped" as the bench and the model do, which
+  accept a header sampled on the compute-done edge (run record "Release
+  2.1").
 - The drop takes 2.5% of the 3% limit for the macro and leaves the
   accelerator 0.5%, and rests on the bump grid that the integration notes
   require. The estimate with the SRAMs scaled to 1.15 GHz is 2.33% on VDD,
