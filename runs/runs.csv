@@ -65,3 +65,5 @@ grt,release_2_0,01f0664,0.0141,0.0,0.0160,0,,,
 final,release_2_0,01f0664,0.0210,0.0,0.0152,0,0,19826,
 signoff,release_2_0-1,01f0664,0.0277,0.0,0.0144,0,0,19826,56878
 signoff,release_2_0-release,cf404bd,0.0277,0.0,0.0144,0,0,19826,56878
+signoff,release_2_1-1,66c1bb5,0.0277,0.0,0.0144,0,0,19826,56878
+signoff,release_2_1-release,f0f453b,0.0277,0.0,0.0144,0,0,19826,56878

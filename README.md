@@ -27,44 +27,56 @@ in the workload window (release 1.4: 15.41 mW). It is signed off by
 `signoff/scu.toml`, and its abstract keeps release 1.2's pins in name, edge,
 order, layer and size (run record "Release 2.0").
 
+Release 2.1 signs off the same RTL and layout again with the bench released
+from the lock. The bench's activity run holds the chain between beats, a
+check beside the bench judges all 28 clock gates against the interface
+specification on the RTL and both netlists, proofs on cuts of the RTL show
+the three surviving mutants equivalent, and `make signoff` proves the final
+netlist against the RTL (run record "Release 2.1").
+
 ## Targets
 
-Every figure of release 2.0 comes from the run named beside it on the working
-build of the release commit (run record "Release 2.0"): sign-off figures from
-`signoff run signoff/scu.toml`, the project's checks from `make
-signoff-checks`, `make lef-release`, `make spare-report` and `make
-hold-report`, and the bench's from sign-off's bench and `make seeds`.
-Release 1.4's figures are those of its release build of commit 6bed4a5 (run
-record "Release 1.4"). Power and drop are given at 1.15 GHz.
+Release 2.1 is release 2.0's layout signed off again with the bench released
+from the lock. Every figure of release 2.1 comes from the run named beside
+it on the release build of its commit (run record "Release 2.1"): sign-off
+figures from `signoff run signoff/scu.toml` inside `make signoff`, the
+project's checks from `make signoff-checks`, `make lef-release`, `make
+spare-report`, `make hold-report` and `make equiv-final`, and the bench's
+from sign-off's bench, `make gate-check` and `make seeds`. Release 2.0's
+figures are those of its release build of commit cf404bd (run record
+"Release 2.0"). Power and drop are given at 1.15 GHz.
 
-| target | limit | release 2.0 | release 1.4 | run |
+| target | limit | release 2.1 | release 2.0 | run |
 |---|---|---|---|---|
 | core clock at SS, functional mode | 869 ps (goal on `period_ns`) | 869 ps | 869 ps | sign-off, goals |
-| die area | <= 31,353 um2 (goal), <= 35,832 um2 (limit) | 31,353 um2 (129.60 x 241.92 um) | 35,832 um2 (138.24 x 259.20 um) | sign-off, goals |
-| utilization | 60.9% at the floorplan (departure from the requirements' 54%, below) | 60.9% at the floorplan check, 65.3% routed | 53.2%, 56.9% | `make check-floorplan`, `make cell-mix` |
-| standard cells at TT, workload window | <= 15.87 mW | 15.65 mW | 15.41 mW | power report |
-| sign-off's `power_mw - macro_power_mw` | <= 18.315 mW | 14.03 mW | 13.83 mW | sign-off, goals |
-| setup at SS, functional mode | slack >= 0 | +27.7 ps | +34.9 ps | sign-off |
-| hold at SS / FF | slack >= 0 | +34.4 / +14.4 ps | +32.7 / +13.7 ps | sign-off |
-| clock insertion delay at SS | <= 350 ps | 276.2 ps at the latest sink, `clk` (94.7 ps, `hclk`) | 275.4 ps (107.9 ps) | `make clock-report`, extracted |
-| clock skew at SS, every sink | <= 80 ps | 40.8 ps over 11,402 sinks, `clk` (3.1 ps, `hclk`) | 31.1 ps (1.2 ps) | `make clock-report`, extracted |
+| die area | <= 31,353 um2 (goal), <= 35,832 um2 (limit) | 31,353 um2 (129.60 x 241.92 um) | the same | sign-off, goals |
+| utilization | 60.9% at the floorplan (departure from the requirements' 54%, below) | 60.9% at the floorplan check, 65.3% routed | the same | `make check-floorplan`, `make cell-mix` |
+| standard cells at TT, workload window | <= 15.87 mW | 15.65 mW | 15.65 mW | power report |
+| sign-off's `power_mw - macro_power_mw` | <= 18.315 mW | 14.02 mW | 14.03 mW | sign-off, goals |
+| setup at SS, functional mode | slack >= 0 | +27.7 ps | +27.7 ps | sign-off |
+| hold at SS / FF | slack >= 0 | +34.4 / +14.4 ps | the same | sign-off |
+| clock insertion delay at SS | <= 350 ps | 276.2 ps at the latest sink, `clk` (94.7 ps, `hclk`) | the same | `make clock-report`, extracted |
+| clock skew at SS, every sink | <= 80 ps | 40.8 ps over 11,402 sinks, `clk` (3.1 ps, `hclk`) | the same | `make clock-report`, extracted |
 | port budgets: chain, results, AHB-Lite | 330, 425, 1,250 ps | met | met | sign-off (sdc, slack) |
 | `hclk` and scan shift | 400 MHz, 100 MHz | met | met | sign-off |
-| SLVT share of cells | <= 25% | 7.0% (3,970 of 56,878) | 6.1% (3,462 of 56,558) | `make cell-mix` |
-| abstract | release 1.2's pin names, edges, order, layers and sizes, and its straps' layers, widths and pitch | kept; outline and positions new | equal to release 1.2's in every section | `make lef-release` |
+| SLVT share of cells | <= 25% | 7.0% (3,970 of 56,878) | the same | `make cell-mix` |
+| abstract | release 1.2's pin names, edges, order, layers and sizes, and its straps' layers, widths and pitch | kept; outline and positions those of release 2.0 | kept; outline and positions new | `make lef-release` |
 | east pins at their west partners' offsets | every pair | 73 of 73 | 73 of 73 | `make lef-pins` |
-| standard-cell idle power against full load | <= 15% | 5.59% at TT (9.30% at SS) | 6.05% (9.5%) | `make idle-power`, power report |
-| static IR drop per rail | <= 3%, macro's share 2.5% | VDD 2.15%, VSS 2.02% at the limits' SRAM figures; 2.33% and 2.19% scaled to 1.15 GHz | 2.25%, 1.96%; 2.44%, 2.12% | sign-off; `make drop-estimate` |
-| chain paths of two abutted copies, views against flat | within 10 ps, with 100 ps of neighbour skew | 1.0 ps at most over 876 paths; setup +92.5 ps at SS (100 ps early), hold +61.4 ps at FF (100 ps late) | 0.7 ps; +82.1 ps, +60.7 ps | `make pair-timing` |
+| standard-cell idle power against full load | <= 15% | 4.46% at TT (8.25% at SS), the chain held between beats | 5.59% (9.30%), the chain random | `make idle-power`, power report |
+| static IR drop per rail | <= 3%, macro's share 2.5% | VDD 2.15%, VSS 2.02% at the limits' SRAM figures; 2.33% and 2.19% scaled to 1.15 GHz | the same | sign-off; `make drop-estimate` |
+| chain paths of two abutted copies, views against flat | within 10 ps, with 100 ps of neighbour skew | 1.0 ps at most over 876 paths; setup +92.5 ps at SS (100 ps early), hold +61.4 ps at FF (100 ps late) | the same | `make pair-timing` |
 | slice rate (`pair_interval_cycles`) | <= 32.0 | 32.00 | 32.00 | bench, workload run |
+| clock gates against the interface specification | every gate, every run | 28 of 28 in 12 runs on the RTL, the synthesized and the final netlist | 2 of 28, through the SRAM models | `make gate-check`, `make gate-check-synth`, `make gate-check-netlist` |
+| sign-off faults | each caught | 3 of 3 by the clock gate check; the bench passes on each | none listed | sign-off (faults) |
 | coverage | 90% of lines and branches | 99.3% of lines, 99.4% of branches | the same | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | the same | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; the three survivors proved equivalent | 28 of 30, 19 of 20; survivors argued by hand | sign-off; `make proofs` |
 | bench runs at many seeds | every run passes | 480 of 480 (12 runs, seeds 1 to 20, both simulators) | 480 of 480 | `make seeds` |
+| final netlist against the RTL, the project's proof | equivalent | 1,391 of 1,391 compare points | not run (sign-off's check against the synthesized netlist) | `make equiv-final` |
 | scan shift, four-state reset | pass | 9 chains; RTL and routed netlist | the same | `make scan-shift`, `make reset-x` |
 | spare cells | the plan of release 1.2, flops on unit gates | 608, on the chains and the unit gates' clocks, inputs tied | 608 | `make spare-report` |
-| hold buffers | no limit | 1,709: scan shift 485, SRAM inputs 73, ports 644, functional 507 | 1,577, 446 on scan shift | `make hold-report` |
-| cells | about 50,000 planned | 50,688 synthesized; 56,878 placed, 608 of them spares | 50,688; 56,558 | sign-off (size); `make cell-mix` |
-| wire | no limit | 413,570 um | 391,043 um | sign-off |
+| hold buffers | no limit | 1,709: scan shift 485, SRAM inputs 73, ports 644, functional 507 | the same | `make hold-report` |
+| cells | about 50,000 planned | 50,688 synthesized; 56,878 placed, 608 of them spares | the same | sign-off (size); `make cell-mix` |
+| wire | no limit | 413,570 um | 413,570 um | sign-off |
 
 The floorplan check's starting utilization is 60.9%, above the requirements'
 54%, which release 1.0's outline met. The smaller outline recovers the area
@@ -189,14 +201,14 @@ Open or weak, none of which a sign-off check judges:
 - The power report counts two thirds of the logic cells by connection, since
   synthesis names them by number, so a cell at the border of two units may
   count in the neighbour.
-- The power report handed off with release 2.0 took its idle window from a
-  workload run that drove a random `cin_tag` and `cin_data` on every idle
-  cycle, which a copy whose west neighbour holds the chain does not see (run
-  record "Idle activity of the port and hold buffers"). The workload run now
-  holds both between beats. On release 2.0's routed netlist and SPEF the
-  idle window then takes 0.698 mW of standard-cell power at TT and 1.088 mW
-  at SS, against the report's 0.874 and 1.226 mW (4.46% and 8.25% of full
-  load, against 5.59% and 9.30%), and only the clock network toggles in it.
+- The power report of release 2.0 took its idle window from a workload run
+  that drove a random `cin_tag` and `cin_data` on every idle cycle, which a
+  copy whose west neighbour holds the chain does not see (run record "Idle
+  activity of the port and hold buffers"). Release 2.1's workload run holds
+  both between beats, and its power report gives 0.698 mW of standard-cell
+  power idle at TT and 1.088 mW at SS on the same layout, against 0.874 and
+  1.226 mW (4.46% and 8.25% of full load, against 5.59% and 9.30%). Only
+  the clock network toggles in that window.
 - The spare-cell ECO's scripts were last used for release 1.2's ReLU, and
   rerun with their new targets on a rebuild of release 1.2's base (record
   "Release 1.3"). A new change goes in `eco/NAME` as patches of the frozen
@@ -209,6 +221,34 @@ Open or weak, none of which a sign-off check judges:
 
 Each release is named by its commit. A tag is stated only where a fresh clone
 of this repository shows it.
+
+Release 2.1 is commit f0f453b, release 2.0's RTL and layout signed off
+again with the bench released from the lock (run record "Release 2.1").
+From a fresh clone of it, `make signoff` passed in 43 minutes (2,599 s) on 8
+threads, with the routed DEF byte for byte release 2.0's, and `signoff run
+signoff/scu.toml --release` then ended in SIGNOFF PASS with nothing pending.
+Changed from 2.0: the activity run holds `cin_tag` and `cin_data` between
+beats, the interface specification lists the 18 bank gates, the clock gate
+check runs on the RTL in CI and on both netlists in `make signoff`, three
+sign-off faults show it catching what the bench passes, `make proofs` proves
+the three surviving mutants equivalent and the second queue entry dead, and
+`make signoff` proves the final netlist against the RTL. The layout, the
+abstract and the timing views are release 2.0's, and the power report gives
+the idle window with the chain held. Release 2.0 stays buildable from its
+commit. Open at the release, with the reason for each:
+
+- The SRAMs have typical-only timing views and no layout, because the kit
+  has none: SRAM paths at SS and FF, their power and the drop are estimates,
+  and DRC and LVS take them as black boxes.
+- The DRC deck ran on 65 of the die's 325 windows, the sample that sign-off
+  draws.
+- The second entry of each scatter queue is dead logic (804 registers and
+  four gates), kept because the RTL is frozen. It is a finding for the next
+  RTL release.
+- Sign-off does not read the project's proofs, so it still counts three
+  mutant survivors.
+- The clock gate check's entry-1 rows are judged on reset edges alone,
+  because no input reaches them.
 
 Release 2.0 is commit cf404bd, the RTL of release 1.4 in an outline of
 129.60 x 241.92 um (run record "Release 2.0"). From a fresh clone of it,
@@ -333,7 +373,8 @@ synthesized and the routed netlist, and compares the abstract with release
 1.2's. It builds one layout from release
 1.3 on. It took 47 minutes on 8 threads for release 1.3 (commit 249001f) and
 45 minutes (2,695 s) for release 1.4 (commit 6bed4a5) and 41 minutes (2,454 s)
-for release 2.0 (commit cf404bd) on this machine, where release 1.2's built two and took 57 (22 for release 1.0,
+for release 2.0 (commit cf404bd) and 43 minutes (2,599 s) for release 2.1 (commit
+f0f453b) on this machine, where release 1.2's built two and took 57 (22 for release 1.0,
 31 for release 1.1). `signoff run
 signoff/scu.toml --release` then applies the release bars.
 
