@@ -390,7 +390,9 @@ its library and structure records. The power report differs in the lines
 of the idle window and in the workload window's fourth decimal.
 `signoff run signoff/scu.toml --release` on that build then gave SIGNOFF
 PASS with nothing pending, goals 5 of 5, faults 3 of 3 and record 25 of 25
-(1,387 s). CI_RESULT
+(1,387 s). CI (`.ci/run`, `make ci`) on a clean clone of 05cb355 with an empty HOME
+passed, 7 of 7 steps with the clock gate check, in 932 s (15.5 min), run
+alone.
 
 Not run or still open
 ---------------------

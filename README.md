@@ -387,6 +387,10 @@ the surviving mutants"). Both take under 20 s and are not part of CI.
 simulators, `SEED_JOBS` cores at a time, and writes `build/seeds/table.tsv`.
 It took under 4 minutes on 6 cores and is not part of CI.
 
+CI took 932 s (15.5 min, 7 steps) on a clean clone of release 2.1's
+records (commit 05cb355) with an empty HOME, against the requirements'
+aim of 20 minutes.
+
 ## Tools
 
 The project needs the `signoff` command, OpenROAD-flow-scripts with the
