@@ -23,13 +23,12 @@ module scu_scatter #(
   output logic                       busy
 );
 
-  // Result queue, two entries for each slice, entry 0 the oldest
-  logic [3:0][1:0]                   queue_count;
-  logic [3:0][1:0][8:0]              queue_voxel;
-  logic [3:0][1:0][COLS*32-1:0]      queue_values;
+  // Result queue, one entry for each slice
+  logic [3:0]                        queue_full;
+  logic [3:0][8:0]                   queue_voxel;
+  logic [3:0][COLS*32-1:0]           queue_values;
   logic [3:0]                        dequeue;
-  logic [3:0][1:0]                   queue_load;
-  logic [3:0][1:0]                   queue_clk;
+  logic [3:0]                        queue_clk;
 
   // Read and write slots alternate, a write slot when set
   logic                              write_slot;
@@ -50,46 +49,33 @@ module scu_scatter #(
   logic [1:0]                        sum_clk;
 
   // RESULT QUEUE
+  // The slices retire at least eight edges apart and each bank grants a slice
+  // in every write slot, so a slice's next result never finds its entry
+  // still full unless the head leaves on that edge.
   for (genvar slice = 0; slice < 4; slice++) begin : g_queue
     always_ff @(posedge clk)
       if (rst)
-        queue_count[slice] <= 2'd0;
+        queue_full[slice] <= 1'b0;
       else
-        queue_count[slice] <= queue_count[slice] + {1'b0, result_valid[slice]} - {1'b0, dequeue[slice]};
+        queue_full[slice] <= result_valid[slice] | (queue_full[slice] & ~dequeue[slice]);
 
-    // Each entry loads once a pair at most, on a gate of its own that is
-    // open through a reset, as the unit's gate is.
-    assign queue_load[slice][0] = dequeue[slice] & queue_count[slice] == 2'd2
-                                | result_valid[slice] & (queue_count[slice] == 2'd0 | dequeue[slice]);
-    assign queue_load[slice][1] = result_valid[slice] & (queue_count[slice] - {1'b0, dequeue[slice]} == 2'd1);
+    // The entry loads once a pair, on a gate of its own that is open through
+    // a reset, as the unit's gate is.
+    scu_clock_gate u_entry_gate (
+      .clk         (root_clk),
+      .enable      (rst | (clock_enable & result_valid[slice])),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clk[slice])
+    );
 
-    for (genvar entry = 0; entry < 2; entry++) begin : g_entry_gate
-      scu_clock_gate u_entry_gate (
-        .clk         (root_clk),
-        .enable      (rst | (clock_enable & queue_load[slice][entry])),
-        .test_enable (scan_en),
-        .gated_clk   (queue_clk[slice][entry])
-      );
+    always_ff @(posedge queue_clk[slice]) begin
+      queue_voxel[slice]  <= result_voxel[slice];
+      queue_values[slice] <= result_values[slice];
     end
 
-    always_ff @(posedge queue_clk[slice][0])
-      if (dequeue[slice] & queue_count[slice] == 2'd2) begin
-        queue_voxel[slice][0]  <= queue_voxel[slice][1];
-        queue_values[slice][0] <= queue_values[slice][1];
-      end
-      else begin
-        queue_voxel[slice][0]  <= result_voxel[slice];
-        queue_values[slice][0] <= result_values[slice];
-      end
-
-    always_ff @(posedge queue_clk[slice][1]) begin
-      queue_voxel[slice][1]  <= result_voxel[slice];
-      queue_values[slice][1] <= result_values[slice];
-    end
-
-    // Four results to one bank every eight cycles leave no margin at C = 8.
+    // A result that finds the entry full while its head stays
     queue_overflow : assert property (@(posedge clk) disable iff (rst)
-      !(result_valid[slice] & queue_count[slice] == 2'd2 & ~dequeue[slice]));
+      !(result_valid[slice] & queue_full[slice] & ~dequeue[slice]));
   end
 
   // SLOTS
@@ -102,7 +88,7 @@ module scu_scatter #(
   // BANK PIPELINES
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar slice = 0; slice < 4; slice++) begin : g_candidate
-      assign candidate[bank][slice] = queue_count[slice] != 2'd0 & queue_voxel[slice][0][0] == bank;
+      assign candidate[bank][slice] = queue_full[slice] & queue_voxel[slice][0] == bank;
     end
 
     // Lowest slice first
@@ -121,8 +107,8 @@ module scu_scatter #(
       granted_values[bank] = '0;
       for (int slice = 0; slice < 4; slice++)
         if (grant[bank][slice]) begin
-          granted_row[bank]    = granted_row[bank] | queue_voxel[slice][0][8:1];
-          granted_values[bank] = granted_values[bank] | queue_values[slice][0];
+          granted_row[bank]    = granted_row[bank] | queue_voxel[slice][8:1];
+          granted_values[bank] = granted_values[bank] | queue_values[slice];
         end
     end
 
@@ -206,7 +192,7 @@ module scu_scatter #(
       else if (write_slot & |candidate[bank]) begin
         for (int slice = 0; slice < 4; slice++)
           if (grant[bank][slice])
-            acc_addr[bank] <= queue_voxel[slice][0][8:1];
+            acc_addr[bank] <= queue_voxel[slice][8:1];
       end
       else if (~write_slot & add_valid[bank])
         acc_addr[bank] <= add_row[bank];
@@ -218,6 +204,6 @@ module scu_scatter #(
     for (int slice = 0; slice < 4; slice++)
       dequeue[slice] = grant[0][slice] | grant[1][slice];
 
-  assign busy = (|queue_count) | (|issue_valid) | (|add_valid) | (|acc_ce);
+  assign busy = (|queue_full) | (|issue_valid) | (|add_valid) | (|acc_ce);
 
 endmodule
