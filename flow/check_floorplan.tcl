@@ -134,9 +134,11 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr { 100.0 * ($synthesized_area + $macro_area) / $core_area }]
 set placed_utilization [expr { 100.0 * $placed_area / $core_area }]
-# The outline of 129.60 x 241.92 um starts at 60.9%, above the 54% that the
-# first outline met, to recover the area that 54% left unused.
-set start_utilization 60.9
+# The outline of 129.60 x 241.92 um started at 60.9% in release 2.0, above
+# the 54% that the first outline met, to recover the area that 54% left
+# unused. Release 2.2's single queue entry keeps the outline and starts at
+# (6,954 + 11,204) / 30,382 = 59.8% (architecture plan, release 2.2).
+set start_utilization 59.8
 if { $stage eq "floorplan" } {
   verdict [expr { abs($utilization - $start_utilization) <= 1.0 }] utilization \
     [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), %.1f%% +- 1 asked; %.1f%% needs a core of %.0f um2" \

@@ -27,6 +27,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 #   cells 7,301 um2 + macros 11,204 um2 = 18,505 um2 at synthesis size
 #   die 15 x 8.64 = 129.60 um by 28 x 8.64 = 241.92 um, 31,353 um2
 #   core 127.87 x 237.60 um = 30,382 um2, 60.9% at the floorplan
+# Release 2.2 keeps the outline; its single queue entry leaves cells of
+# 6,954 um2, 59.8% at the floorplan.
 # The columns and the accumulators keep their size, so the lower outline
 # takes its height from the south band alone (47.6 um of core) and the
 # narrower one its width from the gap between the accumulators (16.0 um
