@@ -3,26 +3,42 @@
 # times what the tree gets on M5, and the builder would then add levels.
 set_wire_rc -clock -layer M5
 
-# UNIT CLOCK GATES AT THE FIRST BRANCH
+# CLOCK GATES AT THE FIRST BRANCH
 # Placement leaves each gate at the centre of its own registers. Every gate
-# is moved to the centre of all core clock sinks, where the trunk from the
-# clk pin first branches, so that the whole tree of a unit lies behind its
-# gate and the gated branches start level.
+# on clk is moved to the centre of all core clock sinks, where the trunk from
+# the clk pin first branches, so that the whole tree of a unit lies behind its
+# gate and the gated branches start level. A bank gate below a unit gate
+# counts its own registers in that centre and goes beside its unit gate, so
+# that the unit gate reaches it over a short net and the bank's tree also
+# starts from the centre.
 set block [ord::get_db_block]
 set root_net [[$block findBTerm clk] getNet]
 set gates {}
+set nested [dict create]
 set sinks {}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
-  if { [string match ICG* [[$inst getMaster] getName]] } {
-    lappend gates $inst
-    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-      if { [$load isInputSignal] } {
-        lappend sinks [$load getInst]
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    lappend sinks $inst
+    continue
+  }
+  lappend gates $inst
+  dict set nested $inst {}
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    set sink [$load getInst]
+    if { ![string match ICG* [[$sink getMaster] getName]] } {
+      lappend sinks $sink
+      continue
+    }
+    dict lappend nested $inst $sink
+    foreach bank_load [[[$sink findITerm GCLK] getNet] getITerms] {
+      if { [$bank_load isInputSignal] } {
+        lappend sinks [$bank_load getInst]
       }
     }
-  } else {
-    lappend sinks $inst
   }
 }
 if { [llength $gates] == 0 || [llength $sinks] == 0 } {
@@ -39,17 +55,30 @@ set sink_count [llength $sinks]
 set centre_x [expr { round($sink_x / $sink_count) }]
 set centre_y [expr { round($sink_y / $sink_count) }]
 
+# Unit gates in two columns 3 um apart, a row each, and the bank gates of
+# each unit in the row of their unit gate and the rows beside it, outward.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set step [ord::microns_to_dbu 1.5]
 set index 0
+set nested_count 0
 foreach gate $gates {
-  set column [expr { $index % 2 }]
+  set side [expr { $index % 2 == 0 ? -1 : 1 }]
   set row [expr { $index / 2 }]
-  set x [expr { $centre_x + ($column == 0 ? -1 : 1) * 1500 }]
+  set x [expr { $centre_x + $side * $step }]
   set y [expr { $centre_y + ($row - [llength $gates] / 4) * $row_height }]
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+  set bank_index 0
+  foreach bank [dict get $nested $gate] {
+    set column [expr { 1 + $bank_index / 3 }]
+    set offset [lindex {0 1 -1} [expr { $bank_index % 3 }]]
+    $bank setLocation [expr { $x + $side * $column * $step }] [expr { $y + $offset * $row_height }]
+    $bank setPlacementStatus PLACED
+    incr bank_index
+    incr nested_count
+  }
   incr index
 }
-utl::info FLW 931 [format "Moved %d clock gates to %.2f %.2f um." [llength $gates] \
-  [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
+utl::info FLW 931 [format "Moved %d clock gates and %d bank gates below them to %.2f %.2f um, %d sinks." \
+  [llength $gates] $nested_count [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y] $sink_count]
 detailed_placement

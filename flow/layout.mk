@@ -34,11 +34,14 @@ FINAL_REPORTS  = $(LAYOUT_WORK)/reports/asap7/scu/$(FINAL_VARIANT)
 # size them, and the flops without a scan twin are barred.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* SDFL*
 
+# Runs repeat exactly only at a fixed thread count, 8 for every release build.
+LAYOUT_CORES ?= 8
+
 # The flow unsets SDC_FILE after synthesis, so the hook that reads the
 # constraints again after the tree finds them as SCU_SDC.
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
-  WORK_HOME=$(LAYOUT_WORK) FLOW_VARIANT=$(LAYOUT_VARIANT) NUM_CORES=8 \
+  WORK_HOME=$(LAYOUT_WORK) FLOW_VARIANT=$(LAYOUT_VARIANT) NUM_CORES=$(LAYOUT_CORES) \
   OPENROAD_EXE=$(OPENROAD_EXE) SDC_FILE=$(LAYOUT_SDC) SCU_SDC=$(LAYOUT_SDC) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
