@@ -1,0 +1,277 @@
+Bromeliad-SCU release notes
+===========================
+
+A release of `scu` is named by the commit that it is built and signed off
+from. A tag is stated only where a fresh clone of this repository shows it.
+Every release stays buildable from its own commit, and the run records of a
+release stay as they were written for it.
+
+The release build is made by `make signoff` on a fresh clone of the
+release's commit. `signoff run signoff/scu.toml --release` then applies the
+release bars on that build, and the release is signed off when it ends in
+SIGNOFF PASS with nothing pending. Every release below passed this way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - `make signoff` on 8 threads
+     - run record
+   * - 2.1
+     - f0f453b
+     - 43 min (2,599 s)
+     - Release 2.1
+   * - 2.0
+     - cf404bd
+     - 41 min (2,454 s)
+     - Release 2.0
+   * - 1.4
+     - 6bed4a5
+     - 45 min (2,695 s)
+     - Release 1.4
+   * - 1.3
+     - 249001f
+     - 47 min
+     - Release 1.3
+   * - 1.2
+     - e79ed17
+     - 57 min, two layouts
+     - Release 1.2: spare cells and the ReLU ECO
+   * - 1.1
+     - 987d0a1
+     - 31 min
+     - Release 1.1
+   * - 1.0
+     - 9d1d413
+     - 22 min
+     - Release 1.0
+
+The times were all taken on the same machine. From release 1.3 on,
+`make signoff` builds one layout.
+
+Release 2.1
+-----------
+
+Release 2.1 signs off release 2.0's RTL and layout again with the bench
+released from the lock. On its release build the routed DEF was byte for
+byte release 2.0's. The layout, the abstract and the timing views are
+release 2.0's.
+
+Changed from release 2.0:
+
+- The bench's activity run holds `cin_tag` and `cin_data` between beats, and
+  the power report gives the idle window with the chain held.
+- The interface specification lists the 18 bank gates.
+- A clock gate check beside the bench judges all 28 clock gates against the
+  interface specification. It runs on the RTL in CI and on both netlists in
+  `make signoff`.
+- Three sign-off faults show the clock gate check catching what the bench
+  passes.
+- `make proofs` proves, on cuts of the RTL, that the three surviving mutants
+  are equivalent and that the second queue entry is dead.
+- `make signoff` proves the final netlist against the RTL.
+
+Open at the release, with the reason for each:
+
+- The SRAMs have typical-only timing views and no layout, because the kit
+  has none. SRAM paths at SS and FF, their power and the drop are estimates,
+  and DRC and LVS take them as black boxes.
+- The DRC deck ran on 65 of the die's 325 windows, the sample that sign-off
+  draws.
+- The second entry of each scatter queue is dead logic (804 registers and
+  four gates), kept because the RTL is frozen. It is a finding for the next
+  RTL release.
+- Sign-off does not read the project's proofs, so it still counts three
+  mutant survivors.
+- The clock gate check's entry-1 rows are judged on reset edges alone,
+  because no input reaches them.
+
+Release 2.0
+-----------
+
+Release 2.0 lays out the RTL of release 1.4 (frozen at commit 75fbc8c) in an
+outline of 129.60 x 241.92 um, 87.5% of release 1.4's 138.24 x 259.20 um. It
+uses the flow of release 1.4 with the requantizer's row queue and result
+registers beside its lanes, the bump grid at the new pitch and a clock tree
+with leaf clusters of at most 50 um. Its standard cells take 15.65 mW at TT
+in the workload window, against 15.41 mW in release 1.4. It is signed off by
+`signoff/scu.toml`, and its abstract keeps release 1.2's pins in name, edge,
+order, layer and size. On the release build the routed DEF and the power
+report were byte for byte those of the working build.
+
+Changed from release 1.4:
+
+- the outline, and the goal on it;
+- the floorplan, with the row queue and result registers by the lanes;
+- the bump grid at 43.20 by 48.38 um;
+- the clock tree's leaf clusters of at most 50 um;
+- the abstract check, which keeps release 1.2's pins and straps while giving
+  the new outline and positions;
+- the region, unit slack and SRAM clock reports.
+
+Software sees the same function, register map and `INFO[15:8]` (2). The
+accelerator sees a smaller macro with the same pins in new places.
+
+Open at the release, with the reason for each:
+
+- The SRAMs have typical-only timing views and no layout, because the kit
+  has none. SRAM paths at SS and FF, their power and the drop are estimates,
+  and DRC and LVS take them as black boxes.
+- The DRC deck ran on 65 of the die's 325 windows, the sample that sign-off
+  draws.
+- Three mutants survive, as in release 1.4. One sits in a scatter queue
+  entry that the held bench never fills, and its test waits for the bench's
+  release from the lock.
+- The floorplan starts at 60.9% against the requirements' 54%, to recover
+  the area.
+
+Release 1.4
+-----------
+
+Release 1.4 gives 18 wide register banks of the slices and the scatter unit
+clock gates of their own, in RTL frozen at commit 75fbc8c. Its standard
+cells take 15.41 mW at TT in the workload window, against 22.25 mW in
+release 1.3. Software sees the same function, register map and
+`INFO[15:8]` (2), and the abstract is release 1.2's in every section.
+
+Changed from release 1.3:
+
+- the gated RTL and its new layout;
+- the scan chains stitched gate by gate (1,577 hold buffers against 4,894);
+- the clock tree of SLVT `BUFx8` and `BUFx12`;
+- spare flops kept on unit gates;
+- the goal on sign-off's standard-cell power;
+- the simulator's pinned threads;
+- the reports of hold buffers by class and of each gate's open rate.
+
+Open at the release, with the reason for each:
+
+- The SRAMs have typical-only timing views and no layout, because the kit
+  has none. SRAM paths at SS and FF, their power and the drop are estimates,
+  and DRC and LVS take them as black boxes.
+- The DRC deck ran on 73 of the die's 364 windows, the sample that sign-off
+  draws.
+- The proof of the routed netlist against the RTL leaves the multipliers'
+  products (655 points) to random cycles.
+- Three mutants survive. Two are release 1.3's, argued equivalent by hand.
+  The third is new, in a queue entry that the held bench never fills, and
+  its test waits for the bench's release from the lock.
+- Idle power is 6.05% of full load at TT, against 3.34% in release 1.3,
+  within the 15% limit.
+
+Release 1.3
+-----------
+
+Release 1.3 takes the ReLU of release 1.2 into the RTL, frozen at commit
+0de7645. Software sees the same function, register map and `INFO[15:8]`
+(2), and the abstract is release 1.2's in every section.
+
+Changed from release 1.2:
+
+- one layout of every layer from the new RTL, with the same flow and spare
+  cells and no functional ECO;
+- the bench's seeds and the seed regression;
+- the reset sweep and the served edge in the interface specification;
+- the power report by unit;
+- the placement hook that splits scan enable branches of more than 64 loads.
+
+Open at the release, with the reason for each:
+
+- The SRAMs have typical-only timing views and no layout, because the kit
+  has none. SRAM paths at SS and FF, their power and the drop are estimates,
+  and DRC and LVS take them as black boxes.
+- The DRC deck ran on 73 of the die's 364 windows, the sample that sign-off
+  draws.
+- The proof of the routed netlist against the RTL leaves the multipliers'
+  products (668 points) to random cycles.
+- Three mutants survive, each argued equivalent by hand.
+
+Release 1.2
+-----------
+
+Release 1.2 adds `RELU` (`SHIFT[8]`) and revision 2 of the register map,
+made by metal alone on the spare cells of a new base layout of the frozen
+RTL. The base is signed off by `signoff/scu.toml` and the ECO's result by
+`signoff/scu_relu.toml`, and the hand-off folder holds the views of the
+ECO's result. The LEF is the base's, byte for byte. The release build made
+both layouts, and both configurations ended in SIGNOFF PASS with `--release`
+and nothing pending.
+
+This abstract is the reference that `make lef-release` holds later releases
+to. It was written by `make views` at commit e79ed17 and is kept in
+`checks/reference/` without its comment line.
+
+Changed from release 1.1:
+
+- the function above;
+- 608 spare cells in the base;
+- a new placement, tree and routing of the same RTL;
+- the hand-off views.
+
+Open at the release, with the reason for each:
+
+- The SRAMs have typical-only timing views and no layout, because the kit
+  has none. SRAM paths at SS and FF, their power and the drop are estimates,
+  and DRC and LVS take them as black boxes.
+- The DRC deck ran on 73 of the die's 364 windows, the sample that sign-off
+  draws.
+- The proof of the routed netlists against the RTL leaves the multipliers'
+  products (677 points) to random cycles.
+- Three mutants survive on the frozen RTL, each argued equivalent by hand.
+
+Release 1.1
+-----------
+
+Release 1.1 is the 1.15 GHz grade of the frozen RTL, with the timing ECO
+stage. Its hand-off folder holds GDS, LEF, Liberty at SS, TT and FF, the
+netlist, SPEF at each corner, the SDC of both modes and the flow's SDC, and
+the power report, with a manifest of sizes and checksums. The integration
+notes say how the accelerator uses them.
+
+Changed from release 1.0:
+
+- the period, 869 ps against 943 ps;
+- the drop budget, 2.5% for the macro and 0.5% for the accelerator;
+- the supported neighbour skew, with 69 ps of setup left at 100 ps early and
+  72 ps of hold at 100 ps late;
+- the hand-off SDC files, which set the period on their first line.
+
+Open at the release, with the reason for each:
+
+- The SRAMs have typical-only timing views, because the kit has no others,
+  so SRAM paths at SS and FF are estimates.
+- The SRAMs have no layout in the kit, so the GDS leaves them out and DRC and
+  LVS take them as black boxes. Their power and the drop rest on the
+  specification's figures and are estimates.
+- The DRC deck ran on 73 of the die's 364 windows, the sample that sign-off
+  draws.
+- The equivalence of the routed netlist with the RTL rests on random cycles
+  for 678 of 35,650 compare points, the multipliers' products, which the
+  proof does not decide.
+- Three mutants survive, each argued equivalent by hand.
+- The bench's `registers` run fails in the project's simulator at 869 ps and
+  passes in sign-off's Verilator build of the same bench.
+
+Release 1.0
+-----------
+
+Release 1.0 closes the frozen RTL at 943 ps. Its hand-off folder holds GDS,
+LEF, Liberty at SS, TT and FF, the netlist, SPEF at each corner, the SDC of
+both modes and the power report, with a manifest of sizes and checksums.
+
+Open at the release, with the reason for each:
+
+- The SRAMs have typical-only timing views, because the kit has no others,
+  so SRAM paths at SS and FF are estimates.
+- The SRAMs have no layout in the kit, so the GDS leaves them out and DRC and
+  LVS take them as black boxes. Their power and the drop rest on the
+  specification's figures and are estimates.
+- The DRC deck ran on 73 of the die's 364 windows, the sample that sign-off
+  draws.
+- The equivalence of the routed netlist with the RTL rests on random cycles
+  for 670 of 35,650 compare points, the multipliers' products, which the
+  proof does not decide.
+- Three mutants survive, each argued equivalent by hand in the run record
+  "Sign-off with the outline goal, and the mutants after the activity
+  checks".
