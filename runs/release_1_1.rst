@@ -7,7 +7,7 @@ accumulators and an ECO stage on the routed database. It was built from a
 fresh clone of that commit with an empty build folder, and signed off from
 that build. The commit was tagged ``v1.1`` (annotated) in the repository
 where it was made. A clone carries that tag only where tags are carried
-over, so the README names the release by its commit.
+over, so the release notes name the release by its commit.
 
 Runs
 ----
@@ -68,4 +68,5 @@ pair run (876 paths, 0.7 ps at most, setup +69.4 ps at 100 ps early, hold
 the README's. ``make stage-report`` on this build gave the plan's stage
 table unchanged.
 
-What is open at the release is listed in the README, Releases.
+What is open at the release is listed in the release notes, section Release
+1.1.

@@ -7,7 +7,7 @@ release 1.4's with the new outline, the requantizer's row queue and result
 registers in the lanes' region, the bump grid at the new pitch and a cap on
 the clock tree's leaf clusters. The bench and the RTL are those of release
 1.4. Figures below come from the working build of the commit named with each
-run and, for the release, from the release build in the README.
+run and, for the release, from the release build in the release notes.
 
 Floorplan
 ---------

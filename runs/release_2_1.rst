@@ -8,7 +8,7 @@ judged against the interface specification by a check beside the bench, the
 three surviving mutants are proved equivalent, and `make signoff` proves
 the final netlist against the RTL. Figures below come from the working
 build of release 2.0's layout with the commits named beside them and, for
-the release, from the release build in the README.
+the release, from the release build in the release notes.
 
 Clock gate check
 ----------------

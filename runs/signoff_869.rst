@@ -57,4 +57,4 @@ that run was going, so its lines no longer matched the file it read; the
 recorded run, with the file unchanged, passed it.
 
 The bench's `registers` run passes here in Verilator and fails in the
-project's simulator (README, Closed and open).
+project's simulator (release notes, section Release 1.1).

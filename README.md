@@ -18,21 +18,9 @@ the M8 and M9 supply straps as outlined bands, the SRAMs outlined and named
 and the chain channel dashed. The placement by unit is in
 `runs/scu_units.png` (run record "Layout at 869 ps").
 
-Release 2.0 is the RTL of release 1.4 (frozen at commit 75fbc8c) laid out
-in an outline of 129.60 x 241.92 um, 87.5% of release 1.4's 138.24 x 259.20
-um, by the flow of release 1.4 with the requantizer's row queue and result
-registers beside its lanes, the bump grid at the new pitch and a clock tree
-with leaf clusters of at most 50 um. Its standard cells take 15.65 mW at TT
-in the workload window (release 1.4: 15.41 mW). It is signed off by
-`signoff/scu.toml`, and its abstract keeps release 1.2's pins in name, edge,
-order, layer and size (run record "Release 2.0").
-
-Release 2.1 signs off the same RTL and layout again with the bench released
-from the lock. The bench's activity run holds the chain between beats, a
-check beside the bench judges all 28 clock gates against the interface
-specification on the RTL and both netlists, proofs on cuts of the RTL show
-the three surviving mutants equivalent, and `make signoff` proves the final
-netlist against the RTL (run record "Release 2.1").
+The current release is 2.1, commit f0f453b. Each release's commit, what it
+changed and what it left open are given in the
+[Bromeliad-SCU release notes](doc/releases.rst).
 
 ## Targets
 
@@ -217,138 +205,6 @@ Open or weak, none of which a sign-off check judges:
   then signed off by a configuration of its own frozen against the base, as
   `signoff/scu_relu.toml` in release 1.2's commit.
 
-## Releases
-
-Each release is named by its commit. A tag is stated only where a fresh clone
-of this repository shows it.
-
-Release 2.1 is commit f0f453b, release 2.0's RTL and layout signed off
-again with the bench released from the lock (run record "Release 2.1").
-From a fresh clone of it, `make signoff` passed in 43 minutes (2,599 s) on 8
-threads, with the routed DEF byte for byte release 2.0's, and `signoff run
-signoff/scu.toml --release` then ended in SIGNOFF PASS with nothing pending.
-Changed from 2.0: the activity run holds `cin_tag` and `cin_data` between
-beats, the interface specification lists the 18 bank gates, the clock gate
-check runs on the RTL in CI and on both netlists in `make signoff`, three
-sign-off faults show it catching what the bench passes, `make proofs` proves
-the three surviving mutants equivalent and the second queue entry dead, and
-`make signoff` proves the final netlist against the RTL. The layout, the
-abstract and the timing views are release 2.0's, and the power report gives
-the idle window with the chain held. Release 2.0 stays buildable from its
-commit. Open at the release, with the reason for each:
-
-- The SRAMs have typical-only timing views and no layout, because the kit
-  has none: SRAM paths at SS and FF, their power and the drop are estimates,
-  and DRC and LVS take them as black boxes.
-- The DRC deck ran on 65 of the die's 325 windows, the sample that sign-off
-  draws.
-- The second entry of each scatter queue is dead logic (804 registers and
-  four gates), kept because the RTL is frozen. It is a finding for the next
-  RTL release.
-- Sign-off does not read the project's proofs, so it still counts three
-  mutant survivors.
-- The clock gate check's entry-1 rows are judged on reset edges alone,
-  because no input reaches them.
-
-Release 2.0 is commit cf404bd, the RTL of release 1.4 in an outline of
-129.60 x 241.92 um (run record "Release 2.0"). From a fresh clone of it,
-`make signoff` passed in 41 minutes (2,454 s) on 8 threads, with the routed
-DEF and the power report byte for byte those of the working build, and
-`signoff run signoff/scu.toml --release` then ended in SIGNOFF PASS with
-nothing pending. Changed from 1.4: the outline, the floorplan
-with the row queue and result registers by the lanes, the bump grid at 43.20
-by 48.38 um, the clock tree's 50 um leaf clusters, the goal on the outline,
-the abstract check that keeps release 1.2's pins and straps while giving the
-new outline and positions, and the region, unit slack and SRAM clock reports.
-Software sees the same function, register map and `INFO[15:8]` (2), and the
-accelerator a smaller macro with the same pins in new places. Release 1.4
-stays buildable from its commit. Open at the release, with the reason for
-each:
-
-- The SRAMs have typical-only timing views and no layout, because the kit
-  has none: SRAM paths at SS and FF, their power and the drop are estimates,
-  and DRC and LVS take them as black boxes.
-- The DRC deck ran on 65 of the die's 325 windows, the sample that sign-off
-  draws.
-- Three mutants survive, as in release 1.4. One sits in a scatter queue
-  entry that the held bench never fills, and its test waits for the bench's
-  release from the lock.
-- The floorplan starts at 60.9% against the requirements' 54%, to recover
-  the area.
-
-Release 1.4 is commit 6bed4a5 (run record "Release 1.4"). From a fresh clone
-of it, `make signoff` passed, and `signoff run signoff/scu.toml --release`
-then ended in SIGNOFF PASS with nothing pending. It gives 18 wide register banks of the
-slices and the scatter unit clock gates of their own (freeze at commit
-75fbc8c), for 15.41 mW of standard cells at TT in the workload window
-against 22.25 mW. Software sees the same function, register map and
-`INFO[15:8]` (2), and the abstract is release 1.2's in every section.
-Changed from 1.3: the gated RTL and its new layout, the scan chains
-stitched gate by gate (1,577 hold buffers against 4,894), the clock tree of
-SLVT `BUFx8` and `BUFx12`, spare flops kept on unit gates, the goal on
-sign-off's standard-cell power, the simulator's pinned threads, and the
-reports of hold buffers by class and of each gate's open rate. Open at the
-release, with the reason for each:
-
-- The SRAMs have typical-only timing views and no layout, because the kit
-  has none: SRAM paths at SS and FF, their power and the drop are estimates,
-  and DRC and LVS take them as black boxes.
-- The DRC deck ran on 73 of the die's 364 windows, the sample that sign-off
-  draws.
-- The proof of the routed netlist against the RTL leaves the multipliers'
-  products (655 points) to random cycles.
-- Three mutants survive. Two are release 1.3's, argued equivalent by hand.
-  The third is new, in a queue entry that the held bench never fills, and
-  its test waits for the bench's release from the lock.
-- Idle power is 6.05% of full load at TT, against 3.34% in release 1.3,
-  within the 15% limit.
-
-Release 1.3 is commit 249001f (run record "Release 1.3"). From a fresh clone
-of it, `make signoff` passed, and `signoff run signoff/scu.toml --release`
-then ended in SIGNOFF PASS with nothing pending. It takes the ReLU of release 1.2 into the RTL (freeze at commit 0de7645), so
-software sees the same function, register map and `INFO[15:8]` (2), and the
-abstract is release 1.2's in every section. Changed from 1.2: one layout of
-every layer from the new RTL, with the same flow and spare cells and no
-functional ECO; the bench's seeds and the seed regression; the reset sweep
-and the served edge in the interface specification; the power report by
-unit; the placement hook that splits scan enable branches of more than 64
-loads. Open at the release, with the reason for each:
-
-- The SRAMs have typical-only timing views and no layout, because the kit
-  has none: SRAM paths at SS and FF, their power and the drop are estimates,
-  and DRC and LVS take them as black boxes.
-- The DRC deck ran on 73 of the die's 364 windows, the sample that sign-off
-  draws.
-- The proof of the routed netlist against the RTL leaves the multipliers'
-  products (668 points) to random cycles.
-- Three mutants survive, each argued equivalent by hand.
-
-Release 1.2 is commit e79ed17 (run record "Release 1.2: spare cells and the
-ReLU ECO"). From a fresh clone of it, `make signoff` passed, and both
-configurations then ended in SIGNOFF PASS with `--release` and nothing
-pending. It adds `RELU` (`SHIFT[8]`) and revision 2 of the
-register map, made by metal alone on the spare cells of a new base layout
-of the frozen RTL. The base is signed off by `signoff/scu.toml` and the ECO's
-result by `signoff/scu_relu.toml`, and the hand-off folder holds the views of
-the ECO's result. The LEF is the base's, byte for byte. Changed from 1.1:
-the function above, 608 spare cells in the base, a new placement, tree and
-routing of the same RTL, and the hand-off views. Open at the release, with
-the reason for each:
-
-- The SRAMs have typical-only timing views and no layout, because the kit
-  has none: SRAM paths at SS and FF, their power and the drop are estimates,
-  and DRC and LVS take them as black boxes.
-- The DRC deck ran on 73 of the die's 364 windows, the sample that sign-off
-  draws.
-- The proof of the routed netlists against the RTL leaves the multipliers'
-  products (677 points) to random cycles.
-- Three mutants survive on the frozen RTL, each argued equivalent by hand.
-
-Release 1.1 is commit 987d0a1, the 1.15 GHz grade of the frozen RTL, with the
-timing ECO stage (run record "Release 1.1"). Release 1.0 is commit 9d1d413,
-at 943 ps (run record "Release 1.0"). Releases 1.0, 1.1 and 1.2 stay
-buildable from their commits, and their records stay as they are.
-
 ## Test command
 
 `.ci/run` installs what is missing and runs `make ci`, which is:
@@ -370,13 +226,9 @@ spare cells and timing ECO stage, checks the spares, builds the views and
 the hand-off folder, then runs sign-off, proves the routed netlist against
 the RTL, runs the project's checks, among them the clock gate check on the
 synthesized and the routed netlist, and compares the abstract with release
-1.2's. It builds one layout from release
-1.3 on. It took 47 minutes on 8 threads for release 1.3 (commit 249001f) and
-45 minutes (2,695 s) for release 1.4 (commit 6bed4a5) and 41 minutes (2,454 s)
-for release 2.0 (commit cf404bd) and 43 minutes (2,599 s) for release 2.1 (commit
-f0f453b) on this machine, where release 1.2's built two and took 57 (22 for release 1.0,
-31 for release 1.1). `signoff run
-signoff/scu.toml --release` then applies the release bars.
+1.2's. It builds one layout, and took 43 minutes (2,599 s) on 8 threads
+for release 2.1. `signoff run signoff/scu.toml --release` then applies the
+release bars.
 
 `make proofs` proves four safety properties of the RTL on cuts of the
 design with SymbiYosys and ABC's PDR, each within 600 s, and `make
@@ -393,26 +245,11 @@ aim of 20 minutes.
 
 ## Tools
 
-The project needs the `signoff` command, OpenROAD-flow-scripts with the
-ASAP7 platform, OpenROAD, Verilator, Python 3, GNU patch, KLayout's Python
-module with NumPy for the routed picture, for a functional ECO's planner the
-z3 solver, and for the proofs SymbiYosys, Yosys with its SystemVerilog
-frontend and ABC. The synthesis, layout, simulation
-and equivalence tools, their versions and which one runs each step are
-described in `tools/README.rst`.
-
-## Contents
-
-| folder | contents |
-|---|---|
-| `doc/` | the plan (`plan.rst`), the interface specification, the design review table and the integration notes |
-| `rtl/` | the RTL, one module a file |
-| `sim/` | the project's own simulation models of the SRAMs, with their activity counters, and of the clock gate cell |
-| `model/`, `tests/` | the reference model, the case generator and the generated cases |
-| `tb/` | the self-checking testbench |
-| `constraints/` | SDC for the functional and the scan shift modes |
-| `flow/` | floorplan, pins, power grid, scan, placement regions, spare cells, clock tree, routing, ECO, view and picture scripts |
-| `formal/` | the proofs' checkers, cuts and make include |
-| `checks/` | the project's own checks of what sign-off does not measure; `checks/reference/` holds release 1.2's abstract, written by `make views` at commit e79ed17 and kept without its comment line, for `make lef-release` |
-| `signoff/` | the sign-off configuration and its common part, the locked limits and the open items |
-| `runs/` | the run table, a record of each run that decided something, the layout pictures |
+The project's sign-off is the `signoff` command installed on the build
+machine, and only a run that ends in SIGNOFF PASS is signed off. The project
+also needs OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD,
+Verilator, Python 3, GNU patch, KLayout's Python module with NumPy for the
+routed picture, for a functional ECO's planner the z3 solver, and for the
+proofs SymbiYosys, Yosys with its SystemVerilog frontend and ABC. The
+synthesis, layout, simulation and equivalence tools, their versions and
+which one runs each step are described in `tools/README.rst`.
