@@ -178,16 +178,26 @@ gate-rates:
 	  else if (!bad) print "GATE RATES PASS: " count " clock gates"; exit bad }' $(RATE_DIR)/rates.log | tee $(RATE_DIR)/rates.txt
 
 # QUEUE ENTRY 1
-# Registers, gates and cells of the second entry of the scatter unit's
-# result queues, which the function never loads, in the synthesized and
-# final netlists. An area finding for the next RTL release.
+# Release 2.2 keeps one entry of each result queue. The registers, gates and
+# cells of release 2.1's second entry are counted on a synthesis of the
+# release 2.1 RTL, taken from its freeze commit, and the cells that the new
+# synthesis saves must come within 10% of that count. The new netlists must
+# hold no second entry.
+ENTRY_REFERENCE_COMMIT ?= 75fbc8c
+ENTRY_DIR      := build/queue_entry
 ENTRY_NETLISTS ?= $(SYNTH_NETLIST) $(FINAL_RESULTS)/6_final.v
 
 .PHONY: queue-entry-cells
 
-queue-entry-cells:
-	for netlist in $(ENTRY_NETLISTS); do \
-	  python3 checks/queue_entry_cells.py --netlist $$netlist || exit 1; done
+queue-entry-cells: $(SYNTH_NETLIST)
+	rm -rf $(ENTRY_DIR) && mkdir -p $(ENTRY_DIR)
+	git archive $(ENTRY_REFERENCE_COMMIT) rtl | tar -x -C $(ENTRY_DIR)
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ENTRY_DIR)/synth \
+	  RTL_FILES="$(addprefix $(ENTRY_DIR)/,$(RTL_FILES))" > $(ENTRY_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(ENTRY_DIR)/synth.log; echo "QUEUE ENTRY CELLS FAIL: the release 2.1 RTL did not synthesize"; exit 1; }
+	python3 checks/queue_entry_cells.py --netlist $(ENTRY_DIR)/synth/$(TOP).v --compare $(SYNTH_NETLIST)
+	for netlist in $(wordlist 2,9,$(ENTRY_NETLISTS)); do \
+	  python3 checks/queue_entry_cells.py --absent --netlist $$netlist || exit 1; done
 
 # CLOCK GATE CHECK
 # Every run of the bench with a monitor in each clock gate cell, which lists

@@ -38,9 +38,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--gate", default="g_entry_gate[1]")
+    parser.add_argument("--compare", help="netlist without the entry, whose saving is judged")
+    parser.add_argument("--absent", action="store_true", help="only require that the netlist holds no such gate")
+    parser.add_argument("--tolerance", type=float, default=0.10)
     args = parser.parse_args()
 
     cells = read_netlist(args.netlist)
+    if args.absent:
+        found = sorted(name for name, (master, _) in cells.items() if master.startswith("ICG") and args.gate in name)
+        if found:
+            fail(f"{args.netlist} still holds {len(found)} gates *{args.gate}*, such as {found[0]}")
+        print(f"QUEUE ENTRY CELLS: {args.netlist}, {len(cells)} cells, no gate *{args.gate}*")
+        return
     driver = {}
     loads = collections.defaultdict(list)
     for name, (master, pins) in cells.items():
@@ -113,6 +122,21 @@ def main():
     print("  ending at " + ", ".join(f"{name} {count}" for name, count in ends.most_common()))
     print(f"cells that feed only the registers and gates {len(fan_in)}: {masters(fan_in)}")
     print(f"QUEUE ENTRY CELLS: {len(registers)} registers, {len(gates)} gates, {len(cone)} cells after, {len(fan_in)} before")
+
+    # SAVING OF A NETLIST WITHOUT THE ENTRY
+    if args.compare:
+        other = read_netlist(args.compare)
+        left = sorted(name for name, (master, _) in other.items() if master.startswith("ICG") and args.gate in name)
+        if left:
+            fail(f"{args.compare} still holds {len(left)} gates *{args.gate}*")
+        entry = len(registers) + len(gates) + len(cone) + len(fan_in)
+        saved = len(cells) - len(other)
+        share = abs(saved - entry) / entry
+        print(f"netlist {args.compare}: {len(other)} cells, {saved} fewer, the entry's count {entry}, "
+              f"{100 * share:.1f}% apart")
+        if share > args.tolerance:
+            fail(f"{saved} cells saved against {entry} in the entry, more than {100 * args.tolerance:.0f}% apart")
+        print(f"QUEUE ENTRY CELLS PASS: {saved} cells saved, {entry} expected")
 
 
 if __name__ == "__main__":
