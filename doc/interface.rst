@@ -270,7 +270,7 @@ Memory and clock activity
 -------------------------
 
 The idle power of the macro rests on its ten SRAMs, its ten unit clock
-gates and its 18 register-bank gates. An SRAM is enabled only for the
+gates and its 14 register-bank gates. An SRAM is enabled only for the
 accesses of a tile or of the zeroing, and a gate passes only the edges at
 which its unit has work, so a macro whose clocks run with nothing to do
 enables no SRAM and clocks nothing behind a gate. The statements below hold with `scan_en` low.
@@ -349,7 +349,7 @@ Accesses to the fabric registers open no gate.
 Register-bank gates
 ~~~~~~~~~~~~~~~~~~~
 
-Eighteen more gates clock wide register banks that load once a pair or less
+Fourteen more gates clock wide register banks that load once a pair or less
 often. Each is fed ahead of its unit's gate and passes an edge only where
 that unit's gate passes it too. Like the unit gates, each passes every edge
 of a core reset. Their edges show at no port, so the table gives them as
@@ -358,10 +358,13 @@ offsets from two events of the scatter unit's work:
 - A slice's result edge is the edge on which it hands a finished pair, the
   eight sums and the output voxel o, to the scatter unit (its
   `result_valid` rises).
-- The scatter unit keeps a queue of two results for each slice. A result
-  enters its slice's queue on edge +1 of its result edge, as the head if
-  the queue is empty or its head leaves on that edge, and behind the head
-  otherwise.
+- The scatter unit holds one result for each slice, the head of that
+  slice's queue. A result enters on edge +1 of its result edge, also when
+  the head leaves on that edge, and stays until its bank takes it. The
+  slices hand over their results on one edge, at least 8 edges apart, and
+  each bank takes a head in every write slot, so a result never finds the
+  previous one still waiting (run record "Proofs of the surviving
+  mutants"). The RTL asserts this (`queue_overflow`).
 - The scatter unit adds each result into the accumulator row of its output
   voxel, in `u_engine.u_acc0` for an even o and `u_engine.u_acc1` for an
   odd o, by one read and one write. Read and write slots alternate on the
@@ -385,13 +388,9 @@ are not counted. Here s is a slice (0 to 3) and b an accumulator bank (0 or
    * - `u_engine.g_slice[s].u_slice.u_result_gate`
      - slice s's result register, the eight sums and the voxel (201 bits)
      - the result edge of every pair of slice s
-   * - `u_engine.u_scatter.g_queue[s].g_entry_gate[0].u_entry_gate`
+   * - `u_engine.u_scatter.g_queue[s].u_entry_gate`
      - the head of slice s's queue (201 bits)
-     - edge +1 of each result of slice s that enters as the head, and each
-       edge on which the head leaves while a second result waits behind it
-   * - `u_engine.u_scatter.g_queue[s].g_entry_gate[1].u_entry_gate`
-     - the second entry of slice s's queue (201 bits)
-     - edge +1 of each result of slice s that enters behind the head
+     - edge +1 of every result of slice s
    * - `u_engine.u_scatter.g_bank[b].u_issue_gate`
      - the issue register of bank b, the row and the eight values (200 bits)
      - edge -1 of every compute read of bank b
