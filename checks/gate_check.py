@@ -57,9 +57,9 @@ def size(spans):
 # the offsets give the span of edges around it, and for a window (compute,
 # drain, an access in flight) they move its first and its last edge. A
 # leading ? marks edges that the gate may pass without having to.
-POINT_EVENTS = {"beat", "counts", "grouping", "release", "result", "head", "behind", "advance", "read", "write"}
+POINT_EVENTS = {"beat", "counts", "grouping", "release", "result", "head", "read", "write"}
 WINDOW_EVENTS = {"compute", "drain", "access"}
-INDEXED_EVENTS = {"result", "head", "behind", "advance", "read", "write"}
+INDEXED_EVENTS = {"result", "head", "read", "write"}
 
 
 @dataclass
@@ -540,13 +540,12 @@ class Model:
             tile.drain_end = cut - 1
 
     # SCATTER QUEUES
-    # Results enter their slice's queue on edge +1 of the result edge; the
-    # head taken for each compute read leaves on edge -1 of the read.
+    # Each queue holds one result, the head, from edge +1 of its result edge
+    # to edge -1 of the compute read that takes it. A head that leaves on the
+    # edge a result enters makes room for it.
     def read_queues(self):
         self.result_edges = {unit: [] for unit in range(4)}
         self.heads = {unit: [] for unit in range(4)}
-        self.behinds = {unit: [] for unit in range(4)}
-        self.advances = {unit: [] for unit in range(4)}
         self.reads = {bank: [] for bank in range(2)}
         self.writes = {bank: [] for bank in range(2)}
         windows = merge([[first, last] for first, last, _ in self.windows("compute")])
@@ -572,37 +571,31 @@ class Model:
                 self.result_edges[unit].append(edge - 1)
                 arrivals.append((edge, 1, unit, voxel, edge - 1))
         departures = [(edge - 1, 0, bank, row, edge) for bank in range(2) for edge, row in self.reads[bank]]
-        queues = {unit: [] for unit in range(4)}    # [voxel, result edge, edge it became head]
+        waiting = {unit: None for unit in range(4)}    # (voxel, edge it entered)
         epoch = -1
         for when, order, index, value, source in sorted(departures + arrivals):
             if self.resets.epoch(when) != epoch:
                 epoch = self.resets.epoch(when)
-                queues = {unit: [] for unit in range(4)}
+                waiting = {unit: None for unit in range(4)}
             if order == 0:
                 bank, row = index, value
-                unit = next((unit for unit in range(4) if queues[unit] and queues[unit][0][0] % 2 == bank
-                             and queues[unit][0][2] < when), None)
+                unit = next((unit for unit in range(4) if waiting[unit] is not None and waiting[unit][0] % 2 == bank
+                             and waiting[unit][1] < when), None)
                 if unit is None:
                     self.problem(f"the compute read of bank {bank} at edge {source} finds no result waiting")
                     continue
-                voxel = queues[unit][0][0]
+                voxel = waiting[unit][0]
                 if row is None or row != voxel // 2:
                     self.problem(f"the compute read of bank {bank} at edge {source} is of row {row}, "
                                  f"the head of slice {unit} is voxel {voxel}")
-                queues[unit].pop(0)
-                if queues[unit]:
-                    queues[unit][0][2] = when
-                    self.advances[unit].append(when)
+                waiting[unit] = None
             else:
                 unit, voxel = index, value
-                if not queues[unit]:
-                    queues[unit].append([voxel, source, when])
-                    self.heads[unit].append(source)
-                elif len(queues[unit]) == 1:
-                    queues[unit].append([voxel, source, when])
-                    self.behinds[unit].append(source)
-                else:
+                if waiting[unit] is not None:
                     self.problem(f"the result of slice {unit} at edge {source} finds its queue full")
+                    continue
+                waiting[unit] = (voxel, when)
+                self.heads[unit].append(source)
 
     # EVENTS OF THE TABLE
     def points(self, event, kept):
@@ -627,10 +620,6 @@ class Model:
             return self.result_edges[unit]
         if name == "head":
             return self.heads[unit]
-        if name == "behind":
-            return self.behinds[unit]
-        if name == "advance":
-            return self.advances[unit]
         if name == "read":
             return [edge for edge, _ in self.reads[unit]]
         return [edge for edge, _ in self.writes[unit]]
