@@ -201,7 +201,8 @@ queue-entry-cells: $(SYNTH_NETLIST)
 
 # CLOCK GATE CHECK
 # Every run of the bench with a monitor in each clock gate cell, which lists
-# the edges the cell passes. They are judged against the gate tables of the
+# the edges the cell passes, numbered on clk also where the cell's clock
+# comes from another gate. They are judged against the gate tables of the
 # interface specification (Memory and clock activity), written out in
 # checks/gate_table.tsv. A netlist has no engine events of its own, so they
 # come from the RTL run of the same test and seed, whose port trace the

@@ -129,8 +129,9 @@ class Trace:
     path: Path
     gates: dict = field(default_factory=dict)       # id: name
     spans: dict = field(default_factory=dict)       # id: spans
+    clock_spans: dict = field(default_factory=dict)  # id: spans of the edges on which CLK rises
     unknown: dict = field(default_factory=dict)     # id: edges passed with GCLK unknown
-    gate_ends: dict = field(default_factory=dict)   # id: (edges, passes, strays)
+    gate_ends: dict = field(default_factory=dict)   # id: (edges, passes, strays, clocks, clock strays)
     port_end: int = -1
     event_end: int = -1
     beats: list = field(default_factory=list)       # (edge, tag, data), tag None where unknown
@@ -166,6 +167,8 @@ def read_trace(path, engine):
         try:
             if kind == "P" and count == 4:
                 trace.spans.setdefault(int(words[1]), []).append([int(words[2]), int(words[3])])
+            elif kind == "C" and count == 4:
+                trace.clock_spans.setdefault(int(words[1]), []).append([int(words[2]), int(words[3])])
             elif kind == "ACC" and count == 6:
                 if engine:
                     row = int(words[5]) if words[5].isdigit() else None
@@ -205,7 +208,7 @@ def read_trace(path, engine):
             elif kind == "SCAN" and count == 3:
                 trace.scans.append(int(words[1]))
                 ports.append((int(words[1]), line))
-            elif kind == "END" and count == 6 and words[1] == "GATE":
+            elif kind == "END" and count == 8 and words[1] == "GATE":
                 trace.gate_ends[int(words[2])] = tuple(int(word) for word in words[3:])
             elif kind == "END" and count == 3 and words[1] == "PORTS":
                 trace.port_end = int(words[2])
@@ -220,10 +223,10 @@ def read_trace(path, engine):
     missing = sorted(set(trace.gates) - set(trace.gate_ends))
     if missing:
         raise CheckError(f"{path} is cut short: no closing line for {trace.gates[missing[0]]}")
-    for gate, (edges, passes, _) in trace.gate_ends.items():
+    for gate, (edges, passes, _, clocks, _) in trace.gate_ends.items():
         if edges != trace.port_end:
             raise CheckError(f"{path}: {trace.gates[gate]} counts {edges} clk edges, the ports {trace.port_end}")
-        if passes != size(trace.spans.get(gate, [])):
+        if passes != size(trace.spans.get(gate, [])) or clocks != size(trace.clock_spans.get(gate, [])):
             raise CheckError(f"{path}: {trace.gates[gate]} lists other edges than it counts")
     if engine and trace.event_end != trace.port_end:
         raise CheckError(f"{path}: the engine counts {trace.event_end} clk edges, the ports {trace.port_end}")
@@ -236,6 +239,25 @@ def bench_passed(log, own_lines):
         raise CheckError(f"{log} is missing")
     lines = [line for line in path.read_text(errors="replace").splitlines() if not own_lines.match(line)]
     return bool(lines) and lines[-1] == BENCH_PASS
+
+
+# CLOCK INPUTS
+# A gate whose CLK rises on every clk edge hangs on the root clock. The trace
+# does not say which net drives any other CLK, so such a gate is given the
+# gates whose passed edges are exactly its clock's. The gather and slice
+# gates pass the same edges and cannot be told apart this way.
+
+def clock_sources(trace):
+    every_edge = [[1, trace.port_end]]
+    passed = {gate: merge(trace.spans.get(gate, [])) for gate in trace.gates}
+    sources = {}
+    for gate, name in trace.gates.items():
+        clock = merge(trace.clock_spans.get(gate, []))
+        if clock == every_edge:
+            sources[name] = {"clk"}
+        else:
+            sources[name] = {trace.gates[other] for other, spans in passed.items() if other != gate and spans == clock}
+    return sources
 
 
 # RESETS
@@ -826,7 +848,7 @@ def check_run(task):
             raise CheckError(f"scan_en is not low at edge {trace.scans[0]}")
         model = Model(trace, resets, engine)
     except CheckError as error:
-        return f"{label}: not judged: {error}", failures + [f"{label}: {error}"], verdicts, False
+        return f"{label}: not judged: {error}", failures + [f"{label}: {error}"], verdicts, {}, False
 
     names = {}
     for gate_id, name in trace.gates.items():
@@ -850,16 +872,22 @@ def check_run(task):
         strays = trace.gate_ends[gate_id][2]
         if strays:
             failures.append(f"{row.gate} rises {strays} times away from a clk edge in {label}")
+        clock_strays = trace.gate_ends[gate_id][4]
+        if clock_strays:
+            failures.append(f"the clock of {row.gate} rises {counted(clock_strays, 'time')} away from a clk edge "
+                            f"in {label}")
     for problem in model.problems[:SHOWN]:
         failures.append(f"{label}: {problem}")
     if len(model.problems) > SHOWN:
         failures.append(f"{label}: {len(model.problems) - SHOWN} more events that the table cannot place")
     computed = sum(1 for tile in model.tiles if tile.start >= 0)
+    sources = clock_sources(trace)
+    on_clk = sum(1 for source in sources.values() if source == {"clk"})
     state = "pass" if not (extra_total or missed_total or failures) else "FAIL"
     summary = (f"{label}: {trace.port_end} edges, {len(resets.windows)} core resets, {computed} tiles computed, "
-               f"{sum(len(edges) for edges in model.result_edges.values())} results, {len(names)} gates: "
-               f"{missed_total} edges missed, {extra_total} edges outside the table, {state}")
-    return summary, failures, verdicts, True
+               f"{sum(len(edges) for edges in model.result_edges.values())} results, {len(names)} gates, "
+               f"{on_clk} on clk: {missed_total} edges missed, {extra_total} edges outside the table, {state}")
+    return summary, failures, verdicts, sources, True
 
 
 def add_verdict(total, part):
@@ -908,12 +936,15 @@ def main():
 
     verdicts = {row.gate: Verdict() for row in rows}
     found = {row.gate: 0 for row in rows}
-    for summary, run_failures, run_verdicts, _ in outcomes:
+    sources = {}
+    for summary, run_failures, run_verdicts, run_sources, _ in outcomes:
         print(summary)
         failures += run_failures
         for gate, verdict in run_verdicts.items():
             found[gate] += 1
             add_verdict(verdicts[gate], verdict)
+        for gate, source in run_sources.items():
+            sources[gate] = sources[gate] & source if gate in sources else set(source)
     judged = sum(1 for *_, was_judged in outcomes if was_judged)
 
     # GATES
@@ -937,6 +968,18 @@ def main():
             run, edge = verdict.first_unknown
             print(f"  {row.gate}: {verdict.unknown} edges passed with the gated clock unknown, "
                   f"the first in run {run} at edge {edge}")
+
+    # CLOCK INPUTS
+    listed = [row.gate for row in rows if row.gate in sources]
+    gated = [gate for gate in listed if sources[gate] != {"clk"}]
+    print()
+    print(f"clock inputs: {counted(len(listed) - len(gated), 'gate')} on clk, {len(gated)} on a gated clock")
+    for gate in gated:
+        feeders = sorted(sources[gate])
+        if feeders:
+            print(f"  {gate}: the edges that {' and '.join(feeders)} {'passes' if len(feeders) == 1 else 'pass'}")
+        else:
+            print(f"  {gate}: no one source in every run")
 
     # VERDICT
     print()

@@ -3,9 +3,10 @@
 // Trace of the clock gate check, written to the file that +gate_trace= names.
 package gate_trace;
 
-  int  file = 0;
-  bit  opened = 1'b0;
-  int  gates = 0;
+  int   file = 0;
+  bit   opened = 1'b0;
+  int   gates = 0;
+  logic clk;          // the core clock, copied by gate_ports
 
   function automatic void put(input string line);
     string path;
@@ -25,9 +26,10 @@ package gate_trace;
 
 endpackage
 
-// An edge counts as passed when GCLK rises, or goes unknown, at the time of
-// a CLK edge. The time is compared after #0, so that a CLK edge in the same
-// time step has been counted first.
+// Every gate numbers its edges on the core clock, also a gate whose CLK is
+// another gate's output. A rise of CLK or GCLK, to 1 or to X, counts only
+// at the time of a clk edge. The time is compared after #0, so that a clk
+// edge in the same time step has been counted first.
 module gate_edges (
   input wire CLK,
   input wire GCLK
@@ -40,22 +42,42 @@ module gate_edges (
   longint  strays = 0;
   longint  span_first = -1;
   longint  span_last = -1;
+  longint  clocks = 0;
+  longint  clock_strays = 0;
+  longint  clock_first = -1;
+  longint  clock_last = -1;
 
   initial begin
     id = gate_trace::new_gate();
     gate_trace::put($sformatf("GATE %0d %m", id));
   end
 
-  always @(posedge CLK) begin
+  always @(posedge gate_trace::clk) begin
     edges++;
     edge_time = $realtime;
   end
 
-  function automatic void flush();
-    if (span_first >= 0)
-      gate_trace::put($sformatf("P %0d %0d %0d", id, span_first, span_last));
+  function automatic void flush(input string kind, input longint first, input longint last);
+    if (first >= 0)
+      gate_trace::put($sformatf("%s %0d %0d %0d", kind, id, first, last));
   endfunction
 
+  // CLOCK INPUT
+  always @(posedge CLK) begin
+    #0;
+    if ($realtime != edge_time)
+      clock_strays++;
+    else if (edges != clock_last) begin
+      clocks++;
+      if (edges != clock_last + 1) begin
+        flush("C", clock_first, clock_last);
+        clock_first = edges;
+      end
+      clock_last = edges;
+    end
+  end
+
+  // PASSED EDGES
   always @(posedge GCLK) begin
     #0;
     if ($realtime != edge_time)
@@ -65,7 +87,7 @@ module gate_edges (
       if (GCLK !== 1'b1)
         gate_trace::put($sformatf("U %0d %0d", id, edges));
       if (edges != span_last + 1) begin
-        flush();
+        flush("P", span_first, span_last);
         span_first = edges;
       end
       span_last = edges;
@@ -73,8 +95,9 @@ module gate_edges (
   end
 
   final begin
-    flush();
-    gate_trace::put($sformatf("END GATE %0d %0d %0d %0d", id, edges, passes, strays));
+    flush("C", clock_first, clock_last);
+    flush("P", span_first, span_last);
+    gate_trace::put($sformatf("END GATE %0d %0d %0d %0d %0d %0d", id, edges, passes, strays, clocks, clock_strays));
   end
 
 endmodule
@@ -106,6 +129,9 @@ module gate_ports (
   longint  edges = 0;
   realtime edge_time = -1.0;
   logic    reset_sample = 1'bx;
+
+  always @(clk)
+    gate_trace::clk = clk;
 
   // CLK EDGES
   always @(posedge clk) begin
