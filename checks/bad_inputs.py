@@ -117,6 +117,37 @@ def rename_gate(args):
     print(f"{args.gate} renamed")
 
 
+# One clock gate clocked from another gate's output, held open or through an
+# inverter. An open gate that is there already keeps its clock and only loses
+# its enable. The inverted clock rises on the falling edges of clk.
+def nest_gate(args):
+    text = Path(args.netlist).read_text()
+    start, end = instance_block(text, args.below + ".u_icg")
+    output = re.search(r"\.GCLK\(([^)]*)\)", text[start:end])
+    if not output:
+        fail(f"{args.below} has no GCLK pin")
+    start, end = instance_block(text, args.gate + ".u_icg")
+    clock = re.search(r"\.CLK\(([^)]*)\)", text[start:end])
+    if not clock:
+        fail(f"{args.gate} has no clock pin")
+    block = text[start:end]
+    line = text.rfind("\n", 0, start) + 1
+    if args.command == "nest-inverted":
+        block = re.sub(r"\.CLK\([^)]*\)", ".CLK(inverted_clock)", block)
+        inverter = ("  wire inverted_clock;\n"
+                    f"  INVx1_ASAP7_75t_R clock_inverter (.A({output.group(1)}), .Y(inverted_clock));\n")
+        Path(args.out).write_text(text[:line] + inverter + text[line:start] + block + text[end:])
+        print(f"{args.gate} clocked from {args.below} through an inverter")
+        return
+    block, count = re.subn(r"\.ENA\([^)]*\)", ".ENA(1'b1)", block)
+    if count != 1:
+        fail(f"{args.gate} has no enable pin")
+    moved = clock.group(1).strip() != output.group(1).strip()
+    block = re.sub(r"\.CLK\([^)]*\)", lambda match: f".CLK({output.group(1)})", block)
+    Path(args.out).write_text(text[:start] + block + text[end:])
+    print(f"{args.gate} held open {'and moved ' if moved else ''}below {args.below}")
+
+
 # The first cell of synthesized logic with every pin tied low, so that it
 # has no connected cell at all.
 def loose_cell(args):
@@ -350,7 +381,8 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     for name, function in [("drop-flop", drop_flop), ("move-flop", move_flop), ("cut-chain", cut_chain),
                            ("hold-flop", hold_flop), ("open-gates", open_gates), ("open-gate", open_gate),
-                           ("rename-gate", rename_gate), ("rtl-reset", rtl_reset),
+                           ("rename-gate", rename_gate), ("nest-gate", nest_gate),
+                           ("nest-inverted", nest_gate), ("rtl-reset", rtl_reset),
                            ("loose-cell", loose_cell), ("swap-gate", swap_gate), ("add-tap", add_tap),
                            ("raise-cell", raise_cell), ("raise-total", raise_total),
                            ("cut-line", cut_line), ("drop-cell", drop_cell),
@@ -362,11 +394,13 @@ def main():
         command.add_argument("--out", required=True)
         if name in ("drop-flop", "move-flop", "cut-chain"):
             command.add_argument("--chains", required=True)
-        if name in ("cut-chain", "hold-flop", "open-gates", "open-gate", "rename-gate", "loose-cell", "swap-gate",
-                    "add-tap"):
+        if name in ("cut-chain", "hold-flop", "open-gates", "open-gate", "rename-gate", "nest-gate", "nest-inverted",
+                    "loose-cell", "swap-gate", "add-tap"):
             command.add_argument("--netlist", required=True)
-        if name in ("open-gate", "rename-gate"):
+        if name in ("open-gate", "rename-gate", "nest-gate", "nest-inverted"):
             command.add_argument("--gate", required=True, help="hierarchical name of the scu_clock_gate")
+        if name in ("nest-gate", "nest-inverted"):
+            command.add_argument("--below", required=True, help="the gate whose output clocks it")
         if name in ("hold-flop", "swap-gate"):
             command.add_argument("--flop", required=True, help="start of the instance name")
         if name == "add-tap":

@@ -285,12 +285,16 @@ gate-check-report:
 
 # Runs of the RTL check with a log missing, a trace cut short and a line
 # garbled, the gates' table with a row changed three ways, one run of the
-# synthesized netlist with a gate held open and with one renamed, and the
-# latter's trace with a beat moved by an edge.
+# synthesized netlist with a gate held open and with one renamed, the
+# latter's trace with a beat moved by an edge, and one run each with a bank
+# gate clocked from its unit gate's output, held open or through an
+# inverter.
 GATE_FAIL_DIR      = $(FAIL_DIR)/gate
 GATE_FAIL_RUNS     = $(GATE_FAIL_DIR)/base/gate_check/rtl
 GATE_FAIL_NETLIST ?= $(SYNTH_NETLIST)
 GATE_FAIL_GATE     = u_engine.g_slice[0].u_slice.u_result_gate
+GATE_FAIL_BANK     = u_engine.u_scatter.g_queue[1].u_entry_gate
+GATE_FAIL_UNIT     = u_engine.u_gate_scatter
 
 gate-check-fail:
 	rm -rf $(GATE_FAIL_DIR) && mkdir -p $(GATE_FAIL_DIR)
@@ -309,6 +313,10 @@ gate-check-fail:
 	  --out $(GATE_FAIL_DIR)/open_gate.v
 	python3 checks/bad_inputs.py rename-gate --netlist $(GATE_FAIL_NETLIST) --gate '$(GATE_FAIL_GATE)' \
 	  --out $(GATE_FAIL_DIR)/renamed_gate.v
+	python3 checks/bad_inputs.py nest-gate --netlist $(GATE_FAIL_NETLIST) --gate '$(GATE_FAIL_BANK)' \
+	  --below $(GATE_FAIL_UNIT) --out $(GATE_FAIL_DIR)/nested_open.v
+	python3 checks/bad_inputs.py nest-inverted --netlist $(GATE_FAIL_NETLIST) --gate '$(GATE_FAIL_BANK)' \
+	  --below $(GATE_FAIL_UNIT) --out $(GATE_FAIL_DIR)/nested_inverted.v
 	$(call expect_failure,gate-check-report,gate/log_missing,GATE_REPORT_DIR=$(GATE_FAIL_DIR)/missing,^GATE CHECK FAIL: run 7 .*run7.log is missing)
 	$(call expect_failure,gate-check-report,gate/trace_cut,GATE_REPORT_DIR=$(GATE_FAIL_DIR)/cut,^GATE CHECK FAIL: run 3 .*run3.trace is cut short)
 	$(call expect_failure,gate-check-report,gate/trace_garbled,GATE_REPORT_DIR=$(GATE_FAIL_DIR)/garbled,^GATE CHECK FAIL: run 5 .*run5.trace$(comma) line [0-9]+: cannot be parsed)
@@ -327,7 +335,11 @@ gate-check-fail:
 	  $(GATE_FAIL_DIR)/netlist_renamed/gate_check/renamed_gate/netlist/run6.trace > $(GATE_FAIL_DIR)/moved/netlist/run6.trace
 	$(call expect_failure,gate-check-report,gate/beat_moved,GATE_REPORT_DIR=$(GATE_FAIL_DIR)/moved/netlist \
 	  GATE_REFERENCE=$(GATE_FAIL_DIR)/moved/rtl,^GATE CHECK FAIL: run 6 .*the netlist.s ports differ from the RTL run.s: BEAT)
-	echo "GATE CHECK FAIL ON BAD INPUTS: 9 of 9 caught"
+	$(call expect_failure,gate-check-netlist,gate/nested_open,GATE_RUN_LIST=6 \
+	  CHECK_NETLIST=$(GATE_FAIL_DIR)/nested_open.v,^GATE CHECK FAIL: u_engine.u_scatter.g_queue.1..u_entry_gate passes edges outside)
+	$(call expect_failure,gate-check-netlist,gate/nested_inverted,GATE_RUN_LIST=6 \
+	  CHECK_NETLIST=$(GATE_FAIL_DIR)/nested_inverted.v,^GATE CHECK FAIL: the clock of u_engine.u_scatter.g_queue.1..u_entry_gate rises [0-9]+ times away from a clk edge)
+	echo "GATE CHECK FAIL ON BAD INPUTS: 11 of 11 caught"
 
 # POWER REPORT
 # Both windows at TT and SS on the routed netlist, with the parasitics of
@@ -483,7 +495,7 @@ sim-checks-fail:
 	$(MAKE) --no-print-directory hold-report-fail
 	$(MAKE) --no-print-directory clock-power-fail
 	$(MAKE) --no-print-directory gate-check-fail
-	echo "CHECKS FAIL ON BAD INPUTS: 23 of 23 caught"
+	echo "CHECKS FAIL ON BAD INPUTS: 34 of 34 caught"
 
 # The split by unit, written again from the tables and cell lists of the
 # last power report, each time with one fault. The netlist of the windows
