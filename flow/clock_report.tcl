@@ -147,9 +147,20 @@ verdict [expr { [llength $missing] == 0 && [llength $macro_pins] > 0 }] sram_sin
   "[llength $macro_pins] SRAM clock pins, not on a clock: $missing"
 
 # CLOCK GATES
-proc clock_levels_up { net } {
-  set levels 0
-  while { $net ne "NULL" && [llength [$net getBTerms]] == 0 && $levels < 64 } {
+# The walk up from a gate follows each buffer's A pin to the clock port, or
+# to the GCLK of a gate above, and goes on from that gate's CLK. On the root
+# the buffer fed by the port is left out of the count above, because every
+# sink shares it.
+proc gate_source { net } {
+  set buffers 0
+  while { $buffers <= 64 } {
+    if { $net eq "NULL" } {
+      return [list none "an unconnected pin" $buffers]
+    }
+    set ports [$net getBTerms]
+    if { [llength $ports] > 0 } {
+      return [list port [[lindex $ports 0] getName] [expr { max($buffers - 1, 0) }]]
+    }
     set driver ""
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
@@ -157,66 +168,170 @@ proc clock_levels_up { net } {
       }
     }
     if { $driver eq "" } {
-      break
+      return [list none "net [$net getName], which has no driver" $buffers]
     }
-    incr levels
-    set net [[$driver findITerm A] getNet]
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      return [list gate [$driver getName] $buffers]
+    }
+    set input [$driver findITerm A]
+    if { $input eq "NULL" } {
+      return [list none "[$driver getName] ($master), which has no pin A" $buffers]
+    }
+    incr buffers
+    set net [$input getNet]
   }
-  return $levels
+  return [list none "more than 64 buffers" $buffers]
 }
-proc clock_sinks_below { net } {
-  set sinks {}
+
+proc gate_loads { net } {
+  set registers {}
+  set gates {}
   set depth 0
   set nets [list [list $net 0]]
   while { [llength $nets] > 0 } {
     lassign [lindex $nets 0] net level
     set nets [lrange $nets 1 end]
+    if { $net eq "NULL" } {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } {
         continue
       }
       set load [$iterm getInst]
-      if { [regexp {^(BUF|INV|CKINV)} [[$load getMaster] getName]] } {
+      set master [[$load getMaster] getName]
+      if { [regexp {^(BUF|INV|CKINV)} $master] } {
         lappend nets [list [[$load findITerm Y] getNet] [expr { $level + 1 }]]
-      } else {
-        lappend sinks $load
-        set depth [expr { max($depth, $level) }]
+        continue
       }
+      if { [string match ICG* $master] } {
+        lappend gates [$load getName]
+      } else {
+        lappend registers $load [string map {\\ {}} "[$load getName]/[[$iterm getMTerm] getName]"]
+      }
+      set depth [expr { max($depth, $level) }]
     }
   }
-  return [list $depth $sinks]
+  return [list $depth $registers $gates]
 }
+
+set gates {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if { ![string match ICG* [[$inst getMaster] getName]] } {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    dict set gates [$inst getName] [gate_source [[$inst findITerm CLK] getNet]]
+  }
+}
+
+# Levels go up through the gates above until the walk reaches a port.
+set gate_failures 0
+set gate_level {}
+set gate_clock {}
+dict for {name source} $gates {
+  set level 1
+  set top $source
+  while { [lindex $top 0] eq "gate" && [dict exists $gates [lindex $top 1]] && $level <= [dict size $gates] } {
+    set top [dict get $gates [lindex $top 1]]
+    incr level
+  }
+  if { [lindex $top 0] ne "port" } {
+    verdict 0 gate_source "$name: the walk up its clock stops at [lindex $top 1]"
+    incr gate_failures
+  } elseif { [lsearch -exact $::env(CLOCK_NAMES) [lindex $top 1]] < 0 } {
+    verdict 0 gate_source "$name: fed from port [lindex $top 1], which is no clock"
+    incr gate_failures
+  } else {
+    dict set gate_level $name $level
+    dict set gate_clock $name [lindex $top 1]
+  }
+}
+
+set gate_sinks {}
+set below_gates {}
+foreach name [lsort [dict keys $gate_level]] {
+  lassign [dict get $gates $name] kind source above
+  set level [dict get $gate_level $name]
+  set clock [dict get $gate_clock $name]
+  set inst [[ord::get_db_block] findInst $name]
+  set pin [get_pins "$name/CLK"]
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if { $early eq "" || $late eq "" || abs($late) > 1e6 } {
+    verdict 0 gate_clock "$name: no clock arrives at its CLK"
+    incr gate_failures
     continue
   }
-  set name [$inst getName]
-  set pin [get_pins "$name/CLK"]
-  set time [expr { ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0 }]
-  set above [expr { [clock_levels_up [[$inst findITerm CLK] getNet]] - 1 }]
-  lassign [clock_sinks_below [[$inst findITerm GCLK] getNet]] below sinks
+  set time [expr { ($early + $late) / 2.0 }]
+  lassign [gate_loads [[$inst findITerm GCLK] getNet]] below loads children
   set sum_x 0.0
   set sum_y 0.0
-  foreach sink $sinks {
-    lassign [$sink getLocation] x y
+  set registers 0
+  foreach {load clock_pin} $loads {
+    lassign [$load getLocation] x y
     set sum_x [expr { $sum_x + $x }]
     set sum_y [expr { $sum_y + $y }]
+    incr registers
+    dict lappend gate_sinks $clock $clock_pin
+    if { $level > 1 } {
+      dict lappend below_gates $clock $clock_pin
+    }
   }
   lassign [$inst getLocation] gate_x gate_y
-  set distance [expr { [llength $sinks] == 0 ? 0.0 : [ord::dbu_to_microns [expr { round(abs($sum_x / [llength $sinks] - $gate_x) + abs($sum_y / [llength $sinks] - $gate_y)) }]] }]
+  set distance [expr { $registers == 0 ? 0.0 : [ord::dbu_to_microns [expr { round(abs($sum_x / $registers - $gate_x) + abs($sum_y / $registers - $gate_y)) }]] }]
+
+  # The ENA setup check of a gate below another is timed on the gated
+  # clock at its own CLK, so the capture pin and clock are checked.
   set enable [find_timing_paths -to [get_pins "$name/ENA"] -path_delay max]
   if { [llength $enable] == 0 } {
     verdict 0 gate_enable "$name: no timed path to the enable"
+    incr gate_failures
+    continue
+  }
+  set path [lindex $enable 0]
+  set capture_pin [get_property $path endpoint_clock_pin]
+  set capture_clock [get_property $path endpoint_clock]
+  set capture_pin [expr { $capture_pin eq "" ? "no pin" : [get_full_name $capture_pin] }]
+  set capture_clock [expr { $capture_clock eq "" ? "no clock" : [get_name $capture_clock] }]
+  if { $capture_pin ne [get_full_name $pin] || $capture_clock ne $clock } {
+    verdict 0 gate_enable "$name: the enable is checked against $capture_clock at $capture_pin, not $clock at its own CLK"
+    incr gate_failures
     continue
   }
   set cells {}
-  foreach point [get_property [lindex $enable 0] points] {
+  foreach point [get_property $path points] {
     lappend cells [get_full_name [get_property [get_property $point pin] instance]]
   }
   set depth [expr { [llength [lsort -unique $cells]] - 2 }]
-  puts [format "clock gate %s at %.1f ps, %d buffers above and %d below, %d registers %.1f um from the gate, enable slack %.1f ps through %d cells" \
-    $name $time $above $below [llength $sinks] $distance [get_property [lindex $enable 0] slack] $depth]
+  set place [expr { $level == 1 ? "level 1 on $clock" : "level $level below $source" }]
+  set nested [expr { [llength $children] > 0 ? ", [llength $children] gates below it" : "" }]
+  puts [format "clock gate %s %s at %.1f ps, %d buffers above and %d below, %d registers %.1f um from the gate%s, enable slack %.1f ps through %d cells" \
+    $name $place $time $above $below $registers $distance $nested [get_property $path slack] $depth]
 }
+
+# Every register below a gate, at any level, must be a sink of the gate's
+# clock in the insertion and skew above.
+foreach clock [lsort [dict keys $gate_sinks]] {
+  set missing {}
+  foreach name [dict get $gate_sinks $clock] {
+    if { ![info exists ::clock_arrivals($clock)] || ![dict exists $::clock_arrivals($clock) $name] } {
+      lappend missing $name
+    }
+  }
+  set count [llength [dict get $gate_sinks $clock]]
+  set nested [expr { [dict exists $below_gates $clock] ? [llength [dict get $below_gates $clock]] : 0 }]
+  set detail "$count registers below gates, $nested of them below a gate of level 2 or more, [llength $missing] not among the sinks of $clock"
+  if { [llength $missing] > 0 } {
+    append detail ", e.g. [join [lrange $missing 0 2] {, }]"
+  }
+  verdict [expr { [llength $missing] == 0 }] gate_sinks_$clock $detail
+}
+set levels {}
+foreach level [lsort -unique -integer [dict values $gate_level]] {
+  set count [llength [lsearch -all -exact [dict values $gate_level] $level]]
+  lappend levels "$count at level $level"
+}
+verdict [expr { $gate_failures == 0 && [dict size $gate_level] > 0 }] clock_gates \
+  "[dict size $gate_level] of [dict size $gates] gates traced to their clock, [join $levels {, }]"
 
 # PORT REGISTERS
 if { [info exists ::clock_mean(clk)] } {
