@@ -159,19 +159,24 @@ cts: $(LAYOUT_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory clock-report
 
 # Insertion delay and skew at SS over every sink of each clock, SRAM clock
-# pins included, held to the specification's limits.
+# pins and the registers below gates of either level included, held to the
+# specification's limits, with a line for each clock gate.
 CLOCK_DB ?= $(LAYOUT_RESULTS)/4_cts.odb
 CLOCK_SDC ?= $(LAYOUT_RESULTS)/4_cts.sdc
 
-CLOCK_REPORT = $(subst /results/,/reports/,$(dir $(CLOCK_DB)))clock_$(notdir $(basename $(CLOCK_DB))).rpt
+CLOCK_REPORT ?= $(subst /results/,/reports/,$(dir $(CLOCK_DB)))clock_$(notdir $(basename $(CLOCK_DB))).rpt
 CLOCK_NAMES ?= clk hclk
 
+# A report that stops before its closing line fails, with its last lines.
 clock-report:
+	mkdir -p $(dir $(CLOCK_REPORT))
 	LAYOUT_DB=$(CLOCK_DB) LAYOUT_SDC=$(CLOCK_SDC) LAYOUT_LIBS="$(LAYOUT_SLOW_LIBS)" \
 	LAYOUT_RC=$(LAYOUT_PLATFORM)/setRC.tcl LAYOUT_RULES=$(LAYOUT_PLATFORM)/rcx_patterns.rules \
 	CLOCK_NAMES="$(CLOCK_NAMES)" CLOCK_INSERTION_LIMIT=350 CLOCK_SKEW_LIMIT=80 CLOCK_REPORT_FILE=$(CLOCK_REPORT) \
-	$(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/flow/clock_report.tcl > $(CLOCK_REPORT) 2>&1 || status=$$?; \
+	$(OPENROAD_EXE) -threads 4 -exit $(LAYOUT_ROOT)/flow/clock_report.tcl > $(CLOCK_REPORT) 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL|parasitics|clk|hclk|  SRAM|clock gate|port registers|clock report)' $(CLOCK_REPORT); \
+	grep -q '^clock report: [0-9]* failed' $(CLOCK_REPORT) \
+	  || { tail -n 3 $(CLOCK_REPORT); echo "FAIL clock report: the script stopped early, see $(CLOCK_REPORT)"; exit 1; }; \
 	exit $${status:-0}
 
 # Each SRAM's clock arrival at SS against the registers that drive its
