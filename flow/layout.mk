@@ -179,6 +179,26 @@ clock-report:
 	  || { tail -n 3 $(CLOCK_REPORT); echo "FAIL clock report: the script stopped early, see $(CLOCK_REPORT)"; exit 1; }; \
 	exit $${status:-0}
 
+# A copy of the tree stage with the driver of one gate's clock net taken
+# off must fail the report on the walk up from that gate. A gate below a
+# unit gate tests the walk through the gate above.
+CLOCK_FAULT_GATE ?= u_engine.u_scatter.g_bank\[0\].u_add_gate.u_icg
+CLOCK_FAULT_DIR ?= $(LAYOUT_WORK)/clock_fault
+
+.PHONY: clock-report-fail
+
+clock-report-fail:
+	rm -rf $(CLOCK_FAULT_DIR) && mkdir -p $(CLOCK_FAULT_DIR)
+	FAULT_DB=$(CLOCK_DB) FAULT_GATE='$(CLOCK_FAULT_GATE)' FAULT_OUT=$(CLOCK_FAULT_DIR)/cut.odb \
+	$(OPENROAD_EXE) -threads 4 -exit $(LAYOUT_ROOT)/flow/clock_fault.tcl > $(CLOCK_FAULT_DIR)/cut.log 2>&1 \
+	  || { tail -n 5 $(CLOCK_FAULT_DIR)/cut.log; exit 1; }
+	if $(MAKE) --no-print-directory clock-report CLOCK_DB=$(CLOCK_FAULT_DIR)/cut.odb CLOCK_SDC=$(CLOCK_SDC) \
+	  CLOCK_REPORT=$(CLOCK_FAULT_DIR)/clock_cut.rpt > $(CLOCK_FAULT_DIR)/cut.out 2>&1; then \
+	  echo "not caught: clock_cut"; exit 1; fi
+	grep -qF 'FAIL gate_source: $(CLOCK_FAULT_GATE): ' $(CLOCK_FAULT_DIR)/clock_cut.rpt \
+	  || { echo "clock_cut failed for another reason, see $(CLOCK_FAULT_DIR)/clock_cut.rpt"; exit 1; }
+	echo "caught: clock_cut: $$(grep -m 1 -F 'FAIL gate_source: $(CLOCK_FAULT_GATE): ' $(CLOCK_FAULT_DIR)/clock_cut.rpt)"
+
 # Each SRAM's clock arrival at SS against the registers that drive its
 # inputs and take its outputs, by clock gate, with the memory gate's place,
 # its distance from each column of SRAMs and its arrival. A run that stops
