@@ -418,21 +418,32 @@ idle-sources:
 
 # CLOCK TREE POWER
 # Every buffer of each clock tree by its place against the clock gates, and
-# the gates themselves, with their power in both windows and corners from
-# the lists by cell of the last power report. The buffers must add up to the
-# report's clock tree row. The bank gates are the register banks' own gates,
-# which hang on the root clock beside the unit gates.
+# the gates themselves by kind and level, with their power in both windows
+# and corners from the lists by cell of the last power report. The buffers
+# must add up to the report's clock tree row. The bank gates are the
+# register banks' own gates. They hang either on the root clock beside the
+# unit gates or below their unit gate, and in the second case the buffers
+# between the two levels, those below the bank gates and those that feed
+# only the unit gate's own registers are classes of their own. A buffer
+# that drives nothing, or a gate at a third level, fails the run.
 CLOCK_POWER_NETLIST ?= $(REPORT_NETLIST)
 CLOCK_POWER_LISTS   ?= $(REPORT_DIR)
 CLOCK_POWER_REPORT  ?= $(REPORT_FILE)
 CLOCK_BANK_GATES    := \.u_(result|entry|issue|add|sum)_gate\.u_icg$$
+CLOCK_POWER_ARGS     = --rules $(REPORT_RULES) $(addprefix --clock ,$(CLOCK_PORTS)) --bank-gates '$(CLOCK_BANK_GATES)'
 
-.PHONY: clock-power
+.PHONY: clock-power clock-classes
 
 clock-power:
-	python3 checks/clock_power.py --netlist $(CLOCK_POWER_NETLIST) --rules $(REPORT_RULES) \
-	  --report $(CLOCK_POWER_REPORT) --lists $(CLOCK_POWER_LISTS) $(addprefix --clock ,$(CLOCK_PORTS)) \
-	  --bank-gates '$(CLOCK_BANK_GATES)'
+	python3 checks/clock_power.py --netlist $(CLOCK_POWER_NETLIST) --report $(CLOCK_POWER_REPORT) \
+	  --lists $(CLOCK_POWER_LISTS) $(CLOCK_POWER_ARGS)
+
+# The classes alone, for a netlist without a power report, such as the
+# tree stage written by make tree-netlist.
+CLOCK_CLASSES_NETLIST ?= $(CLOCK_POWER_NETLIST)
+
+clock-classes:
+	python3 checks/clock_power.py --classes-only --netlist $(CLOCK_CLASSES_NETLIST) $(CLOCK_POWER_ARGS)
 
 # DROP ESTIMATE
 # The static drop of a whole sign-off run, scaled for the SRAM power at the

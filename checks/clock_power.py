@@ -24,8 +24,8 @@ TREE_ROW = "clock tree"
 REPORT_ROUNDING_MW = 0.00005
 
 
-def fail(message):
-    print(f"CLOCK POWER FAIL: {message}")
+def fail(message, title="CLOCK POWER"):
+    print(f"{title} FAIL: {message}")
     sys.exit(1)
 
 
@@ -68,7 +68,8 @@ def tree_pattern(path):
 # TREES
 # Each clock is followed from its port through buffers, inverters and clock
 # gates. A buffer records the gate it hangs below (None on the root), its
-# level under that gate or the port, and what it drives.
+# level under that gate or the port, and what it drives. A gate records the
+# gate above it and the buffers between the two.
 def trace(clock, cells, nets):
     if clock not in nets:
         fail(f"the netlist has no net {clock}")
@@ -99,48 +100,87 @@ def trace(clock, cells, nets):
             if kind == "sink":
                 sinks[name] = gate
             elif kind == "gate":
-                gates[name] = {"level": level, "parent": parent}
                 if "GCLK" not in pins:
                     fail(f"{clock}: clock gate {name} has no GCLK net")
+                gates[name] = {"above": level, "over": gate, "below": []}
+                if gate is not None:
+                    gates[gate]["below"].append(name)
                 pending.append((pins["GCLK"], name, None, 0))
-                gates[name]["top"] = []
-                gates[name]["sinks"] = []
             else:
                 if "Y" not in pins:
                     fail(f"{clock}: buffer {name} has no Y net")
                 buffers[name] = {"gate": gate, "level": level + 1, "buffers": [], "gates": [], "sinks": []}
-                if parent is None and gate is not None:
-                    gates[gate]["top"].append(name)
                 pending.append((pins["Y"], gate, name, level + 1))
-            if parent is None and gate is not None and kind == "sink":
-                gates[gate]["sinks"].append(name)
+    for name, gate in gates.items():
+        level = 1
+        over = gate["over"]
+        while over is not None:
+            level += 1
+            over = gates[over]["over"]
+        gate["level"] = level
     return buffers, gates, sinks, others
 
 
-def reached_gates(buffers):
+# Each buffer's reach is the set of gates and the count of registers in
+# its subtree, down to the next gate.
+def reached(buffers):
     reach = {}
+    loads = {}
 
     def visit(name):
         if name not in reach:
             found = set(buffers[name]["gates"])
+            count = len(buffers[name]["sinks"])
             for child in buffers[name]["buffers"]:
-                found |= visit(child)
+                child_gates, child_count = visit(child)
+                found |= child_gates
+                count += child_count
             reach[name] = found
-        return reach[name]
+            loads[name] = count
+        return reach[name], loads[name]
 
     sys.setrecursionlimit(10000)
     for name in buffers:
         visit(name)
-    return reach
+    return reach, loads
 
 
 # CLASSES
+# Above the gates a buffer is classed by the gates that it reaches. Below a
+# gate on the root it is inner or leaf, unless bank gates hang below that
+# gate: its buffers then lead to a bank gate or feed its own registers
+# alone. A buffer that drives nothing, or a gate that stands where its kind
+# cannot, fits no class and fails the run.
+ABOVE_CLASSES = ["root, registers only", "above unit gates only", "above bank gates only",
+                 "above unit and bank gates"]
+BELOW_CLASSES = ["below gates, inner", "below gates, leaf"]
+NESTED_CLASSES = ["between unit and bank gates", "below unit gates, own registers only", "below bank gates"]
+GATE_CLASSES = ["unit gates, level 1", "bank gates, level 1", "bank gates, level 2"]
+BUFFER_CLASSES = ABOVE_CLASSES + BELOW_CLASSES + NESTED_CLASSES
+
+
+def gate_kind(name, gates, bank_gates):
+    gate = gates[name]
+    kind = "bank" if name in bank_gates else "unit"
+    if gate["level"] > 2:
+        return kind, f"a gate at level {gate['level']}"
+    if gate["level"] == 2 and kind != "bank":
+        return kind, "a gate at level 2 that the bank gate pattern does not name"
+    if gate["below"] and kind == "bank":
+        return kind, "a bank gate with gates below it"
+    return kind, None
+
+
 def classify(clock, buffers, gates, bank_gates):
-    reach = reached_gates(buffers)
-    classes = {}
+    reach, loads = reached(buffers)
+    classes = {label: [] for label in BUFFER_CLASSES + GATE_CLASSES} if gates else {}
+    unfit = []
     for name, buffer in buffers.items():
+        targets = reach[name]
+        if not targets and loads[name] == 0:
+            unfit.append((name, "drives no register or gate"))
+            continue
         if buffer["gate"] is None:
-            targets = reach[name]
             if not targets:
                 label = "root, registers only"
             elif targets <= bank_gates:
@@ -149,14 +189,28 @@ def classify(clock, buffers, gates, bank_gates):
                 label = "above unit gates only"
             else:
                 label = "above unit and bank gates"
-        elif buffer["sinks"]:
-            label = "below gates, leaf"
         else:
-            label = "below gates, inner"
+            gate = gates[buffer["gate"]]
+            kind, problem = gate_kind(buffer["gate"], gates, bank_gates)
+            if problem:
+                unfit.append((name, f"below {buffer['gate']}, {problem}"))
+                continue
+            if gate["level"] == 2:
+                label = "below bank gates"
+            elif gate["below"]:
+                label = "between unit and bank gates" if targets else "below unit gates, own registers only"
+            elif buffer["sinks"]:
+                label = "below gates, leaf"
+            else:
+                label = "below gates, inner"
         classes.setdefault(label, []).append(name)
     for name in gates:
-        classes.setdefault("bank gates" if name in bank_gates else "unit gates", []).append(name)
-    return {f"{clock}: {label}": names for label, names in classes.items()}, reach
+        kind, problem = gate_kind(name, gates, bank_gates)
+        if problem:
+            unfit.append((name, problem))
+            continue
+        classes[f"{kind} gates, level {gates[name]['level']}"].append(name)
+    return {f"{clock}: {label}": names for label, names in classes.items()}, reach, unfit
 
 
 # CELL POWER
@@ -212,93 +266,129 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--rules", required=True)
-    parser.add_argument("--report", required=True)
-    parser.add_argument("--lists", required=True)
+    parser.add_argument("--report")
+    parser.add_argument("--lists")
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--bank-gates", required=True)
+    parser.add_argument("--classes-only", action="store_true", help="the classes and their counts, without power")
     args = parser.parse_args()
+    if not args.classes_only and not (args.report and args.lists):
+        parser.error("--report and --lists are needed unless --classes-only is given")
 
     cells, nets = read_netlist(args.netlist)
     row_pattern = tree_pattern(args.rules)
     bank_pattern = re.compile(args.bank_gates)
+    columns = [] if args.classes_only else COLUMNS
     powers = {(corner, window): read_cell_power(Path(args.lists) / f"{corner}_{window}_cells.txt", cells)
-              for corner, window in COLUMNS}
-    rows = report_rows(args.report)
+              for corner, window in columns}
+    rows = {} if args.classes_only else report_rows(args.report)
 
     classes = {}
+    places = {}
     all_buffers = {}
     all_gates = {}
     others = []
+    unfit = []
     details = {}
     for clock in args.clock:
         buffers, gates, sinks, loose = trace(clock, cells, nets)
         bank_gates = {name for name in gates if bank_pattern.search(name)}
-        found, reach = classify(clock, buffers, gates, bank_gates)
+        found, reach, misfits = classify(clock, buffers, gates, bank_gates)
         classes.update(found)
         all_buffers.update(buffers)
         all_gates.update(gates)
         others += loose
+        unfit += misfits
         details[clock] = (buffers, gates, sinks, bank_gates, reach)
+        if gates:
+            for place, labels in (("above the gates", ABOVE_CLASSES), ("between the gate levels", NESTED_CLASSES[:1]),
+                                  ("below the gates", BELOW_CLASSES + NESTED_CLASSES[1:])):
+                places[f"{clock}: {place}"] = [name for label in labels for name in found[f"{clock}: {label}"]]
+
+    def table_row(label, names):
+        figures = "".join(f"{total_mw(powers[column], names):>13.4f}" for column in columns)
+        print(f"{label:<48}{len(names):>6}{figures}")
 
     # CLASS TABLE
-    print(f"Clock buffers and gates of {args.netlist}, power from the lists in {args.lists} (mW)")
+    if args.classes_only:
+        print(f"Clock buffers and gates of {args.netlist}, classes without power")
+    else:
+        print(f"Clock buffers and gates of {args.netlist}, power from the lists in {args.lists} (mW)")
     print()
-    header = "".join(f"{corner.upper() + ' ' + window:>13}" for corner, window in COLUMNS)
-    print(f"{'class':<40}{'cells':>6}{header}")
+    header = "".join(f"{corner.upper() + ' ' + window:>13}" for corner, window in columns)
+    print(f"{'class':<48}{'cells':>6}{header}")
     for label, names in classes.items():
-        print(f"{label:<40}{len(names):>6}" + "".join(f"{total_mw(powers[column], names):>13.4f}"
-                                                  for column in COLUMNS))
+        table_row(label, names)
     tree_cells = sorted(name for name in cells if row_pattern.search(name))
     in_row = [name for name in all_buffers if row_pattern.search(name)]
     gate_names = list(all_gates)
+    for label, names in places.items():
+        table_row(label, names)
     for label, names in (("all buffers", list(all_buffers)), (f"buffers in the {TREE_ROW} row", in_row),
                          ("all gates", gate_names), ("buffers and gates", list(all_buffers) + gate_names)):
-        print(f"{label:<40}{len(names):>6}" + "".join(f"{total_mw(powers[column], names):>13.4f}"
-                                                  for column in COLUMNS))
-    print(f"{'report, ' + TREE_ROW + ' row':<40}{rows[COLUMNS[0]][0]:>6}"
-          + "".join(f"{rows[column][1]:>13.4f}" for column in COLUMNS))
+        table_row(label, names)
+    if rows:
+        print(f"{'report, ' + TREE_ROW + ' row':<48}{rows[COLUMNS[0]][0]:>6}"
+              + "".join(f"{rows[column][1]:>13.4f}" for column in COLUMNS))
     print()
 
     # IDLE POWER BY PART
-    print("TT idle by part (mW)")
-    print(f"{'class':<40}{'internal':>10}{'switching':>10}{'leakage':>10}")
-    for label, names in classes.items():
-        print(f"{label:<40}" + "".join(f"{total_mw(powers['tt', 'idle'], names, position):>10.4f}"
-                                       for position in range(3)))
-    print()
+    if not args.classes_only:
+        print("TT idle by part (mW)")
+        print(f"{'class':<48}{'internal':>10}{'switching':>10}{'leakage':>10}")
+        for label, names in classes.items():
+            print(f"{label:<48}" + "".join(f"{total_mw(powers['tt', 'idle'], names, position):>10.4f}"
+                                           for position in range(3)))
+        print()
 
     # GATES
-    # Levels count the buffers from the port to the gate's CLK pin, and from
-    # the gate to its deepest sink.
+    # Above counts the buffers from the port, or from the GCLK of the gate
+    # above, to the gate's CLK pin, and depth the buffers from the gate to its
+    # deepest sink. Alone are the buffers above the gate that serve it and
+    # nothing else.
     for clock, (buffers, gates, sinks, bank_gates, reach) in details.items():
         if not gates:
             continue
-        print(f"{clock} gates: buffers above and below, and TT idle power of the buffers that serve the gate alone")
-        print(f"{'gate':<66}{'kind':>5}{'above':>6}{'below':>6}{'levels':>7}{'sinks':>6}{'alone':>9}{'below':>9}")
+        power_columns = "" if args.classes_only else " and TT idle power of the buffers that serve it alone and below it"
+        print(f"{clock} gates: level, buffers above and below{power_columns}")
+        power_header = "" if args.classes_only else f"{'alone':>9}{'below':>9}"
+        print(f"{'gate':<66}{'kind':>5}{'level':>6}{'above':>6}{'below':>6}{'depth':>6}{'sinks':>6}{power_header}"
+              "  gate above")
         below = {}
         for name, buffer in buffers.items():
             if buffer["gate"] is not None:
                 below.setdefault(buffer["gate"], []).append(name)
         for name in sorted(gates):
+            gate = gates[name]
             alone = [buffer for buffer, targets in reach.items()
-                     if buffers[buffer]["gate"] is None and targets == {name}
+                     if buffers[buffer]["gate"] == gate["over"] and targets == {name}
                      and not buffers[buffer]["sinks"]]
             under = below.get(name, [])
-            levels = max((buffers[buffer]["level"] for buffer in under), default=0)
-            count = sum(1 for sink, gate in sinks.items() if gate == name)
+            depth = max((buffers[buffer]["level"] for buffer in under), default=0)
+            count = sum(1 for gate_name in sinks.values() if gate_name == name)
             kind = "bank" if name in bank_gates else "unit"
-            print(f"{name:<66}{kind:>5}{gates[name]['level']:>6}{len(under):>6}{levels:>7}{count:>6}"
-                  f"{total_mw(powers['tt', 'idle'], alone):>9.4f}{total_mw(powers['tt', 'idle'], under):>9.4f}")
+            power = "" if args.classes_only else (f"{total_mw(powers['tt', 'idle'], alone):>9.4f}"
+                                                  f"{total_mw(powers['tt', 'idle'], under):>9.4f}")
+            print(f"{name:<66}{kind:>5}{gate['level']:>6}{gate['above']:>6}{len(under):>6}{depth:>6}"
+                  f"{count:>6}{power}  {gate['over'] or '-'}")
         print()
 
     # VERDICT
+    title = "CLOCK CLASSES" if args.classes_only else "CLOCK POWER"
     unclassified = sorted(set(tree_cells) - set(all_buffers))
     if unclassified:
         fail(f"{len(unclassified)} cells of the {TREE_ROW} row are on no traced clock, e.g. "
-             f"{', '.join(unclassified[:3])}")
+             f"{', '.join(unclassified[:3])}", title)
     if others:
-        fail(f"{len(others)} clock pins are neither buffer, gate nor register, e.g. {', '.join(sorted(others)[:3])}")
-    for column in COLUMNS:
+        fail(f"{len(others)} clock pins are neither buffer, gate nor register, e.g. {', '.join(sorted(others)[:3])}",
+             title)
+    if unfit:
+        fail(f"{len(unfit)} clock cells fit no class, e.g. "
+             + "; ".join(f"{name} ({reason})" for name, reason in sorted(unfit)[:3]), title)
+    classed = [name for label, names in classes.items() for name in names]
+    if sorted(classed) != sorted(list(all_buffers) + gate_names):
+        fail(f"the classes hold {len(classed)} cells, the trees {len(all_buffers) + len(gate_names)}", title)
+    for column in columns:
         count, figure = rows[column]
         summed = total_mw(powers[column], tree_cells)
         if count != len(tree_cells):
@@ -306,10 +396,19 @@ def main():
         if abs(summed - figure) > REPORT_ROUNDING_MW + 1e-6 * figure:
             fail(f"{column[0].upper()} {column[1]}: the {TREE_ROW} buffers add up to {summed:.4f} mW, "
                  f"the report gives {figure:.4f} mW")
-    outside = len(all_buffers) - len(in_row)
-    print(f"CLOCK POWER PASS: {len(all_buffers)} buffers and {len(all_gates)} gates on "
-          f"{', '.join(args.clock)} in {len(classes)} classes, {outside} buffers outside the {TREE_ROW} row, "
-          f"which the report matches in all four windows")
+    levels = {}
+    for gate in all_gates.values():
+        levels[gate["level"]] = levels.get(gate["level"], 0) + 1
+    split = ", ".join(f"{len(names)} {label.split(': ', 1)[1]}" for label, names in places.items())
+    summary = (f"{len(all_buffers)} buffers and {len(all_gates)} gates on {', '.join(args.clock)} in "
+               f"{sum(1 for names in classes.values() if names)} classes, gates "
+               + ", ".join(f"{count} at level {level}" for level, count in sorted(levels.items())) + f", {split}")
+    if args.classes_only:
+        print(f"{title} PASS: {summary}")
+    else:
+        outside = len(all_buffers) - len(in_row)
+        print(f"{title} PASS: {summary}, {outside} buffers outside the {TREE_ROW} row, "
+              f"which the report matches in all four windows")
 
 
 if __name__ == "__main__":
