@@ -191,6 +191,22 @@ def add_tap(args):
     print(f"TAP_added ({args.cell}) written")
 
 
+# The clock pin of one gate moved onto the gated clock of another, which
+# puts it a level below that gate.
+def move_clock(args):
+    text = Path(args.netlist).read_text()
+    start, end = instance_block(text, args.under)
+    clock = re.search(r"\.GCLK\(\s*([^()]*?)\s*\)", text[start:end])
+    if not clock:
+        fail(f"{args.under} has no GCLK net")
+    start, end = instance_block(text, args.gate)
+    block, count = re.subn(r"\.CLK\(\s*[^()]*?\s*\)", lambda _: f".CLK({clock.group(1)})", text[start:end])
+    if count != 1:
+        fail(f"{args.gate} has {count} CLK pins")
+    Path(args.out).write_text(text[:start] + block + text[end:])
+    print(f"{args.gate} clocked from {args.under} ({clock.group(1)})")
+
+
 # CELL POWER LISTS
 # The report by cell of one window, with its first cell of synthesized
 # logic at ten times its power, with its total alone raised, with a line cut
@@ -383,7 +399,7 @@ def main():
                            ("hold-flop", hold_flop), ("open-gates", open_gates), ("open-gate", open_gate),
                            ("rename-gate", rename_gate), ("nest-gate", nest_gate),
                            ("nest-inverted", nest_gate), ("rtl-reset", rtl_reset),
-                           ("loose-cell", loose_cell), ("swap-gate", swap_gate), ("add-tap", add_tap),
+                           ("loose-cell", loose_cell), ("swap-gate", swap_gate), ("add-tap", add_tap), ("move-clock", move_clock),
                            ("raise-cell", raise_cell), ("raise-total", raise_total),
                            ("cut-line", cut_line), ("drop-cell", drop_cell),
                            ("lef-swap", lef_swap), ("lef-exchange", lef_exchange), ("lef-edge", lef_edge),
@@ -395,7 +411,7 @@ def main():
         if name in ("drop-flop", "move-flop", "cut-chain"):
             command.add_argument("--chains", required=True)
         if name in ("cut-chain", "hold-flop", "open-gates", "open-gate", "rename-gate", "nest-gate", "nest-inverted",
-                    "loose-cell", "swap-gate", "add-tap"):
+                    "loose-cell", "swap-gate", "add-tap", "move-clock"):
             command.add_argument("--netlist", required=True)
         if name in ("open-gate", "rename-gate", "nest-gate", "nest-inverted"):
             command.add_argument("--gate", required=True, help="hierarchical name of the scu_clock_gate")
@@ -403,6 +419,9 @@ def main():
             command.add_argument("--below", required=True, help="the gate whose output clocks it")
         if name in ("hold-flop", "swap-gate"):
             command.add_argument("--flop", required=True, help="start of the instance name")
+        if name == "move-clock":
+            command.add_argument("--gate", required=True, help="instance name of the clock gate cell to move")
+            command.add_argument("--under", required=True, help="instance name of the clock gate cell above it")
         if name == "add-tap":
             command.add_argument("--cell", required=True, help="tap cell master")
         if name == "rtl-reset":

@@ -506,7 +506,7 @@ sim-checks-fail:
 	$(MAKE) --no-print-directory hold-report-fail
 	$(MAKE) --no-print-directory clock-power-fail
 	$(MAKE) --no-print-directory gate-check-fail
-	echo "CHECKS FAIL ON BAD INPUTS: 34 of 34 caught"
+	echo "CHECKS FAIL ON BAD INPUTS: 36 of 36 caught"
 
 # The split by unit, written again from the tables and cell lists of the
 # last power report, each time with one fault. The netlist of the windows
@@ -565,8 +565,14 @@ hold-report-fail:
 	  HOLD_REPORT=$(HOLD_FAIL_DIR)/power_cut.rpt,^HOLD REPORT FAIL: .*ss_idle_cells.txt$(comma) line [0-9]+: unread line)
 
 # The clock tree split with the last power report's lists, once with the
-# TT idle list cut short and once with the report's clock tree row raised.
+# TT idle list cut short, once with the report's clock tree row raised, and
+# once on the netlist with bank-0's add gate clocked from its issue gate.
+# That puts buffers below a bank gate that has a gate below it, or below a
+# gate at a third level where the bank gates already hang below their unit
+# gate, so some fit no class. The classes alone must fail on it as well.
 CLOCK_FAIL_DIR := $(FAIL_DIR)/clock_power
+CLOCK_FAIL_GATE  := u_engine.u_scatter.g_bank[0].u_add_gate.u_icg
+CLOCK_FAIL_UNDER := u_engine.u_scatter.g_bank[0].u_issue_gate.u_icg
 
 .PHONY: clock-power-fail
 
@@ -584,4 +590,10 @@ clock-power-fail:
 	  CLOCK_POWER_REPORT=$(CLOCK_POWER_REPORT),^CLOCK POWER FAIL: .*tt_idle_cells.txt lacks [0-9]+ cells of the netlist)
 	$(call expect_failure,clock-power,clock_power_raised,CLOCK_POWER_LISTS=$(CLOCK_POWER_LISTS) \
 	  CLOCK_POWER_REPORT=$(CLOCK_FAIL_DIR)/raised.rpt,^CLOCK POWER FAIL: TT idle: the clock tree buffers add up to)
-	echo "CLOCK POWER FAIL ON BAD INPUTS: 2 of 2 caught"
+	python3 checks/bad_inputs.py move-clock --netlist $(CLOCK_POWER_NETLIST) --gate '$(CLOCK_FAIL_GATE)' \
+	  --under '$(CLOCK_FAIL_UNDER)' --out $(CLOCK_FAIL_DIR)/nested.v
+	$(call expect_failure,clock-power,clock_power_nested,CLOCK_POWER_NETLIST=$(CLOCK_FAIL_DIR)/nested.v \
+	  CLOCK_POWER_LISTS=$(CLOCK_POWER_LISTS) CLOCK_POWER_REPORT=$(CLOCK_POWER_REPORT),^CLOCK POWER FAIL: [0-9]+ clock cells fit no class)
+	$(call expect_failure,clock-classes,clock_classes_nested,\
+	  CLOCK_CLASSES_NETLIST=$(CLOCK_FAIL_DIR)/nested.v,^CLOCK CLASSES FAIL: [0-9]+ clock cells fit no class)
+	echo "CLOCK POWER FAIL ON BAD INPUTS: 4 of 4 caught"
