@@ -199,6 +199,19 @@ clock-report-fail:
 	  || { echo "clock_cut failed for another reason, see $(CLOCK_FAULT_DIR)/clock_cut.rpt"; exit 1; }
 	echo "caught: clock_cut: $$(grep -m 1 -F 'FAIL gate_source: $(CLOCK_FAULT_GATE): ' $(CLOCK_FAULT_DIR)/clock_cut.rpt)"
 
+# The tree stage written as Verilog, so that the clock classes can be read
+# before there is a routed netlist (make clock-classes).
+TREE_NETLIST ?= $(subst /results/,/reports/,$(dir $(CLOCK_DB)))$(notdir $(basename $(CLOCK_DB))).v
+
+.PHONY: tree-netlist
+
+tree-netlist:
+	mkdir -p $(dir $(TREE_NETLIST))
+	NETLIST_DB=$(CLOCK_DB) NETLIST_FILE=$(TREE_NETLIST) \
+	$(OPENROAD_EXE) -threads 4 -exit $(LAYOUT_ROOT)/flow/tree_netlist.tcl > $(basename $(TREE_NETLIST)).log 2>&1 \
+	  || { tail -n 5 $(basename $(TREE_NETLIST)).log; exit 1; }
+	test -s $(TREE_NETLIST)
+
 # Each SRAM's clock arrival at SS against the registers that drive its
 # inputs and take its outputs, by clock gate, with the memory gate's place,
 # its distance from each column of SRAMs and its arrival. A run that stops
