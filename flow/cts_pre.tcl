@@ -79,6 +79,19 @@ foreach gate $gates {
   }
   incr index
 }
+# The tree builder places the gates again as it sees fit. A trial may hold
+# them where they were put here.
+if { [info exists ::env(SCU_CTS_HOLD_GATES)] && $::env(SCU_CTS_HOLD_GATES) } {
+  set hold_gates 1
+} else {
+  set hold_gates 0
+}
 utl::info FLW 931 [format "Moved %d clock gates and %d bank gates below them to %.2f %.2f um, %d sinks." \
   [llength $gates] $nested_count [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y] $sink_count]
 detailed_placement
+if { $hold_gates } {
+  foreach gate [concat $gates {*}[dict values $nested]] {
+    $gate setPlacementStatus FIRM
+  }
+  utl::info FLW 932 "Holding [expr { [llength $gates] + $nested_count }] clock gates in place for the tree."
+}
