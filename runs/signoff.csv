@@ -8,17 +8,17 @@ scu,bench_pair_interval_cycles,32
 scu,bench_r16_boundary_cycles,-19
 scu,bench_r17_pending_completions,182
 scu,bench_tile_period_cycles,14652.3
-scu,cell_area_um2,8539.59
+scu,cell_area_um2,8120.68
 scu,core_area_um2,30382.4
 scu,die_area_um2,31352.8
 scu,excepted_endpoints,868
 scu,exceptions,18
-scu,hold_slack_ns,0.014443
+scu,hold_slack_ns,0.014001
 scu,max_delays_ns,13.369
 scu,period_ns,0.869
-scu,power_mw,82.9014
-scu,setup_slack_ns,0.027731
-scu,standard_cell_power_mw,14.0207
-scu,synth_cells,50688
-scu,timed_endpoints,48332
-scu,wire_length_um,413574
+scu,power_mw,82.7231
+scu,setup_slack_ns,0.034883
+scu,standard_cell_power_mw,13.7982
+scu,synth_cells,48422
+scu,timed_endpoints,45092
+scu,wire_length_um,396183
