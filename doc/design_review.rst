@@ -11,7 +11,8 @@ fused ReLU as a metal-only ECO), rows R34 to R41 from a reading of the
 plan for release 1.4 (register-bank clock gates), rows R42 to R47 from a
 reading of the plan for release 2.0 (area recovery in a smaller outline), and
 rows R48 to R53 from a reading of the plan for release 2.1 (the bench's
-release).
+release), and rows R54 to R58 from a reading of the plan for release 2.2
+(one queue entry, and bank gates below their unit gates).
 Each row gives the failing case, its severity, the fix now in the plan or the
 reason for none, and the test or run that covers it. The status is the result of
 the named runs at the commit of the last whole sign-off run in runs/.
@@ -650,4 +651,66 @@ the named runs at the commit of the last whole sign-off run in runs/.
      - Such a case runs as a project check outside the bench's runs, with
        its own row in `signoff/pending`. None failed on the frozen RTL.
      - `signoff run --release` on the release build: nothing pending.
+     - passed
+   * - R54
+     - The clock gate check counted edges on the CLK pin of the gate it is
+       bound to. A result gate below `u_engine.u_gate_slice` would stop run
+       1 with "counts N clk edges, the ports M", and the three faults would
+       print that line instead of their own.
+     - serious
+     - Every gate's edges are numbered on the core `clk`, a gated clock must
+       rise only on a `clk` edge, and two bad inputs put a bank gate below
+       the scatter gate (held open, and through an inverter).
+     - `make gate-check` (24 gates, 12 runs, also on the nested RTL),
+       `make gate-check-fail` (11 of 11), both netlist checks and sign-off's
+       faults (3 of 3) on the release build.
+     - passed
+   * - R55
+     - The clock report walked up from each gate through pin `A` and would
+       stop with a Tcl error at a unit gate, in `make cts` and in `make
+       signoff`.
+     - serious
+     - The walk passes through a gate's `CLK` pin, gives each gate's level
+       and the gate above, and times the nested gates' enable at their own
+       `CLK`. A gate whose walk stops fails with its own line.
+     - `make clock-report` at the tree stage of the root tree and of two
+       nested trees (24 gate lines each, 14 at level 2 on the nested ones);
+       `make clock-report-fail`; the routed clock report of the release
+       build.
+     - passed
+   * - R56
+     - The floorplan check held the starting utilization within one point
+       of 60.9%, and the single entry starts at 59.8%.
+     - moderate
+     - The figure is derived again from the new synthesis (6,954 um2 of
+       cells, 11,204 um2 of macros, core 30,382 um2) and the check holds
+       59.8%.
+     - `make check-floorplan` in CI; on the old figure it failed with
+       "FAIL utilization: 59.8% ... 60.9% +- 1 asked".
+     - passed
+   * - R57
+     - The nested tree's buffers below the unit gates run at full rate while
+       a tile computes and could cost more than the root saves.
+     - moderate
+     - The nested tree is taken only if its workload figure at TT is at or
+       below the root tree's on the same placement. It was 0.107 mW above
+       it (idle 0.151 mW below), and two more nested designs failed at the
+       tree stage, so the bank gates stay on the root clock.
+     - Both trees routed on the single-entry placement with the power
+       report and `make clock-power` in both windows (run record
+       "Release 2.2").
+     - passed
+   * - R58
+     - The tree's pre-step would leave nested gates where placement put
+       them and count each as one sink.
+     - minor
+     - The pre-step counts the registers behind nested gates in the centre
+       and puts each nested gate beside its unit gate. The tree builder then
+       places the gates again, so the arrangement survives only when held
+       (`SCU_CTS_HOLD_GATES`). Release 2.0's trial left the nested gates
+       where placement put them.
+     - `make clock-report` at the tree stage: the trial's arrangement 309.1
+       ps and 38.6 ps skew on this placement (release 2.0's placement:
+       321.4 and 38.1 ps), beside the unit gates 302.4 and 27.8 ps, held
+       there 328.0 and 36.5 ps.
      - passed
