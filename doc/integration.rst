@@ -134,8 +134,8 @@ The macro is signed off with `clk` at 869 ps (1.15 GHz) at SS. Its timing
 models hold arcs, not a period, so they time the same macro at the 943 ps of
 release 1.0 as well. The `clk` pin is at the centre of the south edge. The
 macro's own tree reaches every register and SRAM clock pin within 350 ps at
-SS with at most 80 ps of skew (276.2 ps at the latest sink and 40.8 ps of
-skew, clock report of release 2.0's routed layout). `hclk` is asynchronous to `clk`,
+SS with at most 80 ps of skew (276.6 ps at the latest sink and 38.5 ps of
+skew over 10,594 sinks, clock report of release 2.2's routed layout). `hclk` is asynchronous to `clk`,
 and no relation between them is needed.
 
 The chain crosses each seam from one copy's east port register to its
@@ -454,6 +454,27 @@ supply again.
   window (release 1.4: 15.41 mW). On the new bump grid sign-off gives a drop
   of 2.15% on VDD and 2.02% on VSS, and 2.33% and 2.19% with the SRAMs scaled
   to the clock.
+
+Release 2.2
+-----------
+
+Release 2.2 keeps one entry of each slice's result queue at the scatter
+unit, which release 2.1 proved to be all that the function uses, and is a
+new layout of every layer in release 2.0's outline.
+
+- The outline, pins, straps, bump grid and regions are release 2.0's, and
+  the abstract is release 2.0's LEF byte for byte.
+- The function, the register map, `INFO[15:8]` (2), the pin names and order
+  and the timing arcs stay as in release 2.1. The Liberty views, the
+  netlist, the SPEF and the GDS are new, and the array must be timed again.
+- The macro's tree reaches every sink within 276.6 ps at SS with 38.5 ps of
+  skew (release 2.1: 276.2 and 40.8 ps). Two abutted copies met setup and
+  hold on every chain path at 100 ps of neighbour skew, with the views
+  within 0.7 ps of flat timing (setup +62.5 ps at SS with the east clock
+  100 ps early, hold +82.8 ps at FF with it 100 ps late).
+- The power report gives 15.42 mW of standard cells at TT in the workload
+  window (release 2.1: 15.65 mW) and 0.688 mW idle. The drop is unchanged,
+  2.15% on VDD and 2.02% on VSS at the limits' SRAM figures.
 
 Views handed over
 -----------------
