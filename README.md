@@ -221,11 +221,14 @@ synthesized and the routed netlist, and compares the abstract with release
 for release 2.1. `signoff run signoff/scu.toml --release` then applies the
 release bars.
 
-`make proofs` proves five properties of the RTL on cuts of the design with
-SymbiYosys and ABC's PDR, each within 600 s, among them that the single-entry
-scatter unit equals release 2.1's at every output, and `make proofs-fail`
-shows a broken variant of each failing (run record "Proofs of the surviving
-mutants"). Neither is part of CI.
+`make proofs` proves five properties of the RTL with SymbiYosys and ABC's
+PDR, each run within 600 s: four safety properties on cuts of the design,
+and that the single-entry scatter unit equals release 2.1's at every port
+under the rules the others establish, one write-data column per run. It
+took about 10 minutes on one thread (`SCATTER_COLUMNS=0` proves one column
+in under 2). `make proofs-fail` shows a broken variant of each failing, in
+under a minute (run record "Proofs of the surviving mutants", section
+"Release 2.2: one queue entry"). Neither is part of CI.
 
 `make seeds` runs the bench's twelve runs at seeds 1 to 20 (`SEEDS`) in both
 simulators, `SEED_JOBS` cores at a time, and writes `build/seeds/table.tsv`.
