@@ -1,5 +1,5 @@
 # FORMAL PROOFS
-# Safety properties of the frozen RTL, each proved by PDR on a cut of the
+# Safety properties of the RTL, each proved by PDR on a cut of the
 # design within the time limit of its own .sby file. Not part of CI.
 FORMAL_DIR := build/formal
 PROOFS     := results queue pair_read compute_start
@@ -23,7 +23,7 @@ proofs-fail:
 	sed 's/^\(  assign header_refuse = .*\) | computing;$$/\1;/' rtl/scu_ctrl.sv > $(FORMAL_DIR)/broken/scu_ctrl.sv
 	! cmp -s rtl/scu_ctrl.sv $(FORMAL_DIR)/broken/scu_ctrl.sv || { echo "PROOFS FAIL: the sequencer copy is unchanged"; exit 1; }
 	formal/prove.sh results broken $(FORMAL_DIR) 'rounds_together'
-	formal/prove.sh queue broken $(FORMAL_DIR) 'u_depth\.'
+	formal/prove.sh queue broken $(FORMAL_DIR) 'queue_overflow'
 	formal/prove.sh pair_read broken $(FORMAL_DIR) 'used_when_loaded'
 	formal/prove.sh compute_start broken $(FORMAL_DIR) 'start_while_idle'
 	echo "PROOFS FAIL ON BROKEN VARIANTS: 4 of 4 caught"
