@@ -1,29 +1,59 @@
 # FORMAL PROOFS
-# Safety properties of the RTL, each proved by PDR on a cut of the
-# design within the time limit of its own .sby file. Not part of CI.
+# Safety properties of the RTL, each proved by PDR on a cut of the design
+# within the time limit of its own .sby file. Not part of CI.
 FORMAL_DIR := build/formal
-PROOFS     := results queue pair_read compute_start
+
+PROOFS     := results queue pair_read compute_start scatter_equal
+
+# scatter_equal compares the write data one column at a time, each column a
+# task of its own, and passes when all of them pass. SCATTER_COLUMNS=0 runs
+# column 0 alone.
+SCATTER_COLUMNS ?= 0 1 2 3 4 5
+SCATTER_TASKS   := $(foreach column,$(SCATTER_COLUMNS),column$(column))
+
+# The scatter unit of release 2.1, renamed so that it can sit beside the
+# current one in scatter_equal.
+SCATTER_2_1        := $(FORMAL_DIR)/scu_scatter_2_1.sv
+SCATTER_2_1_COMMIT := 75fbc8c
 
 .PHONY: proofs proofs-fail
 
-proofs:
-	mkdir -p $(FORMAL_DIR)
+$(SCATTER_2_1): formal/formal.mk
+	mkdir -p $(@D)
+	git show $(SCATTER_2_1_COMMIT):rtl/scu_scatter.sv \
+	  | sed -e '1s|.*|// Written by formal/formal.mk from rtl/scu_scatter.sv at $(SCATTER_2_1_COMMIT), release 2.1.|' \
+	        -e 's/^module scu_scatter #/module scu_scatter_2_1 #/' > $@
+	grep -q '^module scu_scatter_2_1 #' $@ || { echo "PROOFS ERROR: no scatter module renamed in $@"; rm -f $@; exit 1; }
+
+proofs: $(SCATTER_2_1)
 	passed=0; failed=0; \
 	for proof in $(PROOFS); do \
-	  if formal/prove.sh $$proof proof $(FORMAL_DIR); then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); fi; \
+	  tasks=proof; \
+	  if [ $$proof = scatter_equal ]; then tasks="$(SCATTER_TASKS)"; fi; \
+	  proved=1; \
+	  if [ -z "$$tasks" ]; then echo "PROOF ERROR $$proof: no task named"; proved=0; fi; \
+	  for task in $$tasks; do \
+	    formal/prove.sh $$proof $$task $(FORMAL_DIR) || proved=0; \
+	  done; \
+	  if [ $$proved = 1 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Each broken variant must fail on its own assertion. compute_start.sby reads
-# the sequencer copy made here, which accepts headers while computing.
-proofs-fail:
+# BROKEN VARIANTS
+# Each must fail on its own assertion. compute_start.sby reads the sequencer
+# copy made here, which accepts headers while computing, and scatter_equal.sby
+# the scatter copy, which drops a result that finds its entry full even when
+# the head leaves on that edge.
+proofs-fail: $(SCATTER_2_1)
 	mkdir -p $(FORMAL_DIR)/broken
 	sed 's/^\(  assign header_refuse = .*\) | computing;$$/\1;/' rtl/scu_ctrl.sv > $(FORMAL_DIR)/broken/scu_ctrl.sv
 	! cmp -s rtl/scu_ctrl.sv $(FORMAL_DIR)/broken/scu_ctrl.sv || { echo "PROOFS FAIL: the sequencer copy is unchanged"; exit 1; }
+	sed '/u_entry_gate (/,/);/s/result_valid\[slice\]/(result_valid[slice] \& ~queue_full[slice])/' rtl/scu_scatter.sv > $(FORMAL_DIR)/broken/scu_scatter.sv
+	! cmp -s rtl/scu_scatter.sv $(FORMAL_DIR)/broken/scu_scatter.sv || { echo "PROOFS FAIL: the scatter copy is unchanged"; exit 1; }
 	formal/prove.sh results broken $(FORMAL_DIR) 'rounds_together'
 	formal/prove.sh queue broken $(FORMAL_DIR) 'queue_overflow'
 	formal/prove.sh pair_read broken $(FORMAL_DIR) 'used_when_loaded'
 	formal/prove.sh compute_start broken $(FORMAL_DIR) 'start_while_idle'
-	echo "PROOFS FAIL ON BROKEN VARIANTS: 4 of 4 caught"
+	formal/prove.sh scatter_equal broken $(FORMAL_DIR) '_equal '
+	echo "PROOFS FAIL ON BROKEN VARIANTS: 5 of 5 caught"

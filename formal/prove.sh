@@ -1,7 +1,8 @@
 #!/bin/bash
 # Usage: prove.sh PROOF TASK FOLDER [ASSERTION]
-# A proof passes only on PASS. A broken variant passes only on FAIL of the
-# named assertion. A time-out or an unknown result is undecided and fails.
+# A proof passes only on PASS. A broken variant (task broken) passes only on
+# FAIL of the named assertion. A time-out or an unknown result is undecided
+# and fails.
 set -u
 
 proof=$1
@@ -20,9 +21,17 @@ seconds=$(sed -nE 's/.*summary: Elapsed clock time .*\(([0-9]+)\)$/\1/p' "$work.
 failed=$(sed -nE 's/.*summary: +failed assertion (.*)$/\1/p' "$work.log" | head -n 1)
 
 # VERDICT
-case "$task:$status:$code" in
+kind=proof
+name=$proof
+if [ "$task" = broken ]; then
+  kind=broken
+elif [ "$task" != proof ]; then
+  name="$proof $task"
+fi
+
+case "$kind:$status:$code" in
   proof:PASS:0)
-    echo "PROOF PASS $proof ($seconds s)"
+    echo "PROOF PASS $name ($seconds s)"
     exit 0 ;;
   broken:FAIL:0)
     if [ -n "$assertion" ] && grep -qE "$assertion" <<< "$failed"; then
@@ -33,7 +42,7 @@ case "$task:$status:$code" in
   *:TIMEOUT:*|*:UNKNOWN:*)
     echo "PROOF UNDECIDED $proof $task: $status after ${seconds:-?} s, see $work.log" ;;
   proof:FAIL:*)
-    echo "PROOF FAIL $proof: failed assertion $failed, trace in $work/engine_0" ;;
+    echo "PROOF FAIL $name: failed assertion $failed, trace in $work/engine_0" ;;
   broken:PASS:*)
     echo "PROOF BROKEN VARIANT $proof passed ($seconds s)" ;;
   *)
