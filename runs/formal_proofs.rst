@@ -211,3 +211,242 @@ What was not checked
   failed with two rounds of all four slices 8 edges apart, on a free group
   table. It is not one of the targets.
 - The hclk domain and the resets' synchronizers, which every cut leaves out.
+
+Release 2.2: one queue entry
+----------------------------
+
+Release 2.2 keeps one entry in each slice's result queue at the scatter unit
+(commit 731dc5a), because the queue proof above showed that entry 1 never
+loads outside a core reset. The entry loads on every result and on every
+edge of a core reset through its own gate. `queue_full` sets on a result and
+clears on a dequeue, and a result and a dequeue on the same edge leave it
+set. The 804 entry-1 registers, their four gates and the move multiplexers
+are gone, and `queue_overflow` now fires on a result that finds the entry
+full while its head stays.
+
+Two arrangements of this RTL are open for the release, and every proof was
+run on both:
+
+- single-entry, the RTL of commit a63fed3: the bank gates of the slices
+  and the scatter unit take the root clock and the unit gate's enable
+  (`root_clk`, `clock_enable`);
+- nested, the RTL of commit 340268b: the 14 bank gates are clocked from
+  their unit gate's output, and the two ports are gone from `scu_slice` and
+  `scu_scatter`.
+
+The nested runs used a scratch work tree of commit 340268b with the
+`formal/` folder of commit a63fed3. No proof file names an arrangement, and
+`scatter_equal.sv` connects the units with `.*`, which leaves `root_clk`
+and `clock_enable` unread where a unit lacks them.
+
+Proofs
+~~~~~~
+
+`results`, `pair_read` and `compute_start` are unchanged. Their cuts hold
+the scatter unit as a black box, and `results` holds the slices, whose
+result gate the nested arrangement moves below the slice gate.
+
+`queue` read `queue_count` and `queue_load`, which are gone. It now claims
+the RTL's own `queue_overflow` for each slice and one new rule, on the same
+cut and under the same assumptions as before:
+
+- `gate_open`: on every edge at which any slice's `result_valid` or the
+  scatter unit's `busy` is high, the scatter gate's enable
+  (`scatter_clock_enable`) is high.
+
+`scatter_equal` is new. It proves that the single-entry scatter unit gives
+the same ports as release 2.1's on every edge from the first reset, for the
+same inputs, as long as the inputs keep the rules that the other proofs
+establish on the engine.
+
+- Release 2.1's unit is `rtl/scu_scatter.sv` of commit 75fbc8c, written by
+  `make proofs` with git show into `build/formal/scu_scatter_2_1.sv`, its
+  module renamed `scu_scatter_2_1` by sed and its first line replaced by a
+  note of where it came from.
+- Both units take `COLS` = 6, as in the engine. One free root clock and one
+  free unit enable drive one instance of `scu_clock_gate` (the ICG cell's
+  simulation model), with the enable ORed with the core reset, as the
+  engine's scatter gate is. Its output clocks both units. Where a unit has
+  `root_clk` and `clock_enable`, they take the root clock and that enable.
+- `rst`, `scan_en`, `result_valid`, `result_voxel`, `result_values` and
+  `acc_rdata` are free inputs shared by both units. They may change at
+  either phase of the clock.
+
+Assumed in `scatter_equal`, all sampled on rising edges of the root clock
+from the edge after the first reset edge on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - assumption
+     - statement
+     - established by
+   * - reset before use
+     - the core reset is high until an edge has sampled it (`core_mode`)
+     - interface specification
+   * - `scan_en` low
+     - at every step (`core_mode`)
+     - interface specification
+   * - `rounds_spaced`
+     - an edge at which any `result_valid` is high is at least 8 edges after
+       the last such edge (`result_rounds`, with `slice_busy` tied high and
+       `compute_active` tied high, so that its other two rules assume
+       nothing)
+     - `results`, on the engine
+   * - `gate_open`
+     - on every edge at which any `result_valid` or the new unit's `busy` is
+       high, the unit enable is high (`scatter_gate`)
+     - `queue`, on the engine
+
+Claimed, with the same sampling:
+
+- `acc_ce_equal`, `acc_we_equal`, `acc_addr_equal` and `busy_equal`: the two
+  units' ports are equal on every edge;
+- `acc_wdata_equal`: on every edge at which release 2.1's `acc_we` of a bank
+  is high, that bank's write data are equal, for one 32-bit column per task;
+- steps that PDR proves beside them, for the same column: each slice's
+  `queue_full` equals a non-zero `queue_count`, which is never 2; a full
+  entry holds the same voxel and values as release 2.1's entry 0; the write
+  slot, `issue_valid`, `add_valid` and `forward` are equal; the issue and add
+  registers hold the same row and values while valid; the sum registers
+  are equal while `forward` or `acc_we` is high.
+
+The write data are compared only on write edges because the sum registers
+have no reset. After a reset of fewer than four edges they hold what the
+adder made of the state before the reset, which differs between the units.
+The engine masks the scatter unit's write data with its write enable
+(`g_acc_port` in `rtl/scu_engine.sv`), so nothing else reads them. A trial
+that compared them on every edge failed on `acc_wdata_equal` at step 3.
+
+The columns are compared one per task (`column0` to `column5` of
+`scatter_equal.sby`), so that the registers of the other five columns fall
+out of the model, and six passing tasks cover all 192 bits of each bank.
+With all 192 bits in one run, PDR proved 11 of 14 outputs and stopped
+undecided at the 600 s limit. Run by hand with the flags `-c`, `-t`, `-y -f`
+or none, it had still not proved the two write-data outputs after 730 to
+900 s, nor with the steps stated for all six columns. The steps halve the time
+of a column (158 s against 295 s for column 5 in a trial). The units' own
+`queue_overflow` assertions are removed from this proof: the new unit's is
+the claim of `queue`, and release 2.1's is not a claim here.
+
+Without `gate_open` the proof fails at step 21. The unit gate closes while
+entries wait, so slice 3's next result comes 8 root edges but only 4 of the
+unit's own edges later, and release 2.1's queue for that slice holds two
+entries where the new one holds one (`full_step`).
+
+Results
+~~~~~~~
+
+Each .sby file keeps its limit of 600 s, and a time-out or an unknown result
+fails the target as before. `make proofs` on the single-entry and the nested
+arrangement ran side by side, one thread each, and so did the two runs of
+`make proofs-fail`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - single-entry
+     - nested
+     - broken variant
+     - single-entry
+     - nested
+   * - `results`
+     - pass, 4 s
+     - pass, 4 s
+     - claims all four slices in every round
+     - `rounds_together`, step 71, 8 s
+     - `rounds_together`, step 71, 8 s
+   * - `queue`
+     - pass, 1 s
+     - pass, 0 s
+     - assumes rounds only 7 edges apart
+     - slice 3's `queue_overflow`, step 19, 1 s
+     - slice 3's `queue_overflow`, step 19, 1 s
+   * - `pair_read`
+     - pass, 2 s
+     - pass, 1 s
+     - leaves `memory_select` free
+     - `used_when_loaded`, step 23, 3 s
+     - `used_when_loaded`, step 23, 2 s
+   * - `compute_start`
+     - pass, 2 s
+     - pass, 3 s
+     - sequencer copy that accepts headers while computing
+     - `start_while_idle`, step 21, 3 s
+     - `start_while_idle`, step 21, 3 s
+   * - `scatter_equal`
+     - pass, columns 0 to 5 in 102, 101, 109, 101, 88 and 98 s
+     - pass, columns 0 to 5 in 89, 107, 94, 103, 91 and 94 s
+     - scatter copy that drops a result finding its entry full
+     - `acc_ce_equal`, step 27, 32 s
+     - `acc_ce_equal`, step 27, 32 s
+
+The closing lines:
+
+.. code-block:: text
+
+   single-entry  make proofs       5 passed, 0 failed           617 s
+   nested        make proofs       5 passed, 0 failed           594 s
+   single-entry  make proofs-fail  5 of 5 caught                 52 s
+   nested        make proofs-fail  5 of 5 caught                 52 s
+
+`make proofs SCATTER_COLUMNS=0` proves column 0 alone, in under 2 minutes.
+
+Steps count both phases of the clock, two to an edge.
+
+The broken variants of `results`, `pair_read` and `compute_start` are those
+of release 2.1. The other two:
+
+- `queue`: with rounds 7 edges apart, four results for one bank arrive on a
+  write slot, and slice 3, last in the grant order, is still full when its
+  next result arrives, so `queue_overflow` fires.
+- `scatter_equal`: a copy of the new unit in `build/formal/broken`, whose
+  entry gate opens on a result only while the entry is empty. Four results
+  for one bank come 8 edges apart, and slice 3's second result arrives on
+  the edge its first leaves. The copy drops it and sends the first entry
+  again, so `acc_ce` differs a few edges later. The steps are removed from
+  this variant, so that it is caught at a port.
+
+Checks of the checks, each seen once:
+
+- `queue` with `rounds_active` dropped (`compute_active` tied high in the
+  rules): fails on `gate_open` at step 3;
+- `scatter_equal` without `gate_open`: fails at step 21, as above;
+- `scatter_equal` with the write data compared on every edge: fails on
+  `acc_wdata_equal` at step 3, as above;
+- the recipe for release 2.1's unit, given a commit that lacks the file,
+  stops on git show's error and make deletes the output;
+- the recipe's rename check and the broken copy's change check, run by hand
+  on a file that their sed had left unchanged, stop with `PROOFS ERROR: no
+  scatter module renamed` and `PROOFS FAIL: the scatter copy is unchanged`.
+
+Mutant proofs of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 proved survivors 9, 29 and 91 of sign-off's mutant draw
+equivalent. Read against the new RTL:
+
+- 9 and 91 carry over. Their mutated files (`rtl/scu_sram_256x64.sv`,
+  `rtl/scu_gather.sv`) and the sequencer are unchanged in both arrangements,
+  and their arguments rest on `pair_read` and `compute_start`, whose cuts
+  hold the slices and the scatter unit as black boxes. Both proofs pass
+  again, unchanged, on both arrangements.
+- 29 has no counterpart. It mutated a bit of entry 1's voxel, and entry 1 is
+  gone, with `count_below_two` and `entry_one_idle`, which proved it unread.
+  What they showed now stands as `scatter_equal`.
+
+Sign-off's mutant run was not repeated on the new RTL, so which mutants of a
+new draw survive is not known.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- `rounds_spaced` and `gate_open` are proved on the engine on two different
+  cuts: `results` with the scatter unit cut, `queue` with the slices cut and
+  `rounds_spaced` assumed. No single cut holds both.
+- The write data are not compared on edges without a write, where the two
+  units may differ after a short reset.
+- Scan mode, the `hclk` domain and the resets' synchronizers, which every
+  proof leaves out.
+- Sign-off's mutant run on the new RTL.
