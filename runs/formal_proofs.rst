@@ -227,7 +227,7 @@ full while its head stays.
 Two arrangements of this RTL are open for the release, and every proof was
 run on both:
 
-- single-entry, the RTL of commit a63fed3: the bank gates of the slices
+- single-entry, the RTL of commit bbb98cb: the bank gates of the slices
   and the scatter unit take the root clock and the unit gate's enable
   (`root_clk`, `clock_enable`);
 - nested, the RTL of commit 340268b: the 14 bank gates are clocked from
@@ -235,7 +235,7 @@ run on both:
   `scu_scatter`.
 
 The nested runs used a scratch work tree of commit 340268b with the
-`formal/` folder of commit a63fed3. No proof file names an arrangement, and
+`formal/` folder of commit bbb98cb. No proof file names an arrangement, and
 `scatter_equal.sv` connects the units with `.*`, which leaves `root_clk`
 and `clock_enable` unread where a unit lacks them.
 
