@@ -18,6 +18,10 @@ SIGNOFF PASS with nothing pending. Every release below passed this way.
      - commit
      - `make signoff` on 8 threads
      - run record
+   * - 2.2
+     - 05a1d6f
+     - 41 min (2,490 s)
+     - Release 2.2
    * - 2.1
      - f0f453b
      - 43 min (2,599 s)
@@ -47,8 +51,46 @@ SIGNOFF PASS with nothing pending. Every release below passed this way.
      - 22 min
      - Release 1.0
 
-The times were all taken on the same machine. From release 1.3 on,
+Each time was taken on the build machine of the release's own session. From release 1.3 on,
 `make signoff` builds one layout.
+
+Release 2.2
+-----------
+
+Release 2.2 keeps one entry of each slice's result queue at the scatter
+unit, where release 2.1 proved the second dead, and lays the design out
+again in release 2.0's outline. The RTL freeze is 731dc5a. The abstract is
+release 2.0's LEF byte for byte. The timing views, netlist, SPEF and GDS are
+new.
+
+- The entry-1 registers, their four gates and the move multiplexers went:
+  48,422 synthesized standard cells against 50,688, 24 clock gates against
+  28, 10,594 clock sinks against 11,402.
+- The bank gates stay on the root clock. Clocked from their unit gates'
+  outputs on the same placement, the tree saved 0.151 mW at idle and cost
+  0.107 mW at TT in the workload window, and two more nested designs failed
+  at the tree stage.
+- Standard cells at TT fell from 15.65 to 15.42 mW in the workload window
+  and from 0.698 to 0.688 mW idle. Setup rose from +27.7 to +34.9 ps at SS.
+- The clock gate check numbers every gate's edges on the core clock, the
+  clock report walks through a gate's clock pin and gives its level, the
+  floorplan check starts at 59.8%. `make proofs` adds the single-entry
+  scatter unit's equality with release 2.1's, in commits after the release
+  commit that leave the RTL and the build unchanged.
+- The README keeps the current release and the last. The release history
+  moved to these notes.
+
+Open:
+
+- The nested tree was measured on one placement, without the timing ECO
+  stage.
+- The tree builder places the clock gates again, so the pre-step's
+  arrangement does not survive the tree stage.
+- Sign-off still counts the two proved survivors.
+- The SRAMs have typical-only views and no layout, and DRC runs on 65 of
+  the die's 325 windows.
+
+Release 2.1 stays buildable from its commit, f0f453b.
 
 Release 2.1
 -----------

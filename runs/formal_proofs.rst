@@ -230,7 +230,8 @@ run on both:
 - single-entry, the RTL of commit bbb98cb: the bank gates of the slices
   and the scatter unit take the root clock and the unit gate's enable
   (`root_clk`, `clock_enable`);
-- nested, the RTL of commit 340268b: the 14 bank gates are clocked from
+- nested, the RTL of commit 340268b (`runs/nested_bank_gates.patch`
+  applied to 731dc5a): the 14 bank gates are clocked from
   their unit gate's output, and the two ports are gone from `scu_slice` and
   `scu_scatter`.
 
