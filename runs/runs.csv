@@ -67,3 +67,5 @@ signoff,release_2_0-1,01f0664,0.0277,0.0,0.0144,0,0,19826,56878
 signoff,release_2_0-release,cf404bd,0.0277,0.0,0.0144,0,0,19826,56878
 signoff,release_2_1-1,66c1bb5,0.0277,0.0,0.0144,0,0,19826,56878
 signoff,release_2_1-release,f0f453b,0.0277,0.0,0.0144,0,0,19826,56878
+signoff,release_2_2-1,32e1958,0.0349,0.0,0.0140,0,0,19407,54458
+signoff,release_2_2-release,05a1d6f,0.0349,0.0,0.0140,0,0,19407,54458

@@ -18,10 +18,9 @@ the M8 and M9 supply straps as outlined bands, the SRAMs outlined and named
 and the chain channel dashed. The placement by unit is in
 `runs/scu_units.png` (run record "Layout at 869 ps").
 
-The current release is 2.2, built from the commit named in the release
-notes; release 2.1 is commit f0f453b. Each release's commit, what it
-changed and what it left open are given in the
-[Bromeliad-SCU release notes](doc/releases.rst).
+The current release is 2.2, commit 05a1d6f, and release 2.1 is commit
+f0f453b. Each release's commit, what it changed and what it left open are
+given in the [Bromeliad-SCU release notes](doc/releases.rst).
 
 ## Targets
 
@@ -217,8 +216,8 @@ spare cells and timing ECO stage, checks the spares, builds the views and
 the hand-off folder, then runs sign-off, proves the routed netlist against
 the RTL, runs the project's checks, among them the clock gate check on the
 synthesized and the routed netlist, and compares the abstract with release
-1.2's. It builds one layout, and took 43 minutes (2,599 s) on 8 threads
-for release 2.1. `signoff run signoff/scu.toml --release` then applies the
+1.2's. It builds one layout, and took 41.5 minutes (2,490 s) on 8 threads
+for release 2.2. `signoff run signoff/scu.toml --release` then applies the
 release bars.
 
 `make proofs` proves five properties of the RTL with SymbiYosys and ABC's
