@@ -289,8 +289,10 @@ Faults
 The three fault patches apply unchanged to the new RTL, because the slice
 and engine files did not change. Sign-off's faults check passed 3 of 3 in
 42 s on the record run, each with its line of release 2.1 and release 2.1's
-counts for slice 0 (1,063,656, 1,042,986 and 2,988 edges). The bench
-passes on each patched copy, as in release 2.1.
+counts for slice 0 (1,063,656, 1,042,986 and 2,988 edges). The bench's
+twelve runs in the project's simulator (`make sim`) pass on each patched
+copy of 1f214ac, 12 of 12 each. Sign-off's own bench was not run on the
+patched copies.
 
 Mutants and coverage
 --------------------
@@ -403,7 +405,10 @@ build's, which was release 2.0's.
 PASS with nothing pending, goals 5 of 5, faults 3 of 3 and record 25 of 25
 (1,691 s). That clone has no lock beside it, so its lock item was not
 applicable; on the working build `signoff run --only lock` passed 3 of 3,
-the bench, its cases and models equal to the lock.
+the bench, its cases and models equal to the lock. CI (`.ci/run`, `make ci`) on a clean
+clone of 1f214ac with an empty HOME passed, 7 of 7 steps, in 994 s (16.6
+min), run alone. A first CI run on 05a1d6f, beside the proof runs,
+passed in 1,262 s (21.0 min).
 
 Not run or still open
 ---------------------

@@ -233,9 +233,9 @@ under a minute (run record "Proofs of the surviving mutants", section
 simulators, `SEED_JOBS` cores at a time, and writes `build/seeds/table.tsv`.
 It took under 4 minutes on 4 cores (release 2.2) and is not part of CI.
 
-CI took 932 s (15.5 min, 7 steps) on a clean clone of release 2.1's
-records (commit 05cb355) with an empty HOME, against the requirements'
-aim of 20 minutes.
+CI took 994 s (16.6 min, 7 steps) on a clean clone of release 2.2's
+records (commit 1f214ac) with an empty HOME, run alone, against the
+requirements' aim of 20 minutes. A first run beside the proofs took 1,262 s.
 
 ## Tools
 
