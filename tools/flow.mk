@@ -29,7 +29,7 @@ ASAP7_SLOW_LIBS := $(foreach vt,RVT LVT SLVT, \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-SRAM_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeram7_256x256.lib
+SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
 EQUIV_LIBS := $(ASAP7_SLOW_LIBS) $(SRAM_LIBS)
 comma := ,
 EQUIV_LIB_LIST := $(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))
@@ -41,7 +41,7 @@ EQUIV_LIB_LIST := $(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)
 define run_synthesis
 	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(SYNTH_EXE) tools/synth.tcl top=$(TOP) cols=$(COLS) out=$(SYNTH_DIR) threads=$(SYNTH_THREADS) \
-	  sdc=$(FUNC_SDC) $(addprefix rtl=,$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  sdc=$(FUNC_SDC) $(addprefix sram=,$(SRAM_MACROS)) $(addprefix rtl=,$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	! grep -E 'SDC-00[2-7]|\[ERROR|Error:' $(SYNTH_DIR)/synth.log
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
@@ -59,9 +59,9 @@ endef
 # the runs whose positions SIM_RUNS lists are started where it is set.
 define run_simulation
 	rm -rf $(SIM_DIR) && mkdir -p $(SIM_DIR)
-	python3 -c 'import json; d = json.load(open("design.json")); b = d["bench"]; \
+	python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); b = d["bench"]; \
 	  print("\n".join(b["plusargs"] or [""]))' > $(SIM_DIR)/runs.txt
-	python3 -c 'import json; d = json.load(open("design.json")); \
+	python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
 	  print("\n".join($(SIM_MODELS_PY) + d["files"] + d["bench"]["files"]))' > $(SIM_DIR)/files.f
 	for run in $(SIM_RUNS); do \
 	  [[ "$$run" =~ ^[0-9]+$$ ]] && [ $$run -ge 1 ] && [ $$run -le $$(wc -l < $(SIM_DIR)/runs.txt) ] \
@@ -85,7 +85,7 @@ define run_simulation
 	done < $(SIM_DIR)/runs.txt; \
 	echo "$$((started - failed)) passed, $$failed failed"; test $$failed -eq 0 && test $$started -gt 0
 endef
-SIM_MODELS_PY := ["sim/scu_memory_activity.sv", "sim/fakeram_256x64.v", "sim/fakeram7_256x256.v", "sim/ICGx1_ASAP7_75t_R.v"]
+SIM_MODELS_PY := [$(foreach model,$(SIM_MODELS) sim/ICGx1_ASAP7_75t_R.v,"$(model)",)]
 
 # EQUIVALENCE
 # $(1) folder, $(2) netlist, $(3) synthesis stages, $(4) 1 where the netlist

@@ -3,7 +3,7 @@
 # run, and in Verilator as sign-off builds it, once for all runs.
 SEED_SIMULATORS := poppy verilator
 VERILATOR_EXE := verilator
-BENCH_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"].get("timescale", "1ns/1ps"))')
+BENCH_TIMESCALE := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"].get("timescale", "1ns/1ps"))')
 
 # A run of poppy takes the threads of make sim and keeps one more busy
 # beside those that --threads allows, so at SIM_THREADS = 1 each of its runs

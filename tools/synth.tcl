@@ -1,10 +1,14 @@
 # ARGUMENTS
-# top, cols, out, threads and sdc as key=value, keep=A,B optional, one rtl=FILE each
+# top, cols, out, threads and sdc as key=value, keep=A,B optional, one rtl=FILE
+# and one sram=MASTER each
 set rtl_files {}
+set sram_masters {}
 foreach word $argv {
   lassign [split $word =] key value
   if {$key eq "rtl"} {
     lappend rtl_files $value
+  } elseif {$key eq "sram"} {
+    lappend sram_masters $value
   } else {
     set option($key) $value
   }
@@ -29,8 +33,12 @@ foreach vt {RVT LVT SLVT} {
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
-read_liberty $lib_dir/fakeram_256x64.lib
-read_liberty $lib_dir/fakeram7_256x256.lib
+if {[llength $sram_masters] == 0} {
+  error "synth.tcl: no sram=... given"
+}
+foreach master $sram_masters {
+  read_liberty $lib_dir/$master.lib
+}
 
 # The platform's own bars, and the Q-output flops, which have no scan twin
 # for the flop swap after the floorplan. Clock gates are never inferred, so
