@@ -2,22 +2,53 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# LEVELS
+# scu is the macro of the specification (release 2.2). scu_acc192 is its
+# derivative, whose accumulator banks are each a 256x128 and a 256x64 SRAM.
+# Both have the RTL top scu; the level chooses the design's description and
+# through it the RTL, the layout settings and the SRAM views, as well as the
+# sign-off configuration, the build folder and the hand-off cell name.
+LEVEL ?= scu
+# Each level has its SRAM models and the memory-activity package that the
+# bench reads, which counts each accumulator bank once.
+ifeq ($(LEVEL),scu)
+DESIGN_JSON := design.json
+BUILD := build
+SIM_MODELS := sim/scu_memory_activity.sv sim/fakeram_256x64.v sim/fakeram7_256x256.v
+else ifeq ($(LEVEL),scu_acc192)
+DESIGN_JSON := designs/scu_acc192.json
+BUILD := build/scu_acc192
+SIM_MODELS := sim/scu_acc192_memory_activity.sv sim/fakeram_256x64.v sim/fakeram_256x128.v
+else
+$(error LEVEL is scu or scu_acc192, not '$(LEVEL)')
+endif
+CELL := $(LEVEL)
+export LEVEL
+
 # DESIGN
 TOP := scu
 COLS ?= $(shell sed -nE "s/.*parameter int COLS = ([0-9]+).*/\1/p" rtl/scu.sv)
 # The core period is read from the design's description, as sign-off and
 # the constraints read it.
-CLK_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
+CLK_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk"))')
+# The constraints read the period from design.json, so a level's own
+# description must give the same period.
+ifneq ($(CLK_PERIOD_NS),$(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))'))
+$(error $(DESIGN_JSON) gives another core period than design.json)
+endif
 FUNC_SDC := constraints/scu_func.sdc
-SIGNOFF_CONFIG := signoff/scu.toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_CORES ?= 8
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+# The SRAM masters of the level, as its description lists them
+SRAM_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
+FLOW_CONFIG := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["flow"]["config"])')
 
 # BUILD FOLDERS
-SYNTH_DIR := build/synth
-SIM_DIR := build/sim
-EQUIV_DIR := build/eq
+SYNTH_DIR := $(BUILD)/synth
+SIM_DIR := $(BUILD)/sim
+EQUIV_DIR := $(BUILD)/eq
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 include tools/flow.mk
@@ -45,15 +76,15 @@ sim:
 # SIGN-OFF SUBSETS
 # Each subset writes to its own folder, so runs never empty each other's.
 lock-design:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design --out build/signoff-design
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff-design
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) design.json tools/synth.tcl tools/flow.mk
+$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(DESIGN_JSON) tools/synth.tcl tools/flow.mk
 	$(run_synthesis)
 
 # EQUIVALENCE
@@ -108,7 +139,7 @@ EARLY_DATABASE ?= $(if $(LAYOUT_DEF),$(LAYOUT_DEF),$(SYNTH_NETLIST))
 
 early:
 	test -f "$(EARLY_DATABASE)" || { echo "$(EARLY_DATABASE) is missing"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_DATABASE) --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_DATABASE) --out $(BUILD)/signoff-early
 
 # CONTINUOUS INTEGRATION
 # Design and bench with mutants and coverage, the clock gate check on the
@@ -135,7 +166,7 @@ clean-synth:
 # report in one folder, with the size, checksum and commit of each file. The
 # constraints there set the core period on their first line, so that they
 # stand without the design's description.
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_VIEWS := scu.gds scu.lef scu_ss.lib scu_tt.lib scu_ff.lib scu.v scu_ss.spef scu_tt.spef scu_ff.spef \
   scu.sdc scu_power.rpt
 HANDOFF_FILES = $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS))
@@ -177,7 +208,7 @@ signoff:
 	$(MAKE) --no-print-directory spare-report SPARE_DB=$(ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory views handoff
 	passed=0; failed=0; \
-	if signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/scu; then passed=$$((passed + 1)); \
+	if signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(LEVEL); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "FAILED: signoff $(SIGNOFF_CONFIG)"; fi; \
 	for checks in equiv-final signoff-checks lef-release; do \
 	  if $(MAKE) --no-print-directory $$checks; then passed=$$((passed + 1)); \

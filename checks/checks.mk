@@ -7,12 +7,12 @@ include tools/checks.mk
 # The netlist and chain order default to the placed views of the layout
 # include. Give the routed netlist and its SPEF on the command line once
 # they exist.
-CHECKS_DIR    ?= build/checks
+CHECKS_DIR    ?= $(BUILD)/checks
 CHECK_NETLIST ?= $(LAYOUT_NETLIST)
 CHECK_CHAINS  ?= $(LAYOUT_RESULTS)/scan_chains.tsv
 CHECK_SPEF    ?=
 CHECK_SDC     ?= $(FUNC_SDC)
-CHECK_MODELS  := sim/scu_memory_activity.sv sim/fakeram_256x64.v sim/fakeram7_256x256.v
+CHECK_MODELS  := $(SIM_MODELS)
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 .PHONY: sim-checks scan-shift reset-x reset-x-rtl reset-x-netlist idle-power sim-checks-fail
@@ -83,10 +83,10 @@ reset-x-netlist:
 # another netlist or run are never taken.
 POWER_DIR     := $(CHECKS_DIR)/idle_power
 POWER_SCOPE   := scu_tb/dut
-BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-WORKLOAD_INDEX = $(shell python3 -c 'import json; runs = json.load(open("design.json"))["bench"]["plusargs"]; \
+BENCH_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+WORKLOAD_INDEX = $(shell python3 -c 'import json; runs = json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]; \
   print(next((str(i + 1) for i, r in enumerate(runs) if "test=workload" in r), ""))')
-WORKLOAD_ARGS  = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["plusargs"][$(WORKLOAD_INDEX) - 1])') \
+WORKLOAD_ARGS  = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"][$(WORKLOAD_INDEX) - 1])') \
   +period_ns=$(CLK_PERIOD_NS)
 figure_ps = $$(awk '$$1 == "FIGURE" && $$2 == "$(1)" { printf "%d", $$3 * 1000 + 0.5 }' $(POWER_DIR)/workload.log)
 
@@ -102,11 +102,11 @@ $(POWER_DIR)/run.tsv: power-run
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(POWER_DIR)/load.saif: $(POWER_DIR)/run.tsv $(wildcard $(CHECK_NETLIST)) $(BENCH_FILES) $(CHECK_MODELS) \
-  design.json tools/checks.mk checks/cell_models.py checks/pin_activity.py
+  $(DESIGN_JSON) tools/checks.mk checks/cell_models.py checks/pin_activity.py
 	test -n "$(WORKLOAD_INDEX)" || { echo "IDLE POWER FAIL: design.json has no workload run"; exit 1; }
 	rm -f $(POWER_DIR)/*.saif $(POWER_DIR)/*.log $(POWER_DIR)/*.status
 	$(call netlist_files,IDLE POWER,$(POWER_DIR))
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))' >> $(POWER_DIR)/netlist.f
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))' >> $(POWER_DIR)/netlist.f
 	$(call check_simulation,$(POWER_DIR)/netlist.f,$(BENCH_TOP),$(POWER_DIR)/workload.log,$(WORKLOAD_INDEX),$(WORKLOAD_ARGS)) \
 	  || { echo "IDLE POWER FAIL: the workload run failed on the netlist"; tail -n 5 $(POWER_DIR)/workload.log; exit 1; }
 	test "$$(grep -v '$(SIM_OWN_LINES)' $(POWER_DIR)/workload.log | tail -n 1)" = "BENCH PASS" \
@@ -160,7 +160,7 @@ RATE_DIR := $(CHECKS_DIR)/gate_rates
 gate-rates:
 	rm -rf $(RATE_DIR) && mkdir -p $(RATE_DIR)
 	test -n "$(WORKLOAD_INDEX)" || { echo "GATE RATES FAIL: design.json has no workload run"; exit 1; }
-	python3 -c 'import json; d = json.load(open("design.json")); \
+	python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
 	  print("\n".join($(SIM_MODELS_PY) + d["files"] + d["bench"]["files"] + ["checks/gate_rate.sv"]))' > $(RATE_DIR)/files.f
 	$(call check_simulation,$(RATE_DIR)/files.f,$(BENCH_TOP),$(RATE_DIR)/window.log,$(WORKLOAD_INDEX),$(WORKLOAD_ARGS)) \
 	  || { echo "GATE RATES FAIL: the workload run failed, see $(RATE_DIR)/window.log"; exit 1; }
@@ -184,7 +184,7 @@ gate-rates:
 # synthesis saves must come within 10% of that count. The new netlists must
 # hold no second entry.
 ENTRY_REFERENCE_COMMIT ?= 75fbc8c
-ENTRY_DIR      := build/queue_entry
+ENTRY_DIR      := $(BUILD)/queue_entry
 ENTRY_NETLISTS ?= $(SYNTH_NETLIST) $(FINAL_RESULTS)/6_final.v
 
 .PHONY: queue-entry-cells
@@ -213,12 +213,12 @@ GATE_DIR       = $(CHECKS_DIR)/gate_check
 GATE_TABLE    ?= checks/gate_table.tsv
 GATE_JOBS     := 4
 GATE_RUN_LIST ?=
-GATE_BENCH_RUNS = $(shell python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]) or 1)')
+GATE_BENCH_RUNS = $(shell python3 -c 'import json; print(len(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]) or 1)')
 GATE_NETLIST_DIR = $(GATE_DIR)/$(basename $(notdir $(CHECK_NETLIST)))
 
 # The runs of make sim, each with the seed that make sim gives it
 define gate_run_list
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"] or [""]))' \
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"] or [""]))' \
 	  > $(1)/plusargs.txt
 	index=0; while read -r plusargs; do \
 	  index=$$((index + 1)); \
@@ -249,7 +249,7 @@ define gate_judge
 endef
 
 define gate_rtl_files
-	python3 -c 'import json; d = json.load(open("design.json")); \
+	python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
 	  print("\n".join($(SIM_MODELS_PY) + d["files"] + d["bench"]["files"] + ["checks/gate_trace.sv", "checks/gate_events.sv"]))' \
 	  > $(1)/files.f
 endef
@@ -265,7 +265,7 @@ gate-check:
 gate-check-netlist:
 	rm -rf $(GATE_NETLIST_DIR)
 	$(call netlist_files,GATE CHECK,$(GATE_NETLIST_DIR)/netlist)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"] + ["checks/gate_trace.sv"]))' \
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"] + ["checks/gate_trace.sv"]))' \
 	  >> $(GATE_NETLIST_DIR)/netlist/netlist.f
 	mkdir -p $(GATE_NETLIST_DIR)/rtl
 	$(call gate_rtl_files,$(GATE_NETLIST_DIR)/rtl)
@@ -351,9 +351,9 @@ REPORT_NETLIST ?= $(FINAL_RESULTS)/6_final.v
 REPORT_SPEF_TT ?= $(VIEWS_DIR)/scu_tt.spef
 REPORT_SPEF_SS ?= $(VIEWS_DIR)/scu_ss.spef
 REPORT_FILE    ?= $(VIEWS_DIR)/scu_power.rpt
-REPORT_LIMITS  := signoff/scu.limits.toml
+REPORT_LIMITS  := signoff/$(LEVEL).limits.toml
 REPORT_RULES   ?= checks/power_units.tsv
-REPORT_MACROS  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+REPORT_MACROS  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
 
 # $(1) corner, $(2) libraries, $(3) SPEF
 define corner_power
@@ -405,7 +405,7 @@ power-units:
 # cell that drives it, with its rates in both windows, the buffers and cells
 # it reaches and their power from the report's lists by cell.
 IDLE_SOURCES_OUT ?= $(REPORT_DIR)/idle_sources.txt
-CLOCK_PORTS    := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
+CLOCK_PORTS    := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
 
 .PHONY: idle-sources
 
@@ -451,7 +451,7 @@ clock-classes:
 # a slower clock, so its drop is taken as a bound scaled by the clock ratio.
 # The macro keeps 2.5% of the 3% limit from release 1.1 on, which leaves
 # 0.5% to the accelerator's grid and bumps (integration notes, Power feed).
-DROP_SIGNOFF_DIR ?= build/signoff/scu
+DROP_SIGNOFF_DIR ?= $(BUILD)/signoff/$(LEVEL)
 DROP_SHARE_PCT   ?= 2.5
 
 .PHONY: drop-estimate

@@ -11,8 +11,8 @@ include tools/seeds.mk
 SEEDS ?= $(shell seq 1 20)
 SEED_JOBS ?= 4
 SEED_LIMIT_S ?= 60
-SEED_DESIGN ?= design.json
-SEEDS_DIR := build/seeds
+SEED_DESIGN ?= $(DESIGN_JSON)
+SEEDS_DIR := $(BUILD)/seeds
 
 .PHONY: seeds seed-build seed-runs seed-table
 

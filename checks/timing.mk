@@ -11,8 +11,8 @@ ifndef LAYOUT_RESULTS
 -include flow/layout.mk
 endif
 
-TIMING_CHECK_DIR ?= build/pair
-VIEWS_DIR        ?= build/views
+TIMING_CHECK_DIR ?= $(BUILD)/pair
+VIEWS_DIR        ?= $(BUILD)/views
 PAIR_MACRO       ?= scu
 PAIR_SDC         ?= constraints/scu_func.sdc
 PAIR_THREADS     := 4

@@ -28,11 +28,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # The SRAM views are characterized at the typical corner only, so their own
-# delays get twice the design derate at the slow and fast corners.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
+# delays get twice the design derate at the slow and fast corners. The
+# pattern takes the SRAMs of whichever level is loaded.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # TEST MODE
 # Scan shift is off in this mode. The layout flow can set SCU_SCAN_EN_FREE=1

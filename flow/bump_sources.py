@@ -15,11 +15,11 @@ POINT_OFFSETS = (-8.0, -4.0, 0.0, 4.0, 8.0)
 FLOW = pathlib.Path(__file__).resolve().parent
 
 
-def config_numbers(name):
-    text = (FLOW / "config.mk").read_text()
+def config_numbers(config, name):
+    text = config.read_text()
     found = re.search(rf"^export\s+{name}\s*[:?]?=\s*(.+)$", text, re.MULTILINE)
     if not found:
-        raise SystemExit(f"flow/config.mk does not set {name}")
+        raise SystemExit(f"{config} does not set {name}")
     return [float(word) for word in found.group(1).split()]
 
 
@@ -71,9 +71,11 @@ def sources(net, width, height, straps, core_left):
 
 def main():
     parser = argparse.ArgumentParser(description="Print the [power] sources of the sign-off configuration for the bump grid.")
-    parser.parse_args()
-    _, _, width, height = config_numbers("DIE_AREA")
-    core_left = config_numbers("CORE_AREA")[0]
+    parser.add_argument("--config", type=pathlib.Path, default=FLOW / "config.mk",
+                        help="the level's flow settings, which give DIE_AREA and CORE_AREA")
+    arguments = parser.parse_args()
+    _, _, width, height = config_numbers(arguments.config, "DIE_AREA")
+    core_left = config_numbers(arguments.config, "CORE_AREA")[0]
     straps = m9_straps()
     print("# Written by flow/bump_sources.py from the bump grid of the integration notes.")
     print("[power]")

@@ -50,18 +50,20 @@ if { [catch {
 }
 
 set settings [dict create]
-set config [open $::env(LAYOUT_CONFIG)]
-while { [gets $config line] >= 0 } {
-  if { [regexp {^export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> key value] } {
-    dict set settings $key $value
+foreach path $::env(LAYOUT_CONFIG) {
+  set config [open $path]
+  while { [gets $config line] >= 0 } {
+    if { [regexp {^export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> key value] } {
+      dict set settings $key $value
+    }
   }
+  close $config
 }
-close $config
 foreach key {DIE_AREA CORE_AREA MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
              MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCU_CHAIN_CHANNEL SCU_CORE_CHAINS
              GPL_TIMING_DRIVEN CORNERS} {
   if { ![dict exists $settings $key] } {
-    verdict 0 settings "flow/config.mk does not set $key"
+    verdict 0 settings "the flow settings do not set $key"
     finish
   }
 }

@@ -3,11 +3,11 @@
 # skipped: the netlist and SDC are copied in under the names that synthesis
 # would give them, and make is told (-o) never to rebuild those.
 LAYOUT_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
-SYNTH_NETLIST  ?= build/synth/scu.v
+SYNTH_NETLIST  ?= $(BUILD)/synth/scu.v
 LAYOUT_INPUT   ?= $(SYNTH_NETLIST)
 LAYOUT_SDC     ?= $(LAYOUT_ROOT)/constraints/scu_func.sdc
 LAYOUT_VARIANT ?= base
-LAYOUT_WORK    ?= $(LAYOUT_ROOT)/build/layout
+LAYOUT_WORK    ?= $(LAYOUT_ROOT)/$(BUILD)/layout
 LAYOUT_RESULTS  = $(LAYOUT_WORK)/results/asap7/scu/$(LAYOUT_VARIANT)
 LAYOUT_REPORTS  = $(LAYOUT_WORK)/reports/asap7/scu/$(LAYOUT_VARIANT)
 
@@ -40,16 +40,19 @@ LAYOUT_CORES ?= 8
 # The flow unsets SDC_FILE after synthesis, so the hook that reads the
 # constraints again after the tree finds them as SCU_SDC.
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
+  DESIGN_CONFIG=$(LAYOUT_ROOT)/$(FLOW_CONFIG) \
   WORK_HOME=$(LAYOUT_WORK) FLOW_VARIANT=$(LAYOUT_VARIANT) NUM_CORES=$(LAYOUT_CORES) \
   OPENROAD_EXE=$(OPENROAD_EXE) SDC_FILE=$(LAYOUT_SDC) SCU_SDC=$(LAYOUT_SDC) \
   DONT_USE_CELLS='$(LAYOUT_DONT_USE)' \
   -o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
+LAYOUT_MACRO_LEFS = $(foreach macro,$(SRAM_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
-  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
+  $(LAYOUT_MACRO_LEFS)
+
+# The level's settings and the shared ones, for the checks that read them
+LAYOUT_SETTINGS = $(LAYOUT_ROOT)/$(FLOW_CONFIG) $(LAYOUT_ROOT)/flow/common.mk
 
 .PHONY: floorplan place picture check-floorplan cts clock-report sram-clock spare-report hold-report clamp-margin grt route final gds views picture-routed routed-picture unit-picture stage-report region-report unit-slack
 
@@ -82,7 +85,7 @@ picture: $(if $(wildcard $(LAYOUT_DEF)),,place)
 
 # The floorplan check reads the DEF views, so it runs in the open tools.
 # It judges the floorplan, and the placement where there is one.
-LAYOUT_CHECK = LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
+LAYOUT_CHECK = LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_CONFIG="$(LAYOUT_SETTINGS)" \
   openroad -no_init -exit $(LAYOUT_ROOT)/flow/check_floorplan.tcl
 
 check-floorplan:
@@ -95,7 +98,7 @@ check-floorplan:
 # judge a floorplan at placement and at global routing.
 REGION_DEF ?= $(LAYOUT_DEF)
 REGION_REPORT ?= $(LAYOUT_REPORTS)/regions_$(notdir $(basename $(REGION_DEF))).rpt
-REGION_HALO := $(shell sed -nE 's/^export MACRO_PLACE_HALO *= *([0-9.]+).*/\1/p' $(LAYOUT_ROOT)/flow/config.mk)
+REGION_HALO := $(shell sed -nE 's/^export MACRO_PLACE_HALO *= *([0-9.]+).*/\1/p' $(LAYOUT_ROOT)/flow/common.mk)
 
 region-report:
 	mkdir -p $(dir $(REGION_REPORT))
@@ -127,7 +130,7 @@ corner_libs = $(foreach vt,LVT RVT SLVT, \
   $(LAYOUT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LAYOUT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LAYOUT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
-  $(LAYOUT_LIB_DIR)/fakeram_256x64.lib $(LAYOUT_LIB_DIR)/fakeram7_256x256.lib
+  $(foreach macro,$(SRAM_MACROS),$(LAYOUT_LIB_DIR)/$(macro).lib)
 LAYOUT_SLOW_LIBS = $(call corner_libs,SS)
 
 # LATER STAGES
@@ -243,7 +246,7 @@ SPARE_REPORT ?= $(subst /results/,/reports/,$(dir $(SPARE_DB)))spares_$(notdir $
 
 spare-report:
 	mkdir -p $(dir $(SPARE_REPORT))
-	SPARE_DB=$(SPARE_DB) SPARE_CONFIG=$(LAYOUT_ROOT)/flow/config.mk SPARE_REQUANT_FLOPS="$(SPARE_REQUANT_FLOPS)" \
+	SPARE_DB=$(SPARE_DB) SPARE_CONFIG="$(LAYOUT_SETTINGS)" SPARE_REQUANT_FLOPS="$(SPARE_REQUANT_FLOPS)" \
 	SPARE_CLAMP_GATES=$(SPARE_CLAMP_GATES) SPARE_UNGATED_CLOCKS=hclk \
 	$(OPENROAD_EXE) -exit $(LAYOUT_ROOT)/flow/spare_report.tcl > $(SPARE_REPORT) 2>&1 || status=$$?; \
 	grep -v -E 'generated-by' $(SPARE_REPORT); \
@@ -321,7 +324,7 @@ gds: $(LAYOUT_RESULTS)/6_final.odb
 # constraints without the driving cells, because a view written with the
 # slow corner also loaded takes its clock-to-output, and the driving cell of
 # the clock port would count in every arc.
-VIEWS_DIR ?= $(LAYOUT_ROOT)/build/views
+VIEWS_DIR ?= $(LAYOUT_ROOT)/$(BUILD)/views
 VIEW_CORNERS = ss tt ff
 
 views: $(FINAL_RESULTS)/6_final.gds
@@ -356,8 +359,8 @@ PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 routed-picture:
 	$(PICTURE_PYTHON) $(LAYOUT_ROOT)/flow/picture_routed.py --def $(ROUTED_PICTURE_DEF) \
-	  $(addprefix --lef ,$(filter-out %fakeram_256x64.lef %fakeram7_256x256.lef,$(LAYOUT_LEFS))) \
-	  $(addprefix --macro-lef ,$(filter %fakeram_256x64.lef %fakeram7_256x256.lef,$(LAYOUT_LEFS))) \
+	  $(addprefix --lef ,$(filter-out $(LAYOUT_MACRO_LEFS),$(LAYOUT_LEFS))) \
+	  $(addprefix --macro-lef ,$(LAYOUT_MACRO_LEFS)) \
 	  --macros 10 --channel u_pair1.u_macro u_feat0.u_macro --output $(ROUTED_PICTURE)
 
 # The placed picture of the routed layout with the cells coloured by unit.

@@ -7,7 +7,7 @@
 # connections of spare cells onto them and routes the changed nets again.
 # Its result is a layout variant named after the change.
 CHANGE         ?=
-CHANGE_DIR      = build/change/$(CHANGE)
+CHANGE_DIR      = $(BUILD)/change/$(CHANGE)
 CHANGE_SOURCE   = $(CHANGE_DIR)/src
 CHANGE_SYNTH    = $(CHANGE_DIR)/synth
 CHANGE_NETLIST  = $(CHANGE_SYNTH)/scu.v

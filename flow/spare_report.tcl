@@ -20,7 +20,7 @@ foreach name {SPARE_DB SPARE_CONFIG SPARE_REQUANT_FLOPS SPARE_CLAMP_GATES SPARE_
     finish
   }
 }
-foreach path [list $::env(SPARE_DB) $::env(SPARE_CONFIG)] {
+foreach path [list $::env(SPARE_DB) {*}$::env(SPARE_CONFIG)] {
   if { ![file readable $path] } {
     verdict 0 inputs "cannot read $path"
     finish
@@ -33,9 +33,12 @@ if { [catch { read_db $::env(SPARE_DB) } message] } {
 
 # Flow settings
 set settings [dict create]
-set config [open $::env(SPARE_CONFIG)]
-set text [regsub -all {\\\n} [read $config] " "]
-close $config
+set text ""
+foreach path $::env(SPARE_CONFIG) {
+  set config [open $path]
+  append text [regsub -all {\\\n} [read $config] " "] "\n"
+  close $config
+}
 foreach line [split $text \n] {
   if { [regexp {^export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> key value] } {
     dict set settings $key [regsub -all {\s+} $value " "]

@@ -1,7 +1,7 @@
 # FORMAL PROOFS
 # Safety properties of the RTL, each proved by PDR on a cut of the design
 # within the time limit of its own .sby file. Not part of CI.
-FORMAL_DIR := build/formal
+FORMAL_DIR := $(BUILD)/formal
 
 PROOFS     := results queue pair_read compute_start scatter_equal
 

@@ -1,4 +1,4 @@
-include = ["signoff/scu.limits.toml", "signoff/scu_common.toml"]
+include = ["signoff/scu.limits.toml", "signoff/scu_common.toml", "signoff/scu_sram.toml"]
 design = "design.json"
 
 [files]
