@@ -3,14 +3,17 @@
 # times what the tree gets on M5, and the builder would then add levels.
 set_wire_rc -clock -layer M5
 
-# CLOCK GATES AT THE FIRST BRANCH
-# Placement leaves each gate at the centre of its own registers. Every gate
-# on clk is moved to the centre of all core clock sinks, where the trunk from
-# the clk pin first branches, so that the whole tree of a unit lies behind its
-# gate and the gated branches start level. A bank gate below a unit gate
-# counts its own registers in that centre and goes beside its unit gate, so
-# that the unit gate reaches it over a short net and the bank's tree also
-# starts from the centre.
+# CLOCK GATES
+# Placement leaves each gate at the centre of its own registers, and the
+# tree builder places every gate again wherever it starts. Release 2.2
+# moves the gates on clk to the centre of all core clock sinks first, bank
+# gates beside their unit gate. On its placement the gates ended within
+# 0.54 um of where the builder put them without the move, whose only lasting
+# effect is another start for the builder (279.6 ps insertion and 22.3 ps
+# skew at the tree stage, against 277.5 and 25.4 without). The move stays
+# for that release, so that its layout is rebuilt exactly, and a level that
+# leaves the gates to the builder sets SCU_CTS_MOVE_GATES to 0. Either way
+# the sinks and gates are counted below.
 set block [ord::get_db_block]
 set root_net [[$block findBTerm clk] getNet]
 set gates {}
@@ -55,40 +58,48 @@ set sink_count [llength $sinks]
 set centre_x [expr { round($sink_x / $sink_count) }]
 set centre_y [expr { round($sink_y / $sink_count) }]
 
-# Unit gates in two columns 3 um apart, a row each, and the bank gates of
-# each unit in the row of their unit gate and the rows beside it, outward.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set step [ord::microns_to_dbu 1.5]
-set index 0
+set move_gates [expr { ![info exists ::env(SCU_CTS_MOVE_GATES)] || $::env(SCU_CTS_MOVE_GATES) }]
 set nested_count 0
-foreach gate $gates {
-  set side [expr { $index % 2 == 0 ? -1 : 1 }]
-  set row [expr { $index / 2 }]
-  set x [expr { $centre_x + $side * $step }]
-  set y [expr { $centre_y + ($row - [llength $gates] / 4) * $row_height }]
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
-  set bank_index 0
-  foreach bank [dict get $nested $gate] {
-    set column [expr { 1 + $bank_index / 3 }]
-    set offset [lindex {0 1 -1} [expr { $bank_index % 3 }]]
-    $bank setLocation [expr { $x + $side * $column * $step }] [expr { $y + $offset * $row_height }]
-    $bank setPlacementStatus PLACED
-    incr bank_index
-    incr nested_count
+if { $move_gates } {
+  # Unit gates in two columns 3 um apart, a row each, and the bank gates of
+  # each unit in the row of their unit gate and the rows beside it, outward.
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set step [ord::microns_to_dbu 1.5]
+  set index 0
+  foreach gate $gates {
+    set side [expr { $index % 2 == 0 ? -1 : 1 }]
+    set row [expr { $index / 2 }]
+    set x [expr { $centre_x + $side * $step }]
+    set y [expr { $centre_y + ($row - [llength $gates] / 4) * $row_height }]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set bank_index 0
+    foreach bank [dict get $nested $gate] {
+      set column [expr { 1 + $bank_index / 3 }]
+      set offset [lindex {0 1 -1} [expr { $bank_index % 3 }]]
+      $bank setLocation [expr { $x + $side * $column * $step }] [expr { $y + $offset * $row_height }]
+      $bank setPlacementStatus PLACED
+      incr bank_index
+      incr nested_count
+    }
+    incr index
   }
-  incr index
+  utl::info FLW 931 [format "Moved %d clock gates and %d bank gates below them to %.2f %.2f um, %d sinks." \
+    [llength $gates] $nested_count [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y] $sink_count]
+  detailed_placement
+} else {
+  foreach gate $gates {
+    incr nested_count [llength [dict get $nested $gate]]
+  }
+  utl::info FLW 933 [format "Left %d clock gates and %d bank gates below them where placement put them, %d sinks." \
+    [llength $gates] $nested_count $sink_count]
 }
-# The tree builder places the gates again as it sees fit. A trial may hold
-# them where they were put here.
+# A trial may hold the gates where they are for the tree.
 if { [info exists ::env(SCU_CTS_HOLD_GATES)] && $::env(SCU_CTS_HOLD_GATES) } {
   set hold_gates 1
 } else {
   set hold_gates 0
 }
-utl::info FLW 931 [format "Moved %d clock gates and %d bank gates below them to %.2f %.2f um, %d sinks." \
-  [llength $gates] $nested_count [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y] $sink_count]
-detailed_placement
 if { $hold_gates } {
   foreach gate [concat $gates {*}[dict values $nested]] {
     $gate setPlacementStatus FIRM
