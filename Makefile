@@ -257,3 +257,43 @@ lef-release-fail:
 	$(call expect_failure,lef-release,lef/cut,RELEASE_LEF=$(LEF_FAIL_DIR)/lef-cut.lef,^LEF RELEASE FAIL: .* cannot be read)
 	$(call expect_failure,lef-release,lef/no_pins,RELEASE_LEF=$(LEF_FAIL_DIR)/lef-no-pins.lef,^LEF RELEASE FAIL: .* cannot be read: no pins)
 	echo "LEF RELEASE FAIL ON BAD INPUTS: 10 of 10 caught"
+
+# RELEASE 2.2
+# The base level is release 2.2 unchanged: its synthesized netlist, routed
+# DEF, LEF and netlist byte for byte those of release 2.2's release build
+# (commit 05a1d6f), its SPEF equal past the header, its GDS apart from the
+# dates in its records, and its Liberty within 1% or 0.5 ps. CI compares the
+# synthesized netlist alone.
+BASE_TABLE := checks/reference/release_2_2.tsv
+BASE_FAIL_DIR = $(FAIL_DIR)/base
+
+.PHONY: base-compare base-synth-compare base-compare-fail
+
+base-compare:
+	test "$(LEVEL)" = scu || { echo "BASE COMPARE FAIL: release 2.2 is the level scu"; exit 1; }
+	python3 checks/base_compare.py --build $(BUILD) --table $(BASE_TABLE)
+
+base-synth-compare:
+	test "$(LEVEL)" = scu || { echo "BASE COMPARE FAIL: release 2.2 is the level scu"; exit 1; }
+	python3 checks/base_compare.py --build $(BUILD) --table $(BASE_TABLE) --only synth/scu.v
+
+# Changes that must fail, and two that must pass: the SPEF header and the
+# structure dates of the GDS.
+base-compare-fail:
+	rm -rf $(BASE_FAIL_DIR) && mkdir -p $(BASE_FAIL_DIR)
+	for change in "synth/scu.v byte" "views/scu.lef byte" "views/scu_tt.spef byte" "views/scu.gds record" \
+	  "views/scu_ss.lib figure-large" "views/scu_tt.spef header" "views/scu.gds date" "views/scu_ff.lib figure-small"; do \
+	  set -- $$change; python3 checks/bad_inputs.py base-alter --build $(BUILD) --view $$1 --change $$2 \
+	    --out $(BASE_FAIL_DIR)/$$2_$$(basename $$1); done
+	for case in byte_scu.v byte_scu.lef byte_scu_tt.spef record_scu.gds figure-large_scu_ss.lib; do \
+	  if python3 checks/base_compare.py --build $(BASE_FAIL_DIR)/$$case --table $(BASE_TABLE) > $(BASE_FAIL_DIR)/$$case.log; then \
+	    echo "not caught: $$case"; exit 1; fi; \
+	  grep -m 1 '^differs:' $(BASE_FAIL_DIR)/$$case.log | sed "s/^/caught: $$case: /"; done
+	for case in header_scu_tt.spef date_scu.gds figure-small_scu_ff.lib; do \
+	  python3 checks/base_compare.py --build $(BASE_FAIL_DIR)/$$case --table $(BASE_TABLE) > $(BASE_FAIL_DIR)/$$case.log \
+	    || { echo "refused: $$case, see $(BASE_FAIL_DIR)/$$case.log"; exit 1; }; \
+	  echo "passed as it must: $$case"; done
+	if python3 checks/base_compare.py --build $(BASE_FAIL_DIR)/none --table $(BASE_TABLE) > $(BASE_FAIL_DIR)/none.log; then \
+	  echo "not caught: none"; exit 1; fi
+	grep -m 1 'is missing' $(BASE_FAIL_DIR)/none.log | sed 's/^/caught: none: /'
+	echo "BASE COMPARE ON BAD INPUTS: 6 of 6 caught, 3 of 3 allowed changes passed"

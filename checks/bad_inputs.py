@@ -392,6 +392,56 @@ def lef_no_pins(args):
     lef_write(args, text, f"{len(blocks)} pins taken out")
 
 
+
+# RELEASE 2.2 VIEWS
+# A copy of a build folder's views, linked, with one view changed.
+BASE_VIEWS = ["synth/scu.v", "layout/results/asap7/scu/eco/6_final.def", "views/scu.lef", "views/scu.v",
+              "views/scu_ss.spef", "views/scu_tt.spef", "views/scu_ff.spef", "views/scu.gds",
+              "views/scu_ss.lib", "views/scu_tt.lib", "views/scu_ff.lib"]
+
+
+def base_alter(args):
+    build = Path(args.build).resolve()
+    out = Path(args.out)
+    for view in BASE_VIEWS:
+        target = out / view
+        target.parent.mkdir(parents=True, exist_ok=True)
+        if target.is_symlink() or target.exists():
+            target.unlink()
+        if view != args.view:
+            target.symlink_to(build / view)
+    data = bytearray((build / args.view).read_bytes())
+    if args.change == "byte":
+        index = data.index(b"\n", len(data) // 2) + 1
+        data[index:index] = b" "
+    elif args.change == "header":
+        index = data.index(b"*DATE")
+        data[index:index + 9] = b'*DATE "x"'
+    elif args.change in ("date", "record"):
+        position = 0
+        while True:
+            length = int.from_bytes(data[position:position + 2], "big")
+            kind = data[position + 2]
+            if (args.change == "date" and kind == 0x05) or (args.change == "record" and kind == 0x10 and position > 1000):
+                break
+            position += length
+        # a year of the structure's dates, or a coordinate of a shape
+        data[position + 5 if args.change == "date" else position + 7] ^= 0x08
+    elif args.change.startswith("figure"):
+        text = data.decode()
+        found = re.search(r'values\("([0-9.]+)', text)
+        if not found:
+            fail("no values table in the Liberty view")
+        factor = 1.005 if args.change == "figure-small" else 1.05
+        value = float(found.group(1))
+        changed = f"{max(value * factor, value + 1.0):.6f}" if args.change == "figure-large" else f"{value * factor:.6f}"
+        text = text[:found.start(1)] + changed + text[found.end(1):]
+        data = bytearray(text.encode())
+    else:
+        fail(f"no change {args.change}")
+    (out / args.view).write_bytes(bytes(data))
+    print(f"{out / args.view}: {args.change} changed")
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -404,7 +454,8 @@ def main():
                            ("cut-line", cut_line), ("drop-cell", drop_cell),
                            ("lef-swap", lef_swap), ("lef-exchange", lef_exchange), ("lef-edge", lef_edge),
                            ("lef-layer", lef_layer), ("lef-size", lef_size_pin), ("strap-width", strap_width),
-                           ("strap-pitch", strap_pitch), ("lef-cut", lef_cut), ("lef-no-pins", lef_no_pins)]:
+                           ("strap-pitch", strap_pitch), ("lef-cut", lef_cut), ("lef-no-pins", lef_no_pins),
+                           ("base-alter", base_alter)]:
         command = commands.add_parser(name)
         command.set_defaults(function=function)
         command.add_argument("--out", required=True)
@@ -430,6 +481,11 @@ def main():
             command.add_argument("--cells", required=True, help="report by cell of one window")
         if name.startswith(("lef-", "strap-")):
             command.add_argument("--lef", required=True, help="the abstract")
+        if name == "base-alter":
+            command.add_argument("--build", required=True, help="the build folder of scu")
+            command.add_argument("--view", required=True, choices=BASE_VIEWS)
+            command.add_argument("--change", required=True,
+                                 choices=["byte", "header", "date", "record", "figure-small", "figure-large"])
     args = parser.parse_args()
     args.function(args)
 
