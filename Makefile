@@ -61,7 +61,7 @@ include formal/formal.mk
 
 .DEFAULT_GOAL := all
 
-.PHONY: all sim bench lock-design synth equiv equiv-layout equiv-final equiv-final-fail early ci clean-synth
+.PHONY: all sim bench bench-runs lock-design synth equiv equiv-layout equiv-final equiv-final-fail early early-synth ci clean-synth
 
 all: synth
 
@@ -80,6 +80,10 @@ lock-design:
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
+
+# The bench without mutants and coverage, which CI runs on the derivative
+bench-runs:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff-bench-runs
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -141,22 +145,49 @@ early:
 	test -f "$(EARLY_DATABASE)" || { echo "$(EARLY_DATABASE) is missing"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_DATABASE) --out $(BUILD)/signoff-early
 
+early-synth:
+	$(MAKE) --no-print-directory early EARLY_DATABASE=$(SYNTH_NETLIST)
+
 # CONTINUOUS INTEGRATION
-# Design and bench with mutants and coverage, the clock gate check on the
-# RTL, synthesis, the layout through global placement with its floorplan and
-# scan check, equivalence of the placed netlist, and the early sign-off on
-# the placed DEF. Every step runs, and the last line counts them.
-CI_STEPS ?= bench gate-check synth place check-floorplan equiv-layout early
+# For both levels: lock, design and bench, the clock gate check on the RTL,
+# synthesis with an equivalence check against the RTL, and the early
+# sign-off. For the derivative, the mutants and coverage as well, and the
+# layout through global placement with the floorplan check, the equivalence
+# check of the placed netlist (which covers its synthesis) and the early
+# sign-off on the placed DEF. Release 2.2's mutants, coverage and placement
+# run in make signoff alone, and CI holds its synthesized netlist byte for
+# byte to release 2.2's. Three lanes run side by side, each a list of
+# LEVEL:TARGET steps. Every step runs, and the last line counts them.
+CI_LANES ?= base derivative-bench derivative-layout
+CI_LANE_base ?= scu:bench-runs scu:gate-check scu:synth scu:base-synth-compare scu:equiv scu:early-synth
+CI_LANE_derivative-bench ?= scu_acc192:bench scu_acc192:gate-check
+CI_LANE_derivative-layout ?= scu_acc192:synth scu_acc192:place scu_acc192:check-floorplan scu_acc192:equiv-layout \
+  scu_acc192:early
+CI_DIR := build/ci
+
+.PHONY: ci $(addprefix ci-lane-,$(CI_LANES))
 
 ci:
+	rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory -j $(words $(CI_LANES)) --output-sync=target $(addprefix ci-lane-,$(CI_LANES)) || true
 	passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	for lane in $(CI_LANES); do \
+	  test -f $(CI_DIR)/$$lane.count || { echo "FAILED: lane $$lane did not finish"; failed=$$((failed + 1)); continue; }; \
+	  read lane_passed lane_failed < $(CI_DIR)/$$lane.count; \
+	  passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$failed -eq 0 && test $$passed -gt 0
+
+$(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
+	passed=0; failed=0; start=$$(date +%s); \
+	for step in $(CI_LANE_$*); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory -j 1 LEVEL=$${step%%:*} $${step#*:}; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "lane $*: $$passed passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
+	echo "$$passed $$failed" > $(CI_DIR)/$*.count
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)
@@ -194,6 +225,9 @@ handoff:
 # times the final database with extracted parasitics, while the tree stage
 # keeps its own report on estimated wires. The clock gate check runs on the
 # synthesized netlist as well as on the routed one.
+# Release 2.2 is compared with its release build as well.
+LEVEL_CHECKS = $(if $(filter scu,$(LEVEL)),base-compare)
+
 ROUTED_CHECKS = clock-report scan-shift reset-x idle-power pair-timing lef-pins cell-mix drop-estimate \
   gate-check-netlist gate-check-synth
 ROUTED_CHECK_VARS = CHECK_NETLIST=$(FINAL_RESULTS)/6_final.v CHECK_SPEF=$(VIEWS_DIR)/scu_tt.spef \
@@ -210,7 +244,7 @@ signoff:
 	passed=0; failed=0; \
 	if signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(LEVEL); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "FAILED: signoff $(SIGNOFF_CONFIG)"; fi; \
-	for checks in equiv-final signoff-checks lef-release; do \
+	for checks in equiv-final signoff-checks lef-release $(LEVEL_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$checks; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED: $$checks"; fi; \
 	done; \
