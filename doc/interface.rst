@@ -297,8 +297,9 @@ A tile's phases are those of "Tile phases and completions", with these edges:
 Clock gates
 ~~~~~~~~~~~
 
-Every gate other than the chain's two opens in a core reset, and passes every
-edge of it.
+Every gate in the table below takes its clock from `clk` at the root of the
+tree, with no other gate above it. Every gate other than the chain's two opens
+in a core reset, and passes every edge of it.
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +351,8 @@ Register-bank gates
 ~~~~~~~~~~~~~~~~~~~
 
 Fourteen more gates clock wide register banks that load once a pair or less
-often. Each is fed ahead of its unit's gate and passes an edge only where
+often. Each takes its clock from `clk` at the root of the tree, beside its
+unit's gate and not from that gate's output, and passes an edge only where
 that unit's gate passes it too. Like the unit gates, each passes every edge
 of a core reset. Their edges show at no port, so the table gives them as
 offsets from two events of the scatter unit's work:
