@@ -201,10 +201,10 @@ queue-entry-cells: $(SYNTH_NETLIST)
 
 # CLOCK GATE CHECK
 # Every run of the bench with a monitor in each clock gate cell, which lists
-# the edges the cell passes, numbered on clk also where the cell's clock
-# comes from another gate. They are judged against the gate tables of the
-# interface specification (Memory and clock activity), written out in
-# checks/gate_table.tsv. A netlist has no engine events of its own, so they
+# the edges the cell passes and those on which its clock rises, numbered on
+# clk also where the cell's clock comes from another gate. They are judged
+# against the gate tables of the interface specification (Memory and clock
+# activity), written out in checks/gate_table.tsv with each gate's clock. A netlist has no engine events of its own, so they
 # come from the RTL run of the same test and seed, whose port trace the
 # netlist run must repeat. The runs go four side by side. GATE_RUN_LIST may
 # pick some of them by their place in the list, and the check then fails on
@@ -284,11 +284,12 @@ gate-check-report:
 	$(call gate_judge,$(GATE_REPORT_DIR),$(if $(GATE_REFERENCE),--netlist $(GATE_REPORT_DIR) --reference $(GATE_REFERENCE)))
 
 # Runs of the RTL check with a log missing, a trace cut short and a line
-# garbled, the gates' table with a row changed three ways, one run of the
+# garbled, the gates' table with a row changed four ways, one run of the
 # synthesized netlist with a gate held open and with one renamed, the
 # latter's trace with a beat moved by an edge, and one run each with a bank
-# gate clocked from its unit gate's output, held open or through an
-# inverter.
+# gate clocked from its unit gate's output, held open, through an inverter
+# or with its own enable. The last passes every edge that the table gives,
+# so only the clock rule catches it.
 GATE_FAIL_DIR      = $(FAIL_DIR)/gate
 GATE_FAIL_RUNS     = $(GATE_FAIL_DIR)/base/gate_check/rtl
 GATE_FAIL_NETLIST ?= $(SYNTH_NETLIST)
@@ -304,11 +305,13 @@ gate-check-fail:
 	rm $(GATE_FAIL_DIR)/missing/run7.log
 	head -n 20000 $(GATE_FAIL_RUNS)/run3.trace > $(GATE_FAIL_DIR)/cut/run3.trace
 	awk '$$1 == "ACCESS" && !done { $$2 = "x" $$2; done = 1 } 1' $(GATE_FAIL_RUNS)/run5.trace > $(GATE_FAIL_DIR)/garbled/run5.trace
-	sed 's/^\(u_loader_gate\topen\t\)beat:+1:+3$$/\1beat:+1:+4/' $(GATE_TABLE) > $(GATE_FAIL_DIR)/loader_longer.tsv
-	sed 's/^\(u_memory_gate\topen\t\)beat:+2 compute:0:0$$/\1beat:+2/' $(GATE_TABLE) > $(GATE_FAIL_DIR)/memory_short.tsv
-	sed 's/^\(u_chain.u_west_gate\t\)kept/\1open/' $(GATE_TABLE) > $(GATE_FAIL_DIR)/west_opens.tsv
-	! cmp -s $(GATE_TABLE) $(GATE_FAIL_DIR)/loader_longer.tsv && ! cmp -s $(GATE_TABLE) $(GATE_FAIL_DIR)/memory_short.tsv \
-	  && ! cmp -s $(GATE_TABLE) $(GATE_FAIL_DIR)/west_opens.tsv
+	sed 's/^\(u_loader_gate\tclk\topen\t\)beat:+1:+3$$/\1beat:+1:+4/' $(GATE_TABLE) > $(GATE_FAIL_DIR)/loader_longer.tsv
+	sed 's/^\(u_memory_gate\tclk\topen\t\)beat:+2 compute:0:0$$/\1beat:+2/' $(GATE_TABLE) > $(GATE_FAIL_DIR)/memory_short.tsv
+	sed 's/^\(u_chain.u_west_gate\tclk\t\)kept/\1open/' $(GATE_TABLE) > $(GATE_FAIL_DIR)/west_opens.tsv
+	sed 's/^\(u_engine.g_slice\[s\].u_slice.u_result_gate\t\)clk\t/\1u_engine.u_gate_slice\t/' $(GATE_TABLE) \
+	  > $(GATE_FAIL_DIR)/result_nested.tsv
+	for table in loader_longer memory_short west_opens result_nested; do \
+	  ! cmp -s $(GATE_TABLE) $(GATE_FAIL_DIR)/$$table.tsv || { echo "GATE CHECK FAIL: $$table.tsv was not changed"; exit 1; }; done
 	python3 checks/bad_inputs.py open-gate --netlist $(GATE_FAIL_NETLIST) --gate '$(GATE_FAIL_GATE)' \
 	  --out $(GATE_FAIL_DIR)/open_gate.v
 	python3 checks/bad_inputs.py rename-gate --netlist $(GATE_FAIL_NETLIST) --gate '$(GATE_FAIL_GATE)' \
@@ -317,6 +320,8 @@ gate-check-fail:
 	  --below $(GATE_FAIL_UNIT) --out $(GATE_FAIL_DIR)/nested_open.v
 	python3 checks/bad_inputs.py nest-inverted --netlist $(GATE_FAIL_NETLIST) --gate '$(GATE_FAIL_BANK)' \
 	  --below $(GATE_FAIL_UNIT) --out $(GATE_FAIL_DIR)/nested_inverted.v
+	python3 checks/bad_inputs.py move-clock --netlist $(GATE_FAIL_NETLIST) --gate '$(GATE_FAIL_BANK).u_icg' \
+	  --under '$(GATE_FAIL_UNIT).u_icg' --out $(GATE_FAIL_DIR)/nested_enabled.v
 	$(call expect_failure,gate-check-report,gate/log_missing,GATE_REPORT_DIR=$(GATE_FAIL_DIR)/missing,^GATE CHECK FAIL: run 7 .*run7.log is missing)
 	$(call expect_failure,gate-check-report,gate/trace_cut,GATE_REPORT_DIR=$(GATE_FAIL_DIR)/cut,^GATE CHECK FAIL: run 3 .*run3.trace is cut short)
 	$(call expect_failure,gate-check-report,gate/trace_garbled,GATE_REPORT_DIR=$(GATE_FAIL_DIR)/garbled,^GATE CHECK FAIL: run 5 .*run5.trace$(comma) line [0-9]+: cannot be parsed)
@@ -326,6 +331,8 @@ gate-check-fail:
 	  GATE_TABLE=$(GATE_FAIL_DIR)/memory_short.tsv,^GATE CHECK FAIL: u_memory_gate passes edges outside the table)
 	$(call expect_failure,gate-check-report,gate/west_opens,GATE_REPORT_DIR=$(GATE_FAIL_RUNS) \
 	  GATE_TABLE=$(GATE_FAIL_DIR)/west_opens.tsv,^GATE CHECK FAIL: u_chain.u_west_gate misses edges of a core reset)
+	$(call expect_failure,gate-check-report,gate/result_nested,GATE_REPORT_DIR=$(GATE_FAIL_RUNS) \
+	  GATE_TABLE=$(GATE_FAIL_DIR)/result_nested.tsv,^GATE CHECK FAIL: u_engine.g_slice.0..u_slice.u_result_gate takes its clock from clk$(comma) the specification names u_engine.u_gate_slice)
 	$(call expect_failure,gate-check-netlist,gate/netlist_open,GATE_RUN_LIST=6 \
 	  CHECK_NETLIST=$(GATE_FAIL_DIR)/open_gate.v,^GATE CHECK FAIL: u_engine.g_slice.0..u_slice.u_result_gate passes edges outside)
 	$(call expect_failure,gate-check-netlist,gate/netlist_renamed,GATE_RUN_LIST=6 \
@@ -339,7 +346,11 @@ gate-check-fail:
 	  CHECK_NETLIST=$(GATE_FAIL_DIR)/nested_open.v,^GATE CHECK FAIL: u_engine.u_scatter.g_queue.1..u_entry_gate passes edges outside)
 	$(call expect_failure,gate-check-netlist,gate/nested_inverted,GATE_RUN_LIST=6 \
 	  CHECK_NETLIST=$(GATE_FAIL_DIR)/nested_inverted.v,^GATE CHECK FAIL: the clock of u_engine.u_scatter.g_queue.1..u_entry_gate rises [0-9]+ times away from a clk edge)
-	echo "GATE CHECK FAIL ON BAD INPUTS: 11 of 11 caught"
+	$(call expect_failure,gate-check-netlist,gate/nested_enabled,GATE_RUN_LIST=6 \
+	  CHECK_NETLIST=$(GATE_FAIL_DIR)/nested_enabled.v,^GATE CHECK FAIL: u_engine.u_scatter.g_queue.1..u_entry_gate takes its clock from u_engine.u_gate_scatter$(comma) the specification names clk)
+	! grep -E '^GATE CHECK FAIL: u_engine.u_scatter.g_queue.1..u_entry_gate (passes|misses)' $(GATE_FAIL_DIR)/nested_enabled.log \
+	  || { echo "gate/nested_enabled was caught by its edges, not by its clock"; exit 1; }
+	echo "GATE CHECK FAIL ON BAD INPUTS: 13 of 13 caught"
 
 # POWER REPORT
 # Both windows at TT and SS on the routed netlist, with the parasitics of
@@ -506,7 +517,7 @@ sim-checks-fail:
 	$(MAKE) --no-print-directory hold-report-fail
 	$(MAKE) --no-print-directory clock-power-fail
 	$(MAKE) --no-print-directory gate-check-fail
-	echo "CHECKS FAIL ON BAD INPUTS: 36 of 36 caught"
+	echo "CHECKS FAIL ON BAD INPUTS: 38 of 38 caught"
 
 # The split by unit, written again from the tables and cell lists of the
 # last power report, each time with one fault. The netlist of the windows

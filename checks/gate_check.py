@@ -53,10 +53,11 @@ def size(spans):
 
 
 # TABLE
-# Each gate's row lists terms EVENT[:FROM[:TO]]. For an event at one edge
-# the offsets give the span of edges around it, and for a window (compute,
-# drain, an access in flight) they move its first and its last edge. A
-# leading ? marks edges that the gate may pass without having to.
+# Each gate's row names its clock, clk or the gate whose output feeds it,
+# and lists terms EVENT[:FROM[:TO]]. For an event at one edge the offsets
+# give the span of edges around it, and for a window (compute, drain, an
+# access in flight) they move its first and its last edge. A leading ?
+# marks edges that the gate may pass without having to.
 POINT_EVENTS = {"beat", "counts", "grouping", "release", "result", "head", "read", "write"}
 WINDOW_EVENTS = {"compute", "drain", "access"}
 INDEXED_EVENTS = {"result", "head", "read", "write"}
@@ -73,6 +74,7 @@ class Term:
 @dataclass
 class Row:
     gate: str
+    clock: str
     opens_in_reset: bool
     terms: list
 
@@ -86,17 +88,18 @@ def parse_offset(text, where):
 def read_table(path):
     rows = []
     lines = Path(path).read_text().splitlines()
-    if not lines or lines[0].split("\t") != ["gate", "reset", "passes"]:
-        raise CheckError(f"{path}: the first line is not the header gate, reset, passes")
+    if not lines or lines[0].split("\t") != ["gate", "clock", "reset", "passes"]:
+        raise CheckError(f"{path}: the first line is not the header gate, clock, reset, passes")
+    places = []
     for number, line in enumerate(lines[1:], start=2):
         if not line.strip():
             continue
         where = f"{path}, line {number}"
         fields = line.split("\t")
-        if len(fields) != 3 or fields[1] not in ("open", "kept"):
+        if len(fields) != 4 or not fields[1] or fields[2] not in ("open", "kept"):
             raise CheckError(f"{where}: cannot be read")
         templates = []
-        for word in fields[2].split():
+        for word in fields[3].split():
             match = re.fullmatch(r"(\?)?([a-z]+)(\[[sb]\])?(?::([^:]+))?(?::([^:]+))?", word)
             if not match:
                 raise CheckError(f"{where}: term {word!r} cannot be read")
@@ -114,10 +117,15 @@ def read_table(path):
             gate = fields[0].replace(f"[{letter}]", f"[{unit}]")
             terms = [Term(event + (f"[{unit}]" if index else ""), start, end, allowed)
                      for event, index, start, end, allowed in templates]
-            rows.append(Row(gate, fields[1] == "open", terms))
+            rows.append(Row(gate, fields[1].replace(f"[{letter}]", f"[{unit}]"), fields[2] == "open", terms))
+            places.append(where)
     names = [row.gate for row in rows]
     if len(set(names)) != len(names):
         raise CheckError(f"{path}: a gate is listed twice")
+    for row, where in zip(rows, places):
+        if row.clock != "clk" and (row.clock not in names or row.clock == row.gate):
+            raise CheckError(f"{where}: the clock {row.clock} of {row.gate} is neither clk nor another gate "
+                             f"of the table")
     return rows
 
 
@@ -242,10 +250,12 @@ def bench_passed(log, own_lines):
 
 
 # CLOCK INPUTS
-# A gate whose CLK rises on every clk edge hangs on the root clock. The trace
-# does not say which net drives any other CLK, so such a gate is given the
-# gates whose passed edges are exactly its clock's. The gather and slice
-# gates pass the same edges and cannot be told apart this way.
+# A gate whose CLK rises on every clk edge of a run hangs on the root clock.
+# The trace does not say which net drives a CLK, so a gate is also given
+# every gate whose passed edges are exactly its clock's. A gate below one
+# that passes every edge of a run therefore counts as on clk in that run,
+# and the gather and slice gates, which pass the same edges, cannot be told
+# apart.
 
 def clock_sources(trace):
     every_edge = [[1, trace.port_end]]
@@ -253,11 +263,19 @@ def clock_sources(trace):
     sources = {}
     for gate, name in trace.gates.items():
         clock = merge(trace.clock_spans.get(gate, []))
+        found = {trace.gates[other] for other, spans in passed.items() if clock and other != gate and spans == clock}
         if clock == every_edge:
-            sources[name] = {"clk"}
-        else:
-            sources[name] = {trace.gates[other] for other, spans in passed.items() if other != gate and spans == clock}
+            found.add("clk")
+        sources[name] = (found, size(clock))
     return sources
+
+
+def source_text(found, rises, edges):
+    if found:
+        return " or ".join(sorted(found, key=lambda name: (name != "clk", name)))
+    if not rises:
+        return "a clock that never rises on a clk edge"
+    return f"a clock that rises on {rises} of {edges} clk edges and is no gate's output"
 
 
 # RESETS
@@ -848,7 +866,7 @@ def check_run(task):
             raise CheckError(f"scan_en is not low at edge {trace.scans[0]}")
         model = Model(trace, resets, engine)
     except CheckError as error:
-        return f"{label}: not judged: {error}", failures + [f"{label}: {error}"], verdicts, {}, False
+        return f"{label}: not judged: {error}", failures + [f"{label}: {error}"], verdicts, {}, {}, False
 
     names = {}
     for gate_id, name in trace.gates.items():
@@ -882,12 +900,17 @@ def check_run(task):
         failures.append(f"{label}: {len(model.problems) - SHOWN} more events that the table cannot place")
     computed = sum(1 for tile in model.tiles if tile.start >= 0)
     sources = clock_sources(trace)
-    on_clk = sum(1 for source in sources.values() if source == {"clk"})
-    state = "pass" if not (extra_total or missed_total or failures) else "FAIL"
+    on_clk = sum(1 for found, _ in sources.values() if "clk" in found)
+    wrong_clock = {}
+    for row in rows:
+        if row.gate in sources and row.clock not in sources[row.gate][0]:
+            wrong_clock[row.gate] = source_text(*sources[row.gate], trace.port_end)
+    state = "pass" if not (extra_total or missed_total or failures or wrong_clock) else "FAIL"
     summary = (f"{label}: {trace.port_end} edges, {len(resets.windows)} core resets, {computed} tiles computed, "
                f"{sum(len(edges) for edges in model.result_edges.values())} results, {len(names)} gates, "
-               f"{on_clk} on clk: {missed_total} edges missed, {extra_total} edges outside the table, {state}")
-    return summary, failures, verdicts, sources, True
+               f"{on_clk} on clk, {len(wrong_clock)} on another clock than the table's: "
+               f"{missed_total} edges missed, {extra_total} edges outside the table, {state}")
+    return summary, failures, verdicts, sources, wrong_clock, True
 
 
 def add_verdict(total, part):
@@ -937,14 +960,17 @@ def main():
     verdicts = {row.gate: Verdict() for row in rows}
     found = {row.gate: 0 for row in rows}
     sources = {}
-    for summary, run_failures, run_verdicts, run_sources, _ in outcomes:
+    wrong_clocks = {}   # gate: [runs, what the first of them found]
+    for summary, run_failures, run_verdicts, run_sources, run_clocks, _ in outcomes:
         print(summary)
         failures += run_failures
         for gate, verdict in run_verdicts.items():
             found[gate] += 1
             add_verdict(verdicts[gate], verdict)
-        for gate, source in run_sources.items():
+        for gate, (source, _) in run_sources.items():
             sources[gate] = sources[gate] & source if gate in sources else set(source)
+        for gate, text in run_clocks.items():
+            wrong_clocks.setdefault(gate, [0, text])[0] += 1
     judged = sum(1 for *_, was_judged in outcomes if was_judged)
 
     # GATES
@@ -971,15 +997,19 @@ def main():
 
     # CLOCK INPUTS
     listed = [row.gate for row in rows if row.gate in sources]
-    gated = [gate for gate in listed if sources[gate] != {"clk"}]
+    gated = [gate for gate in listed if "clk" not in sources[gate]]
     print()
-    print(f"clock inputs: {counted(len(listed) - len(gated), 'gate')} on clk, {len(gated)} on a gated clock")
-    for gate in gated:
-        feeders = sorted(sources[gate])
+    print(f"clock inputs: {counted(len(listed) - len(gated), 'gate')} on clk, {len(gated)} on a gated clock, "
+          f"{len(wrong_clocks)} on another clock than the table's")
+    for row in rows:
+        if row.gate not in gated:
+            continue
+        feeders = sorted(sources[row.gate])
         if feeders:
-            print(f"  {gate}: the edges that {' and '.join(feeders)} {'passes' if len(feeders) == 1 else 'pass'}")
+            text = f"the edges that {' and '.join(feeders)} {'passes' if len(feeders) == 1 else 'pass'}"
         else:
-            print(f"  {gate}: no one source in every run")
+            text = "no one source in every run"
+        print(f"  {row.gate}: {text}, the table names {row.clock}")
 
     # VERDICT
     print()
@@ -987,6 +1017,11 @@ def main():
         if found[row.gate] < judged:
             print(f"GATE CHECK: {row.gate} not found in {where}, left out there")
             failures.append(f"{row.gate} is not found in {where}")
+    for row in rows:
+        if row.gate in wrong_clocks:
+            runs_wrong, text = wrong_clocks[row.gate]
+            failures.append(f"{row.gate} takes its clock from {text}, the specification names {row.clock} "
+                            f"({counted(runs_wrong, 'run')})")
     for row in rows:
         verdict = verdicts[row.gate]
         for kind, text in (("extra", "passes edges outside the table"), ("missed_reset", "misses edges of a core reset"),

@@ -201,8 +201,9 @@ Open or weak, none of which a sign-off check judges:
 
 - `signoff run signoff/scu.toml --only lock,design,bench,mutants,coverage`;
 - `make gate-check`, which runs the bench's twelve runs on the RTL with a
-  monitor in every clock gate cell and holds the edges each gate passes to
-  the gates' tables of the interface specification (about 15 s);
+  monitor in every clock gate cell and holds each gate's clock and the edges
+  it passes to the gates' tables of the interface specification (about
+  15 s);
 - synthesis and the layout through global placement, which fail on an
   unconstrained endpoint, a constraint that matches nothing, an illegal macro
   or an unconnected supply;
