@@ -41,7 +41,7 @@ bind scu_engine gate_events u_gate_events (
                    g_slice[1].u_slice.result_valid, g_slice[0].u_slice.result_valid}),
   .result_voxel  ({g_slice[3].u_slice.result_voxel, g_slice[2].u_slice.result_voxel,
                    g_slice[1].u_slice.result_voxel, g_slice[0].u_slice.result_voxel}),
-  .acc_ce        ({u_acc1.u_macro.ce_in, u_acc0.u_macro.ce_in}),
-  .acc_we        ({u_acc1.u_macro.we_in, u_acc0.u_macro.we_in}),
-  .acc_addr      ({u_acc1.u_macro.addr_in, u_acc0.u_macro.addr_in})
+  .acc_ce        ({u_acc1.ce, u_acc0.ce}),
+  .acc_we        ({u_acc1.we, u_acc0.we}),
+  .acc_addr      ({u_acc1.addr, u_acc0.addr})
 );
