@@ -442,6 +442,143 @@ def base_alter(args):
     (out / args.view).write_bytes(bytes(data))
     print(f"{out / args.view}: {args.change} changed")
 
+
+# RENAMED VIEWS
+# Each fault is made on a view that has been renamed correctly, so that the
+# fault is the only difference left beside the cell name.
+def view_lines(args):
+    with open(args.view, newline="") as file:
+        return file.read().split("\n")
+
+
+def write_lines(args, lines, message):
+    with open(args.out, "w", newline="") as file:
+        file.write("\n".join(lines))
+    print(message)
+
+
+def rename_pin(args):
+    lines = view_lines(args)
+    pins = [index for index, line in enumerate(lines) if re.match(r"^\s*PIN \S+\s*$", line)]
+    if len(pins) < 10:
+        fail(f"{args.view} has {len(pins)} pins")
+    start = pins[len(pins) // 2]
+    name = lines[start].split()[1]
+    end = next((index for index in range(start + 1, len(lines)) if lines[index].split() == ["END", name]), None)
+    if end is None:
+        fail(f"pin {name} has no END")
+    for index in (start, end):
+        lines[index] = lines[index].replace(name, f"{args.cell}_{name}")
+    write_lines(args, lines, f"pin {name} renamed {args.cell}_{name}")
+
+
+def rename_obstruction(args):
+    lines = view_lines(args)
+    start = next((index for index, line in enumerate(lines) if line.strip() == "OBS"), None)
+    if start is None:
+        fail(f"{args.view} has no OBS")
+    index = next((index for index in range(start, len(lines)) if lines[index].strip() == "LAYER M1 ;"), None)
+    if index is None:
+        fail("the obstruction has no M1 layer")
+    lines[index] = lines[index].replace("M1", "M2")
+    write_lines(args, lines, f"obstruction layer M1 at line {index + 1} named M2")
+
+
+# The master of the first SRAM instance gets the cell name as a prefix, as a
+# renaming of every module of the netlist would give it.
+def rename_submodule(args):
+    lines = view_lines(args)
+    index = next((index for index, line in enumerate(lines) if re.match(r"^\s*fakeram\w*\s", line)), None)
+    if index is None:
+        fail(f"{args.view} instantiates no SRAM")
+    master = lines[index].split()[0]
+    lines[index] = lines[index].replace(master, f"{args.cell}_{master}", 1)
+    write_lines(args, lines, f"line {index + 1}: master {master} renamed {args.cell}_{master}")
+
+
+def library_without_corner(args):
+    lines = view_lines(args)
+    pattern = re.compile(r"^(library \()" + re.escape(args.cell) + r"_[a-z]+(\).*)$")
+    index = next((index for index, line in enumerate(lines) if pattern.match(line)), None)
+    if index is None:
+        fail(f"{args.view} has no library {args.cell}_<corner>")
+    lines[index] = pattern.sub(r"\g<1>" + args.cell + r"\2", lines[index])
+    write_lines(args, lines, f"line {index + 1}: {lines[index]}")
+
+
+def gds_records(data):
+    position = 0
+    while position < len(data):
+        length, kind = int.from_bytes(data[position:position + 2], "big"), data[position + 2]
+        if length < 4:
+            fail(f"a record of {length} bytes at byte {position}")
+        yield position, length, kind
+        position += length
+        if kind == 0x04:
+            return
+
+
+def gds_name(data, position, length):
+    return data[position + 4:position + length].rstrip(b"\0").decode("ascii")
+
+
+def gds_name_record(kind, name):
+    raw = name.encode("ascii")
+    raw += b"\0" * (len(raw) % 2)
+    return (len(raw) + 4).to_bytes(2, "big") + bytes([kind, 0x06]) + raw
+
+
+def gds_edit(args, edits, message):
+    data = Path(args.view).read_bytes()
+    with open(args.out, "wb") as file:
+        start = 0
+        for position, length, record in sorted(edits):
+            file.write(data[start:position])
+            file.write(record)
+            start = position + length
+        file.write(data[start:])
+    print(message)
+
+
+# A cell structure renamed with the cell name as a prefix, its references
+# with it, so the layout stays whole.
+def gds_rename_structure(args):
+    data = Path(args.view).read_bytes()
+    name = None
+    edits = []
+    previous = None
+    for position, length, kind in gds_records(data):
+        if kind == 0x06 and previous == 0x05 and name is None and gds_name(data, position, length) != args.cell:
+            name = gds_name(data, position, length)
+            edits.append((position, length, gds_name_record(0x06, f"{args.cell}_{name}")))
+        elif kind == 0x12 and name is not None and gds_name(data, position, length) == name:
+            edits.append((position, length, gds_name_record(0x12, f"{args.cell}_{name}")))
+        previous = kind
+    if name is None:
+        fail(f"{args.view} has no structure beside {args.cell}")
+    gds_edit(args, edits, f"structure {name} and {len(edits) - 1} references renamed {args.cell}_{name}")
+
+
+# The modification year of the middle structure's BGNSTR one later, as a
+# writer that stamps new dates would leave it.
+def gds_date(args):
+    data = Path(args.view).read_bytes()
+    starts = [(position, length) for position, length, kind in gds_records(data) if kind == 0x05]
+    if not starts:
+        fail(f"{args.view} has no structures")
+    position, length = starts[len(starts) // 2]
+    record = bytearray(data[position:position + length])
+    year = int.from_bytes(record[4:6], "big")
+    record[4:6] = (year + 1).to_bytes(2, "big")
+    gds_edit(args, [(position, length, bytes(record))],
+             f"BGNSTR {len(starts) // 2 + 1} of {len(starts)} modified in {year + 1} against {year}")
+
+
+def gds_cut(args):
+    data = Path(args.view).read_bytes()
+    Path(args.out).write_bytes(data[:len(data) // 2 + 1])
+    print(f"cut to {len(data) // 2 + 1} of {len(data)} bytes")
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -455,7 +592,11 @@ def main():
                            ("lef-swap", lef_swap), ("lef-exchange", lef_exchange), ("lef-edge", lef_edge),
                            ("lef-layer", lef_layer), ("lef-size", lef_size_pin), ("strap-width", strap_width),
                            ("strap-pitch", strap_pitch), ("lef-cut", lef_cut), ("lef-no-pins", lef_no_pins),
-                           ("base-alter", base_alter)]:
+                           ("base-alter", base_alter),
+                           ("rename-pin", rename_pin), ("rename-obstruction", rename_obstruction),
+                           ("rename-submodule", rename_submodule), ("library-without-corner", library_without_corner),
+                           ("gds-rename-structure", gds_rename_structure), ("gds-date", gds_date),
+                           ("gds-cut", gds_cut)]:
         command = commands.add_parser(name)
         command.set_defaults(function=function)
         command.add_argument("--out", required=True)
@@ -486,6 +627,10 @@ def main():
             command.add_argument("--view", required=True, choices=BASE_VIEWS)
             command.add_argument("--change", required=True,
                                  choices=["byte", "header", "date", "record", "figure-small", "figure-large"])
+        if name.startswith(("rename-", "library-", "gds-")):
+            command.add_argument("--view", required=True, help="a view renamed to the cell name")
+        if name.startswith(("rename-", "library-")) or name == "gds-rename-structure":
+            command.add_argument("--cell", required=True, help="the new cell name")
     args = parser.parse_args()
     args.function(args)
 

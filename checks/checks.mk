@@ -608,3 +608,74 @@ clock-power-fail:
 	$(call expect_failure,clock-classes,clock_classes_nested,\
 	  CLOCK_CLASSES_NETLIST=$(CLOCK_FAIL_DIR)/nested.v,^CLOCK CLASSES FAIL: [0-9]+ clock cells fit no class)
 	echo "CLOCK POWER FAIL ON BAD INPUTS: 4 of 4 caught"
+
+# RENAMED HAND-OFF VIEWS
+# The derivative is built under the RTL top's name and handed off under its
+# own cell name. Each renamed view must equal the built one but for that
+# name, and the level scu, which keeps its name, fails here.
+RENAME_BUILT ?= $(VIEWS_DIR)
+RENAME_DIR   ?= $(HANDOFF_DIR)
+
+.PHONY: rename-check rename-check-fail
+
+rename-check:
+	python3 checks/rename_check.py --old $(TOP) --new $(CELL) --built $(RENAME_BUILT) --renamed $(RENAME_DIR)
+
+# Each fault folder links the good renamed views and replaces one of them.
+RENAME_FAIL_DIR    := $(FAIL_DIR)/rename
+RENAME_FAULT_VIEWS := $(FAIL_DIR)/rename_views
+
+define rename_fault
+	mkdir -p $(RENAME_FAULT_VIEWS)/$(1)
+	for view in $(RENAME_DIR)/$(CELL).* $(RENAME_DIR)/$(CELL)_*; do ln -s $$(realpath $$view) $(RENAME_FAULT_VIEWS)/$(1)/; done
+	rm $(RENAME_FAULT_VIEWS)/$(1)/$(2)
+endef
+
+rename-check-fail:
+	$(MAKE) --no-print-directory rename-check
+	rm -rf $(RENAME_FAIL_DIR) $(RENAME_FAULT_VIEWS) && mkdir -p $(RENAME_FAIL_DIR)
+	$(call rename_fault,lef_pin,$(CELL).lef)
+	python3 checks/bad_inputs.py rename-pin --view $(RENAME_DIR)/$(CELL).lef --cell $(CELL) \
+	  --out $(RENAME_FAULT_VIEWS)/lef_pin/$(CELL).lef
+	$(call rename_fault,lef_obstruction,$(CELL).lef)
+	python3 checks/bad_inputs.py rename-obstruction --view $(RENAME_DIR)/$(CELL).lef --cell $(CELL) \
+	  --out $(RENAME_FAULT_VIEWS)/lef_obstruction/$(CELL).lef
+	$(call rename_fault,netlist_submodule,$(CELL).v)
+	python3 checks/bad_inputs.py rename-submodule --view $(RENAME_DIR)/$(CELL).v --cell $(CELL) \
+	  --out $(RENAME_FAULT_VIEWS)/netlist_submodule/$(CELL).v
+	$(call rename_fault,netlist_kept,$(CELL).v)
+	cp $(RENAME_BUILT)/$(TOP).v $(RENAME_FAULT_VIEWS)/netlist_kept/$(CELL).v
+	$(call rename_fault,library_corner,$(CELL)_ss.lib)
+	python3 checks/bad_inputs.py library-without-corner --view $(RENAME_DIR)/$(CELL)_ss.lib --cell $(CELL) \
+	  --out $(RENAME_FAULT_VIEWS)/library_corner/$(CELL)_ss.lib
+	$(call rename_fault,gds_structure,$(CELL).gds)
+	python3 checks/bad_inputs.py gds-rename-structure --view $(RENAME_DIR)/$(CELL).gds --cell $(CELL) \
+	  --out $(RENAME_FAULT_VIEWS)/gds_structure/$(CELL).gds
+	$(call rename_fault,gds_date,$(CELL).gds)
+	python3 checks/bad_inputs.py gds-date --view $(RENAME_DIR)/$(CELL).gds --out $(RENAME_FAULT_VIEWS)/gds_date/$(CELL).gds
+	$(call rename_fault,gds_kept,$(CELL).gds)
+	ln -s $$(realpath $(RENAME_BUILT)/$(TOP).gds) $(RENAME_FAULT_VIEWS)/gds_kept/$(CELL).gds
+	$(call rename_fault,gds_cut,$(CELL).gds)
+	python3 checks/bad_inputs.py gds-cut --view $(RENAME_DIR)/$(CELL).gds --out $(RENAME_FAULT_VIEWS)/gds_cut/$(CELL).gds
+	$(call rename_fault,power_missing,$(CELL)_power.rpt)
+	$(call expect_failure,rename-check,rename/lef_pin,\
+	  RENAME_DIR=$(RENAME_FAULT_VIEWS)/lef_pin,^$(CELL).lef: FAIL: line [0-9]+ differs: built .  PIN [a-z])
+	$(call expect_failure,rename-check,rename/lef_obstruction,\
+	  RENAME_DIR=$(RENAME_FAULT_VIEWS)/lef_obstruction,^$(CELL).lef: FAIL: line [0-9]+ differs: built .    LAYER M1 ;)
+	$(call expect_failure,rename-check,rename/netlist_submodule,\
+	  RENAME_DIR=$(RENAME_FAULT_VIEWS)/netlist_submodule,^$(CELL).v: FAIL: line [0-9]+ differs: built . fakeram)
+	$(call expect_failure,rename-check,rename/netlist_kept,\
+	  RENAME_DIR=$(RENAME_FAULT_VIEWS)/netlist_kept,^$(CELL).v: FAIL: line [0-9]+ still carries the old name $(TOP):)
+	$(call expect_failure,rename-check,rename/library_corner,\
+	  RENAME_DIR=$(RENAME_FAULT_VIEWS)/library_corner,^$(CELL)_ss.lib: FAIL: line [0-9]+ should read .library .$(CELL)_ss)
+	$(call expect_failure,rename-check,rename/gds_structure,\
+	  RENAME_DIR=$(RENAME_FAULT_VIEWS)/gds_structure,^$(CELL).gds: FAIL: structure [0-9]+ is $(CELL)_)
+	$(call expect_failure,rename-check,rename/gds_date,\
+	  RENAME_DIR=$(RENAME_FAULT_VIEWS)/gds_date,^$(CELL).gds: FAIL: structure .*: record 1 .BGNSTR.: the dates differ)
+	$(call expect_failure,rename-check,rename/gds_kept,\
+	  RENAME_DIR=$(RENAME_FAULT_VIEWS)/gds_kept,^$(CELL).gds: FAIL: structure [0-9]+ still carries the old name $(TOP))
+	$(call expect_failure,rename-check,rename/gds_cut,\
+	  RENAME_DIR=$(RENAME_FAULT_VIEWS)/gds_cut,^$(CELL).gds: FAIL: .* cannot be read)
+	$(call expect_failure,rename-check,rename/power_missing,\
+	  RENAME_DIR=$(RENAME_FAULT_VIEWS)/power_missing,^$(CELL)_power.rpt: FAIL: .* is missing)
+	echo "RENAME CHECK FAIL ON BAD INPUTS: 10 of 10 caught"
