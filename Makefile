@@ -202,19 +202,29 @@ HANDOFF_VIEWS := scu.gds scu.lef scu_ss.lib scu_tt.lib scu_ff.lib scu.v scu_ss.s
   scu.sdc scu_power.rpt
 HANDOFF_FILES = $(addprefix $(VIEWS_DIR)/,$(HANDOFF_VIEWS))
 HANDOFF_SDCS = $(FUNC_SDC) constraints/scu_shift.sdc
+HANDOFF_NAMES = $(patsubst $(TOP)%,$(CELL)%,$(HANDOFF_VIEWS))
 
 .PHONY: handoff
 
+# The derivative's views are built under the RTL top's name. They are
+# handed off under the level's cell name, so that an accelerator can hold
+# both cells, and checked against the built views before the manifest is
+# written.
 handoff:
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	for file in $(HANDOFF_FILES) $(HANDOFF_SDCS); do \
 	  test -f $$file || { echo "HANDOFF FAIL: $$file is missing"; exit 1; }; done
+ifeq ($(CELL),$(TOP))
 	cp $(HANDOFF_FILES) $(HANDOFF_DIR)/
+else
+	python3 flow/rename_cell.py --old $(TOP) --new $(CELL) --views $(VIEWS_DIR) --out $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory rename-check RENAME_BUILT=$(VIEWS_DIR) RENAME_DIR=$(HANDOFF_DIR)
+endif
 	for file in $(HANDOFF_SDCS); do \
 	  { printf 'set core_period %s\n' "$$(python3 -c 'print(round($(CLK_PERIOD_NS) * 1000))')"; cat $$file; } \
 	    > $(HANDOFF_DIR)/$$(basename $$file); done
-	python3 flow/manifest.py --top $(TOP) --out $(HANDOFF_DIR)/MANIFEST.tsv \
-	  $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_FILES) $(HANDOFF_SDCS)))
+	python3 flow/manifest.py --top $(CELL) --out $(HANDOFF_DIR)/MANIFEST.tsv \
+	  $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_NAMES) $(notdir $(HANDOFF_SDCS)))
 
 # FULL SIGN-OFF
 # From the RTL to the routed layout with its timing ECO stage, the spare

@@ -5,22 +5,26 @@ import subprocess
 import sys
 from pathlib import Path
 
+# The views by the ending that follows the cell name, and the constraints
+# of the modes, which keep their source names on both levels
 CONTENTS = {
-    "scu.gds": "layout of the routed macro merged with the cell layouts, without the SRAMs, which the kit has no layout of",
-    "scu.lef": "abstract with the outline, signal pins, M9 supply straps and obstructions",
-    "scu_ss.lib": "timing model at SS",
-    "scu_tt.lib": "timing model at TT",
-    "scu_ff.lib": "timing model at FF",
-    "scu.v": "routed netlist with the scan chains",
-    "scu_ss.spef": "parasitics for SS (all corners share one set of extraction rules)",
-    "scu_tt.spef": "parasitics for TT (all corners share one set of extraction rules)",
-    "scu_ff.spef": "parasitics for FF (all corners share one set of extraction rules)",
+    ".gds": "layout of the routed macro merged with the cell layouts, without the SRAMs, which the kit has no layout of",
+    ".lef": "abstract with the outline, signal pins, M9 supply straps and obstructions",
+    "_ss.lib": "timing model at SS",
+    "_tt.lib": "timing model at TT",
+    "_ff.lib": "timing model at FF",
+    ".v": "routed netlist with the scan chains",
+    "_ss.spef": "parasitics for SS (all corners share one set of extraction rules)",
+    "_tt.spef": "parasitics for TT (all corners share one set of extraction rules)",
+    "_ff.spef": "parasitics for FF (all corners share one set of extraction rules)",
+    ".sdc": "functional mode as the routed flow wrote it, with propagated clocks and the port budgets "
+            "resolved to reference pins, so it stands alone",
+    "_power.rpt": "power at TT and SS on the workload and idle windows, with the SRAM lines and the totals "
+                  "that hold them as estimates",
+}
+MODE_CONTENTS = {
     "scu_func.sdc": "functional mode, the source constraints, which take at_mean_arrival from the sign-off's sdc.tcl",
     "scu_shift.sdc": "scan shift mode, the source constraints, which take at_mean_arrival from the sign-off's sdc.tcl",
-    "scu.sdc": "functional mode as the routed flow wrote it, with propagated clocks and the port budgets "
-               "resolved to reference pins, so it stands alone",
-    "scu_power.rpt": "power at TT and SS on the workload and idle windows, with the SRAM lines and the totals "
-                     "that hold them as estimates",
 }
 
 
@@ -59,11 +63,15 @@ def main():
         path = Path(name)
         if not path.is_file():
             fail(f"{path} is missing")
-        if path.name not in CONTENTS:
+        if path.name in MODE_CONTENTS:
+            contents = MODE_CONTENTS[path.name]
+        elif path.name.startswith(args.top) and path.name[len(args.top):] in CONTENTS:
+            contents = CONTENTS[path.name[len(args.top):]]
+        else:
             fail(f"{path.name} has no description in the manifest")
         if path.stat().st_size == 0:
             fail(f"{path} is empty")
-        rows.append((path.name, path.stat().st_size, sha256(path), CONTENTS[path.name]))
+        rows.append((path.name, path.stat().st_size, sha256(path), contents))
 
     # The commit is the one checked out when the hand-off was collected, and
     # every uncommitted change of the working tree is listed under it.
