@@ -52,11 +52,17 @@ endef
 # SIMULATION
 # One run of the bench for each plusargs entry of the design's description,
 # or one plain run where it lists none, passing only where the last line is
-# BENCH PASS. The bench reads its seed from +seed= alone. An entry that gives
-# one keeps it, and an entry without one takes its position in the list. The
-# simulator's own seed is always the bench's, and its threads are
-# SIM_THREADS. Each line gives the run's time with its compilation, and only
-# the runs whose positions SIM_RUNS lists are started where it is set.
+# BENCH PASS and the simulator exits 0. A run that stops on an error counts
+# as failed, and the other runs still start. The bench reads its seed from
+# +seed= alone. An entry that gives one keeps it, and an entry without one
+# takes its position in the list. The simulator's own seed is always the
+# bench's, and its threads are SIM_THREADS. Each line gives the run's time
+# with its compilation, and only the runs whose positions SIM_RUNS lists are
+# started where it is set. A failing run's first lines that contain FAIL
+# follow its own line, indented, so that a failure of the memory-activity
+# package, which stops the run before the bench's verdict, shows there.
+SIM_FAIL_LINES := 3
+
 define run_simulation
 	rm -rf $(SIM_DIR) && mkdir -p $(SIM_DIR)
 	python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); b = d["bench"]; \
@@ -75,13 +81,14 @@ define run_simulation
 	  if [ -z "$$seeds" ]; then seed=$$index; plusargs="$$plusargs +seed=$$seed"; \
 	  elif [[ "$$seeds" =~ ^[0-9]+$$ ]]; then seed=$$seeds; \
 	  else echo "FAIL: $$plusargs gives no single numeric seed"; failed=$$((failed + 1)); continue; fi; \
-	  start=$$(date +%s%N); \
+	  start=$$(date +%s%N); status=0; \
 	  $(SIM_EXE) sim -f $(SIM_DIR)/files.f --top $(BENCH_TOP) --seed $$seed \
 	    --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) $$plusargs +period_ns=$(CLK_PERIOD_NS) \
-	    > $(SIM_DIR)/run$$index.log 2>&1; \
+	    > $(SIM_DIR)/run$$index.log 2>&1 || status=$$?; \
 	  seconds=$$(awk -v ns=$$(( $$(date +%s%N) - start )) 'BEGIN { printf "%.2f", ns / 1e9 }'); \
-	  if [ "$$(tail -n 1 $(SIM_DIR)/run$$index.log)" = "BENCH PASS" ]; then echo "pass: run $$index, $$plusargs ($$seconds s)"; \
-	  else echo "FAIL: run $$index, $$plusargs ($$seconds s, $(SIM_DIR)/run$$index.log)"; failed=$$((failed + 1)); fi; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_DIR)/run$$index.log)" = "BENCH PASS" ]; then echo "pass: run $$index, $$plusargs ($$seconds s)"; \
+	  else echo "FAIL: run $$index, $$plusargs ($$seconds s, exit $$status, $(SIM_DIR)/run$$index.log)"; failed=$$((failed + 1)); \
+	    grep -m $(SIM_FAIL_LINES) -F FAIL $(SIM_DIR)/run$$index.log | sed 's/^/  /' || true; fi; \
 	done < $(SIM_DIR)/runs.txt; \
 	echo "$$((started - failed)) passed, $$failed failed"; test $$failed -eq 0 && test $$started -gt 0
 endef
