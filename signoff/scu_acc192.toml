@@ -39,3 +39,11 @@ says = "GATE CHECK FAIL: u_engine.u_gate_group passes edges outside the table"
 patch = "tests/faults/result_gate_reset.patch"
 command = "make gate-check LEVEL=scu_acc192"
 says = "GATE CHECK FAIL: u_engine.g_slice[0].u_slice.u_result_gate misses edges of a core reset"
+
+# The high macro of each accumulator bank held enabled changes its power and
+# no result, so the bench catches it only through the memory-activity
+# package's comparison of the two macros of a bank.
+[[fault]]
+patch = "tests/faults/acc192_high_enable.patch"
+command = "make sim LEVEL=scu_acc192"
+says = "MEMORY ACTIVITY FAIL: u_acc0 macros differ in the chip enable"
