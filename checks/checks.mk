@@ -679,3 +679,41 @@ rename-check-fail:
 	$(call expect_failure,rename-check,rename/power_missing,\
 	  RENAME_DIR=$(RENAME_FAULT_VIEWS)/power_missing,^$(CELL)_power.rpt: FAIL: .* is missing)
 	echo "RENAME CHECK FAIL ON BAD INPUTS: 10 of 10 caught"
+
+# BANK COMPARISON
+# The derivative's high macro held enabled in every accumulator bank changes
+# power and no result. One short run of a patched copy must fail with the
+# memory-activity package's line, and the same run must pass with a copy of
+# the package whose single call of the comparison is deleted.
+BANK_FAIL_DIR    := $(FAIL_DIR)/bank_compare
+BANK_FAIL_SOURCE := $(BANK_FAIL_DIR)/src
+BANK_FAIL_PATCH  := tests/faults/acc192_high_enable.patch
+BANK_FAIL_RUN    ?= 6
+BANK_FAIL_MODELS  = $(addprefix $(BANK_FAIL_SOURCE)/sim/,$(1) fakeram_256x64.v fakeram_256x128.v)
+BANK_FAIL_SIM     = LEVEL=scu_acc192 DESIGN_JSON=$(BANK_FAIL_SOURCE)/designs/scu_acc192.json SIM_RUNS=$(BANK_FAIL_RUN) \
+  SIM_DIR=$(BANK_FAIL_DIR)/$(1) SIM_MODELS="$(call BANK_FAIL_MODELS,$(2))"
+BANK_PACKAGE     := $(BANK_FAIL_SOURCE)/sim/scu_acc192_memory_activity.sv
+BANK_UNCOMPARED  := $(BANK_FAIL_SOURCE)/sim/uncompared_memory_activity.sv
+BANK_FAIL_LINE   := ^  MEMORY ACTIVITY FAIL: u_acc[01] macros differ in the chip enable
+
+.PHONY: bank-compare-fail
+
+bank-compare-fail:
+	test "$(LEVEL)" = scu_acc192 || { echo "BANK COMPARE FAIL: only LEVEL=scu_acc192 has two macros in a bank"; exit 1; }
+	rm -rf $(BANK_FAIL_DIR) && mkdir -p $(BANK_FAIL_SOURCE)
+	cp -r designs rtl tb model tests sim doc $(BANK_FAIL_SOURCE)/
+	head -n 1 $(BANK_FAIL_PATCH) | grep -q '^deliberate test bug' \
+	  || { echo "BANK COMPARE FAIL: $(BANK_FAIL_PATCH) does not begin as a test bug"; exit 1; }
+	patch -p1 --no-backup-if-mismatch -d $(BANK_FAIL_SOURCE) < $(BANK_FAIL_PATCH) \
+	  || { echo "BANK COMPARE FAIL: $(BANK_FAIL_PATCH) does not apply"; exit 1; }
+	python3 flow/copy_design.py --design $(BANK_FAIL_SOURCE)/designs/scu_acc192.json --prefix $(BANK_FAIL_SOURCE)
+	sed '/^ *compare_macros(/d' $(BANK_PACKAGE) > $(BANK_UNCOMPARED)
+	test "$$(grep -c '^ *compare_macros(' $(BANK_PACKAGE))" = 1 \
+	  && test $$(( $$(wc -l < $(BANK_PACKAGE)) - $$(wc -l < $(BANK_UNCOMPARED)) )) = 1 \
+	  || { echo "BANK COMPARE FAIL: $(BANK_PACKAGE) does not call the comparison from exactly one line"; exit 1; }
+	$(call expect_failure,sim,bank_compare/compared,$(call BANK_FAIL_SIM,compared,$(notdir $(BANK_PACKAGE))),$(BANK_FAIL_LINE))
+	$(MAKE) -s --no-print-directory sim $(call BANK_FAIL_SIM,uncompared,$(notdir $(BANK_UNCOMPARED))) \
+	  > $(BANK_FAIL_DIR)/uncompared.log 2>&1 \
+	  || { tail -n 5 $(BANK_FAIL_DIR)/uncompared.log; echo "BANK COMPARE FAIL: the run fails without the comparison too"; exit 1; }
+	echo "without the comparison: $$(grep -m 1 '^pass: run' $(BANK_FAIL_DIR)/uncompared.log)"
+	echo "BANK COMPARE: fault caught by the comparison, passes without it"
