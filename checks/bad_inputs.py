@@ -579,6 +579,36 @@ def gds_cut(args):
     Path(args.out).write_bytes(data[:len(data) // 2 + 1])
     print(f"cut to {len(data) // 2 + 1} of {len(data)} bytes")
 
+
+# FLOORPLANS
+def def_component(text, macro):
+    matches = list(re.finditer(rf"^(\s*- \S*{re.escape(macro)} \S+ \+ (?:FIXED|FIRM|PLACED) \( )(-?\d+) (-?\d+)( \) )(\w+)( ;)$",
+                               text, re.M))
+    if len(matches) != 1:
+        fail(f"{len(matches)} placed components named *{macro}")
+    return matches[0]
+
+
+# A macro turned about its vertical axis, so its pins face the other way.
+def def_turn(args):
+    text = Path(args.def_file).read_text()
+    found = def_component(text, args.macro)
+    turned = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}.get(found.group(5)) or fail(f"orientation {found.group(5)}")
+    line = found.group(1) + found.group(2) + " " + found.group(3) + found.group(4) + turned + found.group(6)
+    Path(args.out).write_text(text[:found.start()] + line + text[found.end():])
+    print(f"{args.macro} turned from {found.group(5)} to {turned}")
+
+
+# A macro moved north by the given distance in database units.
+def def_move(args):
+    text = Path(args.def_file).read_text()
+    found = def_component(text, args.macro)
+    y = int(found.group(3)) + args.north
+    line = found.group(1) + found.group(2) + " " + str(y) + found.group(4) + found.group(5) + found.group(6)
+    Path(args.out).write_text(text[:found.start()] + line + text[found.end():])
+    print(f"{args.macro} moved from y {found.group(3)} to {y}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -596,12 +626,18 @@ def main():
                            ("rename-pin", rename_pin), ("rename-obstruction", rename_obstruction),
                            ("rename-submodule", rename_submodule), ("library-without-corner", library_without_corner),
                            ("gds-rename-structure", gds_rename_structure), ("gds-date", gds_date),
-                           ("gds-cut", gds_cut)]:
+                           ("gds-cut", gds_cut),
+                           ("def-turn", def_turn), ("def-move", def_move)]:
         command = commands.add_parser(name)
         command.set_defaults(function=function)
         command.add_argument("--out", required=True)
         if name in ("drop-flop", "move-flop", "cut-chain"):
             command.add_argument("--chains", required=True)
+        if name in ("def-turn", "def-move"):
+            command.add_argument("--def", dest="def_file", required=True)
+            command.add_argument("--macro", required=True, help="end of the macro's instance name")
+        if name == "def-move":
+            command.add_argument("--north", required=True, type=int, help="database units")
         if name in ("cut-chain", "hold-flop", "open-gates", "open-gate", "rename-gate", "nest-gate", "nest-inverted",
                     "loose-cell", "swap-gate", "add-tap", "move-clock"):
             command.add_argument("--netlist", required=True)
@@ -627,9 +663,9 @@ def main():
             command.add_argument("--view", required=True, choices=BASE_VIEWS)
             command.add_argument("--change", required=True,
                                  choices=["byte", "header", "date", "record", "figure-small", "figure-large"])
-        if name.startswith(("rename-", "library-", "gds-")):
+        if name.startswith(("rename-", "library-", "gds-")) and name != "rename-gate":
             command.add_argument("--view", required=True, help="a view renamed to the cell name")
-        if name.startswith(("rename-", "library-")) or name == "gds-rename-structure":
+        if (name.startswith(("rename-", "library-")) and name != "rename-gate") or name == "gds-rename-structure":
             command.add_argument("--cell", required=True, help="the new cell name")
     args = parser.parse_args()
     args.function(args)

@@ -139,8 +139,21 @@ set placed_utilization [expr { 100.0 * $placed_area / $core_area }]
 # The outline of 129.60 x 241.92 um started at 60.9% in release 2.0, above
 # the 54% that the first outline met, to recover the area that 54% left
 # unused. Release 2.2's single queue entry keeps the outline and starts at
-# (6,954 + 11,204) / 30,382 = 59.8% (architecture plan, release 2.2).
-set start_utilization 59.8
+# (6,954 + 11,204) / 30,382 = 59.8% (architecture plan, release 2.2). The
+# stacked banks of scu_acc192 take 9,831 um2 of SRAM in 14 by 28 pitches
+# and start at (7,022 + 9,831) / 28,330 = 59.5%.
+set arrangement single
+if { [dict exists $settings SCU_ACCUMULATORS] } {
+  set arrangement [dict get $settings SCU_ACCUMULATORS]
+}
+switch $arrangement {
+  single  { set start_utilization 59.8 }
+  stacked { set start_utilization 59.5 }
+  default {
+    verdict 0 settings "SCU_ACCUMULATORS is single or stacked, not '$arrangement'"
+    finish
+  }
+}
 if { $stage eq "floorplan" } {
   verdict [expr { abs($utilization - $start_utilization) <= 1.0 }] utilization \
     [format "%.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), %.1f%% +- 1 asked; %.1f%% needs a core of %.0f um2" \
@@ -151,28 +164,48 @@ if { $stage eq "floorplan" } {
 }
 
 # MACROS
-proc find_macro { block master_name wrapper } {
+proc find_macro { block master_name wrapper leaf } {
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getName] eq $master_name
-         && [regexp "(^|\\W)${wrapper}\\W+u_macro\$" [$inst getName]] } {
+         && [regexp "(^|\\W)${wrapper}\\W+${leaf}\$" [$inst getName]] } {
       return $inst
     }
   }
   return "NULL"
 }
 
+# Name in the check, wrapper, leaf instance and master of every macro
+set expected {u_pair0 u_pair0 u_macro fakeram_256x64 u_pair1 u_pair1 u_macro fakeram_256x64
+              u_feat0 u_feat0 u_macro fakeram_256x64 u_feat1 u_feat1 u_macro fakeram_256x64
+              u_wgt0 u_wgt0 u_macro fakeram_256x64 u_wgt1 u_wgt1 u_macro fakeram_256x64
+              u_wgt2 u_wgt2 u_macro fakeram_256x64 u_wgt3 u_wgt3 u_macro fakeram_256x64}
+if { $arrangement eq "single" } {
+  lappend expected u_acc0 u_acc0 u_macro fakeram7_256x256 u_acc1 u_acc1 u_macro fakeram7_256x256
+  set bank_macros {u_acc0 {u_acc0} u_acc1 {u_acc1}}
+  set north_macros {u_feat1 u_wgt3 u_acc0 u_acc1}
+} else {
+  lappend expected u_acc0_low u_acc0 u_macro_low fakeram_256x128 u_acc0_high u_acc0 u_macro_high fakeram_256x64 \
+                   u_acc1_low u_acc1 u_macro_low fakeram_256x128 u_acc1_high u_acc1 u_macro_high fakeram_256x64
+  set bank_macros {u_acc0 {u_acc0_low u_acc0_high} u_acc1 {u_acc1_low u_acc1_high}}
+  set north_macros {u_feat1 u_wgt3 u_acc0_low u_acc1_low}
+}
 set macros [dict create]
-foreach {wrapper master_name} {u_pair0 fakeram_256x64 u_pair1 fakeram_256x64 u_feat0 fakeram_256x64 u_feat1 fakeram_256x64
-                               u_wgt0 fakeram_256x64 u_wgt1 fakeram_256x64 u_wgt2 fakeram_256x64 u_wgt3 fakeram_256x64
-                               u_acc0 fakeram7_256x256 u_acc1 fakeram7_256x256} {
-  set inst [find_macro $block $master_name $wrapper]
+foreach {key wrapper leaf master_name} $expected {
+  set inst [find_macro $block $master_name $wrapper $leaf]
   if { $inst eq "NULL" } {
-    verdict 0 macros "no $master_name in $wrapper"
+    verdict 0 macros "no $master_name $leaf in $wrapper"
     finish
   }
   set box [$inst getBBox]
-  dict set macros $wrapper [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$inst getOrient] $inst]
+  dict set macros $key [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$inst getOrient] $inst]
 }
+set block_count 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    incr block_count
+  }
+}
+verdict [expr { $block_count == [dict size $macros] }] macro_count "$block_count macros, [dict size $macros] expected"
 proc edge { macros wrapper index } {
   return [lindex [dict get $macros $wrapper] $index]
 }
@@ -190,21 +223,75 @@ foreach {lower upper} {u_pair0 u_pair1 u_pair1 u_feat0 u_feat0 u_feat1 u_wgt0 u_
     set order_ok 0
   }
 }
-verdict $order_ok column_order "pair0, pair1, channel, feat0, feat1 and wgt0 to wgt3 from south to north"
 
-set channel_low  [edge $macros u_pair1 3]
-set channel_high [edge $macros u_feat0 1]
+# The channel lies under the lowest accumulator macro: between the second
+# and third macro of each column beside single banks, and between the first
+# and second beside stacked ones.
+if { $arrangement eq "single" } {
+  set channel_below u_pair1
+  set channel_above u_feat0
+  set order "pair0, pair1, channel, feat0, feat1"
+} else {
+  set channel_below u_pair0
+  set channel_above u_pair1
+  set order "pair0, channel, pair1, feat0, feat1"
+}
+verdict $order_ok column_order "$order and wgt0 to wgt3 from south to north"
+
+set channel_low  [edge $macros $channel_below 3]
+set channel_high [edge $macros $channel_above 1]
 set channel [dict get $settings SCU_CHAIN_CHANNEL]
 verdict [near [expr { $channel_high - $channel_low }] $channel 0.1] chain_channel \
   [format "%.2f um between %.2f and %.2f, %.1f asked" [expr { $channel_high - $channel_low }] $channel_low $channel_high $channel]
 
-foreach wrapper {u_feat1 u_wgt3 u_acc0 u_acc1} {
+foreach wrapper $north_macros {
   verdict [near [edge $macros $wrapper 3] $core_top 0.1] flush_$wrapper "top at [edge $macros $wrapper 3], core top $core_top"
 }
-verdict [expr { [edge $macros u_acc0 4] eq "MY" && [edge $macros u_acc1 4] eq "R0" && [edge $macros u_acc0 2] < [edge $macros u_acc1 0] }] \
-  accumulators "acc0 [edge $macros u_acc0 4] west of acc1 [edge $macros u_acc1 4], pins facing across [format %.1f [expr { [edge $macros u_acc1 0] - [edge $macros u_acc0 2] }]] um"
-verdict [expr { [edge $macros u_acc0 1] > $channel_high && [edge $macros u_acc1 1] > $channel_high }] accumulators_above_channel \
-  "accumulators from y [edge $macros u_acc0 1], channel top $channel_high"
+
+# A bank's macros all face the gap: mirrored in the west bank, pins east,
+# and unmirrored in the east bank, pins west.
+set bank_box [dict create]
+foreach {bank members} $bank_macros {
+  set box [lrange [dict get $macros [lindex $members 0]] 0 3]
+  foreach member $members {
+    lassign $box left bottom right top
+    set box [list [expr { min($left, [edge $macros $member 0]) }] [expr { min($bottom, [edge $macros $member 1]) }] \
+                  [expr { max($right, [edge $macros $member 2]) }] [expr { max($top, [edge $macros $member 3]) }]]
+  }
+  dict set bank_box $bank $box
+}
+set facing_ok 1
+set orientations {}
+foreach {bank orientation} {u_acc0 MY u_acc1 R0} {
+  foreach member [dict get $bank_macros $bank] {
+    lappend orientations "$member [edge $macros $member 4]"
+    if { [edge $macros $member 4] ne $orientation } {
+      set facing_ok 0
+    }
+  }
+}
+set facing_gap [expr { [lindex [dict get $bank_box u_acc1] 0] - [lindex [dict get $bank_box u_acc0] 2] }]
+verdict [expr { $facing_ok && $facing_gap > 0 }] accumulators \
+  "[join $orientations {, }], pins facing across [format %.1f $facing_gap] um"
+set lowest [expr { min([lindex [dict get $bank_box u_acc0] 1], [lindex [dict get $bank_box u_acc1] 1]) }]
+verdict [expr { $lowest > $channel_high }] accumulators_above_channel \
+  "accumulators from y $lowest, channel top $channel_high"
+
+# Stacked banks keep both macros on one line of pins, the 256x64 two halos
+# under the 256x128, so the bank is 130 um tall.
+if { $arrangement eq "stacked" } {
+  foreach bank {u_acc0 u_acc1} {
+    set low ${bank}_low
+    set high ${bank}_high
+    set between [expr { [edge $macros $low 1] - [edge $macros $high 3] }]
+    set pin_edge [expr { $bank eq "u_acc0" ? 2 : 0 }]
+    verdict [expr { [near [edge $macros $low $pin_edge] [edge $macros $high $pin_edge] 0.001]
+                    && $between >= 2 * $halo - 0.001 && $between <= 2 * $halo + 0.1 }] stack_$bank \
+      [format "256x64 %.2f um under the 256x128, pin edges at x %.2f and %.2f, bank %.2f um tall" \
+        $between [edge $macros $low $pin_edge] [edge $macros $high $pin_edge] \
+        [expr { [edge $macros $low 3] - [edge $macros $high 1] }]]
+  }
+}
 
 # Macros keep their halos clear of each other, and pins on M4 tracks.
 set spacing_ok 1
@@ -355,7 +442,7 @@ verdict $channel_ok chain_pins_in_channel "chain pins between $channel_low and $
 
 set results_ok 1
 foreach pin [dict get $sides north] {
-  if { [lindex $pin 1] < [edge $macros u_acc0 2] || [lindex $pin 3] > [edge $macros u_acc1 0] } {
+  if { [lindex $pin 1] < [lindex [dict get $bank_box u_acc0] 2] || [lindex $pin 3] > [lindex [dict get $bank_box u_acc1] 0] } {
     set results_ok 0
   }
 }

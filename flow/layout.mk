@@ -54,7 +54,7 @@ LAYOUT_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 # The level's settings and the shared ones, for the checks that read them
 LAYOUT_SETTINGS = $(LAYOUT_ROOT)/$(FLOW_CONFIG) $(LAYOUT_ROOT)/flow/common.mk
 
-.PHONY: floorplan place picture check-floorplan cts clock-report sram-clock spare-report hold-report clamp-margin grt route final gds views picture-routed routed-picture unit-picture stage-report region-report unit-slack
+.PHONY: floorplan place picture check-floorplan check-floorplan-fail cts clock-report sram-clock spare-report hold-report clamp-margin grt route final gds views picture-routed routed-picture unit-picture stage-report region-report unit-slack
 
 # A new netlist or SDC drops the flow's own database, so that every stage
 # after it is built again.
@@ -91,6 +91,33 @@ LAYOUT_CHECK = LAYOUT_LEFS="$(LAYOUT_LEFS)" LAYOUT_CONFIG="$(LAYOUT_SETTINGS)" \
 check-floorplan:
 	LAYOUT_STAGE=floorplan LAYOUT_DEF=$(LAYOUT_RESULTS)/2_floorplan.def $(LAYOUT_CHECK)
 	LAYOUT_STAGE=place LAYOUT_DEF=$(LAYOUT_DEF) $(LAYOUT_CHECK)
+
+# The floorplan with one accumulator macro turned, its pins away from the
+# adders, and with the macro under the chain channel moved 2 um north, which
+# narrows the channel. Each must fail the check with its own line.
+ifeq ($(LEVEL),scu_acc192)
+FLOORPLAN_FAULT_TURN ?= u_acc1.u_macro_high
+FLOORPLAN_FAULT_MOVE ?= u_pair0.u_macro
+else
+FLOORPLAN_FAULT_TURN ?= u_acc1.u_macro
+FLOORPLAN_FAULT_MOVE ?= u_pair1.u_macro
+endif
+FLOORPLAN_FAULT_DIR ?= $(LAYOUT_WORK)/floorplan_fault
+
+check-floorplan-fail:
+	rm -rf $(FLOORPLAN_FAULT_DIR) && mkdir -p $(FLOORPLAN_FAULT_DIR)
+	python3 $(LAYOUT_ROOT)/checks/bad_inputs.py def-turn --def $(LAYOUT_RESULTS)/2_floorplan.def \
+	  --macro $(FLOORPLAN_FAULT_TURN) --out $(FLOORPLAN_FAULT_DIR)/turned.def
+	python3 $(LAYOUT_ROOT)/checks/bad_inputs.py def-move --def $(LAYOUT_RESULTS)/2_floorplan.def \
+	  --macro $(FLOORPLAN_FAULT_MOVE) --north 2000 --out $(FLOORPLAN_FAULT_DIR)/moved.def
+	for fault in turned:accumulators moved:chain_channel; do \
+	  name=$${fault%%:*}; line="FAIL $${fault#*:}: "; \
+	  if LAYOUT_STAGE=floorplan LAYOUT_DEF=$(FLOORPLAN_FAULT_DIR)/$$name.def $(LAYOUT_CHECK) > $(FLOORPLAN_FAULT_DIR)/$$name.log 2>&1; then \
+	    echo "not caught: floorplan_$$name"; exit 1; fi; \
+	  grep -qF "$$line" $(FLOORPLAN_FAULT_DIR)/$$name.log \
+	    || { echo "floorplan_$$name failed for another reason, see $(FLOORPLAN_FAULT_DIR)/$$name.log"; exit 1; }; \
+	  echo "caught: floorplan_$$name: $$(grep -m 1 -F "$$line" $(FLOORPLAN_FAULT_DIR)/$$name.log)"; \
+	done
 
 # REGIONS AND UNITS
 # Cell area and utilization by region of the floorplan, with the cells of

@@ -142,9 +142,9 @@ gui::show {
   set die [$block getDieArea]
   set width [ord::dbu_to_microns [$die xMax]]
   set height [ord::dbu_to_microns [$die yMax]]
-  set below [[$block findInst u_pair1.u_macro] getBBox]
-  set above [[$block findInst u_feat0.u_macro] getBBox]
-  set y [ord::dbu_to_microns [expr { ([$below yMax] + [$above yMin]) / 2 }]]
+  set first [[$block findBTerm {cin_data[0]}] getBBox]
+  set last [[$block findBTerm cin_valid] getBBox]
+  set y [ord::dbu_to_microns [expr { ([$first yMin] + [$last yMax]) / 2 }]]
   gui::add_label 9 $y "chain in" center white 12
   gui::add_label [expr { $width - 9 }] $y "chain out" center white 12
 

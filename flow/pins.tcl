@@ -1,23 +1,35 @@
 # CHAIN CHANNEL FROM THE PLACED COLUMNS
 # The channel is the widest vertical gap between the macros of the west
-# column, found from the placed macros.
+# column, found from the placed macros. The accumulator banks are found by
+# their wrapper, whether a bank is one macro or two, and the results leave
+# over the gap between them.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width  [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 
 set column {}
-set accumulators {}
+set banks [dict create]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
   }
   set box [$inst getBBox]
-  if { [[$inst getMaster] getName] eq "fakeram7_256x256" } {
-    lappend accumulators [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
-  } elseif { [ord::dbu_to_microns [$box xMin]] < $die_width / 2 } {
+  set left  [ord::dbu_to_microns [$box xMin]]
+  set right [ord::dbu_to_microns [$box xMax]]
+  if { [regexp {(^|\W)(u_acc\d)\W} [$inst getName] -> _ bank] } {
+    if { [dict exists $banks $bank] } {
+      lassign [dict get $banks $bank] bank_left bank_right
+      set left  [expr { min($left, $bank_left) }]
+      set right [expr { max($right, $bank_right) }]
+    }
+    dict set banks $bank [list $left $right]
+  } elseif { $left < $die_width / 2 } {
     lappend column [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
   }
+}
+if { [dict size $banks] != 2 } {
+  utl::error FLW 906 "Expected two accumulator banks, found [dict size $banks]."
 }
 set column [lsort -real -index 0 $column]
 set channel_low 0
@@ -30,7 +42,7 @@ for { set i 1 } { $i < [llength $column] } { incr i } {
     set channel_high $high
   }
 }
-set accumulators [lsort -real -index 0 $accumulators]
+set accumulators [lsort -real -index 0 [dict values $banks]]
 set results_low  [lindex $accumulators 0 1]
 set results_high [lindex $accumulators 1 0]
 

@@ -83,18 +83,26 @@ proc make_region { block name chosen left bottom right top } {
 }
 
 # ACCUMULATOR BANKS AND RESULT PINS
-set banks {}
+# A bank is the box of the macros in its wrapper, one 256x256 or a 256x64
+# under a 256x128.
+set banks [dict create]
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] eq "fakeram7_256x256" } {
-    lappend banks [$inst getBBox]
+  if { ![[$inst getMaster] isBlock] || ![regexp {(^|\W)(u_acc\d)\W} [$inst getName] -> _ bank] } continue
+  set box [$inst getBBox]
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if { [dict exists $banks $bank] } {
+    lassign [dict get $banks $bank] left bottom right top
+    set corners [list [expr { min($left, [$box xMin]) }] [expr { min($bottom, [$box yMin]) }] \
+                      [expr { max($right, [$box xMax]) }] [expr { max($top, [$box yMax]) }]]
   }
+  dict set banks $bank $corners
 }
-if { [llength $banks] != 2 } {
-  utl::error FLW 916 "Expected two accumulator banks, found [llength $banks]."
+if { [dict size $banks] != 2 } {
+  utl::error FLW 916 "Expected two accumulator banks, found [dict size $banks]."
 }
-set banks [lsort -command { apply { { a b } { expr { [$a xMin] - [$b xMin] } } } } $banks]
-set west_bank [lindex $banks 0]
-set east_bank [lindex $banks 1]
+set banks [lsort -integer -index 0 [dict values $banks]]
+lassign [lindex $banks 0] west_left west_bottom west_right west_top
+lassign [lindex $banks 1] east_left east_bottom east_right east_top
 
 set results_x {}
 foreach term [$block getBTerms] {
@@ -106,7 +114,7 @@ if { [llength $results_x] == 0 } {
   utl::error FLW 917 "No res_* pins found."
 }
 set results_x [lsort -integer $results_x]
-if { [lindex $results_x 0] < [$west_bank xMax] || [lindex $results_x end] > [$east_bank xMin] } {
+if { [lindex $results_x 0] < $west_right || [lindex $results_x end] > $east_left } {
   utl::error FLW 918 "The res_* pins do not lie between the accumulator banks."
 }
 
@@ -117,9 +125,9 @@ if { [lindex $results_x 0] < [$west_bank xMax] || [lindex $results_x end] > [$ea
 # placer keeps other cells out of a region, so none is larger than that.
 set lanes [chosen_cells $block $::env(SCU_REQUANT_REGION_MEMBERS)]
 set widening [ord::microns_to_dbu $::env(SCU_REQUANT_REGION_WIDENING)]
-set left [expr { [$west_bank xMax] - $widening }]
-set right [expr { [$east_bank xMin] + $widening }]
-set top [expr { min([$west_bank yMin], [$east_bank yMin]) }]
+set left [expr { $west_right - $widening }]
+set right [expr { $east_left + $widening }]
+set top [expr { min($west_bottom, $east_bottom) }]
 
 # Spare islands are placed in the region after the first placement, so
 # their area is counted in now.

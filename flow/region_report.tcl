@@ -19,23 +19,30 @@ set core_right  [um [$core xMax]]
 set core_top    [um [$core yMax]]
 set halo $::env(REGION_HALO)
 
+# A bank is the box of the macros in its wrapper, one 256x256 or a 256x64
+# under a 256x128.
 set columns {}
-set banks {}
+set banks [dict create]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } continue
   set box [$inst getBBox]
   set corners [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-  if { [[$inst getMaster] getName] eq "fakeram7_256x256" } {
-    lappend banks $corners
+  if { [regexp {(^|\W)(u_acc\d)\W} [$inst getName] -> _ bank] } {
+    if { [dict exists $banks $bank] } {
+      lassign [dict get $banks $bank] left bottom right top
+      set corners [list [expr { min($left, [lindex $corners 0]) }] [expr { min($bottom, [lindex $corners 1]) }] \
+                        [expr { max($right, [lindex $corners 2]) }] [expr { max($top, [lindex $corners 3]) }]]
+    }
+    dict set banks $bank $corners
   } else {
     lappend columns $corners
   }
 }
-if { [llength $banks] != 2 || [llength $columns] != 8 } {
-  puts "REGION REPORT FAIL: expected 2 accumulator banks and 8 column macros, found [llength $banks] and [llength $columns]"
+if { [dict size $banks] != 2 || [llength $columns] != 8 } {
+  puts "REGION REPORT FAIL: expected 2 accumulator banks and 8 column macros, found [dict size $banks] and [llength $columns]"
   exit 1
 }
-set banks [lsort -real -index 0 $banks]
+set banks [lsort -real -index 0 [dict values $banks]]
 
 set column_bottom 1e9
 set west_edge 0

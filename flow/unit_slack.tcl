@@ -44,11 +44,13 @@ proc unit_registers { pattern } {
 foreach {unit pattern} {
   slices      {^u_engine\.g_slice}
   scatter     {^u_engine\.u_scatter\.}
+  accumulators {^u_engine\.u_acc\d\.}
   requant     {^u_engine\.u_requant\.g_bank}
   row_queue   {^u_engine\.u_requant\.(fifo_data|res_data|res_valid|res_last)}
   gather      {^u_engine\.u_gather\.}
   grouping    {^u_engine\.u_group\.}
   control     {^(u_ctrl|u_ahb)\.}
+  chain_east  {^u_chain\.cout_}
 } {
   set pins [unit_registers $pattern]
   if { [llength $pins] == 0 } {
@@ -61,4 +63,11 @@ foreach {unit pattern} {
 puts "UNIT SLACK res_* ports"
 report_checks -to [get_ports res_*] -path_delay max -scenes slow -group_path_count 3 -format end
 report_checks -to [get_ports res_*] -path_delay min -scenes fast -group_path_count 1 -format end
+
+# The chain crosses the block between the port registers, so a floorplan
+# that moves the channel shows in the paths from cin_* and to cout_*.
+puts "UNIT SLACK cin_* ports"
+report_checks -from [get_ports cin_*] -path_delay max -scenes slow -group_path_count 3 -format end
+puts "UNIT SLACK cout_* ports"
+report_checks -to [get_ports cout_*] -path_delay max -scenes slow -group_path_count 3 -format end
 puts "UNIT SLACK WRITTEN"
