@@ -39,9 +39,4 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export DIE_AREA  = 0 0 129.6 241.92
 export CORE_AREA = 0.864 2.16 128.736 239.76
 
-# CLOCK GATES BEFORE THE TREE
-# Release 2.2's tree was built from gates moved to the centre of the core
-# clock sinks, and the move stays so that its layout is rebuilt exactly.
-export SCU_CTS_MOVE_GATES = 1
-
 include $(SCU_FLOW)/common.mk

@@ -4,16 +4,15 @@
 set_wire_rc -clock -layer M5
 
 # CLOCK GATES
-# Placement leaves each gate at the centre of its own registers, and the
-# tree builder places every gate again wherever it starts. Release 2.2
-# moves the gates on clk to the centre of all core clock sinks first, bank
-# gates beside their unit gate. On its placement the gates ended within
-# 0.54 um of where the builder put them without the move, whose only lasting
-# effect is another start for the builder (279.6 ps insertion and 22.3 ps
-# skew at the tree stage, against 277.5 and 25.4 without). The move stays
-# for that release, so that its layout is rebuilt exactly, and a level that
-# leaves the gates to the builder sets SCU_CTS_MOVE_GATES to 0. Either way
-# the sinks and gates are counted below.
+# Placement leaves each gate at the centre of its own registers. Every gate
+# on clk is moved to the centre of all core clock sinks, bank gates beside
+# their unit gate, as the tree builder's start. The builder then places
+# every gate again: on release 2.2's placement the gates ended within
+# 0.54 um of where it put them without the move. The start still changes
+# the tree, at the tree stage 279.6 ps insertion and 22.3 ps skew with the
+# move against 277.5 and 25.4 without, and on the derivative's placement
+# 314.4 and 26.0 against 321.9 and 33.8, so the move stays. A trial sets
+# SCU_CTS_MOVE_GATES to 0 to leave the gates where placement put them.
 set block [ord::get_db_block]
 set root_net [[$block findBTerm clk] getNet]
 set gates {}

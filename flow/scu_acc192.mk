@@ -35,9 +35,4 @@ export SCU_ACCUMULATORS = stacked
 export DIE_AREA  = 0 0 120.96 241.92
 export CORE_AREA = 0.864 2.16 120.096 239.76
 
-# CLOCK GATES BEFORE THE TREE
-# The tree builder places every clock gate itself, so the gates are left
-# where placement put them.
-export SCU_CTS_MOVE_GATES = 0
-
 include $(SCU_FLOW)/common.mk
