@@ -22,7 +22,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.32 -pitch 8.64 -offset 1.16
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.32 -pitch 8.64 -offset 1.16
+
+# M9 straps as width, spacing, pitch and offset. A level may set its own
+# (SCU_M9_STRAPS) where its bump grid needs another pitch.
+set m9_straps {2.0 2.32 8.64 1.16}
+if { [info exists ::env(SCU_M9_STRAPS)] } {
+  set m9_straps $::env(SCU_M9_STRAPS)
+}
+lassign $m9_straps m9_width m9_spacing m9_pitch m9_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 
 # The stacks from the M5 stripes to the M8 straps keep two rows of cuts, so
 # that their M6 pads stay within the 640 nm that the deck allows an M6 shape

@@ -35,4 +35,16 @@ export SCU_ACCUMULATORS = stacked
 export DIE_AREA  = 0 0 120.96 241.92
 export CORE_AREA = 0.864 2.16 120.096 239.76
 
+# BUMPS AND STRAPS
+# Three pads per rail along a row stand 40.32 um apart, 4.67 pitches of
+# release 2.2's straps, and no phase lets all three cover two straps of
+# their rail. Two pads along leave the edge columns 30 um from one rail's
+# nearest pad, and sign-off read 2.56% on VDD and 2.97% on VSS there.
+# The M9 pairs therefore repeat every 8.064 um, a fifth of the pad pitch,
+# 15 pairs as in release 2.2, with the spacing that keeps abutted copies'
+# straps 2.03 um apart and each edge strap 1.02 um inside the outline.
+export SCU_BUMPS_ALONG  = 3
+export SCU_BUMPS_ACROSS = 5
+export SCU_M9_STRAPS    = 2.0 2.032 8.064 1.152
+
 include $(SCU_FLOW)/common.mk
