@@ -69,3 +69,5 @@ signoff,release_2_1-1,66c1bb5,0.0277,0.0,0.0144,0,0,19826,56878
 signoff,release_2_1-release,f0f453b,0.0277,0.0,0.0144,0,0,19826,56878
 signoff,release_2_2-1,32e1958,0.0349,0.0,0.0140,0,0,19407,54458
 signoff,release_2_2-release,05a1d6f,0.0349,0.0,0.0140,0,0,19407,54458
+grt,layout_acc192_floorplan-1,825be29,0.0195,0.0,0.0160,0,,18162,
+final,layout_acc192_floorplan-1,825be29,0.0169,0.0,0.0137,0,0,18162,
