@@ -279,8 +279,13 @@ signoff-checks:
 LEF_REFERENCE := checks/reference/scu_release_1_2.lef
 RELEASE_LEF   ?= $(VIEWS_DIR)/scu.lef
 
+# A level with straps of its own pitch (SCU_M9_STRAPS: width, spacing,
+# pitch, offset) is held to that pitch.
+LEF_STRAP_PITCH := $(word 3,$(shell sed -nE 's/^export SCU_M9_STRAPS *= *(.*)/\1/p' $(FLOW_CONFIG)))
+
 lef-release:
-	python3 checks/lef_compare.py --reference $(LEF_REFERENCE) --lef $(RELEASE_LEF)
+	python3 checks/lef_compare.py --reference $(LEF_REFERENCE) --lef $(RELEASE_LEF) \
+	  $(if $(LEF_STRAP_PITCH),--strap-pitch M9=$(LEF_STRAP_PITCH))
 
 # Bad copies of RELEASE_LEF
 LEF_FAIL_DIR := $(FAIL_DIR)/lef

@@ -189,7 +189,17 @@ def main():
                                                  "straps, and gives both outlines and pin positions.")
     parser.add_argument("--reference", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--strap-pitch", action="append", default=[], metavar="LAYER=UM",
+                        help="a level's own strap pitch on a layer, in place of the reference's")
     arguments = parser.parse_args()
+    own_pitches = {}
+    for setting in arguments.strap_pitch:
+        layer, _, pitch = setting.partition("=")
+        try:
+            own_pitches[layer] = {round(float(pitch), 3)}
+        except ValueError:
+            print(f"LEF RELEASE FAIL: --strap-pitch {setting} is not LAYER=UM")
+            return 1
 
     for path in (arguments.reference, arguments.lef):
         if not pathlib.Path(path).is_file():
@@ -274,9 +284,9 @@ def main():
                                 f"against {sorted(one['widths'])} um")
             if len(two["centres"]) < 2:
                 failures.append(f"{name} {layer}: {len(two['centres'])} strap, no pitch")
-            elif one["pitches"] != two["pitches"]:
+            elif own_pitches.get(layer, one["pitches"]) != two["pitches"]:
                 failures.append(f"{name} {layer}: strap pitch {sorted(two['pitches'])} um "
-                                f"against {sorted(one['pitches'])} um")
+                                f"against {sorted(own_pitches.get(layer, one['pitches']))} um")
     for name in layout["supplies"]:
         if name not in reference["supplies"]:
             failures.append(f"supply pin {name} is new")
