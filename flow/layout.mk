@@ -249,8 +249,13 @@ tree-netlist:
 SRAM_CLOCK_DB ?= $(LAYOUT_RESULTS)/6_final.odb
 SRAM_CLOCK_SDC ?= $(basename $(SRAM_CLOCK_DB)).sdc
 SRAM_CLOCK_REPORT ?= $(subst /results/,/reports/,$(dir $(SRAM_CLOCK_DB)))sram_clock_$(notdir $(basename $(SRAM_CLOCK_DB))).rpt
-SRAM_CLOCK_MACROS ?= u_pair0.u_macro u_pair1.u_macro u_feat0.u_macro u_feat1.u_macro \
-  u_wgt0.u_macro u_wgt1.u_macro u_wgt2.u_macro u_wgt3.u_macro u_engine.u_acc0.u_macro u_engine.u_acc1.u_macro
+SRAM_CLOCK_COLUMNS = u_pair0.u_macro u_pair1.u_macro u_feat0.u_macro u_feat1.u_macro \
+  u_wgt0.u_macro u_wgt1.u_macro u_wgt2.u_macro u_wgt3.u_macro
+ifeq ($(LEVEL),scu_acc192)
+SRAM_CLOCK_MACROS ?= $(SRAM_CLOCK_COLUMNS) $(foreach bank,0 1,$(foreach half,low high,u_engine.u_acc$(bank).u_macro_$(half)))
+else
+SRAM_CLOCK_MACROS ?= $(SRAM_CLOCK_COLUMNS) u_engine.u_acc0.u_macro u_engine.u_acc1.u_macro
+endif
 SRAM_CLOCK_GATE ?= u_memory_gate.u_icg
 
 sram-clock:
@@ -381,14 +386,19 @@ picture-routed:
 # and one by one, the M8 and M9 straps, the SRAMs and the chain channel,
 # drawn by KLayout from the final DEF. It takes about a minute.
 ROUTED_PICTURE_DEF ?= $(FINAL_RESULTS)/6_final.def
-ROUTED_PICTURE ?= $(LAYOUT_ROOT)/runs/scu_routed.png
+ROUTED_PICTURE ?= $(LAYOUT_ROOT)/runs/$(LEVEL)_routed.png
+ifeq ($(LEVEL),scu_acc192)
+ROUTED_PICTURE_CHANNEL = u_pair0.u_macro u_pair1.u_macro
+else
+ROUTED_PICTURE_CHANNEL = u_pair1.u_macro u_feat0.u_macro
+endif
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 routed-picture:
 	$(PICTURE_PYTHON) $(LAYOUT_ROOT)/flow/picture_routed.py --def $(ROUTED_PICTURE_DEF) \
 	  $(addprefix --lef ,$(filter-out $(LAYOUT_MACRO_LEFS),$(LAYOUT_LEFS))) \
 	  $(addprefix --macro-lef ,$(LAYOUT_MACRO_LEFS)) \
-	  --macros 10 --channel u_pair1.u_macro u_feat0.u_macro --output $(ROUTED_PICTURE)
+	  --macros $(words $(SRAM_CLOCK_MACROS)) --channel $(ROUTED_PICTURE_CHANNEL) --output $(ROUTED_PICTURE)
 
 # The placed picture of the routed layout with the cells coloured by unit.
 # save_image only warns when it cannot write, so the picture goes to the
