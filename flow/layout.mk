@@ -398,7 +398,7 @@ routed-picture:
 	$(PICTURE_PYTHON) $(LAYOUT_ROOT)/flow/picture_routed.py --def $(ROUTED_PICTURE_DEF) \
 	  $(addprefix --lef ,$(filter-out $(LAYOUT_MACRO_LEFS),$(LAYOUT_LEFS))) \
 	  $(addprefix --macro-lef ,$(LAYOUT_MACRO_LEFS)) \
-	  --macros $(words $(SRAM_CLOCK_MACROS)) --channel $(ROUTED_PICTURE_CHANNEL) --output $(ROUTED_PICTURE)
+	  --macros $(words $(SRAM_CLOCK_MACROS)) --channel $(ROUTED_PICTURE_CHANNEL) --cell $(CELL) --output $(ROUTED_PICTURE)
 
 # The placed picture of the routed layout with the cells coloured by unit.
 # save_image only warns when it cannot write, so the picture goes to the

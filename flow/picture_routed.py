@@ -191,6 +191,7 @@ def parse_arguments(argv=None):
                         help="the SRAMs just below and just above the chain channel")
     parser.add_argument("--pixel", type=float, default=0.2, help="um per pixel")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--cell", help="cell name for the title, where it is not the DEF's design")
     return parser.parse_args(argv)
 
 
@@ -264,7 +265,7 @@ def draw(arguments):
     # LEGEND
     x = die.right + margin + 16 * pixel
     y = die.top - 10 * pixel
-    label(canvas, f"{top.name} routed", x, y, 13 * pixel)
+    label(canvas, f"{arguments.cell or top.name} routed", x, y, 13 * pixel)
     y -= 24 * pixel
     label(canvas, f"{die.width() * layout.dbu:.2f} x {die.height() * layout.dbu:.2f} um", x, y, text)
     y -= 40 * pixel
