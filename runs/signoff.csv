@@ -22,3 +22,26 @@ scu,standard_cell_power_mw,13.7982
 scu,synth_cells,48422
 scu,timed_endpoints,45092
 scu,wire_length_um,396183
+scu_acc192,bench_cycles,64985
+scu_acc192,bench_idle_end_ns,3070.2
+scu_acc192,bench_idle_start_ns,637
+scu_acc192,bench_load_end_ns,54173.9
+scu_acc192,bench_load_start_ns,15975.3
+scu_acc192,bench_pair_interval_cycles,32
+scu_acc192,bench_r16_boundary_cycles,-19
+scu_acc192,bench_r17_pending_completions,182
+scu_acc192,bench_tile_period_cycles,14652.3
+scu_acc192,cell_area_um2,8240.57
+scu_acc192,core_area_um2,28329.5
+scu_acc192,die_area_um2,29262.6
+scu_acc192,excepted_endpoints,868
+scu_acc192,exceptions,18
+scu_acc192,hold_slack_ns,0.012402
+scu_acc192,max_delays_ns,13.369
+scu_acc192,period_ns,0.869
+scu_acc192,power_mw,88.4666
+scu_acc192,setup_slack_ns,0.031933
+scu_acc192,standard_cell_power_mw,14.3469
+scu_acc192,synth_cells,49469
+scu_acc192,timed_endpoints,45132
+scu_acc192,wire_length_um,409959
