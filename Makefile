@@ -149,20 +149,20 @@ early-synth:
 	$(MAKE) --no-print-directory early EARLY_DATABASE=$(SYNTH_NETLIST)
 
 # CONTINUOUS INTEGRATION
-# For both levels: lock, design and bench, the clock gate check on the RTL,
-# synthesis with an equivalence check against the RTL, and the early
-# sign-off. For the derivative, the mutants and coverage as well, and the
-# layout through global placement with the floorplan check, the equivalence
-# check of the placed netlist (which covers its synthesis) and the early
-# sign-off on the placed DEF. Release 2.2's mutants, coverage and placement
-# run in make signoff alone, and CI holds its synthesized netlist byte for
-# byte to release 2.2's. Three lanes run side by side, each a list of
-# LEVEL:TARGET steps. Every step runs, and the last line counts them.
-CI_LANES ?= base derivative-bench derivative-layout
-CI_LANE_base ?= scu:bench-runs scu:gate-check scu:synth scu:base-synth-compare scu:equiv scu:early-synth
+# For both levels: lock, design and bench with mutants and coverage, the
+# clock gate check on the RTL, synthesis with an equivalence check against
+# the RTL, the layout through global placement with the floorplan check, the
+# equivalence check of the placed netlist and the early sign-off on the
+# placed DEF. CI also holds release 2.2's synthesized netlist byte for byte
+# to release 2.2's. Four lanes run side by side, each a list of LEVEL:TARGET
+# steps. Every step runs, and the last line counts them.
+CI_LANES ?= base-bench base-layout derivative-bench derivative-layout
+CI_LANE_base-bench ?= scu:bench scu:gate-check
+CI_LANE_base-layout ?= scu:synth scu:base-synth-compare scu:equiv scu:place scu:check-floorplan scu:equiv-layout \
+  scu:early
 CI_LANE_derivative-bench ?= scu_acc192:bench scu_acc192:gate-check
-CI_LANE_derivative-layout ?= scu_acc192:synth scu_acc192:place scu_acc192:check-floorplan scu_acc192:equiv-layout \
-  scu_acc192:early
+CI_LANE_derivative-layout ?= scu_acc192:synth scu_acc192:equiv scu_acc192:place scu_acc192:check-floorplan \
+  scu_acc192:equiv-layout scu_acc192:early
 CI_DIR := build/ci
 
 .PHONY: ci $(addprefix ci-lane-,$(CI_LANES))
