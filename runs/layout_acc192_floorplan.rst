@@ -1,5 +1,5 @@
 Floorplan of scu_acc192: stacked banks, and straps for the bump grid
-===================================================================
+====================================================================
 
 The derivative takes the stacked arrangement of the architecture plan
 (Release 3.0, Floorplan). Each bank's 256x64 stands two halos under its
