@@ -11,8 +11,10 @@ fused ReLU as a metal-only ECO), rows R34 to R41 from a reading of the
 plan for release 1.4 (register-bank clock gates), rows R42 to R47 from a
 reading of the plan for release 2.0 (area recovery in a smaller outline), and
 rows R48 to R53 from a reading of the plan for release 2.1 (the bench's
-release), and rows R54 to R58 from a reading of the plan for release 2.2
-(one queue entry, and bank gates below their unit gates).
+release), rows R54 to R58 from a reading of the plan for release 2.2
+(one queue entry, and bank gates below their unit gates), and rows R59 to
+R65 from two readings of the plan for release 3.0 (the derivative
+`scu_acc192` with a 256x128 and a 256x64 in each accumulator bank).
 Each row gives the failing case, its severity, the fix now in the plan or the
 reason for none, and the test or run that covers it. The status is the result of
 the named runs at the commit of the last whole sign-off run in runs/.
@@ -713,4 +715,90 @@ the named runs at the commit of the last whole sign-off run in runs/.
        ps and 38.6 ps skew on this placement (release 2.0's placement:
        321.4 and 38.1 ps), beside the unit gates 302.4 and 27.8 ps, held
        there 328.0 and 36.5 ps.
+     - passed
+   * - R59
+     - The bench instantiates `scu`, so the derivative's top and flow design
+       are `scu`, and its LEF macro, Liberty library and cell, GDS top
+       structure and netlist module would carry release 2.2's cell name
+       with another size. An accelerator that reads both LEFs or merges
+       both GDS files keeps one `scu`.
+     - serious
+     - The derivative's hand-off views carry the cell name `scu_acc192`,
+       written by `flow/rename_cell.py`, and `make rename-check` shows that
+       each differs from the built view only in that name. The integration
+       notes name the cell.
+     - `make rename-check` in `make handoff` of the derivative;
+       `make rename-check-fail` catches 10 of 10 bad copies.
+     - passed
+   * - R60
+     - Side by side, 129 pins of the outer 256x128 face the inner macro
+       with no access, and the gap over the banks' upper 42 um is 7.55 um
+       placeable.
+     - serious
+     - The stacked arrangement first, with the chain channel one slot
+       south: each bank's 256x64 two halos under its 256x128, both facing
+       the gap, 14 by 28 pitches. It closed, so side by side was not tried.
+     - Placement and global route of the stacked outline (run record
+       "Floorplan of scu_acc192"): no overflow, accumulate loop +30.6 ps at
+       global route; the release layout's sign-off.
+     - passed
+   * - R61
+     - Twelve SRAMs count about 74.1 mW in sign-off where the plan had
+       0.6 mW less than release 2.2, and the drop estimate scales to 2.48 to
+       2.60% against the 2.5% share.
+     - serious
+     - The drop is computed on the candidate outline. Release 2.2's bump
+       grid of three pads per rail along a row cannot sit over two straps
+       of its rail at 120.96 um, and two pads along failed (2.97% on VSS),
+       so the derivative's M9 straps repeat every 8.064 um and its bump
+       grid is 3 by 5 pads per rail at 40.32 by 48.38 um.
+     - Sign-off's drop and `make drop-estimate` on both grids (run record
+       "Floorplan of scu_acc192") and on the release layout.
+     - passed
+   * - R62
+     - The planned demonstration, `u_macro_high`'s chip enable cut, leaves
+       columns 4 and 5 stale, so the bench fails whether or not the package
+       compares the two macros.
+     - serious
+     - The derivative's memory-activity package fails a run with its own
+       line when a bank's two macros differ in an enable, a write or a
+       clock edge. `u_macro_high`'s chip enable held high, which leaves
+       every result right, is a `[[fault]]` of `signoff/scu_acc192.toml`.
+     - Sign-off's faults on the derivative; `make bank-compare-fail` shows
+       the patch caught with the comparison and passing without it.
+     - passed
+   * - R63
+     - The derivative's bench, synthesis, placement, equivalence and early
+       sign-off would not fit beside release 2.2's CI, and dropping its
+       flow from CI would leave the new wrapper and constraints
+       unsynthesized in CI.
+     - serious
+     - CI keeps lock, design, bench with mutants and coverage, synthesis,
+       its equivalence check, placement, the floorplan check and the early
+       sign-off for both levels, in four lanes side by side, and holds
+       release 2.2's synthesized netlist byte for byte to release 2.2's.
+       Three lanes without release 2.2's mutants, coverage and placement
+       took 722 s, which left room for them.
+     - CI on a clean clone with its time (run record "Release 3.0").
+     - passed
+   * - R64
+     - Two builds of one commit differ in the SPEF header and the GDS
+       dates, so "every view byte for byte" cannot hold.
+     - moderate
+     - `make base-compare` holds the netlist, routed DEF and LEF byte for
+       byte to release 2.2's release build, the SPEF past its header, the
+       GDS apart from its record dates and the Liberty within 1% or 0.5 ps.
+     - `make base-compare` in `make signoff`; `make base-compare-fail`
+       catches 6 of 6 changed copies and passes the 3 allowed changes.
+     - passed
+   * - R65
+     - The derivative cannot include the base's shared sign-off file, whose
+       SRAM models name the locked package and whose power sources lie
+       outside a smaller die, and included files cannot override each
+       other.
+     - moderate
+     - The SRAM models and power sources move into one sign-off file for
+       each level (`signoff/scu_sram.toml`, `signoff/scu_acc192_sram.toml`),
+       beside the shared `signoff/scu_common.toml`.
+     - Sign-off on both levels; release 2.2's sign-off gives its figures.
      - passed

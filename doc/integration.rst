@@ -511,3 +511,56 @@ checkout. None is committed.
      - `scu_power.rpt`: power at TT and SS on the workload and idle
        windows, by group, with the SRAM lines and the totals that hold them
        as estimates
+
+The derivative scu_acc192
+-------------------------
+
+Release 3.0 adds the cell `scu_acc192` beside `scu`. It has the same
+function, register map, pins, pin order, layers and clocks, and holds a
+256x128 and a 256x64 SRAM in each accumulator bank. An accelerator may
+hold both cells, since every hand-off view names its own: LEF macro,
+Liberty libraries `scu_acc192_ss`, `scu_acc192_tt`, `scu_acc192_ff` and
+their cell, GDS top structure, netlist module, SPEF design and SDC design
+are `scu_acc192`. The hand-off folder is `build/scu_acc192/handoff/`, with
+its own manifest.
+
+The outline is 120.96 x 241.92 um, one 8.64 um pitch narrower than `scu`,
+so an array of 32 copies in four rows of eight is 967.7 x 967.7 um. The
+west and east pins keep their order, layers and widths, and the chain pins
+start 94.51 um above the south edge, 63.31 um lower than on `scu`, since
+the chain channel runs one slot further south. The north and south pins
+keep their order and spans, centred on the narrower edges (the first
+`res_data` pin at 54.24 um, the first `ahb_addr` pin at 16.80 um). Every
+east pin lies at its west partner's offset.
+
+The M9 straps are 2 um wide, a VSS and a VDD strap every 8.064 um, VSS
+centred at 2.016 um plus multiples and VDD at 6.048 um plus multiples. The
+bumps are 16 um pads, 40.32 um apart along a row (a third of the width) and
+48.38 um across rows (a fifth of the height), VSS half a pitch from VDD in
+both directions, 15 pads per rail in each copy. That is 7.1% more bumps
+per area than `scu`'s grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - bump centres in each copy (um)
+     - straps under each pad
+   * - VDD
+     - x = 10.08, 50.40 and 90.72; y = 12.10, 60.48, 108.86, 157.25 and
+       205.63
+     - two VDD straps
+   * - VSS
+     - x = 30.24, 70.56 and 110.88; y = 36.29, 84.67, 133.06, 181.44 and
+       229.82
+     - two VSS straps
+
+Sign-off counts 88.47 mW over its workload run at TT, 74.12 mW of it in the
+twelve SRAMs (the limits' 3 mW for each 256x64 and the estimated 4.7 mW for
+each 256x128, plus each SRAM view's own power) and 14.35 mW in the standard
+cells. Its worst drop is 2.05% on VDD and 1.96% on VSS, 2.23% and 2.13%
+scaled to 1.15 GHz. The power report gives 16.03 mW for the standard cells
+at TT in the workload window and 0.593 mW at idle. The clock tree reaches
+every sink within 294.5 ps with 23.8 ps of skew. With the east copy's `clk`
+100 ps early, the chain keeps +12.3 ps of setup at SS; 100 ps late, +72.2
+ps of hold at FF. These figures are from the run record "Release 3.0".

@@ -1,15 +1,17 @@
 Bromeliad-SCU release notes
 ===========================
 
-A release of `scu` is named by the commit that it is built and signed off
+A release is named by the commit that it is built and signed off
 from. A tag is stated only where a fresh clone of this repository shows it.
 Every release stays buildable from its own commit, and the run records of a
 release stay as they were written for it.
 
 The release build is made by `make signoff` on a fresh clone of the
-release's commit. `signoff run signoff/scu.toml --release` then applies the
-release bars on that build, and the release is signed off when it ends in
-SIGNOFF PASS with nothing pending. Every release below passed this way.
+release's commit, for each level from release 3.0 on (`LEVEL=scu_acc192`
+for the derivative). `signoff run signoff/LEVEL.toml --release` then
+applies the release bars on that build, and the release is signed off when
+it ends in SIGNOFF PASS with nothing pending. Every release below passed
+this way.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +55,40 @@ SIGNOFF PASS with nothing pending. Every release below passed this way.
 
 Each time was taken on the build machine of the release's own session. From release 1.3 on,
 `make signoff` builds one layout.
+
+Release 3.0
+-----------
+
+Release 3.0 adds the derivative `scu_acc192` and keeps `scu` as release
+2.2. The derivative's accumulator banks are each a 256x128 and a 256x64
+where `scu` has a 256x256, since six columns use 192 of its 256 bits, and
+its outline is 120.96 x 241.92 um, one pitch narrower. Its RTL differs in
+the bank wrapper alone. Its views carry the cell name `scu_acc192`.
+
+- Release 2.2 stays buildable from its commit, 05a1d6f, and is unchanged in
+  this one: its synthesized netlist, routed DEF, LEF and netlist are byte
+  for byte those of release 2.2's release build, its SPEF equal past the
+  header, its GDS apart from the dates, its Liberty within 1% or 0.5 ps
+  (`make base-compare`).
+- `LEVEL` in make chooses the level. Each has its own description, flow
+  settings, sign-off configuration, SRAM models and power sources, and
+  build folder.
+- The derivative's M9 straps repeat every 8.064 um and its bump grid is 3
+  by 5 pads per rail at 40.32 x 48.38 um, since release 2.2's grid does not
+  fit the narrower outline.
+- Its memory-activity package compares the two macros of each bank, and
+  the bench catches `u_macro_high`'s chip enable held high only through it.
+- The clock gate check holds each gate to its specified clock. The tree
+  pre-step's comment says what the move does, and the move stays. CI runs
+  in three lanes.
+
+Open:
+
+- Mutant 3 survives on the derivative, which changes the weight address
+  only while the weight SRAMs are disabled (not proved).
+- The derivative's pair keeps +12.3 ps of setup with its east neighbour
+  100 ps early.
+- The SRAMs have typical-only views and no layout.
 
 Release 2.2
 -----------
