@@ -3,7 +3,7 @@
 # within the time limit of its own .sby file. Not part of CI.
 FORMAL_DIR := $(BUILD)/formal
 
-PROOFS     := results queue pair_read compute_start scatter_equal
+PROOFS     := results queue pair_read compute_start scatter_equal wbuf_address
 
 # scatter_equal compares the write data one column at a time, each column a
 # task of its own, and passes when all of them pass. SCATTER_COLUMNS=0 runs
@@ -51,9 +51,12 @@ proofs-fail: $(SCATTER_2_1)
 	! cmp -s rtl/scu_ctrl.sv $(FORMAL_DIR)/broken/scu_ctrl.sv || { echo "PROOFS FAIL: the sequencer copy is unchanged"; exit 1; }
 	sed '/u_entry_gate (/,/);/s/result_valid\[slice\]/(result_valid[slice] \& ~queue_full[slice])/' rtl/scu_scatter.sv > $(FORMAL_DIR)/broken/scu_scatter.sv
 	! cmp -s rtl/scu_scatter.sv $(FORMAL_DIR)/broken/scu_scatter.sv || { echo "PROOFS FAIL: the scatter copy is unchanged"; exit 1; }
+	sed "s/if (window_valid & window_read\[bank\])/if (1'b0)/" rtl/scu_wbuf.sv > $(FORMAL_DIR)/broken/scu_wbuf.sv
+	! cmp -s rtl/scu_wbuf.sv $(FORMAL_DIR)/broken/scu_wbuf.sv || { echo "PROOFS FAIL: the weight buffer copy is unchanged"; exit 1; }
 	formal/prove.sh results broken $(FORMAL_DIR) 'rounds_together'
 	formal/prove.sh queue broken $(FORMAL_DIR) 'queue_overflow'
 	formal/prove.sh pair_read broken $(FORMAL_DIR) 'used_when_loaded'
 	formal/prove.sh compute_start broken $(FORMAL_DIR) 'start_while_idle'
 	formal/prove.sh scatter_equal broken $(FORMAL_DIR) '_equal '
-	echo "PROOFS FAIL ON BROKEN VARIANTS: 5 of 5 caught"
+	formal/prove.sh wbuf_address broken $(FORMAL_DIR) 'address_equal'
+	echo "PROOFS FAIL ON BROKEN VARIANTS: 6 of 6 caught"
