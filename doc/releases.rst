@@ -84,8 +84,9 @@ the bank wrapper alone. Its views carry the cell name `scu_acc192`.
 
 Open:
 
-- Mutant 3 survives on the derivative, which changes the weight address
-  only while the weight SRAMs are disabled (not proved).
+- Sign-off counts mutant 3 as a survivor on the derivative. It changes the
+  weight address only while the weight SRAMs are disabled, which
+  `make proofs` proves in a commit after the release commit.
 - The derivative's pair keeps +12.3 ps of setup with its east neighbour
   100 ps early.
 - The SRAMs have typical-only views and no layout.

@@ -451,3 +451,27 @@ What was not checked
 - Scan mode, the `hclk` domain and the resets' synchronizers, which every
   proof leaves out.
 - Sign-off's mutant run on the new RTL.
+
+Release 3.0: the derivative's mutant 3
+--------------------------------------
+
+Sign-off's mutant run on the derivative `scu_acc192` draws mutant 3,
+`rtl/scu_wbuf.sv:68`, with the load enable of the weight address registers
+(`window_valid & window_read[bank]`) stuck at 1. The same mutant was set
+aside by sign-off's rule on release 2.2 and survives on the derivative.
+`wgt_ce` and `wgt_addr` load under the same condition, so the mutant changes
+the weight SRAMs' address only on edges where the bank is disabled.
+
+`wbuf_address` proves on the weight buffer alone, from reset, that whenever
+`wgt_ce[bank]` is high, `wgt_addr[bank]` equals the address offered on the
+edge before (`{window_base[bank], window_index, channel_low}`), which is the
+value that the mutant's registers hold on every edge::
+
+  PROOF PASS wbuf_address (0 s)
+  caught: wbuf_address: failed assertion scu_wbuf.\u_address.g_bank[0].address_equal at wbuf_address.sv:31.9-31.65 step 3 (1 s)
+
+The broken variant's registers never load. That `wgt_addr` drives only the
+weight SRAMs' address pins, and that an SRAM reads its address only while
+its chip enable is high, is read from the RTL and the models, not proved.
+Sign-off still counts the mutant as a survivor. `make proofs` now holds six
+proofs, and `make proofs-fail` catches 6 of 6 broken variants in 71 s.

@@ -286,9 +286,10 @@ What was not run or stays open
   64.1% with a placeable gap of 31.7 um.
 - Mutant 3 of the derivative's draw (`rtl/scu_wbuf.sv:68`, the weight
   address load enable stuck at 1) survives there, where release 2.2's run
-  set it aside by rule. `wgt_ce` and `wgt_addr` load under the same
-  condition, so the mutant changes the weight SRAMs' address pins only
-  while their chip enable is low. This is read from the RTL, not proved.
+  set it aside by rule. `make proofs` now proves that the weight address
+  equals the last offered one whenever its bank is enabled, which is what
+  the mutant holds (run record "Proofs of the surviving mutants", section
+  "Release 3.0"). Sign-off still counts it.
 - The pair keeps +12.3 ps of setup at SS with the east copy 100 ps early,
   against +62.5 ps on release 2.2. The chain channel runs through the
   requantizer region, which we suspect, not traced.

@@ -77,10 +77,9 @@ Open or weak (run record "Release 3.0" and earlier records):
 - The SRAMs have typical-only views and no layout, and their power and the
   drop are estimates. The 256x128 counts the limits' estimate of 4.7 mW.
   DRC runs on 65 of the die's 325 windows.
-- Sign-off counts mutants 10 and 91 as survivors, which `make proofs`
-  proves equivalent. On the derivative, mutant 3 survives too, which
-  changes the weight SRAMs' address only while they are disabled (read
-  from the RTL, not proved).
+- Sign-off counts mutants 10 and 91 as survivors, and on the derivative
+  mutant 3, which `make proofs` proves equivalent where the SRAMs read
+  their pins (run record "Proofs of the surviving mutants").
 - The slice rate is exactly 32.0. The derivative's pair keeps +12.3 ps of
   setup with its east neighbour 100 ps early, against +62.5 ps on `scu`.
 - The derivative's bump grid has 15 pads per rail in a smaller copy, 7.1%
