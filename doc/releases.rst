@@ -20,6 +20,10 @@ this way.
      - commit
      - `make signoff` on 8 threads
      - run record
+   * - 3.0
+     - a0bcae8
+     - `scu` 54 min (3,233 s), `scu_acc192` 53 min (3,181 s), side by side
+     - Release 3.0
    * - 2.2
      - 05a1d6f
      - 41 min (2,490 s)

@@ -279,6 +279,34 @@ CI
 The four lanes fit within the 20 minutes, so release 2.2's mutants, coverage
 and placement stay in CI.
 
+Release build
+-------------
+
+Fresh clones of a0bcae8 beside the project, with empty build folders, one
+for each level, built side by side on 8 threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - `make signoff`
+     - `signoff run ... --release`
+   * - `scu`
+     - 5 passed, 0 failed, 3,233 s (SIGNOFF PASS, 31 passed; equiv-final
+       1,379 of 1,379; signoff-checks 10 of 10; lef-release; base-compare
+       11 of 11)
+     - SIGNOFF PASS, 31 passed, nothing pending, 1,734 s
+   * - `scu_acc192`
+     - 4 passed, 0 failed, 3,181 s (SIGNOFF PASS, 31 passed with lock and
+       record; equiv-final 1,273 of 1,273; signoff-checks 10 of 10;
+       lef-release; rename check 11 of 11 in the hand-off)
+     - SIGNOFF PASS, 31 passed, nothing pending, 1,721 s
+
+The derivative's routed DEF is byte for byte the working build's (sha256
+107cff9c...), and its sign-off figures are those above. Release 2.2's
+routed DEF is 1148b6a2..., release 2.2's own. Both times are longer than a
+build alone, since the two ran at once.
+
 What was not run or stays open
 ------------------------------
 

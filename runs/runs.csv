@@ -72,3 +72,4 @@ signoff,release_2_2-release,05a1d6f,0.0349,0.0,0.0140,0,0,19407,54458
 grt,layout_acc192_floorplan-1,825be29,0.0195,0.0,0.0160,0,,18162,
 final,layout_acc192_floorplan-1,825be29,0.0169,0.0,0.0137,0,0,18162,
 signoff,release_3_0-1,490cbfd,0.0319,0.0,0.0124,0,0,18151,56291
+signoff,release_3_0-release,a0bcae8,0.0319,0.0,0.0124,0,0,18151,56291

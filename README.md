@@ -21,7 +21,8 @@ The macro comes as two cells with one RTL, function, pin list and timing:
   the requirements' ten SRAMs by design.
 
 Both have about 49,000 synthesized standard cells (48,422 and 49,469) and
-about 55,000 placed (54,458 and 56,291). Each release's commit and changes
+about 55,000 placed (54,458 and 56,291). The current release is 3.0,
+commit a0bcae8, which builds both cells. Each release's commit and changes
 are in the [release notes](doc/releases.rst).
 
 <img src="runs/scu_acc192_routed.png" alt="routed layout of scu_acc192" width="420"> <img src="runs/scu_routed.png" alt="routed layout of scu" width="440">
