@@ -43,8 +43,10 @@ module scu #(
   // verilator lint_on SYNCASYNCNET
 
   // RESETS
-  // Each domain has its own release and a view of the other domain's
-  // reset, so that each side knows when its partner is in reset.
+  // Each domain releases its own reset through a synchronizer. The other
+  // domain's reset reaches it only through two flip-flops of its own clock,
+  // with no asynchronous clear, so that its view asserts and releases on an
+  // edge of the clock that reads it.
   logic core_rst;
   logic fabric_rst;
   logic core_rst_in_fabric;
@@ -62,16 +64,18 @@ module scu #(
     .rst   (fabric_rst)
   );
 
-  scu_reset_sync u_core_reset_in_fabric (
-    .clk   (hclk),
-    .rst_n (rst_n),
-    .rst   (core_rst_in_fabric)
+  scu_sync u_core_reset_in_fabric (
+    .clk (hclk),
+    .rst (1'b0),
+    .d   (~rst_n),
+    .q   (core_rst_in_fabric)
   );
 
-  scu_reset_sync u_fabric_reset_in_core (
-    .clk   (clk),
-    .rst_n (hresetn),
-    .rst   (fabric_rst_in_core)
+  scu_sync u_fabric_reset_in_core (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (~hresetn),
+    .q   (fabric_rst_in_core)
   );
 
   // SCAN
@@ -219,7 +223,7 @@ module scu #(
   logic               access_ack;
   logic [31:0]        access_rdata;
   logic               completion_request;
-  logic [1:0]         completion_cause;
+  logic [2:0][7:0]    completion_count;
   logic               completion_ack;
 
   scu_ctrl #(
@@ -265,7 +269,7 @@ module scu #(
     .access_ack            (access_ack),
     .access_rdata          (access_rdata),
     .completion_request    (completion_request),
-    .completion_cause      (completion_cause),
+    .completion_count      (completion_count),
     .completion_ack        (completion_ack)
   );
 
@@ -295,7 +299,7 @@ module scu #(
     .access_ack         (access_ack),
     .access_rdata       (access_rdata),
     .completion_request (completion_request),
-    .completion_cause   (completion_cause),
+    .completion_count   (completion_count),
     .completion_ack     (completion_ack)
   );
 

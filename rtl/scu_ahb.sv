@@ -30,7 +30,7 @@ module scu_ahb #(
 
   // COMPLETIONS FROM THE CORE
   input  logic        completion_request,
-  input  logic [1:0]  completion_cause,
+  input  logic [2:0][7:0] completion_count,  // by cause
   output logic        completion_ack
 );
 
@@ -93,15 +93,12 @@ module scu_ahb #(
     .q   (completion_request_seen)
   );
 
-  // The core's reset view asserts at once, before the synchronizer clears,
-  // so it also masks the request directly.
+  // The core's reset view masks the request until the synchronizer clears.
   assign completion_event = completion_request_seen & ~completion_ack & ~core_rst;
 
-  always_comb begin
-    completion_set = 3'b000;
-    if (completion_event && completion_cause != 2'd3)
-      completion_set[completion_cause] = 1'b1;
-  end
+  always_comb
+    for (int cause = 0; cause < 3; cause++)
+      completion_set[cause] = completion_event & (completion_count[cause] != 8'd0);
 
   always_ff @(posedge hclk)
     if (rst || core_rst)
@@ -130,7 +127,7 @@ module scu_ahb #(
 
   always_comb
     for (int cause = 0; cause < 3; cause++)
-      completions_next[cause] = completions[cause] + 8'(completion_set[cause]);
+      completions_next[cause] = completions[cause] + (completion_event ? completion_count[cause] : 8'd0);
 
   always_ff @(posedge hclk)
     if (rst) begin

@@ -50,7 +50,7 @@ module scu_ctrl #(
 
   // COMPLETIONS TO THE FABRIC
   output logic                completion_request,
-  output logic [1:0]          completion_cause,
+  output logic [2:0][7:0]     completion_count,      // by cause, held while the request is high
   input  logic                completion_ack
 );
 
@@ -293,14 +293,16 @@ module scu_ctrl #(
     end
 
   // COMPLETIONS
-  // One pending counter per cause. A completion is counted down only when
-  // the fabric has acknowledged it, so a fabric reset loses none.
+  // Completions are counted by cause. Each handshake carries every
+  // completion counted when it starts, so the counters empty in one round
+  // trip after a fabric reset. A handshake that the fabric has not
+  // acknowledged stays up through a fabric reset and is answered after the
+  // release.
   logic       completion_ack_seen;
   logic       acknowledged;
   logic       launch;
   logic [7:0] pending [3];
   logic [1:0] increment [3];
-  logic [1:0] next_cause;
 
   scu_sync u_completion_ack_sync (
     .clk (clk),
@@ -316,39 +318,29 @@ module scu_ctrl #(
   assign increment[CAUSE_DROPPED]   = {1'b0, header_seen & ~header_accept};
   assign increment[CAUSE_MALFORMED] = {1'b0, tile_end & tile_malformed};
 
-  // The fabric's reset view also masks the acknowledge directly, because it
-  // asserts before the synchronizer clears.
   assign acknowledged = completion_request & completion_ack_seen & ~fabric_rst;
   assign launch       = ~completion_request
                       & ~completion_ack_seen
                       & ((pending[0] != 8'd0) | (pending[1] != 8'd0) | (pending[2] != 8'd0));
 
-  always_comb
-    if (pending[CAUSE_DONE] != 8'd0)
-      next_cause = CAUSE_DONE;
-    else if (pending[CAUSE_DROPPED] != 8'd0)
-      next_cause = CAUSE_DROPPED;
-    else
-      next_cause = CAUSE_MALFORMED;
-
   always_ff @(posedge clk)
     if (rst) begin
       completion_request <= 1'b0;
-      completion_cause   <= CAUSE_DONE;
+      completion_count   <= '0;
       for (int cause = 0; cause < 3; cause++)
         pending[cause] <= 8'd0;
     end else begin
       for (int cause = 0; cause < 3; cause++)
-        pending[cause] <= pending[cause]
-                        + 8'(increment[cause])
-                        - 8'(acknowledged && completion_cause == 2'(cause));
+        if (launch) begin
+          completion_count[cause] <= pending[cause];
+          pending[cause]          <= 8'(increment[cause]);
+        end else
+          pending[cause] <= pending[cause] + 8'(increment[cause]);
 
       if (acknowledged)
         completion_request <= 1'b0;
-      else if (launch) begin
+      else if (launch)
         completion_request <= 1'b1;
-        completion_cause   <= next_cause;
-      end
     end
 
 endmodule

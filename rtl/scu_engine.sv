@@ -12,7 +12,7 @@ module scu_engine #(
   input  logic [63:0]          count_data,
   input  logic                 group_start,      // all seven counts beats are in
   input  logic [10:0]          pad_limit,        // layer copy
-  output logic                 group_done,       // level, cleared by group_start
+  output logic                 group_done,       // level, cleared by group_start, which wins
 
   // COMPUTE
   input  logic                 compute_start,    // pulse, only while group_done
@@ -123,7 +123,7 @@ module scu_engine #(
     if (rst)
       group_done <= 1'b0;
     else
-      group_done <= group_finish | (group_done & ~group_start);
+      group_done <= (group_finish | group_done) & ~group_start;
 
   assign compute_busy = gather_busy | wbuf_busy | (|slice_busy) | scatter_busy;
 
