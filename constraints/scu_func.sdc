@@ -98,15 +98,18 @@ set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[8]}]
 set_input_delay {*}$fabric_edge -max 1250 [get_ports hresetn]
 set_input_delay {*}$fabric_edge -min 0 [get_ports hresetn]
 
-# The core reset is asserted asynchronously and released by its own
-# synchronizer, so only a bound on its skew to the synchronizers is kept.
+# The core reset clears its own synchronizer asynchronously, and the fabric
+# samples it through a synchronizer of its own, so only a bound on its skew
+# to the synchronizers is kept.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # Removal is covered by the two-edge release in the synchronizer.
 set_false_path -hold -from [get_ports rst_n]
 
-# The fabric reset reaches the clear pins of its synchronizer asynchronously
-# as well, and is bounded to one fabric period there.
+# The fabric reset likewise clears its own synchronizer and is sampled by the
+# core's. Both paths are bounded to one fabric period, since the input delay
+# above counts into them.
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [all_registers -async_pins]
+set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 # Removal at the clear pins is covered by the two-edge release.
 set_false_path -hold -from [get_ports hresetn] -to [all_registers -async_pins]
 
@@ -117,7 +120,7 @@ set_false_path -hold -from [get_ports hresetn] -to [all_registers -async_pins]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-# The completion request, its cause and the core acknowledge cross the other
+# The completion request, its counts and the core acknowledge cross the other
 # way under the same scheme and get the same bound.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # No hold relation exists between asynchronous clocks.

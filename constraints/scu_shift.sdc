@@ -68,16 +68,18 @@ set_output_delay {*}$fabric_edge -min 0 $fabric_outputs
 set_input_delay {*}$fabric_edge -max 3000 [get_ports hresetn]
 set_input_delay {*}$fabric_edge -min 0 [get_ports hresetn]
 
-# The core reset is asserted asynchronously and released by its own
-# synchronizer, so only a bound on its skew to the synchronizers is kept.
+# The core reset clears its own synchronizer asynchronously, and the fabric
+# samples it through a synchronizer of its own, so only a bound on its skew
+# to the synchronizers is kept.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # Removal is covered by the two-edge release in the synchronizer.
 set_false_path -hold -from [get_ports rst_n]
 
-# The fabric reset reaches the clear pins of its synchronizer asynchronously
-# as well. The bound is one shift period, because the 3 ns input budget of
+# The fabric reset likewise clears its own synchronizer and is sampled by the
+# core's. The bound is one shift period, because the 3 ns input budget of
 # this mode counts into it.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn] -to [all_registers -async_pins]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk]
 # Removal at the clear pins is covered by the two-edge release.
 set_false_path -hold -from [get_ports hresetn] -to [all_registers -async_pins]
 

@@ -62,8 +62,8 @@ reason = "access address, direction and write data, held from the request until 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ctrl.access_rdata", "u_ctrl.completion_cause"]
-reason = "read data and completion cause, held from the core's acknowledge or request until the fabric answers, taken under the synchronized handshake"
+from = ["u_ctrl.access_rdata", "u_ctrl.completion_count"]
+reason = "read data and completion counts, held from the core's acknowledge or request until the fabric answers, taken under the synchronized handshake"
 
 [[crossing]]
 scheme = "other"
@@ -74,9 +74,9 @@ reason = "AHB-Lite releases HRESETn on a rising HCLK edge, so the slave's bus re
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "core reset, asserted asynchronously and released by its own synchronizers in both domains"
+reason = "core reset, asserted asynchronously and released by its own synchronizer in the core. The fabric samples it through a two-flop synchronizer on hclk without an asynchronous clear, so the fabric's view asserts and releases on hclk edges"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
-reason = "fabric reset, asserted asynchronously and released by its own synchronizers in both domains"
+reason = "fabric reset, asserted asynchronously and released by its own synchronizer in the fabric. The core samples it through a two-flop synchronizer on clk without an asynchronous clear, so the core's view asserts and releases on clk edges"
