@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 # LEVELS
-# scu is the macro of the specification (release 2.2). scu_acc192 is its
+# scu is the macro of the specification. scu_acc192 is its
 # derivative, whose accumulator banks are each a 256x128 and a 256x64 SRAM.
 # Both have the RTL top scu; the level chooses the design's description and
 # through it the RTL, the layout settings and the SRAM views, as well as the
@@ -153,12 +153,11 @@ early-synth:
 # clock gate check on the RTL, synthesis with an equivalence check against
 # the RTL, the layout through global placement with the floorplan check, the
 # equivalence check of the placed netlist and the early sign-off on the
-# placed DEF. CI also holds release 2.2's synthesized netlist byte for byte
-# to release 2.2's. Four lanes run side by side, each a list of LEVEL:TARGET
+# placed DEF. Four lanes run side by side, each a list of LEVEL:TARGET
 # steps. Every step runs, and the last line counts them.
 CI_LANES ?= base-bench base-layout derivative-bench derivative-layout
 CI_LANE_base-bench ?= scu:bench scu:gate-check
-CI_LANE_base-layout ?= scu:synth scu:base-synth-compare scu:equiv scu:place scu:check-floorplan scu:equiv-layout \
+CI_LANE_base-layout ?= scu:synth scu:equiv scu:place scu:check-floorplan scu:equiv-layout \
   scu:early
 CI_LANE_derivative-bench ?= scu_acc192:bench scu_acc192:gate-check
 CI_LANE_derivative-layout ?= scu_acc192:synth scu_acc192:equiv scu_acc192:place scu_acc192:check-floorplan \
@@ -235,8 +234,6 @@ endif
 # times the final database with extracted parasitics, while the tree stage
 # keeps its own report on estimated wires. The clock gate check runs on the
 # synthesized netlist as well as on the routed one.
-# Release 2.2 is compared with its release build as well.
-LEVEL_CHECKS = $(if $(filter scu,$(LEVEL)),base-compare)
 
 ROUTED_CHECKS = clock-report scan-shift reset-x idle-power pair-timing lef-pins cell-mix drop-estimate \
   gate-check-netlist gate-check-synth
@@ -254,7 +251,7 @@ signoff:
 	passed=0; failed=0; \
 	if signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(LEVEL); then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "FAILED: signoff $(SIGNOFF_CONFIG)"; fi; \
-	for checks in equiv-final signoff-checks lef-release $(LEVEL_CHECKS); do \
+	for checks in equiv-final signoff-checks lef-release; do \
 	  if $(MAKE) --no-print-directory $$checks; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED: $$checks"; fi; \
 	done; \
@@ -308,11 +305,12 @@ lef-release-fail:
 	echo "LEF RELEASE FAIL ON BAD INPUTS: 10 of 10 caught"
 
 # RELEASE 2.2
-# The base level is release 2.2 unchanged: its synthesized netlist, routed
-# DEF, LEF and netlist byte for byte those of release 2.2's release build
-# (commit 05a1d6f), its SPEF equal past the header, its GDS apart from the
-# dates in its records, and its Liberty within 1% or 0.5 ps. CI compares the
-# synthesized netlist alone.
+# Up to release 3.0 (commit a0bcae8) the level scu was release 2.2
+# unchanged: its synthesized netlist, routed DEF, LEF and netlist byte for
+# byte those of release 2.2's release build (commit 05a1d6f), its SPEF equal
+# past the header, its GDS apart from the dates in its records, and its
+# Liberty within 1% or 0.5 ps. The RTL of release 3.1 changes every view, so
+# these targets are outside the build and CI, and pass at release 3.0.
 BASE_TABLE := checks/reference/release_2_2.tsv
 BASE_FAIL_DIR = $(FAIL_DIR)/base
 
