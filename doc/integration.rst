@@ -81,19 +81,18 @@ Source rules
 ------------
 
 The source must keep these rules. Each one bounds a queue or a window inside
-the macro.
+the macro, and the plan, Errors and completions, derives the completion
+bounds.
 
-- At most one header every 64 core cycles. The handshake of one completion
-  takes about 20 ns, or 23 core cycles at 869 ps, so completions do not build
-  up in normal traffic.
+- At most one header every 64 core cycles.
 - No header within 300 core cycles of the release of `rst_n`. The accumulators
   are zeroed in that time, and a header that arrives meanwhile is dropped.
-- A fabric reset shorter than 10 us while tiles are sent. Completions wait in
-  8-bit counters in the core while the fabric is in reset, and 10 us at one
-  header every 64 cycles of 869 ps fills at most 182 of 255 (180 headers and
-  two tiles already in flight). The bench's reset stream run sends that
-  traffic through a fabric reset of 9,997.5 ns and sees 180 headers in it
-  and 182 completions held and then delivered.
+- A fabric reset shorter than 10 us while tiles are sent, and at least eight
+  cycles of the slower clock from a release of `hresetn` to its next fall.
+  Completions wait in 8-bit counters in the core while the fabric is in
+  reset. After the release the handshake that waited is answered, and the
+  next one carries every completion counted until it starts. The gap lets
+  the first finish before the next reset.
 - A layer-first tile carries 27 x C weight words for each of the 32
   groups. A copy that keeps any other number reports the tile as malformed and
   drops the rest of the layer.
@@ -109,13 +108,13 @@ Resets
      - release
      - effect
    * - `rst_n`
-     - 20 ns, with both clocks running
+     - 20 ns and eight cycles of the slower clock, with both clocks running
      - at any time; the macro synchronizes the release to `clk` and `hclk`
      - the core: the tile in flight, the chain copy, `GROUP`, the layer
        settings and the weights; the accumulators are zeroed in the 300
        cycles after the release
    * - `hresetn`
-     - 20 ns, with both clocks running
+     - 20 ns and eight cycles of the slower clock, with both clocks running
      - on a rising edge of `hclk`, as AHB-Lite requires
      - the AHB-Lite slave and the fabric's half of the completion handshake;
        completions that the core posts meanwhile are delivered after the
@@ -136,7 +135,7 @@ release 1.0 as well. The `clk` pin is at the centre of the south edge. The
 macro's own tree reaches every register and SRAM clock pin within 350 ps at
 SS with at most 80 ps of skew (276.6 ps at the latest sink and 38.5 ps of
 skew over 10,594 sinks, clock report of release 2.2's routed layout). `hclk` is asynchronous to `clk`,
-and no relation between them is needed.
+with a period of at most 400 `clk` periods.
 
 The chain crosses each seam from one copy's east port register to its
 neighbour's west port register. The pair run times two abutted copies with

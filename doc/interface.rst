@@ -74,7 +74,8 @@ each slice (6 in this build, chosen after the first synthesis).
      - out
      - 1
      - clk
-     - `res_data` holds a result
+     - `res_data` holds a result; once high, `res_valid` and `res_data` hold
+       until `res_ready` takes the result or the core is reset
    * - `res_ready`
      - in
      - 1
@@ -114,7 +115,7 @@ Chain beats
 
 A beat is present when `cin_valid` is high. `cin_tag[7:5]` gives its kind.
 Every beat, whatever it holds, leaves on `cout_*` exactly two cycles after it
-enters, unchanged, unless the core is in reset.
+enters, unchanged, unless the core is in reset on edge 0 or +1 of the beat.
 
 .. list-table::
    :header-rows: 1
@@ -158,7 +159,8 @@ on every beat but weights.
 
 A tile is sent in this order: one header, seven counts beats, the weights
 (layer-first tiles only), R feature beats, the pair beats, one end beat. Idle
-cycles may stand anywhere between beats.
+cycles may stand anywhere between beats. Every tile of a layer has the C of
+its layer-first tile.
 
 - Weights: for each group g the copy with `GROUP` = g keeps 27 x C words. Its
   word i (counting only words with its group's tag) is offset i div C and
@@ -200,9 +202,10 @@ saturate(round(0)) = 0 in every column.
 Grouping and padding do not change the result. They set the compute time:
 offsets are sorted by count, largest first, ties by lower offset, and offsets
 with count 0 are left out. Each group takes up to four offsets, no two from the
-same weight bank (offset mod 4), with counts no more than `PAD_LIMIT` below
-the group's first offset. Slices retire one pair slot every C cycles, and a
-group lasts as long as its largest count.
+same weight bank (offset mod 4), with counts no more than `PAD_LIMIT` below the
+group's first offset. An offset that cannot join the open group is left for a
+later group, and the offsets after it are still tried. Slices retire one pair
+slot every C cycles, and a group lasts as long as its largest count.
 
 Tile phases and completions
 ---------------------------
@@ -236,9 +239,9 @@ Every header receives exactly one completion, with one of three causes.
 A header is dropped when it arrives:
 
 - while the accumulators are being zeroed after a core reset;
-- after the previous tile's end beat and before that tile's compute has
-  finished, which covers a loaded tile that waits for a drain and a tile in
-  compute (a header in the cycle in which compute finishes is dropped too);
+- after the previous tile's end beat and before that tile's compute-done edge
+  (a header on that edge is accepted), which covers a loaded tile that waits
+  for a drain and a tile in compute;
 - when its layer-first bit is 0 and the weights are invalid.
 
 A header that arrives while a tile is loading (after its header and before its
@@ -287,8 +290,8 @@ A tile's phases are those of "Tile phases and completions", with these edges:
 - compute starts once the end beat, the grouping and the previous drain are
   over, at the earliest on edge +4 of the end beat, edge +62 of the seventh
   counts beat and edge +3 of the previous tile's last result beat;
-- compute done is 18 edges before the first edge that samples `res_valid` high
-  for the tile's first result beat;
+- compute done is 12 + `COLS` edges (18 at six columns) before the first edge
+  that samples `res_valid` high for the tile's first result beat;
 - the drain runs from the edge after compute done to the edge that takes the
   tile's last result beat;
 - the zeroing after a core reset writes from edge +5 to edge +260 of the
@@ -586,15 +589,18 @@ neither that drain nor the layer in flight, and `RELU` written while the
 macro is idle takes effect at the next layer-first header.
 `GROUP` takes effect at the next header.
 
-Several pending completions are sent in the order done, dropped, malformed.
 `COMPUTE_CYCLES` and `SLOTS` are updated when a tile's compute finishes, and
-read 0 after a tile in which no slot retired.
+read 0 after a tile in which no slot retired. A tile with N = 0 is not
+computed and leaves them unchanged.
 
 `COMPUTE_CYCLES` and `SLOTS` give the slice rate: at C channels and without
 a bubble, `COMPUTE_CYCLES` = C x (`SLOTS` - 1). Every group of a tile, padded
 rows included, adds its largest count to `SLOTS`.
 
-Fabric registers answer with no wait state. `ahb_rdata` is undefined in the
+Fabric registers answer with no wait state. A read of a fabric register
+returns its value after the edge that ends the address phase, so a read right
+behind a write returns the written value, and `irq_done` changes on the same
+`hclk` edge as `IRQ_STATUS` and `IRQ_ENABLE`. `ahb_rdata` is undefined in the
 data phase of a write. NONSEQ and SEQ transfers are served alike, and IDLE and
 BUSY transfers receive a zero-wait OKAY. An access to a core register holds
 `ahb_readyout` low while the request crosses to the core and back, typically
@@ -605,9 +611,9 @@ Resets
 ------
 
 Both resets are asserted asynchronously and released through a synchronizer of
-their own domain. Each must be held low for at least 20 ns (eight `hclk`
-cycles), which covers both synchronizers, the clock gates, which reset opens,
-and two clock edges in each domain. Both clocks must run during a reset.
+their own domain. Each must be held low for at least 20 ns and eight cycles of
+the slower clock, which covers both synchronizers, the clock gates, which reset
+opens, and two clock edges in each domain. Both clocks must run during a reset.
 
 .. list-table::
    :header-rows: 1
@@ -636,20 +642,20 @@ Resets are released through two-flop synchronizers on `hclk`, so their edges
 are counted in rising edges of `hclk`, with edge 0 the first edge that samples
 the reset pin high. An access whose address phase ends on edge 0 or +1 of the
 release of `hresetn` is held in wait states and decided on edge +2, and then
-completes as usual. A core-register access whose address phase ends, or which
-is decided, on edge 0 or +1 of the release of `rst_n` receives ERROR, and one
-on edge +2 or later is served as usual, a write taking effect as at any other
-time.
+completes as usual. A core-register access that is decided on edge 0 or +1 of
+the release of `rst_n` receives ERROR, and one decided on edge +2 or later is
+served as usual, a write taking effect as at any other time. An access is
+decided on the edge that ends its address phase, or on edge +2 of the release
+of `hresetn` where that release holds it.
 
-`rst_n` is asynchronous to `hclk`, so edge 0 is the first `hclk` edge after
-the release, except where the release falls within 100 ps of an edge (the
+`rst_n` is asynchronous to `hclk`, so edge 0 is the first `hclk` edge after the
+release, except where the release falls within 100 ps of an edge (the
 synchronizer's recovery and removal window, with margin), which may or may not
-be the first to sample it. Counted from the release, an access whose address
-phase ends on the first or second `hclk` edge after it receives ERROR, and one
-that ends on the third or later is served as usual. A release up to 100 ps
-before an edge may turn the third into an ERROR, and one up to 100 ps after an
-edge may serve the second, so the access on that one edge may receive either
-response.
+be the first to sample it. Counted from the release, an access decided on the
+first or second `hclk` edge after it receives ERROR, and one decided on the
+third or later is served as usual. A release up to 100 ps before an edge may
+turn the third into an ERROR, and one up to 100 ps after an edge may serve the
+second, so the access on that one edge may receive either response.
 
 Requests on one resource
 ------------------------
@@ -669,8 +675,9 @@ Requests on one resource
      - the bit stays set
    * - two completions in the same cycle, or while an earlier one is still
        crossing
-     - each is counted in the core and delivered in its own handshake; the
-       order between causes is free
+     - each is counted in the core, and one handshake delivers every
+       completion counted before it starts, so `COMPLETIONS` can step by more
+       than one; the order between causes is free
    * - a header during a drain, with no tile loaded and waiting
      - accepted; the new tile loads during the drain
    * - a header while a loaded tile waits for a drain, or during compute
@@ -682,21 +689,24 @@ Requests on one resource
    * - an access to a core register during a core reset
      - ERROR response
    * - a core reset during a register access that has crossed
-     - ERROR response; a write may or may not have taken effect, and the reset
-       clears it in either case
+     - ERROR response, unless the reset falls after the `hclk` edge on which
+       `ahb_readyout` rises to end the access, which then completes as usual;
+       a write may or may not have taken effect, and the reset clears it in
+       either case
    * - a fabric reset during a register access
      - the access is abandoned with the bus; a write that the core has taken
        stays
    * - a reset of either domain during a completion handshake
      - core reset: the completion is abandoned unless the fabric has already
-       taken it; fabric reset: it is delivered after the release
+       taken it; fabric reset: the completions of the handshake are delivered
+       after the release, unless the fabric counted them before `hresetn`
+       fell, and those counted on an `hclk` edge less than one `clk` period
+       before the fall may be counted again
    * - `res_ready` low
      - holds the drain only; loading, compute and the chain go on
 
 Source rules
 ------------
 
-The integration notes give the source's rules, repeated here because a test
-needs them: at most one header every 64 cycles, no tile within 300 cycles of the
-release of `rst_n`, and a fabric reset shorter than 10 us while tiles are sent,
-so that the completion counters of 8 bits in the core cannot overflow.
+The source must keep the rules of the integration notes, Source rules, and
+the testbench keeps them too.
