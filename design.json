@@ -69,7 +69,9 @@
       "+test=reset_completion +seed=9",
       "+test=reset_stream +seed=10",
       "+test=close_completions +seed=11",
-      "+test=workload +seed=12"
+      "+test=workload +seed=12",
+      "+test=reset_twice +seed=13",
+      "+test=group_edge +seed=14"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2434,6 +2434,523 @@ module scu_tb;
     await_completions(completions_expected, count_before, 1'b1, "tiles after the stream");
   endtask
 
+  // HEADER STREAM THROUGH TWO FABRIC RESETS
+  // T1 is layer-first and its drain is held after two results. T2 takes the
+  // first slot after T1's first result and waits for that drain, so the
+  // headers behind it are dropped until the drain resumes, TWICE_HOLD cycles
+  // into the first reset. Slots stay empty until T2's first result is out.
+  // From then on every header is accepted and cuts the tile of the header
+  // before it, and an end beat closes the last one.
+  localparam real TWICE_LOW_NS   = 9997.5;
+  localparam real TWICE_HIGH_NS  = 200.0;
+  localparam real TWICE_QUIET_NS = 60.0;     // no header this close ahead of the second fall
+  localparam int  TWICE_HOLD     = 200;
+  localparam int  TWICE_AFTER    = 20;       // headers after the last release
+  localparam int  TWICE_WAIT     = 20000;    // cycles left for the last completions
+  localparam int  TWICE_SLOTS    = 4096;
+
+  bit          header_quiet = 1'b0;
+  logic [23:0] tally_last = '0;         // COMPLETIONS at the last read
+  int          tally [0:2][0:2];        // completions by window and cause
+  int          owed [0:2];              // by cause, for the tiles and headers sent so far
+  bit          tally_over = 1'b0;
+
+  function automatic string cause_name(input int cause);
+    case (cause)
+      0:       return "done";
+      1:       return "dropped";
+      default: return "malformed";
+    endcase
+  endfunction
+
+  function automatic int tally_total(input int cause);
+    return tally[0][cause] + tally[1][cause] + tally[2][cause];
+  endfunction
+
+  // COMPLETIONS wraps at 256 and each fabric reset clears it, so the steps
+  // between reads are added up by cause. Reads must come often enough that
+  // no cause steps by 256 or more between two of them. The bus is held.
+  task automatic tally_read(input int window);
+    logic [31:0] data;
+    logic [7:0]  step;
+    int          response;
+    ahb_transfer(1'b0, COMPLETIONS, 3'd2, '0, data, response);
+    if (response != OKAY) begin
+      fail($sformatf("two fabric resets: COMPLETIONS read answered %s", response_name(response)));
+      return;
+    end
+    for (int cause = 0; cause < 3; cause++) begin
+      step = data[8 * cause +: 8] - tally_last[8 * cause +: 8];
+      tally[window][cause] += int'(step);
+      if (tally_total(cause) > owed[cause] && !tally_over) begin
+        tally_over = 1'b1;
+        fail($sformatf("two fabric resets: %0d %s completions counted, but the tiles and headers sent so far owe %0d",
+                       tally_total(cause), cause_name(cause), owed[cause]));
+      end
+    end
+    tally_last = data[23:0];
+  endtask
+
+  // hresetn falls just after the hclk edge that the caller waited for, and
+  // rises on an hclk edge as release_fabric does
+  task automatic fabric_low(input real low_ns, output real fall_ns, output real rise_ns);
+    #(FABRIC_RELEASE_NS);
+    hresetn = 1'b0;
+    fabric_reset_taken();
+    bus_idle();
+    tally_last = '0;
+    fall_ns = $realtime;
+    repeat ($rtoi(low_ns / hclk_period_ns + 0.5))
+      @(posedge hclk);
+    release_fabric();
+    #(FABRIC_RELEASE_NS);
+    rise_ns = $realtime;
+  endtask
+
+  task automatic reset_twice();
+    longint      start;
+    longint      fall_cycle [0:1];
+    longint      rise_cycle [0:1];
+    longint      release_edge;
+    longint      closed_cycle;
+    longint      last_result;
+    real         fall_ns [0:1];
+    real         rise_ns [0:1];
+    int          slot;
+    int          second;              // slot of T2
+    int          first_index;
+    int          accepted;
+    int          dropped;
+    int          in_resets;           // accepted from the first fall to the last rise
+    int          after;
+    bit          released;
+    bit          stream_done;
+    bit          matched;
+    bit          accepting;
+    logic [2:0]  late_causes;
+    logic [31:0] data;
+    logic [31:0] status;
+    int          response;
+
+    reg_write(IRQ_ENABLE, 32'h7);
+    reg_write(IRQ_STATUS, 32'h7);
+    reg_write(SHIFT, 32'h0);
+    for (int column = 0; column < 8; column++)
+      reg_write(SCALE0 + 12'(4 * column), 32'h1);
+    reg_read(COMPLETIONS, data);
+    tally_last = data[23:0];
+    foreach (tally[window, cause])
+      tally[window][cause] = 0;
+    owed = '{0, 0, 0};
+    tally_over = 1'b0;
+    header_quiet = 1'b0;
+
+    first_index = results_accepted;
+    ready_hold_at = first_index + 2;
+    ready_release = 64'h7FFF_FFFF_FFFF_FFFF;
+    ready_policy = 3;
+    fall_cycle = '{-1, -1};
+    rise_cycle = '{-1, -1};
+    fall_ns = '{0.0, 0.0};
+    rise_ns = '{0.0, 0.0};
+    slot = 0;
+    second = 0;
+    accepted = 0;
+    dropped = 0;
+    in_resets = 0;
+    after = 0;
+    released = 1'b0;
+    stream_done = 1'b0;
+    closed_cycle = -1;
+    chain_cycle(1'b0, '0, '0);
+    start = clk_cycles + 2;
+    fork
+      begin
+        while (!(released && after >= TWICE_AFTER) && slot < TWICE_SLOTS) begin
+          // T1's weights outlast several slots
+          if (clk_cycles >= start + STREAM_SPACING * slot) begin
+            slot++;
+            continue;
+          end
+          while (clk_cycles < start + STREAM_SPACING * slot - 1)
+            chain_cycle(1'b0, '0, '0);
+
+          if (slot == 0) begin
+            known_beats(1'b1, STREAM_VOXELS, STREAM_VOXELS);
+            expect_known(STREAM_VOXELS);
+            owed[0]++;
+          end else if (second == 0) begin
+            if (results_accepted > first_index) begin
+              second = slot;
+              known_beats(1'b0, STREAM_VOXELS - 1, STREAM_VOXELS - 1);
+              expect_known(STREAM_VOXELS - 1);
+              owed[0]++;
+            end
+          end else if (!header_quiet) begin
+            // A header is sent only where its cause is certain
+            accepting = results_accepted > first_index + STREAM_VOXELS;
+            if (accepting || clk_cycles + 1 < ready_release) begin
+              chain_cycle(1'b1, {3'd0, 5'd0}, header_word(8, 0, 0, 1'b0));
+              if (last_header_cycle != start + STREAM_SPACING * slot)
+                fail($sformatf("two fabric resets: header sent at %0d, planned %0d", last_header_cycle,
+                               start + STREAM_SPACING * slot));
+              if (accepting) begin
+                accepted++;
+                owed[2]++;
+                if (fall_cycle[0] >= 0 && !released)
+                  in_resets++;
+                if (released)
+                  after++;
+              end else begin
+                dropped++;
+                owed[1]++;
+              end
+            end
+          end
+          slot++;
+        end
+        chain_cycle(1'b1, {3'd5, 5'd0}, 64'h0);
+        closed_cycle = last_end_cycle;
+        chain_cycle(1'b0, '0, '0);
+        stream_done = 1'b1;
+      end
+
+      begin
+        bus_acquire();
+
+        // Before the resets, one drop is counted
+        wait (second > 0);
+        while (clk_cycles < start + STREAM_SPACING * (second + 1) + 30)
+          @(posedge clk);
+        tally_read(0);
+
+        // First reset, from a few cycles ahead of a slot
+        while (clk_cycles < start + STREAM_SPACING * (second + 2) - 5)
+          @(posedge clk);
+        @(posedge hclk);
+        fall_cycle[0] = clk_cycles;
+        ready_release = clk_cycles + TWICE_HOLD;
+        fabric_low(TWICE_LOW_NS, fall_ns[0], rise_ns[0]);
+        rise_cycle[0] = clk_cycles;
+        release_edge = hclk_cycles;
+
+        // Between the resets. The last header comes TWICE_QUIET_NS ahead of
+        // the second fall, so its completion has crossed before the last read.
+        fork
+          begin
+            #(TWICE_HIGH_NS - TWICE_QUIET_NS);
+            header_quiet = 1'b1;
+          end
+        join_none
+        while (hclk_cycles + 4 < release_edge + $rtoi(TWICE_HIGH_NS / hclk_period_ns + 0.5))
+          tally_read(1);
+        repeat (release_edge + $rtoi(TWICE_HIGH_NS / hclk_period_ns + 0.5) - hclk_cycles)
+          @(posedge hclk);
+
+        // Second reset
+        fall_cycle[1] = clk_cycles;
+        fork
+          begin
+            repeat (4) @(posedge clk);
+            header_quiet = 1'b0;
+          end
+        join_none
+        fabric_low(TWICE_LOW_NS, fall_ns[1], rise_ns[1]);
+        rise_cycle[1] = clk_cycles;
+        released = 1'b1;
+
+        // After the resets, until every owed completion is counted
+        matched = 1'b0;
+        while (!matched && !(stream_done && clk_cycles > closed_cycle + TWICE_WAIT)) begin
+          tally_read(2);
+          matched = stream_done;
+          for (int cause = 0; cause < 3; cause++)
+            matched &= tally_total(cause) == owed[cause];
+        end
+        repeat (200) @(posedge clk);
+        tally_read(2);
+        ahb_transfer(1'b0, IRQ_STATUS, 3'd2, '0, status, response);
+        bus_release();
+        if (response != OKAY)
+          fail($sformatf("two fabric resets: IRQ_STATUS read answered %s", response_name(response)));
+      end
+    join
+    ready_policy = 1;
+    completions_expected = tally_last;
+
+    // Every completion, by cause
+    for (int cause = 0; cause < 3; cause++) begin
+      note($sformatf("two fabric resets: %0d %s completions owed, %0d counted (%0d before the resets, %0d between, %0d after)",
+                     owed[cause], cause_name(cause), tally_total(cause), tally[0][cause], tally[1][cause],
+                     tally[2][cause]));
+      if (tally_total(cause) != owed[cause])
+        fail($sformatf("two fabric resets: %0d of %0d %s completions counted by cycle %0d, %0d cycles after the last header",
+                       tally_total(cause), owed[cause], cause_name(cause), clk_cycles, clk_cycles - closed_cycle));
+    end
+    if (owed[1] != dropped || owed[2] != accepted || owed[0] != 2)
+      fail($sformatf("two fabric resets: %0d done, %0d dropped and %0d malformed owed for %0d drops and %0d accepted headers",
+                     owed[0], owed[1], owed[2], dropped, accepted));
+    late_causes = {tally[2][2] != 0, tally[2][1] != 0, tally[2][0] != 0};
+    if (status[2:0] !== late_causes || status[31:3] !== '0)
+      fail($sformatf("two fabric resets: IRQ_STATUS %h after the last release, where causes %b were counted", status,
+                     late_causes));
+
+    // The stimulus itself
+    note($sformatf("two fabric resets: low %0.1f ns, high %0.1f ns, low %0.1f ns; %0d drops and %0d accepted headers, %0d of them from the first fall to the last rise",
+                   rise_ns[0] - fall_ns[0], fall_ns[1] - rise_ns[0], rise_ns[1] - fall_ns[1], dropped, accepted,
+                   in_resets));
+    for (int fall = 0; fall < 2; fall++)
+      if (rise_ns[fall] - fall_ns[fall] > TWICE_LOW_NS + 0.001 || rise_ns[fall] - fall_ns[fall] < TWICE_LOW_NS - 0.001)
+        fail($sformatf("two fabric resets: reset %0d lasted %0.3f ns", fall + 1, rise_ns[fall] - fall_ns[fall]));
+    if (fall_ns[1] - rise_ns[0] > TWICE_HIGH_NS + 0.001 || fall_ns[1] - rise_ns[0] < TWICE_HIGH_NS - 0.001)
+      fail($sformatf("two fabric resets: %0.3f ns between the resets", fall_ns[1] - rise_ns[0]));
+    if (in_resets <= 255)
+      fail($sformatf("two fabric resets: only %0d headers accepted from the first fall to the last rise", in_resets));
+    if (results_accepted < first_index + 2 * STREAM_VOXELS - 1)
+      fail($sformatf("two fabric resets: %0d of the results of T1 and T2", results_accepted - first_index));
+    else
+      for (int tile = 0; tile < 2; tile++) begin
+        last_result = result_cycle[first_index + STREAM_VOXELS - 1 + tile * (STREAM_VOXELS - 1)];
+        if (last_result <= fall_cycle[0] || last_result >= rise_cycle[0])
+          fail($sformatf("two fabric resets: T%0d completed at cycle %0d, outside the first reset from %0d to %0d",
+                         tile + 1, last_result, fall_cycle[0], rise_cycle[0]));
+      end
+  endtask
+
+  // GROUPING THAT ENDS AS THE NEXT ONE STARTS
+  // Tile A (C = 24, R = 0, N = 0) sends its seventh counts beat 1 to 64
+  // cycles ahead of tile B's header, and is closed by its own end beat or
+  // cut short by B's header. B (C = 8, R = 2, N = 4) follows with no gaps
+  // and its 19 pairs drawn at random. At a lead of 50, A's grouping ends on
+  // the edge on which B's starts. B's compute must still wait for its own
+  // grouping, and B's results and SLOTS must follow B's own counts.
+  localparam int EDGE_SPAN     = 64;
+  localparam int EDGE_PAIRS    = 19;
+  localparam int EDGE_ROWS     = 2;
+  localparam int EDGE_VOXELS   = 4;
+  localparam int EDGE_CHANNELS = 24;         // tile A
+  localparam int EDGE_START    = 62;         // B's seventh counts beat to its earliest compute start
+  localparam int EDGE_RESULT   = 18;         // compute done to the first result
+  localparam int EDGE_SHIFT    = 16;
+
+  logic [63:0] layer_weights [0:26][0:7];   // kept words at C = 8, by offset and channel
+  logic [15:0] layer_scales [0:7];
+  int          layer_pad_limit = 0;
+  logic [63:0] edge_features [0:EDGE_ROWS-1];
+  int          edge_offset [0:EDGE_PAIRS-1];
+  int          edge_input [0:EDGE_PAIRS-1];
+  int          edge_output [0:EDGE_PAIRS-1];
+  int          edge_counts [0:27];
+
+  // B's results: sums of products, scaled, rounded half away from zero and
+  // saturated
+  function automatic logic [63:0] edge_result(input int voxel);
+    logic [63:0] word;
+    longint      sum;
+    longint      value;
+    longint      half;
+    word = '0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      sum = 0;
+      for (int pair = 0; pair < EDGE_PAIRS; pair++)
+        if (edge_output[pair] == voxel)
+          for (int channel = 0; channel < 8; channel++)
+            sum += longint'($signed(edge_features[edge_input[pair]][8 * channel +: 8]))
+                   * longint'($signed(layer_weights[edge_offset[pair]][channel][8 * column +: 8]));
+      value = longint'(int'(sum)) * longint'(layer_scales[column]);
+      half = longint'(1) << (EDGE_SHIFT - 1);
+      if (value >= 0)
+        value = (value + half) >>> EDGE_SHIFT;
+      else
+        value = -((-value + half) >>> EDGE_SHIFT);
+      if (value > 127)
+        value = 127;
+      if (value < -128)
+        value = -128;
+      word[8 * column +: 8] = 8'(value);
+    end
+    return word;
+  endfunction
+
+  // B's groups, each adding its leader's count to SLOTS
+  function automatic int edge_slots();
+    int       order [0:26];
+    bit       placed [0:26];
+    int       size;
+    int       slots;
+    int       leader;
+    int       members;
+    int       swap;
+    bit [3:0] banks;
+    size = 0;
+    for (int offset = 0; offset < 27; offset++)
+      if (edge_counts[offset] > 0) begin
+        order[size] = offset;
+        placed[size] = 1'b0;
+        size++;
+      end
+    for (int index = 1; index < size; index++)
+      for (int back = index; back > 0 && edge_counts[order[back]] > edge_counts[order[back - 1]]; back--) begin
+        swap = order[back];
+        order[back] = order[back - 1];
+        order[back - 1] = swap;
+      end
+    slots = 0;
+    for (int index = 0; index < size; index++)
+      if (!placed[index]) begin
+        leader = order[index];
+        placed[index] = 1'b1;
+        members = 1;
+        banks = 4'b0001 << (leader % 4);
+        slots += edge_counts[leader];
+        for (int later = index + 1; later < size; later++)
+          if (!placed[later] && members < 4 && !banks[order[later] % 4]
+              && edge_counts[leader] - edge_counts[order[later]] <= layer_pad_limit) begin
+            placed[later] = 1'b1;
+            members++;
+            banks[order[later] % 4] = 1'b1;
+          end
+      end
+    return slots;
+  endfunction
+
+  // A layer-first tile with random weights and no pairs. Words of another
+  // group are mixed in and must be ignored.
+  task automatic edge_weights();
+    logic [23:0] count_before;
+    logic [63:0] word;
+    count_before = completions_expected;
+    header_spacing();
+    chain_cycle(1'b1, {3'd0, 5'd0}, header_word(8, 0, 0, 1'b1));
+    repeat (7)
+      chain_cycle(1'b1, {3'd1, 5'd0}, 64'h0);
+    for (int index = 0; index < 27 * 8; index++) begin
+      if ($urandom_range(3, 0) == 0)
+        chain_cycle(1'b1, {3'd2, group_shadow + 5'd1}, {$urandom(), $urandom()});
+      word = {$urandom(), $urandom()};
+      layer_weights[index / 8][index % 8] = word;
+      chain_cycle(1'b1, {3'd2, group_shadow}, word);
+    end
+    chain_cycle(1'b1, {3'd5, 5'd0}, 64'h0);
+    chain_cycle(1'b0, '0, '0);
+    completions_expected = add_counts(completions_expected, ONE_DONE);
+    await_completions(completions_expected, count_before, 1'b1, "grouping edge weights tile");
+  endtask
+
+  task automatic chain_idle_until(input longint cycle);
+    while (clk_cycles < cycle - 1)
+      chain_cycle(1'b0, '0, '0);
+  endtask
+
+  task automatic edge_pair(input bit cut, input int lead);
+    logic [23:0] count_before;
+    logic [63:0] word;
+    longint      a_header;
+    longint      b_header;
+    longint      earliest;
+    int          span;
+    int          pair;
+    int          first_index;
+    int          voxel_count [0:EDGE_VOXELS-1];
+    string       what;
+    what = $sformatf("A's seventh counts beat %0d cycles ahead of B's header, A %s", lead,
+                     cut ? "cut short" : "closed by its end beat");
+    count_before = completions_expected;
+    reg_write(IRQ_STATUS, 32'h7);
+
+    // B's pairs, in offset order
+    foreach (edge_counts[offset])
+      edge_counts[offset] = 0;
+    for (int index = 0; index < EDGE_PAIRS; index++)
+      edge_counts[$urandom_range(26, 0)]++;
+    pair = 0;
+    for (int offset = 0; offset < 27; offset++)
+      repeat (edge_counts[offset]) begin
+        edge_offset[pair] = offset;
+        edge_input[pair] = $urandom_range(EDGE_ROWS - 1, 0);
+        edge_output[pair] = $urandom_range(EDGE_VOXELS - 1, 0);
+        pair++;
+      end
+    foreach (edge_features[row])
+      edge_features[row] = {$urandom(), $urandom()};
+
+    // A, then B with no gaps, both 64 cycles apart at least
+    span = lead + 7 > 64 ? lead + 7 : 64;
+    a_header = clk_cycles + 2 > last_header_cycle + 64 ? clk_cycles + 2 : last_header_cycle + 64;
+    b_header = a_header + span;
+    chain_idle_until(a_header);
+    chain_cycle(1'b1, {3'd0, 5'd0}, header_word(EDGE_CHANNELS, 0, 0, 1'b0));
+    chain_idle_until(b_header - lead - 6);
+    repeat (7)
+      chain_cycle(1'b1, {3'd1, 5'd0}, 64'h0);
+    if (last_beat_cycle != b_header - lead)
+      fail($sformatf("%s: A's seventh counts beat at %0d, planned %0d", what, last_beat_cycle, b_header - lead));
+    if (!cut)
+      chain_cycle(1'b1, {3'd5, 5'd0}, {$urandom(), $urandom()});
+    if (!cut && last_end_cycle != b_header - lead + 1)
+      fail($sformatf("%s: A's end beat at %0d, planned %0d", what, last_end_cycle, b_header - lead + 1));
+    chain_idle_until(b_header);
+    chain_cycle(1'b1, {3'd0, 5'd0}, header_word(8, EDGE_ROWS, EDGE_VOXELS, 1'b0));
+    if (last_header_cycle != b_header)
+      fail($sformatf("%s: B's header at %0d, planned %0d", what, last_header_cycle, b_header));
+    for (int beat = 0; beat < 7; beat++)
+      chain_cycle(1'b1, {3'd1, 5'd0}, {16'(edge_counts[4 * beat + 3]), 16'(edge_counts[4 * beat + 2]),
+                                       16'(edge_counts[4 * beat + 1]), 16'(edge_counts[4 * beat])});
+    foreach (edge_features[row])
+      chain_cycle(1'b1, {3'd3, 5'd0}, edge_features[row]);
+    for (int lane = 0; lane < EDGE_PAIRS; lane += 3) begin
+      word = '0;
+      for (pair = lane; pair < EDGE_PAIRS && pair < lane + 3; pair++)
+        word[21 * (pair - lane) +: 21] = {1'b1, 2'b00, 9'(edge_output[pair]), 9'(edge_input[pair])};
+      chain_cycle(1'b1, {3'd4, 5'd0}, word);
+    end
+    chain_cycle(1'b1, {3'd5, 5'd0}, {$urandom(), $urandom()});
+    if (last_end_cycle != b_header + 8 + EDGE_ROWS + (EDGE_PAIRS + 2) / 3)
+      fail($sformatf("%s: B's end beat %0d cycles after its header", what, last_end_cycle - b_header));
+    chain_cycle(1'b0, '0, '0);
+
+    // B's results, and when the first came
+    first_index = results_accepted;
+    for (int voxel = 0; voxel < EDGE_VOXELS; voxel++)
+      expect_result(edge_result(voxel));
+    await_results(first_index + EDGE_VOXELS, 5000, what);
+    earliest = b_header + 7 + EDGE_START + EDGE_RESULT;
+    if (results_accepted > first_index && result_cycle[first_index] < earliest)
+      fail($sformatf("%s: B's first result at cycle %0d after its header, before its grouping allows (%0d)", what,
+                     result_cycle[first_index] - b_header, earliest - b_header));
+
+    completions_expected = add_counts(completions_expected, cut ? ONE_MALFORMED : ONE_DONE);
+    completions_expected = add_counts(completions_expected, ONE_DONE);
+    await_completions(completions_expected, count_before, 1'b1, what);
+    reg_check(SLOTS, edge_slots(), what);
+  endtask
+
+  task automatic group_edge_sweep();
+    int positions;
+    reg_write(IRQ_ENABLE, 32'h7);
+    layer_pad_limit = $urandom_range(3, 0);
+    reg_write(PAD_LIMIT, layer_pad_limit);
+    reg_write(SHIFT, EDGE_SHIFT);
+    for (int column = 0; column < 8; column++) begin
+      layer_scales[column] = 16'($urandom_range(96, 24));
+      reg_write(SCALE0 + 12'(4 * column), {16'h0, layer_scales[column]});
+    end
+    edge_weights();
+
+    // A's end beat needs a cycle between its seventh counts beat and B's header
+    positions = 0;
+    for (int step = 0; step < 2 * EDGE_SPAN; step++)
+      if (step < EDGE_SPAN || step > EDGE_SPAN) begin
+        edge_pair(step < EDGE_SPAN, step < EDGE_SPAN ? step + 1 : step - EDGE_SPAN + 1);
+        positions++;
+      end
+    note($sformatf("grouping edge: %0d positions of A's seventh counts beat, PAD_LIMIT %0d", positions,
+                   layer_pad_limit));
+
+    reg_write(SHIFT, 32'h0);
+    reg_write(PAD_LIMIT, 32'h0);
+  endtask
+
   // RELU
   // Channel 0 weights -1, 0, 100, -100, 3 and -20 in columns 0 to 5 give
   // negative results, exact zeros and results saturated at both ends.
@@ -2853,7 +3370,8 @@ module scu_tb;
   // MAIN
   typedef enum int {CASE, RESET, REGISTERS, PIPELINE, INTERRUPTS, CLEAR_SWEEP, COUNT_CHECK, LEARN,
                     TRAFFIC_SWEEP, ACCESS_SWEEP, COMPLETION_SWEEP, COUNTED_RESET, CLOSE_SWEEP, COMPUTE_END_SWEEP,
-                    RESET_STREAM, WORKLOAD, RELU_REGISTERS, RELU_SWEEP, SERVED_EDGE_SWEEP} step_kind;
+                    RESET_STREAM, RESET_TWICE, GROUP_EDGE, WORKLOAD, RELU_REGISTERS, RELU_SWEEP,
+                    SERVED_EDGE_SWEEP} step_kind;
 
   step_kind plan [$];
   string    case_list [$];
@@ -2926,6 +3444,8 @@ module scu_tb;
         "reset_completion":  steps = '{LEARN, COUNTED_RESET, COMPLETION_SWEEP};
         "close_completions": steps = '{CLOSE_SWEEP};
         "reset_stream":      steps = '{RESET_STREAM};
+        "reset_twice":       steps = '{RESET_TWICE};
+        "group_edge":        steps = '{GROUP_EDGE};
         "workload":          steps = '{WORKLOAD};
         "relu_cases":        steps = '{CASE, RESET, CASE};
         "relu_registers":    steps = '{RELU_REGISTERS};
@@ -2969,6 +3489,8 @@ module scu_tb;
         CLOSE_SWEEP:       close_completion_sweep();
         COMPUTE_END_SWEEP: compute_end_sweep();
         RESET_STREAM:      reset_stream();
+        RESET_TWICE:       reset_twice();
+        GROUP_EDGE:        group_edge_sweep();
         WORKLOAD:          workload();
         RELU_REGISTERS:    relu_register_access();
         RELU_SWEEP:        relu_sweep();
