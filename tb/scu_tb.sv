@@ -1783,8 +1783,9 @@ module scu_tb;
   endtask
 
   // A fabric reset half an hclk cycle after irq_done rises meets the
-  // completion's handshake before the core can have seen the acknowledge,
-  // so the completion must be counted again after the release.
+  // completion's handshake, but the fabric counted it 1.25 ns before the
+  // fall, more than one clk period. The completion is then not counted again
+  // after the release, and the reset has cleared COMPLETIONS and IRQ_STATUS.
   task automatic reset_after_count(input int trials);
     logic [31:0] data;
     logic [31:0] status;
@@ -1807,8 +1808,8 @@ module scu_tb;
       repeat (200) @(posedge clk);
       reg_read(COMPLETIONS, data);
       reg_read(IRQ_STATUS, status);
-      if (data !== 32'h1 || status !== 32'h1)
-        fail($sformatf("%s: COMPLETIONS %h and IRQ_STATUS %h after the release, expected 1 and 1", what, data,
+      if (data !== 32'h0 || status !== 32'h0)
+        fail($sformatf("%s: COMPLETIONS %h and IRQ_STATUS %h after the release, expected 0 and 0", what, data,
                        status));
       completions_expected = data[23:0];
       check_irq_line(what);
