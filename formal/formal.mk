@@ -3,7 +3,7 @@
 # within the time limit of its own .sby file. Not part of CI.
 FORMAL_DIR := $(BUILD)/formal
 
-PROOFS     := results queue pair_read compute_start scatter_equal wbuf_address
+PROOFS     := results queue pair_read compute_start scatter_equal wbuf_address reset_view
 
 # scatter_equal compares the write data one column at a time, each column a
 # task of its own, and passes when all of them pass. SCATTER_COLUMNS=0 runs
@@ -44,7 +44,10 @@ proofs: $(SCATTER_2_1)
 # Each must fail on its own assertion. compute_start.sby reads the sequencer
 # copy made here, which accepts headers while computing, and scatter_equal.sby
 # the scatter copy, which drops a result that finds its entry full even when
-# the head leaves on that edge.
+# the head leaves on that edge. reset_view.sby reads four top copies in turn,
+# each in a work folder of its own. In two of them one reset view is the
+# reset synchronizer of release 3.0, which the foreign pin clears at once,
+# and in the other two a mask reads the raw pin.
 proofs-fail: $(SCATTER_2_1)
 	mkdir -p $(FORMAL_DIR)/broken
 	sed 's/^\(  assign header_refuse = .*\) | computing;$$/\1;/' rtl/scu_ctrl.sv > $(FORMAL_DIR)/broken/scu_ctrl.sv
@@ -59,4 +62,16 @@ proofs-fail: $(SCATTER_2_1)
 	formal/prove.sh compute_start broken $(FORMAL_DIR) 'start_while_idle'
 	formal/prove.sh scatter_equal broken $(FORMAL_DIR) '_equal '
 	formal/prove.sh wbuf_address broken $(FORMAL_DIR) 'address_equal'
-	echo "PROOFS FAIL ON BROKEN VARIANTS: 6 of 6 caught"
+	sed '/^  scu_sync u_fabric_reset_in_core (/,/^  );/{s/scu_sync /scu_reset_sync /;/\.rst (1.b0),/d;s/\.d   (~hresetn)/.rst_n (hresetn)/;s/\.q   (/.rst   (/;}' rtl/scu.sv > $(FORMAL_DIR)/broken/scu.sv
+	! cmp -s rtl/scu.sv $(FORMAL_DIR)/broken/scu.sv || { echo "PROOFS FAIL: the top copy with a cleared fabric view is unchanged"; exit 1; }
+	formal/prove.sh reset_view broken $(FORMAL_DIR)/fabric_view_cleared 'u_fabric_view\.sampled_on_own_clock'
+	sed '/^  scu_sync u_core_reset_in_fabric (/,/^  );/{s/scu_sync /scu_reset_sync /;/\.rst (1.b0),/d;s/\.d   (~rst_n)/.rst_n (rst_n)/;s/\.q   (/.rst   (/;}' rtl/scu.sv > $(FORMAL_DIR)/broken/scu.sv
+	! cmp -s rtl/scu.sv $(FORMAL_DIR)/broken/scu.sv || { echo "PROOFS FAIL: the top copy with a cleared core view is unchanged"; exit 1; }
+	formal/prove.sh reset_view broken $(FORMAL_DIR)/core_view_cleared 'u_core_view\.sampled_on_own_clock'
+	sed 's/^\(    \.fabric_rst *\)(fabric_rst_in_core),$$/\1(~hresetn),/' rtl/scu.sv > $(FORMAL_DIR)/broken/scu.sv
+	! cmp -s rtl/scu.sv $(FORMAL_DIR)/broken/scu.sv || { echo "PROOFS FAIL: the top copy with a raw fabric pin is unchanged"; exit 1; }
+	formal/prove.sh reset_view broken $(FORMAL_DIR)/fabric_pin_raw 'u_fabric_view\.pin_read_only_by_view'
+	sed 's/^\(    \.core_rst *\)(core_rst_in_fabric),$$/\1(~rst_n),/' rtl/scu.sv > $(FORMAL_DIR)/broken/scu.sv
+	! cmp -s rtl/scu.sv $(FORMAL_DIR)/broken/scu.sv || { echo "PROOFS FAIL: the top copy with a raw core pin is unchanged"; exit 1; }
+	formal/prove.sh reset_view broken $(FORMAL_DIR)/core_pin_raw 'u_core_view\.pin_read_only_by_view'
+	echo "PROOFS FAIL ON BROKEN VARIANTS: 10 of 10 caught"
