@@ -67,11 +67,9 @@
       "+test=reset_traffic +seed=7",
       "+test=reset_access +seed=8",
       "+test=reset_completion +seed=9",
-      "+test=reset_stream +seed=10",
-      "+test=close_completions +seed=11",
-      "+test=workload +seed=12",
-      "+test=reset_twice +seed=13",
-      "+test=group_edge +seed=14"
+      "+test=reset_stream,reset_twice +seed=10",
+      "+test=close_completions,group_edge +seed=11",
+      "+test=workload +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
