@@ -8,20 +8,20 @@ scu,bench_pair_interval_cycles,32
 scu,bench_r16_boundary_cycles,-19
 scu,bench_r17_pending_completions,182
 scu,bench_tile_period_cycles,14652.3
-scu,cell_area_um2,8120.68
+scu,cell_area_um2,8179.07
 scu,core_area_um2,30382.4
 scu,die_area_um2,31352.8
-scu,excepted_endpoints,868
-scu,exceptions,18
-scu,hold_slack_ns,0.014001
+scu,excepted_endpoints,854
+scu,exceptions,20
+scu,hold_slack_ns,0.009707
 scu,max_delays_ns,13.369
 scu,period_ns,0.869
-scu,power_mw,82.7231
-scu,setup_slack_ns,0.034883
-scu,standard_cell_power_mw,13.7982
-scu,synth_cells,48422
-scu,timed_endpoints,45092
-scu,wire_length_um,396183
+scu,power_mw,82.9636
+scu,setup_slack_ns,0.031328
+scu,standard_cell_power_mw,14.1131
+scu,synth_cells,48615
+scu,timed_endpoints,45184
+scu,wire_length_um,390998
 scu_acc192,bench_cycles,64985
 scu_acc192,bench_idle_end_ns,3070.2
 scu_acc192,bench_idle_start_ns,637
@@ -31,17 +31,17 @@ scu_acc192,bench_pair_interval_cycles,32
 scu_acc192,bench_r16_boundary_cycles,-19
 scu_acc192,bench_r17_pending_completions,182
 scu_acc192,bench_tile_period_cycles,14652.3
-scu_acc192,cell_area_um2,8240.57
+scu_acc192,cell_area_um2,8195.3
 scu_acc192,core_area_um2,28329.5
 scu_acc192,die_area_um2,29262.6
-scu_acc192,excepted_endpoints,868
-scu_acc192,exceptions,18
-scu_acc192,hold_slack_ns,0.012402
+scu_acc192,excepted_endpoints,854
+scu_acc192,exceptions,20
+scu_acc192,hold_slack_ns,0.009443
 scu_acc192,max_delays_ns,13.369
 scu_acc192,period_ns,0.869
-scu_acc192,power_mw,88.4666
-scu_acc192,setup_slack_ns,0.031933
-scu_acc192,standard_cell_power_mw,14.3469
-scu_acc192,synth_cells,49469
-scu_acc192,timed_endpoints,45132
-scu_acc192,wire_length_um,409959
+scu_acc192,power_mw,88.4216
+scu_acc192,setup_slack_ns,0.023864
+scu_acc192,standard_cell_power_mw,14.313
+scu_acc192,synth_cells,49095
+scu_acc192,timed_endpoints,45224
+scu_acc192,wire_length_um,399228
