@@ -133,8 +133,8 @@ The macro is signed off with `clk` at 869 ps (1.15 GHz) at SS. Its timing
 models hold arcs, not a period, so they time the same macro at the 943 ps of
 release 1.0 as well. The `clk` pin is at the centre of the south edge. The
 macro's own tree reaches every register and SRAM clock pin within 350 ps at
-SS with at most 80 ps of skew (276.6 ps at the latest sink and 38.5 ps of
-skew over 10,594 sinks, clock report of release 2.2's routed layout). `hclk` is asynchronous to `clk`,
+SS with at most 80 ps of skew (278.7 ps at the latest sink and 44.5 ps of
+skew over 10,616 sinks, clock report of release 3.1's routed layout). `hclk` is asynchronous to `clk`,
 with a period of at most 400 `clk` periods.
 
 The chain crosses each seam from one copy's east port register to its
@@ -149,20 +149,20 @@ against the west copy's, at SS and FF, from the Liberty views and flat.
      - worst chain setup slack at SS
      - worst chain hold slack at FF
    * - 100 ps early
-     - +92.5 ps
-     - +261.4 ps
+     - +73.1 ps
+     - +289.6 ps
    * - equal
-     - +192.5 ps
-     - +161.4 ps
+     - +173.1 ps
+     - +189.6 ps
    * - 100 ps late
-     - +292.5 ps
-     - +61.4 ps
+     - +273.1 ps
+     - +89.5 ps
 
 The accelerator's tree must therefore keep each `clk` pin within 100 ps of
 its western neighbour's, either way. A copy that is late against its west
 neighbour is early against its east neighbour, and both seams must hold.
-Setup at SS limits the early side, with 92 ps left at 100 ps, and hold at FF
-the late side, with 61 ps left (`make pair-timing` on release 2.0's layout). The constraints give `cout_*` a minimum
+Setup at SS limits the early side, with 73 ps left at 100 ps, and hold at FF
+the late side, with 89 ps left (`make pair-timing` on release 3.1's layout). The constraints give `cout_*` a minimum
 output delay of -100 ps, so each copy holds a late neighbour's 100 ps on its
 own side of the seam.
 
@@ -182,15 +182,15 @@ back inverted after an odd number of stages.
    * - chain
      - clock
      - flip-flops
-   * - 0, 2, 5
+   * - 0, 2, 4, 6
      - `clk`
-     - 1,415 each
-   * - 1, 3, 4, 6, 7
+     - 1,325 each
+   * - 1, 3, 5, 7
      - `clk`
-     - 1,416 each
+     - 1,326 each
    * - 8
      - `hclk`
-     - 114
+     - 120
 
 `scan_en` must be low in functional mode. The chain order is written when the
 chains are stitched, and `make scan-shift` shifts a pattern through every
@@ -265,12 +265,12 @@ centre to centre. Each pad joins the two M9 straps of its rail that it covers.
 
 The drop analysis feeds each rail at five points 4 um apart along each strap
 under each pad, at the typical corner (0.7 V) with the workload's power at
-1.15 GHz. Sign-off gives a worst drop of 2.15% on VDD (15.0 mV, at the
+1.15 GHz. Sign-off gives a worst drop of 2.14% on VDD (15.0 mV, at the
 north-east weight bank) and 2.02% on VSS (14.2 mV, at the north-west feature
 memory), with the SRAMs at the specification's 3 mW for each 256x64 and
 8 mW for each 256x256. Those figures hold at 1.06 GHz. Scaled to the clock
 they are 3.26 and 8.68 mW, and since the drop is linear in the currents no
-node then drops by more than 943/869 times as much: 2.33% on VDD and 2.19%
+node then drops by more than 943/869 times as much: 2.32% on VDD and 2.19%
 on VSS, our own estimate (`make drop-estimate`). Both are estimates, because
 the SRAM figures are.
 
@@ -290,7 +290,7 @@ the chain quiet). It lists the sequential, combinational and clock network
 groups of the standard cells with their leakage, and the SRAMs at the
 specification's 3 mW for each 256x64 and 8 mW for each 256x256 at 1.06 GHz,
 scaled to 3.26 and 8.68 mW at 1.15 GHz. The figures below are from the report
-of release 1.4 (run record "Release 1.4").
+of release 3.1 (run record "Release 3.1").
 
 .. list-table::
    :header-rows: 1
@@ -302,30 +302,30 @@ of release 1.4 (run record "Release 1.4").
      - total (estimate)
    * - TT
      - workload
-     - 15.41 mW
+     - 15.75 mW
      - 43.4 mW
-     - 58.8 mW
+     - 59.2 mW
    * - TT
      - idle
-     - 0.93 mW
+     - 0.71 mW
      - 0
-     - 0.93 mW
+     - 0.71 mW
    * - SS
      - workload
-     - 12.92 mW
+     - 13.19 mW
      - 43.4 mW
-     - 56.3 mW
+     - 56.6 mW
    * - SS
      - idle
-     - 1.23 mW
+     - 1.04 mW
      - 0
-     - 1.23 mW
+     - 1.04 mW
 
 The SRAM figures hold at full rate. The specification gives no idle figure,
 so the idle window counts each SRAM in proportion to the cycles in which its
 clock pin had an edge, which is none while its clock gate is closed. SRAM
-leakage is not counted. Idle power is 6.05% of the workload's at TT and
-9.5% at SS, where leakage takes 0.50 of the 1.23 mW. The spare cells add
+leakage is not counted. Idle power is 4.49% of the workload's at TT and
+7.90% at SS, where leakage takes 0.50 of the 1.04 mW. The spare cells add
 leakage and, on gated branches, clock pin load only. The sign-off power
 figure covers the whole workload run at TT, idle stretches included, takes
 the SRAMs at the specification's unscaled figures and adds the SRAM views'
@@ -336,11 +336,11 @@ both corners. The cells that the layout added (clock tree, hold, repair and
 port buffers, tie and spare cells) have rows of their own. Synthesis names
 most logic cells by number only, so each takes the unit of the cells it
 connects to, and a cell at the border between two units may count in either.
-On release 1.4 at TT in the workload window, the clock tree takes 3.12 mW of
-the 15.41 mW, the four slices 4.19 mW together, the gather 1.88 mW, the
-weight buffer 1.70 mW and the scatter unit 0.51 mW. The grouping unit holds
-9,367 cells but takes 0.03 mW there, because its clock gate is closed outside the
-grouping of a tile.
+On release 3.1 at TT in the workload window, the clock tree takes 3.30 mW of
+the 15.75 mW, the four slices 4.24 mW together, the gather 1.84 mW, the
+weight buffer 1.68 mW and the scatter unit 0.49 mW. The grouping unit holds
+9,514 cells but takes 0.03 mW there, because its clock gate is closed outside
+the grouping of a tile.
 
 Release 1.2
 -----------
@@ -475,6 +475,31 @@ new layout of every layer in release 2.0's outline.
   window (release 2.1: 15.65 mW) and 0.688 mW idle. The drop is unchanged,
   2.15% on VDD and 2.02% on VSS at the limits' SRAM figures.
 
+Release 3.1
+-----------
+
+Release 3.1 mends three faults of the RTL that both cells share, and lays
+both out again in their release 3.0 outlines.
+
+- A handshake now carries every completion that a copy has counted, so
+  `COMPLETIONS` can step by more than one on one `hclk` edge, and the
+  order between causes is free.
+- The source gains a rule: at least eight cycles of the slower clock from a
+  release of `hresetn` to its next fall. Each reset must be held for 20 ns
+  and eight cycles of the slower clock, and `hclk`'s period may be at most
+  400 `clk` periods.
+- Each domain sees the other's reset two to three edges of its own clock
+  after the pin falls. A completion that the fabric counted before its
+  reset is not counted again after it, unless it was counted less than one
+  `clk` period before the fall.
+- A tile whose grouping starts on the edge on which the previous tile's
+  grouping ends is grouped from its own counts. Earlier releases could
+  compute it early from the previous tile's groups.
+- The function, the register map, `INFO[15:8]` (2), the pin names and
+  order, the outlines, straps and bump grids stay as in release 3.0. The
+  Liberty views, the netlists, the SPEF and the GDS are new, and the array
+  must be timed again. The abstracts keep their pins (`make lef-release`).
+
 Views handed over
 -----------------
 
@@ -554,12 +579,13 @@ per area than `scu`'s grid.
        229.82
      - two VSS straps
 
-Sign-off counts 88.47 mW over its workload run at TT, 74.12 mW of it in the
+Sign-off counts 88.42 mW over its workload run at TT, 74.11 mW of it in the
 twelve SRAMs (the limits' 3 mW for each 256x64 and the estimated 4.7 mW for
-each 256x128, plus each SRAM view's own power) and 14.35 mW in the standard
+each 256x128, plus each SRAM view's own power) and 14.31 mW in the standard
 cells. Its worst drop is 2.05% on VDD and 1.96% on VSS, 2.23% and 2.13%
-scaled to 1.15 GHz. The power report gives 16.03 mW for the standard cells
-at TT in the workload window and 0.593 mW at idle. The clock tree reaches
-every sink within 294.5 ps with 23.8 ps of skew. With the east copy's `clk`
-100 ps early, the chain keeps +12.3 ps of setup at SS; 100 ps late, +72.2
-ps of hold at FF. These figures are from the run record "Release 3.0".
+scaled to 1.15 GHz. The power report gives 15.98 mW for the standard cells
+at TT in the workload window and 0.683 mW at idle. The clock tree reaches
+every sink within 283.5 ps with 29.6 ps of skew. With the east copy's `clk`
+100 ps early, the chain keeps +74.9 ps of setup at SS, and 100 ps late,
++58.7 ps of hold at FF. These figures are from the run record "Release
+3.1".

@@ -20,6 +20,10 @@ this way.
      - commit
      - `make signoff` on 8 threads
      - run record
+   * - 3.1
+     - 6a35578
+     - `scu` 58 min (3,461 s), `scu_acc192` 59 min (3,541 s), side by side
+     - Release 3.1
    * - 3.0
      - a0bcae8
      - `scu` 54 min (3,233 s), `scu_acc192` 53 min (3,181 s), side by side
@@ -59,6 +63,37 @@ this way.
 
 Each time was taken on the build machine of the release's own session. From release 1.3 on,
 `make signoff` builds one layout.
+
+Release 3.1
+-----------
+
+Release 3.1 mends three faults of the RTL that both cells share and lays
+both out again with release 3.0's floorplans and settings. The function,
+register map, pins and outlines are unchanged.
+
+- Completions: a handshake carries every completion counted when it
+  starts, so two fabric resets close together no longer wrap the 8-bit
+  pending counters, which lost 256 completions. `COMPLETIONS` can step by
+  more than one. The source rules gain at least eight cycles of the slower
+  clock between a release of `hresetn` and its next fall.
+- Grouping: a tile whose grouping starts on the edge on which the previous
+  grouping ends no longer computes early from the previous tile's groups.
+- Reset views: each domain reads the other's reset through two flip-flops of
+  its own clock, with no asynchronous clear, so no register that the view
+  reaches can take half its next value. `make proofs` proves it.
+- The bench's runs 10 and 11 add the two faults' tests, and run 9 expects a
+  completion counted before a fabric reset not to be counted again.
+- `scu` no longer matches release 2.2. `make base-compare` passes at
+  release 3.0 and is outside the build and CI.
+
+Open:
+
+- Sign-off counts proved survivors on both cells, among them the fourth
+  slice's busy bit left out of the compute-done test (mutant 11 on `scu`,
+  12 on `scu_acc192`).
+- The bench no longer reaches the fabric's branch for a core reset seen in
+  the cycle after an access to the core starts.
+- The SRAMs have typical-only views and no layout.
 
 Release 3.0
 -----------
