@@ -286,8 +286,6 @@ module scu_ahb #(
       ahb_resp      <= 1'b0;
       ahb_rdata     <= 32'd0;
       held_target   <= TARGET_ERROR;
-      held_word     <= 10'd0;
-      held_write    <= 1'b0;
       write_pending <= 1'b0;
       write_word    <= 10'd0;
     end else begin
@@ -298,10 +296,17 @@ module scu_ahb #(
       write_pending <= write_pending_next;
       if (start) begin
         held_target <= start_target;
-        held_word   <= start_word;
-        held_write  <= start_write;
         write_word  <= start_word;
       end
+    end
+
+  // The address, direction and write data of a core access have no reset,
+  // so that a fabric reset cannot change them while the core, which sees the
+  // reset two edges late, may still take the write.
+  always_ff @(posedge hclk)
+    if (hresetn && start) begin
+      held_word  <= start_word;
+      held_write <= start_write;
     end
 
   // CORE REQUEST
@@ -311,13 +316,13 @@ module scu_ahb #(
   assign access_write   = held_write;
 
   always_ff @(posedge hclk)
-    if (rst) begin
+    if (rst)
       access_request <= 1'b0;
-      access_wdata   <= 16'd0;
-    end else begin
+    else
       access_request <= request_next;
-      if (launch)
-        access_wdata <= ahb_wdata[15:0];
-    end
+
+  always_ff @(posedge hclk)
+    if (launch)
+      access_wdata <= ahb_wdata[15:0];
 
 endmodule

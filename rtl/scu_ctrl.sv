@@ -224,7 +224,6 @@ module scu_ctrl #(
         pending_scale[column] <= 16'd0;
         layer_scale[column]   <= 16'd0;
       end
-      access_rdata      <= 32'd0;
     end else begin
       // A header in the same cycle as a write takes the old values
       if (layer_capture) begin
@@ -249,10 +248,13 @@ module scu_ctrl #(
                 pending_scale[column] <= access_wdata[15:0];
         endcase
       end
-
-      if (access_strobe)
-        access_rdata <= read_value;
     end
+
+  // The read data has no reset, so that a core reset cannot change it while
+  // the fabric, which sees the reset two edges late, may still take it.
+  always_ff @(posedge register_clk)
+    if (access_strobe)
+      access_rdata <= read_value;
 
   // SLICE RATE COUNTERS
   logic [23:0] final_span;
@@ -326,15 +328,13 @@ module scu_ctrl #(
   always_ff @(posedge clk)
     if (rst) begin
       completion_request <= 1'b0;
-      completion_count   <= '0;
       for (int cause = 0; cause < 3; cause++)
         pending[cause] <= 8'd0;
     end else begin
       for (int cause = 0; cause < 3; cause++)
-        if (launch) begin
-          completion_count[cause] <= pending[cause];
-          pending[cause]          <= 8'(increment[cause]);
-        end else
+        if (launch)
+          pending[cause] <= 8'(increment[cause]);
+        else
           pending[cause] <= pending[cause] + 8'(increment[cause]);
 
       if (acknowledged)
@@ -342,5 +342,11 @@ module scu_ctrl #(
       else if (launch)
         completion_request <= 1'b1;
     end
+
+  // The counts have no reset, so that a core reset cannot change them while
+  // the fabric, which sees the reset two edges late, may still take them.
+  always_ff @(posedge clk)
+    if (launch)
+      completion_count <= {pending[2], pending[1], pending[0]};
 
 endmodule
