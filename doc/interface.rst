@@ -689,19 +689,21 @@ Requests on one resource
    * - an access to a core register during a core reset
      - ERROR response
    * - a core reset during a register access that has crossed
-     - ERROR response, unless the reset falls after the `hclk` edge on which
-       `ahb_readyout` rises to end the access, which then completes as usual;
-       a write may or may not have taken effect, and the reset clears it in
-       either case
+     - ERROR response, unless `ahb_readyout` rises to end the access on one
+       of the first two `hclk` edges after the fall or before it, and the
+       access then completes as usual; a write may or may not have taken
+       effect, and the reset clears it in either case
    * - a fabric reset during a register access
      - the access is abandoned with the bus; a write that the core has taken
        stays
    * - a reset of either domain during a completion handshake
-     - core reset: the completion is abandoned unless the fabric has already
-       taken it; fabric reset: the completions of the handshake are delivered
-       after the release, unless the fabric counted them before `hresetn`
-       fell, and those counted on an `hclk` edge less than one `clk` period
-       before the fall may be counted again
+     - core reset: the completions of the handshake are abandoned unless the
+       fabric counts them on one of the first two `hclk` edges after the fall
+       or before it; fabric reset: they are delivered after the release,
+       unless the fabric counted them before `hresetn` fell, and those
+       counted on an `hclk` edge less than one `clk` period and 100 ps (the
+       synchronizers' window and wires, with margin) before the fall may be
+       counted again
    * - `res_ready` low
      - holds the drain only; loading, compute and the chain go on
 
