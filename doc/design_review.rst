@@ -12,9 +12,11 @@ plan for release 1.4 (register-bank clock gates), rows R42 to R47 from a
 reading of the plan for release 2.0 (area recovery in a smaller outline), and
 rows R48 to R53 from a reading of the plan for release 2.1 (the bench's
 release), rows R54 to R58 from a reading of the plan for release 2.2
-(one queue entry, and bank gates below their unit gates), and rows R59 to
+(one queue entry, and bank gates below their unit gates), rows R59 to
 R65 from two readings of the plan for release 3.0 (the derivative
-`scu_acc192` with a 256x128 and a 256x64 in each accumulator bank).
+`scu_acc192` with a 256x128 and a 256x64 in each accumulator bank), and rows
+R66 to R72 from a reading of the plan for release 3.1 (the completion
+handshake, its bound and the clocked reset views).
 Each row gives the failing case, its severity, the fix now in the plan or the
 reason for none, and the test or run that covers it. The status is the result of
 the named runs at the commit of the last whole sign-off run in runs/.
@@ -801,4 +803,71 @@ the named runs at the commit of the last whole sign-off run in runs/.
        each level (`signoff/scu_sram.toml`, `signoff/scu_acc192_sram.toml`),
        beside the shared `signoff/scu_common.toml`.
      - Sign-off on both levels; release 2.2's sign-off gives its figures.
+     - passed
+   * - R66
+     - A core reset falls 1 ns before the `hclk` edge on which the fabric
+       counts a completion. The fabric's clocked view has not yet seen the
+       reset, and the core clears the handshake's counts on its next `clk`
+       edge, so `COMPLETIONS` can take a mix of old and new bits.
+     - moderate
+     - The counts have no reset and load only when a handshake starts. The
+       interface specification lets the fabric count them on its first two
+       `hclk` edges after the fall.
+     - None by simulation, which cannot show a mixed sample. The twelve runs
+       and `make reset-x` pass with the counts unreset.
+     - open
+   * - R67
+     - A fabric reset falls just after the core has sampled an access
+       request. The core writes two edges later, while the fabric's reset
+       clears the held address and write data, so the write can land in
+       another register (a `SCALE1` write landing in `GROUP`).
+     - moderate
+     - The held address, direction and write data have no reset and load
+       only when an access starts, as the read data does on the core side.
+     - None by simulation, as for R66. Run 8 (`reset_access`) resets the
+       fabric in each cycle of an access and passes.
+     - open
+   * - R68
+     - A core reset falls just after the fabric has sampled the core's
+       acknowledge. The fabric ends the access with OKAY two edges later,
+       where the specification promised ERROR.
+     - moderate
+     - The interface specification's row allows OKAY on the first two
+       `hclk` edges after the fall.
+     - Run 8 (`reset_access`), which resets the core in each cycle of an
+       access.
+     - passed
+   * - R69
+     - A drain's last result beat and an empty tile's end beat come on one
+       edge, so the done counter must add two. The plan did not say so, nor
+       where a completion counted on a start's edge goes.
+     - moderate
+     - The plan states both. The counter adds zero to two, and a completion
+       on a start's edge stays for the next handshake.
+     - No run places the two on one edge.
+     - open
+   * - R70
+     - The fabric answers 5H after a release, not 4H, and a handshake held
+       through a reset started at most 3H + T before the fall.
+     - minor
+     - The plan's interval is 10 us + 11H + 7T (10,033.6 ns), the bound stays
+       183, and the clock ratio may reach 425 (400 allowed).
+     - Run 10 (`reset_twice`).
+     - passed
+   * - R71
+     - A completion counted 1.05 clk periods before a fabric reset can be
+       counted again where the acknowledge's wire is slower than the
+       reset's.
+     - minor
+     - The interface specification widens the window by 100 ps for the
+       synchronizers' window and wires.
+     - Run 9 (`reset_after_count`), at 1.25 ns.
+     - passed
+   * - R72
+     - A reset that falls within a clock edge's window takes effect on the
+       next edge, so the settle table's first two rows were one edge short.
+     - minor
+     - Three `clk` edges and two `hclk` edges. The worst row, four `hclk`
+       edges, is unchanged.
+     - Runs 7 to 9, which reset each domain for 20 ns.
      - passed
