@@ -859,8 +859,11 @@ the named runs at the commit of the last whole sign-off run in runs/.
        counted again where the acknowledge's wire is slower than the
        reset's.
      - minor
-     - The interface specification widens the window by 100 ps for the
-       synchronizers' window and wires.
+     - The interface specification widens the window by 150 ps. On `scu`'s
+       routed layout at TT the acknowledge reaches the core's synchronizer
+       158 ps after its `hclk` edge and the reset 107 ps after the pin, 51 ps
+       apart, about 1.5 times that at SS, and the flip-flops' setup window
+       adds about 30 ps.
      - Run 9 (`reset_after_count`), at 1.25 ns.
      - passed
    * - R72

@@ -491,7 +491,7 @@ both out again in their release 3.0 outlines.
 - Each domain sees the other's reset two to three edges of its own clock
   after the pin falls. A completion that the fabric counted before its
   reset is not counted again after it, unless it was counted less than one
-  `clk` period and 100 ps before the fall. After a core reset the fabric
+  `clk` period and 150 ps before the fall. After a core reset the fabric
   can still count completions, or end a core-register access with OKAY, on
   its first two `hclk` edges.
 - A tile whose grouping starts on the edge on which the previous tile's

@@ -701,7 +701,7 @@ Requests on one resource
        fabric counts them on one of the first two `hclk` edges after the fall
        or before it; fabric reset: they are delivered after the release,
        unless the fabric counted them before `hresetn` fell, and those
-       counted on an `hclk` edge less than one `clk` period and 100 ps (the
+       counted on an `hclk` edge less than one `clk` period and 150 ps (the
        synchronizers' window and wires, with margin) before the fall may be
        counted again
    * - `res_ready` low
