@@ -3,7 +3,7 @@
 # within the time limit of its own .sby file. Not part of CI.
 FORMAL_DIR := $(BUILD)/formal
 
-PROOFS     := results queue pair_read compute_start scatter_equal wbuf_address reset_view
+PROOFS     := results queue pair_read compute_start scatter_equal wbuf_address reset_view slice_busy
 
 # scatter_equal compares the write data one column at a time, each column a
 # task of its own, and passes when all of them pass. SCATTER_COLUMNS=0 runs
@@ -47,7 +47,9 @@ proofs: $(SCATTER_2_1)
 # the head leaves on that edge. reset_view.sby reads four top copies in turn,
 # each in a work folder of its own. In two of them one reset view is the
 # reset synchronizer of release 3.0, which the foreign pin clears at once,
-# and in the other two a mask reads the raw pin.
+# and in the other two a mask reads the raw pin. slice_busy.sby reads a
+# gather copy that drops slice 0's operand on the last channel of every pair,
+# so slice 0 never finishes a pair while the other slices do.
 proofs-fail: $(SCATTER_2_1)
 	mkdir -p $(FORMAL_DIR)/broken
 	sed 's/^\(  assign header_refuse = .*\) | computing;$$/\1;/' rtl/scu_ctrl.sv > $(FORMAL_DIR)/broken/scu_ctrl.sv
@@ -74,4 +76,7 @@ proofs-fail: $(SCATTER_2_1)
 	sed 's/^\(    \.core_rst *\)(core_rst_in_fabric),$$/\1(~rst_n),/' rtl/scu.sv > $(FORMAL_DIR)/broken/scu.sv
 	! cmp -s rtl/scu.sv $(FORMAL_DIR)/broken/scu.sv || { echo "PROOFS FAIL: the top copy with a raw core pin is unchanged"; exit 1; }
 	formal/prove.sh reset_view broken $(FORMAL_DIR)/core_pin_raw 'u_core_view\.pin_read_only_by_view'
-	echo "PROOFS FAIL ON BROKEN VARIANTS: 10 of 10 caught"
+	sed "s/^\(        operand_valid\[slice\] <= c_valid & c_active\[slice\]\);$$/\1 \& ~(slice == 0 \& c_last \& phase == 3'd7);/" rtl/scu_gather.sv > $(FORMAL_DIR)/broken/scu_gather.sv
+	! cmp -s rtl/scu_gather.sv $(FORMAL_DIR)/broken/scu_gather.sv || { echo "PROOFS FAIL: the gather copy is unchanged"; exit 1; }
+	formal/prove.sh slice_busy broken $(FORMAL_DIR) 'busy_with_leader'
+	echo "PROOFS FAIL ON BROKEN VARIANTS: 11 of 11 caught"
