@@ -133,7 +133,7 @@ The macro is signed off with `clk` at 869 ps (1.15 GHz) at SS. Its timing
 models hold arcs, not a period, so they time the same macro at the 943 ps of
 release 1.0 as well. The `clk` pin is at the centre of the south edge. The
 macro's own tree reaches every register and SRAM clock pin within 350 ps at
-SS with at most 80 ps of skew (278.7 ps at the latest sink and 44.5 ps of
+SS with at most 80 ps of skew (275.3 ps at the latest sink and 28.6 ps of
 skew over 10,616 sinks, clock report of release 3.1's routed layout). `hclk` is asynchronous to `clk`,
 with a period of at most 400 `clk` periods.
 
@@ -149,20 +149,20 @@ against the west copy's, at SS and FF, from the Liberty views and flat.
      - worst chain setup slack at SS
      - worst chain hold slack at FF
    * - 100 ps early
-     - +73.1 ps
-     - +289.6 ps
+     - +77.6 ps
+     - +263.8 ps
    * - equal
-     - +173.1 ps
-     - +189.6 ps
+     - +177.6 ps
+     - +163.8 ps
    * - 100 ps late
-     - +273.1 ps
-     - +89.5 ps
+     - +277.6 ps
+     - +63.8 ps
 
 The accelerator's tree must therefore keep each `clk` pin within 100 ps of
 its western neighbour's, either way. A copy that is late against its west
 neighbour is early against its east neighbour, and both seams must hold.
-Setup at SS limits the early side, with 73 ps left at 100 ps, and hold at FF
-the late side, with 89 ps left (`make pair-timing` on release 3.1's layout). The constraints give `cout_*` a minimum
+Setup at SS limits the early side, with 77 ps left at 100 ps, and hold at FF
+the late side, with 63 ps left (`make pair-timing` on release 3.1's layout). The constraints give `cout_*` a minimum
 output delay of -100 ps, so each copy holds a late neighbour's 100 ps on its
 own side of the seam.
 
@@ -265,12 +265,12 @@ centre to centre. Each pad joins the two M9 straps of its rail that it covers.
 
 The drop analysis feeds each rail at five points 4 um apart along each strap
 under each pad, at the typical corner (0.7 V) with the workload's power at
-1.15 GHz. Sign-off gives a worst drop of 2.14% on VDD (15.0 mV, at the
+1.15 GHz. Sign-off gives a worst drop of 2.15% on VDD (15.0 mV, at the
 north-east weight bank) and 2.02% on VSS (14.2 mV, at the north-west feature
 memory), with the SRAMs at the specification's 3 mW for each 256x64 and
 8 mW for each 256x256. Those figures hold at 1.06 GHz. Scaled to the clock
 they are 3.26 and 8.68 mW, and since the drop is linear in the currents no
-node then drops by more than 943/869 times as much: 2.32% on VDD and 2.19%
+node then drops by more than 943/869 times as much: 2.33% on VDD and 2.19%
 on VSS, our own estimate (`make drop-estimate`). Both are estimates, because
 the SRAM figures are.
 
@@ -302,30 +302,30 @@ of release 3.1 (run record "Release 3.1").
      - total (estimate)
    * - TT
      - workload
-     - 15.75 mW
+     - 15.47 mW
      - 43.4 mW
-     - 59.2 mW
+     - 58.9 mW
    * - TT
      - idle
-     - 0.71 mW
+     - 0.61 mW
      - 0
-     - 0.71 mW
+     - 0.61 mW
    * - SS
      - workload
-     - 13.19 mW
+     - 12.89 mW
      - 43.4 mW
-     - 56.6 mW
+     - 56.3 mW
    * - SS
      - idle
-     - 1.04 mW
+     - 0.92 mW
      - 0
-     - 1.04 mW
+     - 0.92 mW
 
 The SRAM figures hold at full rate. The specification gives no idle figure,
 so the idle window counts each SRAM in proportion to the cycles in which its
 clock pin had an edge, which is none while its clock gate is closed. SRAM
-leakage is not counted. Idle power is 4.49% of the workload's at TT and
-7.90% at SS, where leakage takes 0.50 of the 1.04 mW. The spare cells add
+leakage is not counted. Idle power is 3.94% of the workload's at TT and
+7.16% at SS, where leakage takes 0.46 of the 0.92 mW. The spare cells add
 leakage and, on gated branches, clock pin load only. The sign-off power
 figure covers the whole workload run at TT, idle stretches included, takes
 the SRAMs at the specification's unscaled figures and adds the SRAM views'
@@ -336,10 +336,10 @@ both corners. The cells that the layout added (clock tree, hold, repair and
 port buffers, tie and spare cells) have rows of their own. Synthesis names
 most logic cells by number only, so each takes the unit of the cells it
 connects to, and a cell at the border between two units may count in either.
-On release 3.1 at TT in the workload window, the clock tree takes 3.30 mW of
-the 15.75 mW, the four slices 4.24 mW together, the gather 1.84 mW, the
-weight buffer 1.68 mW and the scatter unit 0.49 mW. The grouping unit holds
-9,514 cells but takes 0.03 mW there, because its clock gate is closed outside
+On release 3.1 at TT in the workload window, the clock tree takes 3.01 mW of
+the 15.47 mW, the four slices 4.23 mW together, the gather 1.88 mW, the
+weight buffer 1.70 mW and the scatter unit 0.50 mW. The grouping unit holds
+9,604 cells but takes 0.03 mW there, because its clock gate is closed outside
 the grouping of a tile.
 
 Release 1.2
@@ -581,13 +581,16 @@ per area than `scu`'s grid.
        229.82
      - two VSS straps
 
-Sign-off counts 88.42 mW over its workload run at TT, 74.11 mW of it in the
+Sign-off counts 88.56 mW over its workload run at TT, 74.10 mW of it in the
 twelve SRAMs (the limits' 3 mW for each 256x64 and the estimated 4.7 mW for
-each 256x128, plus each SRAM view's own power) and 14.31 mW in the standard
+each 256x128, plus each SRAM view's own power) and 14.45 mW in the standard
 cells. Its worst drop is 2.05% on VDD and 1.96% on VSS, 2.23% and 2.13%
-scaled to 1.15 GHz. The power report gives 15.98 mW for the standard cells
-at TT in the workload window and 0.683 mW at idle. The clock tree reaches
-every sink within 283.5 ps with 29.6 ps of skew. With the east copy's `clk`
-100 ps early, the chain keeps +74.9 ps of setup at SS, and 100 ps late,
-+58.7 ps of hold at FF. These figures are from the run record "Release
+scaled to 1.15 GHz. The power report gives 16.11 mW for the standard cells
+at TT in the workload window and 0.674 mW at idle. The clock tree reaches
+every sink within 271.8 ps with 29.8 ps of skew. With the east copy's `clk`
+100 ps late, the chain keeps +73.5 ps of hold at FF. With it 100 ps early,
+`cout_valid` misses setup at SS by 51.9 ps on its way to the east copy's
+chain clock gate, so an array of release 3.1's `scu_acc192` must hold each
+copy's `clk` within 48 ps early of its western neighbour's until that path
+is mended (at equal clocks it keeps +48.1 ps). These figures are from the run record "Release
 3.1".

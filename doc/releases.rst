@@ -11,7 +11,8 @@ release's commit, for each level from release 3.0 on (`LEVEL=scu_acc192`
 for the derivative). `signoff run signoff/LEVEL.toml --release` then
 applies the release bars on that build, and the release is signed off when
 it ends in SIGNOFF PASS with nothing pending. Every release below passed
-this way.
+this way. In release 3.1 `make signoff` of `scu_acc192` also reported the
+failed pair check of the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -21,8 +22,9 @@ this way.
      - `make signoff` on 8 threads
      - run record
    * - 3.1
-     - 6a35578
-     - `scu` 58 min (3,461 s), `scu_acc192` 59 min (3,541 s), side by side
+     - f30d58a
+     - `scu` 69 min (4,127 s), `scu_acc192` 68 min (4,100 s, one project
+       check failed), side by side
      - Release 3.1
    * - 3.0
      - a0bcae8
@@ -86,8 +88,16 @@ register map, pins and outlines are unchanged.
 - `scu` no longer matches release 2.2. `make base-compare` passes at
   release 3.0 and is outside the build and CI.
 
+- The data that crosses under the handshakes (completion counts, read
+  data, the held address, direction and write data) has no reset, since
+  each side can take a handshake two edges after the other side's reset.
+
 Open:
 
+- `scu_acc192` misses the abutted pair's setup with its east neighbour 100
+  ps early (-51.9 ps on `cout_valid`), so its `make signoff` ends with one
+  failed check. An array of it must keep each copy's `clk` within 48 ps
+  early of its western neighbour's. Its hold at FF keeps +2.5 ps.
 - Sign-off counts proved survivors on both cells, among them the fourth
   slice's busy bit left out of the compute-done test (mutant 11 on `scu`,
   12 on `scu_acc192`).
