@@ -73,3 +73,5 @@ grt,layout_acc192_floorplan-1,825be29,0.0195,0.0,0.0160,0,,18162,
 final,layout_acc192_floorplan-1,825be29,0.0169,0.0,0.0137,0,0,18162,
 signoff,release_3_0-1,490cbfd,0.0319,0.0,0.0124,0,0,18151,56291
 signoff,release_3_0-release,a0bcae8,0.0319,0.0,0.0124,0,0,18151,56291
+signoff,release_3_1-scu-release,f30d58a,0.0243,0.0,0.0143,0,0,19439,54912
+signoff,release_3_1-scu_acc192-release,f30d58a,0.0235,0.0,0.0025,0,0,18095,55423
