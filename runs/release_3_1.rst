@@ -219,7 +219,8 @@ Fresh clones of f30d58a beside the project, with empty build folders, one
 for each level, built side by side on 8 threads each, with the seed runs
 and CI beside them for part of the time. CI (.ci/run on a clean clone of
 f30d58a with an empty HOME, at low priority beside these runs) passed 16 of
-16 steps in 2,254 s:
+16 steps in 2,254 s, and on a clean clone of e89484b, run alone, 16 of 16
+in 907 s:
 
 .. list-table::
    :header-rows: 1

@@ -111,11 +111,9 @@ Open or weak (run record "Release 3.1" and earlier records):
 side, two for each level: lock, design and bench with mutants and coverage,
 and the clock gate check on the RTL; synthesis with its equivalence check,
 the layout through global placement, the floorplan check, the equivalence
-of the placed netlist and the early sign-off on the placed DEF. On a clean
-clone of f30d58a with an empty HOME it passed 16 steps in 2,254 s, run at
-low priority beside the two release builds of sign-off, so that time is no
-measure against the requirements' aim of 20 minutes. Release 3.0's four
-lanes took 719 s to 1,107 s alone.
+of the placed netlist and the early sign-off on the placed DEF. It passed
+16 of 16 steps in 907 s (15.1 min) on a clean clone of e89484b with an
+empty HOME, run alone, against the requirements' aim of 20 minutes.
 
 `make signoff` (`LEVEL=scu_acc192` for the derivative) builds one level
 from a clean checkout to its hand-off folder and runs sign-off, the routed
