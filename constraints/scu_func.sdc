@@ -53,12 +53,25 @@ set core_edge [at_mean_arrival clk]
 set fabric_edge [at_mean_arrival hclk]
 
 # CORE CLOCK, CHAIN WEST AND EAST
-set_input_delay {*}$core_edge -max 330 [get_ports {cin_data[*] cin_tag[*] cin_valid}]
+# Abutted copies join cout_* of one copy to cin_* of its east neighbour,
+# whose clk may arrive up to 100 ps before or after this copy's. The seam
+# path's period is split between the two copies, so that each copy's own
+# timing holds the pair: the west copy's outputs must be valid chain_output
+# ps after its mean clock arrival, and the east copy takes its inputs that
+# late plus the 100 ps by which its clk may be early. The two maximum
+# delays then add up to the period and 100 ps, and the pair's setup at the
+# seam is at least the sum of both copies' port slacks and one clock
+# uncertainty. The west share is the larger, since the west copy also
+# carries the hold buffers for a late neighbour (below). Both delays exceed
+# the specification's 330 ps chain budget.
+set chain_output 430
+set neighbour_skew 100
+set_input_delay {*}$core_edge -max [expr {$chain_output + $neighbour_skew}] [get_ports {cin_data[*] cin_tag[*] cin_valid}]
 set_input_delay {*}$core_edge -min 0 [get_ports {cin_data[*] cin_tag[*] cin_valid}]
-set_output_delay {*}$core_edge -max 330 [get_ports {cout_data[*] cout_tag[*] cout_valid}]
+set_output_delay {*}$core_edge -max [expr {$core_period - $chain_output}] [get_ports {cout_data[*] cout_tag[*] cout_valid}]
 # The east neighbour's clk may arrive up to 100 ps after this copy's, so the
 # chain outputs hold that long on their own.
-set_output_delay {*}$core_edge -min -100 [get_ports {cout_data[*] cout_tag[*] cout_valid}]
+set_output_delay {*}$core_edge -min [expr {-$neighbour_skew}] [get_ports {cout_data[*] cout_tag[*] cout_valid}]
 
 # CORE CLOCK, RESULTS NORTH
 set_input_delay {*}$core_edge -max 425 [get_ports res_ready]
