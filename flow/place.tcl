@@ -45,42 +45,54 @@ proc scan_enable_nets { block } {
 
 set block [ord::get_db_block]
 set split_count 0
-foreach name [scan_enable_nets $block] {
-  set net [$block findNet $name]
-  set loads {}
-  set driver ""
-  foreach pin [$net getITerms] {
-    if { [$pin isOutputSignal] } {
-      set driver $pin
-    } else {
-      lappend loads $pin
+# A split leaves the branch its nearer half and the new buffer, one load
+# more than half, so a branch of 128 or more loads needs another round.
+for { set round 1 } { 1 } { incr round } {
+  set round_count 0
+  foreach name [scan_enable_nets $block] {
+    set net [$block findNet $name]
+    set loads {}
+    set driver ""
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] } {
+        set driver $pin
+      } else {
+        lappend loads $pin
+      }
     }
+    if { [llength $loads] <= 64 || $driver eq "" } {
+      continue
+    }
+    set places {}
+    foreach pin $loads {
+      lassign [[$pin getInst] getLocation] x y
+      lappend places [list $pin $x $y]
+    }
+    set xs [lmap place $places { lindex $place 1 }]
+    set ys [lmap place $places { lindex $place 2 }]
+    set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+    set driver_place [lindex [[$driver getInst] getLocation] [expr { $axis - 1 }]]
+    set places [lsort -real -index $axis $places]
+    set half [expr { [llength $places] / 2 }]
+    set low [lrange $places 0 [expr { $half - 1 }]]
+    set high [lrange $places $half end]
+    set low_mean [mean [lmap place $low { lindex $place $axis }]]
+    set high_mean [mean [lmap place $high { lindex $place $axis }]]
+    set far [expr { abs($high_mean - $driver_place) >= abs($low_mean - $driver_place) ? $high : $low }]
+    set pins [lmap place $far { set pin [lindex $place 0]; get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]" }]
+    set x [mean [lmap place $far { lindex $place 1 }]]
+    set y [mean [lmap place $far { lindex $place 2 }]]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins $pins -buffer_name scan_enable_split \
+      -net_name scan_enable_split -location [list [ord::dbu_to_microns [expr { round($x) }]] [ord::dbu_to_microns [expr { round($y) }]]]
+    puts "scan enable branch $name: [llength $loads] loads, [llength $far] moved to a new buffer"
+    incr round_count
   }
-  if { [llength $loads] <= 64 || $driver eq "" } {
-    continue
+  incr split_count $round_count
+  if { $round_count == 0 } {
+    break
   }
-  set places {}
-  foreach pin $loads {
-    lassign [[$pin getInst] getLocation] x y
-    lappend places [list $pin $x $y]
+  if { $round > 8 } {
+    utl::error FLW 990 "Scan enable branches still over 64 loads after $round rounds of splitting."
   }
-  set xs [lmap place $places { lindex $place 1 }]
-  set ys [lmap place $places { lindex $place 2 }]
-  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
-  set driver_place [lindex [[$driver getInst] getLocation] [expr { $axis - 1 }]]
-  set places [lsort -real -index $axis $places]
-  set half [expr { [llength $places] / 2 }]
-  set low [lrange $places 0 [expr { $half - 1 }]]
-  set high [lrange $places $half end]
-  set low_mean [mean [lmap place $low { lindex $place $axis }]]
-  set high_mean [mean [lmap place $high { lindex $place $axis }]]
-  set far [expr { abs($high_mean - $driver_place) >= abs($low_mean - $driver_place) ? $high : $low }]
-  set pins [lmap place $far { set pin [lindex $place 0]; get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]" }]
-  set x [mean [lmap place $far { lindex $place 1 }]]
-  set y [mean [lmap place $far { lindex $place 2 }]]
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_R -load_pins $pins -buffer_name scan_enable_split \
-    -net_name scan_enable_split -location [list [ord::dbu_to_microns [expr { round($x) }]] [ord::dbu_to_microns [expr { round($y) }]]]
-  puts "scan enable branch $name: [llength $loads] loads, [llength $far] moved to a new buffer"
-  incr split_count
 }
 puts "scan enable branches split: $split_count"
