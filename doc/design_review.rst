@@ -16,7 +16,8 @@ release), rows R54 to R58 from a reading of the plan for release 2.2
 R65 from two readings of the plan for release 3.0 (the derivative
 `scu_acc192` with a 256x128 and a 256x64 in each accumulator bank), and rows
 R66 to R72 from a reading of the plan for release 3.1 (the completion
-handshake, its bound and the clocked reset views).
+handshake, its bound and the clocked reset views), and row R73 from the
+abutted pair's miss in release 3.1's `scu_acc192`.
 Each row gives the failing case, its severity, the fix now in the plan or the
 reason for none, and the test or run that covers it. The status is the result of
 the named runs at the commit of the last whole sign-off run in runs/.
@@ -873,4 +874,19 @@ the named runs at the commit of the last whole sign-off run in runs/.
      - Three `clk` edges and two `hclk` edges. The worst row, four `hclk`
        edges, is unchanged.
      - Runs 7 to 9, which reset each domain for 20 ns.
+     - passed
+   * - R73
+     - The chain's port budgets did not add up across the seam: each copy
+       held its outputs and its inputs to 330 ps outside, so its outputs
+       could spend 493 ps inside while the neighbour's inputs assumed 330.
+       Only the pair run saw the seam, and its setup with the east copy
+       100 ps early followed the hold repair's buffers on `cout_*`: release
+       3.1's `scu_acc192` missed it by 51.9 ps at the chain gate.
+     - serious
+     - `cout_*` valid 430 ps after the mean clock arrival, `cin_*` taken
+       530 ps after it, so that both copies' own port slacks and one
+       uncertainty bound the seam's setup (the plan, Timing budget).
+     - Sign-off's timing of each copy; `make pair-timing` on both levels;
+       the new budgets fail sign-off's timing of release 3.1's
+       `scu_acc192` layout (run record "Release 3.2").
      - passed
