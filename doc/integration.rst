@@ -133,9 +133,10 @@ The macro is signed off with `clk` at 869 ps (1.15 GHz) at SS. Its timing
 models hold arcs, not a period, so they time the same macro at the 943 ps of
 release 1.0 as well. The `clk` pin is at the centre of the south edge. The
 macro's own tree reaches every register and SRAM clock pin within 350 ps at
-SS with at most 80 ps of skew (275.3 ps at the latest sink and 28.6 ps of
-skew over 10,616 sinks, clock report of release 3.1's routed layout). `hclk` is asynchronous to `clk`,
-with a period of at most 400 `clk` periods.
+SS with at most 80 ps of skew (273.9 ps at the latest sink and 35.9 ps of
+skew over 10,616 sinks, clock report of release 3.2's routed layout).
+`hclk` is asynchronous to `clk`, with a period of at most 400 `clk`
+periods.
 
 The chain crosses each seam from one copy's east port register to its
 neighbour's west port register. The pair run times two abutted copies with
@@ -149,22 +150,29 @@ against the west copy's, at SS and FF, from the Liberty views and flat.
      - worst chain setup slack at SS
      - worst chain hold slack at FF
    * - 100 ps early
-     - +77.6 ps
-     - +263.8 ps
+     - +165.4 ps
+     - +260.7 ps
    * - equal
-     - +177.6 ps
-     - +163.8 ps
+     - +265.4 ps
+     - +160.7 ps
    * - 100 ps late
-     - +277.6 ps
-     - +63.8 ps
+     - +365.4 ps
+     - +60.7 ps
 
 The accelerator's tree must therefore keep each `clk` pin within 100 ps of
 its western neighbour's, either way. A copy that is late against its west
 neighbour is early against its east neighbour, and both seams must hold.
-Setup at SS limits the early side, with 77 ps left at 100 ps, and hold at FF
-the late side, with 63 ps left (`make pair-timing` on release 3.1's layout). The constraints give `cout_*` a minimum
-output delay of -100 ps, so each copy holds a late neighbour's 100 ps on its
-own side of the seam.
+Setup at SS limits the early side, with 165 ps left at 100 ps, and hold at
+FF the late side, with 60 ps left (`make pair-timing` on release 3.2's
+layout). Each copy's own constraints hold both sides of the seam. The
+`cout_*` outputs carry a minimum output delay of -100 ps, so each copy
+holds a late neighbour's 100 ps on its own side. Their maximum output delay
+is the period less 430 ps, and the `cin_*` inputs take a maximum input delay
+of 530 ps, 430 ps and an early neighbour's 100 ps: the two add up to the
+period and 100 ps, so the seam's setup with the east copy 100 ps early is
+at least the sum of both copies' port slacks. The delays count from the
+mean clock arrival at the registers, as every port budget of the hand-off
+SDC does.
 
 Scan
 ----
@@ -290,7 +298,7 @@ the chain quiet). It lists the sequential, combinational and clock network
 groups of the standard cells with their leakage, and the SRAMs at the
 specification's 3 mW for each 256x64 and 8 mW for each 256x256 at 1.06 GHz,
 scaled to 3.26 and 8.68 mW at 1.15 GHz. The figures below are from the report
-of release 3.1 (run record "Release 3.1").
+of release 3.2 (run record "Release 3.2").
 
 .. list-table::
    :header-rows: 1
@@ -302,30 +310,30 @@ of release 3.1 (run record "Release 3.1").
      - total (estimate)
    * - TT
      - workload
-     - 15.47 mW
+     - 15.40 mW
      - 43.4 mW
-     - 58.9 mW
+     - 58.8 mW
    * - TT
      - idle
-     - 0.61 mW
+     - 0.69 mW
      - 0
-     - 0.61 mW
+     - 0.69 mW
    * - SS
      - workload
-     - 12.89 mW
+     - 12.87 mW
      - 43.4 mW
      - 56.3 mW
    * - SS
      - idle
-     - 0.92 mW
+     - 1.01 mW
      - 0
-     - 0.92 mW
+     - 1.01 mW
 
 The SRAM figures hold at full rate. The specification gives no idle figure,
 so the idle window counts each SRAM in proportion to the cycles in which its
 clock pin had an edge, which is none while its clock gate is closed. SRAM
-leakage is not counted. Idle power is 3.94% of the workload's at TT and
-7.16% at SS, where leakage takes 0.46 of the 0.92 mW. The spare cells add
+leakage is not counted. Idle power is 4.49% of the workload's at TT and
+7.86% at SS, where leakage takes 0.48 of the 1.01 mW. The spare cells add
 leakage and, on gated branches, clock pin load only. The sign-off power
 figure covers the whole workload run at TT, idle stretches included, takes
 the SRAMs at the specification's unscaled figures and adds the SRAM views'
@@ -336,10 +344,10 @@ both corners. The cells that the layout added (clock tree, hold, repair and
 port buffers, tie and spare cells) have rows of their own. Synthesis names
 most logic cells by number only, so each takes the unit of the cells it
 connects to, and a cell at the border between two units may count in either.
-On release 3.1 at TT in the workload window, the clock tree takes 3.01 mW of
-the 15.47 mW, the four slices 4.23 mW together, the gather 1.88 mW, the
-weight buffer 1.70 mW and the scatter unit 0.50 mW. The grouping unit holds
-9,604 cells but takes 0.03 mW there, because its clock gate is closed outside
+On release 3.2 at TT in the workload window, the clock tree takes 3.07 mW of
+the 15.40 mW, the four slices 4.16 mW together, the gather 1.87 mW, the
+weight buffer 1.65 mW and the scatter unit 0.48 mW. The grouping unit holds
+9,367 cells but takes 0.03 mW there, because its clock gate is closed outside
 the grouping of a tile.
 
 Release 1.2
@@ -502,6 +510,24 @@ both out again in their release 3.0 outlines.
   Liberty views, the netlists, the SPEF and the GDS are new, and the array
   must be timed again. The abstracts keep their pins (`make lef-release`).
 
+Release 3.2
+-----------
+
+Release 3.2 changes the chain's port budgets in the constraints, which both
+cells share, and lays both out again in their release 3.1 outlines.
+
+- The `cout_*` outputs are valid 430 ps after the mean clock arrival (an
+  output delay of the period less 430 ps) and the `cin_*` inputs are taken
+  530 ps after it, so each copy's own timing holds the seam with its
+  neighbour's `clk` 100 ps early. The minimum delays stay (-100 ps on
+  `cout_*`, 0 on `cin_*`). The hand-off SDC carries them.
+- Arrays of `scu_acc192`, like those of `scu`, keep each `clk` pin within
+  100 ps of its western neighbour's, either way (Clocks).
+- The function, the register map, the pin names and order, the outlines,
+  straps and bump grids stay as in release 3.1. The Liberty views, the
+  netlists, the SPEF and the GDS are new, and the array must be timed
+  again. The abstracts keep their pins (`make lef-release`).
+
 Views handed over
 -----------------
 
@@ -581,16 +607,14 @@ per area than `scu`'s grid.
        229.82
      - two VSS straps
 
-Sign-off counts 88.56 mW over its workload run at TT, 74.10 mW of it in the
+Sign-off counts 88.55 mW over its workload run at TT, 74.11 mW of it in the
 twelve SRAMs (the limits' 3 mW for each 256x64 and the estimated 4.7 mW for
-each 256x128, plus each SRAM view's own power) and 14.45 mW in the standard
+each 256x128, plus each SRAM view's own power) and 14.44 mW in the standard
 cells. Its worst drop is 2.05% on VDD and 1.96% on VSS, 2.23% and 2.13%
 scaled to 1.15 GHz. The power report gives 16.11 mW for the standard cells
-at TT in the workload window and 0.674 mW at idle. The clock tree reaches
-every sink within 271.8 ps with 29.8 ps of skew. With the east copy's `clk`
-100 ps late, the chain keeps +73.5 ps of hold at FF. With it 100 ps early,
-`cout_valid` misses setup at SS by 51.9 ps on its way to the east copy's
-chain clock gate, so an array of release 3.1's `scu_acc192` must hold each
-copy's `clk` within 48 ps early of its western neighbour's until that path
-is mended (at equal clocks it keeps +48.1 ps). These figures are from the run record "Release
-3.1".
+at TT in the workload window and 0.666 mW at idle. The clock tree reaches
+every sink within 264.5 ps with 22.5 ps of skew. With the east copy's `clk`
+100 ps early, the chain keeps +178.9 ps of setup at SS, and with it 100 ps
+late +44.3 ps of hold at FF, so the rule of Clocks, each `clk` pin within
+100 ps of its western neighbour's either way, holds for arrays of either
+cell. These figures are from the run record "Release 3.2".
