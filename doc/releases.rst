@@ -21,6 +21,10 @@ failed pair check of the project's own checks.
      - commit
      - `make signoff` on 8 threads
      - run record
+   * - 3.2
+     - ccfed95
+     - `scu` 41 min (2,478 s), `scu_acc192` 43 min (2,590 s), side by side
+     - Release 3.2
    * - 3.1
      - f30d58a
      - `scu` 69 min (4,127 s), `scu_acc192` 68 min (4,100 s, one project
@@ -65,6 +69,29 @@ failed pair check of the project's own checks.
 
 Each time was taken on the build machine of the release's own session. From release 1.3 on,
 `make signoff` builds one layout.
+
+Release 3.2
+-----------
+
+Release 3.2 holds the seam between abutted copies by each copy's own
+constraints and lays both cells out again from release 3.1's RTL,
+floorplans and settings. The function, register map, pins and outlines are
+unchanged.
+
+- Chain budgets: the `cout_*` outputs are valid 430 ps after the mean clock
+  arrival and the `cin_*` inputs are taken 530 ps after it, so the two
+  maximum delays add up to the period and the neighbour's 100 ps, and each
+  copy's own sign-off holds the seam's setup with the east copy's `clk`
+  100 ps early. Release 3.1's budgets (330 ps on both sides) did not, and
+  its `scu_acc192` missed that setup by 51.9 ps.
+- `scu_acc192` now meets every target: the pair keeps +178.9 ps of setup
+  with the east copy 100 ps early and +44.3 ps of hold at FF with it 100 ps
+  late, and arrays of either cell keep the 100 ps rule of the integration
+  notes. Its hold at FF is +11.7 ps (release 3.1: +2.5 ps).
+- The split of the scan enable's branches repeats until no branch holds
+  more than 64 loads.
+- The Liberty views, the netlists, the SPEF and the GDS of both cells are
+  new, and the array must be timed again. The abstracts keep their pins.
 
 Release 3.1
 -----------

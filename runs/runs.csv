@@ -75,3 +75,5 @@ signoff,release_3_0-1,490cbfd,0.0319,0.0,0.0124,0,0,18151,56291
 signoff,release_3_0-release,a0bcae8,0.0319,0.0,0.0124,0,0,18151,56291
 signoff,release_3_1-scu-release,f30d58a,0.0243,0.0,0.0143,0,0,19439,54912
 signoff,release_3_1-scu_acc192-release,f30d58a,0.0235,0.0,0.0025,0,0,18095,55423
+signoff,release_3_2-scu-release,ccfed95,0.0266,0.0,0.0110,0,0,19383,54275
+signoff,release_3_2-scu_acc192-release,ccfed95,0.0179,0.0,0.0117,0,0,18083,55400
