@@ -14,8 +14,9 @@ Array by abutment
 - The macro's width is the array pitch. Copies in a row touch, and each
   `cout_*` pin meets the `cin_*` pin of its eastern neighbour at the same y
   offset on M4, with no wire between them.
-- The source drives the `cin_*` pins of the western copy of each row. The
-  `cout_*` pins of the eastern copy are left open.
+- The source drives the `cin_*` pins of the western copy of each row,
+  within their input delays in the hand-off SDC (Clocks). The `cout_*` pins
+  of the eastern copy are left open.
 - A beat leaves each copy two cycles after it enters, so the eighth copy of a
   row sees it 14 cycles after the first.
 - The constraints assume that all inputs are driven by a
