@@ -184,7 +184,8 @@ Release build
 Fresh clones of ccfed95 beside the project, with empty build folders, one
 for each level, built side by side on 8 threads each. CI (.ci/run on a
 clean clone of ccfed95 with an empty HOME, at low priority beside these
-runs) passed 16 of 16 steps in 1,424 s.
+runs) passed 16 of 16 steps in 1,424 s, and on a clean clone of 8da29e5,
+run alone, 16 of 16 in 941 s.
 
 .. list-table::
    :header-rows: 1

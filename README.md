@@ -106,7 +106,7 @@ side, two for each level: lock, design and bench with mutants and coverage,
 and the clock gate check on the RTL; synthesis with its equivalence check,
 the layout through global placement, the floorplan check, the equivalence
 of the placed netlist and the early sign-off on the placed DEF. It passed
-16 of 16 steps in 907 s (15.1 min) on a clean clone of e89484b with an
+16 of 16 steps in 941 s (15.7 min) on a clean clone of 8da29e5 with an
 empty HOME, run alone, against the requirements' aim of 20 minutes.
 
 `make signoff` (`LEVEL=scu_acc192` for the derivative) builds one level
